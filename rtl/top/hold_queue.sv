@@ -1,0 +1,136 @@
+// Wake holding queue of 32 flits in one single-port SRAM, with the bypass and drain rules.
+module hold_queue (
+    input  logic         clk,
+    input  logic         module_reset,
+    input  logic         soft_reset,       // SOFT_RESET bit: no new fabric flit
+    input  logic         flit_in_offer,
+    input  logic         awake,
+    input  logic         link_up,
+    input  logic         accept,
+    input  logic         ingress_busy,
+    input  logic [2:0]   ingress_beat,
+    input  logic         ingress_to_queue,
+    input  logic [255:0] write_data,       // T0
+    output logic         fab_tx_ready,
+    output logic         ready_bypass,
+    output logic         offer_pending,
+    output logic [255:0] read_data,
+    output logic         read_valid,
+    output logic [5:0]   queue_count
+);
+
+    logic       stream_mode;
+    logic       queue_empty;
+    logic       port_free;
+    logic       write_beat;
+    logic       write_last;
+    logic       drain_start;
+    logic       drain_active;
+    logic       read_issue;
+    logic       read_last;
+    logic [2:0] read_beat;
+    logic [4:0] write_pointer;
+    logic [4:0] read_pointer;
+    logic       bypass_ready;
+    logic       queue_ready;
+    logic       sram_enable;
+    logic       sram_write;
+    logic [7:0] sram_address;
+
+    // OFFER
+    always_ff @(posedge clk) begin
+        if (module_reset) begin
+            offer_pending <= 1'b0;
+        end else begin
+            offer_pending <= flit_in_offer;
+        end
+    end
+
+    // MODE
+    assign stream_mode = awake & link_up;
+    assign queue_empty = (queue_count == 6'd0);
+    assign port_free = ~accept & ~(ingress_busy & (ingress_beat != 3'd7));
+    assign write_beat = (accept & ~ready_bypass) | (ingress_busy & ingress_to_queue);
+    assign write_last = write_beat & (ingress_beat == 3'd7);
+
+    // FABRIC READY
+    // A bypass ready is one cycle per offer, two cycles after the offer left the partition.
+    assign bypass_ready = offer_pending & stream_mode & queue_empty & port_free & ~soft_reset;
+    assign queue_ready = ~stream_mode & ~queue_count[5] & port_free & ~drain_active & ~soft_reset;
+
+    always_ff @(posedge clk) begin
+        if (module_reset) begin
+            fab_tx_ready <= 1'b0;
+            ready_bypass <= 1'b0;
+        end else begin
+            fab_tx_ready <= bypass_ready | queue_ready;
+            ready_bypass <= bypass_ready;
+        end
+    end
+
+    // DRAIN
+    // A drain starts only when no queue write is due, so the SRAM never reads and writes in one slot.
+    assign drain_start = offer_pending & stream_mode & ~queue_empty & ~write_beat & ~soft_reset;
+    assign read_issue = drain_start | drain_active;
+    assign read_last = read_issue & (read_beat == 3'd7);
+
+    always_ff @(posedge clk) begin
+        if (module_reset) begin
+            drain_active <= 1'b0;
+            read_beat <= 3'd0;
+            read_pointer <= 5'd0;
+        end else if (read_issue) begin
+            drain_active <= ~read_last;
+            read_beat <= read_beat + 3'd1;
+            read_pointer <= read_pointer + {4'd0, read_last};
+        end
+    end
+
+    // WRITE POINTER AND COUNT
+    always_ff @(posedge clk) begin
+        if (module_reset) begin
+            write_pointer <= 5'd0;
+            queue_count <= 6'd0;
+        end else begin
+            write_pointer <= write_pointer + {4'd0, write_last};
+            queue_count <= queue_count + {5'd0, accept & ~ready_bypass} - {5'd0, read_last};
+        end
+    end
+
+    // SRAM
+    always_ff @(posedge clk) begin
+        if (module_reset) begin
+            sram_enable <= 1'b0;
+            sram_write <= 1'b0;
+        end else begin
+            sram_enable <= write_beat | read_issue;
+            sram_write <= write_beat;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        sram_address <= write_beat ? {write_pointer, ingress_beat} : {read_pointer, read_beat};
+    end
+
+    sram_256x256 u_sram (
+        .clk   (clk),
+        .ce    (sram_enable),
+        .we    (sram_write),
+        .addr  (sram_address),
+        .wdata (write_data),
+        .rdata (read_data)
+    );
+
+    always_ff @(posedge clk) begin
+        if (module_reset) begin
+            read_valid <= 1'b0;
+        end else begin
+            read_valid <= sram_enable & ~sram_write;
+        end
+    end
+
+    assert property (@(posedge clk) disable iff (module_reset) !(write_beat && read_issue));
+    assert property (@(posedge clk) disable iff (module_reset) !(drain_start && drain_active));
+    assert property (@(posedge clk) disable iff (module_reset) !(accept && !ready_bypass && queue_count[5]));
+
+endmodule

@@ -1,0 +1,60 @@
+// Register bus to one partition with one access outstanding.
+module reg_bus (
+    input  logic        clk,
+    input  logic        chip_reset,
+    input  logic        start,
+    input  logic        write,
+    input  logic [7:0]  index,
+    input  logic [31:0] wdata,
+    output logic        clock_request,
+    output logic        done,
+    output logic [31:0] rdata,
+    output logic        reg_req,
+    output logic        reg_write,
+    output logic [7:0]  reg_addr,
+    output logic [31:0] reg_wdata,
+    input  logic        reg_ack,
+    input  logic [31:0] reg_rdata
+);
+
+    logic issue;
+
+    // REQUEST
+    // reg_req leaves one cycle after the clock request, so the root gate is open for the request edge and both
+    // edges up to the acknowledge.
+    always_ff @(posedge clk) begin
+        if (chip_reset) begin
+            issue <= 1'b0;
+            reg_req <= 1'b0;
+            clock_request <= 1'b0;
+        end else begin
+            issue <= start;
+            reg_req <= issue;
+            clock_request <= start | (clock_request & ~done);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (start) begin
+            reg_write <= write;
+            reg_addr <= index;
+            reg_wdata <= wdata;
+        end
+    end
+
+    // ACKNOWLEDGE
+    always_ff @(posedge clk) begin
+        if (chip_reset) begin
+            done <= 1'b0;
+        end else begin
+            done <= reg_ack;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        rdata <= reg_rdata;
+    end
+
+    assert property (@(posedge clk) disable iff (chip_reset) !(done && !clock_request));
+
+endmodule

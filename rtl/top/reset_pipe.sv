@@ -1,0 +1,59 @@
+// Registered chip reset and the reset of each partition.
+module reset_pipe (
+    input  logic       clk,
+    input  logic       core_rst_n,
+    input  logic [3:0] soft_reset,         // SOFT_RESET register bits
+    input  logic [3:0] boundary_ready,     // both fabric ports of module m at a flit boundary
+    input  logic [3:0] gate_enable,        // root gate of module m passes the next edge
+    output logic       chip_reset,
+    output logic       chip_reset_settled, // chip reset asserted for 8 cycles in a row
+    output logic [3:0] module_reset,       // chip reset or applied soft reset of module m
+    output logic [3:0] partition_reset_n
+);
+
+    localparam logic [3:0] HOLD_EDGES = 4'd8;
+
+    logic [7:0] chip_reset_history;
+    logic [3:0] apply_soft;
+    logic [3:0] hold_count [4];
+    logic [3:0] hold_count_next [4];
+
+    // CHIP RESET
+    always_ff @(posedge clk) begin
+        chip_reset <= ~core_rst_n;
+        chip_reset_history <= {chip_reset_history[6:0], chip_reset};
+    end
+
+    assign chip_reset_settled = &chip_reset_history;
+
+    // MODULE RESET
+    // A soft reset is applied once both fabric ports stand at a flit boundary and stays until its bit clears.
+    always_comb begin
+        for (int m = 0; m < 4; m++) begin
+            apply_soft[m] = ~chip_reset & soft_reset[m] & (module_reset[m] | boundary_ready[m]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        module_reset <= {4{~core_rst_n}} | apply_soft;
+    end
+
+    // PARTITION RESET HOLD
+    // Only edges that pass the root gate are counted, so the partition sees its reset on at least 8 of its own clocks.
+    for (genvar m = 0; m < 4; m++) begin : hold
+        always_comb begin
+            hold_count_next[m] = hold_count[m];
+            if (chip_reset | partition_reset_n[m]) begin
+                hold_count_next[m] = 4'd0;
+            end else if (gate_enable[m] & (hold_count[m] != HOLD_EDGES)) begin
+                hold_count_next[m] = hold_count[m] + 4'd1;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            hold_count[m] <= hold_count_next[m];
+            partition_reset_n[m] <= ~module_reset[m] & (partition_reset_n[m] | (hold_count_next[m] == HOLD_EDGES));
+        end
+    end
+
+endmodule

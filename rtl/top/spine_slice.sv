@@ -1,0 +1,218 @@
+// Spine logic of one module: fabric ingress and egress, holding queue, sideband, power manager and register bus.
+module spine_slice (
+    input  logic         clk_core,
+    input  logic         test_enable,
+    input  logic         chip_reset,
+    input  logic         chip_reset_settled,
+    input  logic         module_reset,
+    input  logic         partition_reset,
+    // FABRIC
+    input  logic [255:0] fab_tx_data,
+    input  logic         fab_tx_valid,
+    output logic         fab_tx_ready,
+    output logic         fab_rx_valid,
+    input  logic         fab_rx_ready,
+    // PHY SIDEBAND
+    output logic [63:0]  phy_sb_tx_data,
+    output logic         phy_sb_tx_valid,
+    input  logic [63:0]  phy_sb_rx_data,
+    input  logic         phy_sb_rx_valid,
+    // PARTITION
+    output logic         module_clock,
+    output logic [255:0] flit_in_data,
+    output logic         flit_in_valid,
+    input  logic         flit_in_offer,
+    input  logic         flit_out_valid,
+    output logic         flit_out_ready,
+    input  logic [63:0]  sb_tx_data,
+    input  logic         sb_tx_valid,
+    output logic [63:0]  sb_rx_data,
+    output logic         sb_rx_valid,
+    output logic         pm_sleep,
+    output logic         pm_wake,
+    input  logic         link_up,
+    input  logic         link_idle,
+    input  logic         link_parked,
+    output logic         reg_req,
+    output logic         reg_write,
+    output logic [7:0]   reg_addr,
+    output logic [31:0]  reg_wdata,
+    input  logic [31:0]  reg_rdata,
+    input  logic         reg_ack,
+    // REGISTERS
+    input  logic         soft_reset,
+    input  logic         auto_sleep,
+    input  logic [15:0]  idle_threshold,
+    input  logic         software_wake,
+    input  logic         access_start,
+    input  logic         access_write,
+    input  logic [7:0]   access_index,
+    input  logic [31:0]  access_wdata,
+    output logic         access_done,
+    output logic [31:0]  access_rdata,
+    output logic [1:0]   power_state,
+    output logic         gate_open,
+    output logic         link_up_status,
+    output logic         link_parked_status,
+    output logic [5:0]   queue_count,
+    output logic         sb_dropped,
+    output logic         boundary_ready
+);
+
+    logic         accept;
+    logic         ingress_busy;
+    logic [2:0]   ingress_beat;
+    logic         ingress_to_queue;
+    logic [255:0] t0_data;
+    logic         t0_valid;
+    logic         ready_bypass;
+    logic         offer_pending;
+    logic [255:0] queue_read_data;
+    logic         queue_read_valid;
+    logic         awake;
+    logic         ingress_quiet;
+    logic         rx_blocked;
+    logic         clock_request;
+    logic         send_valid;
+    logic [2:0]   send_code;
+    logic         sleep_request;
+    logic         sleep_ack;
+    logic         sleep_nak;
+    logic         wake_request;
+    logic         partition_message;
+    logic         message_pending;
+
+    // TX PATH
+    fabric_ingress u_ingress (
+        .clk                (clk_core),
+        .chip_reset         (chip_reset),
+        .chip_reset_settled (chip_reset_settled),
+        .fab_tx_data        (fab_tx_data),
+        .fab_tx_valid       (fab_tx_valid),
+        .fab_tx_ready       (fab_tx_ready),
+        .ready_bypass       (ready_bypass),
+        .queue_read_data    (queue_read_data),
+        .queue_read_valid   (queue_read_valid),
+        .accept             (accept),
+        .ingress_busy       (ingress_busy),
+        .ingress_beat       (ingress_beat),
+        .ingress_to_queue   (ingress_to_queue),
+        .t0_data            (t0_data),
+        .t0_valid           (t0_valid),
+        .flit_in_data       (flit_in_data),
+        .flit_in_valid      (flit_in_valid)
+    );
+
+    hold_queue u_hold_queue (
+        .clk              (clk_core),
+        .module_reset     (module_reset),
+        .soft_reset       (soft_reset),
+        .flit_in_offer    (flit_in_offer),
+        .awake            (awake),
+        .link_up          (link_up_status),
+        .accept           (accept),
+        .ingress_busy     (ingress_busy),
+        .ingress_beat     (ingress_beat),
+        .ingress_to_queue (ingress_to_queue),
+        .write_data       (t0_data),
+        .fab_tx_ready     (fab_tx_ready),
+        .ready_bypass     (ready_bypass),
+        .offer_pending    (offer_pending),
+        .read_data        (queue_read_data),
+        .read_valid       (queue_read_valid),
+        .queue_count      (queue_count)
+    );
+
+    assign ingress_quiet = ~accept & ~ingress_busy & ~t0_valid & ~flit_in_valid;
+    assign boundary_ready = rx_blocked & ~fab_tx_ready & ~ingress_busy & ~t0_valid;
+
+    // RX FEEDTHROUGH
+    fabric_egress u_egress (
+        .clk            (clk_core),
+        .chip_reset     (chip_reset),
+        .block_request  (soft_reset | partition_reset),
+        .flit_out_valid (flit_out_valid),
+        .fab_rx_ready   (fab_rx_ready),
+        .fab_rx_valid   (fab_rx_valid),
+        .flit_out_ready (flit_out_ready),
+        .rx_blocked     (rx_blocked)
+    );
+
+    // SIDEBAND
+    sb_engine u_sb_engine (
+        .clk               (clk_core),
+        .module_reset      (module_reset),
+        .phy_sb_rx_data    (phy_sb_rx_data),
+        .phy_sb_rx_valid   (phy_sb_rx_valid),
+        .phy_sb_tx_data    (phy_sb_tx_data),
+        .phy_sb_tx_valid   (phy_sb_tx_valid),
+        .sb_tx_data        (sb_tx_data),
+        .sb_tx_valid       (sb_tx_valid),
+        .sb_rx_data        (sb_rx_data),
+        .sb_rx_valid       (sb_rx_valid),
+        .clock_running     (gate_open),
+        .send_valid        (send_valid),
+        .send_code         (send_code),
+        .sleep_request     (sleep_request),
+        .sleep_ack         (sleep_ack),
+        .sleep_nak         (sleep_nak),
+        .wake_request      (wake_request),
+        .partition_message (partition_message),
+        .message_pending   (message_pending),
+        .dropped           (sb_dropped)
+    );
+
+    // POWER MANAGER
+    link_power_mgr u_power_mgr (
+        .clk                (clk_core),
+        .test_enable        (test_enable),
+        .module_reset       (module_reset),
+        .partition_reset    (partition_reset),
+        .auto_sleep         (auto_sleep),
+        .idle_threshold     (idle_threshold),
+        .software_wake      (software_wake),
+        .link_up            (link_up),
+        .link_idle          (link_idle),
+        .link_parked        (link_parked),
+        .queue_empty        (queue_count == 6'd0),
+        .ingress_quiet      (ingress_quiet),
+        .offer_pending      (offer_pending),
+        .sleep_request      (sleep_request),
+        .sleep_ack          (sleep_ack),
+        .sleep_nak          (sleep_nak),
+        .wake_request       (wake_request),
+        .partition_message  (partition_message),
+        .message_pending    (message_pending),
+        .clock_request      (clock_request),
+        .module_clock       (module_clock),
+        .gate_enable        (gate_open),
+        .pm_sleep           (pm_sleep),
+        .pm_wake            (pm_wake),
+        .send_valid         (send_valid),
+        .send_code          (send_code),
+        .power_state        (power_state),
+        .awake              (awake),
+        .link_up_status     (link_up_status),
+        .link_parked_status (link_parked_status)
+    );
+
+    // REGISTER BUS
+    reg_bus u_reg_bus (
+        .clk           (clk_core),
+        .chip_reset    (chip_reset),
+        .start         (access_start),
+        .write         (access_write),
+        .index         (access_index),
+        .wdata         (access_wdata),
+        .clock_request (clock_request),
+        .done          (access_done),
+        .rdata         (access_rdata),
+        .reg_req       (reg_req),
+        .reg_write     (reg_write),
+        .reg_addr      (reg_addr),
+        .reg_wdata     (reg_wdata),
+        .reg_ack       (reg_ack),
+        .reg_rdata     (reg_rdata)
+    );
+
+endmodule
