@@ -1,0 +1,68 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/common/scan.tcl
+source $flow_dir/common/report_stage.tcl
+
+load_stage 2_floorplan SS
+load_constraints $::env(SDC)
+
+set block [ord::get_db_block]
+
+# FIRST PLACEMENT
+# Wire-length driven, only to give the scan stitching locations.
+global_placement -density $place_density
+
+# SCAN CHAINS
+# Top chain k runs from scan_in[k] through the top's own flops, then through
+# chain k of u_module0 to u_module3, and out on scan_out[k]. A lock-up latch
+# stands at every crossing from one level's flops into another's, clocked by
+# the clock of the element that launches into it, so data survives the skew
+# between the top's tree and the partitions' gated clocks. u_module3's chain
+# ends on scan_out[k] as the netlist has it: no flop of the top captures it,
+# and a latch there would make the port a half-cycle path.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] == $partition_master} { lappend partitions [list [$inst getName] $inst] }
+}
+set partitions [lmap item [lsort -dictionary -index 0 $partitions] {lindex $item 1}]
+set lockup [[ord::get_db] findMaster $lockup_master]
+
+proc insert_lockup {name data clock load} {
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block $::lockup $name]
+  [$latch findITerm D] connect $data
+  [$latch findITerm CLK] connect $clock
+  set net [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $net
+  if {$load != ""} { $load disconnect; $load connect $net }
+  return $net
+}
+
+set chains {}
+set index 0
+foreach flops [chain_order [scan_flops] $scan_chains] {
+  set head [port_net "scan_in\[$index\]"]
+  set tail [link_chain $flops $head]
+  set elements [list [list "scan_in\[$index\]" port]]
+  foreach flop $flops { lappend elements [list [$flop getName] flop] }
+  set clock [[[lindex $flops end] findITerm CLK] getNet]
+
+  foreach partition $partitions {
+    set name [$partition getName]
+    set entry [$partition findITerm "scan_in\[$index\]"]
+    set tail [insert_lockup "scan_lockup_${index}_$name" $tail $clock $entry]
+    lappend elements [list "scan_lockup_${index}_$name" latch] [list "$name/scan_in\[$index\]" partition]
+    set clock [[$partition findITerm clk_core] getNet]
+    set tail [output_net $partition "scan_out\[$index\]"]
+    lappend elements [list "$name/scan_out\[$index\]" partition]
+  }
+
+  lappend elements [list "scan_out\[$index\]" port]
+  lappend chains [list $index $elements]
+  incr index
+}
+write_chain_report $out_dir/scan_chains.txt $chains
+save_stage 3_1_scan
+
+source $flow_dir/common/place.tcl
+save_stage 3_place
+report_stage 3_place

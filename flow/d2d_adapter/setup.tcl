@@ -1,0 +1,46 @@
+set design d2d_adapter
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+set out_dir $::env(PNR_OUT)
+file mkdir $out_dir/reports
+
+# Partition views, made from its placed database
+set partition_master d2d_module
+set partition_dir $::env(PARTITION_OUT)
+set macro_masters {fakeram7_256x256}
+set block_lefs [list $partition_dir/$partition_master.lef]
+array set block_libs [list SS $partition_dir/${partition_master}_SS.lib FF $partition_dir/${partition_master}_FF.lib]
+
+source $flow_dir/common/read_design.tcl
+
+# FLOORPLAN
+set edge_margin 8.0              ;# die edge to the outer partitions
+set channel_width 10.0           ;# between partitions, at most 12
+set spine_height 95.0            ;# set by the 84 um queue SRAMs
+set north_margin 3.24            ;# above the partitions, for the fabric pins
+set core_margin 1.08
+set partition_halo 1.08          ;# rows kept clear below the partitions
+set placement_grid 1.728         ;# common multiple of the site and the M3, M5 and M7 pitches
+set sram_master fakeram7_256x256
+set sram_halo_x 4.0
+set sram_halo_y 2.0
+set sram_offset 4.32             ;# east of the partition's middle, clear of its clock pin
+
+# PINS
+set phy_pin_layer M5
+set phy_control_layer M3
+set fabric_pin_layer M7
+set west_pin_layer M4
+set west_pin_pitch 0.192
+set pin_depth 0.5
+
+# ROUTING
+set min_signal_layer M2
+set max_signal_layer M7
+set tap_distance 25
+
+# PLACEMENT
+set place_density 0.6
+
+# SCAN
+set scan_chains 8
+set lockup_master DLLx1_ASAP7_75t_R

@@ -1,0 +1,450 @@
+#!/usr/bin/env python3
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+TARGET_UTILIZATION = 0.53
+UTILIZATION_TOLERANCE = 0.02
+SCAN_CHAINS = 8
+PHYSICAL_LANES = 68
+LANES_PER_GROUP = 17
+REPAIR_POSITION = 8
+MAX_CHANNEL_UM = 12.0
+TOP_LAYER = {"d2d_module": "M6", "d2d_adapter": "M7"}
+SUPPLY_LAYER = {"d2d_module": "M6", "d2d_adapter": "M9"}
+PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+
+
+class Failures:
+    def __init__(self):
+        self.items = defaultdict(list)
+        self.passed = set()
+
+    def check(self, name, condition, message):
+        if condition:
+            self.passed.add(name)
+        else:
+            self.items[name].append(message)
+
+    def failed(self):
+        return set(self.items)
+
+
+def layer_index(name):
+    match = re.fullmatch(r"M(\d+)", name)
+    if not match:
+        raise ValueError(f"unknown layer {name}")
+    return int(match.group(1))
+
+
+def read_setup(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def def_statements(text, section):
+    match = re.search(rf"^{section}\s+\d+\s*;(.*?)^END {section}", text, re.S | re.M)
+    if not match:
+        raise ValueError(f"DEF has no {section} section")
+    return [item.strip() for item in re.split(r";\s*\n", match.group(1)) if item.strip().startswith("-")]
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+class Layout:
+    def __init__(self, path):
+        with open(path) as handle:
+            text = handle.read()
+        units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+        if not units:
+            raise ValueError(f"{path}: no UNITS")
+        self.dbu = float(units.group(1))
+        die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+        if not die:
+            raise ValueError(f"{path}: no DIEAREA")
+        self.die = [int(value) / self.dbu for value in die.groups()]
+
+        self.rows = []
+        for match in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
+            x, y, count_x, count_y, step_x, step_y = (int(value) for value in match.groups())
+            self.rows.append((x / self.dbu, y / self.dbu, (x + count_x * step_x) / self.dbu, y / self.dbu))
+
+        self.components = {}
+        for item in def_statements(text, "COMPONENTS"):
+            words = item.split()
+            name, master = unescape(words[1]), words[2]
+            place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", item)
+            halo = re.search(r"\+\s+HALO\s+(?:SOFT\s+)?(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)", item)
+            self.components[name] = {
+                "master": master,
+                "location": (int(place.group(2)) / self.dbu, int(place.group(3)) / self.dbu) if place else None,
+                "orient": place.group(4) if place else None,
+                "halo": [int(value) / self.dbu for value in halo.groups()] if halo else None,
+            }
+
+        self.pins = {}
+        for item in def_statements(text, "PINS"):
+            words = item.split()
+            name = unescape(words[1])
+            layer = re.search(r"\+\s+LAYER\s+(\S+)", item)
+            place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
+            use = re.search(r"\+\s+USE\s+(\S+)", item)
+            net = re.search(r"\+\s+NET\s+(\S+)", item)
+            self.pins[name] = {
+                "layer": layer.group(1) if layer else None,
+                "location": (int(place.group(2)) / self.dbu, int(place.group(3)) / self.dbu) if place else None,
+                "use": use.group(1) if use else "SIGNAL",
+                "net": unescape(net.group(1)) if net else None,
+            }
+
+        self.nets = {}
+        self.net_of = {}
+        for item in def_statements(text, "NETS"):
+            words = item.split()
+            name = unescape(words[1])
+            head = item.split("+")[0]
+            members = [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+            self.nets[name] = members
+            for member in members:
+                self.net_of[member] = name
+
+    def edge_of(self, location, tolerance=1.0):
+        x0, y0, x1, y1 = self.die
+        x, y = location
+        if abs(y - y0) <= tolerance:
+            return "south"
+        if abs(y - y1) <= tolerance:
+            return "north"
+        if abs(x - x0) <= tolerance:
+            return "west"
+        if abs(x - x1) <= tolerance:
+            return "east"
+        return "inside"
+
+    def instances_of(self, master):
+        return sorted((name for name, item in self.components.items() if item["master"] == master),
+                      key=lambda name: [int(text) if text.isdigit() else text for text in re.split(r"(\d+)", name)])
+
+    def follow_loads(self, net, seen=None):
+        """Inputs reached from a net, through buffers and inverters."""
+        seen = seen or set()
+        if net in seen or net not in self.nets:
+            return []
+        seen.add(net)
+        reached = []
+        for inst, pin in self.nets[net]:
+            if inst == "PIN":
+                reached.append(("PIN", pin))
+                continue
+            master = self.components.get(inst, {}).get("master", "")
+            if PASS_THROUGH.match(master) and pin == "A":
+                output = self.net_of.get((inst, "Y"))
+                if output:
+                    reached += self.follow_loads(output, seen)
+            else:
+                reached.append((inst, pin))
+        return reached
+
+    def driver(self, net, seen=None):
+        """The driving pin of a net, traced back through buffers and inverters."""
+        seen = seen or set()
+        if net in seen or net not in self.nets:
+            return None
+        seen.add(net)
+        for inst, pin in self.nets[net]:
+            if inst == "PIN":
+                continue
+            master = self.components.get(inst, {}).get("master", "")
+            if PASS_THROUGH.match(master) and pin == "Y":
+                source = self.net_of.get((inst, "A"))
+                return self.driver(source, seen) if source else None
+            if pin in ("QN", "Q", "Y") or master == "d2d_module":
+                return inst, pin, master
+        for inst, pin in self.nets[net]:
+            if inst == "PIN" and self.pins.get(pin, {}).get("use") == "SIGNAL":
+                return "PIN", pin, "port"
+        return None
+
+
+def logical_lane(lane):
+    group, position = divmod(lane, LANES_PER_GROUP)
+    if position == REPAIR_POSITION:
+        return None
+    if position > REPAIR_POSITION:
+        position -= 1
+    return group * (LANES_PER_GROUP - 1) + position
+
+
+def lane_pins(lane):
+    names = [f"tx_lane[{4 * lane + slot}]" for slot in range(4)]
+    names += [f"rx_lane[{4 * lane + slot}]" for slot in range(4)]
+    logical = logical_lane(lane)
+    if logical is not None:
+        names += [f"flit_in_data[{4 * logical + slot}]" for slot in range(4)]
+        names += [f"flit_out_data[{4 * logical + slot}]" for slot in range(4)]
+    return names
+
+
+def check_layers(layout, settings, level, result):
+    top = TOP_LAYER[level]
+    result.check("layers", settings.get("max_signal_layer") == top,
+                 f"flow setting max_signal_layer is {settings.get('max_signal_layer')}, the plan gives {top}")
+    for name, pin in layout.pins.items():
+        if pin["layer"] is None:
+            result.check("layers", False, f"pin {name} has no layer")
+            continue
+        if pin["use"] in ("POWER", "GROUND"):
+            result.check("layers", pin["layer"] == SUPPLY_LAYER[level],
+                         f"supply pin {name} is on {pin['layer']}, the plan gives {SUPPLY_LAYER[level]}")
+        else:
+            result.check("layers", layer_index(pin["layer"]) <= layer_index(top),
+                         f"pin {name} is on {pin['layer']}, above {top}")
+
+
+def check_scan_common(layout, settings, result):
+    result.check("chains", settings.get("scan_chains") == str(SCAN_CHAINS),
+                 f"flow setting scan_chains is {settings.get('scan_chains')}, the plan gives {SCAN_CHAINS}")
+    plain = [name for name, item in layout.components.items() if re.match(r"^DFF", item["master"])]
+    result.check("chains", not plain, f"{len(plain)} flops without scan, first {plain[:1]}")
+
+
+def check_module(layout, outline, settings, sizes, result):
+    x0, y0, x1, y1 = layout.die
+    width, height = x1 - x0, y1 - y0
+
+    # Outline and utilization
+    result.check("utilization", abs(float(settings.get("core_utilization", 0)) - TARGET_UTILIZATION) < 1e-6,
+                 f"flow setting core_utilization is {settings.get('core_utilization')}")
+    result.check("outline", width > height and 2.5 <= width / height <= 3.5,
+                 f"outline {width:.1f} x {height:.1f} um is not about 3:1 with the long side south")
+    if not outline.rows:
+        result.check("utilization", False, "outline DEF has no rows")
+    else:
+        core = (min(row[0] for row in outline.rows), min(row[1] for row in outline.rows),
+                max(row[2] for row in outline.rows), max(row[3] for row in outline.rows))
+        row_height = 0.27
+        core_area = (core[2] - core[0]) * (core[3] + row_height - core[1])
+        missing = sorted({item["master"] for item in outline.components.values() if item["master"] not in sizes})
+        result.check("utilization", not missing, f"no LEF size for {missing[:3]}")
+        area = sum(sizes[item["master"]][0] * sizes[item["master"]][1]
+                   for item in outline.components.values() if item["master"] in sizes)
+        utilization = area / core_area
+        print(f"utilization at the start {100 * utilization:.1f} % ({area:.0f} um2 over {core_area:.0f} um2)")
+        result.check("utilization", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                     f"starting utilization {100 * utilization:.1f} % is not within "
+                     f"{100 * UTILIZATION_TOLERANCE:.0f} points of {100 * TARGET_UTILIZATION:.0f} %")
+
+    # Pins
+    for name, pin in layout.pins.items():
+        if pin["use"] != "SIGNAL":
+            continue
+        if pin["location"] is None:
+            result.check("pin_sides", False, f"pin {name} is not placed")
+            continue
+        result.check("pin_sides", layout.edge_of(pin["location"]) == "south",
+                     f"pin {name} is on the {layout.edge_of(pin['location'])} edge, not south")
+    clock = layout.pins.get("clk_core")
+    result.check("pin_sides", clock is not None and clock["location"] is not None
+                 and abs(clock["location"][0] - (x0 + x1) / 2) <= 2.0,
+                 "clk_core is not at the centre of the south edge")
+    previous_east = None
+    slices = []
+    for lane in range(PHYSICAL_LANES):
+        names = lane_pins(lane)
+        missing = [name for name in names if name not in layout.pins or layout.pins[name]["location"] is None]
+        if missing:
+            result.check("pin_sides", False, f"lane {lane} has no pin {missing[0]}")
+            slices.append(None)
+            continue
+        xs = [layout.pins[name]["location"][0] for name in names]
+        slices.append((min(xs), max(xs)))
+        if previous_east is not None:
+            result.check("pin_sides", min(xs) > previous_east,
+                         f"lane {lane} pins are not east of lane {lane - 1}")
+        previous_east = max(xs)
+
+    # Retry SRAMs
+    srams = layout.instances_of("fakeram_256x64")
+    result.check("macros", len(srams) == 4, f"{len(srams)} fakeram_256x64, the plan has 4")
+    core_top = y1 - float(settings.get("core_margin", 0))
+    for group, name in enumerate(srams):
+        sram = layout.components[name]
+        result.check("halos", sram["halo"] is not None and all(value > 0 for value in sram["halo"]),
+                     f"{name} has no halo")
+        result.check("macros", sram["orient"] == "N", f"{name} is {sram['orient']}, its pin edge must face west (N)")
+        if sram["location"] is None or "fakeram_256x64" not in sizes:
+            result.check("macros", False, f"{name} is not placed or has no size")
+            continue
+        sram_width, sram_height = sizes["fakeram_256x64"]
+        x, y = sram["location"]
+        result.check("macros", abs(y + sram_height - core_top) <= 0.5, f"{name} is not on the north edge")
+        span = [item for item in slices[group * LANES_PER_GROUP:(group + 1) * LANES_PER_GROUP] if item]
+        if span:
+            result.check("macros", min(item[0] for item in span) - 1.0 <= x + sram_width / 2 <= max(item[1] for item in span) + 1.0,
+                         f"{name} does not stand above lane group {group}")
+
+    # Scan chains
+    check_scan_common(layout, settings, result)
+    for chain in range(SCAN_CHAINS):
+        head = layout.pins.get(f"scan_in[{chain}]")
+        tail = layout.pins.get(f"scan_out[{chain}]")
+        if head is None or tail is None or head["net"] is None or tail["net"] is None:
+            result.check("chains", False, f"chain {chain} has no connected scan_in or scan_out port")
+            continue
+        loads = layout.follow_loads(head["net"])
+        result.check("chains", any(pin == "SI" for _, pin in loads), f"scan_in[{chain}] reaches no SI pin")
+        driver = layout.driver(tail["net"])
+        result.check("chains", driver is not None and driver[2].startswith("SDF"),
+                     f"scan_out[{chain}] is not driven by a scan flop ({driver})")
+
+
+def check_adapter(layout, settings, sizes, result):
+    x0, y0, x1, y1 = layout.die
+
+    partitions = layout.instances_of("d2d_module")
+    result.check("macros", len(partitions) == 4, f"{len(partitions)} d2d_module, the plan has 4")
+    result.check("macros", float(settings.get("channel_width", 99)) <= MAX_CHANNEL_UM,
+                 f"flow setting channel_width is {settings.get('channel_width')}")
+    spans = []
+    for name in partitions:
+        item = layout.components[name]
+        result.check("halos", item["halo"] is not None, f"{name} has no halo")
+        result.check("macros", item["orient"] == "N", f"{name} is {item['orient']}, the plan has R0 (N)")
+        if item["location"] is None or "d2d_module" not in sizes:
+            result.check("macros", False, f"{name} is not placed or has no LEF size")
+            continue
+        width, height = sizes["d2d_module"]
+        spans.append((item["location"][0], item["location"][0] + width, item["location"][1]))
+    if len(spans) == 4:
+        result.check("macros", len({round(span[2], 3) for span in spans}) == 1, "partitions are not in one row")
+        for index in range(1, 4):
+            channel = spans[index][0] - spans[index - 1][1]
+            print(f"channel {index} {channel:.2f} um")
+            result.check("macros", 0 < channel <= MAX_CHANNEL_UM,
+                         f"channel {index} is {channel:.2f} um, or partitions are not west to east")
+
+    srams = layout.instances_of("fakeram7_256x256")
+    result.check("macros", len(srams) == 4, f"{len(srams)} fakeram7_256x256, the plan has 4")
+    for index, name in enumerate(srams):
+        item = layout.components[name]
+        result.check("halos", item["halo"] is not None and all(value > 0 for value in item["halo"]),
+                     f"{name} has no halo")
+        result.check("macros", item["orient"] == "N", f"{name} is {item['orient']}")
+        if len(spans) == 4 and item["location"] and "fakeram7_256x256" in sizes:
+            centre = item["location"][0] + sizes["fakeram7_256x256"][0] / 2
+            result.check("macros", spans[index][0] <= centre <= spans[index][1]
+                         and item["location"][1] + sizes["fakeram7_256x256"][1] <= spans[index][2],
+                         f"{name} is not in the spine under u_module{index}")
+
+    sides = [(r"^phy(\d)_", "south"), (r"^fab(\d)_", "north"), (r"^ahb_", "west"), (r"^clk_core$", "north")]
+    for name, pin in layout.pins.items():
+        if pin["use"] != "SIGNAL":
+            continue
+        if pin["location"] is None:
+            result.check("pin_sides", False, f"pin {name} is not placed")
+            continue
+        for pattern, side in sides:
+            match = re.match(pattern, name)
+            if not match:
+                continue
+            result.check("pin_sides", layout.edge_of(pin["location"]) == side,
+                         f"pin {name} is on the {layout.edge_of(pin['location'])} edge, not {side}")
+            if match.groups() and len(spans) == 4:
+                span = spans[int(match.group(1))]
+                result.check("pin_sides", span[0] - 1.0 <= pin["location"][0] <= span[1] + 1.0,
+                             f"pin {name} is not at its module")
+    clock = layout.pins.get("clk_core")
+    if clock and clock["location"] and len(spans) == 4:
+        result.check("pin_sides", spans[1][1] <= clock["location"][0] <= spans[2][0],
+                     "clk_core is not over the middle channel")
+
+    check_scan_common(layout, settings, result)
+    for chain in range(SCAN_CHAINS):
+        head = layout.pins.get(f"scan_in[{chain}]")
+        tail = layout.pins.get(f"scan_out[{chain}]")
+        if head is None or tail is None or head["net"] is None or tail["net"] is None:
+            result.check("chains", False, f"chain {chain} has no connected scan_in or scan_out port")
+            continue
+        loads = layout.follow_loads(head["net"])
+        result.check("chains", any(pin == "SI" for _, pin in loads), f"scan_in[{chain}] reaches no SI pin")
+        driver = layout.driver(tail["net"])
+        result.check("chains", driver is not None and driver[0] == (partitions[-1] if partitions else None),
+                     f"scan_out[{chain}] is not driven by the last partition's chain ({driver})")
+        for name in partitions:
+            net = layout.net_of.get((name, f"scan_in[{chain}]"))
+            driver = layout.driver(net) if net else None
+            result.check("chains", driver is not None and driver[2].startswith("DLL"),
+                         f"{name}/scan_in[{chain}] has no lock-up latch before it ({driver})")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Floorplan and scan check of a placed level")
+    parser.add_argument("--level", choices=sorted(TOP_LAYER), required=True)
+    parser.add_argument("--setup", required=True, help="the level's flow settings (setup.tcl)")
+    parser.add_argument("--placed", required=True, help="placed DEF")
+    parser.add_argument("--outline", help="DEF of the floorplan before taps and scan (partition)")
+    parser.add_argument("--lef", nargs="*", default=[], help="LEF files for cell and macro sizes")
+    parser.add_argument("--expect-fail", help="file listing the checks that must fail")
+    args = parser.parse_args()
+
+    settings = read_setup(args.setup)
+    sizes = read_lef_sizes(args.lef)
+    layout = Layout(args.placed)
+    result = Failures()
+    check_layers(layout, settings, args.level, result)
+    if args.level == "d2d_module":
+        if not args.outline:
+            parser.error("--outline is needed for d2d_module")
+        check_module(layout, Layout(args.outline), settings, sizes, result)
+    else:
+        check_adapter(layout, settings, sizes, result)
+
+    for name in sorted(result.passed | result.failed()):
+        messages = result.items.get(name, [])
+        print(f"{'FAIL' if messages else 'PASS'} {name}" + (f" ({len(messages)})" if messages else ""))
+        for message in messages[:5]:
+            print(f"    {message}")
+        if len(messages) > 5:
+            print(f"    and {len(messages) - 5} more")
+
+    if args.expect_fail:
+        with open(args.expect_fail) as handle:
+            expected = {line.strip() for line in handle if line.strip() and not line.startswith("#")}
+        missed = expected - result.failed()
+        if missed:
+            print(f"BAD CASE NOT DETECTED: {', '.join(sorted(missed))} passed")
+            return 1
+        print(f"bad case detected: {', '.join(sorted(expected))} failed as expected")
+        return 0
+    if result.failed():
+        print(f"CHECK FAILED: {', '.join(sorted(result.failed()))}")
+        return 1
+    print("CHECK PASSED")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
