@@ -2,6 +2,7 @@
 module ahb_slave (
     input  logic             clk,
     input  logic             core_rst_n,
+    input  logic             chip_reset,
     input  logic             hsel,
     input  logic [31:0]      haddr,
     input  logic [1:0]       htrans,
@@ -18,7 +19,7 @@ module ahb_slave (
     output logic [7:0]       access_index,
     output logic [31:0]      access_wdata,
     output logic             top_write,
-    input  logic [31:0]      top_rdata,
+    input  logic [31:0]      top_rdata,        // registered in the register file from access_index
     output logic [3:0]       module_start,
     input  logic [3:0]       module_done,
     input  logic [3:0][31:0] module_rdata
@@ -36,55 +37,48 @@ module ahb_slave (
     logic [2:0]  state;
     logic        capture;
     logic        size_ok;
+    logic [21:0] access_page;      // haddr[31:10]
+    logic        top_hit;
+    logic [3:0]  module_hit;
     logic        top_select;
     logic [3:0]  module_select;
-    logic [3:0]  address_module;
+    logic [3:0]  partition_reset_seen;
     logic        module_blocked;
     logic        module_answered;
+    logic [31:0] module_read_mux;
     logic [31:0] module_read;
+    logic        module_start_next;
 
     // ADDRESS PHASE
+    // The address phase is loaded without a reset and used only after the state machine has taken it, so a
+    // transfer in the first cycle after core_rst_n rises is captured although the registered reset still holds.
     assign capture = hsel & htrans[1] & hready & hreadyout;
 
-    always_comb begin
-        for (int m = 0; m < 4; m++) begin
-            address_module[m] = (haddr[31:13] == 19'd0) & (haddr[12:10] == 3'(m + 1));
-        end
-    end
-
-    // The address phase is taken on core_rst_n itself, so a transfer in the first cycle after reset is not lost.
     always_ff @(posedge clk) begin
-        if (!core_rst_n) begin
-            size_ok <= 1'b0;
-            top_select <= 1'b0;
-            module_select <= 4'd0;
-            access_write <= 1'b0;
-            access_index <= 8'd0;
-        end else if (capture) begin
+        if (capture) begin
             size_ok <= (hsize == WORD);
-            top_select <= (haddr[31:10] == 22'd0);
-            module_select <= address_module;
+            access_page <= haddr[31:10];
             access_write <= hwrite;
             access_index <= haddr[9:2];
         end
     end
 
-    // DATA PHASE
-    assign module_blocked = |(module_select & partition_reset);
-    assign module_answered = |(module_select & module_done);
-    assign top_write = (state == TOP) & access_write & top_select;
+    // DECODE
+    assign top_hit = (access_page == 22'd0);
 
     always_comb begin
-        module_read = 32'd0;
         for (int m = 0; m < 4; m++) begin
-            module_read = module_read | (module_select[m] ? module_rdata[m] : 32'd0);
+            module_hit[m] = (access_page == 22'(m + 1));
         end
     end
 
-    always_comb begin
-        module_start = 4'd0;
-        if ((state == MODULE_WAIT) & ~module_blocked) begin
-            module_start = module_select;
+    always_ff @(posedge clk) begin
+        if (chip_reset) begin
+            top_select <= 1'b0;
+            module_select <= 4'd0;
+        end else if (state == DECODE) begin
+            top_select <= top_hit;
+            module_select <= module_hit;
         end
     end
 
@@ -94,19 +88,71 @@ module ahb_slave (
         end
     end
 
+    assign top_write = (state == TOP) & access_write & top_select;
+
+    // MODULE ACCESS
+    // The start pulse, the acknowledge and the read data are registered on their way between the slave and the
+    // far slices, which costs two wait states.
+    // The partition reset can only rise with the chip reset or after a SOFT_RESET write, never during a module
+    // access, so a copy one cycle late only delays the start after a release.
+    always_ff @(posedge clk) begin
+        if (chip_reset) begin
+            partition_reset_seen <= 4'hF;
+        end else begin
+            partition_reset_seen <= partition_reset;
+        end
+    end
+
+    assign module_blocked = |(module_select & partition_reset_seen);
+    assign module_start_next = (state == MODULE_WAIT) & ~module_blocked;
+
+    always_ff @(posedge clk) begin
+        if (chip_reset) begin
+            module_start <= 4'd0;
+            module_answered <= 1'b0;
+        end else begin
+            module_start <= module_start_next ? module_select : 4'd0;
+            module_answered <= |(module_select & module_done);
+        end
+    end
+
+    always_comb begin
+        module_read_mux = 32'd0;
+        for (int m = 0; m < 4; m++) begin
+            module_read_mux = module_read_mux | (module_rdata[m] & {32{module_select[m]}});
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        module_read <= module_read_mux;
+    end
+
+    // READ DATA
+    always_ff @(posedge clk) begin
+        if (chip_reset) begin
+            hrdata <= 32'd0;
+        end else if (state == TOP) begin
+            hrdata <= top_select ? top_rdata : 32'd0;
+        end else if ((state == MODULE_BUSY) & module_answered) begin
+            hrdata <= module_read;
+        end
+    end
+
+    // DATA PHASE
+    // Only these flops take core_rst_n itself, so the slave is idle with hreadyout high in the first cycle after
+    // reset and takes a transfer there.
     always_ff @(posedge clk) begin
         if (!core_rst_n) begin
             state <= IDLE;
             hreadyout <= 1'b1;
             hresp <= 1'b0;
-            hrdata <= 32'd0;
         end else begin
             case (state)
                 DECODE: begin
-                    if (~size_ok | (|(module_select & soft_reset))) begin
+                    if (~size_ok | (|(module_hit & soft_reset))) begin
                         state <= ERROR_FIRST;
                         hresp <= 1'b1;
-                    end else if (|module_select) begin
+                    end else if (|module_hit) begin
                         state <= MODULE_WAIT;
                     end else begin
                         state <= TOP;
@@ -115,7 +161,6 @@ module ahb_slave (
                 TOP: begin
                     state <= IDLE;
                     hreadyout <= 1'b1;
-                    hrdata <= top_select ? top_rdata : 32'd0;
                 end
                 MODULE_WAIT: begin
                     if (~module_blocked) begin
@@ -126,7 +171,6 @@ module ahb_slave (
                     if (module_answered) begin
                         state <= IDLE;
                         hreadyout <= 1'b1;
-                        hrdata <= module_read;
                     end
                 end
                 ERROR_FIRST: begin

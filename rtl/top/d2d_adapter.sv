@@ -75,7 +75,7 @@ module d2d_adapter (
     logic         chip_reset_settled;
     logic [3:0]   module_reset;
     logic [3:0]   partition_reset_n;
-    logic [3:0]   boundary_ready;
+    logic [3:0]   soft_apply;
     logic [3:0]   soft_reset;
     logic [3:0]   auto_sleep;
     logic [3:0]   software_wake;
@@ -188,8 +188,7 @@ module d2d_adapter (
     reset_pipe u_reset_pipe (
         .clk                (clk_core),
         .core_rst_n         (core_rst_n),
-        .soft_reset         (soft_reset),
-        .boundary_ready     (boundary_ready),
+        .soft_apply         (soft_apply),
         .gate_enable        (gate_open),
         .chip_reset         (chip_reset),
         .chip_reset_settled (chip_reset_settled),
@@ -201,6 +200,7 @@ module d2d_adapter (
     ahb_slave u_ahb_slave (
         .clk             (clk_core),
         .core_rst_n      (core_rst_n),
+        .chip_reset      (chip_reset),
         .hsel            (ahb_hsel),
         .haddr           (ahb_haddr),
         .htrans          (ahb_htrans),
@@ -301,7 +301,7 @@ module d2d_adapter (
         .link_parked_status (link_parked_status[0]),
         .queue_count        (queue_count[0]),
         .sb_dropped         (sb_dropped[0]),
-        .boundary_ready     (boundary_ready[0])
+        .soft_apply         (soft_apply[0])
     );
 
     d2d_module u_module0 (
@@ -391,7 +391,7 @@ module d2d_adapter (
         .link_parked_status (link_parked_status[1]),
         .queue_count        (queue_count[1]),
         .sb_dropped         (sb_dropped[1]),
-        .boundary_ready     (boundary_ready[1])
+        .soft_apply         (soft_apply[1])
     );
 
     d2d_module u_module1 (
@@ -481,7 +481,7 @@ module d2d_adapter (
         .link_parked_status (link_parked_status[2]),
         .queue_count        (queue_count[2]),
         .sb_dropped         (sb_dropped[2]),
-        .boundary_ready     (boundary_ready[2])
+        .soft_apply         (soft_apply[2])
     );
 
     d2d_module u_module2 (
@@ -571,7 +571,7 @@ module d2d_adapter (
         .link_parked_status (link_parked_status[3]),
         .queue_count        (queue_count[3]),
         .sb_dropped         (sb_dropped[3]),
-        .boundary_ready     (boundary_ready[3])
+        .soft_apply         (soft_apply[3])
     );
 
     d2d_module u_module3 (

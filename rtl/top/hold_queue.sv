@@ -2,7 +2,7 @@
 module hold_queue (
     input  logic         clk,
     input  logic         module_reset,
-    input  logic         soft_reset,       // SOFT_RESET bit: no new fabric flit
+    input  logic         soft_reset,       // slice copy of the SOFT_RESET bit: no new fabric flit
     input  logic         flit_in_offer,
     input  logic         awake,
     input  logic         link_up,
@@ -24,6 +24,8 @@ module hold_queue (
     logic       port_free;
     logic       write_beat;
     logic       write_last;
+    logic       write_possible;
+    logic       queue_accepted;
     logic       drain_start;
     logic       drain_active;
     logic       read_issue;
@@ -51,7 +53,11 @@ module hold_queue (
     assign queue_empty = (queue_count == 6'd0);
     assign port_free = ~accept & ~(ingress_busy & (ingress_beat != 3'd7));
     assign write_beat = (accept & ~ready_bypass) | (ingress_busy & ingress_to_queue);
-    assign write_last = write_beat & (ingress_beat == 3'd7);
+    assign write_last = ingress_busy & ingress_to_queue & (ingress_beat == 3'd7);
+
+    // Registered stand-in for write_beat: a queue write is due, or can start on the ready of this cycle.
+    // It keeps the fabric valid out of the drain and count logic, which sit far from the fabric pins.
+    assign write_possible = (fab_tx_ready & ~ready_bypass) | (ingress_busy & ingress_to_queue);
 
     // FABRIC READY
     // A bypass ready is one cycle per offer, two cycles after the offer left the partition.
@@ -70,7 +76,7 @@ module hold_queue (
 
     // DRAIN
     // A drain starts only when no queue write is due, so the SRAM never reads and writes in one slot.
-    assign drain_start = offer_pending & stream_mode & ~queue_empty & ~write_beat & ~soft_reset;
+    assign drain_start = offer_pending & stream_mode & ~queue_empty & ~write_possible & ~soft_reset;
     assign read_issue = drain_start | drain_active;
     assign read_last = read_issue & (read_beat == 3'd7);
 
@@ -87,13 +93,17 @@ module hold_queue (
     end
 
     // WRITE POINTER AND COUNT
+    // The count takes a queued flit one cycle after its acceptance. The port is then busy for 7 more cycles,
+    // so every decision on the count that follows an acceptance already sees it.
     always_ff @(posedge clk) begin
         if (module_reset) begin
             write_pointer <= 5'd0;
+            queue_accepted <= 1'b0;
             queue_count <= 6'd0;
         end else begin
             write_pointer <= write_pointer + {4'd0, write_last};
-            queue_count <= queue_count + {5'd0, accept & ~ready_bypass} - {5'd0, read_last};
+            queue_accepted <= accept & ~ready_bypass;
+            queue_count <= queue_count + {5'd0, queue_accepted} - {5'd0, read_last};
         end
     end
 
@@ -109,7 +119,7 @@ module hold_queue (
     end
 
     always_ff @(posedge clk) begin
-        sram_address <= write_beat ? {write_pointer, ingress_beat} : {read_pointer, read_beat};
+        sram_address <= read_issue ? {read_pointer, read_beat} : {write_pointer, ingress_beat};
     end
 
     sram_256x256 u_sram (
@@ -129,8 +139,10 @@ module hold_queue (
         end
     end
 
-    assert property (@(posedge clk) disable iff (module_reset) !(write_beat && read_issue));
-    assert property (@(posedge clk) disable iff (module_reset) !(drain_start && drain_active));
-    assert property (@(posedge clk) disable iff (module_reset) !(accept && !ready_bypass && queue_count[5]));
+    // The module reset is known only from the second clock edge after power-up, so an unknown reset disables the checks.
+    assert property (@(posedge clk) disable iff (module_reset !== 1'b0) !(write_beat && read_issue));
+    assert property (@(posedge clk) disable iff (module_reset !== 1'b0) !(drain_start && drain_active));
+    assert property (@(posedge clk) disable iff (module_reset !== 1'b0) !(accept && !ready_bypass && queue_count[5]));
+    assert property (@(posedge clk) disable iff (module_reset !== 1'b0) !(accept && !ready_bypass && queue_accepted));
 
 endmodule

@@ -11,8 +11,9 @@ module link_power_mgr (
     input  logic        link_idle,
     input  logic        link_parked,
     input  logic        queue_empty,
-    input  logic        ingress_quiet,       // no flit accepted, in T0 or in T1
-    input  logic        offer_pending,       // offer registered, its ready pulse not yet decided
+    input  logic        ingress_quiet,       // no flit in progress at the port, in T0 or in T1
+    input  logic        offer_pending,       // offer registered or its bypass ready pulse out
+    input  logic        fabric_ready,        // fab_tx_ready high: a flit can be accepted in this cycle
     input  logic        sleep_request,       // partner messages
     input  logic        sleep_ack,
     input  logic        sleep_nak,
@@ -47,7 +48,8 @@ module link_power_mgr (
     logic [1:0]  state_next;
     logic        link_idle_status;
     logic        module_idle;
-    logic [15:0] idle_count;
+    logic        idle_clear;
+    logic [15:0] idle_remaining;
     logic        threshold_reached;
     logic        wake_pending;
     logic        wake_pending_next;
@@ -79,22 +81,27 @@ module link_power_mgr (
     end
 
     // IDLE TIMER
-    // An offer that the fabric leaves unused does not end the idle run, but no sleep decision is taken in the
-    // cycle after an offer, because its bypass ready pulse is decided there while the state still reads awake.
+    // Every input here is registered. A flit accepted in this cycle shows in T0 only in the next one, so no sleep
+    // decision is taken while fab_tx_ready is high, nor in the cycle after an offer, where the bypass ready pulse is
+    // decided from the awake state. An offer that the fabric leaves unused does not end the idle run.
     assign module_idle = link_idle_status & queue_empty & ingress_quiet & ~message_pending;
-    assign decide = auto_sleep & module_idle & ~offer_pending;
-    assign threshold_reached = (idle_count >= idle_threshold);
+    assign decide = auto_sleep & module_idle & ~offer_pending & ~fabric_ready;
+    assign idle_clear = module_reset | (state != AWAKE) | ~auto_sleep | ~module_idle;
 
+    // The timer counts down from the threshold taken at the start of the idle run, so the request decision
+    // needs only a zero test and the threshold copy feeds nothing but the load.
     always_ff @(posedge clk) begin
-        if (module_reset | (state != AWAKE) | ~auto_sleep | ~module_idle) begin
-            idle_count <= 16'd0;
-        end else if (idle_count != 16'hFFFF) begin
-            idle_count <= idle_count + 16'd1;
+        if (idle_clear) begin
+            idle_remaining <= idle_threshold;
+        end else if (~threshold_reached) begin
+            idle_remaining <= idle_remaining - 16'd1;
         end
     end
 
+    assign threshold_reached = (idle_remaining == 16'd0);
+
     // HANDSHAKES
-    // A partner request that meets an offer is answered one cycle later.
+    // A partner request that meets an offer or its bypass ready pulse waits until the slot's flit, if any, is in T0.
     assign partner_request = sleep_request | request_deferred;
     assign wake_signal = (state == WAKING) & (wake_step == 2'd1);
 

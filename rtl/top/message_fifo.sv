@@ -39,7 +39,8 @@ module message_fifo #(
     assign empty = (count == 3'd0);
     assign full = count[2];
 
-    assert property (@(posedge clk) disable iff (reset) !(push && full && !pop));
-    assert property (@(posedge clk) disable iff (reset) !(pop && empty));
+    // The module reset is known only from the second clock edge after power-up, so an unknown reset disables the checks.
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && full && !pop));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pop && empty));
 
 endmodule

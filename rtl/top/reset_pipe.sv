@@ -2,8 +2,7 @@
 module reset_pipe (
     input  logic       clk,
     input  logic       core_rst_n,
-    input  logic [3:0] soft_reset,         // SOFT_RESET register bits
-    input  logic [3:0] boundary_ready,     // both fabric ports of module m at a flit boundary
+    input  logic [3:0] soft_apply,         // slice m asks for its soft reset: bit set and at a flit boundary
     input  logic [3:0] gate_enable,        // root gate of module m passes the next edge
     output logic       chip_reset,
     output logic       chip_reset_settled, // chip reset asserted for 8 cycles in a row
@@ -14,11 +13,11 @@ module reset_pipe (
     localparam logic [3:0] HOLD_EDGES = 4'd8;
 
     logic [7:0] chip_reset_history;
-    logic [3:0] apply_soft;
     logic [3:0] hold_count [4];
     logic [3:0] hold_count_next [4];
 
     // CHIP RESET
+    // core_rst_n drives this flop and the AHB state machine only, and everything else takes the registered copy.
     always_ff @(posedge clk) begin
         chip_reset <= ~core_rst_n;
         chip_reset_history <= {chip_reset_history[6:0], chip_reset};
@@ -27,15 +26,8 @@ module reset_pipe (
     assign chip_reset_settled = &chip_reset_history;
 
     // MODULE RESET
-    // A soft reset is applied once both fabric ports stand at a flit boundary and stays until its bit clears.
-    always_comb begin
-        for (int m = 0; m < 4; m++) begin
-            apply_soft[m] = ~chip_reset & soft_reset[m] & (module_reset[m] | boundary_ready[m]);
-        end
-    end
-
     always_ff @(posedge clk) begin
-        module_reset <= {4{~core_rst_n}} | apply_soft;
+        module_reset <= {4{chip_reset}} | soft_apply;
     end
 
     // PARTITION RESET HOLD

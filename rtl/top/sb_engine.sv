@@ -155,6 +155,7 @@ module sb_engine (
         end
     end
 
-    assert property (@(posedge clk) disable iff (module_reset) !(partition_valid && outbound_full));
+    // The module reset is known only from the second clock edge after power-up, so an unknown reset disables the checks.
+    assert property (@(posedge clk) disable iff (module_reset !== 1'b0) !(partition_valid && outbound_full));
 
 endmodule

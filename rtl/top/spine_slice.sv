@@ -56,9 +56,14 @@ module spine_slice (
     output logic         link_parked_status,
     output logic [5:0]   queue_count,
     output logic         sb_dropped,
-    output logic         boundary_ready
+    output logic         soft_apply
 );
 
+    logic         soft_reset_local;
+    logic         boundary_ready;
+    logic         auto_sleep_local;
+    logic [15:0]  idle_threshold_local;
+    logic         software_wake_local;
     logic         accept;
     logic         ingress_busy;
     logic [2:0]   ingress_beat;
@@ -67,6 +72,7 @@ module spine_slice (
     logic         t0_valid;
     logic         ready_bypass;
     logic         offer_pending;
+    logic         slot_pending;
     logic [255:0] queue_read_data;
     logic         queue_read_valid;
     logic         awake;
@@ -81,6 +87,22 @@ module spine_slice (
     logic         wake_request;
     logic         partition_message;
     logic         message_pending;
+
+    // CONTROL REGISTER COPIES
+    // The top register file sits far from most slices, so each slice works from its own copy, one cycle behind.
+    always_ff @(posedge clk_core) begin
+        if (chip_reset) begin
+            soft_reset_local <= 1'b0;
+            auto_sleep_local <= 1'b0;
+            idle_threshold_local <= 16'h0100;
+            software_wake_local <= 1'b0;
+        end else begin
+            soft_reset_local <= soft_reset;
+            auto_sleep_local <= auto_sleep;
+            idle_threshold_local <= idle_threshold;
+            software_wake_local <= software_wake;
+        end
+    end
 
     // TX PATH
     fabric_ingress u_ingress (
@@ -106,7 +128,7 @@ module spine_slice (
     hold_queue u_hold_queue (
         .clk              (clk_core),
         .module_reset     (module_reset),
-        .soft_reset       (soft_reset),
+        .soft_reset       (soft_reset_local),
         .flit_in_offer    (flit_in_offer),
         .awake            (awake),
         .link_up          (link_up_status),
@@ -123,14 +145,18 @@ module spine_slice (
         .queue_count      (queue_count)
     );
 
-    assign ingress_quiet = ~accept & ~ingress_busy & ~t0_valid & ~flit_in_valid;
+    assign ingress_quiet = ~ingress_busy & ~t0_valid & ~flit_in_valid;
+    assign slot_pending = offer_pending | ready_bypass;
     assign boundary_ready = rx_blocked & ~fab_tx_ready & ~ingress_busy & ~t0_valid;
+
+    // A soft reset is applied once both fabric ports stand at a flit boundary and stays until its bit clears.
+    assign soft_apply = ~chip_reset & soft_reset_local & (module_reset | boundary_ready);
 
     // RX FEEDTHROUGH
     fabric_egress u_egress (
         .clk            (clk_core),
         .chip_reset     (chip_reset),
-        .block_request  (soft_reset | partition_reset),
+        .block_request  (soft_reset_local | partition_reset),
         .flit_out_valid (flit_out_valid),
         .fab_rx_ready   (fab_rx_ready),
         .fab_rx_valid   (fab_rx_valid),
@@ -168,15 +194,16 @@ module spine_slice (
         .test_enable        (test_enable),
         .module_reset       (module_reset),
         .partition_reset    (partition_reset),
-        .auto_sleep         (auto_sleep),
-        .idle_threshold     (idle_threshold),
-        .software_wake      (software_wake),
+        .auto_sleep         (auto_sleep_local),
+        .idle_threshold     (idle_threshold_local),
+        .software_wake      (software_wake_local),
         .link_up            (link_up),
         .link_idle          (link_idle),
         .link_parked        (link_parked),
         .queue_empty        (queue_count == 6'd0),
         .ingress_quiet      (ingress_quiet),
-        .offer_pending      (offer_pending),
+        .offer_pending      (slot_pending),
+        .fabric_ready       (fab_tx_ready),
         .sleep_request      (sleep_request),
         .sleep_ack          (sleep_ack),
         .sleep_nak          (sleep_nak),

@@ -29,10 +29,13 @@ module top_regs (
     localparam logic [31:0] DESIGN_ID = 32'hD2D0_0001;
 
     logic [15:0] sb_dropped_count;
+    logic [3:0]  dropped_seen;
     logic [2:0]  dropped_now;
-    logic [16:0] dropped_sum;
+    logic        dropped_near_full;
+    logic [3:0]  dropped_low_sum;
     logic [31:0] power_status;
     logic [31:0] queue_status;
+    logic [31:0] read_mux;
 
     // CONTROL REGISTERS
     always_ff @(posedge clk) begin
@@ -56,15 +59,30 @@ module top_regs (
     end
 
     // SIDEBAND DROP COUNTER
+    // The drop flags come from the far ends of the spine, so they are registered here before the adder.
     // A clearing write wins over an increment in the same cycle.
-    assign dropped_now = {2'd0, sb_dropped[0]} + {2'd0, sb_dropped[1]} + {2'd0, sb_dropped[2]} + {2'd0, sb_dropped[3]};
-    assign dropped_sum = {1'b0, sb_dropped_count} + {14'd0, dropped_now};
+    always_ff @(posedge clk) begin
+        if (chip_reset) begin
+            dropped_seen <= 4'd0;
+        end else begin
+            dropped_seen <= sb_dropped;
+        end
+    end
+
+    assign dropped_now = {2'd0, dropped_seen[0]} + {2'd0, dropped_seen[1]} + {2'd0, dropped_seen[2]} + {2'd0, dropped_seen[3]};
+
+    // At most 4 are added in a cycle, so the count can only saturate from 0xFFF8 upwards. The saturation is
+    // then decided on the low 3 bits, and the carry of the full adder stays off the critical path.
+    assign dropped_near_full = &sb_dropped_count[15:3];
+    assign dropped_low_sum = {1'b0, sb_dropped_count[2:0]} + {1'b0, dropped_now};
 
     always_ff @(posedge clk) begin
         if (chip_reset | (write & (index == INDEX_SB_DROPPED))) begin
             sb_dropped_count <= 16'd0;
+        end else if (dropped_near_full) begin
+            sb_dropped_count <= dropped_low_sum[3] ? 16'hFFFF : {13'h1FFF, dropped_low_sum[2:0]};
         end else begin
-            sb_dropped_count <= dropped_sum[16] ? 16'hFFFF : dropped_sum[15:0];
+            sb_dropped_count <= sb_dropped_count + {13'd0, dropped_now};
         end
     end
 
@@ -78,15 +96,20 @@ module top_regs (
 
     always_comb begin
         case (index)
-            INDEX_ID: rdata = DESIGN_ID;
-            INDEX_SOFT_RESET: rdata = {28'd0, soft_reset};
-            INDEX_PM_CTRL: rdata = {28'd0, auto_sleep};
-            INDEX_IDLE_THRESHOLD: rdata = {16'd0, idle_threshold};
-            INDEX_PM_STATUS: rdata = power_status;
-            INDEX_QUEUE_STATUS: rdata = queue_status;
-            INDEX_SB_DROPPED: rdata = {16'd0, sb_dropped_count};
-            default: rdata = 32'd0;
+            INDEX_ID: read_mux = DESIGN_ID;
+            INDEX_SOFT_RESET: read_mux = {28'd0, soft_reset};
+            INDEX_PM_CTRL: read_mux = {28'd0, auto_sleep};
+            INDEX_IDLE_THRESHOLD: read_mux = {16'd0, idle_threshold};
+            INDEX_PM_STATUS: read_mux = power_status;
+            INDEX_QUEUE_STATUS: read_mux = queue_status;
+            INDEX_SB_DROPPED: read_mux = {16'd0, sb_dropped_count};
+            default: read_mux = 32'd0;
         endcase
+    end
+
+    // The read data is registered, so rdata shows the register selected by the index of the cycle before.
+    always_ff @(posedge clk) begin
+        rdata <= read_mux;
     end
 
 endmodule
