@@ -1,0 +1,1973 @@
+`timescale 1ns/1ps
+
+module d2d_tb;
+
+  import d2d_ref_model::*;
+
+  // Cycles from a flit's beat 3 at the rx_lane pins to its CRC0 check with
+  // no lane skew. The specification leaves this open, so the value is the
+  // one nak_phase derives on the RTL. nak_phase's own slot check does not
+  // depend on it.
+  localparam int RX_CHECK_CYCLES = 4;
+  localparam int WATCHDOG_CYCLES = 150000;
+  localparam int AHB_TIMEOUT = 200;
+  localparam int DESKEW_DEPTH = 4;
+  localparam int MAX_SKEW = 4 * DESKEW_DEPTH - 1;
+
+  // CLOCK AND RESET
+  real period_ns;
+  logic clk;
+  logic core_rst_n;
+  longint cycle;
+  string test_name;
+
+  initial begin
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial cycle = 0;
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // DUT PINS
+  logic [271:0] phy_tx_lane [4];
+  logic [271:0] phy_rx_lane [4];
+  logic [63:0]  phy_sb_tx_data [4];
+  logic         phy_sb_tx_valid [4];
+  logic [63:0]  phy_sb_rx_data [4];
+  logic         phy_sb_rx_valid [4];
+  logic         phy_park [4];
+  logic [255:0] fab_tx_data [4];
+  logic         fab_tx_valid [4];
+  logic         fab_tx_ready [4];
+  logic [255:0] fab_rx_data [4];
+  logic         fab_rx_valid [4];
+  logic         fab_rx_ready [4];
+
+  logic        ahb_hsel;
+  logic [31:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hready;
+  logic        ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hresp;
+  logic [7:0]  scan_out;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  d2d_adapter dut (
+    .clk_core        (clk),
+    .core_rst_n      (core_rst_n),
+    .test_mode       (1'b0),
+    .scan_en         (1'b0),
+    .scan_in         (8'h00),
+    .scan_out        (scan_out),
+    .phy0_tx_lane    (phy_tx_lane[0]),
+    .phy0_rx_lane    (phy_rx_lane[0]),
+    .phy0_sb_tx_data (phy_sb_tx_data[0]),
+    .phy0_sb_tx_valid(phy_sb_tx_valid[0]),
+    .phy0_sb_rx_data (phy_sb_rx_data[0]),
+    .phy0_sb_rx_valid(phy_sb_rx_valid[0]),
+    .phy0_park       (phy_park[0]),
+    .phy1_tx_lane    (phy_tx_lane[1]),
+    .phy1_rx_lane    (phy_rx_lane[1]),
+    .phy1_sb_tx_data (phy_sb_tx_data[1]),
+    .phy1_sb_tx_valid(phy_sb_tx_valid[1]),
+    .phy1_sb_rx_data (phy_sb_rx_data[1]),
+    .phy1_sb_rx_valid(phy_sb_rx_valid[1]),
+    .phy1_park       (phy_park[1]),
+    .phy2_tx_lane    (phy_tx_lane[2]),
+    .phy2_rx_lane    (phy_rx_lane[2]),
+    .phy2_sb_tx_data (phy_sb_tx_data[2]),
+    .phy2_sb_tx_valid(phy_sb_tx_valid[2]),
+    .phy2_sb_rx_data (phy_sb_rx_data[2]),
+    .phy2_sb_rx_valid(phy_sb_rx_valid[2]),
+    .phy2_park       (phy_park[2]),
+    .phy3_tx_lane    (phy_tx_lane[3]),
+    .phy3_rx_lane    (phy_rx_lane[3]),
+    .phy3_sb_tx_data (phy_sb_tx_data[3]),
+    .phy3_sb_tx_valid(phy_sb_tx_valid[3]),
+    .phy3_sb_rx_data (phy_sb_rx_data[3]),
+    .phy3_sb_rx_valid(phy_sb_rx_valid[3]),
+    .phy3_park       (phy_park[3]),
+    .fab0_tx_data    (fab_tx_data[0]),
+    .fab0_tx_valid   (fab_tx_valid[0]),
+    .fab0_tx_ready   (fab_tx_ready[0]),
+    .fab0_rx_data    (fab_rx_data[0]),
+    .fab0_rx_valid   (fab_rx_valid[0]),
+    .fab0_rx_ready   (fab_rx_ready[0]),
+    .fab1_tx_data    (fab_tx_data[1]),
+    .fab1_tx_valid   (fab_tx_valid[1]),
+    .fab1_tx_ready   (fab_tx_ready[1]),
+    .fab1_rx_data    (fab_rx_data[1]),
+    .fab1_rx_valid   (fab_rx_valid[1]),
+    .fab1_rx_ready   (fab_rx_ready[1]),
+    .fab2_tx_data    (fab_tx_data[2]),
+    .fab2_tx_valid   (fab_tx_valid[2]),
+    .fab2_tx_ready   (fab_tx_ready[2]),
+    .fab2_rx_data    (fab_rx_data[2]),
+    .fab2_rx_valid   (fab_rx_valid[2]),
+    .fab2_rx_ready   (fab_rx_ready[2]),
+    .fab3_tx_data    (fab_tx_data[3]),
+    .fab3_tx_valid   (fab_tx_valid[3]),
+    .fab3_tx_ready   (fab_tx_ready[3]),
+    .fab3_rx_data    (fab_rx_data[3]),
+    .fab3_rx_valid   (fab_rx_valid[3]),
+    .fab3_rx_ready   (fab_rx_ready[3]),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hrdata      (ahb_hrdata),
+    .ahb_hresp       (ahb_hresp)
+  );
+
+  // REFERENCE MODEL
+  reporter log;
+  stream_model streams [4];
+  register_model registers;
+  crc_table crc;
+
+  initial begin
+    log = new();
+    registers = new();
+    crc = new();
+    for (int s = 0; s < 4; s++)
+      streams[s] = new(s, log);
+    partner.tx_stream = streams[3];
+    partner.rx_stream = streams[2];
+    partner.crc = crc;
+  end
+
+  // LANE CHANNELS AND SIDEBAND
+  // Channel s carries module s's lanes to module s^1.
+  logic [3:0]   channel_latency [4];
+  logic [407:0] channel_skew [4];
+  logic [67:0]  channel_dead [4];
+  logic [67:0]  channel_stuck [4];
+  logic [271:0] channel_flip [4];
+  logic [271:0] channel_noise [4];
+  int           noise_period [4];
+  logic         sb_inject_valid [4];
+  logic [63:0]  sb_inject_data [4];
+  logic [271:0] channel_out [4];
+  logic         sideband_valid [4];
+  logic [63:0]  sideband_data [4];
+
+  for (genvar s = 0; s < 4; s++) begin : link
+    d2d_lane_channel channel (
+      .clk    (clk),
+      .tx_lane(phy_tx_lane[s]),
+      .rx_lane(channel_out[s]),
+      .latency(channel_latency[s]),
+      .skew   (channel_skew[s]),
+      .dead   (channel_dead[s]),
+      .stuck  (channel_stuck[s]),
+      .flip   (channel_flip[s] | channel_noise[s])
+    );
+
+    d2d_sideband_link sideband (
+      .clk         (clk),
+      .tx_valid    (phy_sb_tx_valid[s]),
+      .tx_data     (phy_sb_tx_data[s]),
+      .inject_valid(sb_inject_valid[s^1]),
+      .inject_data (sb_inject_data[s^1]),
+      .rx_valid    (sideband_valid[s]),
+      .rx_data     (sideband_data[s])
+    );
+
+    // Random single-bit errors on the used lanes of the default map.
+    always @(negedge clk) begin
+      channel_noise[s] = '0;
+      if (noise_period[s] > 0 && $urandom_range(noise_period[s] - 1) == 0)
+        channel_noise[s][4 * physical_lane($urandom_range(63), MAP_NO_REPAIR) + $urandom_range(3)] = 1'b1;
+    end
+  end
+
+  // LINK PARTNER
+  // In chip_reset, module 2 trains with a bench partner that a chip reset
+  // does not touch, and module 3 hears nothing.
+  bit           partner_on;
+  logic [271:0] partner_lane;
+  logic         partner_sb_valid;
+  logic [63:0]  partner_sb_data;
+
+  d2d_link_partner partner (
+    .clk        (clk),
+    .cycle      (cycle),
+    .enable     (partner_on),
+    .rx_lane    (phy_tx_lane[2]),
+    .tx_lane    (partner_lane),
+    .sb_rx_valid(phy_sb_tx_valid[2]),
+    .sb_rx_data (phy_sb_tx_data[2]),
+    .sb_tx_valid(partner_sb_valid),
+    .sb_tx_data (partner_sb_data)
+  );
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      phy_rx_lane[m] = channel_out[m^1];
+      phy_sb_rx_valid[m] = sideband_valid[m^1];
+      phy_sb_rx_data[m] = sideband_data[m^1];
+    end
+    if (partner_on) begin
+      phy_rx_lane[2] = partner_lane;
+      phy_sb_rx_valid[2] = partner_sb_valid | sb_inject_valid[2];
+      phy_sb_rx_data[2] = partner_sb_valid ? partner_sb_data : sb_inject_data[2];
+      phy_rx_lane[3] = '0;
+      phy_sb_rx_valid[3] = 1'b0;
+      phy_sb_rx_data[3] = '0;
+    end
+  end
+
+  initial begin
+    partner_on = 0;
+    for (int s = 0; s < 4; s++) begin
+      channel_latency[s] = '0;
+      channel_skew[s] = '0;
+      channel_dead[s] = '0;
+      channel_stuck[s] = '0;
+      channel_flip[s] = '0;
+      noise_period[s] = 0;
+      sb_inject_valid[s] = 1'b0;
+      sb_inject_data[s] = '0;
+    end
+  end
+
+  // BENCH STATE
+  // Sampled on the rising edge, driven on the falling edge.
+  bit     trace_flits;
+  bit     tx_on [4];
+  int     tx_gap [4];
+  int     tx_beat [4];           // beat on fab tx, -1 idle
+  int     tx_gap_count [4];
+  flit_t  tx_flit [4];
+  longint tx_accepts [4];
+  int     rx_beat [4];           // beats of the current fab rx flit taken
+  flit_t  rx_flit [4];
+  longint rx_beats [4];
+  bit     rx_hold [4];
+  int     rx_random [4];         // percent of cycles with ready low
+  logic   rx_ready_drive [4];
+  bit     rx_stalled [4];
+  logic [255:0] rx_stalled_data [4];
+  bit     checks_on;
+  bit     tx_block_check [4];
+  bit     rx_block_check [4];
+  longint lossable_until [4];
+
+  initial begin
+    for (int m = 0; m < 4; m++) begin
+      tx_on[m] = 0;
+      tx_gap[m] = 0;
+      tx_beat[m] = -1;
+      tx_gap_count[m] = 0;
+      tx_accepts[m] = 0;
+      rx_beat[m] = 0;
+      rx_beats[m] = 0;
+      rx_hold[m] = 0;
+      rx_random[m] = 0;
+      rx_ready_drive[m] = 1'b1;
+      rx_stalled[m] = 0;
+      tx_block_check[m] = 0;
+      rx_block_check[m] = 0;
+      lossable_until[m] = -1;
+      fab_tx_valid[m] = 1'b0;
+      fab_tx_data[m] = '0;
+    end
+    checks_on = 0;
+  end
+
+  // FABRIC PORTS
+  for (genvar m = 0; m < 4; m++) begin : fabric
+    assign fab_rx_ready[m] = rx_ready_drive[m] & ~rx_hold[m];
+
+    // TX handshake and beats
+    always @(posedge clk) begin
+      if (!core_rst_n && tx_beat[m] == 0) begin
+        tx_beat[m] <= -1;
+      end else if (tx_beat[m] == 0 && core_rst_n && fab_tx_valid[m] === 1'b1 && fab_tx_ready[m] === 1'b1) begin
+        streams[m].accept(tx_flit[m], cycle);
+        tx_accepts[m] <= tx_accepts[m] + 1;
+        tx_beat[m] <= 1;
+      end else if (tx_beat[m] >= 1 && tx_beat[m] < 7) begin
+        tx_beat[m] <= tx_beat[m] + 1;
+      end else if (tx_beat[m] == 7) begin
+        tx_beat[m] <= -1;
+        tx_gap_count[m] <= tx_gap[m];
+      end else if (tx_beat[m] == -1 && tx_gap_count[m] > 0) begin
+        tx_gap_count[m] <= tx_gap_count[m] - 1;
+      end
+      if (tx_block_check[m] && fab_tx_ready[m] === 1'b1)
+        log.fail(cycle, $sformatf("fab%0d_tx_ready high while module %0d is in reset", m, m));
+    end
+
+    always @(negedge clk) begin
+      if (tx_beat[m] == -1 && tx_gap_count[m] == 0 && tx_on[m] && core_rst_n) begin
+        tx_flit[m] = streams[m].build();
+        tx_beat[m] = 0;
+      end
+      fab_tx_valid[m] = tx_beat[m] >= 0;
+      fab_tx_data[m] = tx_beat[m] >= 0 ? tx_flit[m][256*tx_beat[m] +: 256] : '0;
+    end
+
+    // RX beats, hold rule and flit assembly
+    always @(posedge clk) begin
+      if (!core_rst_n) begin
+        rx_beat[m] <= 0;
+        rx_stalled[m] <= 0;
+      end else if (checks_on) begin
+        if (fab_rx_valid[m] !== 1'b0 && fab_rx_valid[m] !== 1'b1)
+          log.fail(cycle, $sformatf("fab%0d_rx_valid unknown", m));
+        if (rx_stalled[m] && (fab_rx_valid[m] !== 1'b1 || fab_rx_data[m] !== rx_stalled_data[m]))
+          log.fail(cycle, $sformatf("fab%0d_rx beat %0d withdrawn or changed while ready was low", m, rx_beat[m]));
+        if (rx_block_check[m] && fab_rx_valid[m] === 1'b1)
+          log.fail(cycle, $sformatf("fab%0d_rx_valid high while module %0d is in reset", m, m));
+        if (phy_park[m] === 1'b1 && fab_rx_valid[m] === 1'b1)
+          log.fail(cycle, $sformatf("module %0d parked with fab%0d_rx_valid high", m, m));
+        rx_stalled[m] <= fab_rx_valid[m] === 1'b1 && fab_rx_ready[m] !== 1'b1;
+        rx_stalled_data[m] <= fab_rx_data[m];
+        if (fab_rx_valid[m] === 1'b1 && fab_rx_ready[m] === 1'b1) begin
+          rx_flit[m][256*rx_beat[m] +: 256] = fab_rx_data[m];
+          rx_beats[m] <= rx_beats[m] + 1;
+          if (rx_beat[m] == 7) begin
+            streams[m^1].deliver(rx_flit[m], cycle);
+            rx_beat[m] <= 0;
+          end else begin
+            rx_beat[m] <= rx_beat[m] + 1;
+          end
+        end
+      end
+    end
+
+    always @(negedge clk)
+      rx_ready_drive[m] = rx_random[m] == 0 || $urandom_range(99) >= rx_random[m];
+  end
+
+  // LOSS WINDOWS
+  // A reset of either end lets the pair's streams lose what was accepted
+  // before it, until a little after the partner has taken LINK_RESET.
+  longint sb_seen_cycle [4][256];
+  int     sb_seen_count [4][256];
+  longint epoch_start [4];
+  logic [7:0] last_ack [4];          // ack in the last framed flit from module m
+  bit     ack_known [4];
+  logic [7:0] last_first_seq [4];    // sequence of module m's last first send
+  int     first_sends [4];           // first sends of module m since its epoch
+  int     predicted_lost [4];        // window of module m when LINK_RESET reached it
+
+  initial
+    for (int m = 0; m < 4; m++)
+      for (int op = 0; op < 256; op++) begin
+        sb_seen_cycle[m][op] = -1;
+        sb_seen_count[m][op] = 0;
+      end
+
+  always @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      if (phy_sb_tx_valid[m] === 1'b1 && core_rst_n) begin
+        sb_seen_cycle[m][phy_sb_tx_data[m][63:56]] = cycle;
+        sb_seen_count[m][phy_sb_tx_data[m][63:56]]++;
+        if (phy_sb_tx_data[m][63:56] == SB_LINK_RESET) begin
+          if (first_sends[m^1] == 0)
+            predicted_lost[m^1] = 0;
+          else if (ack_known[m])
+            predicted_lost[m^1] = int'(8'(last_first_seq[m^1] - last_ack[m]));
+          else
+            predicted_lost[m^1] = first_sends[m^1];
+          ack_known[m] = 0;
+          ack_known[m^1] = 0;
+          first_sends[m] = 0;
+          first_sends[m^1] = 0;
+          open_loss(m, cycle + 24);
+          open_loss(m ^ 1, cycle + 24);
+          epoch_start[m] = cycle;
+          epoch_start[m^1] = cycle;
+        end
+      end
+      if (cycle <= lossable_until[m])
+        streams[m].reset_event();
+    end
+  end
+
+  function automatic void open_loss(int s, longint limit);
+    streams[s].reset_event();
+    if (limit > lossable_until[s])
+      lossable_until[s] = limit;
+  endfunction
+
+  // TX PIN MONITORS
+  // Each half of a flit carries its own CRC in the same place, so a window
+  // four beats off passes both checks. The monitor therefore takes its slot
+  // phase only from a DATA flit that carries this stream's payload, and then
+  // follows the header of each DATA flit: first sends count up from 0 after
+  // a link reset, and a replay repeats the sequence number of its first send.
+  logic [19:0] monitor_map [4];
+  bit     monitor_framed [4];
+  int     monitor_phase [4];         // cycle % 8 of beat 7
+  int     next_seq [4];
+  int     seq_of [4][int];
+  longint sent_cycle [4][int];
+  bit     last_was_replay [4];
+  longint nak_beat3 [4][$];
+  longint replay_start [4][$];
+  int     data_sends [4];
+  bit     measure_latency [4];
+  bit     monitor_resync [4];        // take the next first send's sequence as is
+  int     latency_max;
+  int     latency_count;
+
+  initial begin
+    latency_max = -1;
+    trace_flits = $test$plusargs("trace");
+    latency_count = 0;
+    for (int m = 0; m < 4; m++) begin
+      monitor_map[m] = MAP_NO_REPAIR;
+      monitor_framed[m] = 0;
+      epoch_start[m] = 0;
+      next_seq[m] = 0;
+      ack_known[m] = 0;
+      first_sends[m] = 0;
+      predicted_lost[m] = -1;
+      measure_latency[m] = 0;
+      monitor_resync[m] = 0;
+    end
+  end
+
+  for (genvar m = 0; m < 4; m++) begin : monitor
+    beat_t history [8];
+    int lane_of [64];
+
+    always @(posedge clk) begin
+      beat_t beat;
+      flit_t flit;
+      int serial;
+      int seq;
+      longint first_beat;
+      for (int j = 0; j < 64; j++)
+        lane_of[j] = physical_lane(j, monitor_map[m]);
+      for (int b = 0; b < 256; b++)
+        beat[b] = phy_tx_lane[m][4 * lane_of[b / 4] + b % 4];
+      for (int k = 0; k < 7; k++)
+        history[k] = history[k+1];
+      history[7] = beat;
+      if (!core_rst_n)
+        monitor_framed[m] = 0;
+      if (core_rst_n && (!monitor_framed[m] || int'(cycle % 8) == monitor_phase[m])) begin
+        for (int k = 0; k < 8; k++)
+          flit[256*k +: 256] = history[k];
+        if (!$isunknown(flit) && crc.check_half(flit, 0) && crc.check_half(flit, 1)
+            && (monitor_framed[m] || (flit[8*2 +: 2] == TYPE_DATA && payload_marked(flit) && payload_stream(flit) == m))) begin
+          monitor_framed[m] = 1;
+          monitor_phase[m] = int'(cycle % 8);
+          if (trace_flits)
+            $display("TRACE cycle %0d module %0d flit: seq %0d ack %0d flags %h byte3 %h bytes 4-7 %h", cycle - 7, m,
+                     flit[7:0], flit[15:8], flit[23:16], flit[31:24], flit[63:32]);
+          first_beat = cycle - 7;
+          if (flit[8*2 + 4]) begin
+            last_ack[m] = flit[15:8];
+            ack_known[m] = 1;
+          end
+          if (flit[8*2 + 5])
+            nak_beat3[m].push_back(cycle - 4);
+          if (flit[8*2 +: 2] == TYPE_DATA && cycle > epoch_start[m] + 24) begin
+            serial = payload_serial(flit);
+            seq = flit[7:0];
+            if (flit[8*3 +: 8] != 0)
+              log.fail(cycle, $sformatf("module %0d sent DATA flit %0d with byte 3 = %h", m, serial, flit[8*3 +: 8]));
+            if (!payload_marked(flit) || payload_stream(flit) != m) begin
+              if (trace_flits)
+                for (int k = 0; k < 8; k++)
+                  $display("TRACE   beat %0d %h", k, flit[256*k +: 256]);
+              log.fail(cycle, $sformatf("module %0d sent a DATA flit that its fabric never sent (bytes 4-7 %h)", m, flit[8*4 +: 32]));
+            end else if (seq_of[m].exists(serial)) begin
+              if (sent_cycle[m][serial] < epoch_start[m])
+                log.fail(cycle, $sformatf("module %0d resent flit %0d after a link reset dropped its window", m, serial));
+              else if (seq_of[m][serial] != seq)
+                log.fail(cycle, $sformatf("module %0d replayed flit %0d with sequence %0d, first sent as %0d", m, serial, seq, seq_of[m][serial]));
+              if (!last_was_replay[m])
+                replay_start[m].push_back(first_beat);
+              last_was_replay[m] = 1;
+            end else begin
+              if (monitor_resync[m])
+                next_seq[m] = seq;
+              monitor_resync[m] = 0;
+              if (seq != next_seq[m])
+                log.fail(cycle, $sformatf("module %0d sent flit %0d with sequence %0d, expected %0d", m, serial, seq, next_seq[m]));
+              next_seq[m] = (seq + 1) % 256;
+              last_first_seq[m] = 8'(seq);
+              first_sends[m]++;
+              seq_of[m][serial] = seq;
+              sent_cycle[m][serial] = cycle;
+              data_sends[m]++;
+              last_was_replay[m] = 0;
+              if (measure_latency[m] && streams[m].accept_cycle.exists(serial)) begin
+                latency_count++;
+                if (int'(first_beat - streams[m].accept_cycle[serial]) > latency_max)
+                  latency_max = int'(first_beat - streams[m].accept_cycle[serial]);
+              end
+            end
+          end else if (flit[8*2 +: 2] == TYPE_DATA) begin
+            next_seq[m] = 0;
+            last_was_replay[m] = 0;
+          end else begin
+            last_was_replay[m] = 0;
+          end
+        end else begin
+          if (trace_flits && !$isunknown(flit) && flit[8*2 +: 2] == TYPE_DATA && payload_marked(flit) && payload_stream(flit) == m)
+            $display("TRACE cycle %0d module %0d DATA flit %0d seq %0d with CRC0 %0d CRC1 %0d", cycle - 7, m,
+                     payload_serial(flit), flit[7:0], crc.check_half(flit, 0), crc.check_half(flit, 1));
+          monitor_framed[m] = 0;
+        end
+      end
+    end
+  end
+
+  // Sequence numbers restart at 0 once the pair has exchanged LINK_RESET.
+  always @(posedge clk)
+    for (int m = 0; m < 4; m++)
+      if (cycle == epoch_start[m] + 1)
+        next_seq[m] = 0;
+
+  // WATCHDOG
+  always @(posedge clk)
+    if (cycle == WATCHDOG_CYCLES) begin
+      log.fail(cycle, "watchdog: the run did not end");
+      finish_run();
+    end
+
+  // AHB-LITE MASTER
+  typedef struct {
+    bit          write;
+    logic [31:0] address;
+    logic [31:0] wdata;
+    logic [2:0]  size;
+    logic [31:0] rdata;
+    bit          error;
+    longint      done;
+  } ahb_op_t;
+
+  ahb_op_t ahb_ops [16];
+  int      ahb_count;
+
+  initial begin
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'b010;
+    ahb_hwdata = '0;
+  end
+
+  task automatic ahb_address(int index);
+    if (index < ahb_count) begin
+      ahb_hsel = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_haddr = ahb_ops[index].address;
+      ahb_hwrite = ahb_ops[index].write;
+      ahb_hsize = ahb_ops[index].size;
+    end else begin
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+    end
+  endtask
+
+  // Runs ahb_ops[0..ahb_count-1] back to back; call it on a falling edge.
+  task automatic ahb_run();
+    int address_index;
+    int data_index;
+    int waits;
+    bit error_first;
+    address_index = 0;
+    data_index = -1;
+    waits = 0;
+    error_first = 0;
+    ahb_address(0);
+    forever begin
+      @(posedge clk);
+      if (ahb_hreadyout === 1'b1) begin
+        if (data_index >= 0) begin
+          if (waits == 0)
+            log.fail(cycle, $sformatf("AHB transfer to %h completed without a wait state", ahb_ops[data_index].address));
+          ahb_ops[data_index].rdata = ahb_hrdata;
+          ahb_ops[data_index].error = ahb_hresp === 1'b1;
+          ahb_ops[data_index].done = cycle;
+          if (ahb_hresp === 1'b1 && !error_first)
+            log.fail(cycle, $sformatf("AHB ERROR at %h without its first cycle", ahb_ops[data_index].address));
+          if (ahb_hresp !== 1'b1 && error_first)
+            log.fail(cycle, $sformatf("AHB ERROR at %h ended with OKAY", ahb_ops[data_index].address));
+        end
+        error_first = 0;
+        waits = 0;
+        data_index = address_index < ahb_count ? address_index : -1;
+        if (address_index < ahb_count)
+          address_index++;
+        @(negedge clk);
+        ahb_address(address_index);
+        if (data_index < 0)
+          break;
+        ahb_hwdata = ahb_ops[data_index].wdata;
+      end else begin
+        if (error_first)
+          log.fail(cycle, "AHB ERROR response longer than two cycles");
+        error_first = ahb_hresp === 1'b1 && data_index >= 0;
+        waits++;
+        if (waits > AHB_TIMEOUT) begin
+          log.fail(cycle, $sformatf("AHB transfer to %h never completed", ahb_ops[data_index < 0 ? 0 : data_index].address));
+          @(negedge clk);
+          ahb_address(ahb_count);
+          break;
+        end
+        @(negedge clk);
+      end
+    end
+  endtask
+
+  task automatic ahb_queue(bit write, logic [31:0] address, logic [31:0] wdata, logic [2:0] size = 3'b010);
+    ahb_ops[ahb_count].write = write;
+    ahb_ops[ahb_count].address = address;
+    ahb_ops[ahb_count].wdata = wdata;
+    ahb_ops[ahb_count].size = size;
+    ahb_ops[ahb_count].error = 0;
+    ahb_count++;
+  endtask
+
+  // Checks every finished transfer against the register model.
+  task automatic ahb_check(string what);
+    logic [31:0] value;
+    logic [31:0] mask;
+    bit error_expected;
+    for (int i = 0; i < ahb_count; i++) begin
+      error_expected = registers.access_error(ahb_ops[i].address, ahb_ops[i].size);
+      if (ahb_ops[i].error != error_expected)
+        log.fail(ahb_ops[i].done, $sformatf("%s: %s %h size %0d answered %s, expected %s", what,
+                 ahb_ops[i].write ? "write" : "read", ahb_ops[i].address, ahb_ops[i].size,
+                 ahb_ops[i].error ? "ERROR" : "OKAY", error_expected ? "ERROR" : "OKAY"));
+      if (!ahb_ops[i].write && !ahb_ops[i].error) begin
+        registers.predict(ahb_ops[i].address, value, mask);
+        if ((ahb_ops[i].rdata & mask) !== (value & mask))
+          log.fail(ahb_ops[i].done, $sformatf("%s: read %h gave %h, expected %h under mask %h", what,
+                   ahb_ops[i].address, ahb_ops[i].rdata, value, mask));
+      end
+      if (ahb_ops[i].write)
+        registers.write(ahb_ops[i].address, ahb_ops[i].wdata, ahb_ops[i].size);
+    end
+  endtask
+
+  task automatic reg_read(logic [31:0] address, output logic [31:0] data);
+    ahb_count = 0;
+    ahb_queue(0, address, 0);
+    ahb_run();
+    data = ahb_ops[0].rdata;
+    ahb_check("read");
+  endtask
+
+  task automatic reg_write(logic [31:0] address, logic [31:0] data);
+    ahb_count = 0;
+    ahb_queue(1, address, data);
+    ahb_run();
+    ahb_check("write");
+  endtask
+
+  task automatic reg_check(logic [31:0] address, string what);
+    ahb_count = 0;
+    ahb_queue(0, address, 0);
+    ahb_run();
+    ahb_check(what);
+  endtask
+
+  task automatic expect_field(logic [31:0] address, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (value & mask))
+      log.fail(cycle, $sformatf("%s: register %h = %h, expected %h under mask %h", what, address, data, value, mask));
+  endtask
+
+  function automatic logic [31:0] module_reg(int m, int index);
+    return module_address(m, index);
+  endfunction
+
+  // COMMON STEPS
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic chip_reset(int low_cycles);
+    for (int s = 0; s < 4; s++)
+      open_loss(s, cycle + low_cycles + 24);
+    core_rst_n = 1'b0;
+    for (int m = 0; m < 4; m++) begin
+      tx_block_check[m] = 0;
+      rx_block_check[m] = 0;
+    end
+    wait_cycles(low_cycles);
+    registers.chip_reset();
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic traffic(bit [3:0] mask, bit on);
+    for (int m = 0; m < 4; m++)
+      if (mask[m])
+        tx_on[m] = on;
+  endtask
+
+  // Waits until PM_STATUS shows link_up for every module in the mask.
+  task automatic wait_link(bit [3:0] mask, int timeout, string what, output bit up);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    up = 0;
+    while (cycle - start < timeout) begin
+      reg_read(REG_PM_STATUS, status);
+      up = 1;
+      for (int m = 0; m < 4; m++)
+        if (mask[m] && !status[8*m + 3])
+          up = 0;
+      if (up)
+        return;
+      wait_cycles(24);
+    end
+    log.fail(cycle, $sformatf("%s: link not up within %0d cycles (PM_STATUS %h)", what, timeout, status));
+  endtask
+
+  task automatic expect_link(bit [3:0] mask, int timeout, string what);
+    bit up;
+    wait_link(mask, timeout, what, up);
+  endtask
+
+  task automatic wait_queues_empty(int timeout, string what);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    while (cycle - start < timeout) begin
+      reg_read(REG_QUEUE_STATUS, status);
+      if ((status & 32'h3F3F_3F3F) == 0)
+        return;
+      wait_cycles(16);
+    end
+    log.fail(cycle, $sformatf("%s: holding queues not drained within %0d cycles (QUEUE_STATUS %h)", what, timeout, status));
+  endtask
+
+  // Waits until the streams in the mask have delivered every required flit.
+  task automatic wait_delivered(bit [3:0] mask, int timeout, string what);
+    longint start;
+    bit done;
+    start = cycle;
+    while (cycle - start < timeout) begin
+      done = 1;
+      for (int s = 0; s < 4; s++)
+        if (mask[s] && (streams[s].required() > 0 || rx_beat[s^1] != 0 || tx_beat[s] > 0))
+          done = 0;
+      if (done)
+        return;
+      wait_cycles(8);
+    end
+    for (int s = 0; s < 4; s++)
+      if (mask[s] && streams[s].required() > 0)
+        log.fail(cycle, $sformatf("%s: %s has %0d flits outstanding after %0d cycles", what, streams[s].name,
+                                  streams[s].required(), timeout));
+  endtask
+
+  task automatic flip_bits(int s, int count, int spacing);
+    for (int i = 0; i < count; i++) begin
+      channel_flip[s][4 * physical_lane($urandom_range(63), monitor_map[s]) + $urandom_range(3)] = 1'b1;
+      @(negedge clk);
+      channel_flip[s] = '0;
+      wait_cycles(spacing - 1);
+    end
+  endtask
+
+  task automatic counter(int m, int index, output int value);
+    logic [31:0] data;
+    reg_read(module_reg(m, index), data);
+    value = data[15:0];
+  endtask
+
+  // Beats taken at each fab rx over a window, as bits per cycle.
+  task automatic measure_throughput(int window, output int lowest);
+    longint start [4];
+    int bits;
+    for (int m = 0; m < 4; m++)
+      start[m] = rx_beats[m];
+    wait_cycles(window);
+    lowest = 1 << 30;
+    for (int m = 0; m < 4; m++) begin
+      bits = int'((rx_beats[m] - start[m]) * 256 / window);
+      $display("INFO stream %0d->%0d: %0d bits per cycle over %0d cycles", m ^ 1, m, bits, window);
+      if (bits < lowest)
+        lowest = bits;
+    end
+  endtask
+
+  // N0 of the first slot that can take a NAK whose flit had beat 3 at
+  // module m's rx pins in cycle arrival: the slot decision in X-1 must come
+  // after the CRC0 check, so X is at least the check cycle plus 2.
+  function automatic longint decode_cycle(int m, longint arrival);
+    longint check;
+    longint offer;
+    check = arrival + RX_CHECK_CYCLES;
+    offer = check + 2;
+    while (int'((offer + 8 + 7) % 8) != monitor_phase[m])
+      offer++;
+    return offer + 3;
+  endfunction
+
+  // One NAK from module m^1 and the replay it causes on module m.
+  task automatic replay_after_error(int m, int latency, output int delta, output int figure, output bit seen);
+    longint nak_cycle;
+    longint start;
+    int nak_count;
+    int replay_count;
+    seen = 0;
+    nak_count = nak_beat3[m^1].size();
+    replay_count = replay_start[m].size();
+    flip_bits(m, 1, 1);
+    start = cycle;
+    while (cycle - start < 400 && replay_start[m].size() == replay_count)
+      wait_cycles(1);
+    if (nak_beat3[m^1].size() == nak_count || replay_start[m].size() == replay_count) begin
+      log.fail(cycle, $sformatf("no NAK from module %0d or no replay on module %0d after a bit error", m ^ 1, m));
+      return;
+    end
+    nak_cycle = nak_beat3[m^1][nak_count] + latency;
+    delta = int'(replay_start[m][replay_count] - nak_cycle);
+    figure = int'(replay_start[m][replay_count] - decode_cycle(m, nak_cycle));
+    seen = 1;
+  endtask
+
+  // Flips one bit of beat b of a flit leaving module s, once the monitor
+  // knows the slot phase.
+  task automatic flip_beat(int s, int beat);
+    longint start;
+    start = cycle;
+    while (!(monitor_framed[s] && int'((cycle + 7 - beat) % 8) == monitor_phase[s]) && cycle - start < 200)
+      wait_cycles(1);
+    if (!monitor_framed[s])
+      log.fail(cycle, $sformatf("no slot phase known on module %0d, bit error not placed", s));
+    flip_bits(s, 1, 1);
+  endtask
+
+  task automatic set_skew(int s, int lane, int bits);
+    channel_skew[s][6*lane +: 6] = 6'(bits);
+  endtask
+
+  task automatic set_dead(int s, int lane, bit dead, bit level);
+    channel_dead[s][lane] = dead;
+    channel_stuck[s][lane] = level;
+  endtask
+
+  task automatic sideband_inject(int m, logic [63:0] message);
+    sb_inject_data[m] = message;
+    sb_inject_valid[m] = 1'b1;
+    @(negedge clk);
+    sb_inject_valid[m] = 1'b0;
+  endtask
+
+  task automatic wait_parked(int m, bit level, int timeout, string what);
+    longint start;
+    start = cycle;
+    while (cycle - start < timeout) begin
+      if (phy_park[m] === level)
+        return;
+      wait_cycles(1);
+    end
+    log.fail(cycle, $sformatf("%s: phy%0d_park not %0d within %0d cycles", what, m, level, timeout));
+  endtask
+
+  task automatic wait_sideband(int m, logic [7:0] opcode, longint since, int timeout, output longint seen);
+    longint start;
+    start = cycle;
+    seen = -1;
+    while (cycle - start < timeout) begin
+      if (sb_seen_cycle[m][opcode] >= since) begin
+        seen = sb_seen_cycle[m][opcode];
+        return;
+      end
+      wait_cycles(1);
+    end
+  endtask
+
+  // Offers count more flits on fab<m>_tx and waits until they are accepted.
+  task automatic send_flits(int m, int count, int timeout, string what);
+    longint target;
+    longint start;
+    target = tx_accepts[m] + count;
+    start = cycle;
+    tx_on[m] = 1;
+    while (tx_accepts[m] + (tx_beat[m] == 0 ? 1 : 0) < target && cycle - start < timeout)
+      wait_cycles(1);
+    tx_on[m] = 0;
+    while (tx_accepts[m] < target && cycle - start < timeout)
+      wait_cycles(1);
+    if (tx_accepts[m] < target)
+      log.fail(cycle, $sformatf("%s: fab%0d_tx took %0d of %0d flits in %0d cycles", what, m,
+                                count - int'(target - tx_accepts[m]), count, timeout));
+  endtask
+
+  // END OF RUN
+  task automatic finish_run();
+    for (int s = 0; s < 4; s++) begin
+      streams[s].final_check(cycle);
+      $display("INFO %s: %0d accepted, %0d delivered, %0d lost at resets", streams[s].name,
+               streams[s].accepted, streams[s].delivered, streams[s].lost);
+    end
+    for (int m = 0; m < 4; m++)
+      if (rx_beat[m] != 0)
+        log.fail(cycle, $sformatf("fab%0d_rx ended inside a flit (%0d beats)", m, rx_beat[m]));
+    $display("FIGURE cycles %0d", cycle);
+    if (log.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      foreach (log.first[i])
+        $display("BENCH FAIL %s", log.first[i]);
+      $display("BENCH FAIL test=%s: %0d errors", test_name, log.errors);
+    end
+    $finish;
+  endtask
+
+  task automatic require_traffic(int s, int minimum, string what);
+    if (streams[s].delivered < minimum)
+      log.fail(cycle, $sformatf("%s: %s delivered %0d flits, at least %0d expected", what, streams[s].name,
+                                streams[s].delivered, minimum));
+  endtask
+
+  task automatic end_traffic(int timeout, string what);
+    traffic(4'hF, 0);
+    wait_delivered(4'hF, timeout, what);
+  endtask
+
+  // TESTS
+  task automatic check_bound(string name, int value, int low, int high);
+    if (value < low || value > high)
+      log.fail(cycle, $sformatf("%s = %0d, expected %0d to %0d", name, value, low, high));
+  endtask
+
+  task automatic wait_flit_start(int m, int beat, int timeout);
+    longint start;
+    start = cycle;
+    while (!(rx_beat[m] == beat && fab_rx_valid[m] === 1'b1) && cycle - start < timeout)
+      wait_cycles(1);
+    if (!(rx_beat[m] == beat && fab_rx_valid[m] === 1'b1))
+      log.fail(cycle, $sformatf("fab%0d_rx showed no beat %0d within %0d cycles", m, beat, timeout));
+  endtask
+
+  // The partition may still be held for a few cycles after the bit clears,
+  // and an access to it then errs. Once it answers, it holds reset values.
+  task automatic read_after_soft_reset(int m, int access, string what);
+    longint start;
+    int errors;
+    start = cycle;
+    errors = 0;
+    do begin
+      ahb_count = 0;
+      ahb_queue(0, module_reg(m, REPLAY_TIMEOUT), 0);
+      ahb_run();
+      if (!ahb_ops[0].error && ahb_ops[0].rdata !== 32'd512)
+        log.fail(cycle, $sformatf("%s: REPLAY_TIMEOUT read %h in cycle %0d after soft reset, expected 512", what,
+                                  ahb_ops[0].rdata, access));
+      errors += ahb_ops[0].error;
+    end while (ahb_ops[0].error && cycle - start < 40);
+    $display("INFO %s: access in cycle %0d after soft reset answered ERROR %0d times before OKAY", what, access, errors);
+    if (ahb_ops[0].error)
+      log.fail(cycle, $sformatf("%s: module %0d still answers ERROR 40 cycles after soft reset", what, m));
+  endtask
+
+  // Sets a module's soft reset bit, checks both fabric ports and the ERROR
+  // answer while it is held, then clears it with a register access in the
+  // cycle after (access 0), one cycle later (access 1) or pipelined (access 2).
+  task automatic soft_reset_module(int m, int hold, int access, string what);
+    longint start;
+    reg_write(REG_SOFT_RESET, 32'(1 << m));
+    registers.module_reset(m);
+    open_loss(m, cycle + 1000000);
+    open_loss(m ^ 1, cycle + 24);
+    wait_cycles(1);
+    tx_block_check[m] = 1;
+    start = cycle;
+    while (rx_beat[m] != 0 && cycle - start < 64)
+      wait_cycles(1);
+    wait_cycles(1);
+    rx_block_check[m] = 1;
+    ahb_count = 0;
+    ahb_queue(0, module_reg(m, LINK_STATUS), 0);
+    ahb_queue(1, module_reg(m, REPLAY_TIMEOUT), 32'h55);
+    ahb_queue(0, module_reg(m ^ 1, REPLAY_TIMEOUT), 0);
+    ahb_queue(0, REG_SOFT_RESET, 0);
+    ahb_run();
+    ahb_check({what, ", module held in soft reset"});
+    wait_cycles(hold);
+    tx_block_check[m] = 0;
+    rx_block_check[m] = 0;
+    if (access == 2) begin
+      ahb_count = 0;
+      ahb_queue(1, REG_SOFT_RESET, 0);
+      ahb_queue(0, module_reg(m, REPLAY_TIMEOUT), 0);
+      ahb_run();
+      registers.write(REG_SOFT_RESET, 0, 3'b010);
+      if (!ahb_ops[1].error && ahb_ops[1].rdata !== 32'd512)
+        log.fail(cycle, $sformatf("%s: pipelined read after soft reset gave %h, expected 512", what, ahb_ops[1].rdata));
+    end else begin
+      reg_write(REG_SOFT_RESET, 0);
+      if (access == 1)
+        wait_cycles(1);
+      read_after_soft_reset(m, access, what);
+      ahb_count = 0;
+      ahb_queue(1, module_reg(m, REPLAY_TIMEOUT), 32'h0123);
+      ahb_queue(0, module_reg(m, REPLAY_TIMEOUT), 0);
+      ahb_queue(0, module_reg(m, LINK_CTRL), 0);
+      ahb_run();
+      ahb_check($sformatf("%s, access after soft reset", what));
+    end
+    lossable_until[m] = cycle + 24;
+  endtask
+
+  // The pins show a first send only once its beat 7 has left, while the flit
+  // joined the window at T2 up to 15 cycles earlier. The count may therefore
+  // exceed the window seen on the pins by two such flits, the flit finishing
+  // on flit_in and one partly received flit.
+  task automatic check_lost_flits(int m, string what);
+    logic [31:0] data;
+    reg_read(module_reg(m, LOST_FLITS), data);
+    $display("INFO %s: module %0d LOST_FLITS %0d, window on the pins %0d", what, m, data[15:0], predicted_lost[m]);
+    if (predicted_lost[m] < 0)
+      log.fail(cycle, $sformatf("%s: no LINK_RESET reached module %0d", what, m));
+    else
+      check_bound($sformatf("%s: module %0d LOST_FLITS", what, m), int'(data[15:0]), predicted_lost[m], predicted_lost[m] + 4);
+    reg_write(module_reg(m, LOST_FLITS), 0);
+    expect_field(module_reg(m, LOST_FLITS), 32'hFFFF, 0, {what, ", LOST_FLITS after write"});
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    int lowest;
+    int delta;
+    int figure;
+    bit seen;
+    traffic(4'hF, 1);
+    chip_reset(16);
+    checks_on = 1;
+    expect_link(4'hF, 8000, "workload");
+    wait_queues_empty(4000, "workload");
+    wait_cycles(64);
+    for (int m = 0; m < 4; m++)
+      measure_latency[m] = 1;
+    measure_throughput(2048, lowest);
+    for (int m = 0; m < 4; m++)
+      measure_latency[m] = 0;
+    $display("FIGURE link_bits_per_cycle %0d", lowest);
+    check_bound("link_bits_per_cycle", lowest, 256, 256);
+    if (latency_count == 0) begin
+      log.fail(cycle, "no DATA flit matched on phy tx lanes, tx latency not measured");
+    end else begin
+      $display("FIGURE tx_latency_cycles %0d", latency_max);
+      check_bound("tx_latency_cycles", latency_max, 1, 7);
+    end
+    replay_after_error(0, channel_latency[1], delta, figure, seen);
+    if (seen) begin
+      $display("INFO NAK beat 3 at the rx pins to first replayed beat: %0d cycles", delta);
+      $display("FIGURE replay_latency_cycles %0d", figure);
+      check_bound("replay_latency_cycles", figure, 5, 5);
+    end
+    wait_cycles(300);
+    end_traffic(3000, "workload");
+    for (int s = 0; s < 4; s++)
+      require_traffic(s, 300, "workload");
+  endtask
+
+  // R1: NAK ARRIVAL AT EVERY SLOT PHASE
+  task automatic test_nak_phase();
+    int delta [16];
+    int figure [16];
+    bit seen;
+    int low;
+    int high;
+    int worst;
+    low = 1 << 30;
+    high = -1;
+    worst = -1;
+    for (int phase = 0; phase < 8; phase++) begin
+      channel_latency[1] = 4'(phase);
+      channel_latency[3] = 4'(7 - phase);
+      traffic(4'hF, 1);
+      chip_reset(16);
+      checks_on = 1;
+      expect_link(4'hF, 8000, $sformatf("nak_phase %0d", phase));
+      wait_queues_empty(4000, "nak_phase");
+      wait_cycles(40 + 3 * phase);
+      for (int pair = 0; pair < 2; pair++) begin
+        replay_after_error(2 * pair, int'(channel_latency[2 * pair + 1]), delta[2 * phase + pair], figure[2 * phase + pair], seen);
+        if (seen) begin
+          $display("INFO NAK arrival delay %0d on module %0d: replay %0d cycles after beat 3, %0d after decode",
+                   int'(channel_latency[2 * pair + 1]), 2 * pair, delta[2 * phase + pair], figure[2 * phase + pair]);
+          if (delta[2 * phase + pair] < low)
+            low = delta[2 * phase + pair];
+          if (delta[2 * phase + pair] > high)
+            high = delta[2 * phase + pair];
+          if (figure[2 * phase + pair] > worst)
+            worst = figure[2 * phase + pair];
+          if (figure[2 * phase + pair] != 5)
+            log.fail(cycle, $sformatf("NAK with arrival delay %0d: replay %0d cycles after decode, expected 5",
+                                      int'(channel_latency[2 * pair + 1]), figure[2 * phase + pair]));
+        end
+        wait_cycles(120);
+      end
+      wait_cycles(100);
+      traffic(4'hF, 0);
+      wait_delivered(4'hF, 3000, "nak_phase");
+    end
+    // Eight arrival phases must land in eight consecutive cycles (CRC0
+    // check plus 10 to 17), so no phase waits a slot longer than the others.
+    if (high - low > 7)
+      log.fail(cycle, $sformatf("replay start spans %0d to %0d cycles after the NAK, a slot was skipped", low, high));
+    $display("INFO NAK beat 3 to replay: %0d to %0d cycles, so the CRC0 check is %0d cycles after beat 3",
+             low, high, low - 10);
+    if (worst >= 0)
+      $display("FIGURE replay_latency_cycles %0d", worst);
+    for (int s = 0; s < 4; s++)
+      require_traffic(s, 100, "nak_phase");
+  endtask
+
+  // R2: DRAIN AFTER WAKE AND RETRAIN
+  task automatic test_wake_drain();
+    int lowest;
+    int result;
+    int count_before;
+    int count_after;
+    logic [31:0] status;
+    int peak;
+    traffic(4'hF, 1);
+    chip_reset(16);
+    checks_on = 1;
+    expect_link(4'hF, 8000, "wake_drain");
+    wait_queues_empty(4000, "wake_drain start");
+    measure_throughput(1024, lowest);
+    traffic(4'b0011, 0);
+    wait_delivered(4'b0011, 2000, "before sleep");
+    reg_write(REG_IDLE_THRESHOLD, 32);
+    reg_write(REG_PM_CTRL, 32'b0011);
+    wait_parked(0, 1, 3000, "sleep");
+    wait_parked(1, 1, 3000, "sleep");
+    wait_cycles(40);
+    traffic(4'b0011, 1);
+    wait_parked(0, 0, 3000, "wake by fabric traffic");
+    peak = 0;
+    for (int i = 0; i < 40 && phy_park[0] !== 1'b1; i++) begin
+      reg_read(REG_QUEUE_STATUS, status);
+      if (status[5:0] > peak)
+        peak = status[5:0];
+      wait_cycles(16);
+    end
+    $display("INFO holding queue 0 peaked at %0d flits during wake", peak);
+    check_bound("queue 0 peak during wake", peak, 8, QUEUE_FLITS);
+    expect_link(4'b0011, 8000, "wake");
+    wait_queues_empty(4000, "drain after wake");
+    measure_throughput(1024, result);
+    if (result < lowest)
+      lowest = result;
+    reg_write(REG_PM_CTRL, 0);
+    counter(0, RETRAINS, count_before);
+    reg_write(module_reg(0, LINK_CTRL), 32'h0801);
+    wait_cycles(40);
+    expect_link(4'b0011, 8000, "retrain");
+    wait_queues_empty(4000, "drain after retrain");
+    measure_throughput(1024, result);
+    if (result < lowest)
+      lowest = result;
+    counter(0, RETRAINS, count_after);
+    if (count_after <= count_before)
+      log.fail(cycle, $sformatf("module 0 RETRAINS did not count the software retrain (%0d before, %0d after)", count_before, count_after));
+    $display("FIGURE link_bits_per_cycle %0d", lowest);
+    check_bound("link_bits_per_cycle after drain", lowest, 256, 256);
+    end_traffic(4000, "wake_drain");
+    for (int s = 0; s < 4; s++)
+      require_traffic(s, 100, "wake_drain");
+  endtask
+
+  // R3: FABRIC RX BACKPRESSURE
+  task automatic test_rx_stall();
+    int count_before;
+    int count_after;
+    longint start;
+    traffic(4'hF, 1);
+    chip_reset(16);
+    checks_on = 1;
+    expect_link(4'hF, 8000, "rx_stall");
+    wait_queues_empty(4000, "rx_stall");
+    rx_random[2] = 30;
+    rx_random[3] = 30;
+    for (int length = 1; length <= 12; length++) begin
+      for (int beat = 0; beat < 8; beat++) begin
+        wait_flit_start(length % 2, beat, 200);
+        rx_hold[length % 2] = 1;
+        wait_cycles(length);
+        rx_hold[length % 2] = 0;
+        wait_cycles(1 + $urandom_range(4));
+      end
+    end
+    tx_gap[0] = 20;
+    tx_gap[1] = 20;
+    wait_cycles(60);
+    for (int length = 1; length <= 12; length++) begin
+      start = cycle;
+      while (!(fab_rx_valid[length % 2] === 1'b0 && rx_beat[length % 2] == 0) && cycle - start < 200)
+        wait_cycles(1);
+      if (fab_rx_valid[length % 2] !== 1'b0)
+        log.fail(cycle, $sformatf("fab%0d_rx never idle between spaced flits", length % 2));
+      rx_hold[length % 2] = 1;
+      wait_cycles(length);
+      rx_hold[length % 2] = 0;
+      wait_cycles(3);
+    end
+    tx_gap[0] = 0;
+    tx_gap[1] = 0;
+    wait_cycles(100);
+    counter(1, NAKS_SENT, count_before);
+    rx_hold[1] = 1;
+    wait_cycles(300);
+    rx_hold[1] = 0;
+    wait_cycles(300);
+    counter(1, NAKS_SENT, count_after);
+    if (count_after <= count_before)
+      log.fail(cycle, "a 300-cycle fab1_rx stall under full traffic caused no NAK");
+    rx_random[2] = 0;
+    rx_random[3] = 0;
+    end_traffic(4000, "rx_stall");
+    for (int s = 0; s < 4; s++)
+      require_traffic(s, 100, "rx_stall");
+  endtask
+
+  // R4, R6: SOFT RESET OF ONE MODULE
+  task automatic test_soft_reset();
+    traffic(4'hF, 1);
+    chip_reset(16);
+    checks_on = 1;
+    expect_link(4'hF, 8000, "soft_reset");
+    wait_queues_empty(4000, "soft_reset");
+    for (int offset = 0; offset < 8; offset++) begin
+      wait_flit_start(0, 0, 200);
+      wait_cycles(offset);
+      soft_reset_module(0, 8 + 3 * offset, offset % 3, $sformatf("soft reset 0 at offset %0d", offset));
+      expect_link(4'b0011, 8000, $sformatf("after soft reset 0 at offset %0d", offset));
+      check_lost_flits(1, "soft reset 0");
+      wait_cycles(100);
+    end
+    for (int m = 1; m < 4; m++) begin
+      wait_cycles(200);
+      soft_reset_module(m, 20, m % 2, $sformatf("soft reset %0d", m));
+      expect_link(4'hF, 8000, $sformatf("after soft reset %0d", m));
+      check_lost_flits(m ^ 1, $sformatf("soft reset %0d", m));
+    end
+    wait_cycles(300);
+    end_traffic(4000, "soft_reset");
+    for (int s = 0; s < 4; s++)
+      require_traffic(s, 100, "soft_reset");
+  endtask
+
+  // R4, R5: CHIP RESET
+  task automatic chip_reset_with_access(int delay, string what);
+    for (int s = 0; s < 4; s++)
+      open_loss(s, cycle + 60);
+    core_rst_n = 1'b0;
+    wait_cycles(3);
+    for (int m = 0; m < 4; m++) begin
+      tx_block_check[m] = 1;
+      rx_block_check[m] = 1;
+    end
+    wait_cycles(17);
+    for (int m = 0; m < 4; m++) begin
+      tx_block_check[m] = 0;
+      rx_block_check[m] = 0;
+    end
+    registers.chip_reset();
+    core_rst_n = 1'b1;
+    if (delay > 0)
+      wait_cycles(delay);
+    ahb_count = 0;
+    ahb_queue(1, REG_IDLE_THRESHOLD, 32'h1234);
+    ahb_queue(0, REG_IDLE_THRESHOLD, 0);
+    ahb_queue(1, module_reg(delay % 4, REPLAY_TIMEOUT), 32'h0321);
+    ahb_queue(0, module_reg(delay % 4, REPLAY_TIMEOUT), 0);
+    ahb_queue(0, REG_ID, 0);
+    ahb_queue(0, module_reg(3, LINK_CTRL), 0);
+    ahb_run();
+    ahb_check(what);
+  endtask
+
+  task automatic test_chip_reset();
+    partner_on = 1;
+    partner.traffic_on = 1;
+    traffic(4'b0111, 1);
+    chip_reset(16);
+    checks_on = 1;
+    expect_link(4'b0111, 8000, "chip_reset");
+    wait_queues_empty(4000, "chip_reset");
+    for (int delay = 0; delay < 2; delay++) begin
+      wait_cycles(300 + 5 * delay);
+      chip_reset_with_access(delay, $sformatf("access in cycle %0d after chip reset", delay));
+      for (int m = 0; m < 4; m++) begin
+        reg_check(module_reg(m, LINK_CTRL), "after chip reset");
+        reg_check(module_reg(m, REPLAY_TIMEOUT), "after chip reset");
+      end
+      reg_check(REG_SOFT_RESET, "after chip reset");
+      reg_check(REG_PM_CTRL, "after chip reset");
+      expect_link(4'b0111, 8000, $sformatf("after chip reset %0d", delay));
+      $display("INFO the partner of module 2 kept running and dropped %0d flits from its window", partner.lost_at_reset);
+      for (int m = 0; m < 3; m++)
+        expect_field(module_reg(m, LOST_FLITS), 32'hFFFF, 0, "LOST_FLITS after a chip reset, both windows empty");
+    end
+    wait_cycles(400);
+    partner.traffic_on = 0;
+    end_traffic(4000, "chip_reset");
+    if (partner.trainings != 3)
+      log.fail(cycle, $sformatf("the partner trained %0d times, expected 3 (one per chip reset)", partner.trainings));
+    for (int s = 0; s < 4; s++)
+      require_traffic(s, 100, "chip_reset");
+  endtask
+
+  // REGISTER ACCESS
+  task automatic test_ahb();
+    logic [31:0] data;
+    int sent;
+    core_rst_n = 1'b0;
+    wait_cycles(16);
+    registers.chip_reset();
+    core_rst_n = 1'b1;
+    checks_on = 1;
+    wait_cycles(20);
+    // Reset values
+    ahb_count = 0;
+    ahb_queue(0, REG_ID, 0);
+    ahb_queue(0, REG_SOFT_RESET, 0);
+    ahb_queue(0, REG_PM_CTRL, 0);
+    ahb_queue(0, REG_PM_WAKE, 0);
+    ahb_queue(0, REG_IDLE_THRESHOLD, 0);
+    ahb_queue(0, REG_PM_STATUS, 0);
+    ahb_queue(0, REG_QUEUE_STATUS, 0);
+    ahb_queue(0, REG_SB_DROPPED, 0);
+    ahb_run();
+    ahb_check("top reset values");
+    for (int m = 0; m < 4; m++) begin
+      ahb_count = 0;
+      for (int index = 0; index < 14; index++)
+        ahb_queue(0, module_reg(m, index), 0);
+      ahb_queue(0, module_reg(m, 14), 0);
+      ahb_run();
+      ahb_check($sformatf("module %0d reset values", m));
+      ahb_count = 0;
+      ahb_queue(0, module_reg(m, 100), 0);
+      ahb_queue(0, module_reg(m, 127), 0);
+      ahb_queue(0, module_reg(m, 196), 0);
+      ahb_queue(0, module_reg(m, 255), 0);
+      ahb_run();
+      ahb_check($sformatf("module %0d unmapped", m));
+    end
+    // Writable fields
+    for (int m = 0; m < 4; m++) begin
+      ahb_count = 0;
+      ahb_queue(1, module_reg(m, LINK_CTRL), 32'hFFFF_FFFE);
+      ahb_queue(1, module_reg(m, REPLAY_TIMEOUT), 32'hFFFF_FFFF);
+      ahb_queue(0, module_reg(m, LINK_CTRL), 0);
+      ahb_queue(0, module_reg(m, REPLAY_TIMEOUT), 0);
+      ahb_queue(1, module_reg(m, 20), 32'hFFFF_FFFF);
+      ahb_queue(1, module_reg(m, LINK_STATUS), 32'hFFFF_FFFF);
+      ahb_queue(0, module_reg(m, 20), 0);
+      ahb_queue(1, module_reg(m, LINK_CTRL), 32'h0000_0800);
+      ahb_queue(1, module_reg(m, REPLAY_TIMEOUT), 32'd512);
+      ahb_queue(0, module_reg(m, LINK_CTRL), 0);
+      ahb_queue(0, module_reg(m, REPLAY_TIMEOUT), 0);
+      ahb_run();
+      ahb_check($sformatf("module %0d fields", m));
+    end
+    ahb_count = 0;
+    ahb_queue(1, REG_PM_CTRL, 32'hFFFF_FFF0);
+    ahb_queue(1, REG_IDLE_THRESHOLD, 32'hFFFF_FFFF);
+    ahb_queue(1, REG_SOFT_RESET, 32'hFFFF_FFF0);
+    ahb_queue(1, REG_ID, 32'h0);
+    ahb_queue(0, REG_PM_CTRL, 0);
+    ahb_queue(0, REG_IDLE_THRESHOLD, 0);
+    ahb_queue(0, REG_SOFT_RESET, 0);
+    ahb_queue(0, REG_ID, 0);
+    ahb_queue(1, REG_PM_WAKE, 32'h0);
+    ahb_queue(0, REG_PM_WAKE, 0);
+    ahb_queue(1, REG_IDLE_THRESHOLD, 32'h0100);
+    ahb_queue(0, REG_IDLE_THRESHOLD, 0);
+    ahb_run();
+    ahb_check("top fields");
+    // Sizes other than a word
+    ahb_count = 0;
+    ahb_queue(0, REG_ID, 0, 3'b000);
+    ahb_queue(1, REG_IDLE_THRESHOLD, 32'h0055, 3'b001);
+    ahb_queue(0, REG_IDLE_THRESHOLD, 0);
+    ahb_queue(1, module_reg(1, REPLAY_TIMEOUT), 32'h0077, 3'b000);
+    ahb_queue(0, module_reg(1, REPLAY_TIMEOUT), 0, 3'b001);
+    ahb_queue(0, module_reg(1, REPLAY_TIMEOUT), 0);
+    ahb_run();
+    ahb_check("non-word sizes");
+    // Link status after training
+    expect_link(4'hF, 8000, "ahb");
+    wait_cycles(100);
+    expect_field(REG_PM_STATUS, 32'h1F1F_1F1F, 32'h0C0C_0C0C, "awake, link up");
+    expect_field(REG_QUEUE_STATUS, 32'h3F3F_3F3F, 0, "queues empty");
+    for (int m = 0; m < 4; m++) begin
+      expect_field(module_reg(m, LINK_STATUS), 32'hF0, 32'h10, $sformatf("module %0d LINK_STATUS", m));
+      expect_field(module_reg(m, RX_REPAIR_MAP), 32'hF_FFFF, 32'(MAP_NO_REPAIR), $sformatf("module %0d RX map", m));
+      expect_field(module_reg(m, TX_REPAIR_MAP), 32'hF_FFFF, 32'(MAP_NO_REPAIR), $sformatf("module %0d TX map", m));
+      expect_field(module_reg(m, CRC_ERRORS), 32'hFFFF, 0, $sformatf("module %0d CRC_ERRORS", m));
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      expect_field(module_reg(1, LANE_ERRORS + lane), 32'hFFFF, 0, $sformatf("module 1 LANE_ERRORS[%0d]", lane));
+    // Counters
+    send_flits(0, 20, 2000, "counters");
+    send_flits(3, 7, 2000, "counters");
+    wait_delivered(4'hF, 2000, "counters");
+    wait_cycles(100);
+    expect_field(module_reg(1, FLITS_RECEIVED), 32'hFFFF, 20, "module 1 FLITS_RECEIVED");
+    expect_field(module_reg(2, FLITS_RECEIVED), 32'hFFFF, 7, "module 2 FLITS_RECEIVED");
+    counter(0, FLITS_SENT, sent);
+    check_bound("module 0 FLITS_SENT", sent, 20, 20);
+    reg_write(module_reg(1, FLITS_RECEIVED), 32'hFFFF);
+    expect_field(module_reg(1, FLITS_RECEIVED), 32'hFFFF, 0, "FLITS_RECEIVED after write");
+    reg_write(module_reg(0, FLITS_SENT), 0);
+    expect_field(module_reg(0, FLITS_SENT), 32'hFFFF, 0, "FLITS_SENT after write");
+    // Dropped sideband messages
+    sideband_inject(0, {8'h7E, 56'h1});
+    wait_cycles(10);
+    sideband_inject(3, {8'h05, 56'h2});
+    wait_cycles(10);
+    sideband_inject(1, {8'hFF, 56'h3});
+    wait_cycles(20);
+    expect_field(REG_SB_DROPPED, 32'hFFFF, 3, "SB_DROPPED after three unknown opcodes");
+    reg_write(REG_SB_DROPPED, 32'h1);
+    expect_field(REG_SB_DROPPED, 32'hFFFF, 0, "SB_DROPPED after write");
+    expect_field(REG_PM_STATUS, 32'h1F1F_1F1F, 32'h0C0C_0C0C, "link up after unknown opcodes");
+    // Module held in soft reset
+    ahb_count = 0;
+    ahb_queue(1, REG_SOFT_RESET, 32'h4);
+    ahb_queue(0, module_reg(2, LINK_STATUS), 0);
+    ahb_queue(1, module_reg(2, REPLAY_TIMEOUT), 32'h99);
+    ahb_queue(0, module_reg(3, REPLAY_TIMEOUT), 0);
+    ahb_queue(0, REG_ID, 0);
+    ahb_queue(0, module_reg(2, LINK_CTRL), 0, 3'b000);
+    ahb_run();
+    registers.module_reset(2);
+    ahb_check("module 2 in soft reset");
+    open_loss(2, cycle + 100);
+    open_loss(3, cycle + 100);
+    wait_cycles(20);
+    ahb_count = 0;
+    ahb_queue(1, REG_SOFT_RESET, 32'h0);
+    ahb_run();
+    ahb_check("soft reset released");
+    wait_cycles(1);
+    read_after_soft_reset(2, 1, "module 2");
+    expect_link(4'hF, 8000, "after soft reset of module 2");
+    send_flits(2, 5, 2000, "after soft reset");
+    send_flits(3, 5, 2000, "after soft reset");
+    wait_delivered(4'hF, 2000, "ahb");
+    require_traffic(0, 20, "ahb");
+    require_traffic(2, 5, "ahb");
+    require_traffic(3, 12, "ahb");
+  endtask
+
+  // LANE ERRORS AND CRC FAILURES
+  task automatic test_lane_errors();
+    int crc_before;
+    int crc_after;
+    int nak_before;
+    int nak_after;
+    int received_before;
+    int received_after;
+    int replay_before;
+    int replay_after;
+    int retrain_before;
+    int retrain_after;
+    traffic(4'hF, 1);
+    chip_reset(16);
+    checks_on = 1;
+    expect_link(4'hF, 8000, "lane_errors");
+    wait_queues_empty(4000, "lane_errors");
+    reg_write(module_reg(1, LINK_CTRL), 32'hFF00);
+    // Single errors in DATA flits, two in each CRC half
+    counter(1, CRC_ERRORS, crc_before);
+    counter(1, NAKS_SENT, nak_before);
+    counter(0, NAKS_RECEIVED, received_before);
+    counter(0, REPLAYS, replay_before);
+    for (int i = 0; i < 4; i++) begin
+      flip_beat(0, i < 2 ? 1 + 2 * i : 4 + i);
+      wait_cycles(300);
+    end
+    flip_bits(0, 1, 1);
+    wait_cycles(300);
+    counter(1, CRC_ERRORS, crc_after);
+    counter(1, NAKS_SENT, nak_after);
+    counter(0, NAKS_RECEIVED, received_after);
+    counter(0, REPLAYS, replay_after);
+    check_bound("module 1 CRC_ERRORS for 5 errors in DATA flits", crc_after - crc_before, 5, 5);
+    check_bound("module 1 NAKS_SENT for 5 errors in DATA flits", nak_after - nak_before, 5, 5);
+    check_bound("module 0 NAKS_RECEIVED for 5 NAKs", received_after - received_before, 5, 5);
+    check_bound("module 0 REPLAYS for 5 NAKs", replay_after - replay_before, 5, 5);
+    // A lost NAK is recovered by the replay timer
+    reg_write(module_reg(0, REPLAY_TIMEOUT), 100);
+    reg_write(module_reg(0, LINK_CTRL), 32'hFF00);
+    counter(0, NAKS_RECEIVED, received_before);
+    counter(0, REPLAYS, replay_before);
+    flip_bits(0, 1, 1);
+    flip_bits(1, 8, 8);
+    wait_cycles(400);
+    counter(0, NAKS_RECEIVED, received_after);
+    counter(0, REPLAYS, replay_after);
+    check_bound("module 0 NAKS_RECEIVED with every flit of module 1 corrupted for 64 cycles",
+                received_after - received_before, 0, 0);
+    check_bound("module 0 REPLAYS by the timer after a lost NAK", replay_after - replay_before, 1, 4);
+    wait_queues_empty(4000, "after lost NAK");
+    // Errors in NOPs
+    traffic(4'b0001, 0);
+    wait_delivered(4'b0001, 2000, "before NOP errors");
+    wait_cycles(50);
+    counter(1, CRC_ERRORS, crc_before);
+    counter(1, NAKS_SENT, nak_before);
+    flip_bits(0, 3, 200);
+    wait_cycles(100);
+    counter(1, CRC_ERRORS, crc_after);
+    counter(1, NAKS_SENT, nak_after);
+    check_bound("module 1 CRC_ERRORS for 3 errors in NOPs", crc_after - crc_before, 3, 3);
+    check_bound("module 1 NAKS_SENT for errors in NOPs", nak_after - nak_before, 1, 3);
+    expect_field(REG_PM_STATUS, 32'h0808, 32'h0808, "link up after NOP errors");
+    traffic(4'b0001, 1);
+    wait_cycles(200);
+    // Error burst beyond the threshold
+    reg_write(module_reg(1, LINK_CTRL), 32'h0800);
+    counter(1, RETRAINS, retrain_before);
+    flip_bits(0, 16, 8);
+    wait_cycles(100);
+    expect_link(4'b0011, 8000, "retrain after error burst");
+    counter(1, RETRAINS, retrain_after);
+    check_bound("module 1 RETRAINS after 16 errors at threshold 8", retrain_after - retrain_before, 1, 4);
+    wait_queues_empty(4000, "after error burst");
+    // Random errors both ways
+    for (int s = 0; s < 4; s++)
+      noise_period[s] = 300;
+    wait_cycles(3000);
+    for (int s = 0; s < 4; s++)
+      noise_period[s] = 0;
+    expect_link(4'hF, 8000, "after random errors");
+    end_traffic(6000, "lane_errors");
+    for (int s = 0; s < 4; s++)
+      require_traffic(s, 100, "lane_errors");
+  endtask
+
+  // LANE REPAIR
+  function automatic logic [19:0] channel_map(int s);
+    bit dead [LANES];
+    for (int lane = 0; lane < LANES; lane++)
+      dead[lane] = channel_dead[s][lane];
+    return expected_map(dead);
+  endfunction
+
+  task automatic check_maps(int s, string what);
+    logic [19:0] map;
+    map = channel_map(s);
+    expect_field(module_reg(s ^ 1, RX_REPAIR_MAP), 32'hF_FFFF, 32'(map), $sformatf("%s: module %0d RX map", what, s ^ 1));
+    expect_field(module_reg(s, TX_REPAIR_MAP), 32'hF_FFFF, 32'(map), $sformatf("%s: module %0d TX map", what, s));
+    monitor_map[s] = map;
+  endtask
+
+  task automatic test_repair();
+    logic [31:0] data;
+    bit seen;
+    longint start;
+    int retrain_before;
+    int retrain_after;
+    set_dead(0, 3, 1, 0);
+    set_dead(0, 29, 1, 1);
+    set_dead(0, 42, 1, 1);
+    set_dead(0, 67, 1, 0);
+    set_dead(1, 0, 1, 1);
+    set_dead(1, 24, 1, 0);
+    set_dead(1, 43, 1, 1);
+    set_dead(1, 66, 1, 0);
+    set_dead(2, 16, 1, 1);
+    set_dead(2, 17, 1, 0);
+    set_dead(2, 50, 1, 1);
+    set_dead(2, 51, 1, 0);
+    for (int s = 0; s < 4; s++)
+      monitor_map[s] = channel_map(s);
+    traffic(4'hF, 1);
+    chip_reset(16);
+    checks_on = 1;
+    expect_link(4'hF, 8000, "repair");
+    for (int s = 0; s < 4; s++)
+      check_maps(s, "one dead lane per group");
+    for (int m = 0; m < 4; m++)
+      expect_field(module_reg(m, LINK_STATUS), 32'h70, 32'h10, $sformatf("module %0d LINK_STATUS after repair", m));
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_read(module_reg(1, LANE_ERRORS + lane), data);
+      // A self-synchronizing checker sees no error on a lane stuck at 0.
+      if (channel_dead[0][lane] && channel_stuck[0][lane] && data[15:0] == 0)
+        log.fail(cycle, $sformatf("module 1 LANE_ERRORS[%0d] is 0 on a lane stuck at 1", lane));
+      if (!channel_dead[0][lane] && data[15:0] != 0)
+        log.fail(cycle, $sformatf("module 1 LANE_ERRORS[%0d] = %0d on a good lane", lane, data[15:0]));
+    end
+    wait_queues_empty(4000, "repair");
+    // A lane dies in mid-traffic
+    counter(2, RETRAINS, retrain_before);
+    set_dead(3, 21, 1, 1);
+    monitor_map[3] = channel_map(3);
+    monitor_resync[3] = 1;
+    wait_cycles(200);
+    expect_link(4'b1100, 8000, "repair in mid-traffic");
+    check_maps(3, "lane 21 died in mid-traffic");
+    counter(2, RETRAINS, retrain_after);
+    check_bound("module 2 RETRAINS after a lane died", retrain_after - retrain_before, 1, 4);
+    // A second dead lane in group 0
+    set_dead(0, 5, 1, 0);
+    start = cycle;
+    seen = 0;
+    while (cycle - start < 4000 && !seen) begin
+      reg_read(module_reg(1, LINK_STATUS), data);
+      seen = data[5];
+      wait_cycles(20);
+    end
+    if (!seen)
+      log.fail(cycle, "module 1 never reported unrepairable with two dead lanes in group 0");
+    expect_field(REG_PM_STATUS, 32'h0808, 32'h0000, "link down while unrepairable");
+    start = cycle;
+    data = 0;
+    while (cycle - start < 3000 && data[5:0] != QUEUE_FLITS) begin
+      reg_read(REG_QUEUE_STATUS, data);
+      wait_cycles(16);
+    end
+    check_bound("holding queue 0 while unrepairable", int'(data[5:0]), QUEUE_FLITS, QUEUE_FLITS);
+    for (int i = 0; i < 64; i++) begin
+      if (fab_tx_ready[0] === 1'b1)
+        log.fail(cycle, "fab0_tx_ready high with a full holding queue");
+      wait_cycles(1);
+    end
+    set_dead(0, 5, 0, 0);
+    expect_link(4'b0011, 12000, "after the second dead lane was mended");
+    check_maps(0, "after the second dead lane was mended");
+    wait_queues_empty(4000, "repair end");
+    wait_cycles(200);
+    end_traffic(6000, "repair");
+    for (int s = 0; s < 4; s++)
+      require_traffic(s, 100, "repair");
+  endtask
+
+  // DESKEW
+  task automatic test_skew();
+    logic [31:0] data;
+    bit seen;
+    longint start;
+    for (int s = 0; s < 4; s++) begin
+      for (int lane = 0; lane < LANES; lane++)
+        set_skew(s, lane, $urandom_range(MAX_SKEW));
+      set_skew(s, $urandom_range(16), 0);
+      set_skew(s, 40 + $urandom_range(20), MAX_SKEW);
+      channel_latency[s] = 4'(s == 0 ? 0 : 2 * s - 1);
+    end
+    traffic(4'hF, 1);
+    chip_reset(16);
+    checks_on = 1;
+    expect_link(4'hF, 10000, "maximum skew");
+    wait_queues_empty(4000, "skew");
+    wait_cycles(300);
+    // One lane beyond the deskew range
+    set_skew(0, 10, 0);
+    set_skew(0, 30, MAX_SKEW + 1);
+    reg_write(module_reg(1, LINK_CTRL), 32'h0801);
+    start = cycle;
+    seen = 0;
+    while (cycle - start < 5000 && !seen) begin
+      reg_read(module_reg(1, LINK_STATUS), data);
+      seen = data[6];
+      wait_cycles(20);
+    end
+    if (!seen)
+      log.fail(cycle, $sformatf("module 1 never reported a deskew failure with a skew spread of %0d bits", MAX_SKEW + 1));
+    expect_field(REG_PM_STATUS, 32'h0808, 32'h0000, "link down after deskew failure");
+    set_skew(0, 30, MAX_SKEW);
+    expect_link(4'b0011, 12000, "after the skew was brought back in range");
+    wait_queues_empty(4000, "skew end");
+    wait_cycles(300);
+    end_traffic(6000, "skew");
+    for (int s = 0; s < 4; s++)
+      require_traffic(s, 100, "skew");
+  endtask
+
+  // SLEEP AND WAKE
+  task automatic ensure_awake(string what);
+    if (phy_park[0] === 1'b1 || phy_park[1] === 1'b1) begin
+      reg_write(REG_PM_WAKE, 32'b0001);
+      wait_parked(0, 0, 2000, what);
+    end
+    expect_link(4'b0011, 8000, what);
+  endtask
+
+  // Wakes pair 0/1 if it sleeps and lets module 0's idle count start 20
+  // cycles ahead of module 1's, so that module 0 asks and module 1 answers.
+  task automatic stagger_sleep();
+    reg_write(REG_PM_CTRL, 0);
+    send_flits(1, 1, 3000, "opening flit");
+    wait_delivered(4'b0010, 4000, "opening flit");
+    wait_cycles(100);
+    reg_write(REG_PM_CTRL, 32'b0001);
+    wait_cycles(20);
+    reg_write(REG_PM_CTRL, 32'b0011);
+  endtask
+
+  task automatic test_sleep_wake();
+    logic [31:0] data;
+    longint seen;
+    longint start;
+    int requester;
+    int acks;
+    traffic(4'hF, 1);
+    chip_reset(16);
+    checks_on = 1;
+    expect_link(4'hF, 8000, "sleep_wake");
+    wait_queues_empty(4000, "sleep_wake");
+    wait_cycles(300);
+    // Sleep after traffic, register access while asleep
+    traffic(4'b0011, 0);
+    wait_delivered(4'b0011, 2000, "before sleep");
+    reg_write(REG_IDLE_THRESHOLD, 48);
+    reg_write(REG_PM_CTRL, 32'b0011);
+    wait_parked(0, 1, 3000, "sleep");
+    wait_parked(1, 1, 3000, "sleep");
+    wait_cycles(30);
+    expect_field(REG_PM_STATUS, 32'h1F1F, 32'h1212, "both asleep");
+    reg_write(module_reg(0, REPLAY_TIMEOUT), 300);
+    reg_check(module_reg(0, REPLAY_TIMEOUT), "register access while asleep");
+    reg_check(module_reg(1, LINK_CTRL), "register access while asleep");
+    for (int i = 0; i < 60; i++) begin
+      if (phy_park[0] !== 1'b1)
+        log.fail(cycle, "register access to a sleeping module woke the link");
+      wait_cycles(1);
+    end
+    expect_field(REG_PM_STATUS, 32'h1F1F, 32'h1212, "still asleep after register access");
+    // Queued flits on both sides wake the pair at the same time
+    tx_on[0] = 1;
+    tx_on[1] = 1;
+    wait_cycles(30);
+    send_flits(0, 1, 3000, "wake by queued flits");
+    send_flits(1, 1, 3000, "wake by queued flits");
+    expect_link(4'b0011, 8000, "wake by queued flits");
+    wait_delivered(4'b0011, 3000, "wake by queued flits");
+    // A full RX output register keeps the pair awake
+    rx_hold[1] = 1;
+    send_flits(0, 2, 3000, "RX held");
+    start = cycle;
+    while (fab_rx_valid[1] !== 1'b1 && cycle - start < 2000)
+      wait_cycles(1);
+    if (fab_rx_valid[1] !== 1'b1)
+      log.fail(cycle, "the flits for the held fab1_rx never reached it");
+    for (int i = 0; i < 600; i++) begin
+      if (phy_park[0] === 1'b1 || phy_park[1] === 1'b1) begin
+        log.fail(cycle, "pair 0/1 parked while fab1_rx_valid waited for ready");
+        break;
+      end
+      wait_cycles(1);
+    end
+    rx_hold[1] = 0;
+    wait_delivered(4'b0001, 2000, "RX released");
+    wait_parked(1, 1, 3000, "sleep after RX released");
+    // A sleep request meets an unacknowledged flit: every flit from module 0
+    // is corrupted, so module 1 never sees the ack for its flit.
+    reg_write(REG_PM_CTRL, 0);
+    ensure_awake("before unacknowledged flit");
+    reg_write(module_reg(1, LINK_CTRL), 32'hFF00);
+    noise_period[0] = 1;
+    send_flits(1, 1, 3000, "unacknowledged flit");
+    wait_delivered(4'b0010, 2000, "unacknowledged flit");
+    start = cycle;
+    reg_write(REG_PM_CTRL, 32'b0011);
+    wait_sideband(1, SB_SLEEP_NAK, start, 2000, seen);
+    if (sb_seen_cycle[0][SB_SLEEP_REQ] < start)
+      log.fail(cycle, "module 0 sent no SLEEP_REQ although idle");
+    else if (seen < 0)
+      log.fail(cycle, "module 1 did not refuse sleep while its flit was unacknowledged");
+    if (phy_park[0] === 1'b1 || phy_park[1] === 1'b1)
+      log.fail(cycle, "pair 0/1 parked with an unacknowledged flit");
+    noise_period[0] = 0;
+    wait_parked(0, 1, 4000, "sleep once the ack got through");
+    wait_parked(1, 1, 4000, "sleep once the ack got through");
+    reg_write(module_reg(1, LINK_CTRL), 32'h0800);
+    // A flit offered during the sleep request, at the requesting module
+    for (int k = 0; k < 9; k += 4) begin
+      stagger_sleep();
+      start = cycle;
+      while (sb_seen_cycle[0][SB_SLEEP_REQ] < start && sb_seen_cycle[1][SB_SLEEP_REQ] < start && cycle - start < 4000)
+        wait_cycles(1);
+      requester = sb_seen_cycle[0][SB_SLEEP_REQ] >= start ? 0 : 1;
+      if (sb_seen_cycle[requester][SB_SLEEP_REQ] < start) begin
+        log.fail(cycle, "no SLEEP_REQ from the idle pair 0/1");
+        break;
+      end
+      wait_cycles(k);
+      send_flits(requester, 1, 3000, "flit during sleep request");
+      wait_delivered(4'(1 << requester), 4000, $sformatf("flit %0d cycles after module %0d sent SLEEP_REQ", k, requester));
+    end
+    // A wake crossing the sleep agreement, at the answering module
+    for (int k = 0; k < 6; k += 2) begin
+      stagger_sleep();
+      start = cycle;
+      while (sb_seen_cycle[0][SB_SLEEP_ACK] < start && sb_seen_cycle[1][SB_SLEEP_ACK] < start && cycle - start < 4000)
+        wait_cycles(1);
+      requester = sb_seen_cycle[0][SB_SLEEP_ACK] >= start ? 0 : 1;
+      if (sb_seen_cycle[requester][SB_SLEEP_ACK] < start) begin
+        log.note(cycle, "pair 0/1 slept without a SLEEP_ACK, so the requests crossed");
+        continue;
+      end
+      wait_cycles(k);
+      send_flits(requester, 1, 3000, "wake crossing sleep");
+      wait_delivered(4'(1 << requester), 4000, $sformatf("flit %0d cycles after module %0d sent SLEEP_ACK", k, requester));
+    end
+    // SLEEP_REQ crossing SLEEP_REQ: both idle counts start together
+    reg_write(REG_PM_CTRL, 0);
+    send_flits(0, 1, 3000, "before crossing requests");
+    wait_delivered(4'b0001, 4000, "before crossing requests");
+    wait_cycles(300);
+    acks = sb_seen_count[0][SB_SLEEP_ACK] + sb_seen_count[1][SB_SLEEP_ACK];
+    start = cycle;
+    reg_write(REG_PM_CTRL, 32'b0011);
+    wait_parked(0, 1, 3000, "crossing requests");
+    wait_parked(1, 1, 3000, "crossing requests");
+    if (sb_seen_cycle[0][SB_SLEEP_REQ] < start || sb_seen_cycle[1][SB_SLEEP_REQ] < start)
+      log.note(cycle, "the sleep requests of pair 0/1 did not cross");
+    else if (sb_seen_count[0][SB_SLEEP_ACK] + sb_seen_count[1][SB_SLEEP_ACK] != acks)
+      log.fail(cycle, "SLEEP_ACK sent although the two SLEEP_REQs crossed");
+    // Full holding queue while the wake cannot finish
+    wait_parked(0, 1, 4000, "sleep before full queue");
+    wait_parked(1, 1, 4000, "sleep before full queue");
+    set_skew(0, 5, 20);
+    tx_on[0] = 1;
+    start = cycle;
+    data = 0;
+    while (cycle - start < 3000 && data[5:0] != QUEUE_FLITS) begin
+      reg_read(REG_QUEUE_STATUS, data);
+      wait_cycles(16);
+    end
+    check_bound("holding queue 0 while the wake cannot finish", int'(data[5:0]), QUEUE_FLITS, QUEUE_FLITS);
+    for (int i = 0; i < 100; i++) begin
+      if (fab_tx_ready[0] === 1'b1)
+        log.fail(cycle, "fab0_tx_ready high with a full holding queue");
+      wait_cycles(1);
+    end
+    set_skew(0, 5, 0);
+    expect_link(4'b0011, 12000, "wake after the full queue");
+    wait_queues_empty(4000, "full queue drain");
+    tx_on[0] = 0;
+    wait_delivered(4'b0011, 3000, "full queue");
+    // Soft reset of a sleeping module
+    traffic(4'b0011, 1);
+    wait_cycles(300);
+    traffic(4'b0011, 0);
+    wait_delivered(4'b0011, 3000, "before soft reset while asleep");
+    wait_parked(0, 1, 4000, "sleep before soft reset");
+    wait_parked(1, 1, 4000, "sleep before soft reset");
+    reg_write(REG_PM_CTRL, 0);
+    start = cycle;
+    reg_write(REG_SOFT_RESET, 32'b0001);
+    registers.module_reset(0);
+    wait_cycles(12);
+    reg_write(REG_SOFT_RESET, 0);
+    wait_sideband(0, SB_LINK_RESET, start, 3000, seen);
+    if (seen < 0)
+      log.fail(cycle, "soft reset of sleeping module 0 sent no LINK_RESET");
+    expect_link(4'b0011, 8000, "after soft reset of a sleeping module");
+    reg_check(module_reg(0, REPLAY_TIMEOUT), "after soft reset of a sleeping module");
+    traffic(4'b0011, 1);
+    wait_cycles(400);
+    end_traffic(4000, "sleep_wake");
+    if (data_sends[0] == 0 || data_sends[1] == 0)
+      log.fail(cycle, "the lane monitor framed no DATA flit, sequence numbers after reset unchecked");
+    for (int s = 0; s < 4; s++)
+      require_traffic(s, 50, "sleep_wake");
+  endtask
+
+  // LINK RESET AT THE PARTNER
+  task automatic test_link_reset();
+    int nak_before;
+    int nak_after;
+    int duplicates_before;
+    int duplicates_after;
+    int lowest;
+    traffic(4'hF, 1);
+    chip_reset(16);
+    checks_on = 1;
+    expect_link(4'hF, 8000, "link_reset");
+    wait_queues_empty(4000, "link_reset");
+    // A flit cut on fab1_rx by the partner's reset
+    for (int i = 0; i < 3; i++) begin
+      wait_flit_start(1, 1 + 2 * i + (i == 0 ? 2 : 0), 200);
+      rx_hold[1] = 1;
+      soft_reset_module(0, 6 + 5 * i, 0, $sformatf("partner reset with fab1_rx held, case %0d", i));
+      expect_link(4'b0011, 8000, "link reset");
+      check_lost_flits(1, "link reset with fab1_rx held");
+      wait_cycles(100);
+      rx_hold[1] = 0;
+      wait_cycles(300);
+    end
+    wait_queues_empty(4000, "link_reset");
+    // Lost acks make module 0 replay flits module 1 already holds
+    reg_write(module_reg(0, REPLAY_TIMEOUT), 64);
+    reg_write(module_reg(0, LINK_CTRL), 32'hFF00);
+    counter(1, NAKS_SENT, nak_before);
+    counter(1, DUPLICATES, duplicates_before);
+    flip_bits(1, 24, 8);
+    wait_cycles(600);
+    counter(1, NAKS_SENT, nak_after);
+    counter(1, DUPLICATES, duplicates_after);
+    check_bound("module 1 NAKS_SENT while receiving duplicates", nak_after - nak_before, 0, 0);
+    check_bound("module 1 DUPLICATES after lost acks", duplicates_after - duplicates_before, 1, 1000);
+    // Throughput after a retrain in mid-traffic
+    reg_write(module_reg(0, LINK_CTRL), 32'h0801);
+    wait_cycles(40);
+    expect_link(4'b0011, 8000, "retrain");
+    wait_queues_empty(4000, "after retrain");
+    wait_cycles(64);
+    measure_throughput(1024, lowest);
+    $display("FIGURE link_bits_per_cycle %0d", lowest);
+    check_bound("link_bits_per_cycle after retrain", lowest, 256, 256);
+    end_traffic(4000, "link_reset");
+    for (int s = 0; s < 4; s++)
+      require_traffic(s, 100, "link_reset");
+  endtask
+
+
+  // RUN SELECTION
+  initial begin
+    core_rst_n = 1'b0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    $display("INFO test=%s period %0.3f ns", test_name, period_ns);
+    wait_cycles(4);
+    case (test_name)
+      "workload": test_workload();
+      "nak_phase": test_nak_phase();
+      "wake_drain": test_wake_drain();
+      "rx_stall": test_rx_stall();
+      "soft_reset": test_soft_reset();
+      "chip_reset": test_chip_reset();
+      "ahb": test_ahb();
+      "lane_errors": test_lane_errors();
+      "repair": test_repair();
+      "skew": test_skew();
+      "sleep_wake": test_sleep_wake();
+      "link_reset": test_link_reset();
+      default: log.fail(cycle, $sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
