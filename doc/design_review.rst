@@ -1,0 +1,149 @@
+Fleabane-D2D design review
+==========================
+
+The plan was reviewed from the requirements and the plan alone, by working
+concrete cases through it. R1 to R7 are the faults found by the first review,
+and S1 to S6 the cases of a second one. Every row below held against the plan
+as it then stood, and the specification carries each fix. A row is closed when
+its covering run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 13
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - With data flits back to back, a NAK decoded in cycle D wants the slot
+       at D+5, but that slot already holds a fabric flit accepted at D-1. Its
+       retry buffer writes meet the replay reads on the single-port SRAMs, so
+       an accepted flit is lost or goes out corrupted under a good CRC.
+     - Slot content is fixed at the offer. A NAK takes the first slot decided
+       after its CRC0 check, with N0 5 cycles ahead of that slot, so the
+       wait from CRC0 check to N0 is 5 to 12 cycles. The retry buffer is
+       written at T2 and each slot owns the SRAM port for its own 8 cycles.
+     - ``nak_phase``, ``model/tx_pipeline.m``
+   * - R2
+     - high
+     - After a wake with a full holding queue and the fabric still sending,
+       every flit needs 8 writes and 8 reads on the queue's one port. The
+       lanes carry one flit every 16 cycles and the queue never empties.
+     - While the module is active, ``fab<m>_tx_ready`` is high only for a
+       bypass slot with the queue empty. After a wake or retrain the queue
+       drains read-only, one flit a slot.
+     - ``wake_drain``, ``workload``
+   * - R3
+     - high
+     - With ready and data registered on both sides of the boundary, the
+       stall loop is four registers long. Beats 1 to 3 have left the staging
+       FIFO, acked, before the stall reaches it, and one egress register cannot
+       hold them.
+     - The FIFO output register drives ``fab<m>_rx_*`` through the top as
+       buffered wires, and ``fab<m>_rx_ready`` enables it directly. A beat
+       leaves the FIFO only when taken. The partition's budget on these
+       ports is 600 ps.
+     - ``rx_stall``
+   * - R4
+     - high
+     - Module 0 is reset alone while its partner holds unacknowledged flits
+       and expects sequence 38. Each side drops the other's flits and naks a
+       number the other never sent. Replay timers fire forever and both
+       fabric ports stop.
+     - Training after a chip or module reset starts with LINK_RESET. The
+       partner drops its window and RX state, restarts at 0 and counts the
+       lost flits. Retrain and wake keep the window.
+     - ``soft_reset``, ``chip_reset``, ``model/link_messages.m``
+   * - R5
+     - medium
+     - A write in the first cycle after ``core_rst_n`` rises is accepted
+       with OKAY and lost, because the slave's registered reset still holds.
+       An access to a module in soft reset cannot get a legal ERROR with
+       ``ahb_hreadyout`` held high.
+     - The address phase is captured on a reset taken straight from
+       ``core_rst_n``, and the data phase waits until the addressed logic
+       has left reset. A module in soft reset answers with the two-cycle
+       ERROR.
+     - ``chip_reset``, ``soft_reset``, ``ahb``
+   * - R6
+     - medium
+     - A soft reset three beats into a ``fab<m>_rx`` flit sends five junk
+       beats as part of a good flit. On TX the ingress leaves reset in the
+       middle of a flit and takes beat 5 as a new beat 0.
+     - The soft reset applies only at a flit boundary on both fabric ports,
+       and the ingress beat counter counts out a started flit even in reset.
+     - ``soft_reset``
+   * - R7
+     - medium
+     - About 390 um of trunk to the outer taps plus the root gate comes to
+       an estimated 200 to 235 ps at SS, against the 180 ps planned.
+     - The trunk budget is 220 ps and the top's sinks are balanced to
+       470 ps, 130 ps inside the 600 ps limit.
+     - clock latency check of both levels on the first clock tree, flat
+   * - S1
+     - high
+     - A flit waits in the staging FIFO while the fabric holds
+       ``fab<m>_rx_ready`` low past the idle threshold. Both ends agree to
+       sleep and the gate closes. When ready rises, the stopped output
+       register hands beat 0 to the fabric in every cycle.
+     - A module is idle only with its RX pipeline, staging FIFO and output
+       register empty. The partition parks only while idle, and the gate
+       closes only once it has parked.
+     - ``sleep_wake``
+   * - S2
+     - high
+     - A flit accepted during the sleep handshake takes the bypass, and the
+       partner has already parked, so the flit is lost. No wake cause sees
+       the unacknowledged flit, and the stopped clock also stops the replay
+       timer, so the link hangs.
+     - From the sleep request until a refusal or a wake, new fabric flits go
+       into the holding queue, which is a wake cause. No request or ACK is
+       sent while a flit is unacknowledged or in the TX pipeline.
+     - ``sleep_wake``, ``model/link_messages.m``
+   * - S3
+     - high
+     - A link-reset from the partner clears the staging FIFO while the
+       fabric has taken beats 0 to 2 of a flit. The fabric completes the flit
+       with the next flit's beats, and every later flit is shifted.
+     - On link-reset, complete flits that passed both CRCs stay in the FIFO
+       and are delivered. Only partly received flits and the sequence state
+       are dropped. A flit being accepted on ``fab<m>_tx`` finishes first.
+     - ``link_reset``
+   * - S4
+     - medium
+     - After a retrain that lost acks, the receiver naks every replayed flit
+       that it already holds. The sender replays the following flits too,
+       every flit crosses the link twice and the throughput halves for as
+       long as traffic lasts.
+     - A good flit up to 32 behind the expected sequence number is a
+       duplicate. It is dropped and the ack repeated, without a NAK. NAKs are
+       sent only for a CRC failure, a gap ahead or a full FIFO.
+     - ``link_reset``, ``model/link_messages.m``
+   * - S5
+     - medium
+     - The top's IR run knows only its own four 256x256 SRAMs. It leaves out
+       80 mW of retry SRAM and the power of the four partitions, whose
+       current the top's grid carries, so both levels can pass with a real
+       drop over 3%.
+     - The top's IR run loads every partition instance with the partition's
+       own workload power, its 20 mW of SRAM included, at its M6 supply
+       pins.
+     - sign-off IR drop of the top
+   * - S6
+     - high
+     - Software sets and clears a sleeping module's soft reset bit. The gate
+       stays closed, so the synchronous reset never reaches the partition,
+       which keeps its old sequence numbers while the partner restarts at 0.
+       No flit is accepted again.
+     - A chip or soft reset forces the root gate open and holds the
+       partition reset for at least 8 partition clocks. The module's power
+       manager returns to awake, and a LINK_RESET reaching a sleeping
+       partner wakes it.
+     - ``sleep_wake``, ``soft_reset``
+
+None of the covering runs has passed yet. The protocol models, the testbench
+and the sign-off runs are listed with their results in runs/ once they have
+run.

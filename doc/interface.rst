@@ -1,0 +1,933 @@
+Fleabane-D2D interface
+======================
+
+This document gives what is seen at the ports and registers of
+``d2d_adapter`` and of its partition ``d2d_module``, fully enough to verify
+from. The behaviour behind it is in the specification (Fleabane-D2D
+specification). All times are in cycles of ``clk_core`` (1 ns) unless stated.
+Cycle X+n means n rising edges after cycle X. Every output of both levels comes
+from a flop, except where a table says otherwise.
+
+Top level ports
+---------------
+
+The index m is the module number, 0 to 3, and every per-module port exists
+four times with the number in its name (``phy0_tx_lane`` to
+``phy3_tx_lane``). The port list is flat.
+
+PHY, per module
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``phy<m>_tx_lane``
+     - out
+     - 272
+     - TX lanes. Bit 4p+t is physical lane p, time slot t (t = 0 first).
+       Driven by the partition's lane output register through the spine
+       without a register.
+   * - ``phy<m>_rx_lane``
+     - in
+     - 272
+     - RX lanes, same numbering. Registered in the partition.
+   * - ``phy<m>_sb_tx_data``
+     - out
+     - 64
+     - sideband message to the partner, opcode in [63:56]
+   * - ``phy<m>_sb_tx_valid``
+     - out
+     - 1
+     - one cycle per message
+   * - ``phy<m>_sb_rx_data``
+     - in
+     - 64
+     - sideband message from the partner
+   * - ``phy<m>_sb_rx_valid``
+     - in
+     - 1
+     - one cycle per message, any rate up to one a cycle
+   * - ``phy<m>_park``
+     - out
+     - 1
+     - high while the module's lanes are parked (sleep). From the partition's
+       ``park`` register without a register in the top.
+
+Fabric, per module
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``fab<m>_tx_data``
+     - in
+     - 256
+     - TX flit beat, byte b of the flit in beat b/32 at bits
+       [8(b mod 32)+7 : 8(b mod 32)]
+   * - ``fab<m>_tx_valid``
+     - in
+     - 1
+     - beat valid
+   * - ``fab<m>_tx_ready``
+     - out
+     - 1
+     - flit accepted when high together with valid (per-flit handshake)
+   * - ``fab<m>_rx_data``
+     - out
+     - 256
+     - RX flit beat. Buffered wire from the partition's FIFO output register.
+   * - ``fab<m>_rx_valid``
+     - out
+     - 1
+     - beat valid. Buffered wire from the partition, gated only by the soft
+       reset block.
+   * - ``fab<m>_rx_ready``
+     - in
+     - 1
+     - beat taken when high together with valid. Reaches the partition
+       without a register.
+
+AHB-Lite, clock, reset and test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - slave select
+   * - ``ahb_haddr``
+     - in
+     - 32
+     - byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - IDLE, BUSY, NONSEQ, SEQ
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - write when 1
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - only 3'b010 (word) is legal
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - write data, in the data phase
+   * - ``ahb_hready``
+     - in
+     - 1
+     - previous transfer complete on the bus
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - low while the slave extends the data phase
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - read data, valid with ``ahb_hreadyout`` high and OKAY
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - 0 OKAY, 1 ERROR
+   * - ``clk_core``
+     - in
+     - 1
+     - 1.0 GHz functional clock, 10 ns scan clock in ``shift``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - synchronous chip reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - holds every clock gate open
+   * - ``scan_in``
+     - in
+     - 8
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - scan chain outputs. Tied 0 in the RTL and connected when the chains are
+       stitched.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port is constrained against ``clk_core`` in ``func`` with an input and
+output delay of 0 minimum and this maximum, a ``BUFx2_ASAP7_75t_R`` driver and
+a 5 fF load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Max delay
+     - Edge of the die
+   * - ``phy<m>_*``
+     - 400 ps
+     - south, under module m, in the PHY's lane-to-bump order
+   * - ``fab<m>_*``
+     - 500 ps
+     - north, above module m, in the partition's flit pin order
+   * - ``ahb_*``
+     - 550 ps
+     - west
+   * - ``core_rst_n``
+     - 500 ps
+     - west
+   * - ``clk_core``
+     -
+     - north centre
+   * - ``scan_*``, ``test_mode``
+     - shift mode only
+     - west
+
+Fabric TX protocol
+------------------
+
+A flit is 8 beats. The transfer starts in a cycle with ``fab<m>_tx_valid``
+and ``fab<m>_tx_ready`` high, which carries beat 0. Beats 1 to 7 follow in the
+next seven cycles with valid high, and ready is not looked at for them. The
+fabric's bytes 0 to 3, 126, 127, 254 and 255 are overwritten.
+
+When ``fab<m>_tx_ready`` is high depends on the holding queue's mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Condition
+     - ``fab<m>_tx_ready``
+   * - bypass
+     - power manager awake, ``link_up`` high (both as registered in the
+       top), queue empty
+     - high for exactly one cycle per offer, X+2 for an offer at X
+   * - drain
+     - awake, ``link_up`` high, queue not empty
+     - low
+   * - queue
+     - power manager not awake, or ``link_up`` low
+     - high while fewer than 32 flits are queued, no flit is in progress on
+       the port and no drain is active
+   * - soft reset
+     - ``SOFT_RESET[m]`` set, from the cycle after the write
+     - low
+   * - chip reset
+     - ``core_rst_n`` low and until the reset pipeline has released the top
+     - low
+
+In queue mode ready may rise in the cycle after beat 7, so the fabric can
+send flits back to back into the queue. In bypass a flit accepted in cycle A
+has its first beat on ``phy<m>_tx_lane`` in cycle A+6. A flit presented while
+ready is low waits, and valid may stay high for any number of cycles. The
+adapter never drops a flit that it has accepted, except at a chip or soft
+reset as the specification lists.
+
+Fabric RX protocol
+------------------
+
+``fab<m>_rx`` is a per-beat valid and ready stream. A beat moves in a cycle
+with both high. The adapter delivers whole flits only: beats 0 to 7 of a flit
+in order, never part of a flit followed by another. Bytes 0 to 3, 126, 127, 254
+and 255 are delivered as 0. Valid does not depend on ready. Ready may be low
+for any number of cycles. While it is low the staging FIFO fills, and a flit
+arriving without room is dropped and replayed by the partner, which the
+fabric does not see. ``fab<m>_rx_valid`` is low while the module is in chip
+or soft reset.
+
+Ready reaches the partition's FIFO output register through the top without a
+register, with a budget of 500 ps at the top port and 600 ps at the partition
+pin.
+
+AHB-Lite slave
+--------------
+
+The slave is a 32-bit AHB-Lite slave on ``clk_core``. It takes an address
+phase in a cycle with ``ahb_hsel``, ``ahb_hready``, ``ahb_htrans[1]`` and its
+own ``ahb_hreadyout`` high. IDLE and BUSY get a zero-wait OKAY.
+``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata`` are registered.
+
+Address decode:
+
+* ``ahb_haddr[31:10]`` = 0 selects the top registers, with the word index in
+  ``ahb_haddr[9:2]``,
+* ``ahb_haddr[31:13]`` = 0 and ``ahb_haddr[12:10]`` = m+1 selects module m,
+  with the register index in ``ahb_haddr[9:2]``,
+* every other address is unmapped,
+* ``ahb_haddr[1:0]`` are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Data phase
+   * - top register, or an unmapped address (reads 0, write ignored)
+     - 2 wait states, then OKAY
+   * - module register, with the module's gate open or closed
+     - 7 wait states, then OKAY
+   * - module register while the partition is held in reset after a chip
+       reset, or after its soft reset bit was cleared
+     - waits until the partition has left reset, then as above
+   * - module register while ``SOFT_RESET[m]`` is set, or any ``ahb_hsize``
+       other than word
+     - 1 wait state with OKAY, then ``ahb_hresp`` high with
+       ``ahb_hreadyout`` low, then both high
+
+A read returns ``ahb_hrdata`` in the cycle ``ahb_hreadyout`` returns high.
+``ahb_hwdata`` is registered in the first data phase cycle and written in the
+second, so a write to a top register takes effect at the end of the second
+wait state. A write that ends in ERROR changes nothing.
+
+The address phase registers and the data phase state machine are reset by
+``core_rst_n`` itself, so a transfer in the first cycle after the reset ends
+is accepted and takes effect. During reset ``ahb_hreadyout`` is high and
+``ahb_hresp`` is OKAY.
+
+One register bus access to a partition is outstanding at a time, so accesses
+complete in order.
+
+Register map
+------------
+
+Byte addresses, 32-bit words. Bits not listed read 0 and ignore writes. RW
+fields read back what was written. WC means a write of any value clears the
+register.
+
+Top registers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0xD2D0_0001
+     - identification
+   * - 0x004
+     - ``SOFT_RESET``
+     - RW
+     - 0
+     - [3:0] soft reset of module m in bit m
+   * - 0x008
+     - ``PM_CTRL``
+     - RW
+     - 0
+     - [3:0] auto-sleep enable of module m in bit m
+   * - 0x00C
+     - ``PM_WAKE``
+     - WO
+     - 0
+     - [3:0] write 1 to wake module m, reads 0
+   * - 0x010
+     - ``IDLE_THRESHOLD``
+     - RW
+     - 0x0100
+     - [15:0] SLEEP_REQ is sent after this number + 1 consecutive idle
+       cycles
+   * - 0x014
+     - ``PM_STATUS``
+     - RO
+     - 0x0404_0404
+     - byte m: [1:0] power state (0 awake, 1 requesting, 2 asleep,
+       3 waking), [2] root gate enabled, [3] ``link_up``, [4]
+       ``link_parked``, as registered in the top
+   * - 0x018
+     - ``QUEUE_STATUS``
+     - RO
+     - 0
+     - byte m: [5:0] flits in module m's holding queue, 0 to 32
+   * - 0x01C
+     - ``SB_DROPPED``
+     - RO, WC
+     - 0
+     - [15:0] sideband messages dropped, for an unknown opcode or a full
+       inbound queue, on any module, up to four a cycle, saturating
+
+Module registers
+~~~~~~~~~~~~~~~~
+
+Module m's registers are at 0x400 x (m+1) + 4 x index, so module 0 starts at
+0x400 and module 3 at 0x1000. The top forwards them over the register bus,
+where ``reg_addr`` is the index.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0
+     - ``LINK_CTRL``
+     - RW
+     - 0x0000_0800
+     - [0] retrain request, set by writing 1, cleared by hardware when taken,
+       a write of 0 has no effect. [15:8] number of consecutive flits with a
+       CRC failure in ACTIVE that starts a retrain (8, 0 disables).
+   * - 1
+     - ``REPLAY_TIMEOUT``
+     - RW
+     - 512
+     - [15:0] cycles with a non-empty window and no ack progress before a
+       timer replay, 0 disables the timer
+   * - 2
+     - ``LINK_STATUS``
+     - RO
+     - 0
+     - [3:0] link state (0 RESET, 1 LANE_TEST, 2 TEST_WAIT, 3 DESKEW,
+       4 DESKEW_WAIT, 5 FRAME_LOCK, 6 LOCK_WAIT, 7 ACTIVE, 8 PARK), [4] link
+       up, [5] unrepairable, [6] deskew failed, [7] replaying
+   * - 3
+     - ``RX_REPAIR_MAP``
+     - RO
+     - 0x42108
+     - [19:0] RX map from the last lane test, group g in [5g+4:5g], 8 = no
+       repair. A group with two or more failed lanes reads 8 and sets
+       ``LINK_STATUS[5]``.
+   * - 4
+     - ``TX_REPAIR_MAP``
+     - RO
+     - 0x42108
+     - [19:0] TX map, as received in the partner's TEST_DONE
+   * - 5
+     - ``LOST_FLITS``
+     - RO, WC
+     - 0
+     - [15:0] loaded when a LINK_RESET is received: the dropped TX window
+       plus 1 if a data flit was partly received
+   * - 6
+     - ``CRC_ERRORS``
+     - RO, WC
+     - 0
+     - [15:0] flits with a CRC failure, NOPs included
+   * - 7
+     - ``NAKS_SENT``
+     - RO, WC
+     - 0
+     - [15:0] NAK flags sent
+   * - 8
+     - ``NAKS_RECEIVED``
+     - RO, WC
+     - 0
+     - [15:0] NAK flags in headers with a good CRC0, in LOCK_WAIT and
+       ACTIVE
+   * - 9
+     - ``REPLAYS``
+     - RO, WC
+     - 0
+     - [15:0] replays started by a NAK or the timer
+   * - 10
+     - ``FLITS_SENT``
+     - RO, WC
+     - 0
+     - [15:0] data flits sent for the first time
+   * - 11
+     - ``FLITS_RECEIVED``
+     - RO, WC
+     - 0
+     - [15:0] data flits accepted into the staging FIFO
+   * - 12
+     - ``RETRAINS``
+     - RO, WC
+     - 0
+     - [15:0] retrains of its own and RETRAIN messages received
+   * - 13
+     - ``DUPLICATES``
+     - RO, WC
+     - 0
+     - [15:0] good data flits dropped as duplicates
+   * - 128 to 195
+     - ``LANE_ERRORS[p]``
+     - RO
+     - 0
+     - [9:0] PRBS mismatches of physical lane p = index - 128 in the count
+       window of the last lane test (at most 512)
+
+The counters at indices 6 to 13 are 16 bits and saturate. Unmapped indices
+read 0 and ignore writes.
+
+Partition ports
+---------------
+
+``d2d_module #(parameter DESKEW_DEPTH = 4)``. The top instantiates it four
+times without a parameter override.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     - gated partition clock from the top's root gate
+   * - ``core_rst_n``
+     - in
+     - 1
+     - synchronous active-low reset of the whole partition, from a top
+       register. Low for a chip reset or this module's soft reset, for at
+       least 8 partition clocks with the root gate forced open.
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - test controls
+   * - ``scan_in``
+     - in
+     - 8
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - tied 0 in the RTL, stitched in the layout
+   * - ``tx_lane``
+     - out
+     - 272
+     - lane output register (T5)
+   * - ``rx_lane``
+     - in
+     - 272
+     - registered at the partition edge (lane input register)
+   * - ``park``
+     - out
+     - 1
+     - registered, 1 while the link is parked
+   * - ``flit_in_data``
+     - in
+     - 256
+     - flit beat from the top's T1 register, captured at T2
+   * - ``flit_in_valid``
+     - in
+     - 1
+     - high on each of the 8 beats of a delivered flit
+   * - ``flit_in_offer``
+     - out
+     - 1
+     - registered one-cycle pulse, one per data slot offered
+   * - ``flit_out_data``
+     - out
+     - 256
+     - staging FIFO output register, straight to ``fab<m>_rx_data``
+   * - ``flit_out_valid``
+     - out
+     - 1
+     - straight to ``fab<m>_rx_valid``
+   * - ``flit_out_ready``
+     - in
+     - 1
+     - from ``fab<m>_rx_ready`` without a register, enables the output
+       register directly. A beat moves when valid and ready are high.
+   * - ``sb_tx_data``
+     - out
+     - 64
+     - message to the partner, registered
+   * - ``sb_tx_valid``
+     - out
+     - 1
+     - one-cycle pulse per message, at most one message every 4 cycles
+   * - ``sb_rx_data``
+     - in
+     - 64
+     - partner message for the partition (opcodes 0x10 to 0x1F), from a top
+       register
+   * - ``sb_rx_valid``
+     - in
+     - 1
+     - one-cycle pulse, delivered only while the partition clock runs
+   * - ``pm_sleep``
+     - in
+     - 1
+     - level from the power manager: park when idle
+   * - ``pm_wake``
+     - in
+     - 1
+     - one-cycle pulse: leave PARK, retrain with the stored maps
+   * - ``link_up``
+     - out
+     - 1
+     - registered, 1 while ACTIVE with no replay pending or running (0 during
+       training, replay and park)
+   * - ``link_idle``
+     - out
+     - 1
+     - registered, 1 in ACTIVE with no unacknowledged flit, no replay
+       pending or running, no replay slot in N0 to N2, no data or replayed
+       flit in T2 to T5, an empty staging FIFO (committed and partly
+       written) and output register, no data flit at the check stage, and no
+       NAK or ack owed. An offered slot does not lower it before its flit
+       reaches T2.
+   * - ``link_parked``
+     - out
+     - 1
+     - registered, 1 in PARK
+   * - ``reg_req``
+     - in
+     - 1
+     - one-cycle request pulse, from a top register
+   * - ``reg_write``
+     - in
+     - 1
+     - write when 1, valid with ``reg_req``
+   * - ``reg_addr``
+     - in
+     - 8
+     - register index, valid with ``reg_req``
+   * - ``reg_wdata``
+     - in
+     - 32
+     - write data, valid with ``reg_req``
+   * - ``reg_rdata``
+     - out
+     - 32
+     - registered read data, valid with ``reg_ack``
+   * - ``reg_ack``
+     - out
+     - 1
+     - registered one-cycle pulse, exactly 2 cycles after ``reg_req`` at the
+       pin (request in R, ack in R+2)
+
+All partition outputs come from flops. ``flit_out_*`` come straight from the
+staging FIFO output register. All inputs are registered at the partition
+edge, except ``flit_out_ready``, which drives the output register's enable.
+``flit_in_data`` is also taken straight to the data inputs of the retry SRAMs,
+which write it on the same edge that loads T2.
+
+Boundary timing
+~~~~~~~~~~~~~~~
+
+The partition's SDC uses these budgets against the ideal clock at its pins,
+with minimum delays of 0. The derivation is in the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input max
+     - Output max
+   * - ``rx_lane``
+     - 480 ps
+     -
+   * - ``tx_lane``
+     -
+     - 480 ps
+   * - ``flit_in_*``, ``sb_rx_*``, ``reg_req``, ``reg_write``, ``reg_addr``,
+       ``reg_wdata``, ``pm_*``, ``core_rst_n``
+     - 500 ps
+     -
+   * - ``flit_in_offer``, ``sb_tx_*``, ``reg_rdata``, ``reg_ack``,
+       ``link_*``, ``park``
+     -
+     - 500 ps
+   * - ``flit_out_ready``
+     - 600 ps
+     -
+   * - ``flit_out_data``, ``flit_out_valid``
+     -
+     - 600 ps
+
+The partition's written clock latency is 250 ps from its ``clk_core`` pin to
+every flop and SRAM, met by all four instances within 20 ps.
+
+TX slot timing
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Partition pin
+     - Top
+   * - X
+     - ``flit_in_offer`` pulse
+     -
+   * - X+1
+     -
+     - offer registered
+   * - X+2
+     -
+     - ``fab<m>_tx_ready`` high (bypass), beat 0 accepted
+   * - X+3
+     -
+     - T0 ingress register
+   * - X+4 to X+11
+     - ``flit_in_data`` beat 0 to 7 with ``flit_in_valid`` high, or
+       ``flit_in_valid`` low in X+4 (the slot carries a NOP)
+     - T1
+   * - X+8
+     - first beat on ``tx_lane``
+     - first beat on ``phy<m>_tx_lane``
+
+A drained flit from the holding queue appears on ``flit_in`` in X+4 to X+11
+exactly like a bypassed one, with ``fab<m>_tx_ready`` low. The slot's content
+is decided by ``flit_in_valid`` in X+4. ``flit_in_valid`` is either high in
+all of X+4 to X+11 or low in all of them.
+
+Register bus
+~~~~~~~~~~~~
+
+The top sends one request at a time on ``reg_req`` with ``reg_write``,
+``reg_addr`` and ``reg_wdata``, and waits for ``reg_ack`` two cycles later.
+The partition registers the request at its edge, so for a request in cycle R
+a write takes effect at the end of R+1, and ``reg_rdata`` in R+2 holds the
+register's value in R+1. Counter increments in R+1 are lost to a clearing
+write, as the register map says.
+
+The top raises its clock request for the module one cycle after the access
+starts and sends ``reg_req`` one cycle later, inside the gate's open window.
+``reg_ack`` is registered in the top, and the clock request falls one cycle
+after that. An access to a sleeping module therefore opens its gate for 5
+cycles.
+
+Power management signals
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``pm_sleep`` high: the partition enters PARK as soon as it is ACTIVE and
+  ``link_idle`` holds. From the next cycle its lanes are driven 0 and
+  ``park`` is 1, and ``link_parked`` follows ``park``. ``link_parked``
+  therefore implies that ``link_idle`` held when the partition parked.
+* While ``pm_sleep`` is high the partition neither counts nor naks CRC
+  failures.
+* ``pm_wake`` pulses for one cycle 2 cycles after the root gate opens, and
+  ``pm_sleep`` falls in the same cycle. In PARK the partition goes to DESKEW
+  with its stored maps and lowers ``park`` and ``link_parked``. A ``pm_wake``
+  outside PARK is ignored.
+* The gate enable is reported in ``PM_STATUS``. The partition sees no edge
+  while it is parked and the gate is closed.
+
+Sideband messages
+-----------------
+
+A message is 64 bits with the opcode in [63:56] and the payload in [55:0]. It
+appears on ``phy<m>_sb_*`` and, for the partition's own messages, on the
+partition's ``sb_*``. The top's sideband engine sends partner messages with
+opcodes 0x10 to 0x1F to the partition and 0x20 to 0x2F to the power
+manager, and drops and counts any other opcode in ``SB_DROPPED``. Payload bits
+not listed are 0 when sent and ignored when received.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - From
+     - Payload
+     - Meaning
+   * - 0x10
+     - LINK_RESET
+     - partition
+     - 0 (the reset end keeps no count)
+     - the sender was reset, the receiver drops its window and trains
+   * - 0x11
+     - RETRAIN
+     - partition
+     - none
+     - the receiver retrains too, keeping its window
+   * - 0x12
+     - TEST_DONE
+     - partition
+     - [19:0] sender's RX map, [20] unrepairable
+     - the receiver applies [19:0] as its TX map
+   * - 0x13
+     - DESKEW_DONE
+     - partition
+     - none
+     - the sender's RX is aligned
+   * - 0x14
+     - LOCKED
+     - partition
+     - none
+     - the sender's RX has frame lock
+   * - 0x20
+     - SLEEP_REQ
+     - power manager
+     - none
+     - request to sleep
+   * - 0x21
+     - SLEEP_ACK
+     - power manager
+     - none
+     - sleep agreed
+   * - 0x22
+     - SLEEP_NAK
+     - power manager
+     - none
+     - sleep refused
+   * - 0x23
+     - WAKE_REQ
+     - power manager
+     - none
+     - request to wake
+   * - 0x24
+     - WAKE_ACK
+     - power manager
+     - none
+     - wake agreed
+
+The partition sends at most one message every 4 cycles. The top registers
+it and queues it 4 deep toward the PHY. A power manager message has the PHY
+register in its own cycle, and a queued partition message waits one cycle for
+it, so the queue never overflows and no outgoing message is dropped.
+
+Incoming messages are registered and routed by opcode. Partition messages go
+into a 4-entry inbound queue, from which they are delivered one a cycle while
+the root gate is enabled. The gate is held open while the queue is not empty,
+and a partition-bound message for a sleeping module wakes it. A message for a
+full inbound queue is dropped and counted in ``SB_DROPPED``. SLEEP_REQ,
+SLEEP_ACK, SLEEP_NAK and WAKE_REQ go to the power manager. WAKE_ACK and the
+opcodes 0x25 to 0x2F reach the power manager and are ignored without a count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Latency
+   * - ``phy<m>_sb_rx_valid`` to ``sb_rx_valid`` at the partition, gate open
+     - 3 cycles
+   * - ``sb_tx_valid`` at the partition to ``phy<m>_sb_tx_valid``
+     - 3 cycles
+   * - power manager decision to ``phy<m>_sb_tx_valid``
+     - 2 cycles
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests can meet on one register,
+address or resource.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A counter (``CRC_ERRORS`` to ``DUPLICATES``, ``SB_DROPPED``) is
+       written and incremented in the same cycle
+     - The write clears it and the increment is lost.
+   * - ``LOST_FLITS`` is written in the cycle a link-reset loads it
+     - The load wins, so a new count is never lost.
+   * - ``LINK_CTRL[0]`` is written with 1 in the cycle the hardware takes an
+       earlier request
+     - The bit stays set and a second retrain follows.
+   * - ``PM_WAKE`` is written for a module that is awake, requesting or
+       waking
+     - Awake or waking: no effect. Requesting: the wake is remembered and
+       wakes the module as soon as it is asleep. On SLEEP_NAK it is dropped,
+       because the module is awake.
+   * - ``PM_CTRL`` auto-sleep is cleared while a request is pending
+     - The pending request completes. Only new requests stop, and later
+       partner requests are refused.
+   * - ``IDLE_THRESHOLD`` is written while the idle count runs
+     - The new value is compared from the next cycle. The count is not
+       restarted.
+   * - An AHB access to a sleeping module's registers
+     - The root gate opens for 5 cycles and the access completes with OKAY
+       after 7 wait states, as for an awake module. The link stays asleep
+       and ``PM_STATUS`` keeps the asleep state.
+   * - An AHB access to a module in soft reset
+     - Two-cycle ERROR. Nothing is written.
+   * - An AHB access in the first cycle after ``core_rst_n`` rises
+     - Accepted. ``ahb_hreadyout`` stays low until the addressed logic has
+       left reset.
+   * - A wake cause while the module's own SLEEP_REQ is pending
+     - Flits keep going to the queue, and a partition-bound message or
+       software wake is remembered. On SLEEP_NAK the module is awake and
+       drains. On SLEEP_ACK the module enters the asleep state and wakes at
+       once with WAKE_REQ.
+   * - WAKE_REQ while the module's own SLEEP_REQ is pending
+     - The partner has already left sleep. The module goes to waking and
+       answers WAKE_ACK.
+   * - A wake after the sleep agreement but before the partition has parked
+     - The wake does not wait for the park. ``pm_wake`` reaches a partition
+       that is still ACTIVE, which ignores it. If the other end has parked,
+       the link recovers only through a retrain on CRC errors. Open, see the
+       specification's open points.
+   * - WAKE_REQ arriving in the waking state
+     - Before its own WAKE_REQ has gone, the module answers WAKE_ACK instead.
+       After it, the WAKE_REQ is taken as the answer and nothing is sent.
+       Crossing WAKE_REQs therefore both wake the link without a WAKE_ACK.
+   * - SLEEP_REQ crossing SLEEP_REQ
+     - Each end takes the other's request as the ACK and sends no answer.
+       Both ends sleep.
+   * - SLEEP_REQ arriving at an awake module that is not idle, has flits
+       queued or has auto-sleep off
+     - SLEEP_NAK.
+   * - SLEEP_REQ arriving in the asleep or waking state
+     - SLEEP_NAK, in the first cycle without another message.
+   * - SLEEP_REQ arriving in the cycle after an offer
+     - Answered one cycle later, because that cycle decides the bypass ready
+       pulse.
+   * - A fabric flit arriving during the sleep handshake
+     - It goes to the holding queue, which wakes the module once it sleeps.
+       The bypass is closed from the request until a refusal or a wake.
+   * - The holding queue is full
+     - ``fab<m>_tx_ready`` stays low and the fabric waits. No flit is
+       dropped.
+   * - A drain and a new fabric flit for the same queue
+     - The drain has the port. ``fab<m>_tx_ready`` stays low until the queue
+       is empty.
+   * - An offer while a flit is still being written into the queue
+     - The drain does not start. The slot carries a NOP.
+   * - ``SOFT_RESET[m]`` set in the middle of a flit on ``fab<m>_tx`` or
+       ``fab<m>_rx``
+     - The started flit finishes on both ports, the reset applies at the
+       flit boundary. If the fabric stalls ``fab<m>_rx``, the reset waits.
+   * - ``SOFT_RESET[m]`` set while module m sleeps
+     - The root gate is forced open, the partition is reset for at least 8
+       gated edges and the power manager returns to awake. The partner is
+       woken by the LINK_RESET that follows.
+   * - A partition-bound message arriving while the partition is held in
+       reset
+     - Lost. The partition starts with its own LINK_RESET.
+   * - A partition-bound message for a full inbound queue
+     - Dropped and counted in ``SB_DROPPED``.
+   * - LINK_RESET received while the fabric stalls ``fab<m>_rx`` in the middle
+       of a flit
+     - The flit in delivery and every other complete flit in the staging FIFO
+       are delivered. A partly received flit is dropped. New flits follow on
+       a flit boundary after training.
+   * - LINK_RESET crossing LINK_RESET (both ends reset)
+     - Each end restarts LANE_TEST on the partner's message. Training
+       completes once.
+   * - A partition message and a power manager message for
+       ``phy<m>_sb_tx`` in the same cycle
+     - The power manager's message goes first and the partition's follows a
+       cycle later. Each stream keeps its own order.
+   * - A retry SRAM write and a replay read
+     - Cannot meet, because each slot owns the port for its own 8 cycles.
+   * - A NAK received while a replay runs
+     - The replay restarts from the oldest unacknowledged flit.
+   * - An ack received in the cycle of a slot decision
+     - The decision uses the window before the ack, so a replay can resend a
+       flit that has just been acked. The partner drops it as a duplicate.
+   * - LINK_RESET received while a flit is on ``flit_in``
+     - The window is dropped at the next slot decision. The top's delivery
+       on ``flit_in`` is never cut, and the flit counts in the dropped
+       window.

@@ -1,0 +1,1175 @@
+Fleabane-D2D specification
+==========================
+
+Fleabane-D2D is the die-to-die adapter between the accelerator fabric and
+four UCIe advanced-package modules on one long edge of the chiplet. Each
+module has 64 data lanes and 4 repair lanes at 4 GT/s. With ``clk_core`` at
+1.0 GHz every lane moves 4 bits a cycle, so the 64 data lanes carry 256 bits a
+cycle and a flit of 256 bytes takes 8 cycles. Each module therefore moves 256
+bits a cycle in each direction, which is also the fabric's beat width.
+
+The design is built in ASAP7 at two levels. The partition ``d2d_module``
+holds everything that belongs to one module's link and is placed four times.
+The top ``d2d_adapter`` holds the four partitions, the wake holding queues,
+the sideband engines, the link power manager and the AHB-Lite register slave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Own cells (estimate)
+     - Memories
+   * - partition
+     - ``d2d_module``
+     - ``u_module0`` to ``u_module3``, west to east
+     - 24,000 at ``DESKEW_DEPTH`` 4
+     - 4 x ``fakeram_256x64`` (retry buffer)
+   * - top
+     - ``d2d_adapter``
+     - one
+     - 14,000
+     - 4 x ``fakeram7_256x256`` (holding queues)
+
+``DESKEW_DEPTH`` (2 to 6, default 4) is the parameter that moves the
+partition's size most, because it sets the length of 68 per-lane delay lines.
+We set it after the first synthesis to bring the partition nearest 24,000
+cells. Function is never padded or cut to move the count.
+
+The ports, registers, sideband messages and the outcome of colliding
+requests are specified in the interface document (Fleabane-D2D interface).
+This document gives the behaviour, the sizes and the budgets.
+
+Normal operation
+----------------
+
+TX path
+~~~~~~~
+
+The fabric sends a flit as 8 beats of 256 bits with one handshake per flit.
+The transfer starts on a cycle with ``fab<m>_tx_valid`` and
+``fab<m>_tx_ready`` both high, and beats 1 to 7 follow on the next seven
+cycles. The top registers the beats, passes them to the partition (bypass) or
+writes them into the holding queue, and the partition stores each flit in its
+retry buffer as it arrives, writes the header and CRCs and stripes the flit
+onto the lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Where
+     - Work
+     - Beat 0 in cycle (offer at X)
+   * - offer
+     - partition
+     - slot offered on ``flit_in_offer``
+     - X
+   * - ready
+     - top
+     - ``fab<m>_tx_ready`` high, beat 0 accepted
+     - X+2
+   * - T0
+     - top
+     - ingress register
+     - X+3
+   * - T1
+     - top
+     - queue bypass mux, register toward the partition (``flit_in``)
+     - X+4
+   * - T2
+     - partition
+     - capture of ``flit_in``, retry buffer write
+     - X+5
+   * - T3
+     - partition
+     - header bytes, CRC accumulate
+     - X+6
+   * - T4
+     - partition
+     - CRC insert
+     - X+7
+   * - T5
+     - partition
+     - stripe to lanes, repair remap, lane output register
+     - X+8
+
+A beat accepted in cycle X+2 is on ``phy<m>_tx_lane`` in cycle X+8, so the
+latency from acceptance to the first beat on the pins is 6 cycles against the
+7 that the requirements allow. The lane buses pass the spine without a
+register, so the partition's lane output register drives the top's pins.
+
+Slots
+~~~~~
+
+After training the lanes run without a pause. Every 8 cycles a slot starts,
+and a slot carries a data flit, a replayed flit, a NOP or a training pattern.
+The content of a slot is decided once and never changed afterwards:
+
+* A free-running slot counter, 0 to 7 from reset, gives the beat index on the
+  lane output register. The partition decides between a replay, an offer and
+  a NOP in the cycle before the offer point X (count 7) and pulses
+  ``flit_in_offer`` in cycle X for an offer.
+* The top answers an offer with a flit on ``flit_in`` in cycles X+4 to X+11,
+  taken from the bypass or from the holding queue, or with
+  ``flit_in_valid`` low in cycle X+4. A slot without a flit carries a NOP.
+  The sequence number is assigned in X+4 when ``flit_in_valid`` is seen.
+* The partition offers a slot only while it is ACTIVE and not replaying, and
+  only while fewer than 32 flits are in its window, counting offers that are
+  still outstanding. An offer can therefore always be filled.
+
+In bypass the top raises ``fab<m>_tx_ready`` for exactly one cycle per offer
+(X+2). A fabric that has a flit valid in that cycle sends one flit per slot,
+which is the full 256 bits a cycle. A flit presented later waits for the next
+offer, at most 8 cycles.
+
+Retry buffer
+~~~~~~~~~~~~
+
+The retry buffer holds 32 flits in four ``fakeram_256x64``. SRAM k holds beat
+bits [64k+63:64k], and beat b of the flit with sequence number s is at address
+8(s mod 32)+b. The SRAMs have one port. We give each slot the port for the
+eight cycles X+4 to X+11 after its offer point:
+
+* an offered slot writes beat b in cycle X+4+b, on the edge that also loads
+  T2, with the write enable and address from flops and the data straight
+  from the ``flit_in_data`` pins,
+* a replay slot reads beat b in cycle X+4+b (N1) and has the data in
+  X+5+b (N2),
+* a slot decided as a NOP leaves the port idle.
+
+Consecutive slots own disjoint cycles, so the port is never asked to read
+and write in the same cycle, and a slot's last write comes before the next
+slot's first replay read.
+
+The retry buffer stores each flit as the fabric sent it. Header, ack, flags
+and both CRCs are written at T3 and T4 for every slot, for a first send and a
+replay alike, so a replayed flit never carries a stale ack or nak.
+
+RX path
+~~~~~~~
+
+The RX path has four registers before the decision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register
+     - Content
+   * - 1
+     - lane input register
+     - ``rx_lane`` as it arrived
+   * - 2
+     - deskew output register
+     - each lane delayed by its own 0 to 4 x ``DESKEW_DEPTH`` + 2 bits
+   * - 3
+     - beat register
+     - RX repair remap and unstripe
+   * - 4
+     - check register
+     - beat with header and CRC bytes zeroed, CRC state, header fields
+
+Let r be the cycle in which the last bit of a beat arrives on ``rx_lane`` of
+the latest lane. The beat is in the check register in r+4. CRC0 covers beats
+0 to 3 and is checked in the cycle the check register holds beat 3, and the ack
+and NAK of the header are taken from that check. CRC1 covers beats 4 to 7. The
+flit decision (CRC1, sequence and FIFO room) is made when the check register
+holds beat 7. With an empty staging FIFO, beat 0 is on ``flit_out_valid`` 2
+cycles later, which is 13 cycles after beat 0 arrived and 6 cycles after the
+CRC0 check. Data is released to the fabric only after both CRCs have passed.
+
+The staging FIFO has 10 entries of flops and the output register. The beats
+of a data flit are written as they arrive and committed with the decision at
+beat 7, or discarded. The output register drives ``flit_out_*``, which the top
+passes to ``fab<m>_rx_data`` and ``fab<m>_rx_valid`` as buffered wires without
+a register. ``fab<m>_rx_ready`` comes back the same way, unregistered in the
+top, and enables the output register directly. A beat moves on a cycle with
+valid and ready high, so a beat leaves the FIFO only when the fabric takes it
+and no released beat can be lost. The fabric counts beats to find flit
+boundaries, so the adapter always delivers whole flits.
+
+Acks
+~~~~
+
+Every flit, data or NOP, carries in byte 1 the sequence number of the last
+good in-order flit that its sender accepted into its staging FIFO. The ACK
+valid flag is set once a flit has been accepted since the last link-reset.
+Acks are cumulative. A flit is acked only once it has been committed to the
+FIFO, so an acked flit can no longer be dropped for lack of room. The TX samples the header for a slot in X+5 and releases a flit from its
+window when an ack covers it.
+
+The window of 32 flits is 256 cycles of traffic. A flit enters the window at
+its offer X and leaves it when the partner's ack has passed its CRC0 check.
+Beat 7 leaves the lanes in X+15 and the partner decides on the flit 4 cycles
+after it arrives. The partner's next header sample follows within 8 cycles,
+and that flit's beat 3 is checked 15 cycles after its offer point. The ack is
+seen by the TX 31 to 38 cycles after the offer, plus the two PHY crossings,
+so the crossings together may take up to 218 cycles before the window limits
+the throughput.
+
+Sideband
+~~~~~~~~
+
+Each module has a 64-bit sideband message port to its PHY
+(``phy<m>_sb_*``). A message is one cycle with valid high, with the opcode in
+bits [63:56] and the payload in [55:0]. The partition uses the sideband for
+training and link-reset, the power manager for the sleep and wake handshakes.
+The top's sideband engine routes each incoming message by opcode to the
+partition or the power manager, and queues messages in both directions so that
+none is lost while the partition's clock is stopped. The message table and the
+latencies through the top are in the interface document. We take the sideband
+latency between partners as at most 16 cycles (the testbench uses 4).
+
+Flit format
+-----------
+
+A flit is 256 bytes in 8 beats of 256 bits. Byte b is in beat b/32 at bits
+[8(b mod 32)+7 : 8(b mod 32)].
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0
+     - sequence number
+   * - 1
+     - acknowledged sequence number (last good in-order flit received)
+   * - 2
+     - [1:0] type (0 NOP, 1 DATA, 2 and 3 reserved), [4] ACK valid, [5] NAK,
+       other bits 0
+   * - 3
+     - reserved, 0
+   * - 4 to 125
+     - payload
+   * - 126, 127
+     - CRC0 over bytes 0 to 125, byte 126 = CRC[15:8], byte 127 = CRC[7:0]
+   * - 128 to 253
+     - payload
+   * - 254, 255
+     - CRC1 over bytes 128 to 253, same byte order
+
+The CRC is CRC-16 with polynomial 0x8005 (x^16+x^15+x^2+1), initial value
+0xFFFF, no reflection and no final XOR, with the bytes taken in increasing
+order and each byte MSB first. This is the catalogued CRC-16/CMS, whose check
+value over the ASCII string "123456789" is 0xAEE7. An all-zero half gives
+0xD558, so lanes driven to 0 never pass as a flit.
+
+The fabric's bytes 0 to 3, 126, 127, 254 and 255 are overwritten on TX and
+delivered as 0 on RX, which leaves 248 bytes for the fabric in each flit.
+
+A NOP carries sequence number 0 and is never stored, acked or checked for its
+sequence. It carries the ack and the NAK flag like any flit.
+
+Lanes and repair
+----------------
+
+Lane bus bit 4p+t is physical lane p in time slot t, and t = 0 leaves first.
+Logical beat bit b travels on logical lane b/4 in slot b mod 4. The 68
+physical lanes form 4 groups of 17, and each group has its repair lane in the
+middle (physical lanes 8, 25, 42 and 59). Logical lane l belongs to group
+l/16 as lane j = l mod 16 of the group.
+
+By default logical lane j uses group position j for j < 8 and j+1 for j >= 8,
+and the repair lane is unused. One failed lane per group is repaired by
+shifting the lanes between it and the repair lane by one position toward the
+repair lane:
+
+* failed position f < 8: logical lanes j with f <= j < 8 use position j+1,
+* failed position f > 8: logical lanes j with 8 <= j <= f-1 use position j.
+
+The repair map of a group is the 5-bit position (0 to 16) of its failed lane,
+and the value 8, the repair lane itself, means no repair. A full map is 20
+bits, with group g in bits [5g+4:5g]. Unused physical lanes (the repair lane
+without a fault, and the failed lane) are driven 0. Two or more failed lanes
+in one group cannot be repaired.
+
+TX and RX have separate maps, because the two directions are different
+wires. The RX map follows from the local lane test. The TX map is the
+partner's RX map, received in its TEST_DONE message.
+
+Link training
+-------------
+
+The link state machine in the partition runs the sequence below after every
+reset and retrain, and from DESKEW on after a wake. Each step ends with a
+sideband message to the partner and waits for the partner's message of the
+same step, so both ends enter ACTIVE together. The partition spaces its
+messages at least 4 cycles apart, and a transition that sends a message
+waits for that. ``LINK_STATUS[3:0]`` shows the state with the code in the
+first column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 15 80
+
+   * - Code
+     - State
+     - Work
+   * - 0
+     - RESET
+     - The partition leaves reset (its ``core_rst_n`` is registered once
+       inside), sends LINK_RESET with payload 0 and enters LANE_TEST.
+   * - 1
+     - LANE_TEST
+     - All 68 lanes send PRBS-7 (x^7+x^6+1, 4 bits a cycle, slot 0 first),
+       each seeded with its lane number + 1, so that lane 0 does not start at
+       0. The checkers synchronize on the received bits. Counting the state's
+       first cycle as 0, the error counters are cleared in cycle 1, count in
+       cycles 33 to 160 (128 cycles), and the RX map is registered in cycle
+       161. TEST_DONE with the RX map and the unrepairable flag is sent in
+       cycle 162, or when the sideband is free.
+   * - 2
+     - TEST_WAIT
+     - The PRBS continues until the partner's TEST_DONE. If either end is
+       unrepairable, ``LINK_STATUS[5]`` is set and both ends restart
+       LANE_TEST without a message. Otherwise the TX map is taken from the
+       partner's message.
+   * - 3
+     - DESKEW
+     - Every used TX lane sends 4'b1111 in its cycle of beat 0 of every
+       second slot (every 16 cycles) and 0 otherwise. The receiver waits 64
+       cycles, so that the partner has left the PRBS, and then waits for 8
+       cycles without a marker on any used lane, so that it starts at the head
+       of a marker group. Each lane records the bit position of its marker,
+       and once every used lane has seen one, the lanes are delayed to the
+       latest lane with the marker on slot 0. When the aligned marker is seen
+       on every used lane at the deskew output, the RX beat counter is framed
+       on it and DESKEW_DONE is sent.
+   * - 4
+     - DESKEW_WAIT
+     - The pattern continues until the partner's DESKEW_DONE.
+   * - 5
+     - FRAME_LOCK
+     - The TX sends NOPs. Four good NOPs in a row (both CRCs good, type NOP)
+       send LOCKED.
+   * - 6
+     - LOCK_WAIT
+     - The RX already processes flits fully, because the partner can be
+       ACTIVE up to one sideband latency earlier. The partner's LOCKED moves
+       to ACTIVE.
+   * - 7
+     - ACTIVE
+     - A non-empty window is replayed first, then data slots are offered.
+       ``link_up`` is 1 while ACTIVE with no replay pending or running.
+   * - 8
+     - PARK
+     - Entered from ACTIVE when ``pm_sleep`` is high and ``link_idle``
+       holds. The lanes are driven 0 and ``park`` is 1 from the next cycle,
+       and ``link_parked`` follows ``park``. ``pm_wake`` leads to DESKEW with
+       the stored maps, without a lane test.
+
+A lane fails the lane test with 8 or more bit mismatches in the count window,
+or with a run of 8 equal bits, which PRBS-7 never sends. The run rule is
+needed because a self-synchronizing checker fed a constant predicts that
+constant and sees no mismatches. One bit error on the channel gives 3
+mismatches in a checker with two taps, so a lane with a single error passes.
+``LANE_ERRORS`` keeps the mismatches of each lane. The 32 cycles before the
+count window cover a partner that enters LANE_TEST up to about 16 cycles
+later, which is one sideband latency plus a few register stages and the skew.
+
+The deskew pattern repeats every 64 bits. The lanes can be delayed by 0 to
+4 x ``DESKEW_DEPTH`` + 2 bits, because landing the latest marker on slot 0
+can add up to 3 bits to the spread, while the spread between the earliest and
+the latest marker is limited to 4 x ``DESKEW_DEPTH`` - 1 bits. The marker is
+found without ambiguity while the spread stays under half the period (32
+bits). At ``DESKEW_DEPTH`` 6, the largest value allowed, it is at most 23
+bits.
+
+Failures in training:
+
+* A spread above 4 x ``DESKEW_DEPTH`` - 1 bits, or no alignment 256 cycles
+  after entering DESKEW, is a deskew failure. ``LINK_STATUS[6]`` is set,
+  RETRAIN is sent and LANE_TEST restarts.
+* No frame lock 1023 cycles after entering FRAME_LOCK sends RETRAIN and
+  restarts LANE_TEST.
+* An unrepairable map restarts LANE_TEST at both ends without a message.
+
+From reset, training takes about 170 cycles of lane test, about 100 of
+deskew, 4 NOP slots and three sideband exchanges, about 400 cycles in all. A
+wake skips the lane test and takes about 200 cycles. Both are estimates from
+the timers above.
+
+Events in every state but RESET:
+
+* LINK_RESET received: the RX sequence state is reset at once, the TX window
+  is dropped at the next slot decision, ``LOST_FLITS`` is loaded, and the
+  partition goes to LANE_TEST (see Link-reset).
+* RETRAIN received: LANE_TEST, keeping the window.
+* A retrain of its own: send RETRAIN, then LANE_TEST keeping the window.
+
+Retrain
+~~~~~~~
+
+A retrain runs the sequence from LANE_TEST and keeps the retry window and the
+RX sequence state. A partition starts a retrain of its own on the software
+retrain bit (``LINK_CTRL[0]``), when consecutive CRC-failed flits in ACTIVE
+reach the threshold (``LINK_CTRL[15:8]``, default 8, 0 disables it), on a
+deskew failure and on a frame lock timeout. It then sends RETRAIN, and the
+partner retrains too. ``RETRAINS`` counts the retrains of its own and the
+RETRAIN messages received. After the retrain the TX replays from the oldest
+unacknowledged flit.
+
+Retry and replay
+----------------
+
+Sequence numbers are 8 bits and run from 0 after each link-reset. The window
+of 32 flits is far inside half the number space. The receiver keeps the next
+expected sequence number E and classifies every data flit whose CRCs both
+pass by d = (E - s) mod 256:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Received flit
+     - Action
+   * - DATA, CRCs good, d = 0
+     - commit to the staging FIFO, E = E+1, ack it
+   * - DATA, CRCs good, 1 <= d <= 32 (duplicate)
+     - drop, owe an ack so the current ack is repeated, no NAK, count in
+       ``DUPLICATES``
+   * - DATA, CRCs good, any other d (gap ahead)
+     - drop, NAK
+   * - DATA, CRCs good, d = 0, a beat found no room in the FIFO
+     - drop, NAK
+   * - any flit with a CRC failure, NOPs included, while ``pm_sleep`` is low
+     - drop, NAK, count in ``CRC_ERRORS``
+   * - any flit with a CRC failure while ``pm_sleep`` is high
+     - drop, neither counted nor naked, because the partner may already
+       have parked its lanes
+   * - NOP, CRCs good
+     - act on its ack and NAK flag only
+
+A NAK is sent once, as the NAK flag in the next slot's header with byte 1
+naming the last good flit. No second NAK is sent until a good in-order flit
+has arrived.
+
+The duplicate rule matters after a retrain that lost acks. Without it, the
+receiver would nak every replayed flit that it already holds, the sender would
+replay the following flits as well, and every flit would cross the link twice
+(128 bits a cycle) for as long as traffic lasts.
+
+On a NAK, or when the replay timer expires, the TX replays every
+unacknowledged flit, oldest first and back to back, and offers data slots
+again after the last replayed flit. A NAK during a replay restarts it from the
+oldest flit. Entering ACTIVE with a non-empty window also starts a replay.
+The slot decision uses the window as it was before an ack received in the
+same cycle, to keep that path short, so a replay can resend a flit that has
+just been acked. The receiver drops it as a duplicate.
+
+The replay timer counts cycles with a non-empty window and no ack progress,
+paused while a replay runs, against ``REPLAY_TIMEOUT`` (default 512, 0
+disables it). It recovers a lost NAK or ack.
+
+Replay timing
+~~~~~~~~~~~~~
+
+Because slot content is fixed at the offer, a NAK (or the timer) takes the
+first slot whose slot decision comes after the CRC0 check of the flit that
+carries the NAK. The replay pipeline is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+     - Cycle (slot with its offer point at X)
+   * - decision
+     - slot decided as a replay
+     - X-1
+   * - N0
+     - replay read address formed
+     - X+3
+   * - N1
+     - retry SRAM address
+     - X+4
+   * - N2
+     - retry SRAM data
+     - X+5 (in place of T2)
+   * - T3, T4, T5
+     - header and CRC, CRC insert, lane output register
+     - X+6 to X+8
+
+The first replayed beat is on the pins 5 cycles after N0. Let K be the cycle
+of the CRC0 check of the flit that carries the NAK. The NAK is registered and
+visible in K+1, and is taken by the first slot decision in K+1 or later. The
+decision for the offer point X is made in X-1, so the earliest replay slot has
+X = K+2 and the latest X = K+9, and N0 = X+3. The wait from the CRC0 check to
+N0 is therefore 5 to 12 cycles. On one trained link the phase between the
+partner's slots and ours is fixed, so a link sees a single value, which can
+change across a retrain. The bench figure ``replay_latency_cycles`` counts
+from N0 to the first replayed beat on ``phy<m>_tx_lane`` (5 against the
+requirement of 5).
+
+Sleep and wake
+--------------
+
+The top's link power manager runs one instance per module with four states,
+which ``PM_STATUS`` reports: awake, requesting, asleep and waking. Every
+decision uses ``link_up``, ``link_idle`` and ``link_parked`` as registered in
+the top.
+
+Idle
+~~~~
+
+A module is idle in a cycle when all of the following hold:
+
+* the partition reports ``link_idle``, which is registered and is 1 in
+  ACTIVE when its TX has no unacknowledged flit, no replay pending or
+  running, no replay slot in N0 to N2 and no data or replayed flit in T2 to
+  T5, and its RX has an empty staging FIFO (committed and partly written),
+  an empty output register, no data flit at the check stage, no NAK owed and
+  no ack owed (a flit accepted or a duplicate dropped since the last header
+  sent),
+* the holding queue is empty,
+* no fabric flit is being accepted, in progress, in T0 or in T1,
+* no partition-bound sideband message waits in the top.
+
+An offer does not lower ``link_idle`` before its flit reaches T2. A flit
+exists only from its acceptance in X+2, and the top covers it from there
+(ready pulse, T0, T1). The partition offers every slot while it is active,
+so counting offers would keep every idle run shorter than 8 cycles.
+
+Entry
+~~~~~
+
+With auto-sleep enabled (``PM_CTRL``), the power manager counts consecutive
+idle cycles in a 16-bit timer and sends SLEEP_REQ after ``IDLE_THRESHOLD`` + 1
+of them (the default 256 gives 257). The count restarts whenever the module
+is not idle, not awake or has auto-sleep off. The power manager takes no sleep
+decision while ``fab<m>_tx_ready`` is high, nor in the cycle after an offer,
+because the bypass ready pulse for that offer is decided in that cycle. An
+offer that the fabric leaves unused does not end the idle run. From the request until a refusal or a wake, new fabric flits go
+into the holding queue and not to the bypass.
+
+A module that receives SLEEP_REQ while awake answers SLEEP_ACK if it is idle
+and has auto-sleep enabled, and SLEEP_NAK otherwise. A request that meets the
+cycle after an offer is answered one cycle later. The transitions are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Event
+     - Next state and action
+   * - awake
+     - idle count reached
+     - requesting, send SLEEP_REQ
+   * - awake
+     - SLEEP_REQ, module idle, auto-sleep on
+     - asleep, send SLEEP_ACK
+   * - awake
+     - SLEEP_REQ otherwise
+     - awake, send SLEEP_NAK
+   * - requesting
+     - SLEEP_ACK, or a crossing SLEEP_REQ (not answered)
+     - asleep
+   * - requesting
+     - SLEEP_NAK
+     - awake, the queue drains if it holds flits
+   * - requesting
+     - WAKE_REQ
+     - waking, answer WAKE_ACK
+   * - requesting
+     - partition-bound message or software wake
+     - remembered, wakes the module once it is asleep
+   * - asleep
+     - any wake cause
+     - waking
+   * - asleep or waking
+     - SLEEP_REQ
+     - send SLEEP_NAK in the next cycle without another message
+   * - waking
+     - ``link_up`` high
+     - awake
+
+In the asleep state the power manager raises ``pm_sleep``. The partition
+parks when it is ACTIVE and idle: it drives its lanes to 0, raises ``park``
+and reports ``link_parked``. The root gate closes only once ``link_parked``
+is high, so it can never stop a partition that still holds a flit. The retry
+SRAMs stay powered and all partition state is kept.
+
+The gate is open unless the module is asleep with its partition parked. It is
+also held open while the partition is in reset, during a register access and
+while a partition-bound message waits.
+
+Both ends are idle when they agree, so after the agreement the lanes carry
+only NOPs in both directions. One end can park up to one sideband latency
+before the other, and the later end then receives lanes at 0. While
+``pm_sleep`` is high the RX neither counts nor naks CRC failures, so the
+parked lanes cause no error and no retrain.
+
+Wake
+~~~~
+
+Any of these wakes a sleeping module:
+
+* a flit in its holding queue,
+* WAKE_REQ from the partner,
+* a partition-bound message (opcodes 0x10 to 0x1F) from the partner, such as
+  LINK_RESET,
+* the software wake bit (``PM_WAKE``),
+* a partition-bound message or software wake remembered from the requesting
+  state.
+
+The gate opens on entry to the waking state. Two cycles later ``pm_wake``
+pulses for one cycle, ``pm_sleep`` falls in the same cycle, and the power
+manager sends WAKE_REQ, or WAKE_ACK when it is answering the partner's
+WAKE_REQ. A WAKE_REQ that arrives after its own WAKE_REQ has gone is taken as
+the answer, and no WAKE_ACK is sent. The partition leaves PARK for DESKEW with
+its stored maps, without a new lane test, and after FRAME_LOCK replays from the
+oldest unacknowledged flit. The window therefore survives sleep. The module is
+awake again once ``link_up`` is high.
+
+The wake sequence does not wait for the partition to have parked. A wake
+cause right after the agreement can pulse ``pm_wake`` into a partition that is
+still ACTIVE, which ignores it. If the other end has parked meanwhile, the two
+ends disagree and the link recovers only through a retrain on CRC errors. This
+window is open (see Open points).
+
+An AHB access to a sleeping module's registers opens its gate for 5 cycles
+and changes neither the power state nor the link.
+
+Holding queue
+-------------
+
+Each module has a holding queue of 32 flits in one ``fakeram7_256x256``
+(256 entries of one beat). The top takes the mode from registered state, with
+stream mode meaning the power manager is awake and ``link_up`` is high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - When
+     - ``fab<m>_tx_ready``
+   * - queue
+     - not in stream mode (requesting, asleep, waking, training, replay)
+     - high while fewer than 32 flits are queued, no flit is in progress on
+       the port and no drain is active
+   * - drain
+     - stream mode, queue not empty
+     - low, the oldest queued flit answers each offer
+   * - bypass
+     - stream mode, queue empty
+     - high for one cycle per offer (X+2)
+
+In queue mode ready may rise in the cycle after beat 7, so flits can follow
+back to back. The beats are written from T0. In drain mode the SRAM is
+addressed in X+2 to X+9 for the offer at X, its data is valid in X+3 to X+10,
+and T1 holds the beats in X+4 to X+11, the same cycles as a bypassed flit.
+The count rises when a flit for the queue is accepted and falls when the last
+beat of a drained flit is addressed. ``QUEUE_STATUS`` shows it.
+
+The single port is never asked to read and write in the same slot. A drain
+starts only in a cycle with no beat for the queue at the port, and ready for
+queue writes stays low while a drain is active. An offer that meets a write
+still in progress, or that arrives when neither bypass nor drain applies, gets
+no ready and no data and carries a NOP. The fabric waits while the queue
+drains. Sharing the port between drain and new writes would halve the
+throughput after a wake with a full queue (one flit every 16 cycles), and the
+queue would never empty.
+
+At full rate the fabric fills an empty queue in 256 cycles, which is longer
+than a wake (about 200 cycles, see Link training). When the queue is
+full, ``fab<m>_tx_ready`` stays low and the fabric waits. No flit is dropped.
+After a wake with a full queue the fabric is held for 32 slots (256 cycles)
+while the queue drains.
+
+RX staging and backpressure
+---------------------------
+
+The staging FIFO must hold a whole flit, because a flit is released only
+after its CRC1 check while the next flit keeps arriving. It has 10 entries and
+the output register. A beat of an arriving flit finds room while the committed
+beats and the written beats of that flit are fewer than 10. With
+``fab<m>_rx_ready`` high the FIFO holds 8 beats in steady state, so full rate
+needs no NAK, and the 2 spare entries absorb a short stall.
+
+When the fabric holds ``fab<m>_rx_ready`` low for longer, the FIFO fills. A
+flit with a beat that finds no room is dropped and naked, so fabric
+backpressure becomes replay and no acked flit is ever dropped. The cost is one
+replay round trip for each stall that overflows the FIFO.
+
+Resets
+------
+
+All resets are synchronous and active low. ``core_rst_n`` is timed like a
+fabric input. The top registers it in its reset pipeline and sends a
+registered copy to each partition, so no reset path is long. ASAP7 scan flops
+have no asynchronous reset, which is a second reason to keep every reset
+synchronous. No port accepts a transfer while the logic behind it is in
+reset.
+
+A partition's reset needs clock edges. The top therefore forces the module's
+root gate open before a chip or soft reset reaches the partition, and holds
+the partition's ``core_rst_n`` low for at least 8 edges that pass the root
+gate. The power manager of that module is reset to awake with its gate open.
+Without this, a module asleep with its gate closed would keep its old sequence
+numbers through a soft reset, while the partner restarts at 0 after the
+link-reset, and no flit would ever be accepted again.
+
+Chip reset
+~~~~~~~~~~
+
+``core_rst_n`` resets the whole adapter: the four partitions, the holding
+queues, the power managers, the sideband engines, the register file and the
+AHB slave. The root gates reset to open, so the partitions see the reset on
+every edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - ``core_rst_n`` sampled high
+     - E
+   * - top logic out of reset (registered chip reset)
+     - E+1
+   * - partition ``core_rst_n`` high, after 8 gated edges counted from E+1
+     - E+9
+   * - partition sends LINK_RESET and starts training
+     - after E+9
+
+A chip reset loses every flit inside the adapter:
+
+* flits in the four holding queues and the ingress registers,
+* flits in the retry windows, which the partner has not acknowledged,
+* flits in the RX pipelines and staging FIFOs, which the adapter may already
+  have acknowledged, including a flit partly delivered on ``fab<m>_rx``.
+
+A fabric transfer on ``fab<m>_tx`` that started before the reset is counted
+out by the ingress beat counter, which keeps counting in reset, so the first
+transfer after the reset starts on a flit boundary. After 8 cycles of chip
+reset the counter is cleared outright, which is later than any started flit
+can last. ``fab<m>_rx_valid`` is blocked from the reset until the partition
+has left it. The fabric is expected to reset its own beat count on
+``fab<m>_rx`` with the same reset.
+
+The AHB slave's address phase registers and its data phase state machine are
+reset by ``core_rst_n`` directly, and every other top flop by the registered
+chip reset. A transfer in the first cycle after the reset is therefore
+accepted and takes effect, and its data phase holds ``ahb_hreadyout`` low
+until the addressed logic has left reset.
+
+Module soft reset
+~~~~~~~~~~~~~~~~~
+
+Bit m of ``SOFT_RESET`` resets partition m and module m's holding queue,
+sideband engine and power manager in the top, and leaves the AHB slave, the
+register file and the other three modules running. It takes effect only at a
+flit boundary on both fabric ports:
+
+#. Setting the bit lowers ``fab<m>_tx_ready`` from the next cycle, in every
+   queue mode. A transfer already started on ``fab<m>_tx`` finishes.
+#. The top counts beats taken on ``fab<m>_rx`` modulo 8. At the next flit
+   boundary it blocks ``fab<m>_rx_valid`` and ``flit_out_ready`` with an AND
+   gate in the feedthrough, before the next beat can move, so the fabric
+   never sees part of a flit.
+#. Once ``fab<m>_rx`` is blocked, ``fab<m>_tx_ready`` is low, no ingress flit
+   is in progress and T0 is empty, the top applies the module reset. It
+   empties the holding queue, resets the sideband engine and the power
+   manager (awake, gate open) and pulls the partition's ``core_rst_n`` low.
+#. The partition reset stays low while the bit is set and for at least 8
+   gated edges. Clearing the bit releases it two cycles after the write when
+   the 8 edges have passed. ``fab<m>_rx`` stays blocked until the partition
+   has left reset. The partition then sends LINK_RESET and trains.
+
+If the fabric holds ``fab<m>_rx_ready`` low in the middle of a flit, the soft
+reset waits for it. Sideband messages for the partition that arrive while it
+is held in reset are lost, which is harmless because it starts with its own
+LINK_RESET. A soft reset of module m loses:
+
+* flits in module m's holding queue and the flit that finished on
+  ``fab<m>_tx`` after the bit was set,
+* flits in partition m's retry window,
+* flits in partition m's RX pipeline and staging FIFO that were not delivered
+  before the flit boundary, although the partner may already have seen them
+  acked.
+
+While ``SOFT_RESET[m]`` is set, register accesses to module m get the AHB
+ERROR. After the bit is cleared and while the partition is still held in
+reset, they wait.
+
+Link-reset
+~~~~~~~~~~
+
+After any reset, chip or module, training starts with a LINK_RESET message
+to the partner, with payload 0 because the reset end has no count left. The
+partner answers none. In every state but RESET it:
+
+* resets its RX sequence state at once and drops a partly received flit,
+* keeps the flits already committed to its staging FIFO and delivers them,
+  so a flit that the fabric has started to take finishes and the next flit
+  starts on a flit boundary,
+* drops its retry window at the next slot decision. The top's delivery on
+  ``flit_in`` is never cut, so its ingress stays aligned, and a flit in
+  delivery counts in the dropped window,
+* loads ``LOST_FLITS`` with the dropped window plus 1 if a data flit was
+  partly received,
+* restarts both sequence numbers at 0 and sends ACK valid 0 until it has
+  accepted a flit,
+* goes to LANE_TEST.
+
+Flits in the partner's holding queue are kept and sent after training. A
+LINK_RESET reaching a sleeping partner wakes it first, because it is a
+partition-bound message. When both ends are reset together, each restarts
+LANE_TEST on the other's LINK_RESET and they train once. Retrain and wake send
+no LINK_RESET and keep the window.
+
+Clocks, modes and test
+----------------------
+
+``clk_core`` is the only functional clock, 1000 ps, with 30 ps setup and
+10 ps hold uncertainty and 5% OCV. Nothing is asynchronous, so there is no
+clock-domain crossing. There are two modes. In ``func`` the design runs at
+1.0 GHz. In ``shift`` the same port carries a 10 ns scan clock and
+``scan_en`` is 1. Capture uses ``func`` timing. Both modes are timed at SS
+(0.63 V, 100 C, max RC) and FF (min RC).
+
+Each partition's clock passes a root clock gate (``clock_gate`` over
+``ICGx1_ASAP7_75t_R``) in the top, whose test enable is
+``test_mode | scan_en``. RTL clock gates take the same test enable.
+
+Full scan. Flops become ``SDFH`` scan flops after the floorplan, and the
+chains are stitched by placement: 8 chains per partition and 8 in the top.
+Top chain k runs through the top's own segment and then through chain k of
+``u_module0`` to ``u_module3``, with a lock-up latch at every crossing between
+the levels. ``SDFH`` has only an inverted output, so the chains invert, and the
+scan shift simulation accounts for it.
+
+Floorplan and sizes
+-------------------
+
+The figures in this section are derived here from the kit's LEF sizes and the
+planned cell counts. Only the trial synthesis below comes from a run. Every
+figure that uses the abstract SRAM models is an estimate.
+
+Partition area
+~~~~~~~~~~~~~~
+
+We assume an average cell area of 0.18 um^2 (about 12 sites of one 0.27 um
+row). This is an estimate for a register-heavy netlist and is replaced by the
+first synthesis. About 9,000 of the 24,000 cells are expected to be flops
+(lane registers, deskew delay lines, PRBS, counters, pipeline and the 10-beat
+FIFO), at 0.29 um^2 for a ``DFFHQNx1``, and the rest averages about
+0.08 um^2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um^2)
+   * - 24,000 cells x 0.18
+     - 4,320
+   * - 4 x ``fakeram_256x64``, 16.72 x 42 um
+     - 2,809
+   * - total
+     - 7,129
+   * - core at 53% utilization
+     - 13,451
+   * - 3:1 outline
+     - 200.9 x 67.0 um
+
+The floorplan snaps the outline to 3,704 sites (200.02 um) by 248 rows
+(66.96 um), 13,393 um^2, which gives 53.2%. The utilization is measured on
+the synthesized netlist at the floorplan. The scan swap that follows replaces
+every ``DFFHQNx1`` (20 sites) by ``SDFHx1`` (25 sites), about 660 um^2 for 9,000
+flops, and raises the utilization by about 5 points (estimate).
+
+A first trial synthesis of the partition RTL in the slow corner, without port
+budgets or clock uncertainty, gave 34,951 cells (9,174 registers) and
+7,520 um^2 with the four SRAMs at ``DESKEW_DEPTH`` 4. The cells average about
+0.135 um^2, so the area is within 6% of the plan while the count is 46% above
+it. ``DESKEW_DEPTH`` 2 gave 32,099 cells. The recorded synthesis runs in runs/
+replace these figures, and the outline is confirmed from them.
+
+Partition placement
+~~~~~~~~~~~~~~~~~~~
+
+* Long side south, M1 to M6. Every wide interface is on the south edge,
+  because the PHY sits directly below. The edge is bit-sliced: for each
+  physical lane, west to east in the PHY's lane-to-bump order, its
+  ``tx_lane`` and ``rx_lane`` pins, then the ``flit_in_data`` and
+  ``flit_out_data`` bits of the logical lane that the default map places
+  there. The repair lanes are interleaved in their physical positions.
+* The control pins, the register bus, the sideband and the scan ports sit on
+  the south edge near the middle, and ``clk_core`` at its centre.
+* Per-lane logic (lane registers, PRBS, counters, deskew) stands above its
+  pins.
+* SRAM k stands at the north edge above lane group k (about 50 um of edge
+  per group), with its pin edge facing the group's logic, and a halo.
+
+The south edge carries 1,291 pins (1,056 lane and flit bits and 235 others) on
+200 um, one pin per 0.155 um, or one in three tracks of M5 (0.048 um pitch).
+
+Top
+~~~
+
+The partitions stand in a row, all R0, with 10 um channels (12 at most). The
+spine below them runs along the PHY row and holds the top's logic and the four
+``fakeram7_256x256`` (33.25 x 84 um), each under its own partition.
+
+* Spine height. The SRAM is 84 um tall. With a 2 um halo above and below and a
+  band of about 7 um along the die's south edge for the PHY pin buffers, the
+  spine is 352 rows (95.04 um).
+* Die. Four partitions of 200.02 um and three 10 um channels make 830.06 um,
+  and an 8 um margin at each end gives 846.06 um. The partition height,
+  the spine and 2 um at the north and south edges give 166.0 um. The die is
+  about 846 x 166 um (140,450 um^2).
+* Top utilization. The top's 14,000 cells (about 2,520 um^2 at 0.18) and the
+  four SRAMs (11,172 um^2) cover about 16% of the area outside the partitions.
+  The spine is set by the SRAM height and the die width by the partitions, not
+  by the top's logic.
+* Pins. PHY buses enter on the south edge under each module in the
+  partition's order (675 pins a module), fabric ports on the north edge above
+  each module in the partition's flit pin order (516 a module), AHB-Lite on
+  the west, and ``clk_core`` at the north centre on the channel between
+  ``u_module1`` and ``u_module2``.
+* The fabric buses run on M7 straight over each partition from the north
+  edge to the spine. The 516 nets of a module take 17% of the 3,125 M7 tracks
+  (0.064 um pitch) over the partition's 200 um. The lane buses pass through
+  the spine buffered and unregistered.
+* M1 to M7 carry signals, M8 and M9 carry power.
+
+Clock tree
+----------
+
+The trunk enters at the north centre, runs down the middle channel into the
+spine, and splits along it to four taps, one under each partition's clock pin.
+The outer taps are about 390 um from the pin (315 um along the spine and
+about 75 um down the channel), the inner ones about 185 um, and the inner
+branches are padded to the outer ones. Each tap drives the module's root gate
+and the module's top-level flops and SRAM. SRAM clock pins hang on the
+register tree, not on a tree of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Budget
+   * - ``clk_core`` pin to root gate output (trunk)
+     - 220 ps
+   * - partition clock pin to its flops and SRAMs (written latency)
+     - 250 ps, all four instances within 20 ps
+   * - ``clk_core`` pin to top flops and SRAMs
+     - 470 ps, balanced to the partitions' sinks
+   * - any sink
+     - 600 ps at most
+   * - skew across both levels
+     - 100 ps at most
+
+The partitions' sinks are at 220 + 250 = 470 ps, the same as the top's, which
+leaves 130 ps to the 600 ps limit. The trunk of about 390 um plus the root gate
+is estimated at 200 to 235 ps at SS, so its budget is 220 ps. The written
+latency is the figure in the partition's timing views. The top is timed with
+it, and flat timing checks that every instance meets it within 20 ps.
+
+Boundary budgets
+----------------
+
+The partition's SDC gives its ports these delays relative to the ideal
+clock at the partition boundary:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - Input delay max / min
+     - Output delay max / min
+   * - ``rx_lane``
+     - 480 ps (PHY 400, spine 80) / 0
+     -
+   * - ``tx_lane``
+     -
+     - 480 ps (PHY 400, spine 80) / 0
+   * - ``flit_in_data``, ``flit_in_valid``, ``sb_rx_*``, ``reg_req``,
+       ``reg_write``, ``reg_addr``, ``reg_wdata``, ``pm_*``, ``core_rst_n``
+     - 500 ps / 0
+     -
+   * - ``flit_in_offer``, ``sb_tx_*``, ``reg_rdata``, ``reg_ack``,
+       ``link_*``, ``park``
+     -
+     - 500 ps / 0
+   * - ``flit_out_ready``
+     - 600 ps (fabric 500, top wire 100) / 0
+     -
+   * - ``flit_out_*`` (to ``fab<m>_rx_*``)
+     -
+     - 600 ps (fabric 500, top wire 100) / 0
+
+With 30 ps of setup uncertainty, a path inside the partition has 490 ps from
+its clock to a lane pin or from a lane pin to its register, 470 ps on the
+registered boundary signals, and 370 ps on the RX flit stream, which is the
+tightest. ``flit_out_ready`` drives the enable of the FIFO output register
+within those 370 ps. ``flit_in_data`` also goes straight to the data inputs of
+the retry SRAMs at the north edge, which leaves about 420 ps for some 60 um of
+wire after the SRAM's setup of about 50 ps.
+
+Both sides register every boundary signal except the lanes and the RX flit
+stream, which the partition registers at its own edge. The flit buses abut the
+spine, and once the trees are balanced for setup they become hold-critical at
+FF. Hold is fixed inside each level against the minimum delays of 0, and the
+hold buffer share (under 10% of standard-cell area) is counted per level.
+
+Power and IR drop
+-----------------
+
+The static IR-drop limit of 3% per rail is shared between the levels,
+because their drops add:
+
+* 1.0% in the partition, from its M6 supply pins to every cell,
+* 2.0% in the top, from the bumps to every supply pin, the partitions' M6
+  pins included.
+
+The partition's grid has M1 and M2 rails and M5 and M6 straps, with its supply
+pins on M6. The top adds M7 straps and M8 and M9 straps fed at the bumps (VDD
+and VSS, each on a 50 um pitch). SRAM supply pins are on M4 and get M5 straps.
+
+The top's grid carries the current of the four partitions to their M6 pins,
+so the top's IR run must load every partition instance. It takes each
+instance's power from the partition's own workload run, 20 mW of retry SRAM
+(4 x 5 mW) included, which is the sign-off's default for a hardened block.
+The top's own cells and its four 256x256 SRAMs (4 x 14 mW = 56 mW) come on
+top. A run that sees only the top's macros leaves out at least 80 mW of retry
+SRAM and the power of the four partitions' cells, and both levels could pass
+while the total drop exceeds 3%. The partition's own run starts from ideal M6
+pins and does not cover this drop. The SRAM powers are the requirements'
+figures for abstract models and are estimates.
+
+Threshold voltage
+-----------------
+
+RVT and LVT are used by default. SLVT is used only where a repair needs it,
+for at most 25% of cells.
+
+Protocol model check
+--------------------
+
+The retry, ack and replay rules are model-checked in Murphi before the
+protocol RTL is trusted, with two models at the smallest size at which
+requests collide. ``make model`` runs them outside CI.
+
+* ``model/link_messages.m``: two link ends over a link that can lose a flit
+  or corrupt it into a CRC failure, with sequence numbers, cumulative acks,
+  NAKs, the duplicate rule, the replay timer, the sleep and wake handshakes
+  with unacknowledged flits, retrain, and a reset of one end with the
+  link-reset message. A message that a state does not expect is an error. It
+  checks that a flit leaves the retry window only after it was delivered,
+  that the receiving fabric sees every flit once and in order apart from the
+  flits this specification lists as lost at a reset, and that the link can
+  always make progress.
+* ``model/tx_pipeline.m``: the partition's slot decision, the single-port
+  retry SRAM and the replay pipeline, cycle by cycle, with only the stalls and
+  bypasses stated here. It checks that the SRAM is never read and written in
+  the same cycle, that no accepted flit is lost or overwritten before it is
+  acked, that a replayed flit carries the stored data, that the first replayed
+  beat leaves 5 cycles after N0, and that the wait from a CRC0 check to N0 is
+  at most 12 cycles.
+
+The results, state counts and what each model leaves out are kept in the
+model check's run record in runs/. No model run is recorded yet.
+
+Verification plan
+-----------------
+
+The self-checking top-level testbench has ``d2d_adapter`` as its dut and is
+written from this specification by someone other than the RTL's author. It
+pairs ``u_module0`` with ``u_module1`` and ``u_module2`` with ``u_module3``
+through a lane channel model (per-lane skew up to 4 x ``DESKEW_DEPTH`` - 1
+bits, bit errors, dead lanes) and a sideband link with 4 cycles of delay, and
+checks every delivered flit against a transaction-level reference model. It
+has a watchdog. Every run ends with ``BENCH PASS``, and the twelve runs take
+under 40 s together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (``+test=``)
+     - Covers
+   * - ``workload``
+     - Sustained traffic on all four modules both ways from reset, with the
+       activity for power. Prints ``FIGURE link_bits_per_cycle`` (lowest of
+       the eight streams, after the link is up and the queues have drained,
+       at least 256), ``FIGURE tx_latency_cycles`` (acceptance to first beat
+       on ``phy<m>_tx_lane`` with the queue empty, at most 7, planned 6) and
+       ``FIGURE replay_latency_cycles`` (N0 to the first replayed beat, at
+       most 5).
+   * - ``nak_phase``
+     - NAKs decoded at every phase of the TX slot, following a data slot,
+       every delivered byte checked, replay latency 5, CRC0 check to N0 at
+       most 12 cycles.
+   * - ``wake_drain``
+     - Sleep, wake and retrain in mid-traffic with a full queue and the
+       fabric still offering, throughput measured after the drain.
+   * - ``rx_stall``
+     - ``fab<m>_rx_ready`` held low for 1 to 12 cycles from every beat of a
+       flit and from idle, FIFO overflow turning into a NAK and a replay, every
+       flit delivered once and in order.
+   * - ``soft_reset``
+     - Each module's soft reset alone in mid-traffic, set and cleared at
+       every beat offset on both fabric ports, new flits both ways afterwards,
+       lost-flit counts, ERROR for an access during the reset, and an access in
+       the first cycle after the reset ends.
+   * - ``chip_reset``
+     - ``core_rst_n`` alone in mid-traffic, reads and writes in cycles 0 and
+       1 after the reset ends to top and partition registers.
+   * - ``ahb``
+     - The register map: reset values, access types, write-clear, a write
+       and an increment in the same cycle, unmapped addresses, non-word
+       ``hsize``, wait states, an access to a sleeping module.
+   * - ``lane_errors``
+     - Bit errors and CRC failures in both halves of data flits and NOPs, a
+       lost NAK recovered by the replay timer, consecutive CRC failures
+       reaching the threshold and leading to a retrain that keeps the
+       window.
+   * - ``repair``
+     - A dead lane (stuck at 0 and at 1) in each group, repaired in both
+       directions with the maps exchanged, and a second dead lane in one group
+       (unrepairable).
+   * - ``skew``
+     - The largest skew (4 x ``DESKEW_DEPTH`` - 1 bits) and a spread beyond
+       it (deskew failure, training retried).
+   * - ``sleep_wake``
+     - Sleep and wake with queued fabric traffic and unacknowledged flits, a
+       wake crossing a sleep request, SLEEP_REQ crossing SLEEP_REQ, a full
+       holding queue, an access to a sleeping module, no sleep while a flit
+       waits in the staging FIFO, a flit accepted during the sleep handshake,
+       a soft reset of a sleeping module.
+   * - ``link_reset``
+     - A link-reset received while the fabric stalls ``fab<m>_rx`` in the
+       middle of a flit, and duplicates after a retrain that lost acks
+       (dropped without a NAK, full throughput kept).
+
+Each counterexample of the protocol models becomes a case in one of these
+runs. Once the testbench passes, mutants run in CI, and a surviving mutant gets
+a better test. Besides the testbench, the project's own scripts run a scan
+shift simulation through every chain, a short four-state simulation in which no
+control output is unknown after reset, flat timing across both levels, and the
+clock latency check of both levels.
+
+Open points
+-----------
+
+These points are known and not yet closed:
+
+* A wake cause right after the sleep agreement pulses ``pm_wake`` without
+  waiting for the park. If one end has parked and the other has not, the
+  link recovers only through a retrain on CRC errors. This window is neither
+  modelled nor tested.
+* The 32 cycles before the lane test's count window leave little margin for
+  a partner that enters LANE_TEST a full 16-cycle sideband latency later.
+* The trial synthesis is above 24,000 cells at every allowed
+  ``DESKEW_DEPTH``. The depth and the outline are set from the recorded
+  synthesis.
+* A soft reset waits for a fabric that stalls ``fab<m>_rx`` in the middle of
+  a flit, and no status bit shows that the reset is still pending.
+* The end that is reset loses flits that it had already committed to its
+  staging FIFO and acked, and neither end counts them. The testbench must
+  allow for this loss.
+* A chip reset assumes that the fabric resets its own beat count on
+  ``fab<m>_rx``.
+* The top's IR run must take each partition's power from the partition's
+  own sign-off run. Neither run has been made.
