@@ -1,0 +1,74 @@
+# SYNTHESIS
+# Both levels at the slow corner, the partition out of context and the top with the partition as a black box.
+SYNTH_DIR := build/synth
+SYNTH_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+SYNTH_MODULE_RTL := $(call SYNTH_RTL,designs/d2d_module.json)
+SYNTH_TOP_RTL := $(call SYNTH_RTL,design.json)
+SYNTH_DEPTHS := 2 3 4 5 6
+
+.PHONY: synth synth-module synth-top synth-depths eqcheck eqcheck-fault
+
+synth: synth-module synth-top
+
+synth-module: $(SYNTH_DIR)/d2d_module/synth.v
+
+synth-top: $(SYNTH_DIR)/d2d_adapter/synth.v
+
+$(SYNTH_DIR)/d2d_module/synth.v: tools/synth.tcl constraints/d2d_module_flow.sdc constraints/d2d_module_interfaces.sdc $(SYNTH_MODULE_RTL)
+	@mkdir -p $(@D)
+	gatesyn tools/synth.tcl d2d_module $(@D) - $(SYNTH_MODULE_RTL) > $(@D).log 2>&1 || (tail -20 $(@D).log; exit 1)
+	@grep -E '^(cells|area|worst slack)' $(@D)/results.txt
+
+$(SYNTH_DIR)/d2d_adapter/synth.v: tools/synth.tcl constraints/d2d_adapter_flow.sdc constraints/d2d_adapter_interfaces.sdc $(SYNTH_TOP_RTL)
+	@mkdir -p $(@D)
+	gatesyn tools/synth.tcl d2d_adapter $(@D) - $(SYNTH_TOP_RTL) > $(@D).log 2>&1 || (tail -20 $(@D).log; exit 1)
+	@grep -E '^(cells|area|worst slack)' $(@D)/results.txt
+
+# Partition cell count at each DESKEW_DEPTH, which sets the parameter's default
+synth-depths:
+	@for depth in $(SYNTH_DEPTHS); do \
+	    gatesyn tools/synth.tcl d2d_module $(SYNTH_DIR)/depth_$$depth $$depth $(SYNTH_MODULE_RTL) > $(SYNTH_DIR)/depth_$$depth.log 2>&1 || exit 1; \
+	    echo "DESKEW_DEPTH $$depth: $$(grep -E '^(cells|area|worst slack)' $(SYNTH_DIR)/depth_$$depth/results.txt | tr '\n' ' ')"; \
+	done
+
+# EQUIVALENCE
+# The checker refuses inputs in its own folder and paths through links, so the netlist, reference and hints are
+# copied one folder below a real working folder. Arguments: synthesis folder, working folder.
+define SYNTH_EQCHECK
+rm -rf $(2) && mkdir -p $(2)/in && \
+cp -r $(1)/synth.v $(1)/reference.v $(1)/reference.v.boxes $(1)/hints $(2)/in/ && \
+work=$$(readlink -f $(2)) && \
+libraries=$$(sed "s/.*/'&'/" $(1)/libraries.txt | paste -sd,); \
+clock_gates=$$(sed -n 's/^# the job needs clock_gates: //p' $(1)/hints/hints.lec); \
+printf '%s\n' \
+    "input_paths:" \
+    "  - ['in/reference.v', 'in/reference.v.boxes']" \
+    "  - ['in/synth.v', 'in/reference.v.boxes']" \
+    "verilog_design1_top: 'd2d_module'" \
+    "verilog_design2_top: 'd2d_module'" \
+    "liberty_files: [$$libraries]" \
+    "mode: replace" \
+    "golden_x: free" \
+    "coarse_cells: true" \
+    "clock: ['clk_core']" \
+    "clock_gates: $${clock_gates:-as_cells}" \
+    "hints: ['in/hints']" \
+    "report_json: 'report.json'" \
+    "log_file: 'eqcheck.log'" \
+    "threads: 4" \
+    "budget_wall_s: 1800" > $$work/job.yaml; \
+cd $$work && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; exit $$status
+endef
+
+eqcheck: $(SYNTH_DIR)/d2d_module/synth.v
+	$(call SYNTH_EQCHECK,$(SYNTH_DIR)/d2d_module,$(SYNTH_DIR)/eqcheck_d2d_module)
+
+# The inverter that drives tx_lane[0] becomes a buffer in a copy of the netlist. The check must find the
+# difference (exit 1); no answer (exit 2) fails this target as well.
+eqcheck-fault: $(SYNTH_DIR)/d2d_module/synth.v
+	rm -rf $(SYNTH_DIR)/fault && mkdir -p $(SYNTH_DIR)/fault
+	cd $(SYNTH_DIR)/d2d_module && cp -r synth.v reference.v reference.v.boxes hints libraries.txt ../fault/
+	perl -0pi -e 's/INVx\d+_ASAP7_75t_([RL]) (\S+) \(\n(\s+)\.Y\(tx_lane\[0\]\)/BUFx2_ASAP7_75t_$$1 $$2 (\n$$3.Y(tx_lane[0])/' $(SYNTH_DIR)/fault/synth.v
+	! cmp -s $(SYNTH_DIR)/fault/synth.v $(SYNTH_DIR)/d2d_module/synth.v
+	status=0; ( $(call SYNTH_EQCHECK,$(SYNTH_DIR)/fault,$(SYNTH_DIR)/eqcheck_fault) ) || status=$$?; \
+	    test $$status -eq 1
