@@ -14,7 +14,7 @@ proc cell_lefs {} {
   return $files
 }
 
-# Corner is SS or FF. The macros ship a single Liberty view, used at both corners.
+# Corner is SS, TT or FF. The macros ship a single Liberty view, used at every corner.
 proc corner_liberty {corner} {
   set dir $::platform_dir/lib/NLDM
   set files {}

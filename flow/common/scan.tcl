@@ -73,6 +73,42 @@ proc replace_scan_flops {scan_enable_port} {
   puts "SCAN swapped $swapped flops, $inverted with an inverter on Q"
 }
 
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of the gates it infers low, so the flops
+# behind them would get no clock in shift. Each tied SE is moved onto
+# scan_en and its tie cell dropped once unused. Gates whose SE the RTL
+# drives (the root gates take test_mode or scan_en) keep their net.
+proc tie_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc connect_gate_test_enables {scan_enable_port} {
+  set block [ord::get_db_block]
+  set enable [port_net [get_full_name $scan_enable_port]]
+  set moved 0
+  set kept 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} { continue }
+    set pin [$inst findITerm SE]
+    set net [$pin getNet]
+    set tie [expr {$net == "NULL" ? "" : [tie_driven $net]}]
+    if {$net != "NULL" && $tie == ""} { incr kept; continue }
+    $pin disconnect
+    $pin connect $enable
+    incr moved
+    if {$net == "NULL"} { continue }
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "SCAN clock gates: $moved test enables moved onto scan_en, $kept driven by the design"
+}
+
 # CHAIN ORDER
 # Flops are split into stripes of equal count from west to east, one a chain.
 # Each chain runs north through the west half of its stripe and back south

@@ -164,5 +164,6 @@ source $flow_dir/d2d_adapter/pdn.tcl
 # SCAN FLOPS
 source $flow_dir/common/scan.tcl
 replace_scan_flops [get_ports scan_en]
+connect_gate_test_enables [get_ports scan_en]
 
 save_stage 2_floorplan

@@ -5,7 +5,7 @@ file mkdir $out_dir/reports
 
 set macro_masters {fakeram_256x64}
 set block_lefs {}
-array set block_libs {SS {} FF {}}
+array set block_libs {SS {} TT {} FF {}}
 
 source $flow_dir/common/read_design.tcl
 
