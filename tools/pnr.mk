@@ -46,7 +46,7 @@ pnr-adapter: pnr-adapter-place
 # PARTITION
 pnr-module-floorplan: $(PNR_MODULE)/2_floorplan.odb
 pnr-module-place: $(PNR_MODULE)/3_place.odb
-pnr-module-views: $(PNR_MODULE)/d2d_module_SS.lib $(PNR_MODULE)/d2d_module_FF.lib
+pnr-module-views: $(PNR_MODULE)/d2d_module_SS.lib $(PNR_MODULE)/d2d_module_TT.lib $(PNR_MODULE)/d2d_module_FF.lib
 
 $(PNR_MODULE)/2_floorplan.odb: $(MODULE_NETLIST) $(MODULE_SDC_FILES) $(FLOW_COMMON) \
   flow/d2d_module/setup.tcl flow/d2d_module/floorplan.tcl flow/d2d_module/pdn.tcl
@@ -61,6 +61,12 @@ $(PNR_MODULE)/d2d_module_SS.lib: $(PNR_MODULE)/3_place.odb
 
 $(PNR_MODULE)/d2d_module_FF.lib: $(PNR_MODULE)/3_place.odb
 	$(call pnr_stage,$(MODULE_ENV) VIEW_CORNER=FF VIEW_STAGE=3_place,flow/d2d_module/views.tcl,$(PNR_MODULE)/views_FF.log)
+
+# The typical view serves the top's early sign-off only.
+$(PNR_MODULE)/d2d_module_TT.lib: $(PNR_MODULE)/3_place.odb
+	$(call pnr_stage,$(MODULE_ENV) VIEW_CORNER=TT VIEW_STAGE=3_place,flow/d2d_module/views.tcl,$(PNR_MODULE)/views_TT.log)
+
+early: $(PNR_MODULE)/d2d_module_SS.lib $(PNR_MODULE)/d2d_module_TT.lib $(PNR_MODULE)/d2d_module_FF.lib
 
 # TOP
 pnr-adapter-floorplan: $(PNR_ADAPTER)/2_floorplan.odb

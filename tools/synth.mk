@@ -6,7 +6,7 @@ SYNTH_MODULE_RTL := $(call SYNTH_RTL,designs/d2d_module.json)
 SYNTH_TOP_RTL := $(call SYNTH_RTL,design.json)
 SYNTH_DEPTHS := 2 3 4 5 6
 
-.PHONY: synth synth-module synth-top synth-depths eqcheck eqcheck-fault
+.PHONY: synth synth-module synth-top synth-depths equivalence equivalence-fault
 
 synth: synth-module synth-top
 
@@ -60,12 +60,12 @@ printf '%s\n' \
 cd $$work && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; exit $$status
 endef
 
-eqcheck: $(SYNTH_DIR)/d2d_module/synth.v
+equivalence: $(SYNTH_DIR)/d2d_module/synth.v
 	$(call SYNTH_EQCHECK,$(SYNTH_DIR)/d2d_module,$(SYNTH_DIR)/eqcheck_d2d_module)
 
 # The inverter that drives tx_lane[0] becomes a buffer in a copy of the netlist. The check must find the
 # difference (exit 1); no answer (exit 2) fails this target as well.
-eqcheck-fault: $(SYNTH_DIR)/d2d_module/synth.v
+equivalence-fault: $(SYNTH_DIR)/d2d_module/synth.v
 	rm -rf $(SYNTH_DIR)/fault && mkdir -p $(SYNTH_DIR)/fault
 	cd $(SYNTH_DIR)/d2d_module && cp -r synth.v reference.v reference.v.boxes hints libraries.txt ../fault/
 	perl -0pi -e 's/INVx\d+_ASAP7_75t_([RL]) (\S+) \(\n(\s+)\.Y\(tx_lane\[0\]\)/BUFx2_ASAP7_75t_$$1 $$2 (\n$$3.Y(tx_lane[0])/' $(SYNTH_DIR)/fault/synth.v
