@@ -1,6 +1,10 @@
-// One-beat step of the flit CRC-16 (polynomial 0x8005, initial value 0xFFFF).
+// One-beat step of the flit CRC-16 (polynomial 0x8005, initial value 0xFFFF) with a separable data term.
 module crc16_beat (
   input  logic [255:0] data,
+  output logic [15:0]  data_term,           // contribution of data alone
+  input  logic [15:0]  high_bits,           // beat bits 255:240, for removing them from a registered data term
+  output logic [15:0]  high_term,
+  input  logic [15:0]  partial,             // data term of this beat, registered by the caller
   input  logic [15:0]  state,
   input  logic         first,
   output logic [15:0]  next_state
@@ -71,12 +75,9 @@ module crc16_beat (
     localparam logic [255:0] DATA_MASK = data_mask(o);
     localparam logic [15:0] STATE_MASK = state_mask(o);
 
-    logic data_term;
-    logic state_term;
-
-    assign data_term = ^(data & DATA_MASK);
-    assign state_term = first ? START[o] : ^(state & STATE_MASK);
-    assign next_state[o] = data_term ^ state_term;
+    assign data_term[o] = ^(data & DATA_MASK);
+    assign high_term[o] = ^(high_bits & DATA_MASK[255:240]);
+    assign next_state[o] = partial[o] ^ (first ? START[o] : ^(state & STATE_MASK));
   end
 
 endmodule

@@ -1,6 +1,6 @@
 // Die-to-die adapter partition for one UCIe module.
 module d2d_module #(
-  parameter int DESKEW_DEPTH = 4
+  parameter int DESKEW_DEPTH = 2
 ) (
   input  logic         clk_core,
   input  logic         core_rst_n,
@@ -112,6 +112,7 @@ module d2d_module #(
   logic [271:0] deskewed_data;
   logic         frame_marker;
   logic [255:0] beat_data;
+  logic [15:0]  beat_term;
   logic         frame_sync;
 
   logic         event_flit_sent;
@@ -223,6 +224,7 @@ module d2d_module #(
     .frame_marker  (frame_marker),
     .rx_map        (rx_map),
     .beat_data     (beat_data),
+    .beat_term     (beat_term),
     .frame_sync    (frame_sync)
   );
 
@@ -230,6 +232,7 @@ module d2d_module #(
     .clk                 (clk_core),
     .reset_n             (reset_n),
     .beat_data           (beat_data),
+    .beat_term           (beat_term),
     .frame_sync          (frame_sync),
     .sync_enable         (sync_enable),
     .process_enable      (process_enable),

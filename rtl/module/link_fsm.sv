@@ -150,6 +150,7 @@ module link_fsm (
   logic        self_retrain;
   logic        send;
   logic [63:0] send_data;
+  logic        sleep_agreed;
 
   assign message_free = message_guard == 2'd0 && !send;
   assign idle_now = state == STATE_ACTIVE && tx_idle && rx_idle;
@@ -176,6 +177,7 @@ module link_fsm (
       nop_count <= 3'd0;
       crc_burst <= 8'd0;
       partial_lost <= 1'b0;
+      sleep_agreed <= 1'b0;
     end else begin
       send <= 1'b0;
       if (timer != 10'h3FF) begin
@@ -213,6 +215,9 @@ module link_fsm (
         partial_lost <= partial_flit;
       end
 
+      // Both ends have agreed to sleep once pm_sleep is seen in ACTIVE
+      sleep_agreed <= state == STATE_ACTIVE && (sleep_request || sleep_agreed);
+
       if (state == STATE_RESET) begin
         if (message_free) begin
           send <= 1'b1;
@@ -239,7 +244,7 @@ module link_fsm (
       end else begin
         case (state)
           STATE_LANE_TEST: begin
-            if (timer > 10'(TEST_END + 1) && message_free) begin
+            if (timer > 10'(TEST_END + 2) && message_free) begin
               send <= 1'b1;
               send_data <= {OPCODE_TEST_DONE, 35'd0, rx_unrepairable, rx_map};
               state <= STATE_TEST_WAIT;
@@ -293,9 +298,16 @@ module link_fsm (
             end
           end
 
+          // The power manager can wake the link after the sleep handshake but before this end parked. The
+          // partner then leaves PARK, so this end goes to DESKEW with it rather than wait for a CRC retrain.
           STATE_ACTIVE: begin
             if (sleep_request && idle_now) begin
               state <= STATE_PARK;
+            end else if (wake_request && sleep_agreed) begin
+              state <= STATE_DESKEW;
+              timer <= 10'd0;
+              partner_deskew_done <= 1'b0;
+              partner_locked <= 1'b0;
             end
           end
 
@@ -363,7 +375,7 @@ module link_fsm (
   assign flit_mode = state == STATE_FRAME_LOCK || state == STATE_LOCK_WAIT || state == STATE_ACTIVE;
   assign offer_enable = !sleep_request;
   assign process_enable = state == STATE_LOCK_WAIT || state == STATE_ACTIVE;
-  assign error_suppress = sleep_request;
+  assign error_suppress = sleep_request || sleep_agreed;
   assign window_clear = state != STATE_RESET && link_reset_received;
   assign sequence_reset = window_clear;
   assign retrain_taken = state != STATE_RESET && !link_reset_received && retrain_request

@@ -32,6 +32,8 @@ module rx_deskew #(
   logic [LANES-1:0] latest_at_2;
   logic [LANES-1:0] lane_too_far;
   logic [LANES-1:0] pattern_found;
+  logic [LANES-1:0] found_delayed;
+  logic             search_open;
   logic             armed;
   logic [3:0]       quiet_count;
   logic             all_seen;
@@ -39,6 +41,7 @@ module rx_deskew #(
   logic [1:0]       latest_offset;
 
   assign all_seen = &(seen | detect | ~lane_used);
+  assign search_open = search && armed && !aligned;
 
   // Arm after a gap with no marker on any lane, so that the search starts at
   // the head of a marker group rather than inside it.
@@ -52,7 +55,7 @@ module rx_deskew #(
       deskew_failed <= 1'b0;
     end else if (search) begin
       if (!armed) begin
-        if (|(pattern_found & lane_used)) begin
+        if (|(found_delayed & lane_used)) begin
           quiet_count <= 4'd0;
         end else if (quiet_count == 4'(QUIET_CYCLES - 1)) begin
           armed <= 1'b1;
@@ -74,6 +77,9 @@ module rx_deskew #(
   end
 
   // LANES
+  // Marker detection is registered before the search uses it, so every step of the search is a cycle later
+  // than the window it looked at. Each lane starts its delay count one cycle later too, so the delays, which
+  // only count the cycles between the lanes' markers, come out the same.
   logic [LANES-1:0] lane_output_marker;
 
   for (genvar p = 0; p < LANES; p++) begin : g_lane
@@ -82,6 +88,7 @@ module rx_deskew #(
     logic [WINDOW_BITS-1:0]  shifted;
     logic [DELAY_BITS-1:0]   delay;
     logic [1:0]              offset;
+    logic [1:0]              offset_delayed;
 
     assign window = {history, lane_data[4*p], lane_data[4*p+1], lane_data[4*p+2], lane_data[4*p+3]};
 
@@ -106,10 +113,20 @@ module rx_deskew #(
       end
     end
 
-    assign detect[p] = search && armed && !aligned && lane_used[p] && !seen[p] && pattern_found[p];
-    assign latest_at_0[p] = detect[p] && offset == 2'd0;
-    assign latest_at_1[p] = detect[p] && offset == 2'd1;
-    assign latest_at_2[p] = detect[p] && offset == 2'd2;
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        found_delayed[p] <= 1'b0;
+        offset_delayed <= 2'd0;
+      end else begin
+        found_delayed[p] <= pattern_found[p];
+        offset_delayed <= offset;
+      end
+    end
+
+    assign detect[p] = search_open && lane_used[p] && !seen[p] && found_delayed[p];
+    assign latest_at_0[p] = detect[p] && offset_delayed == 2'd0;
+    assign latest_at_1[p] = detect[p] && offset_delayed == 2'd1;
+    assign latest_at_2[p] = detect[p] && offset_delayed == 2'd2;
     assign lane_too_far[p] = lane_used[p] && 32'(delay) > SPREAD_LIMIT + 32'(latest_offset);
 
     // Delay counts bits from this lane's marker to the latest lane's slot 0
@@ -121,7 +138,7 @@ module rx_deskew #(
         seen[p] <= 1'b0;
       end else if (detect[p]) begin
         seen[p] <= 1'b1;
-        delay <= DELAY_BITS'(offset);
+        delay <= DELAY_BITS'(offset_delayed);
       end else if (search && seen[p] && !aligned) begin
         if (32'(delay) + 4 > DELAY_LIMIT) begin
           delay <= DELAY_BITS'(DELAY_LIMIT + 1);
@@ -140,15 +157,20 @@ module rx_deskew #(
       deskewed_data[4*p+3] <= shifted[0];
     end
 
-    assign lane_output_marker[p] = !lane_used[p] || shifted[3:0] == 4'b1111;
+    assign lane_output_marker[p] = !lane_used[p] || deskewed_data[4*p +: 4] == 4'b1111;
   end
+
+  // The marker is read from the deskew output register, so the barrel shift stays off this path
+  logic aligned_delayed;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      frame_marker <= 1'b0;
+      aligned_delayed <= 1'b0;
     end else begin
-      frame_marker <= aligned && &lane_output_marker;
+      aligned_delayed <= aligned;
     end
   end
+
+  assign frame_marker = aligned_delayed && &lane_output_marker;
 
 endmodule

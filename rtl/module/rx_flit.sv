@@ -5,6 +5,7 @@ module rx_flit (
 
   // Beats from the repair remap
   input  logic [255:0] beat_data,
+  input  logic [15:0]  beat_term,           // CRC data term of beat_data
   input  logic         frame_sync,          // beat_data is beat 0 (deskew marker)
 
   // Link state
@@ -60,19 +61,21 @@ module rx_flit (
   end
 
   // CRC ACCUMULATE
-  logic [255:0] crc_input;
-  logic [15:0]  crc_state;
-  logic [15:0]  crc_next;
+  // The data term of the whole beat comes registered from the remap. On beats 3 and 7 the received CRC
+  // bytes are taken out of it again, since the CRC covers them as zero.
+  logic [15:0] high_term;
+  logic [15:0] beat_partial;
+  logic [15:0] crc_state;
+  logic [15:0] crc_next;
 
-  always_comb begin
-    crc_input = beat_data;
-    if (beat_index[1:0] == 2'd3) begin
-      crc_input[255:240] = 16'h0000;
-    end
-  end
+  assign beat_partial = beat_index[1:0] == 2'd3 ? beat_term ^ high_term : beat_term;
 
   crc16_beat u_crc (
-    .data       (crc_input),
+    .data       (256'd0),
+    .data_term  (),
+    .high_bits  (beat_data[255:240]),
+    .high_term  (high_term),
+    .partial    (beat_partial),
     .state      (crc_state),
     .first      (beat_index[1:0] == 2'd0),
     .next_state (crc_next)
@@ -190,6 +193,15 @@ module rx_flit (
   assign write_now = data_beat && room;
   assign take_beat = committed_count != 4'd0 && (!flit_out_valid || flit_out_ready);
 
+  // flit_out_ready comes late from the fabric, so it only selects between two counts formed without it
+  logic [3:0] count_added;
+  logic [3:0] count_if_ready;
+  logic [3:0] count_if_held;
+
+  assign count_added = committed_count + (accept_flit ? speculative_count + 4'd1 : 4'd0);
+  assign count_if_ready = committed_count != 4'd0 ? count_added - 4'd1 : count_added;
+  assign count_if_held = committed_count != 4'd0 && !flit_out_valid ? count_added - 4'd1 : count_added;
+
   // FLIT DECISION
   assign flit_good = crc0_good && crc_match;
   assign in_order = header_sequence == expected_sequence;
@@ -248,7 +260,7 @@ module rx_flit (
         read_index <= read_index == 4'(FIFO_DEPTH - 1) ? 4'd0 : read_index + 4'd1;
       end
 
-      committed_count <= committed_count - 4'(take_beat) + (accept_flit ? speculative_count + 4'd1 : 4'd0);
+      committed_count <= flit_out_ready ? count_if_ready : count_if_held;
     end
   end
 

@@ -26,13 +26,28 @@ module rx_lanes (
   end
 
   // PRBS CHECKERS
+  // The mismatch count of a cycle is registered before it is added, so the count window and the map both land
+  // one cycle after the steps from the state machine.
   logic [LANES-1:0] lane_failed;
+  logic             count_delayed;
+  logic             finish_delayed;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      count_delayed <= 1'b0;
+      finish_delayed <= 1'b0;
+    end else begin
+      count_delayed <= test_count;
+      finish_delayed <= test_finish;
+    end
+  end
 
   for (genvar p = 0; p < LANES; p++) begin : g_lane
     logic [6:0]  history;            // last seven bits, bit 6 newest
     logic [10:0] stream;             // history then this cycle's bits in order
     logic [3:0]  mismatch;
     logic [2:0]  mismatch_count;
+    logic [2:0]  mismatch_delayed;
     logic [9:0]  error_count;
     logic [3:0]  run_length;
     logic [3:0]  run_step [5];
@@ -66,12 +81,22 @@ module rx_lanes (
     end
 
     always_ff @(posedge clk) begin
+      mismatch_delayed <= mismatch_count;
+    end
+
+    always_ff @(posedge clk) begin
       if (!reset_n || test_clear) begin
         error_count <= 10'd0;
+      end else if (count_delayed) begin
+        error_count <= error_count + 10'(mismatch_delayed);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n || test_clear) begin
         run_length <= 4'd0;
         run_failed <= 1'b0;
       end else if (test_count) begin
-        error_count <= error_count + 10'(mismatch_count);
         run_length <= run_step[4];
         if (run_hit) begin
           run_failed <= 1'b1;
@@ -111,7 +136,7 @@ module rx_lanes (
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         rx_map[5*g +: 5] <= 5'd8;
-      end else if (test_finish) begin
+      end else if (finish_delayed) begin
         rx_map[5*g +: 5] <= group_unrepairable[g] ? 5'd8 : failed_position;
       end
     end
@@ -120,7 +145,7 @@ module rx_lanes (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       unrepairable <= 1'b0;
-    end else if (test_finish) begin
+    end else if (finish_delayed) begin
       unrepairable <= |group_unrepairable;
     end
   end

@@ -1,4 +1,4 @@
-// Receive repair remap from physical lanes to the logical beat.
+// Receive repair remap from physical lanes to the logical beat, with the beat's CRC data term.
 module rx_remap (
   input  logic         clk,
   input  logic         reset_n,
@@ -6,10 +6,14 @@ module rx_remap (
   input  logic         frame_marker,
   input  logic [19:0]  rx_map,
   output logic [255:0] beat_data,
+  output logic [15:0]  beat_term,           // CRC data term of beat_data
   output logic         frame_sync
 );
 
-  // Logical lane j of a group uses position j, or j+1 from the failed position on
+  logic [255:0] beat_next;
+
+  // Logical lane j of a group uses position j, or j+1 from the failed position on. The map changes only at the
+  // end of a lane test, so the lane selects are registered to keep the map compare off the CRC path.
   for (genvar g = 0; g < 4; g++) begin : g_group
     logic [4:0] failed_position;
 
@@ -21,12 +25,32 @@ module rx_remap (
 
       logic shift;
 
-      assign shift = 5'(j) >= failed_position;
-
       always_ff @(posedge clk) begin
-        beat_data[4*LOGICAL +: 4] <= shift ? deskewed_data[4*(NEAR+1) +: 4] : deskewed_data[4*NEAR +: 4];
+        shift <= 5'(j) >= failed_position;
       end
+
+      assign beat_next[4*LOGICAL +: 4] = shift ? deskewed_data[4*(NEAR+1) +: 4] : deskewed_data[4*NEAR +: 4];
     end
+  end
+
+  // CRC DATA TERM
+  // Folding the beat here, a cycle ahead of the CRC state, keeps the 256-bit tree off the check stage.
+  logic [15:0] term_next;
+
+  crc16_beat u_crc_term (
+    .data       (beat_next),
+    .data_term  (term_next),
+    .high_bits  (16'h0000),
+    .high_term  (),
+    .partial    (16'h0000),
+    .state      (16'h0000),
+    .first      (1'b0),
+    .next_state ()
+  );
+
+  always_ff @(posedge clk) begin
+    beat_data <= beat_next;
+    beat_term <= term_next;
   end
 
   always_ff @(posedge clk) begin

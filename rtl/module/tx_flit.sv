@@ -74,6 +74,9 @@ module tx_flit (
   logic buffer_slot;
   logic header_slot;
 
+  logic snapshot_slot;
+
+  assign snapshot_slot = slot_phase == 3'd6;
   assign decide_slot = slot_phase == 3'd7;
   assign buffer_slot = slot_phase == 3'd3;
   assign resolve_slot = slot_phase == 3'd4;
@@ -99,7 +102,6 @@ module tx_flit (
   logic [7:0]  replay_sequence;
   logic [15:0] replay_timer;
   logic        timer_expired;
-  logic        active_before;
   logic        clear_pending;
   logic        replay_wanted;
   logic        replay_begin;
@@ -107,25 +109,46 @@ module tx_flit (
   logic        offer_now;
   logic [7:0]  replay_slot_sequence;
 
+  // WINDOW SNAPSHOT
+  // The slot decision works on the window as it was a cycle before it, for timing. Only acks can change the
+  // window in between, so at worst a replay resends one or two acked flits, which the partner drops as duplicates.
+  logic [7:0] snapshot_oldest;
+  logic       snapshot_filled;
+  logic       snapshot_room;
+  logic       snapshot_last_oldest;
+  logic       snapshot_last_replay;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      snapshot_oldest <= 8'd0;
+      snapshot_filled <= 1'b0;
+      snapshot_room <= 1'b0;
+      snapshot_last_oldest <= 1'b0;
+      snapshot_last_replay <= 1'b0;
+    end else if (snapshot_slot) begin
+      snapshot_oldest <= oldest_sequence;
+      snapshot_filled <= window_size != 8'd0;
+      snapshot_room <= window_size < 8'd32;
+      snapshot_last_oldest <= oldest_sequence + 8'd1 == next_sequence;
+      snapshot_last_replay <= replay_sequence + 8'd1 == next_sequence;
+    end
+  end
+
   assign timer_expired = replay_timeout != 16'd0 && replay_timer >= replay_timeout;
   assign replay_wanted = replay_pending || nak_event;
-  // The slot decision uses the window before this cycle's ack; at worst it
-  // replays one flit that the partner then drops as a duplicate.
-  assign replay_begin = decide_slot && active && !clear_pending && replay_wanted && window_size != 8'd0;
+  assign replay_begin = decide_slot && active && !clear_pending && replay_wanted && snapshot_filled;
   assign replay_continue = decide_slot && active && !clear_pending && !replay_begin && replaying;
   assign offer_now = decide_slot && active && !clear_pending && !replay_begin && !replaying
-                     && offer_enable && window_size < 8'd32;
-  assign replay_slot_sequence = replay_begin ? oldest_sequence : replay_sequence;
+                     && offer_enable && snapshot_room;
+  assign replay_slot_sequence = replay_begin ? snapshot_oldest : replay_sequence;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       replay_pending <= 1'b0;
       replaying <= 1'b0;
       replay_sequence <= 8'd0;
-      active_before <= 1'b0;
       clear_pending <= 1'b0;
     end else begin
-      active_before <= active;
 
       if (window_clear) begin
         clear_pending <= 1'b1;
@@ -133,12 +156,14 @@ module tx_flit (
         clear_pending <= 1'b0;
       end
 
-      // Entering ACTIVE replays the window kept through training or sleep
+      // A window kept through training or sleep is replayed first. Holding the request for as long as the link
+      // is down covers a flit accepted from an offer made just before the link went down, and a first slot
+      // decision in the very cycle that ACTIVE is entered.
       if (decide_slot && clear_pending) begin
         replay_pending <= 1'b0;
       end else if (replay_begin) begin
         replay_pending <= 1'b0;
-      end else if (active && !active_before && window_size != 8'd0) begin
+      end else if (!active && window_size != 8'd0) begin
         replay_pending <= 1'b1;
       end else if (timer_expired || nak_event) begin
         replay_pending <= 1'b1;
@@ -149,9 +174,12 @@ module tx_flit (
       if (decide_slot) begin
         if (!active || clear_pending) begin
           replaying <= 1'b0;
-        end else if (replay_begin || replay_continue) begin
-          replaying <= replay_slot_sequence + 8'd1 != next_sequence;
-          replay_sequence <= replay_slot_sequence + 8'd1;
+        end else if (replay_begin) begin
+          replaying <= !snapshot_last_oldest;
+          replay_sequence <= snapshot_oldest + 8'd1;
+        end else if (replay_continue) begin
+          replaying <= !snapshot_last_replay;
+          replay_sequence <= replay_sequence + 8'd1;
         end
       end
     end
@@ -286,39 +314,46 @@ module tx_flit (
   assign header_sent = header_slot && flit_mode;
 
   // T4 CRC
-  logic [1:0]   stage3_beat;
+  // The data term of the beat is registered with T4, and the CRC through that beat is formed in T4 itself,
+  // so the 256-bit fold and the state step fall in different cycles.
+  logic [15:0]  data_term;
+  logic [15:0]  stage4_term;
   logic [15:0]  crc_state;
-  logic [15:0]  crc_next;
+  logic [15:0]  crc_now;
   logic [255:0] stage4_data;
   logic [2:0]   stage4_beat;
 
-  assign stage3_beat = slot_phase[1:0] + 2'd2;
   assign stage4_beat = slot_phase + 3'd1;
 
   crc16_beat u_crc (
     .data       (stage3_data),
+    .data_term  (data_term),
+    .high_bits  (16'h0000),
+    .high_term  (),
+    .partial    (stage4_term),
     .state      (crc_state),
-    .first      (stage3_beat == 2'd0),
-    .next_state (crc_next)
+    .first      (stage4_beat[1:0] == 2'd0),
+    .next_state (crc_now)
   );
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       crc_state <= 16'h0000;
     end else begin
-      crc_state <= crc_next;
+      crc_state <= crc_now;
     end
   end
 
   always_ff @(posedge clk) begin
     stage4_data <= stage3_data;
+    stage4_term <= data_term;
   end
 
   // CRC insert, byte 126 (or 254) takes the high byte
   always_comb begin
     lane_beat = stage4_data;
     if (stage4_beat[1:0] == 2'd3) begin
-      lane_beat[255:240] = {crc_state[7:0], crc_state[15:8]};
+      lane_beat[255:240] = {crc_now[7:0], crc_now[15:8]};
     end
   end
 

@@ -39,9 +39,12 @@ module tx_lanes (
       logic [6:0] prbs_step [5];
       logic [3:0] lane_next;
 
-      // Position q carries logical q below the failed lane and q-1 above it
-      assign below = 5'(q) < failed_position;
-      assign above = 5'(q) > failed_position;
+      // Position q carries logical q below the failed lane and q-1 above it. The selects are registered,
+      // because the map only changes on entry to DESKEW.
+      always_ff @(posedge clk) begin
+        below <= 5'(q) < failed_position;
+        above <= 5'(q) > failed_position;
+      end
 
       always_comb begin
         if (below) begin
@@ -71,7 +74,7 @@ module tx_lanes (
       always_comb begin
         case (lane_mode)
           MODE_PRBS:   lane_next = prbs_bits;
-          MODE_DESKEW: lane_next = (marker_now && 5'(q) != failed_position) ? 4'b1111 : 4'b0000;
+          MODE_DESKEW: lane_next = (marker_now && (below || above)) ? 4'b1111 : 4'b0000;
           MODE_FLIT:   lane_next = flit_bits;
           default:     lane_next = 4'b0000;
         endcase
