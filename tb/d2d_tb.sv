@@ -11,7 +11,7 @@ module d2d_tb;
   localparam int RX_CHECK_CYCLES = 4;
   localparam int WATCHDOG_CYCLES = 150000;
   localparam int AHB_TIMEOUT = 200;
-  localparam int DESKEW_DEPTH = 4;
+  localparam int DESKEW_DEPTH = 2;
   localparam int MAX_SKEW = 4 * DESKEW_DEPTH - 1;
 
   // CLOCK AND RESET
