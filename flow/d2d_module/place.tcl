@@ -27,5 +27,11 @@ write_chain_report $out_dir/scan_chains.txt $chains
 save_stage 3_1_scan
 
 source $flow_dir/common/place.tcl
+
+# DESIGN CHECKS
+# Before the save, so that a failed check leaves no placed database behind.
+source $flow_dir/common/check_design.tcl
+check_design $::env(SDC) [dict create $sram_master R0] $out_dir/reports
+
 save_stage 3_place
 report_stage 3_place

@@ -1,0 +1,21 @@
+source [file join [file dirname [info script]] timing_load.tcl]
+source [file join [file dirname [info script]] partition_latency_procs.tcl]
+
+# FLAT TIMING
+# Both levels in one netlist, one mode (its SDC) and one corner (SS or FF)
+# a session. Setup and hold are reported at the corner.
+set mode [setting MODE]
+set corner [setting CORNER]
+load_design $corner
+
+set failed 0
+foreach {kind check} {max setup min hold} {
+  set wns [sta::time_sta_ui [sta::worst_slack_cmd $kind]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd $kind]]
+  puts [format "FLAT %s %s %s wns %.1f ps tns %.1f ps" $mode $corner $check $wns $tns]
+  if {$wns < 0} { set failed 1 }
+}
+
+if {![report_partition_latency [clock_sinks]]} { set failed 1 }
+puts "[verdict [expr {!$failed}]] flat_timing $mode $corner"
+if {$failed} { exit 1 }

@@ -1,0 +1,133 @@
+# TIMING SETUP FOR THE PROJECT'S SCRIPTS
+# A layout is read either as one level from its DEF (LAYOUT_DEF, in openroad,
+# with placement parasitics), or as both levels flat from their netlists
+# (TOP_NETLIST and MODULE_NETLIST, with TOP_SPEF and MODULE_SPEF once they
+# exist). CLOCKS is ideal or propagated.
+source [file join [file dirname [info script]] .. flow common libraries.tcl]
+
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) != ""} { return $::env($name) }
+  if {$default == ""} { error "$name is not set" }
+  return $default
+}
+
+set timing_macros {fakeram_256x64 fakeram7_256x256}
+set partition_master d2d_module
+
+proc read_corner_liberty {corner {scene ""}} {
+  set files [corner_liberty $corner]
+  foreach master $::timing_macros { lappend files [macro_liberty $master] }
+  if {[setting PARTITION_LIB_$corner none] != "none"} { lappend files $::env(PARTITION_LIB_$corner) }
+  foreach lib $files {
+    if {$scene == ""} { read_liberty $lib } else { read_liberty -corner $scene $lib }
+  }
+}
+
+proc load_layout {corner} {
+  read_lef $::tech_lef
+  foreach lef [cell_lefs] { read_lef $lef }
+  foreach master $::timing_macros { read_lef [macro_lef $master] }
+  if {[setting PARTITION_LEF none] != "none"} { read_lef $::env(PARTITION_LEF) }
+  read_corner_liberty $corner
+  read_def [setting LAYOUT_DEF]
+  read_sdc [setting SDC]
+  source $::platform_dir/setRC.tcl
+  estimate_parasitics -placement
+}
+
+# The partition netlist holds module d2d_module, which the top netlist
+# instantiates four times; each instance takes the partition's SPEF under
+# its own path.
+proc load_flat {corners} {
+  if {[llength $corners] > 1} { define_corners {*}$corners }
+  foreach corner $corners { read_corner_liberty $corner [expr {[llength $corners] > 1 ? $corner : ""}] }
+  read_verilog [setting MODULE_NETLIST]
+  read_verilog [setting TOP_NETLIST]
+  link_design d2d_adapter
+  read_sdc [setting SDC]
+  if {[setting TOP_SPEF none] != "none"} {
+    read_spef $::env(TOP_SPEF)
+    foreach instance [partition_instances] { read_spef -path $instance [setting MODULE_SPEF] }
+  } else {
+    puts "NOTE no SPEF given: wires have no parasitics"
+  }
+}
+
+proc load_design {{corners SS}} {
+  if {[setting LAYOUT_DEF none] != "none"} {
+    load_layout [lindex $corners 0]
+  } else {
+    load_flat $corners
+  }
+  # The SDC's arrival helper may leave the clocks propagated, so ideal is set
+  # here explicitly.
+  if {[setting CLOCKS propagated] == "propagated"} {
+    set_propagated_clock [all_clocks]
+  } else {
+    unset_propagated_clock [all_clocks]
+  }
+  puts "NOTE clocks [setting CLOCKS propagated]"
+}
+
+proc partition_instances {} {
+  set names {}
+  foreach cell [get_cells -quiet u_module*] {
+    if {[get_property $cell ref_name] == $::partition_master} { lappend names [get_full_name $cell] }
+  }
+  return [lsort -dictionary $names]
+}
+
+# CLOCK SINKS
+# Every edge-triggered register clock pin, SRAM clock pins included. Clock
+# gates and lock-up latches are no sinks. Every flop of the kit in use
+# captures on the rising edge, and a falling-edge flop stops the scripts
+# rather than be timed against the wrong edge.
+proc clock_sinks {} {
+  set sinks [all_registers -edge_triggered -clock_pins]
+  foreach pin $sinks {
+    if {[regexp {^S?DFFL} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      error "[get_full_name $pin] is a falling-edge sink, which these scripts don't time"
+    }
+  }
+  if {[llength $sinks] == 0} { error "no clock sinks found" }
+  return $sinks
+}
+
+# With ideal clocks every sink stands at the SDC's ideal latency, which is
+# taken as 0 (the arrival that the timer keeps at a clock pin then still
+# holds the wire and cell delays, and means nothing).
+proc rise_arrival {pin} {
+  if {[setting CLOCKS propagated] != "propagated"} { return 0.0 }
+  set value [get_property $pin arrival_max_rise]
+  if {![string is double -strict $value]} { error "no clock arrival at [get_full_name $pin]: $value" }
+  return $value
+}
+
+# A partition's clock pin is hierarchical in the flat netlist and carries
+# no arrival, so the driver of the net on it stands in for it. The wire
+# from that driver to the partition pin is then counted into the partition.
+proc clock_origin {instance} {
+  if {$instance == ""} { return 0.0 }
+  set net [get_nets -of_objects [get_pins $instance/clk_core]]
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin is_hierarchical]} { continue }
+    if {[get_property $pin direction] == "output"} { return [rise_arrival $pin] }
+  }
+  error "no driver of the clock pin of $instance"
+}
+
+# {pin latency} of each sink below an instance path ("" for the whole design)
+proc sink_latencies {sinks instance} {
+  set origin [clock_origin $instance]
+  set found {}
+  foreach pin $sinks {
+    set name [get_full_name $pin]
+    if {$instance != "" && ![string match "$instance/*" $name]} { continue }
+    lappend found $name [expr {[rise_arrival $pin] - $origin}]
+  }
+  return $found
+}
+
+proc verdict {pass} {
+  return [expr {$pass ? "PASS" : "FAIL"}]
+}
