@@ -5,6 +5,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 LEVELS := d2d_module d2d_adapter
 
 # CONTENT STAMPS
@@ -18,7 +20,8 @@ $(STAMP_DIR)/$(1).md5: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: FORCE help model bench bench-module bench-adapter early ci signoff-function
+.PHONY: FORCE help model bench bench-module bench-adapter early ci ci-function ci-equivalence signoff-function \
+  check-design-bad targets targets-bad flat-timing
 FORCE:
 
 include tools/synth.mk
@@ -28,7 +31,7 @@ include model/model.mk
 help:
 	@echo "make synth          synthesis of both levels (build/synth)"
 	@echo "make pnr            floorplan, scan and placement of both levels (build/pnr)"
-	@echo "make eqcheck        partition netlist against its RTL"
+	@echo "make equivalence    partition netlist against its RTL"
 	@echo "make bench          sign-off's design and bench checks on both levels"
 	@echo "make early          sign-off's early checks on both levels"
 	@echo "make check-floorplan floorplan and scan targets on the placed levels"
@@ -54,4 +57,84 @@ early: $(PNR_MODULE)/3_place.odb $(SYNTH_DIR)/d2d_adapter/synth.v
 	$(SIGNOFF) run signoff/d2d_adapter.toml --early $(SYNTH_DIR)/d2d_adapter/synth.v -j $(SIGNOFF_JOBS) --out build/signoff/early_d2d_adapter
 
 # CI
-ci: signoff-function synth eqcheck eqcheck-fault pnr-module-place early check-floorplan check-floorplan-bad
+# The function checks of both levels, with mutants on the top, whose RTL holds every unit.
+ci-function:
+	$(SIGNOFF) run signoff/d2d_module.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_d2d_module
+	$(SIGNOFF) run signoff/d2d_adapter.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_d2d_adapter
+
+# The proof must pass, and a planted gate fault must be found.
+ci-equivalence: equivalence equivalence-fault
+
+ci: ci-function synth ci-equivalence pnr-module-place early check-floorplan check-floorplan-bad check-design-bad targets-bad
+
+# OWN CHECKS
+# DESIGN CHECK, BAD INPUTS
+# Each planted fault must fail its own check of the flow's design check, and that check alone.
+CHECK_DESIGN_FAULTS := constraint endpoint macro supply
+
+check-design-bad: $(PNR_MODULE)/3_place.odb
+	@mkdir -p build/gates/design_bad
+	@for fault in $(CHECK_DESIGN_FAULTS); do \
+	    log=build/gates/design_bad/$$fault.log; \
+	    $(MODULE_ENV) CHECK_CASE=$$fault CHECK_OUT=build/gates/design_bad \
+	      $(PNR_TOOL) -exit tests/cases/check_design_bad/plant_fault.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    grep -h "^CASE $$fault failed" $$log; \
+	done
+
+# TARGETS THAT SIGN-OFF DOESN'T MEASURE
+# Run on the stage that TARGET_STAGE names. The clock figures need a clock tree: on the placed stage the
+# clocks are ideal and every latency is 0.
+TARGET_STAGE ?= 3_place
+TARGET_CLOCKS ?= ideal
+TIMING_TOOL ?= openroad
+FLAT_TOOL ?= sta
+ASAP7_CELL_LEFS := $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TARGET_ENV = FLOW_HOME=$(FLOW_HOME) CLOCKS=$(TARGET_CLOCKS)
+
+targets: $(PNR_MODULE)/$(TARGET_STAGE).odb $(PNR_ADAPTER)/$(TARGET_STAGE).odb
+	status=0; \
+	for level in $(PNR_MODULE) $(PNR_ADAPTER); do \
+	    $(PYTHON) scripts/slvt_share.py --def $$level/$(TARGET_STAGE).def || status=1; \
+	    $(PYTHON) scripts/hold_buffer_area.py --def $$level/$(TARGET_STAGE).def --lef $(ASAP7_CELL_LEFS) || status=1; \
+	done; \
+	$(PYTHON) scripts/start_utilization.py --def $(PNR_MODULE)/2_1_outline.def --lef $(ASAP7_CELL_LEFS) $(ASAP7_LEF)/fakeram_256x64.lef || status=1; \
+	$(PYTHON) scripts/channel_width.py --def $(PNR_ADAPTER)/$(TARGET_STAGE).def --lef $(PNR_MODULE)/d2d_module.lef || status=1; \
+	for script in clock_insertion clock_skew partition_latency; do \
+	    $(TARGET_ENV) LAYOUT_DEF=$(PNR_MODULE)/$(TARGET_STAGE).def SDC=$(MODULE_FLOW_SDC) \
+	      $(TIMING_TOOL) -no_init -exit scripts/$$script.tcl > build/gates/$$script.log 2>&1 || status=1; \
+	    grep -h "^PASS\|^FAIL\|rror" build/gates/$$script.log; \
+	done; \
+	exit $$status
+
+# Every target script must fail on its bad input.
+targets-bad:
+	@mkdir -p build/gates/targets_bad
+	! $(PYTHON) scripts/slvt_share.py --def tests/cases/targets_bad/module.def
+	! $(PYTHON) scripts/hold_buffer_area.py --def tests/cases/targets_bad/module.def --lef $(ASAP7_CELL_LEFS)
+	! $(PYTHON) scripts/start_utilization.py --def tests/cases/targets_bad/module.def --lef $(ASAP7_CELL_LEFS)
+	! $(PYTHON) scripts/channel_width.py --def tests/cases/targets_bad/adapter.def --lef tests/cases/targets_bad/partition.lef
+	$(PYTHON) tests/cases/clock_bad/make_chain.py build/gates/targets_bad/chain.def
+	for script in clock_insertion clock_skew; do \
+	    FLOW_HOME=$(FLOW_HOME) CLOCKS=propagated LAYOUT_DEF=build/gates/targets_bad/chain.def SDC=tests/cases/clock_bad/chain.sdc \
+	      $(TIMING_TOOL) -no_init -exit scripts/$$script.tcl > build/gates/targets_bad/$$script.log 2>&1 && exit 1; \
+	    grep -h "^FAIL" build/gates/targets_bad/$$script.log || exit 1; \
+	done
+
+# FLAT TIMING
+# Both levels' netlists and SPEF, in both modes at SS and FF. The netlists are written from the final DEFs.
+FLAT_STAGE ?= 3_place
+FLAT_DIR := build/gates/flat
+flat-timing: $(PNR_MODULE)/$(FLAT_STAGE).odb $(PNR_ADAPTER)/$(FLAT_STAGE).odb
+	@mkdir -p $(FLAT_DIR)
+	FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(PNR_MODULE)/$(FLAT_STAGE).def NETLIST_OUT=$(FLAT_DIR)/d2d_module.v \
+	  $(TIMING_TOOL) -no_init -exit scripts/write_netlist.tcl > $(FLAT_DIR)/netlist_module.log 2>&1
+	FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(PNR_ADAPTER)/$(FLAT_STAGE).def PARTITION_LEF=$(PNR_MODULE)/d2d_module.lef \
+	  NETLIST_OUT=$(FLAT_DIR)/d2d_adapter.v $(TIMING_TOOL) -no_init -exit scripts/write_netlist.tcl > $(FLAT_DIR)/netlist_adapter.log 2>&1
+	status=0; \
+	for mode in func shift; do for corner in SS FF; do \
+	    $(TARGET_ENV) MODE=$$mode CORNER=$$corner SDC=constraints/d2d_adapter_$$mode.sdc \
+	      TOP_NETLIST=$(FLAT_DIR)/d2d_adapter.v MODULE_NETLIST=$(FLAT_DIR)/d2d_module.v \
+	      TOP_SPEF=$(wildcard $(PNR_ADAPTER)/$(FLAT_STAGE).spef) MODULE_SPEF=$(wildcard $(PNR_MODULE)/$(FLAT_STAGE).spef) \
+	      $(FLAT_TOOL) -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -h "^FLAT\|^PASS\|^FAIL\|rror" $(FLAT_DIR)/$${mode}_$$corner.log; \
+	done; done; exit $$status
