@@ -26,6 +26,7 @@ FORCE:
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/sim.mk
 include model/model.mk
 
 help:
@@ -35,6 +36,8 @@ help:
 	@echo "make bench          sign-off's design and bench checks on both levels"
 	@echo "make early          sign-off's early checks on both levels"
 	@echo "make check-floorplan floorplan and scan targets on the placed levels"
+	@echo "make scan-sim       scan shift through every chain on the latest netlists"
+	@echo "make reset-sim      no control output unknown after reset, on the latest netlists"
 	@echo "make model          Murphi protocol models (outside CI)"
 	@echo "make ci             what CI runs"
 

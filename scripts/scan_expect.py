@@ -1,0 +1,110 @@
+#!/usr/bin/env python3
+"""Shift length and polarity of each scan chain, from the layout's chain reports, for the netlist bench."""
+
+import argparse
+import re
+import sys
+
+HEADER = re.compile(r"^chain (\d+) length (\d+) flops (\d+) inverting (yes|no)$")
+ENTRY = re.compile(r"^\s+(\d+) (port|flop|latch|partition) (\S+)$")
+PARTITION_PIN = re.compile(r"^(u_module\d+)/(scan_in|scan_out)\[(\d+)\]$")
+
+
+def read_chains(path):
+    chains = {}
+    current = None
+    with open(path) as report:
+        for number, line in enumerate(report, 1):
+            line = line.rstrip("\n")
+            header = HEADER.match(line)
+            entry = ENTRY.match(line)
+            if header:
+                index, length, flops, inverting = header.groups()
+                current = {"length": int(length), "flops": int(flops), "inverting": inverting == "yes", "entries": []}
+                chains[int(index)] = current
+            elif entry and current is not None:
+                position, kind, name = entry.groups()
+                if int(position) != len(current["entries"]):
+                    sys.exit(f"ERROR {path}:{number}: position {position} out of order")
+                current["entries"].append((kind, name))
+            else:
+                sys.exit(f"ERROR {path}:{number}: unparsed line: {line}")
+    if not chains:
+        sys.exit(f"ERROR {path}: no chain")
+    for index, chain in chains.items():
+        entries = chain["entries"]
+        kinds = [kind for kind, _ in entries]
+        if len(entries) != chain["length"] or kinds.count("flop") != chain["flops"]:
+            sys.exit(f"ERROR {path}: chain {index} has {len(entries)} entries and {kinds.count('flop')} flops, "
+                     f"against its header")
+        if entries[0] != ("port", f"scan_in[{index}]") or entries[-1] != ("port", f"scan_out[{index}]"):
+            sys.exit(f"ERROR {path}: chain {index} does not run from scan_in[{index}] to scan_out[{index}]")
+
+        # Every SDFH has only QN, and latches pass their input as it is
+        if chain["inverting"] != (chain["flops"] % 2 == 1):
+            sys.exit(f"ERROR {path}: chain {index} has {chain['flops']} flops but inverting is "
+                     f"{'yes' if chain['inverting'] else 'no'}")
+    return chains
+
+
+def join_partitions(index, chain, partition_chains):
+    flops = chain["flops"]
+    inverting = chain["inverting"]
+    entries = chain["entries"]
+    segments = []
+    position = 0
+    while position < len(entries):
+        kind, name = entries[position]
+        if kind != "partition":
+            position += 1
+            continue
+        entry_pin = PARTITION_PIN.match(name)
+        exit_pin = PARTITION_PIN.match(entries[position + 1][1]) if position + 1 < len(entries) else None
+        if not entry_pin or not exit_pin or entry_pin.group(2) != "scan_in" or exit_pin.group(2) != "scan_out" \
+                or entry_pin.group(1) != exit_pin.group(1) or entry_pin.group(3) != exit_pin.group(3):
+            sys.exit(f"ERROR top chain {index}: partition entry {name} not followed by its own scan_out")
+        if entries[position - 1][0] != "latch":
+            sys.exit(f"ERROR top chain {index}: no lock-up latch before {name}")
+        segment = int(entry_pin.group(3))
+        if segment not in partition_chains:
+            sys.exit(f"ERROR top chain {index}: partition chain {segment} is not in the partition's report")
+        flops += partition_chains[segment]["flops"]
+        inverting ^= partition_chains[segment]["inverting"]
+        segments.append(f"{entry_pin.group(1)}:{segment}")
+        position += 2
+    return flops, inverting, segments
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--chains", required=True, help="scan_chains.txt of the level")
+    parser.add_argument("--partition-chains", help="scan_chains.txt of the partition, for the top")
+    parser.add_argument("--out", required=True, help="SystemVerilog include for the bench")
+    args = parser.parse_args()
+
+    chains = read_chains(args.chains)
+    partition_chains = read_chains(args.partition_chains) if args.partition_chains else {}
+    if sorted(chains) != list(range(len(chains))):
+        sys.exit(f"ERROR {args.chains}: chains are not numbered 0 to {len(chains) - 1}")
+
+    lengths = []
+    inversions = []
+    for index in sorted(chains):
+        flops, inverting, segments = join_partitions(index, chains[index], partition_chains)
+        if segments and not partition_chains:
+            sys.exit(f"ERROR chain {index} runs through partitions, but no partition report was given")
+        lengths.append(flops)
+        inversions.append(int(inverting))
+        print(f"CHAIN {index} flops {flops} inverting {'yes' if inverting else 'no'}"
+              + (f" through {' '.join(segments)}" if segments else ""))
+
+    with open(args.out, "w") as include:
+        include.write(f"// Generated by scripts/scan_expect.py from {args.chains}"
+                      + (f" and {args.partition_chains}" if args.partition_chains else "") + "\n")
+        include.write(f"localparam int SCAN_CHAINS = {len(lengths)};\n")
+        include.write(f"localparam int SCAN_FLOPS [SCAN_CHAINS] = '{{{', '.join(map(str, lengths))}}};\n")
+        include.write(f"localparam bit SCAN_INVERTS [SCAN_CHAINS] = '{{{', '.join(map(str, inversions))}}};\n")
+
+
+if __name__ == "__main__":
+    main()
