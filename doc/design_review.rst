@@ -3,9 +3,11 @@ Fleabane-D2D design review
 
 The plan was reviewed from the requirements and the plan alone, by working
 concrete cases through it. R1 to R7 are the faults found by the first review,
-and S1 to S6 the cases of a second one. Every row below held against the plan
-as it then stood, and the specification carries each fix. A row is closed when
-its covering run passes.
+and S1 to S6 the cases of a second one. Every one of these rows held against
+the plan as it then stood. C1 to C5 are faults that the testbench and the
+first placements found in the design as built, each answered by a change to
+the design. The specification carries every fix. A row is closed when its
+covering run passes.
 
 .. list-table::
    :header-rows: 1
@@ -144,6 +146,61 @@ its covering run passes.
        partner wakes it.
      - ``sleep_wake``, ``soft_reset``
 
-None of the covering runs has passed yet. The protocol models, the testbench
-and the sign-off runs are listed with their results in runs/ once they have
-run.
+   * - C1
+     - high
+     - A retrain ends with unacknowledged flits in the window, and the first
+       slot decision falls in the cycle the link enters ACTIVE, or a flit was
+       accepted from an offer made just before the link left ACTIVE. The
+       first slot carries a new flit (sequence 73) ahead of the replay of the
+       oldest unacknowledged one (71), which the partner can only drop as a
+       gap ahead. Found by the testbench run ``skew``.
+     - The replay request is set in every cycle in which the link is not
+       ACTIVE and the window is not empty, and held until a replay slot takes
+       it, so the first slot after a retrain or a wake replays the oldest
+       unacknowledged flit.
+     - ``skew``, ``lane_errors``, ``wake_drain``
+   * - C2
+     - high
+     - A wake cause arrives right after the sleep agreement. The partner
+       has parked, but this end is still ACTIVE and ignores ``pm_wake``
+       outside PARK. The ends disagree, and the link recovers only through a
+       retrain on CRC errors.
+     - Once ``pm_sleep`` was seen in ACTIVE, ``pm_wake`` there leads to
+       DESKEW with the stored maps, as from PARK, so both ends meet in
+       DESKEW. CRC failures are neither counted nor naked from ``pm_sleep``
+       until the link leaves ACTIVE.
+     - ``sleep_wake`` (wake 0 to 4 cycles after SLEEP_ACK)
+   * - C3
+     - high
+     - The partition offers every slot while it is ACTIVE. A ``link_idle``
+       that falls for an offered slot drops in every slot, so no idle run
+       reaches the threshold and the module never sleeps.
+     - An offered slot that carries a NOP never lowers ``link_idle``. A
+       data flit lowers it from T2 on, and the top covers the flit from
+       acceptance to T1 in its own idle term.
+     - ``sleep_wake``, ``wake_drain``
+   * - C4
+     - medium
+     - The flow constraints timed the scan ports at 1 GHz. The path from
+       ``u_module3`` across the die to ``scan_out`` was the top's worst end
+       (-1132 ps), and repair, which works from the worst end, left the
+       mission paths failing.
+     - The scan ports move only in shift, so the flow constraints give
+       paths from and to them ten cycles, with that reason written beside
+       them. Sign-off's shift mode times the same paths at 10 ns.
+     - top placement place-3 (runs record "First placement of both
+       levels"), sign-off timing in shift mode
+   * - C5
+     - high
+     - Synthesis ties the test enable of the clock gates it infers low (817
+       in the partition, 405 in the top), so the registers behind them do
+       not shift in scan mode.
+     - The layout flow connects every inferred gate's test enable to
+       ``scan_en`` when it swaps in the scan flops. The root gates keep
+       ``test_mode | scan_en``.
+     - scan shift simulation through every chain
+
+Of the covering runs only the placement named for C4 has a record in runs/,
+and C4 also waits for sign-off's shift timing, so no row is closed yet.
+The protocol models, the testbench and the sign-off runs are listed with
+their results in runs/ once they have run.

@@ -231,7 +231,7 @@ When ``fab<m>_tx_ready`` is high depends on the holding queue's mode:
      - high while fewer than 32 flits are queued, no flit is in progress on
        the port and no drain is active
    * - soft reset
-     - ``SOFT_RESET[m]`` set, from the cycle after the write
+     - ``SOFT_RESET[m]`` set, from the second cycle after the write
      - low
    * - chip reset
      - ``core_rst_n`` low and until the reset pipeline has released the top
@@ -248,13 +248,27 @@ Fabric RX protocol
 ------------------
 
 ``fab<m>_rx`` is a per-beat valid and ready stream. A beat moves in a cycle
-with both high. The adapter delivers whole flits only: beats 0 to 7 of a flit
-in order, never part of a flit followed by another. Bytes 0 to 3, 126, 127, 254
-and 255 are delivered as 0. Valid does not depend on ready. Ready may be low
-for any number of cycles. While it is low the staging FIFO fills, and a flit
-arriving without room is dropped and replayed by the partner, which the
-fabric does not see. ``fab<m>_rx_valid`` is low while the module is in chip
-or soft reset.
+with both high. Bytes 0 to 3, 126, 127, 254 and 255 are delivered as 0.
+Valid does not depend on ready. Ready may be low for any number of cycles.
+While it is low the staging FIFO fills, and a flit arriving without room is
+dropped and replayed by the partner, which the fabric does not see.
+
+The port carries no start or end marker. The fabric frames flits by counting
+beats taken, modulo 8, from 0 at its own reset, and the adapter keeps that
+count aligned: every beat taken is one of beats 0 to 7 of a flit in order, and
+beat 7 of a flit is always taken before beat 0 of the next. This holds across
+every event:
+
+* A link-reset received from the partner keeps the complete flits in the
+  staging FIFO and delivers them, the flit in delivery included.
+* A soft reset of module m blocks ``fab<m>_rx_valid`` only at a flit boundary
+  of the beats taken, so a flit that the fabric has started finishes before
+  the block, and the first flit after the reset starts at beat 0.
+* A chip reset blocks ``fab<m>_rx_valid`` from its start until the partition
+  has left reset, and may cut a flit in delivery. The fabric must reset its
+  beat count with ``core_rst_n``.
+
+``fab<m>_rx_valid`` is low while the module is in chip or soft reset.
 
 Ready reaches the partition's FIFO output register through the top without a
 register, with a budget of 500 ps at the top port and 600 ps at the partition
@@ -285,14 +299,24 @@ Address decode:
    * - top register, or an unmapped address (reads 0, write ignored)
      - 2 wait states, then OKAY
    * - module register, with the module's gate open or closed
-     - 7 wait states, then OKAY
+     - 9 wait states, then OKAY
    * - module register while the partition is held in reset after a chip
        reset, or after its soft reset bit was cleared
-     - waits until the partition has left reset, then as above
-   * - module register while ``SOFT_RESET[m]`` is set, or any ``ahb_hsize``
-       other than word
+     - waits until the partition has left reset, then as above, and never
+       ERROR
+   * - module register while ``SOFT_RESET[m]`` is set in the first wait
+       state, or any ``ahb_hsize`` other than word at any address
      - 1 wait state with OKAY, then ``ahb_hresp`` high with
        ``ahb_hreadyout`` low, then both high
+
+The slave decides between ERROR and an access in the first wait state, from
+the ``SOFT_RESET`` bit of the register file itself, not from the slice's
+delayed copy. A write that clears the bit takes effect at the end of its
+second wait state, so every later access to module m sees the bit clear. It
+waits while the partition is still held in reset (at least until 3 cycles
+after the clearing write, longer while the 8 gated reset edges have not
+passed) and then completes with OKAY after the usual wait states. ERROR is
+given only while the bit is set.
 
 A read returns ``ahb_hrdata`` in the cycle ``ahb_hreadyout`` returns high.
 ``ahb_hwdata`` is registered in the first data phase cycle and written in the
@@ -312,7 +336,9 @@ Register map
 
 Byte addresses, 32-bit words. Bits not listed read 0 and ignore writes. RW
 fields read back what was written. WC means a write of any value clears the
-register.
+register. ``SOFT_RESET``, ``PM_CTRL``, ``IDLE_THRESHOLD`` and ``PM_WAKE`` act
+through a registered copy in each module's spine slice, so a write takes
+effect in the module one cycle after it reads back.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -350,7 +376,7 @@ Top registers
      - RW
      - 0x0100
      - [15:0] SLEEP_REQ is sent after this number + 1 consecutive idle
-       cycles
+       cycles. A new value applies from the next idle run.
    * - 0x014
      - ``PM_STATUS``
      - RO
@@ -421,8 +447,12 @@ where ``reg_addr`` is the index.
      - ``LOST_FLITS``
      - RO, WC
      - 0
-     - [15:0] loaded when a LINK_RESET is received: the dropped TX window
-       plus 1 if a data flit was partly received
+     - [15:0] loaded when a received LINK_RESET drops the TX window, at the
+       next slot decision: the flits in the window (sequence number
+       assigned, not yet acked, a flit in delivery on ``flit_in``
+       included) plus 1 if a data flit was partly received when the
+       message was taken. Flits that the partner accepted or delivered
+       but had not acked yet count too. Holding queue flits never count.
    * - 6
      - ``CRC_ERRORS``
      - RO, WC
@@ -477,7 +507,7 @@ read 0 and ignore writes.
 Partition ports
 ---------------
 
-``d2d_module #(parameter DESKEW_DEPTH = 4)``. The top instantiates it four
+``d2d_module #(parameter DESKEW_DEPTH = 2)``. The top instantiates it four
 times without a parameter override.
 
 .. list-table::
@@ -570,7 +600,8 @@ times without a parameter override.
    * - ``pm_wake``
      - in
      - 1
-     - one-cycle pulse: leave PARK, retrain with the stored maps
+     - one-cycle pulse: leave PARK, or ACTIVE once ``pm_sleep`` was seen
+       there, and retrain from DESKEW with the stored maps
    * - ``link_up``
      - out
      - 1
@@ -583,8 +614,8 @@ times without a parameter override.
        pending or running, no replay slot in N0 to N2, no data or replayed
        flit in T2 to T5, an empty staging FIFO (committed and partly
        written) and output register, no data flit at the check stage, and no
-       NAK or ack owed. An offered slot does not lower it before its flit
-       reaches T2.
+       NAK or ack owed. An offered slot that carries a NOP never lowers it,
+       and a data flit lowers it from T2 on.
    * - ``link_parked``
      - out
      - 1
@@ -624,8 +655,9 @@ which write it on the same edge that loads T2.
 Boundary timing
 ~~~~~~~~~~~~~~~
 
-The partition's SDC uses these budgets against the ideal clock at its pins,
-with minimum delays of 0. The derivation is in the specification.
+The partition's SDC uses these budgets, counted from the clock arrival at the
+register nearest the partition's mean clock arrival, with minimum delays of
+0. The derivation is in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -714,12 +746,14 @@ Power management signals
   ``link_idle`` holds. From the next cycle its lanes are driven 0 and
   ``park`` is 1, and ``link_parked`` follows ``park``. ``link_parked``
   therefore implies that ``link_idle`` held when the partition parked.
-* While ``pm_sleep`` is high the partition neither counts nor naks CRC
-  failures.
+* While ``pm_sleep`` is high the partition offers no data slot.
+* While ``pm_sleep`` is high, and once it was seen in ACTIVE until the link
+  leaves ACTIVE, the partition neither counts nor naks CRC failures.
 * ``pm_wake`` pulses for one cycle 2 cycles after the root gate opens, and
   ``pm_sleep`` falls in the same cycle. In PARK the partition goes to DESKEW
-  with its stored maps and lowers ``park`` and ``link_parked``. A ``pm_wake``
-  outside PARK is ignored.
+  with its stored maps and lowers ``park`` and ``link_parked``. In ACTIVE
+  after ``pm_sleep`` was seen there (a wake before the park), it goes to
+  DESKEW the same way. A ``pm_wake`` in any other case is ignored.
 * The gate enable is reported in ``PM_STATUS``. The partition sees no edge
   while it is parked and the gate is closed.
 
@@ -845,14 +879,18 @@ address or resource.
      - The pending request completes. Only new requests stop, and later
        partner requests are refused.
    * - ``IDLE_THRESHOLD`` is written while the idle count runs
-     - The new value is compared from the next cycle. The count is not
-       restarted.
+     - The running count is not changed. The new value is loaded at the
+       start of the next idle run.
    * - An AHB access to a sleeping module's registers
      - The root gate opens for 5 cycles and the access completes with OKAY
-       after 7 wait states, as for an awake module. The link stays asleep
+       after 9 wait states, as for an awake module. The link stays asleep
        and ``PM_STATUS`` keeps the asleep state.
-   * - An AHB access to a module in soft reset
+   * - An AHB access to a module whose ``SOFT_RESET`` bit is set
      - Two-cycle ERROR. Nothing is written.
+   * - An AHB access to a module after its ``SOFT_RESET`` bit was cleared,
+       the first access after the clearing write included
+     - Never ERROR. It waits until the partition has left reset, then
+       completes with OKAY.
    * - An AHB access in the first cycle after ``core_rst_n`` rises
      - Accepted. ``ahb_hreadyout`` stays low until the addressed logic has
        left reset.
@@ -866,9 +904,9 @@ address or resource.
        answers WAKE_ACK.
    * - A wake after the sleep agreement but before the partition has parked
      - The wake does not wait for the park. ``pm_wake`` reaches a partition
-       that is still ACTIVE, which ignores it. If the other end has parked,
-       the link recovers only through a retrain on CRC errors. Open, see the
-       specification's open points.
+       that is still ACTIVE and has seen ``pm_sleep``, which goes to DESKEW
+       with its stored maps as from PARK. The partner leaves PARK on its own
+       wake, and both ends meet in DESKEW.
    * - WAKE_REQ arriving in the waking state
      - Before its own WAKE_REQ has gone, the module answers WAKE_ACK instead.
        After it, the WAKE_REQ is taken as the answer and nothing is sent.
@@ -924,9 +962,14 @@ address or resource.
      - Cannot meet, because each slot owns the port for its own 8 cycles.
    * - A NAK received while a replay runs
      - The replay restarts from the oldest unacknowledged flit.
-   * - An ack received in the cycle of a slot decision
-     - The decision uses the window before the ack, so a replay can resend a
-       flit that has just been acked. The partner drops it as a duplicate.
+   * - An ack received in the cycle before a slot decision, or in its cycle
+     - The decision uses the window snapshot of the cycle before it, so a
+       replay can resend one or two flits that have just been acked. The
+       partner drops them as duplicates.
+   * - A retrain, or a sleep, ends with flits in the window
+     - The first slot decided in ACTIVE replays the oldest unacknowledged
+       flit, also when that decision falls in the cycle ACTIVE is entered,
+       and data offers follow the last replayed flit.
    * - LINK_RESET received while a flit is on ``flit_in``
      - The window is dropped at the next slot decision. The top's delivery
        on ``flit_in`` is never cut, and the flit counts in the dropped

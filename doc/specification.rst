@@ -19,27 +19,34 @@ the sideband engines, the link power manager and the AHB-Lite register slave.
    * - Level
      - Module
      - Instances
-     - Own cells (estimate)
+     - Own cells, plan
+     - Own cells, synthesized
      - Memories
    * - partition
      - ``d2d_module``
      - ``u_module0`` to ``u_module3``, west to east
-     - 24,000 at ``DESKEW_DEPTH`` 4
+     - 24,000
+     - 33,160 at ``DESKEW_DEPTH`` 2
      - 4 x ``fakeram_256x64`` (retry buffer)
    * - top
      - ``d2d_adapter``
      - one
      - 14,000
+     - 14,439
      - 4 x ``fakeram7_256x256`` (holding queues)
 
-``DESKEW_DEPTH`` (2 to 6, default 4) is the parameter that moves the
-partition's size most, because it sets the length of 68 per-lane delay lines.
-We set it after the first synthesis to bring the partition nearest 24,000
-cells. Function is never padded or cut to move the count.
+``DESKEW_DEPTH`` (2 to 6) is the parameter that moves the partition's size
+most, because it sets the length of 68 per-lane delay lines. We synthesized
+the partition at every value to bring it nearest 24,000 cells, and the
+default is 2, which gave the fewest (33,160 cells, runs record "Synthesis and
+DESKEW_DEPTH", second sweep). No value comes near the plan, so the cell count
+stays an open target. Function is never padded or cut to move the count. The
+top's count is from the same record.
 
 The ports, registers, sideband messages and the outcome of colliding
 requests are specified in the interface document (Fleabane-D2D interface).
-This document gives the behaviour, the sizes and the budgets.
+This document gives the behaviour, the sizes and the budgets, and the
+integration notes (Fleabane-D2D integration notes) list the hand-off views.
 
 Normal operation
 ----------------
@@ -110,14 +117,17 @@ The content of a slot is decided once and never changed afterwards:
 * A free-running slot counter, 0 to 7 from reset, gives the beat index on the
   lane output register. The partition decides between a replay, an offer and
   a NOP in the cycle before the offer point X (count 7) and pulses
-  ``flit_in_offer`` in cycle X for an offer.
+  ``flit_in_offer`` in cycle X for an offer. The decision works from a
+  snapshot of the retry window taken in X-2 (count 6), to keep the path from
+  the ack to the decision short.
 * The top answers an offer with a flit on ``flit_in`` in cycles X+4 to X+11,
   taken from the bypass or from the holding queue, or with
   ``flit_in_valid`` low in cycle X+4. A slot without a flit carries a NOP.
   The sequence number is assigned in X+4 when ``flit_in_valid`` is seen.
-* The partition offers a slot only while it is ACTIVE and not replaying, and
-  only while fewer than 32 flits are in its window, counting offers that are
-  still outstanding. An offer can therefore always be filled.
+* The partition offers a slot only while it is ACTIVE, not replaying and
+  ``pm_sleep`` is low, and only while fewer than 32 flits are in its window.
+  A flit enters the window when its sequence number is assigned in X+4,
+  before the next snapshot, so an offer can always be filled.
 
 In bypass the top raises ``fab<m>_tx_ready`` for exactly one cycle per offer
 (X+2). A fabric that has a flit valid in that cycle sends one flit per slot,
@@ -187,8 +197,11 @@ passes to ``fab<m>_rx_data`` and ``fab<m>_rx_valid`` as buffered wires without
 a register. ``fab<m>_rx_ready`` comes back the same way, unregistered in the
 top, and enables the output register directly. A beat moves on a cycle with
 valid and ready high, so a beat leaves the FIFO only when the fabric takes it
-and no released beat can be lost. The fabric counts beats to find flit
-boundaries, so the adapter always delivers whole flits.
+and no released beat can be lost. ``fab<m>_rx`` carries no start or end
+marker, so the fabric finds flit boundaries by counting beats, and the adapter
+must deliver whole flits only, across every reset and link-reset. The framing
+rule is given in the interface document (Fleabane-D2D interface, Fabric RX
+protocol).
 
 Acks
 ~~~~
@@ -318,9 +331,10 @@ first column.
        each seeded with its lane number + 1, so that lane 0 does not start at
        0. The checkers synchronize on the received bits. Counting the state's
        first cycle as 0, the error counters are cleared in cycle 1, count in
-       cycles 33 to 160 (128 cycles), and the RX map is registered in cycle
-       161. TEST_DONE with the RX map and the unrepairable flag is sent in
-       cycle 162, or when the sideband is free.
+       cycles 34 to 161 (128 cycles, each cycle's mismatches registered
+       before they are added), and the RX map is registered in cycle 162.
+       TEST_DONE with the RX map and the unrepairable flag is sent in cycle
+       163, or when the sideband is free.
    * - 2
      - TEST_WAIT
      - The PRBS continues until the partner's TEST_DONE. If either end is
@@ -353,7 +367,9 @@ first column.
    * - 7
      - ACTIVE
      - A non-empty window is replayed first, then data slots are offered.
-       ``link_up`` is 1 while ACTIVE with no replay pending or running.
+       ``link_up`` is 1 while ACTIVE with no replay pending or running. A
+       ``pm_wake`` after ``pm_sleep`` was seen in ACTIVE leads to DESKEW with
+       the stored maps, as from PARK (wake before park, see Sleep and wake).
    * - 8
      - PARK
      - Entered from ACTIVE when ``pm_sleep`` is high and ``link_idle``
@@ -366,17 +382,18 @@ or with a run of 8 equal bits, which PRBS-7 never sends. The run rule is
 needed because a self-synchronizing checker fed a constant predicts that
 constant and sees no mismatches. One bit error on the channel gives 3
 mismatches in a checker with two taps, so a lane with a single error passes.
-``LANE_ERRORS`` keeps the mismatches of each lane. The 32 cycles before the
+``LANE_ERRORS`` keeps the mismatches of each lane. The 34 cycles before the
 count window cover a partner that enters LANE_TEST up to about 16 cycles
 later, which is one sideband latency plus a few register stages and the skew.
 
 The deskew pattern repeats every 64 bits. The lanes can be delayed by 0 to
 4 x ``DESKEW_DEPTH`` + 2 bits, because landing the latest marker on slot 0
 can add up to 3 bits to the spread, while the spread between the earliest and
-the latest marker is limited to 4 x ``DESKEW_DEPTH`` - 1 bits. The marker is
-found without ambiguity while the spread stays under half the period (32
-bits). At ``DESKEW_DEPTH`` 6, the largest value allowed, it is at most 23
-bits.
+the latest marker is limited to 4 x ``DESKEW_DEPTH`` - 1 bits. At the default
+depth of 2 that is a delay of 0 to 10 bits and a spread of at most 7 bits.
+The marker is found without ambiguity while the spread stays under half the
+period (32 bits). At ``DESKEW_DEPTH`` 6, the largest value allowed, it is at
+most 23 bits.
 
 Failures in training:
 
@@ -434,9 +451,11 @@ pass by d = (E - s) mod 256:
      - drop, NAK
    * - DATA, CRCs good, d = 0, a beat found no room in the FIFO
      - drop, NAK
-   * - any flit with a CRC failure, NOPs included, while ``pm_sleep`` is low
+   * - any flit with a CRC failure, NOPs included, outside the sleep window
      - drop, NAK, count in ``CRC_ERRORS``
-   * - any flit with a CRC failure while ``pm_sleep`` is high
+   * - any flit with a CRC failure in the sleep window, which runs while
+       ``pm_sleep`` is high and, once ``pm_sleep`` was seen in ACTIVE,
+       until the link leaves ACTIVE
      - drop, neither counted nor naked, because the partner may already
        have parked its lanes
    * - NOP, CRCs good
@@ -454,14 +473,24 @@ replay the following flits as well, and every flit would cross the link twice
 On a NAK, or when the replay timer expires, the TX replays every
 unacknowledged flit, oldest first and back to back, and offers data slots
 again after the last replayed flit. A NAK during a replay restarts it from the
-oldest flit. Entering ACTIVE with a non-empty window also starts a replay.
-The slot decision uses the window as it was before an ack received in the
-same cycle, to keep that path short, so a replay can resend a flit that has
-just been acked. The receiver drops it as a duplicate.
+oldest flit.
 
-The replay timer counts cycles with a non-empty window and no ack progress,
-paused while a replay runs, against ``REPLAY_TIMEOUT`` (default 512, 0
-disables it). It recovers a lost NAK or ack.
+A window kept through a retrain or a sleep is replayed before any data offer.
+The replay request is set in every cycle in which the link is not ACTIVE and
+the window is not empty, and held until a replay slot takes it, so the first
+slot decided in ACTIVE replays the oldest unacknowledged flit even when that
+decision falls in the very cycle ACTIVE is entered. The request also covers a
+flit accepted from an offer made just before the link left ACTIVE, whose slot
+on the lanes was cut by the change to the lane test pattern.
+
+The slot decision works from the window snapshot of the cycle before it
+(count 6). Only acks change the window in between, so a replay can resend one
+or two flits that were acked in that cycle. The receiver drops them as
+duplicates.
+
+The replay timer counts cycles in ACTIVE with a non-empty window and no ack
+progress, paused while a replay runs, against ``REPLAY_TIMEOUT`` (default
+512, 0 disables it). It recovers a lost NAK or ack.
 
 Replay timing
 ~~~~~~~~~~~~~
@@ -499,17 +528,37 @@ decision for the offer point X is made in X-1, so the earliest replay slot has
 X = K+2 and the latest X = K+9, and N0 = X+3. The wait from the CRC0 check to
 N0 is therefore 5 to 12 cycles. On one trained link the phase between the
 partner's slots and ours is fixed, so a link sees a single value, which can
-change across a retrain. The bench figure ``replay_latency_cycles`` counts
-from N0 to the first replayed beat on ``phy<m>_tx_lane`` (5 against the
-requirement of 5).
+change across a retrain.
+
+The CRC0 check comes exactly 4 cycles after the flit's beat 3 reaches the
+pins: with beat 3 on ``phy<m>_rx_lane`` in cycle A (the cycle in which its
+last bit arrives on the latest lane), K = A+4. A testbench that sees only the
+pins takes N0 and the figure ``replay_latency_cycles`` from these rules:
+
+#. A is the cycle in which beat 3 of the flit that carries the NAK is on
+   ``phy<m>_rx_lane``, and K = A+4.
+#. The offer points X of module m are the cycles 8 before the first beat of
+   each of its slots on ``phy<m>_tx_lane``. The replay slot is the first one
+   with X >= K+2.
+#. N0 = X+3. ``replay_latency_cycles`` is the cycle of the first replayed beat
+   on ``phy<m>_tx_lane`` less N0, and must be 5. A replay that starts a slot
+   later than the rule gives reads 13.
+
+The first replayed beat therefore follows the NAK's beat 3 at the pins by 14
+to 21 cycles.
 
 Sleep and wake
 --------------
 
 The top's link power manager runs one instance per module with four states,
-which ``PM_STATUS`` reports: awake, requesting, asleep and waking. Every
-decision uses ``link_up``, ``link_idle`` and ``link_parked`` as registered in
-the top.
+which ``PM_STATUS`` reports: awake, requesting, asleep and waking. It takes
+only registered inputs: ``link_up``, ``link_idle`` and ``link_parked`` as
+registered in the top, and its module's own copies of ``PM_CTRL``,
+``IDLE_THRESHOLD``, ``PM_WAKE`` and ``SOFT_RESET``. Each spine slice
+registers these copies one cycle behind the register file, because the
+control bits would otherwise cross the 905 um die in one cycle. A register
+write therefore reaches the power manager, the holding queue and the reset
+logic of its module one cycle later than the register reads back.
 
 Idle
 ~~~~
@@ -527,26 +576,31 @@ A module is idle in a cycle when all of the following hold:
 * no fabric flit is being accepted, in progress, in T0 or in T1,
 * no partition-bound sideband message waits in the top.
 
-An offer does not lower ``link_idle`` before its flit reaches T2. A flit
-exists only from its acceptance in X+2, and the top covers it from there
-(ready pulse, T0, T1). The partition offers every slot while it is active,
-so counting offers would keep every idle run shorter than 8 cycles.
+An offered slot that carries a NOP never lowers ``link_idle``, and a data
+flit lowers it from T2 on. A flit exists only from its acceptance in X+2,
+and the top covers it from there (ready pulse, T0, T1). The partition offers
+every slot while it is active, so a ``link_idle`` that counted offers would
+fall in every slot and no idle run would reach the threshold.
 
 Entry
 ~~~~~
 
 With auto-sleep enabled (``PM_CTRL``), the power manager counts consecutive
 idle cycles in a 16-bit timer and sends SLEEP_REQ after ``IDLE_THRESHOLD`` + 1
-of them (the default 256 gives 257). The count restarts whenever the module
-is not idle, not awake or has auto-sleep off. The power manager takes no sleep
+of them (the default 256 gives 257). The timer is loaded from the threshold
+whenever the module is not idle, not awake or has auto-sleep off, so a new
+threshold applies from the next idle run. The power manager takes no sleep
 decision while ``fab<m>_tx_ready`` is high, nor in the cycle after an offer,
 because the bypass ready pulse for that offer is decided in that cycle. An
-offer that the fabric leaves unused does not end the idle run. From the request until a refusal or a wake, new fabric flits go
-into the holding queue and not to the bypass.
+offer that the fabric leaves unused does not end the idle run. From the
+request until a refusal or a wake, new fabric flits go into the holding queue
+and not to the bypass.
 
 A module that receives SLEEP_REQ while awake answers SLEEP_ACK if it is idle
 and has auto-sleep enabled, and SLEEP_NAK otherwise. A request that meets the
-cycle after an offer is answered one cycle later. The transitions are:
+cycle after an offer or the cycle of its ready pulse is answered once the
+slot's flit, if any, is in T0, at most two cycles later. The transitions
+are:
 
 .. list-table::
    :header-rows: 1
@@ -596,10 +650,11 @@ also held open while the partition is in reset, during a register access and
 while a partition-bound message waits.
 
 Both ends are idle when they agree, so after the agreement the lanes carry
-only NOPs in both directions. One end can park up to one sideband latency
-before the other, and the later end then receives lanes at 0. While
-``pm_sleep`` is high the RX neither counts nor naks CRC failures, so the
-parked lanes cause no error and no retrain.
+only NOPs in both directions, and the partition makes no data offer while
+``pm_sleep`` is high. One end can park up to one sideband latency before the
+other, and the later end then receives lanes at 0. In the sleep window (see
+Retry and replay) the RX neither counts nor naks CRC failures, so the parked
+lanes cause no error and no retrain.
 
 Wake
 ~~~~
@@ -625,9 +680,12 @@ awake again once ``link_up`` is high.
 
 The wake sequence does not wait for the partition to have parked. A wake
 cause right after the agreement can pulse ``pm_wake`` into a partition that is
-still ACTIVE, which ignores it. If the other end has parked meanwhile, the two
-ends disagree and the link recovers only through a retrain on CRC errors. This
-window is open (see Open points).
+still ACTIVE while the other end has already parked. The partition therefore
+takes ``pm_wake`` in ACTIVE as well, once it has seen ``pm_sleep`` there, and
+goes to DESKEW with its stored maps as from PARK. The partner leaves PARK for
+DESKEW on its own ``pm_wake``, so both ends meet in DESKEW. ``pm_wake`` is
+ignored in every other case. The CRC failures that the parked partner causes
+in between fall in the sleep window and are neither counted nor naked.
 
 An AHB access to a sleeping module's registers opens its gate for 5 cycles
 and changes neither the power state nor the link.
@@ -719,19 +777,30 @@ queues, the power managers, the sideband engines, the register file and the
 AHB slave. The root gates reset to open, so the partitions see the reset on
 every edge.
 
+``core_rst_n`` must be held low for at least 16 cycles. The top's reset
+pipeline and the partition hold counter need about 9 edges to settle from an
+unknown power-up state, and the four-state netlist simulation (``make
+reset-sim``) found ``fab<m>_tx_ready`` still unknown 62 cycles after a pulse
+of 8 cycles, and every control output known after a pulse of 16.
+
 .. list-table::
    :header-rows: 1
 
    * - Event
      - Cycle
-   * - ``core_rst_n`` sampled high
-     - E
-   * - top logic out of reset (registered chip reset)
-     - E+1
-   * - partition ``core_rst_n`` high, after 8 gated edges counted from E+1
-     - E+9
+   * - ``core_rst_n`` sampled high (AHB data phase state machine out of
+       reset)
+     - edge E
+   * - registered chip reset low, top logic out of reset
+     - after edge E
+   * - module resets low
+     - after edge E+1
+   * - partition ``core_rst_n`` high, after the 8 gated edges E+1 to E+8
+     - after edge E+8
+   * - partition's own registered reset low
+     - after edge E+9
    * - partition sends LINK_RESET and starts training
-     - after E+9
+     - after edge E+9
 
 A chip reset loses every flit inside the adapter:
 
@@ -762,8 +831,9 @@ sideband engine and power manager in the top, and leaves the AHB slave, the
 register file and the other three modules running. It takes effect only at a
 flit boundary on both fabric ports:
 
-#. Setting the bit lowers ``fab<m>_tx_ready`` from the next cycle, in every
-   queue mode. A transfer already started on ``fab<m>_tx`` finishes.
+#. Setting the bit lowers ``fab<m>_tx_ready`` from the second cycle after
+   the write, in every queue mode, because the slice acts on its registered
+   copy of the bit. A transfer already started on ``fab<m>_tx`` finishes.
 #. The top counts beats taken on ``fab<m>_rx`` modulo 8. At the next flit
    boundary it blocks ``fab<m>_rx_valid`` and ``flit_out_ready`` with an AND
    gate in the feedthrough, before the next beat can move, so the fabric
@@ -773,9 +843,11 @@ flit boundary on both fabric ports:
    empties the holding queue, resets the sideband engine and the power
    manager (awake, gate open) and pulls the partition's ``core_rst_n`` low.
 #. The partition reset stays low while the bit is set and for at least 8
-   gated edges. Clearing the bit releases it two cycles after the write when
-   the 8 edges have passed. ``fab<m>_rx`` stays blocked until the partition
-   has left reset. The partition then sends LINK_RESET and trains.
+   gated edges. Clearing the bit at write edge W releases the partition's
+   ``core_rst_n`` after edge W+3 when the 8 edges have passed (slice copy,
+   module reset and reset register). ``fab<m>_rx`` stays blocked until the
+   partition has left reset. The partition then sends LINK_RESET and
+   trains.
 
 If the fabric holds ``fab<m>_rx_ready`` low in the middle of a flit, the soft
 reset waits for it. Sideband messages for the partition that arrive while it
@@ -789,9 +861,11 @@ LINK_RESET. A soft reset of module m loses:
   before the flit boundary, although the partner may already have seen them
   acked.
 
-While ``SOFT_RESET[m]`` is set, register accesses to module m get the AHB
-ERROR. After the bit is cleared and while the partition is still held in
-reset, they wait.
+The AHB slave decides between ERROR and an access in the first wait state,
+from the register file's own ``SOFT_RESET`` bit. An access to module m gets
+the ERROR only if the bit is set in that cycle. Once the bit is clear, an
+access waits until the partition has left reset and then completes with
+OKAY, so the first access after the clearing write never gets an ERROR.
 
 Link-reset
 ~~~~~~~~~~
@@ -807,11 +881,21 @@ partner answers none. In every state but RESET it:
 * drops its retry window at the next slot decision. The top's delivery on
   ``flit_in`` is never cut, so its ingress stays aligned, and a flit in
   delivery counts in the dropped window,
-* loads ``LOST_FLITS`` with the dropped window plus 1 if a data flit was
-  partly received,
+* loads ``LOST_FLITS`` as described below,
 * restarts both sequence numbers at 0 and sends ACK valid 0 until it has
   accepted a flit,
 * goes to LANE_TEST.
+
+``LOST_FLITS`` is loaded in the cycle the window is dropped, with the number
+of flits in the TX window at that moment plus 1 if a data flit was partly
+received in the cycle the LINK_RESET was taken. The TX window holds every
+flit whose sequence number was assigned (in X+4 of its slot) and that no ack
+has yet covered, so it includes a flit still in delivery on ``flit_in`` and
+flits that the reset end had already accepted or even delivered but whose ack
+had not come back. The count is therefore the flits whose delivery this end
+cannot confirm, not the flits certainly lost. It never includes flits in the
+holding queue, and a link-reset that finds the window empty and no flit
+arriving loads 0. The load wins over a clearing write in the same cycle.
 
 Flits in the partner's holding queue are kept and sent after training. A
 LINK_RESET reaching a sleeping partner wakes it first, because it is a
@@ -834,57 +918,76 @@ Each partition's clock passes a root clock gate (``clock_gate`` over
 ``test_mode | scan_en``. RTL clock gates take the same test enable.
 
 Full scan. Flops become ``SDFH`` scan flops after the floorplan, and the
-chains are stitched by placement: 8 chains per partition and 8 in the top.
-Top chain k runs through the top's own segment and then through chain k of
-``u_module0`` to ``u_module3``, with a lock-up latch at every crossing between
-the levels. ``SDFH`` has only an inverted output, so the chains invert, and the
-scan shift simulation accounts for it.
+chains are stitched by placement, 8 chains in each partition and 8 in the top.
+Top chain k starts at ``scan_in[k]``, runs through the top's own segment and
+then through chain k of ``u_module0``, ``u_module1``, ``u_module2`` and
+``u_module3``, and ends on ``scan_out[k]``. A lock-up latch
+(``DLLx1_ASAP7_75t_R``) stands at each entry into a partition, clocked by the
+clock of the element that launches into it, so that a shift survives the skew
+between the top's tree and the partitions' gated clocks. No latch stands
+before ``scan_out[k]``, because the tester captures that port and no flop of
+another clock edge follows it. A latch there would only turn the port into a
+half-cycle path. ``SDFH`` has only an inverted output, so a chain with an odd
+number of flops inverts, and the scan shift simulation accounts for it.
+
+Synthesis ties the test enable of the clock gates that it infers low. The
+layout flow connects every such test enable to ``scan_en`` when it swaps in
+the scan flops, because the registers behind these gates would otherwise not
+shift. The root gates keep ``test_mode | scan_en`` from the RTL.
+
+The scan ports (``scan_in``, ``scan_en``, ``test_mode`` and ``scan_out``) move
+only in ``shift``, which sign-off times with its 10 ns clock. The flow's own
+constraints, which synthesis and layout read with the mission clock, give
+paths from and to these ports ten cycles (hold at the launch edge), with that
+reason written beside them. Sign-off's ``shift`` mode timing of the same paths
+at 10 ns is the check that the exception is safe. At one cycle the path from
+``u_module3`` to ``scan_out`` across the die was the worst end of the top and
+kept repair off the mission paths (runs record "First placement of both
+levels").
 
 Floorplan and sizes
 -------------------
 
-The figures in this section are derived here from the kit's LEF sizes and the
-planned cell counts. Only the trial synthesis below comes from a run. Every
-figure that uses the abstract SRAM models is an estimate.
+The plan's sizes were derived from the kit's LEF sizes and the planned cell
+counts. The outlines below are the ones the floorplan scripts built, and each
+figure names the run it comes from. Every figure that uses the abstract SRAM
+models is an estimate.
 
-Partition area
-~~~~~~~~~~~~~~
+Partition outline
+~~~~~~~~~~~~~~~~~
 
-We assume an average cell area of 0.18 um^2 (about 12 sites of one 0.27 um
-row). This is an estimate for a register-heavy netlist and is replaced by the
-first synthesis. About 9,000 of the 24,000 cells are expected to be flops
-(lane registers, deskew delay lines, PRBS, counters, pipeline and the 10-beat
-FIFO), at 0.29 um^2 for a ``DFFHQNx1``, and the rest averages about
-0.08 um^2.
+The floorplan script sizes the core from the synthesized netlist: cells and
+macros at 53% of the core, three times as wide as tall, snapped to whole rows
+and sites, with a margin of 1.08 um (four rows) to the die edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Area (um^2)
-   * - 24,000 cells x 0.18
-     - 4,320
-   * - 4 x ``fakeram_256x64``, 16.72 x 42 um
-     - 2,809
-   * - total
-     - 7,129
-   * - core at 53% utilization
-     - 13,451
-   * - 3:1 outline
-     - 200.9 x 67.0 um
+     - Plan
+     - Built
+   * - cells
+     - 24,000 at 0.18 um^2 (estimate)
+     - 33,160 at ``DESKEW_DEPTH`` 2
+   * - cells and 4 x ``fakeram_256x64`` (16.72 x 42 um, 2,809 um^2)
+     - 7,129 um^2
+     - 7,937 um^2
+   * - core
+     - 200.02 x 66.96 um
+     - 211.734 x 70.740 um (3,921 sites by 262 rows)
+   * - utilization at the start
+     - 53.2%
+     - 53.0%
+   * - die
+     - about 200 x 67 um
+     - 213.894 x 72.900 um
 
-The floorplan snaps the outline to 3,704 sites (200.02 um) by 248 rows
-(66.96 um), 13,393 um^2, which gives 53.2%. The utilization is measured on
-the synthesized netlist at the floorplan. The scan swap that follows replaces
-every ``DFFHQNx1`` (20 sites) by ``SDFHx1`` (25 sites), about 660 um^2 for 9,000
-flops, and raises the utilization by about 5 points (estimate).
-
-A first trial synthesis of the partition RTL in the slow corner, without port
-budgets or clock uncertainty, gave 34,951 cells (9,174 registers) and
-7,520 um^2 with the four SRAMs at ``DESKEW_DEPTH`` 4. The cells average about
-0.135 um^2, so the area is within 6% of the plan while the count is 46% above
-it. ``DESKEW_DEPTH`` 2 gave 32,099 cells. The recorded synthesis runs in runs/
-replace these figures, and the outline is confirmed from them.
+The built column comes from the partition floorplan of the placements in the
+runs record "First placement of both levels" (cell count from "Synthesis and
+DESKEW_DEPTH"). The synthesized cells average 0.155 um^2 against the 0.18
+assumed, so the area is 11% above the plan while the count is 38% above it.
+The scan swap replaces every ``DFFHQNx1`` (20 sites) by ``SDFHx1`` (25 sites).
+In the first placement this took the partition from 53% to 59%.
 
 Partition placement
 ~~~~~~~~~~~~~~~~~~~
@@ -899,49 +1002,56 @@ Partition placement
   the south edge near the middle, and ``clk_core`` at its centre.
 * Per-lane logic (lane registers, PRBS, counters, deskew) stands above its
   pins.
-* SRAM k stands at the north edge above lane group k (about 50 um of edge
+* SRAM k stands at the north edge above lane group k (about 53 um of edge
   per group), with its pin edge facing the group's logic, and a halo.
 
 The south edge carries 1,291 pins (1,056 lane and flit bits and 235 others) on
-200 um, one pin per 0.155 um, or one in three tracks of M5 (0.048 um pitch).
+the 211.7 um core edge, one pin per 0.164 um, or one in three tracks of M5
+(0.048 um pitch).
 
 Top
 ~~~
 
-The partitions stand in a row, all R0, with 10 um channels (12 at most). The
+The partitions stand in a row, all R0, with channels of at most 12 um. The
 spine below them runs along the PHY row and holds the top's logic and the four
 ``fakeram7_256x256`` (33.25 x 84 um), each under its own partition.
 
 * Spine height. The SRAM is 84 um tall. With a 2 um halo above and below and a
   band of about 7 um along the die's south edge for the PHY pin buffers, the
-  spine is 352 rows (95.04 um).
-* Die. Four partitions of 200.02 um and three 10 um channels make 830.06 um,
-  and an 8 um margin at each end gives 846.06 um. The partition height,
-  the spine and 2 um at the north and south edges give 166.0 um. The die is
-  about 846 x 166 um (140,450 um^2).
-* Top utilization. The top's 14,000 cells (about 2,520 um^2 at 0.18) and the
-  four SRAMs (11,172 um^2) cover about 16% of the area outside the partitions.
-  The spine is set by the SRAM height and the die width by the partitions, not
-  by the top's logic.
+  spine is 352 rows (95.04 um), and the partitions stand at y = 95.04 um.
+* Die width. The partitions are placed from an 8 um margin on a 1.728 um grid
+  (a common multiple of the site and the M3, M5 and M7 pitches), at x = 8.64,
+  233.28, 457.92 and 682.56 um. With the 213.894 um partition the channels
+  come to 10.746 um, and the die is 904.5 um wide.
+* Die height. The spine, the partition's 72.9 um and 3.24 um above it for the
+  fabric pins give 171.18 um. The die is 904.5 x 171.18 um (154,830 um^2).
+* Top utilization. The top's 14,439 synthesized cells (about 2,600 um^2 at
+  0.18, an estimate) and the four SRAMs (11,172 um^2) cover about 15% of the
+  area outside the partitions. The spine is set by the SRAM height and the die
+  width by the partitions, not by the top's logic.
 * Pins. PHY buses enter on the south edge under each module in the
   partition's order (675 pins a module), fabric ports on the north edge above
   each module in the partition's flit pin order (516 a module), AHB-Lite on
-  the west, and ``clk_core`` at the north centre on the channel between
+  the west, and ``clk_core`` at the north centre over the channel between
   ``u_module1`` and ``u_module2``.
 * The fabric buses run on M7 straight over each partition from the north
-  edge to the spine. The 516 nets of a module take 17% of the 3,125 M7 tracks
-  (0.064 um pitch) over the partition's 200 um. The lane buses pass through
+  edge to the spine. The 516 nets of a module take 15% of the 3,342 M7 tracks
+  (0.064 um pitch) over the partition's 213.9 um. The lane buses pass through
   the spine buffered and unregistered.
 * M1 to M7 carry signals, M8 and M9 carry power.
+
+The die, channel and partition positions are those of the top placement
+place-3 in the runs record "First placement of both levels". The plan's die
+was about 846 x 166 um, and the difference comes from the larger partition.
 
 Clock tree
 ----------
 
 The trunk enters at the north centre, runs down the middle channel into the
 spine, and splits along it to four taps, one under each partition's clock pin.
-The outer taps are about 390 um from the pin (315 um along the spine and
-about 75 um down the channel), the inner ones about 185 um, and the inner
-branches are padded to the outer ones. Each tap drives the module's root gate
+In the built die the outer taps are about 415 um from the pin (337 um along
+the spine and about 76 um down the channel), the inner ones about 190 um, and
+the inner branches are padded to the outer ones. The plan assumed 390 um. Each tap drives the module's root gate
 and the module's top-level flops and SRAM. SRAM clock pins hang on the
 register tree, not on a tree of their own.
 
@@ -962,16 +1072,19 @@ register tree, not on a tree of their own.
      - 100 ps at most
 
 The partitions' sinks are at 220 + 250 = 470 ps, the same as the top's, which
-leaves 130 ps to the 600 ps limit. The trunk of about 390 um plus the root gate
-is estimated at 200 to 235 ps at SS, so its budget is 220 ps. The written
-latency is the figure in the partition's timing views. The top is timed with
-it, and flat timing checks that every instance meets it within 20 ps.
+leaves 130 ps to the 600 ps limit. A trunk of about 390 um plus the root gate
+was estimated at 200 to 235 ps at SS, so its budget is 220 ps. The built
+trunk is about 25 um longer, and no top clock tree has been built yet, so the
+trunk budget is still unconfirmed. The written latency is the figure in the
+partition's timing views. The top is timed with it, and flat timing checks
+that every instance meets it within 20 ps.
 
 Boundary budgets
 ----------------
 
-The partition's SDC gives its ports these delays relative to the ideal
-clock at the partition boundary:
+The partition's SDC gives its ports these delays, counted from the clock
+arrival at the register nearest the level's mean clock arrival (the ideal
+clock before the tree):
 
 .. list-table::
    :header-rows: 1
@@ -1095,12 +1208,13 @@ under 40 s together.
        the eight streams, after the link is up and the queues have drained,
        at least 256), ``FIGURE tx_latency_cycles`` (acceptance to first beat
        on ``phy<m>_tx_lane`` with the queue empty, at most 7, planned 6) and
-       ``FIGURE replay_latency_cycles`` (N0 to the first replayed beat, at
-       most 5).
+       ``FIGURE replay_latency_cycles`` (N0 to the first replayed beat,
+       taken from the pins as Replay timing defines it, exactly 5).
    * - ``nak_phase``
      - NAKs decoded at every phase of the TX slot, following a data slot,
-       every delivered byte checked, replay latency 5, CRC0 check to N0 at
-       most 12 cycles.
+       every delivered byte checked, replay latency 5, the first replayed
+       beat 14 to 21 cycles after the NAK's beat 3 at the pins, so that no
+       phase waits a slot longer than the rule allows.
    * - ``wake_drain``
      - Sleep, wake and retrain in mid-traffic with a full queue and the
        fabric still offering, throughput measured after the drain.
@@ -1130,11 +1244,14 @@ under 40 s together.
        directions with the maps exchanged, and a second dead lane in one group
        (unrepairable).
    * - ``skew``
-     - The largest skew (4 x ``DESKEW_DEPTH`` - 1 bits) and a spread beyond
-       it (deskew failure, training retried).
+     - The largest skew (4 x ``DESKEW_DEPTH`` - 1 bits, 7 at the default
+       depth) and a spread beyond it (deskew failure, training retried), with
+       traffic across the retrains, so that the first slot after each retrain
+       replays the oldest unacknowledged flit.
    * - ``sleep_wake``
      - Sleep and wake with queued fabric traffic and unacknowledged flits, a
-       wake crossing a sleep request, SLEEP_REQ crossing SLEEP_REQ, a full
+       wake crossing a sleep request, a wake 0 to 4 cycles after SLEEP_ACK
+       (wake before park), SLEEP_REQ crossing SLEEP_REQ, a full
        holding queue, an access to a sleeping module, no sleep while a flit
        waits in the staging FIFO, a flit accepted during the sleep handshake,
        a soft reset of a sleeping module.
@@ -1155,15 +1272,14 @@ Open points
 
 These points are known and not yet closed:
 
-* A wake cause right after the sleep agreement pulses ``pm_wake`` without
-  waiting for the park. If one end has parked and the other has not, the
-  link recovers only through a retrain on CRC errors. This window is neither
-  modelled nor tested.
-* The 32 cycles before the lane test's count window leave little margin for
+* The 34 cycles before the lane test's count window leave little margin for
   a partner that enters LANE_TEST a full 16-cycle sideband latency later.
-* The trial synthesis is above 24,000 cells at every allowed
-  ``DESKEW_DEPTH``. The depth and the outline are set from the recorded
-  synthesis.
+* The partition is 33,160 cells at ``DESKEW_DEPTH`` 2 and above 24,000 at
+  every allowed depth (runs record "Synthesis and DESKEW_DEPTH"). The depth
+  and the outline are set from that synthesis, and the cell target stays
+  open.
+* The top clock trunk is about 415 um long in the built die against the 390
+  um behind its 220 ps budget. No top clock tree has been built.
 * A soft reset waits for a fabric that stalls ``fab<m>_rx`` in the middle of
   a flit, and no status bit shows that the reset is still pending.
 * The end that is reset loses flits that it had already committed to its
@@ -1173,3 +1289,5 @@ These points are known and not yet closed:
   ``fab<m>_rx``.
 * The top's IR run must take each partition's power from the partition's
   own sign-off run. Neither run has been made.
+* No testbench run has a record in runs/ yet, so no review row counts as
+  closed.

@@ -29,7 +29,7 @@ produce the figure. Records of the runs are in this folder.
      - \-
      - \-
      - \-
-     - 31,168 to 34,556
+     - 33,160 at depth 2 (c7859cd)
      - `synthesis and DESKEW_DEPTH <synth_depth.rst>`_
    * - place-1
      - 1a34e11
