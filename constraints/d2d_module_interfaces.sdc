@@ -49,8 +49,8 @@ set_output_delay {*}$outside -max 500 [get_ports {reg_rdata* reg_ack}]
 set_output_delay {*}$outside -min 0 [get_ports {reg_rdata* reg_ack}]
 
 # POWER MANAGER AND STATUS
-set_input_delay {*}$outside -max 500 [get_ports {pm_sleep pm_wake}]
-set_input_delay {*}$outside -min 0 [get_ports {pm_sleep pm_wake}]
+set_input_delay {*}$outside -max 500 [get_ports {pm_sleep pm_wake pm_awake}]
+set_input_delay {*}$outside -min 0 [get_ports {pm_sleep pm_wake pm_awake}]
 set_output_delay {*}$outside -max 500 [get_ports {link_up link_idle link_parked park}]
 set_output_delay {*}$outside -min 0 [get_ports {link_up link_idle link_parked park}]
 

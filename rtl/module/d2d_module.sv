@@ -31,6 +31,7 @@ module d2d_module #(
   // Power manager
   input  logic         pm_sleep,
   input  logic         pm_wake,
+  input  logic         pm_awake,
   output logic         link_up,
   output logic         link_idle,
   output logic         link_parked,
@@ -268,6 +269,7 @@ module d2d_module #(
     .sb_tx_valid          (sb_tx_valid),
     .pm_sleep             (pm_sleep),
     .pm_wake              (pm_wake),
+    .pm_awake             (pm_awake),
     .retrain_request      (retrain_request),
     .crc_threshold        (crc_threshold),
     .retrain_taken        (retrain_taken),

@@ -10,6 +10,7 @@ module link_fsm (
   output logic         sb_tx_valid,
   input  logic         pm_sleep,
   input  logic         pm_wake,
+  input  logic         pm_awake,
 
   // Registers
   input  logic         retrain_request,
@@ -92,6 +93,7 @@ module link_fsm (
   localparam int DESKEW_END    = 256;
   localparam int LOCK_END      = 1023;
   localparam int LOCK_NOPS     = 4;
+  localparam int REPLY_WAIT    = 64;
 
   // EDGE REGISTERS
   logic [7:0]  message_opcode;
@@ -99,16 +101,19 @@ module link_fsm (
   logic        message_valid;
   logic        sleep_request;
   logic        wake_request;
+  logic        manager_awake;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       message_valid <= 1'b0;
       sleep_request <= 1'b0;
       wake_request <= 1'b0;
+      manager_awake <= 1'b1;
     end else begin
       message_valid <= sb_rx_valid;
       sleep_request <= pm_sleep;
       wake_request <= pm_wake;
+      manager_awake <= pm_awake;
     end
   end
 
@@ -118,17 +123,24 @@ module link_fsm (
   end
 
   // MESSAGE DECODE
-  logic link_reset_received;
+  // Until the partner has answered the own LINK_RESET, its other messages may predate that link-reset and are
+  // discarded. A LINK_RESET request from the partner answers a crossing request of our own.
+  logic awaiting_reply;
+  logic partner_message;
+  logic link_reset_request;
+  logic link_reset_reply;
   logic retrain_received;
   logic test_done_received;
   logic deskew_done_received;
   logic locked_received;
 
-  assign link_reset_received = message_valid && message_opcode == OPCODE_LINK_RESET;
-  assign retrain_received = message_valid && message_opcode == OPCODE_RETRAIN;
-  assign test_done_received = message_valid && message_opcode == OPCODE_TEST_DONE;
-  assign deskew_done_received = message_valid && message_opcode == OPCODE_DESKEW_DONE;
-  assign locked_received = message_valid && message_opcode == OPCODE_LOCKED;
+  assign partner_message = message_valid && !awaiting_reply;
+  assign link_reset_request = message_valid && message_opcode == OPCODE_LINK_RESET && !message_payload[8];
+  assign link_reset_reply = message_valid && message_opcode == OPCODE_LINK_RESET && message_payload[8];
+  assign retrain_received = partner_message && message_opcode == OPCODE_RETRAIN;
+  assign test_done_received = partner_message && message_opcode == OPCODE_TEST_DONE;
+  assign deskew_done_received = partner_message && message_opcode == OPCODE_DESKEW_DONE;
+  assign locked_received = partner_message && message_opcode == OPCODE_LOCKED;
 
   // STATE
   logic [3:0]  state;
@@ -147,10 +159,14 @@ module link_fsm (
   logic        searched;
   logic        deskew_timeout;
   logic        lock_timeout;
+  logic        software_retrain;
   logic        self_retrain;
+  logic        retrain_accepted;
+  logic        reply_owed;
+  logic        reply_timeout;
+  logic        steps_open;
   logic        send;
   logic [63:0] send_data;
-  logic        sleep_agreed;
 
   assign message_free = message_guard == 2'd0 && !send;
   assign idle_now = state == STATE_ACTIVE && tx_idle && rx_idle;
@@ -158,7 +174,17 @@ module link_fsm (
   assign searched = state == STATE_DESKEW && timer > 10'(DESKEW_SETTLE + 1);
   assign deskew_timeout = (searched && deskew_failed) || (state == STATE_DESKEW && timer == 10'(DESKEW_END));
   assign lock_timeout = state == STATE_FRAME_LOCK && timer == 10'(LOCK_END);
-  assign self_retrain = state != STATE_RESET && (retrain_request || crc_retrain || deskew_timeout || lock_timeout);
+
+  // A software retrain waits while the power manager is not awake and while the own LINK_RESET is unanswered
+  assign software_retrain = retrain_request && manager_awake && !awaiting_reply;
+  assign self_retrain = state != STATE_RESET && (software_retrain || crc_retrain || deskew_timeout || lock_timeout);
+
+  // A RETRAIN that meets the lane test would make this end send a second TEST_DONE, so it is ignored there
+  assign retrain_accepted = retrain_received && state != STATE_LANE_TEST && state != STATE_TEST_WAIT;
+
+  // While the LINK_RESET is unanswered the state stays in LANE_TEST, whose timer then counts the wait
+  assign reply_timeout = awaiting_reply && state == STATE_LANE_TEST && timer >= 10'(REPLY_WAIT);
+  assign steps_open = state != STATE_RESET && !link_reset_request && !reply_owed && !reply_timeout;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -177,7 +203,8 @@ module link_fsm (
       nop_count <= 3'd0;
       crc_burst <= 8'd0;
       partial_lost <= 1'b0;
-      sleep_agreed <= 1'b0;
+      awaiting_reply <= 1'b1;
+      reply_owed <= 1'b0;
     end else begin
       send <= 1'b0;
       if (timer != 10'h3FF) begin
@@ -211,14 +238,25 @@ module link_fsm (
         nop_count <= nop_count + 3'd1;
       end
 
-      if (link_reset_received) begin
+      if (link_reset_request) begin
         partial_lost <= partial_flit;
       end
 
-      // Both ends have agreed to sleep once pm_sleep is seen in ACTIVE
-      sleep_agreed <= state == STATE_ACTIVE && (sleep_request || sleep_agreed);
+      // Link-reset handshake
+      if (link_reset_request || link_reset_reply) begin
+        awaiting_reply <= 1'b0;
+      end
+      if (link_reset_request) begin
+        reply_owed <= 1'b1;
+      end else if (reply_owed && message_free && state != STATE_RESET) begin
+        reply_owed <= 1'b0;
+      end
 
-      if (state == STATE_RESET) begin
+      if (link_reset_request) begin
+        state <= STATE_LANE_TEST;
+        timer <= 10'd0;
+        partner_test_done <= 1'b0;
+      end else if (state == STATE_RESET) begin
         if (message_free) begin
           send <= 1'b1;
           send_data <= {OPCODE_LINK_RESET, 56'd0};
@@ -226,7 +264,20 @@ module link_fsm (
           timer <= 10'd0;
           partner_test_done <= 1'b0;
         end
-      end else if (link_reset_received || retrain_received) begin
+      end else if (reply_owed) begin
+        if (message_free) begin
+          send <= 1'b1;
+          send_data <= {OPCODE_LINK_RESET, 47'd0, 1'b1, 8'd0};
+        end
+      end else if (reply_timeout) begin
+        // No answer: the partner was in reset when the LINK_RESET arrived, so send it again and test anew
+        if (message_free) begin
+          send <= 1'b1;
+          send_data <= {OPCODE_LINK_RESET, 56'd0};
+          timer <= 10'd0;
+          partner_test_done <= 1'b0;
+        end
+      end else if (retrain_accepted) begin
         state <= STATE_LANE_TEST;
         timer <= 10'd0;
         partner_test_done <= 1'b0;
@@ -298,16 +349,9 @@ module link_fsm (
             end
           end
 
-          // The power manager can wake the link after the sleep handshake but before this end parked. The
-          // partner then leaves PARK, so this end goes to DESKEW with it rather than wait for a CRC retrain.
           STATE_ACTIVE: begin
             if (sleep_request && idle_now) begin
               state <= STATE_PARK;
-            end else if (wake_request && sleep_agreed) begin
-              state <= STATE_DESKEW;
-              timer <= 10'd0;
-              partner_deskew_done <= 1'b0;
-              partner_locked <= 1'b0;
             end
           end
 
@@ -375,13 +419,11 @@ module link_fsm (
   assign flit_mode = state == STATE_FRAME_LOCK || state == STATE_LOCK_WAIT || state == STATE_ACTIVE;
   assign offer_enable = !sleep_request;
   assign process_enable = state == STATE_LOCK_WAIT || state == STATE_ACTIVE;
-  assign error_suppress = sleep_request || sleep_agreed;
-  assign window_clear = state != STATE_RESET && link_reset_received;
+  assign error_suppress = !manager_awake;
+  assign window_clear = link_reset_request;
   assign sequence_reset = window_clear;
-  assign retrain_taken = state != STATE_RESET && !link_reset_received && retrain_request
-                         && (retrain_received || message_free);
-  assign event_retrain = state != STATE_RESET && !link_reset_received
-                         && (retrain_received || (self_retrain && message_free));
+  assign retrain_taken = steps_open && software_retrain && (retrain_accepted || message_free);
+  assign event_retrain = steps_open && (retrain_accepted || (self_retrain && message_free));
 
   always_comb begin
     case (state)

@@ -108,6 +108,7 @@ module d2d_adapter (
     logic         module0_sb_rx_valid;
     logic         module0_pm_sleep;
     logic         module0_pm_wake;
+    logic         module0_pm_awake;
     logic         module0_link_up;
     logic         module0_link_idle;
     logic         module0_link_parked;
@@ -130,6 +131,7 @@ module d2d_adapter (
     logic         module1_sb_rx_valid;
     logic         module1_pm_sleep;
     logic         module1_pm_wake;
+    logic         module1_pm_awake;
     logic         module1_link_up;
     logic         module1_link_idle;
     logic         module1_link_parked;
@@ -152,6 +154,7 @@ module d2d_adapter (
     logic         module2_sb_rx_valid;
     logic         module2_pm_sleep;
     logic         module2_pm_wake;
+    logic         module2_pm_awake;
     logic         module2_link_up;
     logic         module2_link_idle;
     logic         module2_link_parked;
@@ -174,6 +177,7 @@ module d2d_adapter (
     logic         module3_sb_rx_valid;
     logic         module3_pm_sleep;
     logic         module3_pm_wake;
+    logic         module3_pm_awake;
     logic         module3_link_up;
     logic         module3_link_idle;
     logic         module3_link_parked;
@@ -276,6 +280,7 @@ module d2d_adapter (
         .sb_rx_valid        (module0_sb_rx_valid),
         .pm_sleep           (module0_pm_sleep),
         .pm_wake            (module0_pm_wake),
+        .pm_awake           (module0_pm_awake),
         .link_up            (module0_link_up),
         .link_idle          (module0_link_idle),
         .link_parked        (module0_link_parked),
@@ -326,6 +331,7 @@ module d2d_adapter (
         .sb_rx_valid    (module0_sb_rx_valid),
         .pm_sleep       (module0_pm_sleep),
         .pm_wake        (module0_pm_wake),
+        .pm_awake       (module0_pm_awake),
         .link_up        (module0_link_up),
         .link_idle      (module0_link_idle),
         .link_parked    (module0_link_parked),
@@ -366,6 +372,7 @@ module d2d_adapter (
         .sb_rx_valid        (module1_sb_rx_valid),
         .pm_sleep           (module1_pm_sleep),
         .pm_wake            (module1_pm_wake),
+        .pm_awake           (module1_pm_awake),
         .link_up            (module1_link_up),
         .link_idle          (module1_link_idle),
         .link_parked        (module1_link_parked),
@@ -416,6 +423,7 @@ module d2d_adapter (
         .sb_rx_valid    (module1_sb_rx_valid),
         .pm_sleep       (module1_pm_sleep),
         .pm_wake        (module1_pm_wake),
+        .pm_awake       (module1_pm_awake),
         .link_up        (module1_link_up),
         .link_idle      (module1_link_idle),
         .link_parked    (module1_link_parked),
@@ -456,6 +464,7 @@ module d2d_adapter (
         .sb_rx_valid        (module2_sb_rx_valid),
         .pm_sleep           (module2_pm_sleep),
         .pm_wake            (module2_pm_wake),
+        .pm_awake           (module2_pm_awake),
         .link_up            (module2_link_up),
         .link_idle          (module2_link_idle),
         .link_parked        (module2_link_parked),
@@ -506,6 +515,7 @@ module d2d_adapter (
         .sb_rx_valid    (module2_sb_rx_valid),
         .pm_sleep       (module2_pm_sleep),
         .pm_wake        (module2_pm_wake),
+        .pm_awake       (module2_pm_awake),
         .link_up        (module2_link_up),
         .link_idle      (module2_link_idle),
         .link_parked    (module2_link_parked),
@@ -546,6 +556,7 @@ module d2d_adapter (
         .sb_rx_valid        (module3_sb_rx_valid),
         .pm_sleep           (module3_pm_sleep),
         .pm_wake            (module3_pm_wake),
+        .pm_awake           (module3_pm_awake),
         .link_up            (module3_link_up),
         .link_idle          (module3_link_idle),
         .link_parked        (module3_link_parked),
@@ -596,6 +607,7 @@ module d2d_adapter (
         .sb_rx_valid    (module3_sb_rx_valid),
         .pm_sleep       (module3_pm_sleep),
         .pm_wake        (module3_pm_wake),
+        .pm_awake       (module3_pm_awake),
         .link_up        (module3_link_up),
         .link_idle      (module3_link_idle),
         .link_parked    (module3_link_parked),

@@ -19,12 +19,14 @@ module link_power_mgr (
     input  logic        sleep_nak,
     input  logic        wake_request,
     input  logic        partition_message,
+    input  logic        link_reset_request,
     input  logic        message_pending,
     input  logic        clock_request,       // register access
     output logic        module_clock,
     output logic        gate_enable,
     output logic        pm_sleep,
     output logic        pm_wake,
+    output logic        pm_awake,
     output logic        send_valid,
     output logic [2:0]  send_code,
     output logic [1:0]  power_state,
@@ -55,6 +57,9 @@ module link_power_mgr (
     logic        wake_pending_next;
     logic        answer_wake;
     logic        answer_wake_next;
+    logic        message_wake;
+    logic        message_wake_next;
+    logic        held_wake;
     logic        refusal_owed;
     logic        refusal_owed_next;
     logic        partner_request;
@@ -105,10 +110,15 @@ module link_power_mgr (
     assign partner_request = sleep_request | request_deferred;
     assign wake_signal = (state == WAKING) & (wake_step == 2'd1);
 
+    // A wake cause that comes after the sleep was agreed is held until the own partition has parked, so that the
+    // partner never deskews against lanes that are still active. pm_sleep stays high meanwhile so it can park.
+    assign held_wake = wake_pending | wake_request | software_wake | ~queue_empty;
+
     always_comb begin
         state_next = state;
         wake_pending_next = wake_pending;
         answer_wake_next = answer_wake;
+        message_wake_next = message_wake;
         refusal_owed_next = refusal_owed;
         request_deferred_next = 1'b0;
         sleep_next = pm_sleep;
@@ -118,6 +128,7 @@ module link_power_mgr (
             AWAKE: begin
                 wake_pending_next = 1'b0;
                 answer_wake_next = 1'b0;
+                message_wake_next = 1'b0;
                 refusal_owed_next = 1'b0;
                 if (partner_request & offer_pending) begin
                     request_deferred_next = 1'b1;
@@ -138,18 +149,22 @@ module link_power_mgr (
                 end
             end
             REQUESTING: begin
-                // A crossing request counts as an ack; a wake request means the partner has already left sleep.
+                // A crossing request counts as an ack, a wake request means the partner has already left sleep,
+                // and a LINK_RESET request means the partner was reset and will not answer.
                 if (wake_request) begin
                     answer_wake_next = 1'b1;
                     state_next = WAKING;
                 end else if (sleep_ack | sleep_request) begin
                     state_next = ASLEEP;
                     sleep_next = 1'b1;
-                end else if (sleep_nak) begin
+                end else if (sleep_nak | link_reset_request) begin
                     state_next = AWAKE;
                 end
                 if (partition_message | software_wake) begin
                     wake_pending_next = 1'b1;
+                end
+                if (partition_message) begin
+                    message_wake_next = 1'b1;
                 end
             end
             ASLEEP: begin
@@ -159,7 +174,14 @@ module link_power_mgr (
                 if (sleep_request) begin
                     refusal_owed_next = 1'b1;
                 end
-                if (wake_pending | wake_request | partition_message | software_wake | ~queue_empty) begin
+                if (held_wake) begin
+                    wake_pending_next = 1'b1;
+                end
+                if (partition_message) begin
+                    message_wake_next = 1'b1;
+                end
+                // A partition-bound message comes from a partner that is awake or waking, so it wakes at once
+                if (partition_message | (wake_pending & message_wake) | (held_wake & link_parked_status)) begin
                     state_next = WAKING;
                 end
             end
@@ -170,9 +192,10 @@ module link_power_mgr (
                 if (wake_request & (wake_step == 2'd0)) begin
                     answer_wake_next = 1'b1;
                 end
+                // A wake by a partition-bound message sends no WAKE_REQ, because its sender is already awake
                 if (wake_signal) begin
                     sleep_next = 1'b0;
-                    send_next = 1'b1;
+                    send_next = answer_wake | ~message_wake;
                     code_next = answer_wake ? SEND_WAKE_ACK : SEND_WAKE_REQ;
                 end else if ((wake_step == 2'd2) & link_up_status) begin
                     state_next = AWAKE;
@@ -192,20 +215,24 @@ module link_power_mgr (
             state <= AWAKE;
             wake_pending <= 1'b0;
             answer_wake <= 1'b0;
+            message_wake <= 1'b0;
             refusal_owed <= 1'b0;
             request_deferred <= 1'b0;
             pm_sleep <= 1'b0;
             pm_wake <= 1'b0;
+            pm_awake <= 1'b1;
             send_valid <= 1'b0;
             send_code <= SEND_SLEEP_REQ;
         end else begin
             state <= state_next;
             wake_pending <= wake_pending_next;
             answer_wake <= answer_wake_next;
+            message_wake <= message_wake_next;
             refusal_owed <= refusal_owed_next;
             request_deferred <= request_deferred_next;
             pm_sleep <= sleep_next;
             pm_wake <= wake_signal;
+            pm_awake <= (state_next == AWAKE);
             send_valid <= send_next;
             send_code <= code_next;
         end

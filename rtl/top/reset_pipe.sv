@@ -10,11 +10,13 @@ module reset_pipe (
     output logic [3:0] partition_reset_n
 );
 
-    localparam logic [3:0] HOLD_EDGES = 4'd8;
+    // A sideband round trip fits in the hold, so the answer to an earlier LINK_RESET of this end arrives while
+    // the partition is still in reset and is lost there instead of being taken as the answer to the next one.
+    localparam logic [6:0] HOLD_EDGES = 7'd64;
 
     logic [7:0] chip_reset_history;
-    logic [3:0] hold_count [4];
-    logic [3:0] hold_count_next [4];
+    logic [6:0] hold_count [4];
+    logic [6:0] hold_count_next [4];
 
     // CHIP RESET
     // core_rst_n drives this flop and the AHB state machine only, and everything else takes the registered copy.
@@ -31,14 +33,14 @@ module reset_pipe (
     end
 
     // PARTITION RESET HOLD
-    // Only edges that pass the root gate are counted, so the partition sees its reset on at least 8 of its own clocks.
+    // Only edges that pass the root gate are counted, so the partition sees its reset on at least 64 of its own clocks.
     for (genvar m = 0; m < 4; m++) begin : hold
         always_comb begin
             hold_count_next[m] = hold_count[m];
             if (chip_reset | partition_reset_n[m]) begin
-                hold_count_next[m] = 4'd0;
+                hold_count_next[m] = 7'd0;
             end else if (gate_enable[m] & (hold_count[m] != HOLD_EDGES)) begin
-                hold_count_next[m] = hold_count[m] + 4'd1;
+                hold_count_next[m] = hold_count[m] + 7'd1;
             end
         end
 

@@ -18,6 +18,7 @@ module sb_engine (
     output logic        sleep_nak,
     output logic        wake_request,
     output logic        partition_message,   // partner message for the partition arrived
+    output logic        link_reset_request,  // that message is a LINK_RESET request
     output logic        message_pending,
     output logic        dropped
 );
@@ -28,6 +29,7 @@ module sb_engine (
     localparam logic [3:0] SLEEP_ACK = 4'h1;
     localparam logic [3:0] SLEEP_NAK = 4'h2;
     localparam logic [3:0] WAKE_REQ = 4'h3;
+    localparam logic [3:0] LINK_RESET = 4'h0;
 
     logic [63:0] rx_data;
     logic        rx_valid;
@@ -72,6 +74,7 @@ module sb_engine (
             sleep_nak <= 1'b0;
             wake_request <= 1'b0;
             partition_message <= 1'b0;
+            link_reset_request <= 1'b0;
             dropped <= 1'b0;
         end else begin
             sleep_request <= to_manager & (rx_opcode[3:0] == SLEEP_REQ);
@@ -79,6 +82,7 @@ module sb_engine (
             sleep_nak <= to_manager & (rx_opcode[3:0] == SLEEP_NAK);
             wake_request <= to_manager & (rx_opcode[3:0] == WAKE_REQ);
             partition_message <= inbound_push;
+            link_reset_request <= inbound_push & (rx_opcode[3:0] == LINK_RESET) & ~rx_data[8];
             dropped <= rx_valid & ~to_manager & ~inbound_push;
         end
     end

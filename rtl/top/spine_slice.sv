@@ -30,6 +30,7 @@ module spine_slice (
     output logic         sb_rx_valid,
     output logic         pm_sleep,
     output logic         pm_wake,
+    output logic         pm_awake,
     input  logic         link_up,
     input  logic         link_idle,
     input  logic         link_parked,
@@ -86,6 +87,7 @@ module spine_slice (
     logic         sleep_nak;
     logic         wake_request;
     logic         partition_message;
+    logic         link_reset_request;
     logic         message_pending;
 
     // CONTROL REGISTER COPIES
@@ -166,26 +168,27 @@ module spine_slice (
 
     // SIDEBAND
     sb_engine u_sb_engine (
-        .clk               (clk_core),
-        .module_reset      (module_reset),
-        .phy_sb_rx_data    (phy_sb_rx_data),
-        .phy_sb_rx_valid   (phy_sb_rx_valid),
-        .phy_sb_tx_data    (phy_sb_tx_data),
-        .phy_sb_tx_valid   (phy_sb_tx_valid),
-        .sb_tx_data        (sb_tx_data),
-        .sb_tx_valid       (sb_tx_valid),
-        .sb_rx_data        (sb_rx_data),
-        .sb_rx_valid       (sb_rx_valid),
-        .clock_running     (gate_open),
-        .send_valid        (send_valid),
-        .send_code         (send_code),
-        .sleep_request     (sleep_request),
-        .sleep_ack         (sleep_ack),
-        .sleep_nak         (sleep_nak),
-        .wake_request      (wake_request),
-        .partition_message (partition_message),
-        .message_pending   (message_pending),
-        .dropped           (sb_dropped)
+        .clk                (clk_core),
+        .module_reset       (module_reset),
+        .phy_sb_rx_data     (phy_sb_rx_data),
+        .phy_sb_rx_valid    (phy_sb_rx_valid),
+        .phy_sb_tx_data     (phy_sb_tx_data),
+        .phy_sb_tx_valid    (phy_sb_tx_valid),
+        .sb_tx_data         (sb_tx_data),
+        .sb_tx_valid        (sb_tx_valid),
+        .sb_rx_data         (sb_rx_data),
+        .sb_rx_valid        (sb_rx_valid),
+        .clock_running      (gate_open),
+        .send_valid         (send_valid),
+        .send_code          (send_code),
+        .sleep_request      (sleep_request),
+        .sleep_ack          (sleep_ack),
+        .sleep_nak          (sleep_nak),
+        .wake_request       (wake_request),
+        .partition_message  (partition_message),
+        .link_reset_request (link_reset_request),
+        .message_pending    (message_pending),
+        .dropped            (sb_dropped)
     );
 
     // POWER MANAGER
@@ -209,12 +212,14 @@ module spine_slice (
         .sleep_nak          (sleep_nak),
         .wake_request       (wake_request),
         .partition_message  (partition_message),
+        .link_reset_request (link_reset_request),
         .message_pending    (message_pending),
         .clock_request      (clock_request),
         .module_clock       (module_clock),
         .gate_enable        (gate_open),
         .pm_sleep           (pm_sleep),
         .pm_wake            (pm_wake),
+        .pm_awake           (pm_awake),
         .send_valid         (send_valid),
         .send_code          (send_code),
         .power_state        (power_state),
