@@ -6,8 +6,10 @@ concrete cases through it. R1 to R7 are the faults found by the first review,
 and S1 to S6 the cases of a second one. Every one of these rows held against
 the plan as it then stood. C1 to C5 are faults that the testbench and the
 first placements found in the design as built, each answered by a change to
-the design. The specification carries every fix. A row is closed when its
-covering run passes.
+the design. M1 to M7 are counterexamples that the protocol models found in
+the planned rules, numbered as the findings of the run record "Protocol model
+check". The specification carries every fix. A row is closed when its
+covering runs pass.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +28,9 @@ covering run passes.
        an accepted flit is lost or goes out corrupted under a good CRC.
      - Slot content is fixed at the offer. A NAK takes the first slot decided
        after its CRC0 check, with N0 5 cycles ahead of that slot, so the
-       wait from CRC0 check to N0 is 5 to 12 cycles. The retry buffer is
-       written at T2 and each slot owns the SRAM port for its own 8 cycles.
+       wait from CRC0 check to N0 is 5 to 12 cycles. Each slot owns the SRAM
+       port for its own 8 cycles, and a beat is written while it is on
+       ``flit_in`` (M1).
      - ``nak_phase``, ``model/tx_pipeline.m``
    * - R2
      - high
@@ -141,9 +144,9 @@ covering run passes.
        which keeps its old sequence numbers while the partner restarts at 0.
        No flit is accepted again.
      - A chip or soft reset forces the root gate open and holds the
-       partition reset for at least 8 partition clocks. The module's power
-       manager returns to awake, and a LINK_RESET reaching a sleeping
-       partner wakes it.
+       partition reset for at least 64 partition clocks (8 in the plan,
+       raised by M3). The module's power manager returns to awake, and a
+       LINK_RESET reaching a sleeping partner wakes it.
      - ``sleep_wake``, ``soft_reset``
 
    * - C1
@@ -165,11 +168,18 @@ covering run passes.
        has parked, but this end is still ACTIVE and ignores ``pm_wake``
        outside PARK. The ends disagree, and the link recovers only through a
        retrain on CRC errors.
-     - Once ``pm_sleep`` was seen in ACTIVE, ``pm_wake`` there leads to
-       DESKEW with the stored maps, as from PARK, so both ends meet in
-       DESKEW. CRC failures are neither counted nor naked from ``pm_sleep``
-       until the link leaves ACTIVE.
-     - ``sleep_wake`` (wake 0 to 4 cycles after SLEEP_ACK)
+     - The power manager holds a wake cause that comes before its own
+       partition has parked until it sees ``link_parked``, and keeps
+       ``pm_sleep`` high so that the partition can still park. The
+       partition takes ``pm_wake`` in PARK only. The first fix took
+       ``pm_wake`` in ACTIVE into DESKEW. It was removed so that a wake has
+       the single path from PARK that the message model checks (finding 6),
+       where waking before the park would send the parked partner into
+       DESKEW against lanes that are still active. A partition-bound
+       message still wakes at once (M7).
+     - ``sleep_wake`` (wake 0 to 4 cycles after SLEEP_ACK, and the finding 6
+       case, not yet in the bench), ``link_messages`` and
+       ``link_messages_sleep_reset``
    * - C3
      - high
      - The partition offers every slot while it is ACTIVE. A ``link_idle``
@@ -200,7 +210,70 @@ covering run passes.
        ``test_mode | scan_en``.
      - scan shift simulation through every chain
 
-Of the covering runs only the placement named for C4 has a record in runs/,
-and C4 also waits for sign-off's shift timing, so no row is closed yet.
-The protocol models, the testbench and the sign-off runs are listed with
-their results in runs/ once they have run.
+   * - M1
+     - high
+     - A NAK is checked in the offer cycle of a data slot, so the next slot
+       replays. The planned write from the T2 register puts beat b of the
+       data slot in X+5+b, and its beat 7 (X+12) meets the replay read of
+       beat 0 (X+12) on the single-port retry SRAM.
+     - The SRAM takes beat b in X+4+b, while the beat is on ``flit_in``,
+       and captures it on the edge that loads T2. Every slot then uses the
+       port in X+4 to X+11 only. ``flit_in_data`` reaches the SRAM pins
+       within the 500 ps input budget.
+     - ``tx_pipeline`` (and ``tx_pipeline_t2_write`` rejected),
+       ``nak_phase``
+   * - M3
+     - high
+     - A module is reset while a message of its partner (a SLEEP_NAK, a
+       TEST_DONE of the last training, the answer to an earlier link-reset)
+       is on its way. The message arrives after the reset and is taken as
+       current, for example a SLEEP_NAK at a power manager that the reset
+       returned to awake.
+     - The partner answers every LINK_RESET request with a reply (payload
+       bit 8), and the reset end discards every other partner message until
+       the answer. The partition reset is held at least 64 gated edges,
+       longer than a sideband round trip, so an answer to an earlier request
+       arrives during the reset.
+     - ``link_messages_reset``, ``link_messages_sleep_reset`` (and
+       ``link_messages_short_reset`` rejected), one reset a run, so a second
+       reset of the same end is in no passing run. ``soft_reset`` case not
+       yet in the bench
+   * - M4
+     - high
+     - Both ends of a link are reset close together. One LINK_RESET reaches
+       the partner while it is in reset and is lost, and its sender waits
+       for an answer forever, or the two ends leave the lane test at
+       different times and deadlock.
+     - A request without an answer is sent again 64 cycles after the last
+       one, and its sender restarts its lane test with it.
+     - no passing run, because each recorded run allows one reset.
+       ``soft_reset`` case not yet in the bench
+   * - M5
+     - medium
+     - The end that answers SLEEP_ACK parks at once, and the requester,
+       still ACTIVE, takes the zero lanes as CRC errors. With a low
+       threshold it retrains, and its RETRAIN reaches a partner that a
+       fabric flit has already woken into DESKEW, where RETRAIN is not
+       expected.
+     - From its own SLEEP_REQ or SLEEP_ACK until it is awake again, the
+       power manager holds ``pm_awake`` low, and the partition counts no CRC
+       error, sends no NAK and takes no software retrain meanwhile.
+     - ``link_messages``, ``link_messages_sleep_reset``, ``sleep_wake``
+       case not yet in the bench
+   * - M7
+     - medium
+     - The partner's LINK_RESET wakes a sleeping module, which sends
+       WAKE_REQ to a partner whose power manager the reset has just returned
+       to awake, where WAKE_REQ is not expected.
+     - A wake caused by a partition-bound message sends no WAKE_REQ, because
+       the sender is awake or already waking.
+     - ``link_messages_sleep_reset``, ``soft_reset`` case not yet in the
+       bench
+
+Of the covering runs only the placement named for C4 and the protocol model
+runs have records in runs/ (the runs records "First placement of both
+levels" and "Protocol model check"). C4 also waits for sign-off's shift
+timing, and every other row waits for a testbench run with a record, so no
+row is closed yet. Finding 8 of the model check (a SLEEP_REQ during a wake)
+was also a counterexample, but the design as built already refused that
+request, so it has no row here.

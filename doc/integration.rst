@@ -155,23 +155,28 @@ Reset and power-up
 
 ``core_rst_n`` is synchronous and active low, so the clock must run while it
 is low. ASAP7 scan flops have no asynchronous reset. Hold ``core_rst_n`` low
-for at least 8 cycles of ``clk_core``: the fabric ingress beat counter is
-cleared outright only after 8 cycles of chip reset, and a shorter reset
-relies on it counting out a flit that was in progress. The root gates are
-forced open during the reset, so every partition sees it.
+for at least 16 cycles of ``clk_core``, which the four-state reset
+simulation needs before every control output is known (specification, Chip
+reset). The fabric ingress beat counter is cleared outright after 8 cycles
+of chip reset. The root gates are forced open during the reset, so every
+partition sees it.
 
-After ``core_rst_n`` is sampled high, the top leaves reset at once, the
-partitions one cycle after the 8 gated edges that follow, and each partition
-then sends LINK_RESET to its partner and trains the link without software.
+After ``core_rst_n`` is sampled high, the top leaves reset at once, and the
+partitions after the 64 gated edges that follow. Each partition then sends a
+LINK_RESET request to its partner and trains the link without software.
 Training takes about 400 cycles (an estimate from the state machine's
-timers). Until a module's link is up, fabric flits for it fill its holding
+timers) after the partitions leave reset. Until a module's link is up, fabric flits for it fill its holding
 queue. The AHB slave accepts a transfer in the first cycle after the reset,
 and its data phase waits until the addressed logic has left reset.
 
 The fabric must reset its own beat count on ``fab<m>_rx`` with
 ``core_rst_n``, because a chip reset may cut a flit in delivery. The partner
-chiplet's adapter needs no action, since the LINK_RESET message makes it drop
-its window and restart with the new link.
+chiplet's adapter needs no action, since the LINK_RESET request makes it drop
+its window, answer with a LINK_RESET reply and restart with the new link. The
+partner must answer every request. An end that gets no answer sends the
+request again every 64 cycles and never leaves the lane test, so both
+chiplets must carry this adapter's link-reset rules (interface document,
+Sideband messages).
 
 Auto-sleep is off after reset (``PM_CTRL`` = 0). Software enables it per
 module once the link is up.

@@ -259,7 +259,7 @@ count aligned: every beat taken is one of beats 0 to 7 of a flit in order, and
 beat 7 of a flit is always taken before beat 0 of the next. This holds across
 every event:
 
-* A link-reset received from the partner keeps the complete flits in the
+* A LINK_RESET request received from the partner keeps the complete flits in the
   staging FIFO and delivers them, the flit in delivery included.
 * A soft reset of module m blocks ``fab<m>_rx_valid`` only at a flit boundary
   of the beats taken, so a flit that the fabric has started finishes before
@@ -314,7 +314,7 @@ the ``SOFT_RESET`` bit of the register file itself, not from the slice's
 delayed copy. A write that clears the bit takes effect at the end of its
 second wait state, so every later access to module m sees the bit clear. It
 waits while the partition is still held in reset (at least until 3 cycles
-after the clearing write, longer while the 8 gated reset edges have not
+after the clearing write, longer while the 64 gated reset edges have not
 passed) and then completes with OKAY after the usual wait states. ERROR is
 given only while the bit is set.
 
@@ -447,8 +447,8 @@ where ``reg_addr`` is the index.
      - ``LOST_FLITS``
      - RO, WC
      - 0
-     - [15:0] loaded when a received LINK_RESET drops the TX window, at the
-       next slot decision: the flits in the window (sequence number
+     - [15:0] loaded when a received LINK_RESET request drops the TX
+       window, at the next slot decision: the flits in the window (sequence number
        assigned, not yet acked, a flit in delivery on ``flit_in``
        included) plus 1 if a data flit was partly received when the
        message was taken. Flits that the partner accepted or delivered
@@ -526,7 +526,7 @@ times without a parameter override.
      - 1
      - synchronous active-low reset of the whole partition, from a top
        register. Low for a chip reset or this module's soft reset, for at
-       least 8 partition clocks with the root gate forced open.
+       least 64 partition clocks with the root gate forced open.
    * - ``test_mode``, ``scan_en``
      - in
      - 1
@@ -600,8 +600,14 @@ times without a parameter override.
    * - ``pm_wake``
      - in
      - 1
-     - one-cycle pulse: leave PARK, or ACTIVE once ``pm_sleep`` was seen
-       there, and retrain from DESKEW with the stored maps
+     - one-cycle pulse: leave PARK and retrain from DESKEW with the stored
+       maps. Ignored in every other state.
+   * - ``pm_awake``
+     - in
+     - 1
+     - level from the power manager, 1 while it is awake. While it is 0 the
+       partition neither counts nor naks CRC failures and holds a software
+       retrain.
    * - ``link_up``
      - out
      - 1
@@ -650,7 +656,8 @@ All partition outputs come from flops. ``flit_out_*`` come straight from the
 staging FIFO output register. All inputs are registered at the partition
 edge, except ``flit_out_ready``, which drives the output register's enable.
 ``flit_in_data`` is also taken straight to the data inputs of the retry SRAMs,
-which write it on the same edge that loads T2.
+which write it on the same edge that loads T2, so this path must also meet the
+500 ps input budget.
 
 Boundary timing
 ~~~~~~~~~~~~~~~
@@ -747,13 +754,17 @@ Power management signals
   ``park`` is 1, and ``link_parked`` follows ``park``. ``link_parked``
   therefore implies that ``link_idle`` held when the partition parked.
 * While ``pm_sleep`` is high the partition offers no data slot.
-* While ``pm_sleep`` is high, and once it was seen in ACTIVE until the link
-  leaves ACTIVE, the partition neither counts nor naks CRC failures.
+* ``pm_awake`` is 1 while the power manager is awake. It falls with the
+  power manager's own SLEEP_REQ or SLEEP_ACK and rises on a refusal, or at
+  link up after the wake. The partition registers it, and while the
+  registered copy is 0 it neither counts nor naks CRC failures, so the
+  threshold starts no retrain, and it holds ``LINK_CTRL[0]``.
 * ``pm_wake`` pulses for one cycle 2 cycles after the root gate opens, and
   ``pm_sleep`` falls in the same cycle. In PARK the partition goes to DESKEW
-  with its stored maps and lowers ``park`` and ``link_parked``. In ACTIVE
-  after ``pm_sleep`` was seen there (a wake before the park), it goes to
-  DESKEW the same way. A ``pm_wake`` in any other case is ignored.
+  with its stored maps and lowers ``park`` and ``link_parked``. A
+  ``pm_wake`` in any other state is ignored. The power manager sends it to a
+  partition that has not parked only after a partition-bound message, which
+  takes the partition to LANE_TEST.
 * The gate enable is reported in ``PM_STATUS``. The partition sees no edge
   while it is parked and the gate is closed.
 
@@ -778,8 +789,10 @@ not listed are 0 when sent and ignored when received.
    * - 0x10
      - LINK_RESET
      - partition
-     - 0 (the reset end keeps no count)
-     - the sender was reset, the receiver drops its window and trains
+     - [8] 0 request, 1 reply. [7:0] 0, because the reset end keeps no
+       count.
+     - Request: the sender was reset. The receiver drops its window, sends
+       the reply and trains. Reply: the answer to a request.
    * - 0x11
      - RETRAIN
      - partition
@@ -834,7 +847,16 @@ it, so the queue never overflows and no outgoing message is dropped.
 Incoming messages are registered and routed by opcode. Partition messages go
 into a 4-entry inbound queue, from which they are delivered one a cycle while
 the root gate is enabled. The gate is held open while the queue is not empty,
-and a partition-bound message for a sleeping module wakes it. A message for a
+and a partition-bound message for a sleeping module wakes it without a
+WAKE_REQ. A LINK_RESET request (bit 8 clear) that enters the inbound queue is
+also signalled to the power manager, which then cancels a pending SLEEP_REQ.
+
+The partition answers every LINK_RESET request with a reply at its next free
+message slot. After its own reset the partition sends a request and, until
+a reply or a request from the partner arrives, discards every other partner
+message. With no answer 64 cycles after a request it sends the request again
+and restarts its lane test. A reply that arrives while none is awaited is
+ignored. A message for a
 full inbound queue is dropped and counted in ``SB_DROPPED``. SLEEP_REQ,
 SLEEP_ACK, SLEEP_NAK and WAKE_REQ go to the power manager. WAKE_ACK and the
 opcodes 0x25 to 0x2F reach the power manager and are ignored without a count.
@@ -870,6 +892,11 @@ address or resource.
    * - ``LINK_CTRL[0]`` is written with 1 in the cycle the hardware takes an
        earlier request
      - The bit stays set and a second retrain follows.
+   * - ``LINK_CTRL[0]`` is set while the module's power manager is not awake
+       (``pm_awake`` low), or while the partition awaits the answer to its
+       own LINK_RESET
+     - The bit stays set, and the retrain starts once both conditions have
+       cleared.
    * - ``PM_WAKE`` is written for a module that is awake, requesting or
        waking
      - Awake or waking: no effect. Requesting: the wake is remembered and
@@ -897,16 +924,30 @@ address or resource.
    * - A wake cause while the module's own SLEEP_REQ is pending
      - Flits keep going to the queue, and a partition-bound message or
        software wake is remembered. On SLEEP_NAK the module is awake and
-       drains. On SLEEP_ACK the module enters the asleep state and wakes at
-       once with WAKE_REQ.
+       drains. On SLEEP_ACK the module enters the asleep state. A remembered
+       partition-bound message then wakes it at once without WAKE_REQ, and
+       any other cause wakes it with WAKE_REQ once the partition has parked.
+   * - A LINK_RESET request from the partner while the module's own
+       SLEEP_REQ is pending
+     - The request is cancelled and the power manager returns to awake,
+       because the reset partner will not answer. The partition answers the
+       LINK_RESET and trains, and queued flits drain after link up.
    * - WAKE_REQ while the module's own SLEEP_REQ is pending
      - The partner has already left sleep. The module goes to waking and
        answers WAKE_ACK.
-   * - A wake after the sleep agreement but before the partition has parked
-     - The wake does not wait for the park. ``pm_wake`` reaches a partition
-       that is still ACTIVE and has seen ``pm_sleep``, which goes to DESKEW
-       with its stored maps as from PARK. The partner leaves PARK on its own
-       wake, and both ends meet in DESKEW.
+   * - A wake cause after the sleep agreement but before the partition has
+       parked (a flit for the holding queue, WAKE_REQ, ``PM_WAKE``)
+     - The wake is held. ``pm_sleep`` stays high, the partition parks once
+       ``link_idle`` holds (for example after the fabric has taken the
+       flits in the staging FIFO), and the power manager wakes the module
+       once it sees ``link_parked``. The partner never deskews against
+       lanes that are still active.
+   * - A partition-bound message (LINK_RESET, RETRAIN) reaching a sleeping
+       module, parked or not
+     - The module wakes at once and sends no WAKE_REQ, because the sender is
+       awake or already waking (WAKE_ACK only if a WAKE_REQ came too). The
+       message takes the partition to LANE_TEST, and the ``pm_wake`` that
+       follows is ignored unless the partition is in PARK.
    * - WAKE_REQ arriving in the waking state
      - Before its own WAKE_REQ has gone, the module answers WAKE_ACK instead.
        After it, the WAKE_REQ is taken as the answer and nothing is sent.
@@ -938,28 +979,46 @@ address or resource.
      - The started flit finishes on both ports, the reset applies at the
        flit boundary. If the fabric stalls ``fab<m>_rx``, the reset waits.
    * - ``SOFT_RESET[m]`` set while module m sleeps
-     - The root gate is forced open, the partition is reset for at least 8
+     - The root gate is forced open, the partition is reset for at least 64
        gated edges and the power manager returns to awake. The partner is
-       woken by the LINK_RESET that follows.
+       woken by the LINK_RESET request that follows and sends no WAKE_REQ.
+   * - A module is reset again before its LINK_RESET request was answered
+     - The reply to the first request arrives during the 64-edge hold of the
+       second reset and is lost. The request sent after the second reset
+       gets its own reply.
+   * - A partner message other than LINK_RESET while the partition awaits
+       the answer to its own request
+     - Discarded, because it may have been sent before the partner saw the
+       reset.
    * - A partition-bound message arriving while the partition is held in
        reset
      - Lost. The partition starts with its own LINK_RESET.
    * - A partition-bound message for a full inbound queue
      - Dropped and counted in ``SB_DROPPED``.
-   * - LINK_RESET received while the fabric stalls ``fab<m>_rx`` in the middle
-       of a flit
+   * - LINK_RESET request received while the fabric stalls ``fab<m>_rx``
+       in the middle of a flit
      - The flit in delivery and every other complete flit in the staging FIFO
        are delivered. A partly received flit is dropped. New flits follow on
        a flit boundary after training.
-   * - LINK_RESET crossing LINK_RESET (both ends reset)
-     - Each end restarts LANE_TEST on the partner's message. Training
-       completes once.
+   * - LINK_RESET requests crossing (both ends reset close together)
+     - Each end takes the partner's request as the answer to its own,
+       replies and restarts LANE_TEST. The replies that follow are ignored.
+       A request that arrived while the partner was still held in reset is
+       lost, and its sender sends it again 64 cycles after the last one and
+       restarts its lane test, so both ends leave the lane test together.
+       Training completes once.
+   * - RETRAIN received in LANE_TEST or TEST_WAIT, for example two retrains
+       started in the same cycle at both ends
+     - Ignored and not counted in ``RETRAINS``. Each end runs its own lane
+       test once and the link trains once.
    * - A partition message and a power manager message for
        ``phy<m>_sb_tx`` in the same cycle
      - The power manager's message goes first and the partition's follows a
        cycle later. Each stream keeps its own order.
    * - A retry SRAM write and a replay read
-     - Cannot meet, because each slot owns the port for its own 8 cycles.
+     - Cannot meet. Each slot owns the port for its own cycles X+4 to X+11,
+       and a first send writes beat b in X+4+b while the beat is on
+       ``flit_in``.
    * - A NAK received while a replay runs
      - The replay restarts from the oldest unacknowledged flit.
    * - An ack received in the cycle before a slot decision, or in its cycle
@@ -970,7 +1029,7 @@ address or resource.
      - The first slot decided in ACTIVE replays the oldest unacknowledged
        flit, also when that decision falls in the cycle ACTIVE is entered,
        and data offers follow the last replayed flit.
-   * - LINK_RESET received while a flit is on ``flit_in``
+   * - LINK_RESET request received while a flit is on ``flit_in``
      - The window is dropped at the next slot decision. The top's delivery
        on ``flit_in`` is never cut, and the flit counts in the dropped
        window.

@@ -142,16 +142,20 @@ bits [64k+63:64k], and beat b of the flit with sequence number s is at address
 8(s mod 32)+b. The SRAMs have one port. We give each slot the port for the
 eight cycles X+4 to X+11 after its offer point:
 
-* an offered slot writes beat b in cycle X+4+b, on the edge that also loads
-  T2, with the write enable and address from flops and the data straight
-  from the ``flit_in_data`` pins,
+* an offered slot writes beat b in cycle X+4+b, while the beat is on
+  ``flit_in``. The write enable and address come from flops, the data
+  straight from the ``flit_in_data`` pins, and the SRAM captures the beat on
+  the edge that loads T2,
 * a replay slot reads beat b in cycle X+4+b (N1) and has the data in
   X+5+b (N2),
 * a slot decided as a NOP leaves the port idle.
 
 Consecutive slots own disjoint cycles, so the port is never asked to read
 and write in the same cycle, and a slot's last write comes before the next
-slot's first replay read.
+slot's first replay read. The plan wrote each beat one cycle later, from the
+T2 register. The pipeline model showed that the write of beat 7 of a data
+slot then meets the replay read of beat 0 in the next slot (Protocol model
+check, finding 1).
 
 The retry buffer stores each flit as the fabric sent it. Header, ack, flags
 and both CRCs are written at T3 and T4 for every slot, for a first send and a
@@ -324,7 +328,8 @@ first column.
    * - 0
      - RESET
      - The partition leaves reset (its ``core_rst_n`` is registered once
-       inside), sends LINK_RESET with payload 0 and enters LANE_TEST.
+       inside), sends a LINK_RESET request and enters LANE_TEST, where it
+       waits for the partner's answer (see Link-reset).
    * - 1
      - LANE_TEST
      - All 68 lanes send PRBS-7 (x^7+x^6+1, 4 bits a cycle, slot 0 first),
@@ -367,15 +372,14 @@ first column.
    * - 7
      - ACTIVE
      - A non-empty window is replayed first, then data slots are offered.
-       ``link_up`` is 1 while ACTIVE with no replay pending or running. A
-       ``pm_wake`` after ``pm_sleep`` was seen in ACTIVE leads to DESKEW with
-       the stored maps, as from PARK (wake before park, see Sleep and wake).
+       ``link_up`` is 1 while ACTIVE with no replay pending or running.
    * - 8
      - PARK
      - Entered from ACTIVE when ``pm_sleep`` is high and ``link_idle``
        holds. The lanes are driven 0 and ``park`` is 1 from the next cycle,
        and ``link_parked`` follows ``park``. ``pm_wake`` leads to DESKEW with
-       the stored maps, without a lane test.
+       the stored maps, without a lane test. ``pm_wake`` is ignored in every
+       other state.
 
 A lane fails the lane test with 8 or more bit mismatches in the count window,
 or with a run of 8 equal bits, which PRBS-7 never sends. The run rule is
@@ -409,13 +413,20 @@ deskew, 4 NOP slots and three sideband exchanges, about 400 cycles in all. A
 wake skips the lane test and takes about 200 cycles. Both are estimates from
 the timers above.
 
-Events in every state but RESET:
+These events interrupt the sequence:
 
-* LINK_RESET received: the RX sequence state is reset at once, the TX window
-  is dropped at the next slot decision, ``LOST_FLITS`` is loaded, and the
-  partition goes to LANE_TEST (see Link-reset).
-* RETRAIN received: LANE_TEST, keeping the window.
+* A LINK_RESET request received, in any state: the RX sequence state is
+  reset at once, the TX window is dropped at the next slot decision,
+  ``LOST_FLITS`` is loaded, the reply is sent and the partition goes to
+  LANE_TEST (see Link-reset).
+* RETRAIN received in any state but RESET, LANE_TEST and TEST_WAIT: LANE_TEST,
+  keeping the window. In LANE_TEST and TEST_WAIT the message is ignored and
+  not counted, because restarting there would send a second TEST_DONE that
+  the partner no longer expects. When both ends start a retrain together,
+  each ignores the other's RETRAIN and the link trains once.
 * A retrain of its own: send RETRAIN, then LANE_TEST keeping the window.
+* While its own LINK_RESET request is unanswered, the partition discards
+  every partner message other than LINK_RESET.
 
 Retrain
 ~~~~~~~
@@ -426,8 +437,15 @@ retrain bit (``LINK_CTRL[0]``), when consecutive CRC-failed flits in ACTIVE
 reach the threshold (``LINK_CTRL[15:8]``, default 8, 0 disables it), on a
 deskew failure and on a frame lock timeout. It then sends RETRAIN, and the
 partner retrains too. ``RETRAINS`` counts the retrains of its own and the
-RETRAIN messages received. After the retrain the TX replays from the oldest
+RETRAIN messages taken. After the retrain the TX replays from the oldest
 unacknowledged flit.
+
+The software bit is taken only while ``pm_awake`` is high and no answer to
+the partition's own LINK_RESET is awaited. Otherwise it stays set and is
+taken later. While ``pm_awake`` is low, CRC failures are not counted (see
+Retry and replay), so the threshold cannot start a retrain either. A deskew
+failure or a lock timeout still retrains during a wake, because nothing else
+would recover a wake whose deskew fails.
 
 Retry and replay
 ----------------
@@ -451,11 +469,12 @@ pass by d = (E - s) mod 256:
      - drop, NAK
    * - DATA, CRCs good, d = 0, a beat found no room in the FIFO
      - drop, NAK
-   * - any flit with a CRC failure, NOPs included, outside the sleep window
+   * - any flit with a CRC failure, NOPs included, while ``pm_awake`` is
+       high
      - drop, NAK, count in ``CRC_ERRORS``
-   * - any flit with a CRC failure in the sleep window, which runs while
-       ``pm_sleep`` is high and, once ``pm_sleep`` was seen in ACTIVE,
-       until the link leaves ACTIVE
+   * - any flit with a CRC failure while ``pm_awake`` is low, which is
+       from the power manager's own SLEEP_REQ or SLEEP_ACK until it is awake
+       again (after a refusal, or at link up after the wake)
      - drop, neither counted nor naked, because the partner may already
        have parked its lanes
    * - NOP, CRCs good
@@ -464,6 +483,11 @@ pass by d = (E - s) mod 256:
 A NAK is sent once, as the NAK flag in the next slot's header with byte 1
 naming the last good flit. No second NAK is sent until a good in-order flit
 has arrived.
+
+A data flit can fail its CRC while ``pm_awake`` is low only before the sleep
+is agreed, when the partner has not yet seen the SLEEP_REQ. The partner then
+refuses the request, because the flit is unacknowledged, and its replay timer
+resends the flit.
 
 The duplicate rule matters after a retrain that lost acks. Without it, the
 receiver would nak every replayed flit that it already holds, the sender would
@@ -528,7 +552,8 @@ decision for the offer point X is made in X-1, so the earliest replay slot has
 X = K+2 and the latest X = K+9, and N0 = X+3. The wait from the CRC0 check to
 N0 is therefore 5 to 12 cycles. On one trained link the phase between the
 partner's slots and ours is fixed, so a link sees a single value, which can
-change across a retrain.
+change across a retrain. The pipeline model found at most 11 (see Protocol
+model check).
 
 The CRC0 check comes exactly 4 cycles after the flit's beat 3 reaches the
 pins: with beat 3 on ``phy<m>_rx_lane`` in cycle A (the cycle in which its
@@ -624,14 +649,24 @@ are:
      - SLEEP_NAK
      - awake, the queue drains if it holds flits
    * - requesting
+     - LINK_RESET request from the partner
+     - awake, because the reset partner will not answer the request
+   * - requesting
      - WAKE_REQ
      - waking, answer WAKE_ACK
    * - requesting
      - partition-bound message or software wake
-     - remembered, wakes the module once it is asleep
+     - remembered, wakes the module once it is asleep as below
    * - asleep
-     - any wake cause
+     - partition-bound message, now or remembered
+     - waking at once, no WAKE_REQ
+   * - asleep
+     - any other wake cause, partition parked
      - waking
+   * - asleep
+     - any other wake cause, partition not yet parked
+     - remembered, ``pm_sleep`` stays high, waking once ``link_parked``
+       is seen
    * - asleep or waking
      - SLEEP_REQ
      - send SLEEP_NAK in the next cycle without another message
@@ -652,9 +687,12 @@ while a partition-bound message waits.
 Both ends are idle when they agree, so after the agreement the lanes carry
 only NOPs in both directions, and the partition makes no data offer while
 ``pm_sleep`` is high. One end can park up to one sideband latency before the
-other, and the later end then receives lanes at 0. In the sleep window (see
-Retry and replay) the RX neither counts nor naks CRC failures, so the parked
-lanes cause no error and no retrain.
+other, and the later end then receives lanes at 0. The power manager holds
+``pm_awake`` low from its own SLEEP_REQ or SLEEP_ACK until it is awake again,
+and meanwhile the RX neither counts nor naks CRC failures and a software
+retrain waits, so the parked lanes cause no error and no retrain.
+``pm_awake`` is a register loaded with "next state is awake", and the
+partition registers it once more.
 
 Wake
 ~~~~
@@ -678,14 +716,19 @@ its stored maps, without a new lane test, and after FRAME_LOCK replays from the
 oldest unacknowledged flit. The window therefore survives sleep. The module is
 awake again once ``link_up`` is high.
 
-The wake sequence does not wait for the partition to have parked. A wake
-cause right after the agreement can pulse ``pm_wake`` into a partition that is
-still ACTIVE while the other end has already parked. The partition therefore
-takes ``pm_wake`` in ACTIVE as well, once it has seen ``pm_sleep`` there, and
-goes to DESKEW with its stored maps as from PARK. The partner leaves PARK for
-DESKEW on its own ``pm_wake``, so both ends meet in DESKEW. ``pm_wake`` is
-ignored in every other case. The CRC failures that the parked partner causes
-in between fall in the sleep window and are neither counted nor naked.
+A wake cause can arrive after the sleep was agreed but before the module's
+own partition has parked, for example while its fabric holds
+``fab<m>_rx_ready`` low with a flit in the staging FIFO. Waking at once would
+send the parked partner into DESKEW against lanes that are still active. The
+power manager therefore holds such a wake until it sees ``link_parked``, and
+keeps ``pm_sleep`` high meanwhile, so that the partition can still park. The
+partition takes ``pm_wake`` in PARK only.
+
+A partition-bound message is the exception. It wakes the module at once,
+because its sender is awake or already waking, and the wake sends no
+WAKE_REQ (only WAKE_ACK if a WAKE_REQ came too). The message itself (a
+LINK_RESET request or RETRAIN) takes the partition to LANE_TEST, so a
+``pm_wake`` that reaches it outside PARK is ignored.
 
 An AHB access to a sleeping module's registers opens its gate for 5 cycles
 and changes neither the power state nor the link.
@@ -763,11 +806,18 @@ reset.
 
 A partition's reset needs clock edges. The top therefore forces the module's
 root gate open before a chip or soft reset reaches the partition, and holds
-the partition's ``core_rst_n`` low for at least 8 edges that pass the root
+the partition's ``core_rst_n`` low for at least 64 edges that pass the root
 gate. The power manager of that module is reset to awake with its gate open.
-Without this, a module asleep with its gate closed would keep its old sequence
-numbers through a soft reset, while the partner restarts at 0 after the
-link-reset, and no flit would ever be accepted again.
+Without the open gate, a module asleep would keep its old sequence numbers
+through a soft reset, while the partner restarts at 0 after the link-reset,
+and no flit would ever be accepted again.
+
+The hold of 64 edges is longer than a sideband round trip (twice 16 cycles
+plus the queues and registers of both tops). The answer to an earlier
+LINK_RESET of the same end therefore arrives while the partition is in reset
+and is lost there, and it is never taken as the answer to the request that
+follows the new reset. The plan had 8 edges, and the message model found the
+failure (Protocol model check, finding 3).
 
 Chip reset
 ~~~~~~~~~~
@@ -781,7 +831,9 @@ every edge.
 pipeline and the partition hold counter need about 9 edges to settle from an
 unknown power-up state, and the four-state netlist simulation (``make
 reset-sim``) found ``fab<m>_tx_ready`` still unknown 62 cycles after a pulse
-of 8 cycles, and every control output known after a pulse of 16.
+of 8 cycles, and every control output known after a pulse of 16. That
+simulation ran on the design with a partition reset hold of 8 edges and has
+not been repeated with the hold of 64.
 
 .. list-table::
    :header-rows: 1
@@ -795,12 +847,13 @@ of 8 cycles, and every control output known after a pulse of 16.
      - after edge E
    * - module resets low
      - after edge E+1
-   * - partition ``core_rst_n`` high, after the 8 gated edges E+1 to E+8
-     - after edge E+8
-   * - partition's own registered reset low
-     - after edge E+9
-   * - partition sends LINK_RESET and starts training
-     - after edge E+9
+   * - partition ``core_rst_n`` high, after the 64 gated edges E+1 to
+       E+64
+     - after edge E+64
+   * - partition's own registered reset high
+     - after edge E+65
+   * - LINK_RESET request on ``sb_tx_valid``, partition in LANE_TEST
+     - after edge E+66
 
 A chip reset loses every flit inside the adapter:
 
@@ -842,17 +895,18 @@ flit boundary on both fabric ports:
    is in progress and T0 is empty, the top applies the module reset. It
    empties the holding queue, resets the sideband engine and the power
    manager (awake, gate open) and pulls the partition's ``core_rst_n`` low.
-#. The partition reset stays low while the bit is set and for at least 8
+#. The partition reset stays low while the bit is set and for at least 64
    gated edges. Clearing the bit at write edge W releases the partition's
-   ``core_rst_n`` after edge W+3 when the 8 edges have passed (slice copy,
-   module reset and reset register). ``fab<m>_rx`` stays blocked until the
-   partition has left reset. The partition then sends LINK_RESET and
-   trains.
+   ``core_rst_n`` after edge W+3 when the 64 edges have passed (slice copy,
+   module reset and reset register), and otherwise once they have.
+   ``fab<m>_rx`` stays blocked until the partition has left reset. The
+   partition then sends its LINK_RESET request and trains.
 
 If the fabric holds ``fab<m>_rx_ready`` low in the middle of a flit, the soft
 reset waits for it. Sideband messages for the partition that arrive while it
 is held in reset are lost, which is harmless because it starts with its own
-LINK_RESET. A soft reset of module m loses:
+LINK_RESET, and the hold of 64 edges makes sure that a reply to an earlier
+request is among them. A soft reset of module m loses:
 
 * flits in module m's holding queue and the flit that finished on
   ``fab<m>_tx`` after the bit was set,
@@ -870,9 +924,27 @@ OKAY, so the first access after the clearing write never gets an ERROR.
 Link-reset
 ~~~~~~~~~~
 
-After any reset, chip or module, training starts with a LINK_RESET message
-to the partner, with payload 0 because the reset end has no count left. The
-partner answers none. In every state but RESET it:
+After any reset, chip or module, training starts with a LINK_RESET request
+to the partner (payload bit 8 clear, bits [7:0] 0, because the reset end has
+no count left). The partner answers every request with a LINK_RESET reply
+(payload bit 8 set) at its next free message slot. The answer is needed
+because a message that the partner sent before it saw the reset (a
+SLEEP_NAK, a TEST_DONE of the previous training, the reply to an earlier
+request) can arrive after the reset and would otherwise be taken as current.
+
+The end that was reset:
+
+* discards every partner message other than LINK_RESET until the answer
+  arrives, which is a reply or a crossing request,
+* stays in LANE_TEST while it waits,
+* sends the request again 64 cycles after the last one when no answer has
+  come, and restarts its lane test with it. A request that reached the
+  partner while the partner was itself held in reset was lost, and the
+  restart keeps the two lane tests together,
+* takes a software retrain only after the answer,
+* ignores a reply that arrives while it awaits none.
+
+The end that receives a request, in any state:
 
 * resets its RX sequence state at once and drops a partly received flit,
 * keeps the flits already committed to its staging FIFO and delivers them,
@@ -884,7 +956,11 @@ partner answers none. In every state but RESET it:
 * loads ``LOST_FLITS`` as described below,
 * restarts both sequence numbers at 0 and sends ACK valid 0 until it has
   accepted a flit,
-* goes to LANE_TEST.
+* sends the reply,
+* goes to LANE_TEST,
+* in the top, returns its power manager from requesting to awake, because the
+  reset partner will not answer a pending SLEEP_REQ, or is woken at once if
+  it sleeps, without a WAKE_REQ.
 
 ``LOST_FLITS`` is loaded in the cycle the window is dropped, with the number
 of flits in the TX window at that moment plus 1 if a data flit was partly
@@ -897,11 +973,12 @@ cannot confirm, not the flits certainly lost. It never includes flits in the
 holding queue, and a link-reset that finds the window empty and no flit
 arriving loads 0. The load wins over a clearing write in the same cycle.
 
-Flits in the partner's holding queue are kept and sent after training. A
-LINK_RESET reaching a sleeping partner wakes it first, because it is a
-partition-bound message. When both ends are reset together, each restarts
-LANE_TEST on the other's LINK_RESET and they train once. Retrain and wake send
-no LINK_RESET and keep the window.
+Flits in the partner's holding queue are kept and sent after training. When
+both ends are reset close together, each takes the other's request as its
+answer, replies and restarts LANE_TEST, and the extra replies are ignored. If
+one request arrived while the other end was still held in reset, it was lost,
+and its sender resends it after 64 cycles. Retrain and wake send no LINK_RESET
+and keep the window.
 
 Clocks, modes and test
 ----------------------
@@ -1099,7 +1176,8 @@ clock before the tree):
      -
      - 480 ps (PHY 400, spine 80) / 0
    * - ``flit_in_data``, ``flit_in_valid``, ``sb_rx_*``, ``reg_req``,
-       ``reg_write``, ``reg_addr``, ``reg_wdata``, ``pm_*``, ``core_rst_n``
+       ``reg_write``, ``reg_addr``, ``reg_wdata``, ``pm_sleep``,
+       ``pm_wake``, ``pm_awake``, ``core_rst_n``
      - 500 ps / 0
      -
    * - ``flit_in_offer``, ``sb_tx_*``, ``reg_rdata``, ``reg_ack``,
@@ -1118,8 +1196,9 @@ its clock to a lane pin or from a lane pin to its register, 470 ps on the
 registered boundary signals, and 370 ps on the RX flit stream, which is the
 tightest. ``flit_out_ready`` drives the enable of the FIFO output register
 within those 370 ps. ``flit_in_data`` also goes straight to the data inputs of
-the retry SRAMs at the north edge, which leaves about 420 ps for some 60 um of
-wire after the SRAM's setup of about 50 ps.
+the retry SRAMs at the north edge, because the SRAM takes each beat on the
+edge that loads T2 (Retry buffer). That leaves about 420 ps of the 500 ps input
+budget for some 60 um of wire after the SRAM's setup of about 50 ps.
 
 Both sides register every boundary signal except the lanes and the RX flit
 stream, which the partition registers at its own edge. The flit buses abut the
@@ -1161,29 +1240,279 @@ for at most 25% of cells.
 Protocol model check
 --------------------
 
-The retry, ack and replay rules are model-checked in Murphi before the
-protocol RTL is trusted, with two models at the smallest size at which
-requests collide. ``make model`` runs them outside CI.
+The retry, ack and replay rules and the link-reset, retrain and sleep
+exchanges were checked in Murphi before their RTL, with two models at the
+smallest size at which requests collide. ``make model`` runs them outside CI
+with rumur, compiled with ``-O2 -mcx16``, 4 threads and a limit of 300 s per
+run. A run passes only on "No error found", so a time-out, a crash or a
+missing tool fails. The runs and traces are in the run record "Protocol model
+check" in runs/.
 
-* ``model/link_messages.m``: two link ends over a link that can lose a flit
-  or corrupt it into a CRC failure, with sequence numbers, cumulative acks,
-  NAKs, the duplicate rule, the replay timer, the sleep and wake handshakes
-  with unacknowledged flits, retrain, and a reset of one end with the
-  link-reset message. A message that a state does not expect is an error. It
-  checks that a flit leaves the retry window only after it was delivered,
-  that the receiving fabric sees every flit once and in order apart from the
-  flits this specification lists as lost at a reset, and that the link can
-  always make progress.
-* ``model/tx_pipeline.m``: the partition's slot decision, the single-port
-  retry SRAM and the replay pipeline, cycle by cycle, with only the stalls and
-  bypasses stated here. It checks that the SRAM is never read and written in
-  the same cycle, that no accepted flit is lost or overwritten before it is
-  acked, that a replayed flit carries the stored data, that the first replayed
-  beat leaves 5 cycles after N0, and that the wait from a CRC0 check to N0 is
-  at most 12 cycles.
+Models
+~~~~~~
 
-The results, state counts and what each model leaves out are kept in the
-model check's run record in runs/. No model run is recorded yet.
+``model/link_messages.m`` has two link ends, a lane channel in each direction
+that can lose a flit or deliver it with a bad CRC, and an in-order sideband
+in each direction. Each end has the retry window with cumulative acks, one
+NAK until a good in-order flit, replay from the oldest unacknowledged flit
+and a replay timer that can fire at any time, the receiver's sequence check
+with the duplicate rule, a one-flit staging FIFO that the fabric drains at any
+time, training with its messages, retrain keeping the window, the power
+manager's sleep and wake handshakes, and a module reset with the link-reset
+exchange. A message that the receiving state does not expect stops the run.
+It checks:
+
+* order and data: every flit carries an identity that the design never sees,
+  and the receiver must accept the identities in order, each once. Only a
+  link-reset may skip identities, namely the reset end's window and staging
+  FIFO and what the partner had sent but the reset end had not accepted,
+* ownership: a flit leaves the retry window only after the partner has
+  accepted it into its staging FIFO,
+* progress: from every state reached after the last fault, a state with both
+  ends active and awake and every window, FIFO and channel empty can be
+  reached (rumur's liveness property), and no state is without an enabled
+  rule.
+
+The window is 2 flits and the sequence modulus 4, so a flit 1 or 2 behind
+the expected number is a duplicate and 1 ahead a gap. This is the smallest
+size at which a replay, a duplicate and a gap can meet, and it is tight, with
+the modulus exactly twice the window. The design's window of 32 and duplicate
+band of 32 in 8-bit numbers leave a margin of eight times the window.
+
+``model/tx_pipeline.m`` steps the partition's TX one cycle per rule, with NAK
+arrival (a CRC0 check in that cycle), ack arrival and ``flit_in_valid`` in
+X+4 chosen freely. It holds the slot decision, two slots in flight, the
+window, the single-port retry SRAM with 2 entries of 8 beats, and the replay
+pipeline with N0 in X+3, N1 in X+4+b, N2 in X+5+b and the lanes in X+8+b. It
+checks that the SRAM is never read and written in one cycle, that a write goes
+only to its own flit's entry, that every flit not yet acknowledged stays intact
+in the SRAM, that every replayed beat is the stored beat of the intended flit,
+that the first replayed beat leaves 5 cycles after N0, and that the wait from
+the CRC0 check to N0 stays within its bound.
+
+What the models leave out:
+
+* No run combines lane faults, resets, sleep and retrain, and each run allows
+  at most one reset or one retrain. Crossing resets and a second reset of the
+  same end (findings 3 and 4) are therefore in no passing run, although the
+  resend of finding 4 is in the model's rules.
+* One flit in flight per lane direction, a one-flit staging FIFO, and
+  sideband queues of 4 messages (3 in the retrain run). A message that needs
+  an answer waits for room, which stands in for the sideband's bounded
+  latency.
+* No timing. The replay timer, the idle threshold, the CRC error threshold
+  and the sideband latency fire at any time, and the reset hold is modelled
+  as "no answer to an earlier link-reset is outstanding". The deskew and
+  frame lock timeouts are not modelled either.
+* Lane test results, repair maps, deskew failure and the unrepairable retry,
+  the holding queue and the fabric side of the top, header and CRC insertion
+  at T3 and T4, and the ack timing of the pipeline.
+* The pipeline model has 2 SRAM entries and no RX side or link delay.
+
+Runs
+~~~~
+
+The whole message model did not finish within the limit (a first attempt was
+stopped after 30 minutes at 395 million states), so it runs as four runs of
+the same file that differ in constants only. Two bad inputs must be
+rejected: the pipeline with the planned write from the T2 register, and the
+message model with a reset hold shorter than a sideband round trip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Lane faults
+     - Sleep
+     - Resets
+     - Retrains
+     - Liveness
+     - States
+     - Time
+     - Result
+   * - ``link_messages``
+     - yes
+     - yes
+     - 0
+     - 0
+     - yes
+     - 1,028,716
+     - 33 s
+     - pass
+   * - ``link_messages_reset``
+     - yes
+     - no
+     - 1
+     - 0
+     - yes
+     - 2,459,334
+     - 89 s
+     - pass
+   * - ``link_messages_sleep_reset``
+     - no
+     - yes
+     - 1
+     - 0
+     - yes
+     - 1,467,210
+     - 57 s
+     - pass
+   * - ``link_messages_retrain``
+     - no
+     - no
+     - 0
+     - 1
+     - no
+     - 14,186,294
+     - 87 s
+     - pass
+   * - ``tx_pipeline``
+     -
+     -
+     -
+     -
+     -
+     - 5,902
+     - 0 s
+     - pass
+   * - ``tx_pipeline_t2_write``
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - rejected as required
+   * - ``link_messages_short_reset``
+     -
+     - no
+     - 1
+     - 0
+     -
+     -
+     -
+     - rejected as required
+
+The whole target took 4 min 57 s, compiling included. A retrain in the
+message model stands for both a software request and the CRC error
+threshold. The retrain run checks safety and stuck states only, because the
+liveness proof over its 14 million states did not finish within the limit.
+
+Findings
+~~~~~~~~
+
+The models found counterexamples in the rules as first planned (findings 1,
+3, 4, 5, 7 and 8). The other findings are rules that were settled while the
+models were written and that the runs then held. All of them are rules of
+this specification and are built in the RTL:
+
+#. The retry SRAM takes beat b in cycle X+4+b, while the beat is on
+   ``flit_in``, and captures it on the edge that loads T2 (Retry buffer). The
+   planned write from the T2 register met the replay read of the next slot.
+#. With the NAK registered once after its CRC0 check, the model's largest
+   wait from the check to N0 is 11 cycles, and the run fails with a bound of
+   10. The count from the RTL's stages in Replay timing gives 12 for a check
+   in the cycle of a slot decision, so the model and that count differ by one
+   cycle. The stated bound stays 12.
+#. LINK_RESET is answered with a reply, and the reset end discards other
+   partner messages until the answer. The partition reset is held at least
+   64 gated edges, longer than a sideband round trip. Without the answer, a
+   SLEEP_NAK sent before the reset reached a power manager that the reset
+   had returned to awake, and the run with a short hold fails.
+#. An unanswered LINK_RESET request is sent again after 64 cycles, and its
+   sender restarts its lane test with it. With crossing resets a request can
+   reach the partner while it is in reset, and without the resend or without
+   the restart the two ends deadlocked.
+#. From its own SLEEP_REQ or SLEEP_ACK until it is awake again, a module
+   counts no CRC error, sends no NAK and takes no software retrain
+   (``pm_awake`` low). The end that answers SLEEP_ACK parks at once, and the
+   requester saw the zero lanes as CRC errors, retrained, and sent a RETRAIN
+   that reached a partner already in DESKEW after a wake.
+#. A wake that comes after the sleep was agreed and before the own partition
+   has parked is held until ``link_parked``, with ``pm_sleep`` kept high.
+   This replaces the planned wake from ACTIVE to DESKEW (design review C2). A
+   first version of the rule also stopped the partition from parking while a
+   wake was held, and the checker found that stuck state.
+#. A wake caused by a partition-bound message sends no WAKE_REQ. A
+   LINK_RESET woke a sleeping module, which then sent WAKE_REQ to a partner
+   whose power manager the reset had returned to awake.
+#. A SLEEP_REQ that arrives while the power manager is waking is refused with
+   SLEEP_NAK.
+#. A RETRAIN received in LANE_TEST or TEST_WAIT is ignored. With this rule
+   RETRAIN never reached a module in DESKEW or frame lock.
+#. Several counterexamples were faults of the model and were corrected
+   there.
+
+Besides these, a LINK_RESET request cancels the receiver's pending sleep
+request, and the power manager needs no rules for stale answers once the
+link-reset answer is in place. Every other unexpected message stays an
+error. In the model, a data flit that arrives before an end has finished
+frame lock is dropped and replayed. The RTL accepts flits from LOCK_WAIT on,
+once its own LOCKED has gone. The run record holds both choices safe, but
+no run checks the one that is built.
+
+No counterexample was found against the duplicate rule, the cumulative ack,
+the NAK-once rule, the replay timer or the window. A module parks only when
+idle, so in the checked rules the window that survives a sleep is always
+empty. Unacknowledged flits survive a retrain, which the retrain run covers.
+
+Each finding is a testbench case. Only the first is in ``tb/d2d_tb.sv`` so
+far:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 58 20
+
+   * - Finding
+     - Run
+     - Case
+     - Status
+   * - 1
+     - ``nak_phase``
+     - A NAK whose CRC0 check falls in every cycle of the slot, each time
+       after a data slot, with the replayed flit compared byte for byte.
+     - in the bench (NAK delay 0 to 7 cycles in full traffic, every
+       delivered flit checked)
+   * - 2
+     - ``nak_phase``
+     - Print the largest wait from the CRC0 check to N0.
+     - not yet in the bench (the run prints the spread from beat 3 to the
+       replay)
+   * - 3
+     - ``soft_reset``
+     - Soft reset of module 0 set and cleared twice within 40 cycles, and a
+       soft reset while a sleep request of the same module is pending.
+     - not yet in the bench
+   * - 4
+     - ``soft_reset``
+     - Soft reset of ``u_module0`` and of its partner ``u_module1`` a few
+       cycles apart, in both orders.
+     - not yet in the bench
+   * - 5
+     - ``sleep_wake``
+     - CRC error threshold 1, sleep entry, then ``CRC_ERRORS``,
+       ``NAKS_SENT`` and ``RETRAINS`` unchanged.
+     - not yet in the bench
+   * - 6
+     - ``sleep_wake``
+     - The partner woken by a fabric flit while module 0's fabric holds
+       ``fab0_rx_ready`` low with a flit in the staging FIFO.
+     - not yet in the bench
+   * - 7
+     - ``soft_reset``
+     - Soft reset of the partner while module 0 sleeps, and no WAKE_REQ on
+       the sideband.
+     - not yet in the bench (``sleep_wake`` resets a sleeping module but does
+       not check for WAKE_REQ)
+   * - 8
+     - ``sleep_wake``
+     - ``IDLE_THRESHOLD`` 1 on the partner, wake from the fabric side.
+     - not yet in the bench
+   * - 9
+     - ``link_reset``
+     - Software retrain on both modules of a pair in the same cycle.
+     - not yet in the bench
 
 Verification plan
 -----------------
@@ -1260,8 +1589,9 @@ under 40 s together.
        middle of a flit, and duplicates after a retrain that lost acks
        (dropped without a NAK, full throughput kept).
 
-Each counterexample of the protocol models becomes a case in one of these
-runs. Once the testbench passes, mutants run in CI, and a surviving mutant gets
+The cases from the protocol models belong to these runs, and the table in
+Protocol model check gives each with its run and whether the bench has it
+yet. Once the testbench passes, mutants run in CI, and a surviving mutant gets
 a better test. Besides the testbench, the project's own scripts run a scan
 shift simulation through every chain, a short four-state simulation in which no
 control output is unknown after reset, flat timing across both levels, and the
@@ -1273,7 +1603,23 @@ Open points
 These points are known and not yet closed:
 
 * The 34 cycles before the lane test's count window leave little margin for
-  a partner that enters LANE_TEST a full 16-cycle sideband latency later.
+  a partner that enters LANE_TEST a full 16-cycle sideband latency later,
+  which also applies to the lane test restarted with a resent LINK_RESET.
+* Eight of the nine cases from the protocol models are not yet in the
+  testbench, no model run combines lane faults, resets, sleep and retrain,
+  and no passing model run has two resets, so the crossing resets of finding
+  4 rest on the model's rules and the coming ``soft_reset`` cases.
+* The pipeline model bounds the wait from the CRC0 check to N0 at 11 cycles,
+  one less than the count from the RTL's stages. The bound of 12 stands
+  until the difference is explained.
+* A wake held until the own partition parks is not timed in the models. If
+  the partner has already woken (its own wake cause, with its partition
+  parked) and this end's fabric holds ``fab<m>_rx_ready`` low for longer
+  than the partner's deskew timeout of 256 cycles, the partner's deskew
+  fails and both ends retrain. This follows from the rules and has not been
+  simulated.
+* The four-state reset simulation has not been repeated since the partition
+  reset hold was raised from 8 to 64 edges.
 * The partition is 33,160 cells at ``DESKEW_DEPTH`` 2 and above 24,000 at
   every allowed depth (runs record "Synthesis and DESKEW_DEPTH"). The depth
   and the outline are set from that synthesis, and the cell target stays
