@@ -253,6 +253,7 @@ module d2d_adapter (
 
     // MODULE 0
     spine_slice u_slice0 (
+        .pin_reset_n        (core_rst_n),
         .clk_core           (clk_core),
         .test_enable        (test_enable),
         .chip_reset         (chip_reset),
@@ -345,6 +346,7 @@ module d2d_adapter (
 
     // MODULE 1
     spine_slice u_slice1 (
+        .pin_reset_n        (core_rst_n),
         .clk_core           (clk_core),
         .test_enable        (test_enable),
         .chip_reset         (chip_reset),
@@ -437,6 +439,7 @@ module d2d_adapter (
 
     // MODULE 2
     spine_slice u_slice2 (
+        .pin_reset_n        (core_rst_n),
         .clk_core           (clk_core),
         .test_enable        (test_enable),
         .chip_reset         (chip_reset),
@@ -529,6 +532,7 @@ module d2d_adapter (
 
     // MODULE 3
     spine_slice u_slice3 (
+        .pin_reset_n        (core_rst_n),
         .clk_core           (clk_core),
         .test_enable        (test_enable),
         .chip_reset         (chip_reset),

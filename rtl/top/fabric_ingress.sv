@@ -1,6 +1,7 @@
 // Fabric TX ingress registers T0 and T1 with the ingress beat counter.
 module fabric_ingress (
     input  logic         clk,
+    input  logic         pin_reset_n,      // core_rst_n pin, for the checks only
     input  logic         chip_reset,
     input  logic         chip_reset_settled,
     input  logic [255:0] fab_tx_data,
@@ -69,6 +70,6 @@ module fabric_ingress (
     end
 
     // A flit starts only at a flit boundary of the port.
-    assert property (@(posedge clk) disable iff (chip_reset) !(accept && ingress_busy));
+    assert property (@(posedge clk) disable iff (pin_reset_n !== 1'b1 || chip_reset !== 1'b0) !(accept && ingress_busy));
 
 endmodule

@@ -1,6 +1,7 @@
 // Wake holding queue of 32 flits in one single-port SRAM, with the bypass and drain rules.
 module hold_queue (
     input  logic         clk,
+    input  logic         pin_reset_n,      // core_rst_n pin, for the checks only
     input  logic         module_reset,
     input  logic         soft_reset,       // slice copy of the SOFT_RESET bit: no new fabric flit
     input  logic         flit_in_offer,
@@ -139,10 +140,10 @@ module hold_queue (
         end
     end
 
-    // The module reset is known only from the second clock edge after power-up, so an unknown reset disables the checks.
-    assert property (@(posedge clk) disable iff (module_reset !== 1'b0) !(write_beat && read_issue));
-    assert property (@(posedge clk) disable iff (module_reset !== 1'b0) !(drain_start && drain_active));
-    assert property (@(posedge clk) disable iff (module_reset !== 1'b0) !(accept && !ready_bypass && queue_count[5]));
-    assert property (@(posedge clk) disable iff (module_reset !== 1'b0) !(accept && !ready_bypass && queue_accepted));
+    // The checks wait for the reset pin, because the registered resets start from any value at power-up.
+    assert property (@(posedge clk) disable iff (pin_reset_n !== 1'b1 || module_reset !== 1'b0) !(write_beat && read_issue));
+    assert property (@(posedge clk) disable iff (pin_reset_n !== 1'b1 || module_reset !== 1'b0) !(drain_start && drain_active));
+    assert property (@(posedge clk) disable iff (pin_reset_n !== 1'b1 || module_reset !== 1'b0) !(accept && !ready_bypass && queue_count[5]));
+    assert property (@(posedge clk) disable iff (pin_reset_n !== 1'b1 || module_reset !== 1'b0) !(accept && !ready_bypass && queue_accepted));
 
 endmodule

@@ -3,6 +3,7 @@ module message_fifo #(
     parameter int WIDTH = 64
 ) (
     input  logic             clk,
+    input  logic             pin_reset_n,  // core_rst_n pin, for the checks only
     input  logic             reset,
     input  logic             push,
     input  logic [WIDTH-1:0] push_data,
@@ -40,7 +41,7 @@ module message_fifo #(
     assign full = count[2];
 
     // The module reset is known only from the second clock edge after power-up, so an unknown reset disables the checks.
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && full && !pop));
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pop && empty));
+    assert property (@(posedge clk) disable iff (pin_reset_n !== 1'b1 || reset !== 1'b0) !(push && full && !pop));
+    assert property (@(posedge clk) disable iff (pin_reset_n !== 1'b1 || reset !== 1'b0) !(pop && empty));
 
 endmodule

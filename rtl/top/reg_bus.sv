@@ -1,6 +1,7 @@
 // Register bus to one partition with one access outstanding.
 module reg_bus (
     input  logic        clk,
+    input  logic        pin_reset_n,      // core_rst_n pin, for the checks only
     input  logic        chip_reset,
     input  logic        start,
     input  logic        write,
@@ -55,6 +56,6 @@ module reg_bus (
         rdata <= reg_rdata;
     end
 
-    assert property (@(posedge clk) disable iff (chip_reset) !(done && !clock_request));
+    assert property (@(posedge clk) disable iff (pin_reset_n !== 1'b1 || chip_reset !== 1'b0) !(done && !clock_request));
 
 endmodule

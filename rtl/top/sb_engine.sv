@@ -1,6 +1,7 @@
 // Sideband engine of one module: routes partner messages and merges outgoing ones onto the PHY sideband.
 module sb_engine (
     input  logic        clk,
+    input  logic        pin_reset_n,       // core_rst_n pin, for the checks only
     input  logic        module_reset,
     input  logic [63:0] phy_sb_rx_data,
     input  logic        phy_sb_rx_valid,
@@ -92,6 +93,7 @@ module sb_engine (
     message_fifo #(
         .WIDTH (60)
     ) u_inbound (
+        .pin_reset_n (pin_reset_n),
         .clk       (clk),
         .reset     (module_reset),
         .push      (inbound_push),
@@ -133,6 +135,7 @@ module sb_engine (
     message_fifo #(
         .WIDTH (64)
     ) u_outbound (
+        .pin_reset_n (pin_reset_n),
         .clk       (clk),
         .reset     (module_reset),
         .push      (partition_valid),
@@ -160,6 +163,6 @@ module sb_engine (
     end
 
     // The module reset is known only from the second clock edge after power-up, so an unknown reset disables the checks.
-    assert property (@(posedge clk) disable iff (module_reset !== 1'b0) !(partition_valid && outbound_full));
+    assert property (@(posedge clk) disable iff (pin_reset_n !== 1'b1 || module_reset !== 1'b0) !(partition_valid && outbound_full));
 
 endmodule

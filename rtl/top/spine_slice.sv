@@ -1,6 +1,7 @@
 // Spine logic of one module: fabric ingress and egress, holding queue, sideband, power manager and register bus.
 module spine_slice (
     input  logic         clk_core,
+    input  logic         pin_reset_n,      // core_rst_n pin, for the checks only
     input  logic         test_enable,
     input  logic         chip_reset,
     input  logic         chip_reset_settled,
@@ -108,6 +109,7 @@ module spine_slice (
 
     // TX PATH
     fabric_ingress u_ingress (
+        .pin_reset_n        (pin_reset_n),
         .clk                (clk_core),
         .chip_reset         (chip_reset),
         .chip_reset_settled (chip_reset_settled),
@@ -128,6 +130,7 @@ module spine_slice (
     );
 
     hold_queue u_hold_queue (
+        .pin_reset_n        (pin_reset_n),
         .clk              (clk_core),
         .module_reset     (module_reset),
         .soft_reset       (soft_reset_local),
@@ -168,6 +171,7 @@ module spine_slice (
 
     // SIDEBAND
     sb_engine u_sb_engine (
+        .pin_reset_n        (pin_reset_n),
         .clk                (clk_core),
         .module_reset       (module_reset),
         .phy_sb_rx_data     (phy_sb_rx_data),
@@ -230,6 +234,7 @@ module spine_slice (
 
     // REGISTER BUS
     reg_bus u_reg_bus (
+        .pin_reset_n        (pin_reset_n),
         .clk           (clk_core),
         .chip_reset    (chip_reset),
         .start         (access_start),
