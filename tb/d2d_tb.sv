@@ -157,6 +157,8 @@ module d2d_tb;
   logic [67:0]  channel_stuck [4];
   logic [271:0] channel_flip [4];
   logic [271:0] channel_noise [4];
+  logic [67:0]  channel_run_arm [4];
+  logic [67:0]  channel_failed [4];   // lanes the last lane test should also fail
   int           noise_period [4];
   logic         sb_inject_valid [4];
   logic [63:0]  sb_inject_data [4];
@@ -173,7 +175,8 @@ module d2d_tb;
       .skew   (channel_skew[s]),
       .dead   (channel_dead[s]),
       .stuck  (channel_stuck[s]),
-      .flip   (channel_flip[s] | channel_noise[s])
+      .flip   (channel_flip[s] | channel_noise[s]),
+      .run_arm(channel_run_arm[s])
     );
 
     d2d_sideband_link sideband (
@@ -238,6 +241,8 @@ module d2d_tb;
       channel_dead[s] = '0;
       channel_stuck[s] = '0;
       channel_flip[s] = '0;
+      channel_run_arm[s] = '0;
+      channel_failed[s] = '0;
       noise_period[s] = 0;
       sb_inject_valid[s] = 1'b0;
       sb_inject_data[s] = '0;
@@ -365,6 +370,8 @@ module d2d_tb;
   logic [7:0] last_first_seq [4];    // sequence of module m's last first send
   int     first_sends [4];           // first sends of module m since its epoch
   int     predicted_lost [4];        // window of module m when LINK_RESET reached it
+  logic [55:0] test_done_payload [4][$];
+  longint      test_done_cycle [4][$];
 
   initial
     for (int m = 0; m < 4; m++)
@@ -378,6 +385,10 @@ module d2d_tb;
       if (phy_sb_tx_valid[m] === 1'b1 && core_rst_n) begin
         sb_seen_cycle[m][phy_sb_tx_data[m][63:56]] = cycle;
         sb_seen_count[m][phy_sb_tx_data[m][63:56]]++;
+        if (phy_sb_tx_data[m][63:56] == SB_TEST_DONE) begin
+          test_done_payload[m].push_back(phy_sb_tx_data[m][55:0]);
+          test_done_cycle[m].push_back(cycle);
+        end
         if (phy_sb_tx_data[m][63:56] == SB_LINK_RESET) begin
           if (first_sends[m^1] == 0)
             predicted_lost[m^1] = 0;
@@ -532,6 +543,25 @@ module d2d_tb;
       end
     end
   end
+
+  // DESKEW MARKERS
+  // Last cycle in which every used lane of phy<m>_tx_lane carried 4'b1111.
+  longint marker_cycle [4];
+
+  initial
+    for (int m = 0; m < 4; m++)
+      marker_cycle[m] = -1;
+
+  always @(posedge clk)
+    for (int m = 0; m < 4; m++) begin
+      bit all_ones;
+      all_ones = core_rst_n;
+      for (int j = 0; j < 64; j++)
+        if (phy_tx_lane[m][4 * physical_lane(j, monitor_map[m]) +: 4] !== 4'b1111)
+          all_ones = 0;
+      if (all_ones)
+        marker_cycle[m] = cycle;
+    end
 
   // Sequence numbers restart at 0 once the pair has exchanged LINK_RESET.
   always @(posedge clk)
@@ -864,6 +894,61 @@ module d2d_tb;
   task automatic set_dead(int s, int lane, bit dead, bit level);
     channel_dead[s][lane] = dead;
     channel_stuck[s][lane] = level;
+  endtask
+
+  // Arms the forced runs of each pair once the pair has begun a lane test
+  // after cycle since. Both ends have entered LANE_TEST within 16 cycles of
+  // the pair's first LINK_RESET or RETRAIN, so 50 cycles after it the next
+  // run of seven ones falls inside both count windows.
+  task automatic arm_runs(logic [67:0] lanes [4], longint since);
+    longint start;
+    longint message [2];
+    logic [7:0] opcode;
+    bit armed [2];
+    for (int pair = 0; pair < 2; pair++)
+      armed[pair] = lanes[2 * pair] == 0 && lanes[2 * pair + 1] == 0;
+    start = cycle;
+    while (!(armed[0] && armed[1]) && cycle - start < 3000) begin
+      for (int pair = 0; pair < 2; pair++) begin
+        message[pair] = -1;
+        for (int m = 2 * pair; m < 2 * pair + 2; m++)
+          for (int k = 0; k < 2; k++) begin
+            opcode = k == 0 ? SB_LINK_RESET : SB_RETRAIN;
+            if (sb_seen_cycle[m][opcode] >= since && (message[pair] < 0 || sb_seen_cycle[m][opcode] < message[pair]))
+              message[pair] = sb_seen_cycle[m][opcode];
+          end
+        if (!armed[pair] && message[pair] >= 0 && cycle >= message[pair] + 50) begin
+          channel_run_arm[2 * pair] = lanes[2 * pair];
+          channel_run_arm[2 * pair + 1] = lanes[2 * pair + 1];
+          armed[pair] = 1;
+        end
+      end
+      @(negedge clk);
+      for (int c = 0; c < 4; c++)
+        channel_run_arm[c] = '0;
+    end
+    if (!(armed[0] && armed[1]))
+      log.fail(cycle, "no lane test began, forced runs not placed");
+  endtask
+
+  // First TEST_DONE payload of module m sent after cycle since.
+  function automatic bit first_test_done(int m, longint since, output logic [55:0] payload);
+    foreach (test_done_cycle[m][i])
+      if (test_done_cycle[m][i] >= since) begin
+        payload = test_done_payload[m][i];
+        return 1;
+      end
+    payload = '0;
+    return 0;
+  endfunction
+
+  task automatic expect_test_done(int m, longint since, logic [20:0] mask, logic [20:0] value, string what);
+    logic [55:0] payload;
+    if (!first_test_done(m, since, payload))
+      log.fail(cycle, $sformatf("%s: module %0d sent no TEST_DONE", what, m));
+    else if ((payload[20:0] & mask) !== (value & mask))
+      log.fail(cycle, $sformatf("%s: module %0d TEST_DONE payload %h, expected %h under mask %h", what, m,
+                                payload[20:0], value, mask));
   endtask
 
   task automatic sideband_inject(int m, logic [63:0] message);
@@ -1335,6 +1420,20 @@ module d2d_tb;
   endtask
 
   // REGISTER ACCESS
+  localparam int FLIT_COUNTS [4] = '{20, 9, 11, 7};
+
+  // Unknown opcodes on all four sideband inputs for a number of cycles.
+  task automatic drop_messages(int cycles);
+    for (int m = 0; m < 4; m++) begin
+      sb_inject_data[m] = {8'h3C + 8'(m), 56'(m)};
+      sb_inject_valid[m] = 1'b1;
+    end
+    wait_cycles(cycles);
+    for (int m = 0; m < 4; m++)
+      sb_inject_valid[m] = 1'b0;
+    wait_cycles(8);
+  endtask
+
   task automatic test_ahb();
     logic [31:0] data;
     int sent;
@@ -1428,17 +1527,22 @@ module d2d_tb;
       expect_field(module_reg(1, LANE_ERRORS + lane), 32'hFFFF, 0, $sformatf("module 1 LANE_ERRORS[%0d]", lane));
     // Counters
     send_flits(0, 20, 2000, "counters");
+    send_flits(1, 9, 2000, "counters");
+    send_flits(2, 11, 2000, "counters");
     send_flits(3, 7, 2000, "counters");
     wait_delivered(4'hF, 2000, "counters");
     wait_cycles(100);
-    expect_field(module_reg(1, FLITS_RECEIVED), 32'hFFFF, 20, "module 1 FLITS_RECEIVED");
-    expect_field(module_reg(2, FLITS_RECEIVED), 32'hFFFF, 7, "module 2 FLITS_RECEIVED");
-    counter(0, FLITS_SENT, sent);
-    check_bound("module 0 FLITS_SENT", sent, 20, 20);
-    reg_write(module_reg(1, FLITS_RECEIVED), 32'hFFFF);
-    expect_field(module_reg(1, FLITS_RECEIVED), 32'hFFFF, 0, "FLITS_RECEIVED after write");
-    reg_write(module_reg(0, FLITS_SENT), 0);
-    expect_field(module_reg(0, FLITS_SENT), 32'hFFFF, 0, "FLITS_SENT after write");
+    for (int m = 0; m < 4; m++) begin
+      expect_field(module_reg(m ^ 1, FLITS_RECEIVED), 32'hFFFF, FLIT_COUNTS[m], $sformatf("module %0d FLITS_RECEIVED", m ^ 1));
+      counter(m, FLITS_SENT, sent);
+      check_bound($sformatf("module %0d FLITS_SENT", m), sent, FLIT_COUNTS[m], FLIT_COUNTS[m]);
+    end
+    // Every counter of every module reads 0 after a clearing write on an idle link
+    for (int m = 0; m < 4; m++)
+      for (int index = CRC_ERRORS; index <= DUPLICATES; index++) begin
+        reg_write(module_reg(m, index), index[0] ? 32'hFFFF : 0);
+        expect_field(module_reg(m, index), 32'hFFFF_FFFF, 0, $sformatf("module %0d counter %0d after write", m, index));
+      end
     // Dropped sideband messages
     sideband_inject(0, {8'h7E, 56'h1});
     wait_cycles(10);
@@ -1448,6 +1552,15 @@ module d2d_tb;
     wait_cycles(20);
     expect_field(REG_SB_DROPPED, 32'hFFFF, 3, "SB_DROPPED after three unknown opcodes");
     reg_write(REG_SB_DROPPED, 32'h1);
+    expect_field(REG_SB_DROPPED, 32'hFFFF, 0, "SB_DROPPED after write");
+    // Four drops a cycle up to 0xFFF8, then on to saturation
+    drop_messages(16'hFFF8 / 4);
+    expect_field(REG_SB_DROPPED, 32'hFFFF_FFFF, 32'hFFF8, "SB_DROPPED after 65528 unknown opcodes");
+    drop_messages(1);
+    expect_field(REG_SB_DROPPED, 32'hFFFF_FFFF, 32'hFFFC, "SB_DROPPED after 65532 unknown opcodes");
+    drop_messages(2);
+    expect_field(REG_SB_DROPPED, 32'hFFFF_FFFF, 32'hFFFF, "SB_DROPPED saturated");
+    reg_write(REG_SB_DROPPED, 0);
     expect_field(REG_SB_DROPPED, 32'hFFFF, 0, "SB_DROPPED after write");
     expect_field(REG_PM_STATUS, 32'h1F1F_1F1F, 32'h0C0C_0C0C, "link up after unknown opcodes");
     // Module held in soft reset
@@ -1496,26 +1609,28 @@ module d2d_tb;
     checks_on = 1;
     expect_link(4'hF, 8000, "lane_errors");
     wait_queues_empty(4000, "lane_errors");
-    reg_write(module_reg(1, LINK_CTRL), 32'hFF00);
-    // Single errors in DATA flits, two in each CRC half
-    counter(1, CRC_ERRORS, crc_before);
-    counter(1, NAKS_SENT, nak_before);
-    counter(0, NAKS_RECEIVED, received_before);
-    counter(0, REPLAYS, replay_before);
-    for (int i = 0; i < 4; i++) begin
-      flip_beat(0, i < 2 ? 1 + 2 * i : 4 + i);
+    // Single errors in DATA flits, two in each CRC half, on both pairs
+    for (int tx = 0; tx < 4; tx += 2) begin
+      reg_write(module_reg(tx + 1, LINK_CTRL), 32'hFF00);
+      counter(tx + 1, CRC_ERRORS, crc_before);
+      counter(tx + 1, NAKS_SENT, nak_before);
+      counter(tx, NAKS_RECEIVED, received_before);
+      counter(tx, REPLAYS, replay_before);
+      for (int i = 0; i < 4; i++) begin
+        flip_beat(tx, i < 2 ? 1 + 2 * i : 4 + i);
+        wait_cycles(300);
+      end
+      flip_bits(tx, 1, 1);
       wait_cycles(300);
+      counter(tx + 1, CRC_ERRORS, crc_after);
+      counter(tx + 1, NAKS_SENT, nak_after);
+      counter(tx, NAKS_RECEIVED, received_after);
+      counter(tx, REPLAYS, replay_after);
+      check_bound($sformatf("module %0d CRC_ERRORS for 5 errors in DATA flits", tx + 1), crc_after - crc_before, 5, 5);
+      check_bound($sformatf("module %0d NAKS_SENT for 5 errors in DATA flits", tx + 1), nak_after - nak_before, 5, 5);
+      check_bound($sformatf("module %0d NAKS_RECEIVED for 5 NAKs", tx), received_after - received_before, 5, 5);
+      check_bound($sformatf("module %0d REPLAYS for 5 NAKs", tx), replay_after - replay_before, 5, 5);
     end
-    flip_bits(0, 1, 1);
-    wait_cycles(300);
-    counter(1, CRC_ERRORS, crc_after);
-    counter(1, NAKS_SENT, nak_after);
-    counter(0, NAKS_RECEIVED, received_after);
-    counter(0, REPLAYS, replay_after);
-    check_bound("module 1 CRC_ERRORS for 5 errors in DATA flits", crc_after - crc_before, 5, 5);
-    check_bound("module 1 NAKS_SENT for 5 errors in DATA flits", nak_after - nak_before, 5, 5);
-    check_bound("module 0 NAKS_RECEIVED for 5 NAKs", received_after - received_before, 5, 5);
-    check_bound("module 0 REPLAYS for 5 NAKs", replay_after - replay_before, 5, 5);
     // A lost NAK is recovered by the replay timer
     reg_write(module_reg(0, REPLAY_TIMEOUT), 100);
     reg_write(module_reg(0, LINK_CTRL), 32'hFF00);
@@ -1570,7 +1685,7 @@ module d2d_tb;
   function automatic logic [19:0] channel_map(int s);
     bit dead [LANES];
     for (int lane = 0; lane < LANES; lane++)
-      dead[lane] = channel_dead[s][lane];
+      dead[lane] = channel_dead[s][lane] | channel_failed[s][lane];
     return expected_map(dead);
   endfunction
 
@@ -1588,26 +1703,50 @@ module d2d_tb;
     longint start;
     int retrain_before;
     int retrain_after;
+    logic [67:0] runs [4];
+    // Stuck lanes fail by mismatches (stuck at 1) or by the run rule alone
+    // (stuck at 0). A forced run fails a lane by the run rule alone too.
     set_dead(0, 3, 1, 0);
     set_dead(0, 29, 1, 1);
-    set_dead(0, 42, 1, 1);
     set_dead(0, 67, 1, 0);
     set_dead(1, 0, 1, 1);
     set_dead(1, 24, 1, 0);
-    set_dead(1, 43, 1, 1);
+    set_dead(1, 44, 1, 1);
     set_dead(1, 66, 1, 0);
     set_dead(2, 16, 1, 1);
     set_dead(2, 17, 1, 0);
     set_dead(2, 50, 1, 1);
     set_dead(2, 51, 1, 0);
+    set_dead(3, 47, 1, 1);
+    set_dead(3, 59, 1, 0);
+    for (int s = 0; s < 4; s++)
+      runs[s] = '0;
+    runs[0][42] = 1'b1;
+    runs[0][43] = 1'b1;
+    runs[3][4] = 1'b1;
+    runs[3][33] = 1'b1;
+    channel_failed[3] = runs[3];
     for (int s = 0; s < 4; s++)
       monitor_map[s] = channel_map(s);
     traffic(4'hF, 1);
+    start = cycle;
     chip_reset(16);
     checks_on = 1;
+    arm_runs(runs, start);
     expect_link(4'hF, 8000, "repair");
+    // Runs on repair lane 42 and lane 43 make group 2 unrepairable in the
+    // first lane test of pair 0/1, which then tests again without them.
+    expect_test_done(1, start, 21'h1F_FFFF, {1'b1, channel_map(0)}, "runs on lanes 42 and 43 of group 2");
+    expect_test_done(0, start, 21'h1F_FFFF, {1'b0, channel_map(1)}, "first lane test");
+    expect_test_done(2, start, 21'h1F_FFFF, {1'b0, channel_map(3)}, "runs on lanes 4 and 33");
+    expect_test_done(3, start, 21'h1F_FFFF, {1'b0, channel_map(2)}, "first lane test");
     for (int s = 0; s < 4; s++)
-      check_maps(s, "one dead lane per group");
+      check_maps(s, "one failed lane per group");
+    for (int lane = 0; lane < LANES; lane++)
+      if (runs[3][lane]) begin
+        reg_read(module_reg(2, LANE_ERRORS + lane), data);
+        check_bound($sformatf("module 2 LANE_ERRORS[%0d] after one forced run", lane), int'(data[15:0]), 1, 7);
+      end
     for (int m = 0; m < 4; m++)
       expect_field(module_reg(m, LINK_STATUS), 32'h70, 32'h10, $sformatf("module %0d LINK_STATUS after repair", m));
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1619,8 +1758,9 @@ module d2d_tb;
         log.fail(cycle, $sformatf("module 1 LANE_ERRORS[%0d] = %0d on a good lane", lane, data[15:0]));
     end
     wait_queues_empty(4000, "repair");
-    // A lane dies in mid-traffic
+    // A lane dies in mid-traffic, and the next lane test passes lanes 4 and 33
     counter(2, RETRAINS, retrain_before);
+    channel_failed[3] = '0;
     set_dead(3, 21, 1, 1);
     monitor_map[3] = channel_map(3);
     monitor_resync[3] = 1;
@@ -1668,6 +1808,8 @@ module d2d_tb;
     logic [31:0] data;
     bit seen;
     longint start;
+    int retrains_before;
+    int retrains_after;
     for (int s = 0; s < 4; s++) begin
       for (int lane = 0; lane < LANES; lane++)
         set_skew(s, lane, $urandom_range(MAX_SKEW));
@@ -1698,6 +1840,42 @@ module d2d_tb;
     set_skew(0, 30, MAX_SKEW);
     expect_link(4'b0011, 12000, "after the skew was brought back in range");
     wait_queues_empty(4000, "skew end");
+    // Module 2 sees markers from two skew classes with a quiet cycle between
+    // them. Each retrain is requested at the same phase of module 3's marker
+    // period and the channel latency steps through 16 cycles, so the search
+    // of module 2 starts at every phase of the period, inside a group too.
+    // The CRC burst threshold is off so that no retrain starts on its own.
+    traffic(4'b1100, 0);
+    wait_delivered(4'b1100, 3000, "before the skew classes");
+    for (int lane = 0; lane < LANES; lane++)
+      set_skew(3, lane, lane % 2 == 1 ? MAX_SKEW - 2 + lane % 3 : 0);
+    set_skew(3, 57, 0);
+    start = cycle;
+    reg_write(module_reg(2, LINK_CTRL), 32'h0001);
+    expect_link(4'b1100, 4000, "skew classes");
+    if (marker_cycle[3] < start)
+      log.fail(cycle, "no deskew marker seen on phy3_tx_lane");
+    for (int latency = 0; latency < 18; latency++) begin
+      channel_latency[3] = 4'(latency % 16);
+      // The last two retrains have one late lane each
+      if (latency >= 16) begin
+        for (int lane = 0; lane < LANES; lane++)
+          set_skew(3, lane, 0);
+        set_skew(3, latency == 16 ? 12 : 57, MAX_SKEW);
+      end
+      counter(2, RETRAINS, retrains_before);
+      while ((cycle - marker_cycle[3]) % 16 != 0)
+        wait_cycles(1);
+      reg_write(module_reg(2, LINK_CTRL), 32'h0001);
+      wait_cycles(40);
+      expect_link(4'b1100, 4000, $sformatf("skew classes at channel latency %0d", latency));
+      // A deskew failure would have added a retrain of its own
+      counter(2, RETRAINS, retrains_after);
+      check_bound($sformatf("module 2 RETRAINS for one retrain at channel latency %0d", latency),
+                  retrains_after - retrains_before, 1, 1);
+    end
+    reg_write(module_reg(2, LINK_CTRL), 32'h0800);
+    traffic(4'b1100, 1);
     wait_cycles(300);
     end_traffic(6000, "skew");
     for (int s = 0; s < 4; s++)
@@ -1737,6 +1915,20 @@ module d2d_tb;
     expect_link(4'hF, 8000, "sleep_wake");
     wait_queues_empty(4000, "sleep_wake");
     wait_cycles(300);
+    // Pair 2/3 sleeps and is woken by queued flits
+    traffic(4'b1100, 0);
+    wait_delivered(4'b1100, 2000, "before sleep of pair 2/3");
+    reg_write(REG_IDLE_THRESHOLD, 40);
+    reg_write(REG_PM_CTRL, 32'b1100);
+    wait_parked(2, 1, 3000, "sleep of pair 2/3");
+    wait_parked(3, 1, 3000, "sleep of pair 2/3");
+    wait_cycles(30);
+    expect_field(REG_PM_STATUS, 32'h1F1F_0000, 32'h1212_0000, "pair 2/3 asleep");
+    traffic(4'b1100, 1);
+    wait_parked(2, 0, 3000, "wake of pair 2/3 by fabric traffic");
+    wait_parked(3, 0, 3000, "wake of pair 2/3 by fabric traffic");
+    reg_write(REG_PM_CTRL, 0);
+    expect_link(4'b1100, 8000, "wake of pair 2/3");
     // Sleep after traffic, register access while asleep
     traffic(4'b0011, 0);
     wait_delivered(4'b0011, 2000, "before sleep");
@@ -1901,6 +2093,7 @@ module d2d_tb;
     int nak_after;
     int duplicates_before;
     int duplicates_after;
+    int replays_after;
     int lowest;
     traffic(4'hF, 1);
     chip_reset(16);
@@ -1919,17 +2112,24 @@ module d2d_tb;
       wait_cycles(300);
     end
     wait_queues_empty(4000, "link_reset");
-    // Lost acks make module 0 replay flits module 1 already holds
-    reg_write(module_reg(0, REPLAY_TIMEOUT), 64);
-    reg_write(module_reg(0, LINK_CTRL), 32'hFF00);
-    counter(1, NAKS_SENT, nak_before);
-    counter(1, DUPLICATES, duplicates_before);
-    flip_bits(1, 24, 8);
-    wait_cycles(600);
-    counter(1, NAKS_SENT, nak_after);
-    counter(1, DUPLICATES, duplicates_after);
-    check_bound("module 1 NAKS_SENT while receiving duplicates", nak_after - nak_before, 0, 0);
-    check_bound("module 1 DUPLICATES after lost acks", duplicates_after - duplicates_before, 1, 1000);
+    // Lost acks make module 0 replay flits module 1 already holds, and
+    // module 3 those module 2 holds
+    for (int tx = 0; tx < 4; tx += 3) begin
+      reg_write(module_reg(tx, REPLAY_TIMEOUT), 64);
+      reg_write(module_reg(tx, LINK_CTRL), 32'hFF00);
+      counter(tx ^ 1, NAKS_SENT, nak_before);
+      counter(tx ^ 1, DUPLICATES, duplicates_before);
+      // Errors go into the first half, whose CRC0 carries the ack
+      for (int i = 0; i < 24; i++)
+        flip_beat(tx ^ 1, 1);
+      wait_cycles(600);
+      counter(tx ^ 1, NAKS_SENT, nak_after);
+      counter(tx ^ 1, DUPLICATES, duplicates_after);
+      counter(tx, REPLAYS, replays_after);
+      $display("INFO module %0d REPLAYS %0d, module %0d DUPLICATES %0d to %0d", tx, replays_after, tx ^ 1, duplicates_before, duplicates_after);
+      check_bound($sformatf("module %0d NAKS_SENT while receiving duplicates", tx ^ 1), nak_after - nak_before, 0, 0);
+      check_bound($sformatf("module %0d DUPLICATES after lost acks", tx ^ 1), duplicates_after - duplicates_before, 1, 1000);
+    end
     // Throughput after a retrain in mid-traffic
     reg_write(module_reg(0, LINK_CTRL), 32'h0801);
     wait_cycles(40);
