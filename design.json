@@ -47,6 +47,7 @@
       "tb/d2d_ref_model.sv",
       "tb/d2d_lane_channel.sv",
       "tb/d2d_sideband_link.sv",
+      "tb/d2d_link_partner.sv",
       "tb/d2d_tb.sv"
     ],
     "inc": [],
