@@ -20,3 +20,10 @@ set_multicycle_path -setup 10 -from [get_ports {scan_in* scan_en test_mode}]
 set_multicycle_path -hold 9 -from [get_ports {scan_in* scan_en test_mode}]
 set_multicycle_path -setup 10 -to [get_ports scan_out*]
 set_multicycle_path -hold 9 -to [get_ports scan_out*]
+
+# LOCK-UP LATCHES
+# The latch ahead of each partition's scan_in passes data only in shift, like the scan ports above, and
+# scan_en is 0 in mission mode. Its path into the partition starts on the latch's falling edge, and at one
+# cycle it held back the repair of every mission path, so it gets the same ten cycles as the scan ports.
+set_multicycle_path -setup 10 -to [get_pins u_module*/scan_in*]
+set_multicycle_path -hold 9 -to [get_pins u_module*/scan_in*]

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/d2d_adapter/synth.v"
-def = "build/pnr/d2d_adapter/3_place.def"
+def = "build/pnr/d2d_adapter/6_final.def"
 gds = "build/pnr/d2d_adapter/d2d_adapter.gds"
 
 [[mode]]
@@ -82,3 +82,138 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "clk_core"
 driver = "BUFx2_ASAP7_75t_R"
+
+# POWER
+# The bumps, VDD and VSS each on a 50 um pitch, stand on the crossings of their rail's M9 and M8 straps.
+# Each bump feeds its M9 strap at the centre and at both edges of a 16 um pad.
+[power.sources]
+VDD = [
+  ["M9", 36.08, 28.88], ["M9", 36.08, 36.08], ["M9", 36.08, 43.28],
+  ["M9", 86.08, 28.88], ["M9", 86.08, 36.08], ["M9", 86.08, 43.28],
+  ["M9", 136.08, 28.88], ["M9", 136.08, 36.08], ["M9", 136.08, 43.28],
+  ["M9", 186.08, 28.88], ["M9", 186.08, 36.08], ["M9", 186.08, 43.28],
+  ["M9", 236.08, 28.88], ["M9", 236.08, 36.08], ["M9", 236.08, 43.28],
+  ["M9", 286.08, 28.88], ["M9", 286.08, 36.08], ["M9", 286.08, 43.28],
+  ["M9", 336.08, 28.88], ["M9", 336.08, 36.08], ["M9", 336.08, 43.28],
+  ["M9", 386.08, 28.88], ["M9", 386.08, 36.08], ["M9", 386.08, 43.28],
+  ["M9", 436.08, 28.88], ["M9", 436.08, 36.08], ["M9", 436.08, 43.28],
+  ["M9", 486.08, 28.88], ["M9", 486.08, 36.08], ["M9", 486.08, 43.28],
+  ["M9", 536.08, 28.88], ["M9", 536.08, 36.08], ["M9", 536.08, 43.28],
+  ["M9", 586.08, 28.88], ["M9", 586.08, 36.08], ["M9", 586.08, 43.28],
+  ["M9", 636.08, 28.88], ["M9", 636.08, 36.08], ["M9", 636.08, 43.28],
+  ["M9", 686.08, 28.88], ["M9", 686.08, 36.08], ["M9", 686.08, 43.28],
+  ["M9", 736.08, 28.88], ["M9", 736.08, 36.08], ["M9", 736.08, 43.28],
+  ["M9", 786.08, 28.88], ["M9", 786.08, 36.08], ["M9", 786.08, 43.28],
+  ["M9", 836.08, 28.88], ["M9", 836.08, 36.08], ["M9", 836.08, 43.28],
+  ["M9", 886.08, 28.88], ["M9", 886.08, 36.08], ["M9", 886.08, 43.28],
+  ["M9", 36.08, 78.88], ["M9", 36.08, 86.08], ["M9", 36.08, 93.28],
+  ["M9", 86.08, 78.88], ["M9", 86.08, 86.08], ["M9", 86.08, 93.28],
+  ["M9", 136.08, 78.88], ["M9", 136.08, 86.08], ["M9", 136.08, 93.28],
+  ["M9", 186.08, 78.88], ["M9", 186.08, 86.08], ["M9", 186.08, 93.28],
+  ["M9", 236.08, 78.88], ["M9", 236.08, 86.08], ["M9", 236.08, 93.28],
+  ["M9", 286.08, 78.88], ["M9", 286.08, 86.08], ["M9", 286.08, 93.28],
+  ["M9", 336.08, 78.88], ["M9", 336.08, 86.08], ["M9", 336.08, 93.28],
+  ["M9", 386.08, 78.88], ["M9", 386.08, 86.08], ["M9", 386.08, 93.28],
+  ["M9", 436.08, 78.88], ["M9", 436.08, 86.08], ["M9", 436.08, 93.28],
+  ["M9", 486.08, 78.88], ["M9", 486.08, 86.08], ["M9", 486.08, 93.28],
+  ["M9", 536.08, 78.88], ["M9", 536.08, 86.08], ["M9", 536.08, 93.28],
+  ["M9", 586.08, 78.88], ["M9", 586.08, 86.08], ["M9", 586.08, 93.28],
+  ["M9", 636.08, 78.88], ["M9", 636.08, 86.08], ["M9", 636.08, 93.28],
+  ["M9", 686.08, 78.88], ["M9", 686.08, 86.08], ["M9", 686.08, 93.28],
+  ["M9", 736.08, 78.88], ["M9", 736.08, 86.08], ["M9", 736.08, 93.28],
+  ["M9", 786.08, 78.88], ["M9", 786.08, 86.08], ["M9", 786.08, 93.28],
+  ["M9", 836.08, 78.88], ["M9", 836.08, 86.08], ["M9", 836.08, 93.28],
+  ["M9", 886.08, 78.88], ["M9", 886.08, 86.08], ["M9", 886.08, 93.28],
+  ["M9", 36.08, 128.88], ["M9", 36.08, 136.08], ["M9", 36.08, 143.28],
+  ["M9", 86.08, 128.88], ["M9", 86.08, 136.08], ["M9", 86.08, 143.28],
+  ["M9", 136.08, 128.88], ["M9", 136.08, 136.08], ["M9", 136.08, 143.28],
+  ["M9", 186.08, 128.88], ["M9", 186.08, 136.08], ["M9", 186.08, 143.28],
+  ["M9", 236.08, 128.88], ["M9", 236.08, 136.08], ["M9", 236.08, 143.28],
+  ["M9", 286.08, 128.88], ["M9", 286.08, 136.08], ["M9", 286.08, 143.28],
+  ["M9", 336.08, 128.88], ["M9", 336.08, 136.08], ["M9", 336.08, 143.28],
+  ["M9", 386.08, 128.88], ["M9", 386.08, 136.08], ["M9", 386.08, 143.28],
+  ["M9", 436.08, 128.88], ["M9", 436.08, 136.08], ["M9", 436.08, 143.28],
+  ["M9", 486.08, 128.88], ["M9", 486.08, 136.08], ["M9", 486.08, 143.28],
+  ["M9", 536.08, 128.88], ["M9", 536.08, 136.08], ["M9", 536.08, 143.28],
+  ["M9", 586.08, 128.88], ["M9", 586.08, 136.08], ["M9", 586.08, 143.28],
+  ["M9", 636.08, 128.88], ["M9", 636.08, 136.08], ["M9", 636.08, 143.28],
+  ["M9", 686.08, 128.88], ["M9", 686.08, 136.08], ["M9", 686.08, 143.28],
+  ["M9", 736.08, 128.88], ["M9", 736.08, 136.08], ["M9", 736.08, 143.28],
+  ["M9", 786.08, 128.88], ["M9", 786.08, 136.08], ["M9", 786.08, 143.28],
+  ["M9", 836.08, 128.88], ["M9", 836.08, 136.08], ["M9", 836.08, 143.28],
+  ["M9", 886.08, 128.88], ["M9", 886.08, 136.08], ["M9", 886.08, 143.28],
+]
+VSS = [
+  ["M9", 11.08, 3.88], ["M9", 11.08, 11.08], ["M9", 11.08, 18.28],
+  ["M9", 61.08, 3.88], ["M9", 61.08, 11.08], ["M9", 61.08, 18.28],
+  ["M9", 111.08, 3.88], ["M9", 111.08, 11.08], ["M9", 111.08, 18.28],
+  ["M9", 161.08, 3.88], ["M9", 161.08, 11.08], ["M9", 161.08, 18.28],
+  ["M9", 211.08, 3.88], ["M9", 211.08, 11.08], ["M9", 211.08, 18.28],
+  ["M9", 261.08, 3.88], ["M9", 261.08, 11.08], ["M9", 261.08, 18.28],
+  ["M9", 311.08, 3.88], ["M9", 311.08, 11.08], ["M9", 311.08, 18.28],
+  ["M9", 361.08, 3.88], ["M9", 361.08, 11.08], ["M9", 361.08, 18.28],
+  ["M9", 411.08, 3.88], ["M9", 411.08, 11.08], ["M9", 411.08, 18.28],
+  ["M9", 461.08, 3.88], ["M9", 461.08, 11.08], ["M9", 461.08, 18.28],
+  ["M9", 511.08, 3.88], ["M9", 511.08, 11.08], ["M9", 511.08, 18.28],
+  ["M9", 561.08, 3.88], ["M9", 561.08, 11.08], ["M9", 561.08, 18.28],
+  ["M9", 611.08, 3.88], ["M9", 611.08, 11.08], ["M9", 611.08, 18.28],
+  ["M9", 661.08, 3.88], ["M9", 661.08, 11.08], ["M9", 661.08, 18.28],
+  ["M9", 711.08, 3.88], ["M9", 711.08, 11.08], ["M9", 711.08, 18.28],
+  ["M9", 761.08, 3.88], ["M9", 761.08, 11.08], ["M9", 761.08, 18.28],
+  ["M9", 811.08, 3.88], ["M9", 811.08, 11.08], ["M9", 811.08, 18.28],
+  ["M9", 861.08, 3.88], ["M9", 861.08, 11.08], ["M9", 861.08, 18.28],
+  ["M9", 11.08, 53.88], ["M9", 11.08, 61.08], ["M9", 11.08, 68.28],
+  ["M9", 61.08, 53.88], ["M9", 61.08, 61.08], ["M9", 61.08, 68.28],
+  ["M9", 111.08, 53.88], ["M9", 111.08, 61.08], ["M9", 111.08, 68.28],
+  ["M9", 161.08, 53.88], ["M9", 161.08, 61.08], ["M9", 161.08, 68.28],
+  ["M9", 211.08, 53.88], ["M9", 211.08, 61.08], ["M9", 211.08, 68.28],
+  ["M9", 261.08, 53.88], ["M9", 261.08, 61.08], ["M9", 261.08, 68.28],
+  ["M9", 311.08, 53.88], ["M9", 311.08, 61.08], ["M9", 311.08, 68.28],
+  ["M9", 361.08, 53.88], ["M9", 361.08, 61.08], ["M9", 361.08, 68.28],
+  ["M9", 411.08, 53.88], ["M9", 411.08, 61.08], ["M9", 411.08, 68.28],
+  ["M9", 461.08, 53.88], ["M9", 461.08, 61.08], ["M9", 461.08, 68.28],
+  ["M9", 511.08, 53.88], ["M9", 511.08, 61.08], ["M9", 511.08, 68.28],
+  ["M9", 561.08, 53.88], ["M9", 561.08, 61.08], ["M9", 561.08, 68.28],
+  ["M9", 611.08, 53.88], ["M9", 611.08, 61.08], ["M9", 611.08, 68.28],
+  ["M9", 661.08, 53.88], ["M9", 661.08, 61.08], ["M9", 661.08, 68.28],
+  ["M9", 711.08, 53.88], ["M9", 711.08, 61.08], ["M9", 711.08, 68.28],
+  ["M9", 761.08, 53.88], ["M9", 761.08, 61.08], ["M9", 761.08, 68.28],
+  ["M9", 811.08, 53.88], ["M9", 811.08, 61.08], ["M9", 811.08, 68.28],
+  ["M9", 861.08, 53.88], ["M9", 861.08, 61.08], ["M9", 861.08, 68.28],
+  ["M9", 11.08, 103.88], ["M9", 11.08, 111.08], ["M9", 11.08, 118.28],
+  ["M9", 61.08, 103.88], ["M9", 61.08, 111.08], ["M9", 61.08, 118.28],
+  ["M9", 111.08, 103.88], ["M9", 111.08, 111.08], ["M9", 111.08, 118.28],
+  ["M9", 161.08, 103.88], ["M9", 161.08, 111.08], ["M9", 161.08, 118.28],
+  ["M9", 211.08, 103.88], ["M9", 211.08, 111.08], ["M9", 211.08, 118.28],
+  ["M9", 261.08, 103.88], ["M9", 261.08, 111.08], ["M9", 261.08, 118.28],
+  ["M9", 311.08, 103.88], ["M9", 311.08, 111.08], ["M9", 311.08, 118.28],
+  ["M9", 361.08, 103.88], ["M9", 361.08, 111.08], ["M9", 361.08, 118.28],
+  ["M9", 411.08, 103.88], ["M9", 411.08, 111.08], ["M9", 411.08, 118.28],
+  ["M9", 461.08, 103.88], ["M9", 461.08, 111.08], ["M9", 461.08, 118.28],
+  ["M9", 511.08, 103.88], ["M9", 511.08, 111.08], ["M9", 511.08, 118.28],
+  ["M9", 561.08, 103.88], ["M9", 561.08, 111.08], ["M9", 561.08, 118.28],
+  ["M9", 611.08, 103.88], ["M9", 611.08, 111.08], ["M9", 611.08, 118.28],
+  ["M9", 661.08, 103.88], ["M9", 661.08, 111.08], ["M9", 661.08, 118.28],
+  ["M9", 711.08, 103.88], ["M9", 711.08, 111.08], ["M9", 711.08, 118.28],
+  ["M9", 761.08, 103.88], ["M9", 761.08, 111.08], ["M9", 761.08, 118.28],
+  ["M9", 811.08, 103.88], ["M9", 811.08, 111.08], ["M9", 811.08, 118.28],
+  ["M9", 861.08, 103.88], ["M9", 861.08, 111.08], ["M9", 861.08, 118.28],
+  ["M9", 11.08, 153.88], ["M9", 11.08, 161.08], ["M9", 11.08, 168.28],
+  ["M9", 61.08, 153.88], ["M9", 61.08, 161.08], ["M9", 61.08, 168.28],
+  ["M9", 111.08, 153.88], ["M9", 111.08, 161.08], ["M9", 111.08, 168.28],
+  ["M9", 161.08, 153.88], ["M9", 161.08, 161.08], ["M9", 161.08, 168.28],
+  ["M9", 211.08, 153.88], ["M9", 211.08, 161.08], ["M9", 211.08, 168.28],
+  ["M9", 261.08, 153.88], ["M9", 261.08, 161.08], ["M9", 261.08, 168.28],
+  ["M9", 311.08, 153.88], ["M9", 311.08, 161.08], ["M9", 311.08, 168.28],
+  ["M9", 361.08, 153.88], ["M9", 361.08, 161.08], ["M9", 361.08, 168.28],
+  ["M9", 411.08, 153.88], ["M9", 411.08, 161.08], ["M9", 411.08, 168.28],
+  ["M9", 461.08, 153.88], ["M9", 461.08, 161.08], ["M9", 461.08, 168.28],
+  ["M9", 511.08, 153.88], ["M9", 511.08, 161.08], ["M9", 511.08, 168.28],
+  ["M9", 561.08, 153.88], ["M9", 561.08, 161.08], ["M9", 561.08, 168.28],
+  ["M9", 611.08, 153.88], ["M9", 611.08, 161.08], ["M9", 611.08, 168.28],
+  ["M9", 661.08, 153.88], ["M9", 661.08, 161.08], ["M9", 661.08, 168.28],
+  ["M9", 711.08, 153.88], ["M9", 711.08, 161.08], ["M9", 711.08, 168.28],
+  ["M9", 761.08, 153.88], ["M9", 761.08, 161.08], ["M9", 761.08, 168.28],
+  ["M9", 811.08, 153.88], ["M9", 811.08, 161.08], ["M9", 811.08, 168.28],
+  ["M9", 861.08, 153.88], ["M9", 861.08, 161.08], ["M9", 861.08, 168.28],
+]

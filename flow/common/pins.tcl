@@ -68,3 +68,38 @@ proc port_names {pattern} {
   foreach port [get_ports $pattern] { lappend names [get_full_name $port] }
   return [lsort -dictionary $names]
 }
+
+# MACRO PIN TRACKS
+# A macro's pins must sit on the routing tracks of their layer, or the
+# router finds no way into them. Returns the nearest position at or below
+# the wanted one (in microns), or at or above it with the side "up", that
+# puts the master's signal pins on tracks, along the axis that crosses the
+# pins' layer.
+proc track_aligned {master wanted {side down}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} { continue }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer == "NULL" || [$layer getType] != "ROUTING"} { continue }
+        set grid [$block findTrackGrid $layer]
+        if {[$layer getDirection] == "HORIZONTAL"} {
+          set tracks [$grid getGridY]
+          set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        } else {
+          set tracks [$grid getGridX]
+          set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+        set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+        set origin [lindex $tracks 0]
+        set target [expr {round($wanted * $dbu)}]
+        set offset [expr {($target + $centre - $origin) % $pitch}]
+        if {$side == "up" && $offset != 0} { set offset [expr {$offset - $pitch}] }
+        return [list [$layer getDirection] [expr {double($target - $offset) / $dbu}]]
+      }
+    }
+  }
+  error "[$master getName] has no signal pin on a routing layer"
+}

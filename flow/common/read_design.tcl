@@ -36,3 +36,31 @@ proc load_stage {name corner} {
   load_liberty $corner
   read_db $::out_dir/$name.odb
 }
+
+# From the clock tree on, setup is repaired at SS and hold at FF in one session.
+proc load_stage_corners {name corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_liberty $corner] { read_liberty -corner $corner $lib }
+    foreach master $::macro_masters { read_liberty -corner $corner [macro_liberty $master] }
+    foreach lib $::block_libs($corner) { read_liberty -corner $corner $lib }
+  }
+  read_db $::out_dir/$name.odb
+}
+
+# The platform's clock wire values are those of thin layers. The trees run
+# on M5 and up, so clock estimates take M5 after every read of the SDC.
+# Parasitics come first (placement or global-route estimates, or none where
+# a SPEF is read), because the SDC picks the register of mean clock arrival
+# for the port budgets as it is read. With that register picked on
+# placement estimates, a port path that met hold here missed it by 4 ps at
+# sign-off.
+proc load_constraints_after_tree {sdc {parasitics placement}} {
+  set ::clock_tree_built 1
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  if {$parasitics != "none"} { estimate_parasitics -$parasitics }
+  load_constraints $sdc
+  set_wire_rc -clock -layer M5
+  set_propagated_clock [all_clocks]
+}

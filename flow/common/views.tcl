@@ -7,8 +7,15 @@ load_stage $::env(VIEW_STAGE) $corner
 
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
-load_constraints $::env(SDC)
-estimate_parasitics -placement
+
+# A routed stage is timed on its propagated tree and extracted wires
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) != ""} {
+  read_spef $::env(VIEW_SPEF)
+  load_constraints_after_tree $::env(SDC) none
+} else {
+  load_constraints $::env(SDC)
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$corner $out_dir/${design}_$corner.lib
 if {$corner == "SS"} {

@@ -73,11 +73,13 @@ set srams [instances_of $sram_master]
 if {[llength $srams] != 4} { error "expected four $sram_master, found [llength $srams]" }
 foreach sram $srams x $partition_x {
   set sram_x [snap_up [expr {$x + $partition_width / 2 + $sram_offset}] 0.054]
-  place_macro -macro_name [$sram getName] -location [list $sram_x $core_margin] -orientation R0 -exact
+  lassign [track_aligned [$sram getMaster] $core_margin up] direction sram_y
+  if {$direction != "HORIZONTAL"} { error "$sram_master pins are expected on a horizontal layer" }
+  place_macro -macro_name [$sram getName] -location [list $sram_x $sram_y] -orientation R0 -exact
   $sram setPlacementStatus FIRM
   odb::dbBox_create $sram [expr {round($sram_halo_x * $dbu)}] [expr {round($sram_halo_y * $dbu)}] \
     [expr {round($sram_halo_x * $dbu)}] [expr {round($sram_halo_y * $dbu)}]
-  puts [format "SRAM %s at %.3f %.3f R0" [$sram getName] $sram_x $core_margin]
+  puts [format "SRAM %s at %.3f %.3f R0" [$sram getName] $sram_x $sram_y]
 }
 
 # PARTITION PIN POSITIONS

@@ -36,6 +36,8 @@ set pin_depth 0.5
 # ROUTING
 set min_signal_layer M2
 set max_signal_layer M7
+set min_clock_layer M4
+set routing_adjustment 0.25
 set tap_distance 25
 
 # PLACEMENT
@@ -44,3 +46,20 @@ set place_density 0.6
 # SCAN
 set scan_chains 8
 set lockup_master DLLx1_ASAP7_75t_R
+
+# CLOCK TREE
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set trunk_row_offset 2.16        ;# trunk buffers four rows below the top of the spine
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+set macro_clock_gap [expr {$sram_halo_x + 0.5}]
+
+# REPAIR
+set setup_margin 10
+set route_setup_margin 0
+set hold_margin 15                ;# ps, top ports on the tree's later registers lost 14 ps from global route to extraction
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set physical_cells [concat TAPCELL_ASAP7_75t_R $fill_cells]

@@ -73,7 +73,8 @@ foreach sram $srams group {0 1 2 3} {
   set height [expr {double([$master getHeight]) / $dbu}]
   set group_east [expr {min([slice_start [expr {($group + 1) * $lanes_per_group}]], $core_right)}]
   set x [expr {floor(($group_east - $width - $core_margin) / $site_width) * $site_width + $core_margin}]
-  set y [expr {$core_top - $height}]
+  lassign [track_aligned $master [expr {$core_top - $height}]] direction y
+  if {$direction != "HORIZONTAL"} { error "$sram_master pins are expected on a horizontal layer" }
   place_macro -macro_name [$sram getName] -location [list $x $y] -orientation R0 -exact
   $sram setPlacementStatus FIRM
 

@@ -28,6 +28,8 @@ set pin_depth 0.5
 # ROUTING
 set min_signal_layer M2
 set max_signal_layer M6
+set min_clock_layer M4
+set routing_adjustment 0.25
 set tap_distance 25
 
 # PLACEMENT
@@ -35,3 +37,23 @@ set place_density 0.68
 
 # SCAN
 set scan_chains 8
+
+# CLOCK TREE
+# RVT at the root and LVT below bring the insertion near the written 250 ps
+# at SS. An RVT tree gave about 300 ps and an LVT tree 216.
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+set clock_delay_buffers {BUFx4_ASAP7_75t_R}
+set macro_clock_gap [expr {$sram_halo_x + 0.5}]   ;# SRAM clock buffer beside the pin escapes
+
+# REPAIR
+set setup_margin 10              ;# ps kept for routing
+set route_setup_margin 0
+set hold_margin 15               ;# ps, flat timing reads hold inside a block a few ps worse
+# Delay cells, barred by the platform with the other fractional drives, take
+# far fewer cells than buffers on the 50 ps of hold at the SRAM inputs.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set physical_cells [concat TAPCELL_ASAP7_75t_R $fill_cells]
