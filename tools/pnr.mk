@@ -9,6 +9,12 @@ PNR_TOOL ?= laypnr
 PNR_IMAGE_TOOL ?= openroad
 PNR_THREADS ?= 8
 PYTHON ?= python3
+KLAYOUT ?= klayout
+
+# The tree builder's own options: skew bounded so that it spends none on
+# timing, and the clock-pin slew held under the 60 ps limit at TT.
+MODULE_CTS_ARGS ?= -max_skew 40 -max_slew 60
+ADAPTER_CTS_ARGS ?= -max_skew 40 -max_slew 60
 
 PNR_DIR := build/pnr
 PNR_MODULE := $(PNR_DIR)/d2d_module
@@ -24,24 +30,30 @@ MODULE_SDC_FILES := $(MODULE_FLOW_SDC) constraints/d2d_module_interfaces.sdc
 ADAPTER_SDC_FILES := $(ADAPTER_FLOW_SDC) constraints/d2d_adapter_interfaces.sdc
 
 MODULE_ENV = FLOW_HOME=$(FLOW_HOME) PNR_THREADS=$(PNR_THREADS) PNR_OUT=$(PNR_MODULE) \
-  NETLIST=$(MODULE_NETLIST) SDC=$(MODULE_FLOW_SDC)
+  NETLIST=$(MODULE_NETLIST) SDC=$(MODULE_FLOW_SDC) CTS_ARGS="$(MODULE_CTS_ARGS)"
 ADAPTER_ENV = FLOW_HOME=$(FLOW_HOME) PNR_THREADS=$(PNR_THREADS) PNR_OUT=$(PNR_ADAPTER) \
-  PARTITION_OUT=$(PNR_MODULE) NETLIST=$(PNR_ADAPTER)/netlist.v SDC=$(ADAPTER_FLOW_SDC)
+  PARTITION_OUT=$(PNR_MODULE) NETLIST=$(PNR_ADAPTER)/netlist.v SDC=$(ADAPTER_FLOW_SDC) CTS_ARGS="$(ADAPTER_CTS_ARGS)"
 
 # Runs one stage script into its log, and shows the end of the log on failure.
+# The summary lines of the flow's scripts are shown, with the router's
+# overflow (GRT-9010) and violation counts (DRT-0199) and the run time.
 define pnr_stage
 	@mkdir -p $(dir $(3))
 	@echo "pnr: $(2)"
-	@$(1) $(PNR_TOOL) -exit $(2) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
-	@grep -h "^STAGE\|^OUTLINE\|^SCAN\|^CHANNEL" $(3) || true
+	@start=$$(date +%s); $(1) $(PNR_TOOL) -exit $(2) > $(3) 2>&1 || { tail -30 $(3); exit 1; }; \
+	  echo "pnr: $(2) took $$(( $$(date +%s) - start )) s" | tee -a $(3)
+	@grep -h "^STAGE\|^OUTLINE\|^SCAN\|^CHANNEL\|^LEVELS\|^TRUNK sinks\|^LATENCY\|^CLOCK\|^ANTENNA\|GRT-9010\|GRT-0118\|GRT-0119" $(3) || true
+	@grep -h "DRT-0199" $(3) | tail -1 || true
 endef
 
 .PHONY: pnr pnr-module pnr-adapter pnr-module-floorplan pnr-module-place pnr-module-views \
+  pnr-module-cts pnr-module-route pnr-module-gds \
+  pnr-adapter-cts pnr-adapter-route pnr-adapter-finish pnr-adapter-gds pnr-images-routed \
   pnr-adapter-floorplan pnr-adapter-place pnr-images check-floorplan check-floorplan-bad
 
 pnr: pnr-module pnr-adapter pnr-images check-floorplan
-pnr-module: pnr-module-place pnr-module-views
-pnr-adapter: pnr-adapter-place
+pnr-module: pnr-module-place pnr-module-views pnr-module-gds
+pnr-adapter: pnr-adapter-place pnr-adapter-finish pnr-adapter-gds
 
 # PARTITION
 pnr-module-floorplan: $(PNR_MODULE)/2_floorplan.odb
@@ -55,18 +67,54 @@ $(PNR_MODULE)/2_floorplan.odb: $(MODULE_NETLIST) $(MODULE_SDC_FILES) $(FLOW_COMM
 $(PNR_MODULE)/3_place.odb: $(PNR_MODULE)/2_floorplan.odb flow/d2d_module/place.tcl
 	$(call pnr_stage,$(MODULE_ENV),flow/d2d_module/place.tcl,$(PNR_MODULE)/place.log)
 
-# The abstract LEF is written with the slow view.
-$(PNR_MODULE)/d2d_module_SS.lib: $(PNR_MODULE)/3_place.odb
-	$(call pnr_stage,$(MODULE_ENV) VIEW_CORNER=SS VIEW_STAGE=3_place,flow/d2d_module/views.tcl,$(PNR_MODULE)/views_SS.log)
+# CLOCK TREE, ROUTE AND FILL
+pnr-module-cts: $(PNR_MODULE)/4_cts.odb
+pnr-module-route: $(PNR_MODULE)/6_final.odb
+pnr-module-gds: $(PNR_MODULE)/d2d_module.gds
 
-$(PNR_MODULE)/d2d_module_FF.lib: $(PNR_MODULE)/3_place.odb
-	$(call pnr_stage,$(MODULE_ENV) VIEW_CORNER=FF VIEW_STAGE=3_place,flow/d2d_module/views.tcl,$(PNR_MODULE)/views_FF.log)
+$(PNR_MODULE)/4_cts.odb: $(PNR_MODULE)/3_place.odb flow/d2d_module/cts.tcl
+	$(call pnr_stage,$(MODULE_ENV),flow/d2d_module/cts.tcl,$(PNR_MODULE)/cts.log)
 
-# The typical view serves the top's early sign-off only.
-$(PNR_MODULE)/d2d_module_TT.lib: $(PNR_MODULE)/3_place.odb
-	$(call pnr_stage,$(MODULE_ENV) VIEW_CORNER=TT VIEW_STAGE=3_place,flow/d2d_module/views.tcl,$(PNR_MODULE)/views_TT.log)
+$(PNR_MODULE)/6_final.odb: $(PNR_MODULE)/4_cts.odb flow/d2d_module/route.tcl
+	$(call pnr_stage,$(MODULE_ENV),flow/d2d_module/route.tcl,$(PNR_MODULE)/route.log)
+
+# Extraction, final timing, netlist, SDC and the clock latency for the top
+$(PNR_MODULE)/d2d_module.spef: $(PNR_MODULE)/6_final.odb flow/d2d_module/finish.tcl
+	$(call pnr_stage,$(MODULE_ENV),flow/d2d_module/finish.tcl,$(PNR_MODULE)/finish.log)
+
+$(PNR_MODULE)/clock_latency.txt: $(PNR_MODULE)/d2d_module.spef ;
+
+# VIEWS
+# From the routed database, one corner a session; the abstract LEF is
+# written with the slow view.
+MODULE_VIEW_ENV = $(MODULE_ENV) VIEW_STAGE=6_final
+$(PNR_MODULE)/d2d_module_SS.lib: $(PNR_MODULE)/d2d_module.spef flow/d2d_module/views.tcl
+	$(call pnr_stage,$(MODULE_VIEW_ENV) VIEW_CORNER=SS VIEW_SPEF=$(PNR_MODULE)/d2d_module_SS.spef,flow/d2d_module/views.tcl,$(PNR_MODULE)/views_SS.log)
+
+$(PNR_MODULE)/d2d_module_FF.lib: $(PNR_MODULE)/d2d_module.spef flow/d2d_module/views.tcl
+	$(call pnr_stage,$(MODULE_VIEW_ENV) VIEW_CORNER=FF VIEW_SPEF=$(PNR_MODULE)/d2d_module_FF.spef,flow/d2d_module/views.tcl,$(PNR_MODULE)/views_FF.log)
+
+$(PNR_MODULE)/d2d_module_TT.lib: $(PNR_MODULE)/d2d_module.spef flow/d2d_module/views.tcl
+	$(call pnr_stage,$(MODULE_VIEW_ENV) VIEW_CORNER=TT VIEW_SPEF=$(PNR_MODULE)/d2d_module_TT.spef,flow/d2d_module/views.tcl,$(PNR_MODULE)/views_TT.log)
 
 early: $(PNR_MODULE)/d2d_module_SS.lib $(PNR_MODULE)/d2d_module_TT.lib $(PNR_MODULE)/d2d_module_FF.lib
+
+# GDS
+# KLayout streams the filled DEF with the platform's layer map and merges the
+# cells' layouts. The SRAM abstracts have no layout and stay empty cells.
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+ASAP7_TECH_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+ASAP7_CELL_GDS := $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+define stream_gds
+	@echo "gds: $(2)"
+	@$(KLAYOUT) -zz -r flow/common/stream_gds.py -rd tech=$(ASAP7_DIR)/KLayout/asap7.lyt -rd def=$(1) -rd out=$(2) \
+	  -rd lefs="$(3)" -rd cells="$(4)" -rd empty='^fakeram' > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+	@grep -h "^STREAM" $(2).log
+endef
+
+$(PNR_MODULE)/d2d_module.gds: $(PNR_MODULE)/6_final.odb flow/common/stream_gds.py
+	$(call stream_gds,$(PNR_MODULE)/6_final.def,$@,$(ASAP7_TECH_LEFS) $(ASAP7_DIR)/lef/fakeram_256x64.lef,$(ASAP7_CELL_GDS))
 
 # TOP
 pnr-adapter-floorplan: $(PNR_ADAPTER)/2_floorplan.odb
@@ -86,6 +134,26 @@ $(PNR_ADAPTER)/2_floorplan.odb: $(PNR_ADAPTER)/netlist.v $(ADAPTER_SDC_FILES) $(
 $(PNR_ADAPTER)/3_place.odb: $(PNR_ADAPTER)/2_floorplan.odb flow/d2d_adapter/place.tcl
 	$(call pnr_stage,$(ADAPTER_ENV),flow/d2d_adapter/place.tcl,$(PNR_ADAPTER)/place.log)
 
+# CLOCK TREE, ROUTE, FILL AND GDS
+# The top's tree is balanced against the partition's written clock latency.
+pnr-adapter-cts: $(PNR_ADAPTER)/4_cts.odb
+pnr-adapter-route: $(PNR_ADAPTER)/6_final.odb
+pnr-adapter-finish: $(PNR_ADAPTER)/d2d_adapter.spef
+pnr-adapter-gds: $(PNR_ADAPTER)/d2d_adapter.gds
+
+$(PNR_ADAPTER)/4_cts.odb: $(PNR_ADAPTER)/3_place.odb $(PNR_MODULE)/clock_latency.txt flow/d2d_adapter/cts.tcl
+	$(call pnr_stage,$(ADAPTER_ENV),flow/d2d_adapter/cts.tcl,$(PNR_ADAPTER)/cts.log)
+
+$(PNR_ADAPTER)/6_final.odb: $(PNR_ADAPTER)/4_cts.odb flow/d2d_adapter/route.tcl
+	$(call pnr_stage,$(ADAPTER_ENV),flow/d2d_adapter/route.tcl,$(PNR_ADAPTER)/route.log)
+
+$(PNR_ADAPTER)/d2d_adapter.spef: $(PNR_ADAPTER)/6_final.odb flow/d2d_adapter/finish.tcl
+	$(call pnr_stage,$(ADAPTER_ENV),flow/d2d_adapter/finish.tcl,$(PNR_ADAPTER)/finish.log)
+
+# The partitions' own GDS goes in ahead of the cell libraries.
+$(PNR_ADAPTER)/d2d_adapter.gds: $(PNR_ADAPTER)/6_final.odb $(PNR_MODULE)/d2d_module.gds flow/common/stream_gds.py
+	$(call stream_gds,$(PNR_ADAPTER)/6_final.def,$@,$(ASAP7_TECH_LEFS) $(ASAP7_DIR)/lef/fakeram7_256x256.lef $(PNR_MODULE)/d2d_module.lef,$(PNR_MODULE)/d2d_module.gds $(ASAP7_CELL_GDS))
+
 # PICTURES
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 pnr-images: $(PNR_DIR)/d2d_module.png $(PNR_DIR)/d2d_adapter.png
@@ -99,6 +167,19 @@ $(PNR_DIR)/d2d_adapter.png: $(PNR_ADAPTER)/3_place.odb flow/common/save_image.tc
 	FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PNR_ADAPTER)/3_place.def IMAGE_PNG=$@ \
 	  IMAGE_RESOLUTION=0.25 IMAGE_LEFS="$(ASAP7_LEF)/fakeram7_256x256.lef $(PNR_MODULE)/d2d_module.lef" \
 	  $(PNR_IMAGE_TOOL) -exit flow/common/save_image.tcl > $(PNR_ADAPTER)/image.log 2>&1 || { tail -20 $(PNR_ADAPTER)/image.log; exit 1; }
+
+# Routed pictures, from the filled DEF
+pnr-images-routed: $(PNR_DIR)/d2d_module_routed.png $(PNR_DIR)/d2d_adapter_routed.png
+
+$(PNR_DIR)/d2d_module_routed.png: $(PNR_MODULE)/6_final.odb flow/common/save_image.tcl
+	FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PNR_MODULE)/6_final.def IMAGE_PNG=$@ \
+	  IMAGE_RESOLUTION=0.08 IMAGE_LEFS="$(ASAP7_LEF)/fakeram_256x64.lef" \
+	  $(PNR_IMAGE_TOOL) -exit flow/common/save_image.tcl > $(PNR_MODULE)/image_routed.log 2>&1 || { tail -20 $(PNR_MODULE)/image_routed.log; exit 1; }
+
+$(PNR_DIR)/d2d_adapter_routed.png: $(PNR_ADAPTER)/6_final.odb flow/common/save_image.tcl
+	FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PNR_ADAPTER)/6_final.def IMAGE_PNG=$@ \
+	  IMAGE_RESOLUTION=0.25 IMAGE_LEFS="$(ASAP7_LEF)/fakeram7_256x256.lef $(PNR_MODULE)/d2d_module.lef" \
+	  $(PNR_IMAGE_TOOL) -exit flow/common/save_image.tcl > $(PNR_ADAPTER)/image_routed.log 2>&1 || { tail -20 $(PNR_ADAPTER)/image_routed.log; exit 1; }
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(PNR_MODULE)/3_place.odb $(PNR_ADAPTER)/3_place.odb
