@@ -16,6 +16,7 @@ module d2d_link_partner (
 
   localparam int TEST_CYCLES = 200;
   localparam int REPLAY_CYCLES = 600;
+  localparam int REQUEST_WAIT = 64;
 
   typedef enum int {IDLE, LANE_TEST, TEST_WAIT, DESKEW, FRAME_LOCK, ACTIVE} state_t;
 
@@ -26,6 +27,13 @@ module d2d_link_partner (
   bit traffic_on;
   int lost_at_reset;
   int trainings;
+  int requests_sent;
+  int replies_sent;
+  int stray_replies;
+  int discarded;
+  bit stale_test_done;           // send one old TEST_DONE ahead of the next reply
+  logic [7:0] sent_ack;           // ack of the last slot sent
+  bit sent_ack_valid;
 
   state_t state;
   int timer;
@@ -51,6 +59,10 @@ module d2d_link_partner (
   int replay_index;
   int since_progress;
   flit_t slot_flit;
+
+  // Link-reset handshake
+  bit awaiting_reply;
+  int since_request;
 
   logic [63:0] message_queue [$];
 
@@ -98,9 +110,7 @@ module d2d_link_partner (
       prbs[p] = 7'(p + 1);
   endtask
 
-  // The module was reset: its window and sequence state are gone, so ours go too.
-  task automatic link_reset();
-    lost_at_reset = window_flit.size();
+  task automatic drop_link_state();
     window_flit.delete();
     window_seq.delete();
     tx_seq = 0;
@@ -111,12 +121,52 @@ module d2d_link_partner (
     nak_blocked = 0;
     replay_index = -1;
     since_progress = 0;
+  endtask
+
+  // A LINK_RESET request: the module was reset, so our window and sequence
+  // state go too, and the reply goes out at the next free message slot. A
+  // stale TEST_DONE ahead of the reply stands for a message sent before the
+  // request arrived, which the module must discard.
+  task automatic link_reset();
+    lost_at_reset = window_flit.size();
+    drop_link_state();
+    if (stale_test_done) begin
+      message_queue.push_back({SB_TEST_DONE, 35'h0, 1'b1, 20'hA5A5A});
+      stale_test_done = 0;
+    end
+    message_queue.push_back({SB_LINK_RESET, 47'h0, 1'b1, 8'h00});
+    replies_sent++;
+    awaiting_reply = 0;
     start_training();
+  endtask
+
+  task automatic send_request();
+    message_queue.push_back({SB_LINK_RESET, 56'h0});
+    requests_sent++;
+    since_request = 0;
+    start_training();
+  endtask
+
+  // Our own reset: messages still queued are gone, and until the module
+  // answers, its messages may predate the request and are discarded.
+  task automatic reset_partner();
+    message_queue.delete();
+    drop_link_state();
+    awaiting_reply = 1;
+    send_request();
   endtask
 
   initial begin
     state = IDLE;
     trainings = 0;
+    requests_sent = 0;
+    replies_sent = 0;
+    stray_replies = 0;
+    discarded = 0;
+    stale_test_done = 0;
+    awaiting_reply = 0;
+    sent_ack = 0;
+    sent_ack_valid = 0;
     traffic_on = 0;
     sb_tx_valid = 0;
     sb_tx_data = '0;
@@ -130,14 +180,24 @@ module d2d_link_partner (
     int distance;
     if (enable) begin
       if (sb_rx_valid === 1'b1) begin
-        case (sb_rx_data[63:56])
-          SB_LINK_RESET: link_reset();
-          SB_RETRAIN: if (state == ACTIVE) start_training();
-          SB_TEST_DONE: partner_test_done = 1;
-          SB_DESKEW_DONE: partner_deskew_done = 1;
-          SB_LOCKED: partner_locked = 1;
-          default: ;
-        endcase
+        if (sb_rx_data[63:56] == SB_LINK_RESET && !sb_rx_data[8]) begin
+          link_reset();
+        end else if (sb_rx_data[63:56] == SB_LINK_RESET) begin
+          if (awaiting_reply)
+            awaiting_reply = 0;
+          else
+            stray_replies++;
+        end else if (awaiting_reply) begin
+          discarded++;
+        end else begin
+          case (sb_rx_data[63:56])
+            SB_RETRAIN: if (state == ACTIVE) start_training();
+            SB_TEST_DONE: partner_test_done = 1;
+            SB_DESKEW_DONE: partner_deskew_done = 1;
+            SB_LOCKED: partner_locked = 1;
+            default: ;
+          endcase
+        end
       end
       for (int k = 0; k < 7; k++)
         rx_history[k] = rx_history[k+1];
@@ -198,9 +258,12 @@ module d2d_link_partner (
     if (enable) begin
       beat = int'(cycle % 8);
       timer++;
+      since_request++;
+      if (awaiting_reply && since_request >= REQUEST_WAIT)
+        send_request();
       case (state)
         LANE_TEST: begin
-          if (timer == TEST_CYCLES) begin
+          if (timer >= TEST_CYCLES && !awaiting_reply) begin
             message_queue.push_back({SB_TEST_DONE, 36'h0, MAP_NO_REPAIR});
             state = TEST_WAIT;
           end
@@ -259,6 +322,8 @@ module d2d_link_partner (
         end else begin
           slot_flit = with_header('0, 8'h00, TYPE_NOP);
         end
+        sent_ack = last_good;
+        sent_ack_valid = ack_valid;
         nak_owed = 0;
       end
 

@@ -5,14 +5,15 @@ module d2d_tb;
   import d2d_ref_model::*;
 
   // Cycles from a flit's beat 3 at the rx_lane pins to its CRC0 check with
-  // no lane skew. The specification leaves this open, so the value is the
-  // one nak_phase derives on the RTL. nak_phase's own slot check does not
-  // depend on it.
+  // no lane skew
   localparam int RX_CHECK_CYCLES = 4;
   localparam int WATCHDOG_CYCLES = 150000;
   localparam int AHB_TIMEOUT = 200;
   localparam int DESKEW_DEPTH = 2;
   localparam int MAX_SKEW = 4 * DESKEW_DEPTH - 1;
+  // The partner's LOCKED takes 3 cycles from phy<m>_sb_rx to the partition,
+  // which offers its first data slot no earlier, 8 cycles ahead of its beat 0.
+  localparam int LOCKED_TO_DATA = 3 + 8;
 
   // CLOCK AND RESET
   real period_ns;
@@ -204,6 +205,18 @@ module d2d_tb;
   logic [271:0] partner_lane;
   logic         partner_sb_valid;
   logic [63:0]  partner_sb_data;
+  logic         partner_in_valid;
+  logic [63:0]  partner_in_data;
+
+  d2d_sideband_link partner_sideband (
+    .clk         (clk),
+    .tx_valid    (phy_sb_tx_valid[2]),
+    .tx_data     (phy_sb_tx_data[2]),
+    .inject_valid(1'b0),
+    .inject_data (64'h0),
+    .rx_valid    (partner_in_valid),
+    .rx_data     (partner_in_data)
+  );
 
   d2d_link_partner partner (
     .clk        (clk),
@@ -211,8 +224,8 @@ module d2d_tb;
     .enable     (partner_on),
     .rx_lane    (phy_tx_lane[2]),
     .tx_lane    (partner_lane),
-    .sb_rx_valid(phy_sb_tx_valid[2]),
-    .sb_rx_data (phy_sb_tx_data[2]),
+    .sb_rx_valid(partner_in_valid),
+    .sb_rx_data (partner_in_data),
     .sb_tx_valid(partner_sb_valid),
     .sb_tx_data (partner_sb_data)
   );
@@ -380,6 +393,40 @@ module d2d_tb;
         sb_seen_count[m][op] = 0;
       end
 
+  // A LINK_RESET request (payload bit 8 clear) starts a new epoch for the
+  // pair. A reply changes nothing, so it is only counted.
+  longint request_cycle [4];
+  int     request_count [4];
+  int     reply_count [4];
+  longint locked_rx_cycle [4];       // partner's LOCKED at phy<m>_sb_rx
+
+  initial
+    for (int m = 0; m < 4; m++) begin
+      request_cycle[m] = -1;
+      request_count[m] = 0;
+      reply_count[m] = 0;
+      locked_rx_cycle[m] = -1;
+    end
+
+  // The window of module m that a request from its partner drops, as the
+  // pins show it: first sends not yet covered by the partner's last ack.
+  task automatic link_reset_epoch(int m, bit partner_ack_known, logic [7:0] partner_ack);
+    if (first_sends[m] == 0)
+      predicted_lost[m] = 0;
+    else if (partner_ack_known)
+      predicted_lost[m] = int'(8'(last_first_seq[m] - partner_ack));
+    else
+      predicted_lost[m] = first_sends[m];
+    ack_known[m] = 0;
+    ack_known[m^1] = 0;
+    first_sends[m] = 0;
+    first_sends[m^1] = 0;
+    open_loss(m, cycle + 24);
+    open_loss(m ^ 1, cycle + 24);
+    epoch_start[m] = cycle;
+    epoch_start[m^1] = cycle;
+  endtask
+
   always @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
       if (phy_sb_tx_valid[m] === 1'b1 && core_rst_n) begin
@@ -389,26 +436,24 @@ module d2d_tb;
           test_done_payload[m].push_back(phy_sb_tx_data[m][55:0]);
           test_done_cycle[m].push_back(cycle);
         end
-        if (phy_sb_tx_data[m][63:56] == SB_LINK_RESET) begin
-          if (first_sends[m^1] == 0)
-            predicted_lost[m^1] = 0;
-          else if (ack_known[m])
-            predicted_lost[m^1] = int'(8'(last_first_seq[m^1] - last_ack[m]));
-          else
-            predicted_lost[m^1] = first_sends[m^1];
-          ack_known[m] = 0;
-          ack_known[m^1] = 0;
-          first_sends[m] = 0;
-          first_sends[m^1] = 0;
-          open_loss(m, cycle + 24);
-          open_loss(m ^ 1, cycle + 24);
-          epoch_start[m] = cycle;
-          epoch_start[m^1] = cycle;
+        if (phy_sb_tx_data[m][63:56] == SB_LINK_RESET && phy_sb_tx_data[m][8]) begin
+          reply_count[m]++;
+        end else if (phy_sb_tx_data[m][63:56] == SB_LINK_RESET) begin
+          request_cycle[m] = cycle;
+          request_count[m]++;
+          // With the bench partner on, module 3's messages reach nobody
+          if (!(partner_on && m == 3))
+            link_reset_epoch(m ^ 1, ack_known[m], last_ack[m]);
         end
       end
+      if (phy_sb_rx_valid[m] === 1'b1 && core_rst_n && phy_sb_rx_data[m][63:56] == SB_LOCKED)
+        locked_rx_cycle[m] = cycle;
       if (cycle <= lossable_until[m])
         streams[m].reset_event();
     end
+    // The bench partner of module 2 keeps running through a chip reset
+    if (partner_on && partner_sb_valid === 1'b1 && partner_sb_data[63:56] == SB_LINK_RESET && !partner_sb_data[8])
+      link_reset_epoch(2, partner.sent_ack_valid, partner.sent_ack);
   end
 
   function automatic void open_loss(int s, longint limit);
@@ -437,9 +482,11 @@ module d2d_tb;
   bit     monitor_resync [4];        // take the next first send's sequence as is
   int     latency_max;
   int     latency_count;
+  longint locked_gap_min;            // partner's LOCKED at the rx pins to a DATA flit's beat 0
 
   initial begin
     latency_max = -1;
+    locked_gap_min = 1 << 30;
     trace_flits = $test$plusargs("trace");
     latency_count = 0;
     for (int m = 0; m < 4; m++) begin
@@ -491,6 +538,13 @@ module d2d_tb;
           end
           if (flit[8*2 + 5])
             nak_beat3[m].push_back(cycle - 4);
+          if (flit[8*2 +: 2] == TYPE_DATA && locked_rx_cycle[m] >= 0 && first_beat - locked_rx_cycle[m] < locked_gap_min)
+            locked_gap_min = first_beat - locked_rx_cycle[m];
+          // ACTIVE only once the partner's LOCKED of this training has arrived
+          if (flit[8*2 +: 2] == TYPE_DATA && payload_marked(flit) && payload_stream(flit) == m
+              && (locked_rx_cycle[m] <= sb_seen_cycle[m][SB_DESKEW_DONE] || first_beat < locked_rx_cycle[m] + LOCKED_TO_DATA))
+            log.fail(cycle, $sformatf("module %0d sent DATA flit %0d in cycle %0d, before its partner's LOCKED could reach it (LOCKED at phy%0d_sb_rx in %0d, own DESKEW_DONE in %0d)",
+                                      m, payload_serial(flit), first_beat, m, locked_rx_cycle[m], sb_seen_cycle[m][SB_DESKEW_DONE]));
           if (flit[8*2 +: 2] == TYPE_DATA && cycle > epoch_start[m] + 24) begin
             serial = payload_serial(flit);
             seq = flit[7:0];
@@ -1009,6 +1063,8 @@ module d2d_tb;
     for (int m = 0; m < 4; m++)
       if (rx_beat[m] != 0)
         log.fail(cycle, $sformatf("fab%0d_rx ended inside a flit (%0d beats)", m, rx_beat[m]));
+    if (locked_gap_min < (1 << 30))
+      $display("INFO fewest cycles from a partner's LOCKED at the rx pins to a DATA flit: %0d", locked_gap_min);
     $display("FIGURE cycles %0d", cycle);
     if (log.errors == 0) begin
       $display("BENCH PASS");
@@ -1177,9 +1233,11 @@ module d2d_tb;
     int low;
     int high;
     int worst;
+    int check_to_decode;
     low = 1 << 30;
     high = -1;
     worst = -1;
+    check_to_decode = -1;
     for (int phase = 0; phase < 8; phase++) begin
       channel_latency[1] = 4'(phase);
       channel_latency[3] = 4'(7 - phase);
@@ -1200,6 +1258,12 @@ module d2d_tb;
             high = delta[2 * phase + pair];
           if (figure[2 * phase + pair] > worst)
             worst = figure[2 * phase + pair];
+          // N0 is 5 cycles ahead of the first replayed beat, and the CRC0
+          // check RX_CHECK_CYCLES after the NAK's beat 3 at the rx pins.
+          check_bound($sformatf("wait from CRC0 check to N0 with NAK arrival delay %0d", int'(channel_latency[2 * pair + 1])),
+                      delta[2 * phase + pair] - 5 - RX_CHECK_CYCLES, 5, 12);
+          if (delta[2 * phase + pair] - 5 - RX_CHECK_CYCLES > check_to_decode)
+            check_to_decode = delta[2 * phase + pair] - 5 - RX_CHECK_CYCLES;
           if (figure[2 * phase + pair] != 5)
             log.fail(cycle, $sformatf("NAK with arrival delay %0d: replay %0d cycles after decode, expected 5",
                                       int'(channel_latency[2 * pair + 1]), figure[2 * phase + pair]));
@@ -1218,6 +1282,10 @@ module d2d_tb;
              low, high, low - 10);
     if (worst >= 0)
       $display("FIGURE replay_latency_cycles %0d", worst);
+    if (check_to_decode >= 0)
+      $display("FIGURE crc0_to_n0_max_cycles %0d", check_to_decode);
+    else
+      log.fail(cycle, "no replay seen, wait from CRC0 check to N0 not measured");
     for (int s = 0; s < 4; s++)
       require_traffic(s, 100, "nak_phase");
   endtask
@@ -1331,6 +1399,194 @@ module d2d_tb;
       require_traffic(s, 100, "rx_stall");
   endtask
 
+  // Writes SOFT_RESET as it stands in the model with the bits given. A
+  // module newly in reset may lose every flit it accepted until it trains
+  // again, and its partner the window that the link-reset drops.
+  task automatic write_soft_reset(logic [3:0] bits);
+    for (int m = 0; m < 4; m++)
+      if (bits[m] && !registers.soft_reset[m]) begin
+        open_loss(m, cycle + 1000000);
+        open_loss(m ^ 1, cycle + 24);
+      end
+    reg_write(REG_SOFT_RESET, 32'(bits));
+    for (int m = 0; m < 4; m++)
+      if (bits[m])
+        registers.module_reset(m);
+  endtask
+
+  // After the resets of the modules in the mask have ended and their links
+  // are up: flits accepted from now on must arrive.
+  task automatic end_loss(bit [3:0] mask);
+    for (int m = 0; m < 4; m++)
+      if (mask[m])
+        lossable_until[m] = cycle + 24;
+  endtask
+
+  task automatic snapshot_locked(output int count [4]);
+    for (int m = 0; m < 4; m++)
+      count[m] = sb_seen_count[m][SB_LOCKED];
+  endtask
+
+  // Each module of the pair trained exactly once since the snapshot.
+  task automatic expect_one_training(int pair, int count [4], string what);
+    for (int m = 2 * pair; m < 2 * pair + 2; m++)
+      if (sb_seen_count[m][SB_LOCKED] - count[m] != 1)
+        log.fail(cycle, $sformatf("%s: module %0d sent LOCKED %0d times, expected once", what, m,
+                                  sb_seen_count[m][SB_LOCKED] - count[m]));
+  endtask
+
+  // Resets that meet the link-reset handshake, on pair 0/1
+  task automatic soft_reset_cases();
+    longint start;
+    int requests [4];
+    int replies [4];
+    int locked [4];
+    int wakes [4];
+    string what;
+    // Both fabric ports of pair 0/1 are quiet here, so each set bit reaches
+    // a flit boundary at once and takes effect.
+    traffic(4'b0011, 0);
+    wait_delivered(4'b0011, 3000, "before the short soft resets");
+    // Set and cleared twice within 40 cycles: the 64-edge hold keeps the
+    // partition in reset throughout, so it sends one request.
+    what = "soft reset 0 set and cleared twice";
+    requests[0] = request_count[0];
+    snapshot_locked(locked);
+    start = cycle;
+    write_soft_reset(4'b0001);
+    write_soft_reset(4'b0000);
+    write_soft_reset(4'b0001);
+    write_soft_reset(4'b0000);
+    $display("INFO %s in %0d cycles", what, cycle - start);
+    check_bound({what, ": cycles"}, int'(cycle - start), 1, 40);
+    expect_link(4'b0011, 8000, what);
+    end_loss(4'b0011);
+    check_bound({what, ": LINK_RESET requests of module 0"}, request_count[0] - requests[0], 1, 1);
+    expect_one_training(0, locked, what);
+    check_lost_flits(1, what);
+    wait_cycles(200);
+    // Reset again once the request has left and before the reply is back:
+    // the reply is lost in the reset, and the second request gets its own.
+    what = "soft reset 0 again before the reply";
+    requests[0] = request_count[0];
+    replies[1] = reply_count[1];
+    write_soft_reset(4'b0001);
+    wait_cycles(20);
+    start = cycle;
+    write_soft_reset(4'b0000);
+    while (request_count[0] == requests[0] && cycle - start < 400)
+      wait_cycles(1);
+    snapshot_locked(locked);
+    start = cycle;
+    write_soft_reset(4'b0001);
+    write_soft_reset(4'b0000);
+    if (reply_count[1] != replies[1])
+      log.fail(cycle, $sformatf("%s: module 1 replied before module 0 was reset again", what));
+    $display("INFO %s: request in cycle %0d, reset again and cleared by cycle %0d", what, request_cycle[0], cycle);
+    expect_link(4'b0011, 8000, what);
+    end_loss(4'b0011);
+    check_bound({what, ": LINK_RESET requests of module 0"}, request_count[0] - requests[0], 2, 2);
+    check_bound({what, ": LINK_RESET replies of module 1"}, reply_count[1] - replies[1], 2, 2);
+    expect_one_training(0, locked, what);
+    check_lost_flits(1, what);
+    traffic(4'b0011, 1);
+    wait_cycles(200);
+    // Crossing resets of module 0 and its partner, in both orders, with the
+    // second reset 3 cycles after the first (requests cross) and 24 cycles
+    // after it (the first request reaches a partition still in reset).
+    for (int k = 0; k < 5; k++) begin
+      int first;
+      int gap;
+      first = k % 2;
+      gap = k < 2 ? 3 : k < 4 ? 24 : 0;
+      what = $sformatf("soft resets of modules %0d and %0d %0d cycles apart", first, first ^ 1, gap);
+      for (int m = 0; m < 2; m++) begin
+        requests[m] = request_count[m];
+        replies[m] = reply_count[m];
+      end
+      start = cycle;
+      snapshot_locked(locked);
+      if (gap > 0) begin
+        write_soft_reset(4'(1 << first));
+        wait_cycles(gap);
+      end
+      write_soft_reset(4'b0011);
+      wait_cycles(20);
+      if (gap > 0) begin
+        write_soft_reset(4'(1 << (first ^ 1)));
+        wait_cycles(gap);
+      end
+      write_soft_reset(4'b0000);
+      expect_link(4'b0011, 8000, what);
+      end_loss(4'b0011);
+      $display("INFO %s: requests %0d and %0d, replies %0d and %0d", what, request_count[0] - requests[0],
+               request_count[1] - requests[1], reply_count[0] - replies[0], reply_count[1] - replies[1]);
+      expect_one_training(0, locked, what);
+      for (int m = 0; m < 2; m++)
+        expect_field(module_reg(m, LOST_FLITS), 32'hFFFF, 0, {what, ": LOST_FLITS, both windows empty"});
+      // Released together, each end takes the other's request as its answer
+      if (gap == 0 && (reply_count[0] - replies[0] != 1 || reply_count[1] - replies[1] != 1))
+        log.fail(cycle, $sformatf("%s: replies %0d and %0d, expected one from each end", what,
+                                  reply_count[0] - replies[0], reply_count[1] - replies[1]));
+      wait_cycles(200);
+    end
+    traffic(4'b0011, 0);
+    wait_delivered(4'b0011, 3000, "before sleep");
+    // A soft reset while the own sleep request is pending cancels it
+    what = "soft reset 0 with its sleep request pending";
+    reg_write(REG_IDLE_THRESHOLD, 48);
+    stagger_sleep();
+    start = cycle;
+    while (sb_seen_cycle[0][SB_SLEEP_REQ] < start && cycle - start < 4000)
+      wait_cycles(1);
+    if (sb_seen_cycle[0][SB_SLEEP_REQ] < start) begin
+      log.fail(cycle, $sformatf("%s: module 0 sent no SLEEP_REQ", what));
+    end else begin
+      requests[0] = sb_seen_count[0][SB_SLEEP_REQ];
+      write_soft_reset(4'b0001);
+      $display("INFO %s: SLEEP_REQ in cycle %0d, soft reset written by cycle %0d, answer at phy0_sb_rx by then: %0d", what,
+               sb_seen_cycle[0][SB_SLEEP_REQ], cycle,
+               sb_seen_cycle[1][SB_SLEEP_ACK] > sb_seen_cycle[0][SB_SLEEP_REQ] || sb_seen_cycle[1][SB_SLEEP_NAK] > sb_seen_cycle[0][SB_SLEEP_REQ]);
+      reg_write(REG_PM_CTRL, 0);
+      expect_field(REG_PM_STATUS, 32'h03, 32'h00, {what, ": module 0 power state in reset"});
+      wait_cycles(12);
+      write_soft_reset(4'b0000);
+      expect_link(4'b0011, 8000, what);
+      end_loss(4'b0011);
+      expect_field(REG_PM_STATUS, 32'h1F1F, 32'h0C0C, {what, ": both awake, link up"});
+      if (sb_seen_count[0][SB_SLEEP_REQ] != requests[0])
+        log.fail(cycle, $sformatf("%s: module 0 asked to sleep again", what));
+      send_flits(0, 3, 3000, what);
+      send_flits(1, 3, 3000, what);
+      wait_delivered(4'b0011, 3000, what);
+    end
+    // Soft reset of the partner while module 0 sleeps: the LINK_RESET wakes
+    // module 0, and neither end sends WAKE_REQ.
+    what = "soft reset 1 while module 0 sleeps";
+    stagger_sleep();
+    wait_parked(0, 1, 4000, what);
+    wait_parked(1, 1, 4000, what);
+    reg_write(REG_PM_CTRL, 0);
+    wait_cycles(30);
+    for (int m = 0; m < 2; m++)
+      wakes[m] = sb_seen_count[m][SB_WAKE_REQ];
+    requests[1] = request_count[1];
+    write_soft_reset(4'b0010);
+    wait_cycles(12);
+    write_soft_reset(4'b0000);
+    expect_link(4'b0011, 8000, what);
+    end_loss(4'b0011);
+    if (request_count[1] == requests[1])
+      log.fail(cycle, $sformatf("%s: module 1 sent no LINK_RESET request", what));
+    for (int m = 0; m < 2; m++)
+      if (sb_seen_count[m][SB_WAKE_REQ] != wakes[m])
+        log.fail(cycle, $sformatf("%s: module %0d sent WAKE_REQ", what, m));
+    expect_field(REG_PM_STATUS, 32'h1F1F, 32'h0C0C, {what, ": both awake, link up"});
+    expect_field(module_reg(0, LOST_FLITS), 32'hFFFF, 0, {what, ": module 0 LOST_FLITS, window empty while asleep"});
+    reg_write(REG_IDLE_THRESHOLD, 32'h0100);
+    traffic(4'b0011, 1);
+  endtask
+
   // R4, R6: SOFT RESET OF ONE MODULE
   task automatic test_soft_reset();
     traffic(4'hF, 1);
@@ -1352,11 +1608,24 @@ module d2d_tb;
       expect_link(4'hF, 8000, $sformatf("after soft reset %0d", m));
       check_lost_flits(m ^ 1, $sformatf("soft reset %0d", m));
     end
+    soft_reset_cases();
     wait_cycles(300);
     end_traffic(4000, "soft_reset");
     for (int s = 0; s < 4; s++)
       require_traffic(s, 100, "soft_reset");
   endtask
+
+  // The partner is reset in the cycle after module 2's RETRAIN leaves the
+  // pins, so the message is still on the sideband.
+  bit partner_reset_on_retrain;
+
+  initial partner_reset_on_retrain = 0;
+
+  always @(negedge clk)
+    if (partner_reset_on_retrain && sb_seen_cycle[2][SB_RETRAIN] == cycle - 1) begin
+      partner.reset_partner();
+      partner_reset_on_retrain = 0;
+    end
 
   // R4, R5: CHIP RESET
   task automatic chip_reset_with_access(int delay, string what);
@@ -1389,6 +1658,7 @@ module d2d_tb;
   endtask
 
   task automatic test_chip_reset();
+    longint seen;
     partner_on = 1;
     partner.traffic_on = 1;
     traffic(4'b0111, 1);
@@ -1398,6 +1668,9 @@ module d2d_tb;
     wait_queues_empty(4000, "chip_reset");
     for (int delay = 0; delay < 2; delay++) begin
       wait_cycles(300 + 5 * delay);
+      // The second time the partner sends an old TEST_DONE (unrepairable,
+      // another map) just ahead of its reply, which module 2 must discard.
+      partner.stale_test_done = delay == 1;
       chip_reset_with_access(delay, $sformatf("access in cycle %0d after chip reset", delay));
       for (int m = 0; m < 4; m++) begin
         reg_check(module_reg(m, LINK_CTRL), "after chip reset");
@@ -1409,12 +1682,48 @@ module d2d_tb;
       $display("INFO the partner of module 2 kept running and dropped %0d flits from its window", partner.lost_at_reset);
       for (int m = 0; m < 3; m++)
         expect_field(module_reg(m, LOST_FLITS), 32'hFFFF, 0, "LOST_FLITS after a chip reset, both windows empty");
+      expect_field(module_reg(2, TX_REPAIR_MAP), 32'hF_FFFF, 32'(MAP_NO_REPAIR), $sformatf("module 2 TX map after chip reset %0d", delay));
+      expect_field(module_reg(2, LINK_STATUS), 32'h20, 0, $sformatf("module 2 unrepairable flag after chip reset %0d", delay));
+    end
+    if (partner.requests_sent != 0 || partner.replies_sent != 3)
+      log.fail(cycle, $sformatf("the partner sent %0d requests and %0d replies, expected 0 and 3", partner.requests_sent, partner.replies_sent));
+    // The partner is reset in mid-traffic, and then as module 2 sends
+    // RETRAIN, which the partner must discard until module 2 answers.
+    for (int k = 0; k < 2; k++) begin
+      int requests;
+      int replies;
+      int discarded;
+      requests = request_count[2];
+      replies = reply_count[2];
+      discarded = partner.discarded;
+      wait_cycles(200 + 3 * k);
+      if (k == 1) begin
+        partner_reset_on_retrain = 1;
+        reg_write(module_reg(2, LINK_CTRL), 32'h0801);
+        wait_sideband(2, SB_RETRAIN, cycle - 16, 200, seen);
+        wait_cycles(1);
+        if (seen < 0 || partner_reset_on_retrain)
+          log.fail(cycle, "module 2 sent no RETRAIN after a software retrain, partner not reset");
+        partner_reset_on_retrain = 0;
+      end else begin
+        partner.reset_partner();
+      end
+      expect_link(4'b0100, 8000, $sformatf("after partner reset %0d", k));
+      check_lost_flits(2, $sformatf("partner reset %0d", k));
+      if (request_count[2] != requests || reply_count[2] != replies + 1)
+        log.fail(cycle, $sformatf("partner reset %0d: module 2 sent %0d requests and %0d replies, expected 0 and 1", k,
+                                  request_count[2] - requests, reply_count[2] - replies));
+      if (k == 1 && partner.discarded == discarded)
+        log.fail(cycle, "module 2's RETRAIN reached the partner after its reset and was not discarded");
+      expect_field(module_reg(2, TX_REPAIR_MAP), 32'hF_FFFF, 32'(MAP_NO_REPAIR), $sformatf("module 2 TX map after partner reset %0d", k));
     end
     wait_cycles(400);
     partner.traffic_on = 0;
     end_traffic(4000, "chip_reset");
-    if (partner.trainings != 3)
-      log.fail(cycle, $sformatf("the partner trained %0d times, expected 3 (one per chip reset)", partner.trainings));
+    $display("INFO the partner sent %0d requests and %0d replies, ignored %0d replies and discarded %0d messages",
+             partner.requests_sent, partner.replies_sent, partner.stray_replies, partner.discarded);
+    if (partner.trainings != 5)
+      log.fail(cycle, $sformatf("the partner trained %0d times, expected 5 (one per chip reset and one per own reset)", partner.trainings));
     for (int s = 0; s < 4; s++)
       require_traffic(s, 100, "chip_reset");
   endtask
@@ -1903,12 +2212,30 @@ module d2d_tb;
     reg_write(REG_PM_CTRL, 32'b0011);
   endtask
 
+  task automatic expect_counters_kept(int errors [2], int naks [2], int retrains [2], string what);
+    int value;
+    for (int m = 0; m < 2; m++) begin
+      counter(m, CRC_ERRORS, value);
+      check_bound($sformatf("%s: module %0d CRC_ERRORS", what, m), value, errors[m], errors[m]);
+      counter(m, NAKS_SENT, value);
+      check_bound($sformatf("%s: module %0d NAKS_SENT", what, m), value, naks[m], naks[m]);
+      counter(m, RETRAINS, value);
+      check_bound($sformatf("%s: module %0d RETRAINS", what, m), value, retrains[m], retrains[m]);
+    end
+  endtask
+
   task automatic test_sleep_wake();
     logic [31:0] data;
     longint seen;
     longint start;
     int requester;
     int acks;
+    int refusals;
+    int asks;
+    int sends;
+    int errors_before [2];
+    int naks_before [2];
+    int retrains_before [2];
     traffic(4'hF, 1);
     chip_reset(16);
     checks_on = 1;
@@ -1929,15 +2256,24 @@ module d2d_tb;
     wait_parked(3, 0, 3000, "wake of pair 2/3 by fabric traffic");
     reg_write(REG_PM_CTRL, 0);
     expect_link(4'b1100, 8000, "wake of pair 2/3");
-    // Sleep after traffic, register access while asleep
+    // Sleep after traffic, register access while asleep. With a CRC error
+    // threshold of 1, the zero lanes of the end that parks first must
+    // neither count, nor nak, nor retrain.
     traffic(4'b0011, 0);
     wait_delivered(4'b0011, 2000, "before sleep");
+    for (int m = 0; m < 2; m++) begin
+      reg_write(module_reg(m, LINK_CTRL), 32'h0100);
+      counter(m, CRC_ERRORS, errors_before[m]);
+      counter(m, NAKS_SENT, naks_before[m]);
+      counter(m, RETRAINS, retrains_before[m]);
+    end
     reg_write(REG_IDLE_THRESHOLD, 48);
     reg_write(REG_PM_CTRL, 32'b0011);
     wait_parked(0, 1, 3000, "sleep");
     wait_parked(1, 1, 3000, "sleep");
     wait_cycles(30);
     expect_field(REG_PM_STATUS, 32'h1F1F, 32'h1212, "both asleep");
+    expect_counters_kept(errors_before, naks_before, retrains_before, "sleep entry with CRC error threshold 1");
     reg_write(module_reg(0, REPLAY_TIMEOUT), 300);
     reg_check(module_reg(0, REPLAY_TIMEOUT), "register access while asleep");
     reg_check(module_reg(1, LINK_CTRL), "register access while asleep");
@@ -1955,6 +2291,9 @@ module d2d_tb;
     send_flits(1, 1, 3000, "wake by queued flits");
     expect_link(4'b0011, 8000, "wake by queued flits");
     wait_delivered(4'b0011, 3000, "wake by queued flits");
+    expect_counters_kept(errors_before, naks_before, retrains_before, "wake with CRC error threshold 1");
+    for (int m = 0; m < 2; m++)
+      reg_write(module_reg(m, LINK_CTRL), 32'h0800);
     // A full RX output register keeps the pair awake
     rx_hold[1] = 1;
     send_flits(0, 2, 3000, "RX held");
@@ -1973,6 +2312,60 @@ module d2d_tb;
     rx_hold[1] = 0;
     wait_delivered(4'b0001, 2000, "RX released");
     wait_parked(1, 1, 3000, "sleep after RX released");
+    // A flit waits on the held fab0_rx while module 1 asks to sleep and its
+    // fabric sends again: module 0 refuses and never parks until the fabric
+    // has taken its flits, and every flit arrives once.
+    wait_parked(0, 1, 3000, "sleep after RX released");
+    rx_hold[0] = 1;
+    send_flits(1, 1, 3000, "fab0_rx held");
+    start = cycle;
+    while (fab_rx_valid[0] !== 1'b1 && cycle - start < 2000)
+      wait_cycles(1);
+    if (fab_rx_valid[0] !== 1'b1)
+      log.fail(cycle, "the flit for the held fab0_rx never reached it");
+    start = cycle;
+    wait_sideband(0, SB_SLEEP_NAK, start, 1000, seen);
+    if (seen < 0)
+      log.fail(cycle, "module 0 did not refuse sleep with a flit waiting on fab0_rx");
+    send_flits(1, 1, 3000, "fab1_tx while fab0_rx is held");
+    for (int i = 0; i < 300; i++) begin
+      if (phy_park[0] === 1'b1) begin
+        log.fail(cycle, "module 0 parked while fab0_rx_valid waited for ready");
+        break;
+      end
+      wait_cycles(1);
+    end
+    rx_hold[0] = 0;
+    wait_delivered(4'b0010, 3000, "fab0_rx released");
+    wait_parked(0, 1, 3000, "sleep after fab0_rx released");
+    wait_parked(1, 1, 3000, "sleep after fab0_rx released");
+    // With IDLE_THRESHOLD 1, module 1 asks to sleep as soon as it is awake,
+    // while module 0, woken by its fabric, is still waking or draining. Every
+    // such request is refused until module 0's flit has left.
+    reg_write(REG_IDLE_THRESHOLD, 1);
+    acks = sb_seen_count[0][SB_SLEEP_ACK];
+    refusals = sb_seen_count[0][SB_SLEEP_NAK];
+    asks = sb_seen_count[1][SB_SLEEP_REQ];
+    sends = data_sends[0];
+    tx_on[0] = 1;
+    start = cycle;
+    while (data_sends[0] == sends && cycle - start < 3000)
+      wait_cycles(1);
+    tx_on[0] = 0;
+    if (data_sends[0] == sends)
+      log.fail(cycle, "module 0 sent no DATA flit after a wake from its fabric");
+    asks = sb_seen_count[1][SB_SLEEP_REQ] - asks;
+    wait_cycles(12);
+    $display("INFO wake from fab0_tx with IDLE_THRESHOLD 1: module 1 asked to sleep %0d times before module 0's first DATA flit, module 0 refused %0d", asks,
+             sb_seen_count[0][SB_SLEEP_NAK] - refusals);
+    if (asks == 0)
+      log.note(cycle, "module 1 did not ask to sleep during the wake");
+    else if (sb_seen_count[0][SB_SLEEP_ACK] != acks || sb_seen_count[0][SB_SLEEP_NAK] - refusals < asks)
+      log.fail(cycle, "module 0 did not refuse every SLEEP_REQ that met its wake");
+    wait_delivered(4'b0011, 3000, "wake with IDLE_THRESHOLD 1");
+    wait_parked(0, 1, 3000, "sleep with IDLE_THRESHOLD 1");
+    wait_parked(1, 1, 3000, "sleep with IDLE_THRESHOLD 1");
+    reg_write(REG_IDLE_THRESHOLD, 48);
     // A sleep request meets an unacknowledged flit: every flit from module 0
     // is corrupted, so module 1 never sees the ack for its flit.
     reg_write(REG_PM_CTRL, 0);
@@ -2087,6 +2480,67 @@ module d2d_tb;
       require_traffic(s, 50, "sleep_wake");
   endtask
 
+  // Software retrains of both modules of a pair at once. Pair 0/1 sets both
+  // bits while asleep, where they wait, and takes them as the wake brings
+  // both ends up together. Pair 2/3 gets back-to-back writes.
+  task automatic software_retrain_pairs();
+    int count_before [4];
+    int count_after [4];
+    int locked [4];
+    longint seen [4];
+    longint start;
+    string what;
+    traffic(4'b0011, 0);
+    wait_delivered(4'b0011, 3000, "before sleep");
+    reg_write(REG_IDLE_THRESHOLD, 48);
+    reg_write(REG_PM_CTRL, 32'b0011);
+    wait_parked(0, 1, 3000, "sleep before the retrains");
+    wait_parked(1, 1, 3000, "sleep before the retrains");
+    reg_write(REG_PM_CTRL, 0);
+    for (int m = 0; m < 4; m++)
+      counter(m, RETRAINS, count_before[m]);
+    reg_write(module_reg(0, LINK_CTRL), 32'h0801);
+    reg_write(module_reg(1, LINK_CTRL), 32'h0801);
+    start = cycle;
+    reg_write(REG_PM_WAKE, 32'b0001);
+    for (int pair = 0; pair < 2; pair++) begin
+      if (pair == 1) begin
+        start = cycle;
+        ahb_count = 0;
+        ahb_queue(1, module_reg(3, LINK_CTRL), 32'h0801);
+        ahb_queue(1, module_reg(2, LINK_CTRL), 32'h0801);
+        ahb_run();
+        ahb_check("retrain writes");
+      end
+      what = $sformatf("software retrain on both modules of pair %0d/%0d", 2 * pair, 2 * pair + 1);
+      wait_sideband(2 * pair, SB_RETRAIN, start, 3000, seen[2 * pair]);
+      wait_sideband(2 * pair + 1, SB_RETRAIN, start, 3000, seen[2 * pair + 1]);
+      snapshot_locked(locked);
+      expect_link(4'(3 << 2 * pair), 8000, what);
+      if (seen[2 * pair] < 0 || seen[2 * pair + 1] < 0) begin
+        log.fail(cycle, $sformatf("%s: RETRAIN in cycles %0d and %0d", what, seen[2 * pair], seen[2 * pair + 1]));
+        continue;
+      end
+      $display("INFO %s: RETRAIN sent in cycles %0d and %0d", what, seen[2 * pair], seen[2 * pair + 1]);
+      for (int m = 2 * pair; m < 2 * pair + 2; m++)
+        counter(m, RETRAINS, count_after[m]);
+      // Sent less than a one-way sideband latency apart, the two crossed and
+      // neither end counts the other's. Otherwise one end took the other's
+      // RETRAIN first and then restarted its lane test with its own.
+      expect_one_training(pair, locked, what);
+      if (seen[2 * pair] - seen[2 * pair + 1] < 10 && seen[2 * pair + 1] - seen[2 * pair] < 10) begin
+        for (int m = 2 * pair; m < 2 * pair + 2; m++)
+          check_bound($sformatf("%s: module %0d RETRAINS", what, m), count_after[m] - count_before[m], 1, 1);
+      end else begin
+        log.note(cycle, $sformatf("%s: the RETRAINs did not cross", what));
+        for (int m = 2 * pair; m < 2 * pair + 2; m++)
+          check_bound($sformatf("%s: module %0d RETRAINS", what, m), count_after[m] - count_before[m], 1, 2);
+      end
+    end
+    reg_write(REG_IDLE_THRESHOLD, 32'h0100);
+    traffic(4'b0011, 1);
+  endtask
+
   // LINK RESET AT THE PARTNER
   task automatic test_link_reset();
     int nak_before;
@@ -2130,6 +2584,7 @@ module d2d_tb;
       check_bound($sformatf("module %0d NAKS_SENT while receiving duplicates", tx ^ 1), nak_after - nak_before, 0, 0);
       check_bound($sformatf("module %0d DUPLICATES after lost acks", tx ^ 1), duplicates_after - duplicates_before, 1, 1000);
     end
+    software_retrain_pairs();
     // Throughput after a retrain in mid-traffic
     reg_write(module_reg(0, LINK_CTRL), 32'h0801);
     wait_cycles(40);
