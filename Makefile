@@ -20,7 +20,9 @@ $(STAMP_DIR)/$(1).md5: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: FORCE help model bench bench-module bench-adapter early ci ci-function ci-equivalence signoff-function \
+SIGNOFF_STAGE ?= 6_final
+
+.PHONY: FORCE help signoff model bench bench-module bench-adapter early ci ci-function ci-equivalence signoff-function \
   check-design-bad targets targets-bad flat-timing
 FORCE:
 
@@ -40,6 +42,7 @@ help:
 	@echo "make reset-sim      no control output unknown after reset, on the latest netlists"
 	@echo "make model          Murphi protocol models (outside CI)"
 	@echo "make ci             what CI runs"
+	@echo "make signoff        every level to GDS, the sign-off command on each, then the own scripts"
 
 # SIGN-OFF, FUNCTION
 bench: bench-module bench-adapter
@@ -52,6 +55,19 @@ bench-adapter:
 
 signoff-function:
 	$(SIGNOFF) run signoff/d2d_adapter.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function_d2d_adapter
+
+# SIGN-OFF
+# Every level from its netlist to GDS, the command on the partition and then the top (whose levels check
+# reads the partition's run in its default folder), then the project's own scripts on the routed layouts.
+# A failure is reported and the rest still runs; the target fails if anything failed.
+signoff: pnr-module pnr-adapter
+	status=0; \
+	$(SIGNOFF) run signoff/d2d_module.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/d2d_adapter.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) scan-sim reset-sim || status=1; \
+	$(MAKE) targets TARGET_STAGE=$(SIGNOFF_STAGE) TARGET_CLOCKS=propagated || status=1; \
+	$(MAKE) flat-timing FLAT_STAGE=$(SIGNOFF_STAGE) || status=1; \
+	exit $$status
 
 # SIGN-OFF, EARLY
 # The partition is judged on its placed DEF, the top on its synthesized netlist.
@@ -104,6 +120,7 @@ targets: $(PNR_MODULE)/$(TARGET_STAGE).odb $(PNR_ADAPTER)/$(TARGET_STAGE).odb
 	$(PYTHON) scripts/channel_width.py --def $(PNR_ADAPTER)/$(TARGET_STAGE).def --lef $(PNR_MODULE)/d2d_module.lef || status=1; \
 	for script in clock_insertion clock_skew partition_latency; do \
 	    $(TARGET_ENV) LAYOUT_DEF=$(PNR_MODULE)/$(TARGET_STAGE).def SDC=$(MODULE_FLOW_SDC) \
+	      LAYOUT_SPEF=$(if $(filter 6_final,$(TARGET_STAGE)),$(PNR_MODULE)/d2d_module_SS.spef) \
 	      $(TIMING_TOOL) -no_init -exit scripts/$$script.tcl > build/gates/$$script.log 2>&1 || status=1; \
 	    grep -h "^PASS\|^FAIL\|rror" build/gates/$$script.log; \
 	done; \
@@ -124,10 +141,11 @@ targets-bad:
 	done
 
 # FLAT TIMING
-# Both levels' netlists and SPEF, in both modes at SS and FF. The netlists are written from the final DEFs.
-FLAT_STAGE ?= 3_place
+# Both levels' netlists and SPEF, in both modes at SS and FF. The netlists are written from the final DEFs,
+# and each corner reads that corner's extraction of both levels.
+FLAT_STAGE ?= 6_final
 FLAT_DIR := build/gates/flat
-flat-timing: $(PNR_MODULE)/$(FLAT_STAGE).odb $(PNR_ADAPTER)/$(FLAT_STAGE).odb
+flat-timing: $(PNR_MODULE)/$(FLAT_STAGE).odb $(PNR_ADAPTER)/$(FLAT_STAGE).odb $(PNR_ADAPTER)/d2d_adapter.spef
 	@mkdir -p $(FLAT_DIR)
 	FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(PNR_MODULE)/$(FLAT_STAGE).def NETLIST_OUT=$(FLAT_DIR)/d2d_module.v \
 	  $(TIMING_TOOL) -no_init -exit scripts/write_netlist.tcl > $(FLAT_DIR)/netlist_module.log 2>&1
@@ -135,9 +153,9 @@ flat-timing: $(PNR_MODULE)/$(FLAT_STAGE).odb $(PNR_ADAPTER)/$(FLAT_STAGE).odb
 	  NETLIST_OUT=$(FLAT_DIR)/d2d_adapter.v $(TIMING_TOOL) -no_init -exit scripts/write_netlist.tcl > $(FLAT_DIR)/netlist_adapter.log 2>&1
 	status=0; \
 	for mode in func shift; do for corner in SS FF; do \
-	    $(TARGET_ENV) MODE=$$mode CORNER=$$corner SDC=constraints/d2d_adapter_$$mode.sdc \
+	    FLOW_HOME=$(FLOW_HOME) CLOCKS=propagated MODE=$$mode CORNER=$$corner SDC=constraints/d2d_adapter_$$mode.sdc \
 	      TOP_NETLIST=$(FLAT_DIR)/d2d_adapter.v MODULE_NETLIST=$(FLAT_DIR)/d2d_module.v \
-	      TOP_SPEF=$(wildcard $(PNR_ADAPTER)/$(FLAT_STAGE).spef) MODULE_SPEF=$(wildcard $(PNR_MODULE)/$(FLAT_STAGE).spef) \
+	      TOP_SPEF=$(PNR_ADAPTER)/d2d_adapter_$$corner.spef MODULE_SPEF=$(PNR_MODULE)/d2d_module_$$corner.spef \
 	      $(FLAT_TOOL) -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
 	    grep -h "^FLAT\|^PASS\|^FAIL\|rror" $(FLAT_DIR)/$${mode}_$$corner.log; \
 	done; done; exit $$status

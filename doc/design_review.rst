@@ -97,7 +97,10 @@ covering runs pass.
      - A module is idle only with its RX pipeline, staging FIFO and output
        register empty. The partition parks only while idle, and the gate
        closes only once it has parked.
-     - ``sleep_wake``
+     - ``sleep_wake`` (a held ``fab1_rx`` keeps the pair awake, and module 0
+       with a flit held on ``fab0_rx`` answers SLEEP_NAK and never parks),
+       and every run checks that no module parks with
+       ``fab<m>_rx_valid`` high
    * - S2
      - high
      - A flit accepted during the sleep handshake takes the bypass, and the
@@ -147,7 +150,9 @@ covering runs pass.
        partition reset for at least 64 partition clocks (8 in the plan,
        raised by M3). The module's power manager returns to awake, and a
        LINK_RESET reaching a sleeping partner wakes it.
-     - ``sleep_wake``, ``soft_reset``
+     - ``sleep_wake`` (soft reset of sleeping module 0, which sends its
+       LINK_RESET and links up), ``soft_reset`` (soft reset of module 1 while
+       both sleep)
 
    * - C1
      - high
@@ -177,9 +182,12 @@ covering runs pass.
        where waking before the park would send the parked partner into
        DESKEW against lanes that are still active. A partition-bound
        message still wakes at once (M7).
-     - ``sleep_wake`` (wake 0 to 4 cycles after SLEEP_ACK, and the finding 6
-       case, not yet in the bench), ``link_messages`` and
-       ``link_messages_sleep_reset``
+     - ``sleep_wake`` (a fabric flit at the answering module 0, 2 and 4
+       cycles after its SLEEP_ACK, every flit delivered), ``link_messages``
+       and ``link_messages_sleep_reset``. The model's own case for finding 6,
+       a flit held in the staging FIFO during the hold, cannot occur, because
+       such a module is not idle and never agrees to sleep. ``sleep_wake``
+       checks that refusal instead.
    * - C3
      - high
      - The partition offers every slot while it is ACTIVE. A ``link_idle``
@@ -230,14 +238,17 @@ covering runs pass.
        current, for example a SLEEP_NAK at a power manager that the reset
        returned to awake.
      - The partner answers every LINK_RESET request with a reply (payload
-       bit 8), and the reset end discards every other partner message until
-       the answer. The partition reset is held at least 64 gated edges,
-       longer than a sideband round trip, so an answer to an earlier request
-       arrives during the reset.
+       bit 8 set, bits [7:0] 0), and the reset end discards every other
+       partner message until the answer. The partition reset is held at
+       least 64 gated edges, longer than a sideband round trip, so an answer
+       to an earlier request arrives during the reset.
      - ``link_messages_reset``, ``link_messages_sleep_reset`` (and
-       ``link_messages_short_reset`` rejected), one reset a run, so a second
-       reset of the same end is in no passing run. ``soft_reset`` case not
-       yet in the bench
+       ``link_messages_short_reset`` rejected). A second reset of the same
+       end is in no model run. ``soft_reset``: set and cleared twice within
+       40 cycles (one request, one training), and reset again before the
+       reply (two requests, two replies, one training). ``chip_reset``: a
+       stale TEST_DONE ahead of the partner's reply, which must not change
+       module 2's TX map or unrepairable flag
    * - M4
      - high
      - Both ends of a link are reset close together. One LINK_RESET reaches
@@ -246,8 +257,11 @@ covering runs pass.
        different times and deadlock.
      - A request without an answer is sent again 64 cycles after the last
        one, and its sender restarts its lane test with it.
-     - no passing run, because each recorded run allows one reset.
-       ``soft_reset`` case not yet in the bench
+     - No model run, because each allows one reset. ``soft_reset``: resets
+       of modules 0 and 1 3 and 24 cycles apart in both orders and in the
+       same cycle (each end trains once, ``LOST_FLITS`` 0). ``chip_reset``:
+       the bench partner reset in mid-traffic and as module 2 sends
+       RETRAIN
    * - M5
      - medium
      - The end that answers SLEEP_ACK parks at once, and the requester,
@@ -259,7 +273,8 @@ covering runs pass.
        power manager holds ``pm_awake`` low, and the partition counts no CRC
        error, sends no NAK and takes no software retrain meanwhile.
      - ``link_messages``, ``link_messages_sleep_reset``, ``sleep_wake``
-       case not yet in the bench
+       (threshold 1 across sleep entry and wake, ``CRC_ERRORS``,
+       ``NAKS_SENT`` and ``RETRAINS`` unchanged at both ends)
    * - M7
      - medium
      - The partner's LINK_RESET wakes a sleeping module, which sends
@@ -267,13 +282,15 @@ covering runs pass.
        to awake, where WAKE_REQ is not expected.
      - A wake caused by a partition-bound message sends no WAKE_REQ, because
        the sender is awake or already waking.
-     - ``link_messages_sleep_reset``, ``soft_reset`` case not yet in the
-       bench
+     - ``link_messages_sleep_reset``, ``soft_reset`` (module 1 reset while
+       both sleep, no WAKE_REQ from either end, both awake with the link
+       up)
 
-Of the covering runs only the placement named for C4 and the protocol model
-runs have records in runs/ (the runs records "First placement of both
-levels" and "Protocol model check"). C4 also waits for sign-off's shift
-timing, and every other row waits for a testbench run with a record, so no
-row is closed yet. Finding 8 of the model check (a SLEEP_REQ during a wake)
-was also a counterexample, but the design as built already refused that
+At commit 7bec532 the twelve testbench runs pass, with the cases named in
+this table. Of the covering runs only the placement named for C4 and the
+protocol model runs have records in runs/ (the runs records "First placement
+of both levels" and "Protocol model check"). C4 also waits for sign-off's
+shift timing, and every other row waits for a testbench run with a record, so
+no row is closed yet. Finding 8 of the model check (a SLEEP_REQ during a
+wake) was also a counterexample, but the design as built already refused that
 request, so it has no row here.

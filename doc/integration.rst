@@ -173,8 +173,9 @@ The fabric must reset its own beat count on ``fab<m>_rx`` with
 ``core_rst_n``, because a chip reset may cut a flit in delivery. The partner
 chiplet's adapter needs no action, since the LINK_RESET request makes it drop
 its window, answer with a LINK_RESET reply and restart with the new link. The
-partner must answer every request. An end that gets no answer sends the
-request again every 64 cycles and never leaves the lane test, so both
+partner must answer every request. A request has payload bit 8 clear and a
+reply has it set, and both carry 0 in bits [7:0]. An end that gets no answer
+sends the request again every 64 cycles and never leaves the lane test, so both
 chiplets must carry this adapter's link-reset rules (interface document,
 Sideband messages).
 

@@ -789,8 +789,8 @@ not listed are 0 when sent and ignored when received.
    * - 0x10
      - LINK_RESET
      - partition
-     - [8] 0 request, 1 reply. [7:0] 0, because the reset end keeps no
-       count.
+     - [8] 0 for a request, 1 for a reply. [7:0] 0 in both. Each end
+       counts its own losses in ``LOST_FLITS``.
      - Request: the sender was reset. The receiver drops its window, sends
        the reply and trains. Reply: the answer to a request.
    * - 0x11
@@ -937,11 +937,12 @@ address or resource.
        answers WAKE_ACK.
    * - A wake cause after the sleep agreement but before the partition has
        parked (a flit for the holding queue, WAKE_REQ, ``PM_WAKE``)
-     - The wake is held. ``pm_sleep`` stays high, the partition parks once
-       ``link_idle`` holds (for example after the fabric has taken the
-       flits in the staging FIFO), and the power manager wakes the module
-       once it sees ``link_parked``. The partner never deskews against
-       lanes that are still active.
+     - The wake is held. ``pm_sleep`` stays high, the partition parks, and
+       the power manager wakes the module once it sees ``link_parked``. The
+       partner never deskews against lanes that are still active. The hold
+       lasts only until the park, because a module with a flit in its
+       staging FIFO or output register is not idle and never agrees to
+       sleep.
    * - A partition-bound message (LINK_RESET, RETRAIN) reaching a sleeping
        module, parked or not
      - The module wakes at once and sends no WAKE_REQ, because the sender is
@@ -978,6 +979,13 @@ address or resource.
        ``fab<m>_rx``
      - The started flit finishes on both ports, the reset applies at the
        flit boundary. If the fabric stalls ``fab<m>_rx``, the reset waits.
+   * - ``SOFT_RESET[m]`` set and cleared before both fabric ports have
+       reached a flit boundary
+     - No effect. The reset is never applied. ``fab<m>_tx_ready`` is low and
+       ``fab<m>_rx`` may be blocked at a flit boundary only while the bit is
+       set, accesses to module m get ERROR only while it is set, and the
+       partition, holding queue, sideband engine and power manager keep
+       their state. No flit is lost and no LINK_RESET is sent.
    * - ``SOFT_RESET[m]`` set while module m sleeps
      - The root gate is forced open, the partition is reset for at least 64
        gated edges and the power manager returns to awake. The partner is

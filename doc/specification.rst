@@ -552,8 +552,16 @@ decision for the offer point X is made in X-1, so the earliest replay slot has
 X = K+2 and the latest X = K+9, and N0 = X+3. The wait from the CRC0 check to
 N0 is therefore 5 to 12 cycles. On one trained link the phase between the
 partner's slots and ours is fixed, so a link sees a single value, which can
-change across a retrain. The pipeline model found at most 11 (see Protocol
-model check).
+change across a retrain.
+
+The testbench run ``nak_phase`` steps the NAK's arrival through all eight
+phases of the slot and sees every wait from 5 to 12 cycles (``FIGURE
+crc0_to_n0_max_cycles 12`` at commit 7bec532), so the RTL reaches the bound
+and never exceeds it. The pipeline model found at most 11, one cycle less,
+because it takes the slot decision in the offer cycle itself. The RTL decides
+in X-1 and registers the decision into ``flit_in_offer``, so between the CRC0
+check and the offer a NAK passes two registers in the RTL and one in the
+model (Protocol model check, finding 2).
 
 The CRC0 check comes exactly 4 cycles after the flit's beat 3 reaches the
 pins: with beat 3 on ``phy<m>_rx_lane`` in cycle A (the cycle in which its
@@ -717,12 +725,16 @@ oldest unacknowledged flit. The window therefore survives sleep. The module is
 awake again once ``link_up`` is high.
 
 A wake cause can arrive after the sleep was agreed but before the module's
-own partition has parked, for example while its fabric holds
-``fab<m>_rx_ready`` low with a flit in the staging FIFO. Waking at once would
-send the parked partner into DESKEW against lanes that are still active. The
-power manager therefore holds such a wake until it sees ``link_parked``, and
-keeps ``pm_sleep`` high meanwhile, so that the partition can still park. The
-partition takes ``pm_wake`` in PARK only.
+own partition has parked, for example a fabric flit for the holding queue in
+the cycles between a SLEEP_ACK and the park. Waking at once would send the
+parked partner into DESKEW against lanes that are still active. The power
+manager therefore holds such a wake until it sees ``link_parked``, and keeps
+``pm_sleep`` high meanwhile, so that the partition can still park. The
+partition takes ``pm_wake`` in PARK only. The hold is short, because both
+ends were idle when they agreed and no data flit can reach the partition
+afterwards. A flit waiting in the staging FIFO behind a stalled
+``fab<m>_rx_ready`` cannot delay the park, because it clears ``link_idle``
+and the module then neither asks to sleep nor agrees.
 
 A partition-bound message is the exception. It wakes the module at once,
 because its sender is awake or already waking, and the wake sends no
@@ -901,6 +913,16 @@ flit boundary on both fabric ports:
    module reset and reset register), and otherwise once they have.
    ``fab<m>_rx`` stays blocked until the partition has left reset. The
    partition then sends its LINK_RESET request and trains.
+
+A bit that is cleared before step 3 has been reached has no effect, and the
+reset is never applied. This happens when software sets and clears the bit
+within a few cycles while a flit is in progress on either fabric port, which
+in full traffic is nearly always the case. Clearing the bit lifts the block
+on ``fab<m>_rx``, and ``fab<m>_tx_ready`` follows its queue mode again. The partition, the holding queue, the sideband engine and
+the power manager are untouched, no flit is lost and no LINK_RESET is sent.
+Accesses to module m get ERROR only while the bit is set. Software that
+needs the reset must keep the bit set until the fabric has finished its
+flits on both ports.
 
 If the fabric holds ``fab<m>_rx_ready`` low in the middle of a flit, the soft
 reset waits for it. Sideband messages for the partition that arrive while it
@@ -1295,7 +1317,8 @@ What the models leave out:
 * No run combines lane faults, resets, sleep and retrain, and each run allows
   at most one reset or one retrain. Crossing resets and a second reset of the
   same end (findings 3 and 4) are therefore in no passing run, although the
-  resend of finding 4 is in the model's rules.
+  resend of finding 4 is in the model's rules. The testbench checks both in
+  ``soft_reset``.
 * One flit in flight per lane direction, a one-flit staging FIFO, and
   sideband queues of 4 messages (3 in the retrain run). A message that needs
   an answer waits for room, which stands in for the sideband's bounded
@@ -1410,11 +1433,13 @@ this specification and are built in the RTL:
 #. The retry SRAM takes beat b in cycle X+4+b, while the beat is on
    ``flit_in``, and captures it on the edge that loads T2 (Retry buffer). The
    planned write from the T2 register met the replay read of the next slot.
-#. With the NAK registered once after its CRC0 check, the model's largest
-   wait from the check to N0 is 11 cycles, and the run fails with a bound of
-   10. The count from the RTL's stages in Replay timing gives 12 for a check
-   in the cycle of a slot decision, so the model and that count differ by one
-   cycle. The stated bound stays 12.
+#. The model's largest wait from the CRC0 check to N0 is 11 cycles, and the
+   run fails with a bound of 10. The model registers the NAK once and takes
+   it in a slot decision made in the offer cycle. The RTL registers the NAK
+   once too, but decides a cycle ahead of the offer and registers the
+   decision into ``flit_in_offer``, which adds one cycle at every phase and
+   gives 12 (Replay timing). The testbench measures 12 on the RTL. Both lie
+   within the bound of 12, which stands.
 #. LINK_RESET is answered with a reply, and the reset end discards other
    partner messages until the answer. The partition reset is held at least
    64 gated edges, longer than a sideband round trip. Without the answer, a
@@ -1449,70 +1474,104 @@ request, and the power manager needs no rules for stale answers once the
 link-reset answer is in place. Every other unexpected message stays an
 error. In the model, a data flit that arrives before an end has finished
 frame lock is dropped and replayed. The RTL accepts flits from LOCK_WAIT on,
-once its own LOCKED has gone. The run record holds both choices safe, but
-no run checks the one that is built.
+once its own LOCKED has gone. The run record holds both choices safe, and no
+model run checks the one that is built. The testbench checks it in every run
+instead: no DATA flit may leave a module earlier than 11 cycles after the
+partner's LOCKED of the current training reaches ``phy<m>_sb_rx`` (3 cycles
+to the partition and 8 from the offer to beat 0), and every delivered flit is
+compared with the reference model. The shortest gap in the twelve runs at
+commit 7bec532 is 15 cycles (``nak_phase`` and ``skew``).
 
 No counterexample was found against the duplicate rule, the cumulative ack,
 the NAK-once rule, the replay timer or the window. A module parks only when
 idle, so in the checked rules the window that survives a sleep is always
 empty. Unacknowledged flits survive a retrain, which the retrain run covers.
 
-Each finding is a testbench case. Only the first is in ``tb/d2d_tb.sv`` so
-far:
+Each finding is a testbench case. At commit 7bec532 the testbench has all of
+them except finding 6, whose case cannot occur as it is worded:
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 14 58 20
+   :widths: 8 14 34 44
 
    * - Finding
      - Run
      - Case
-     - Status
+     - Check in the testbench
    * - 1
      - ``nak_phase``
      - A NAK whose CRC0 check falls in every cycle of the slot, each time
        after a data slot, with the replayed flit compared byte for byte.
-     - in the bench (NAK delay 0 to 7 cycles in full traffic, every
-       delivered flit checked)
+     - NAK arrival delayed by 0 to 7 cycles in full traffic on modules 0
+       and 2, replay 5 cycles after N0 at every delay, every delivered flit
+       compared with the reference model.
    * - 2
      - ``nak_phase``
      - Print the largest wait from the CRC0 check to N0.
-     - not yet in the bench (the run prints the spread from beat 3 to the
-       replay)
+     - Every wait is checked against 5 to 12, and the run prints ``FIGURE
+       crc0_to_n0_max_cycles 12``. At commit 7bec532 the eight delays give
+       the eight waits 5 to 12.
    * - 3
-     - ``soft_reset``
+     - ``soft_reset``, ``chip_reset``
      - Soft reset of module 0 set and cleared twice within 40 cycles, and a
        soft reset while a sleep request of the same module is pending.
-     - not yet in the bench
+     - Set and cleared twice within 40 cycles, module 0 sends one LINK_RESET
+       request and the pair trains once. Reset again after the request left
+       and before the reply, it sends two requests, gets two replies and
+       trains once. Reset with its own SLEEP_REQ pending, it comes back awake
+       with the link up and does not ask again. In
+       ``chip_reset`` the bench partner sends an old TEST_DONE (unrepairable,
+       another map) ahead of its reply, and module 2's TX map and
+       unrepairable flag must stay clean.
    * - 4
-     - ``soft_reset``
+     - ``soft_reset``, ``chip_reset``
      - Soft reset of ``u_module0`` and of its partner ``u_module1`` a few
        cycles apart, in both orders.
-     - not yet in the bench
+     - Resets 3 and 24 cycles apart in both orders, and both together. Each
+       end trains once and reads ``LOST_FLITS`` 0, and when both are released
+       together each end replies once. In ``chip_reset`` the bench partner is reset in
+       mid-traffic and as module 2 sends RETRAIN, which it must discard, and
+       module 2 sends one reply and no request.
    * - 5
      - ``sleep_wake``
      - CRC error threshold 1, sleep entry, then ``CRC_ERRORS``,
        ``NAKS_SENT`` and ``RETRAINS`` unchanged.
-     - not yet in the bench
+     - The three counters of both modules unchanged across sleep entry and
+       across the wake, with threshold 1.
    * - 6
      - ``sleep_wake``
      - The partner woken by a fabric flit while module 0's fabric holds
        ``fab0_rx_ready`` low with a flit in the staging FIFO.
-     - not yet in the bench
+     - Cannot occur. A flit in the staging FIFO or output register clears
+       ``link_idle``, so the module neither asks to sleep nor agrees, and a
+       sleep is never agreed while it holds one. The run checks that module
+       0 with a flit held on ``fab0_rx`` answers SLEEP_NAK, never parks while
+       ``fab0_rx_valid`` is high, and delivers every flit once. The held wake
+       itself is covered by a fabric flit sent to the module that answered
+       SLEEP_ACK 0, 2 and 4 cycles after its SLEEP_ACK, before it has
+       parked.
    * - 7
      - ``soft_reset``
      - Soft reset of the partner while module 0 sleeps, and no WAKE_REQ on
        the sideband.
-     - not yet in the bench (``sleep_wake`` resets a sleeping module but does
-       not check for WAKE_REQ)
+     - Module 1 is reset while both sleep. Neither end sends WAKE_REQ, module
+       1 sends its LINK_RESET request, both are awake with the link up, and
+       module 0 reads ``LOST_FLITS`` 0.
    * - 8
      - ``sleep_wake``
      - ``IDLE_THRESHOLD`` 1 on the partner, wake from the fabric side.
-     - not yet in the bench
+     - Every SLEEP_REQ of module 1 during module 0's wake from ``fab0_tx``
+       is refused (two at commit 7bec532). A run in which module 1 does not
+       ask only logs a note.
    * - 9
      - ``link_reset``
      - Software retrain on both modules of a pair in the same cycle.
-     - not yet in the bench
+     - The AHB slave takes one access at a time, so the two requests cannot
+       start in one cycle. Pair 0/1 sets both bits while asleep, and the wake
+       lets both ends take them 6 cycles apart. The RETRAINs cross,
+       ``RETRAINS`` rises by 1 at each end and the link trains once. Pair 2/3
+       gets back-to-back writes and sends its RETRAINs 10 cycles apart, which
+       do not cross, and the link trains once.
 
 Verification plan
 -----------------
@@ -1522,9 +1581,29 @@ written from this specification by someone other than the RTL's author. It
 pairs ``u_module0`` with ``u_module1`` and ``u_module2`` with ``u_module3``
 through a lane channel model (per-lane skew up to 4 x ``DESKEW_DEPTH`` - 1
 bits, bit errors, dead lanes) and a sideband link with 4 cycles of delay, and
-checks every delivered flit against a transaction-level reference model. It
-has a watchdog. Every run ends with ``BENCH PASS``, and the twelve runs take
-under 40 s together.
+checks every delivered flit against a transaction-level reference model. In
+``chip_reset`` a bench model of the partner chiplet's adapter stands in for
+``u_module3``. It answers LINK_RESET requests, ignores stray replies, can be
+reset, and after its own reset requests a link-reset, discards other
+messages until the answer and resends after 64 cycles, as the partition
+does. Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog.
+
+These checks hold in every run, outside the loss window that a reset opens:
+
+* every flit accepted on ``fab<m>_tx`` is delivered once and in order on the
+  partner's ``fab<m>_rx``, and ``fab<m>_rx`` ends each run on a flit
+  boundary,
+* a beat on ``fab<m>_rx`` is neither withdrawn nor changed while ready is
+  low, and ``fab<m>_rx_valid`` is never unknown,
+* ``fab<m>_tx_ready`` and ``fab<m>_rx_valid`` stay low while module m is in
+  reset, and no module parks with ``fab<m>_rx_valid`` high,
+* every DATA flit framed on ``phy<m>_tx_lane`` carries the next sequence
+  number, a replay repeats the first send's number, byte 3 is 0, and no flit
+  of a window dropped by a link-reset is sent again,
+* no DATA flit leaves a module earlier than 11 cycles after the partner's
+  LOCKED of the current training has reached ``phy<m>_sb_rx``,
+* a LINK_RESET request (payload bit 8 clear) starts a new epoch for the pair,
+  and a reply only counts.
 
 .. list-table::
    :header-rows: 1
@@ -1534,68 +1613,161 @@ under 40 s together.
    * - ``workload``
      - Sustained traffic on all four modules both ways from reset, with the
        activity for power. Prints ``FIGURE link_bits_per_cycle`` (lowest of
-       the eight streams, after the link is up and the queues have drained,
-       at least 256), ``FIGURE tx_latency_cycles`` (acceptance to first beat
-       on ``phy<m>_tx_lane`` with the queue empty, at most 7, planned 6) and
-       ``FIGURE replay_latency_cycles`` (N0 to the first replayed beat,
-       taken from the pins as Replay timing defines it, exactly 5).
+       the eight streams over 2048 cycles after the link is up and the queues
+       have drained, exactly 256), ``FIGURE tx_latency_cycles`` (acceptance to
+       first beat on ``phy<m>_tx_lane`` with the queue empty, at most 7) and
+       ``FIGURE replay_latency_cycles`` after one bit error (N0 to the first
+       replayed beat, taken from the pins as Replay timing defines it,
+       exactly 5).
    * - ``nak_phase``
-     - NAKs decoded at every phase of the TX slot, following a data slot,
-       every delivered byte checked, replay latency 5, the first replayed
-       beat 14 to 21 cycles after the NAK's beat 3 at the pins, so that no
-       phase waits a slot longer than the rule allows.
+     - NAK arrival delayed by 0 to 7 cycles in full traffic on modules 0 and
+       2, so that the CRC0 check falls in every cycle of the slot after a data
+       slot. Replay latency 5 at every delay, the first replayed beat 14 to
+       21 cycles after the NAK's beat 3 at the pins (no phase waits a slot
+       longer), each wait from the CRC0 check to N0 within 5 to 12, and
+       ``FIGURE crc0_to_n0_max_cycles``.
    * - ``wake_drain``
-     - Sleep, wake and retrain in mid-traffic with a full queue and the
-       fabric still offering, throughput measured after the drain.
+     - Pair 0/1 sleeps and is woken by fabric traffic, with at least 8 flits
+       in the holding queue during the wake. Then a software retrain in
+       mid-traffic. ``link_bits_per_cycle`` is 256 after each drain, and
+       ``RETRAINS`` counts the retrain.
    * - ``rx_stall``
      - ``fab<m>_rx_ready`` held low for 1 to 12 cycles from every beat of a
-       flit and from idle, FIFO overflow turning into a NAK and a replay, every
-       flit delivered once and in order.
+       flit in full traffic and from idle between spaced flits, random ready
+       on modules 2 and 3, and a 300-cycle stall that must overflow the FIFO
+       into a NAK and a replay.
    * - ``soft_reset``
-     - Each module's soft reset alone in mid-traffic, set and cleared at
-       every beat offset on both fabric ports, new flits both ways afterwards,
-       lost-flit counts, ERROR for an access during the reset, and an access in
-       the first cycle after the reset ends.
+     - Module 0's soft reset at each of the 8 beat offsets of a
+       ``fab0_rx`` flit in mid-traffic, and each other module's once. While
+       the bit is set: ``fab<m>_tx_ready`` low, ``fab<m>_rx_valid`` blocked
+       from the flit boundary, ERROR for an access to the module, OKAY for
+       the partner and the top. An access in cycle 0 or 1 after the clearing
+       write, or pipelined behind it, reads reset values. The run accepts
+       ERROR there for up to 40 cycles and saw none. The partner's ``LOST_FLITS`` is checked against the window
+       seen on the pins (up to 4 more). Then, with pair 0/1's fabric ports
+       quiet, the protocol model's cases 3, 4 and 7 (Protocol model check).
    * - ``chip_reset``
-     - ``core_rst_n`` alone in mid-traffic, reads and writes in cycles 0 and
-       1 after the reset ends to top and partition registers.
+     - ``core_rst_n`` twice in mid-traffic, with an access in cycle 0 and in
+       cycle 1 after the reset ends to top and partition registers, and
+       register reset values. Module 2's partner is the bench model, which
+       keeps running through the chip reset, sends a stale TEST_DONE ahead of
+       its reply once, and is then reset itself, in mid-traffic and as module
+       2 sends RETRAIN. Module 2 must answer with one reply and no request and
+       load ``LOST_FLITS``, and the partner trains 5 times in all.
    * - ``ahb``
-     - The register map: reset values, access types, write-clear, a write
-       and an increment in the same cycle, unmapped addresses, non-word
-       ``hsize``, wait states, an access to a sleeping module.
+     - The register map: reset values of every register, writable fields,
+       unmapped indices, read-only registers, non-word ``hsize`` (ERROR),
+       counters after traffic and their clearing writes, ``SB_DROPPED`` up to
+       saturation, and an access to a module held in soft reset and after
+       it.
    * - ``lane_errors``
-     - Bit errors and CRC failures in both halves of data flits and NOPs, a
-       lost NAK recovered by the replay timer, consecutive CRC failures
-       reaching the threshold and leading to a retrain that keeps the
-       window.
+     - Bit errors in both CRC halves of data flits (``CRC_ERRORS``,
+       ``NAKS_SENT``, ``NAKS_RECEIVED`` and ``REPLAYS`` exactly 5 for 5
+       errors), errors in NOPs, a lost NAK recovered by the replay timer, 16
+       consecutive errors at threshold 8 leading to a retrain that keeps the
+       window, and random errors both ways.
    * - ``repair``
-     - A dead lane (stuck at 0 and at 1) in each group, repaired in both
-       directions with the maps exchanged, and a second dead lane in one group
-       (unrepairable).
+     - Dead lanes stuck at 0 and at 1 in every group, forced runs of equal
+       bits that fail a lane by the run rule alone, a group made unrepairable
+       in the first lane test and repaired in the next, both maps checked
+       against the channel, a lane dying in mid-traffic, and a second dead
+       lane in one group (unrepairable, the holding queue fills to 32 with
+       ``fab0_tx_ready`` low, training resumes once the lane is mended).
    * - ``skew``
      - The largest skew (4 x ``DESKEW_DEPTH`` - 1 bits, 7 at the default
-       depth) and a spread beyond it (deskew failure, training retried), with
+       depth) and a spread beyond it (deskew failure, training retried),
+       lanes in two skew classes with the deskew search starting at every
+       phase of the marker period (one retrain each, no deskew failure), and
        traffic across the retrains, so that the first slot after each retrain
        replays the oldest unacknowledged flit.
    * - ``sleep_wake``
-     - Sleep and wake with queued fabric traffic and unacknowledged flits, a
-       wake crossing a sleep request, a wake 0 to 4 cycles after SLEEP_ACK
-       (wake before park), SLEEP_REQ crossing SLEEP_REQ, a full
-       holding queue, an access to a sleeping module, no sleep while a flit
-       waits in the staging FIFO, a flit accepted during the sleep handshake,
-       a soft reset of a sleeping module.
+     - Sleep and wake by queued flits, register access while asleep (the
+       link stays parked), CRC threshold 1 across sleep entry and wake, a
+       held ``fab1_rx`` that keeps the pair awake, a held ``fab0_rx`` whose
+       module refuses sleep and never parks while its flit waits,
+       ``IDLE_THRESHOLD`` 1 with a wake from ``fab0_tx`` (the partner's
+       requests refused), a sleep request refused for an unacknowledged
+       flit, a flit at the requesting module 0, 4 and 8 cycles after its
+       SLEEP_REQ, a flit at the answering module 0, 2 and 4 cycles after its
+       SLEEP_ACK (the held wake), crossing SLEEP_REQs, a full holding queue
+       while the wake cannot finish, and a soft reset of a sleeping module.
    * - ``link_reset``
-     - A link-reset received while the fabric stalls ``fab<m>_rx`` in the
-       middle of a flit, and duplicates after a retrain that lost acks
-       (dropped without a NAK, full throughput kept).
+     - The partner's soft reset while ``fab1_rx`` is stalled in the middle of
+       a flit (three offsets), duplicates after lost acks on both pairs
+       (``DUPLICATES`` rises, no NAK), software retrains on both modules of
+       each pair, and ``link_bits_per_cycle`` 256 after a retrain in
+       mid-traffic.
 
-The cases from the protocol models belong to these runs, and the table in
-Protocol model check gives each with its run and whether the bench has it
-yet. Once the testbench passes, mutants run in CI, and a surviving mutant gets
-a better test. Besides the testbench, the project's own scripts run a scan
-shift simulation through every chain, a short four-state simulation in which no
-control output is unknown after reset, flat timing across both levels, and the
-clock latency check of both levels.
+At commit 7bec532 the twelve runs pass in Verilator 5.046 (about 14 s for all
+twelve) and in the team's simulator (tools/README.rst). They print
+``FIGURE link_bits_per_cycle 256``, ``FIGURE tx_latency_cycles 6``,
+``FIGURE replay_latency_cycles 5`` (``workload``) and ``FIGURE
+crc0_to_n0_max_cycles 12`` (``nak_phase``).
+
+The testbench does not yet have these cases:
+
+* a counter written in the same cycle as an increment (``tb/pending``),
+* a soft reset bit set and cleared before both fabric ports reach a flit
+  boundary under traffic. The short pulses of ``soft_reset`` run with quiet
+  fabric ports, so every one of them takes effect.
+
+Mutants
+~~~~~~~
+
+Sign-off's mutant check (``signoff run --only lock,design,bench,mutants``),
+run on the testbench of commit 7bec532, draws 30 mutants over the whole
+design and 20 in its control logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Score
+     - Limit
+   * - whole design
+     - 28 of 30
+     - 93.3%
+     - 85%
+   * - control logic
+     - 17 of 20
+     - 85.0%
+     - 70%
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 40 40
+
+   * - Mutant
+     - Draw
+     - Change
+     - Why it survives
+   * - 25
+     - whole design
+     - write enable of holding queue 1's SRAM stuck at 1
+     - The SRAM reads first, so the stray write only overwrites the entry
+       that was just read.
+   * - 26
+     - whole design
+     - bit 0 of ``data_failed - 1`` stuck at 0 in the unrepairable test of
+       ``rx_lanes``
+     - Equivalent, because bit 0 of x & (x-1) is always 0.
+   * - 107
+     - control logic
+     - ``reset_n`` stuck at 1 in a lane's ``run_failed`` flag
+     - The lane test clears the flag before it is used, so the reset is
+       never needed.
+   * - 97, 110
+     - control logic
+     - a lane's run-length counter keeps a wrong value at saturation (97) or
+       does not saturate (110)
+     - A real gap. No forced run is longer than 15 bits, so no run reaches
+       the saturation.
+
+Besides the testbench, the project's own scripts run a scan shift simulation
+through every chain, a short four-state simulation in which no control output
+is unknown after reset, flat timing across both levels, and the clock latency
+check of both levels.
 
 Open points
 -----------
@@ -1605,19 +1777,11 @@ These points are known and not yet closed:
 * The 34 cycles before the lane test's count window leave little margin for
   a partner that enters LANE_TEST a full 16-cycle sideband latency later,
   which also applies to the lane test restarted with a resent LINK_RESET.
-* Eight of the nine cases from the protocol models are not yet in the
-  testbench, no model run combines lane faults, resets, sleep and retrain,
-  and no passing model run has two resets, so the crossing resets of finding
-  4 rest on the model's rules and the coming ``soft_reset`` cases.
-* The pipeline model bounds the wait from the CRC0 check to N0 at 11 cycles,
-  one less than the count from the RTL's stages. The bound of 12 stands
-  until the difference is explained.
-* A wake held until the own partition parks is not timed in the models. If
-  the partner has already woken (its own wake cause, with its partition
-  parked) and this end's fabric holds ``fab<m>_rx_ready`` low for longer
-  than the partner's deskew timeout of 256 cycles, the partner's deskew
-  fails and both ends retrain. This follows from the rules and has not been
-  simulated.
+* No model run combines lane faults, resets, sleep and retrain, and no
+  passing model run has two resets. The crossing resets and the second reset
+  of findings 3 and 4 are checked by the testbench only.
+* Mutants 97 and 110 survive because no forced run reaches the saturation of
+  the run-length counter. ``repair`` needs a run longer than 15 bits.
 * The four-state reset simulation has not been repeated since the partition
   reset hold was raised from 8 to 64 edges.
 * The partition is 33,160 cells at ``DESKEW_DEPTH`` 2 and above 24,000 at
@@ -1627,7 +1791,8 @@ These points are known and not yet closed:
 * The top clock trunk is about 415 um long in the built die against the 390
   um behind its 220 ps budget. No top clock tree has been built.
 * A soft reset waits for a fabric that stalls ``fab<m>_rx`` in the middle of
-  a flit, and no status bit shows that the reset is still pending.
+  a flit, and a bit cleared before the flit boundary has no effect. No status
+  bit shows whether a reset is still pending or was applied.
 * The end that is reset loses flits that it had already committed to its
   staging FIFO and acked, and neither end counts them. The testbench must
   allow for this loss.

@@ -16,6 +16,10 @@ foreach {kind check} {max setup min hold} {
   if {$wns < 0} { set failed 1 }
 }
 
-if {![report_partition_latency [clock_sinks]]} { set failed 1 }
+# Insertion and skew over every sink of both levels, then each partition copy against its budget
+set sinks [clock_sinks]
+if {![report_insertion $sinks]} { set failed 1 }
+if {![report_skew $sinks]} { set failed 1 }
+if {![report_partition_latency $sinks]} { set failed 1 }
 puts "[verdict [expr {!$failed}]] flat_timing $mode $corner"
 if {$failed} { exit 1 }

@@ -29,3 +29,36 @@ proc report_partition_latency {sinks} {
   }
   return $pass
 }
+
+# INSERTION AND SKEW
+# Insertion is the latest clock arrival at any sink. Skew is the spread of
+# insertion delay over every sink, which bounds the skew of any launch and
+# capture pair.
+proc report_insertion {sinks} {
+  set limit [setting INSERTION_LIMIT_PS 600]
+  set worst -1e30
+  set worst_pin ""
+  set latencies [sink_latencies $sinks ""]
+  foreach {pin latency} $latencies {
+    if {$latency > $worst} { set worst $latency; set worst_pin $pin }
+  }
+  set pass [expr {$worst <= $limit}]
+  puts [format "%s clock_insertion %.1f ps at %s ([expr {[llength $latencies] / 2}] sinks, limit %g ps)" \
+    [verdict $pass] $worst $worst_pin $limit]
+  return $pass
+}
+
+proc report_skew {sinks} {
+  set limit [setting SKEW_LIMIT_PS 100]
+  set early 1e30
+  set late -1e30
+  foreach {pin latency} [sink_latencies $sinks ""] {
+    if {$latency < $early} { set early $latency; set early_pin $pin }
+    if {$latency > $late} { set late $latency; set late_pin $pin }
+  }
+  set skew [expr {$late - $early}]
+  set pass [expr {$skew <= $limit}]
+  puts [format "%s clock_skew %.1f ps (earliest %.1f ps at %s, latest %.1f ps at %s, limit %g ps)" \
+    [verdict $pass] $skew $early $early_pin $late $late_pin $limit]
+  return $pass
+}

@@ -1,8 +1,7 @@
 # TIMING SETUP FOR THE PROJECT'S SCRIPTS
 # A layout is read either as one level from its DEF (LAYOUT_DEF, in openroad,
 # with placement parasitics), or as both levels flat from their netlists
-# (TOP_NETLIST and MODULE_NETLIST, with TOP_SPEF and MODULE_SPEF once they
-# exist). CLOCKS is ideal or propagated.
+# (TOP_NETLIST and MODULE_NETLIST, with TOP_SPEF and MODULE_SPEF). CLOCKS is ideal or propagated.
 source [file join [file dirname [info script]] .. flow common libraries.tcl]
 
 proc setting {name {default ""}} {
@@ -31,8 +30,14 @@ proc load_layout {corner} {
   read_corner_liberty $corner
   read_def [setting LAYOUT_DEF]
   read_sdc [setting SDC]
-  source $::platform_dir/setRC.tcl
-  estimate_parasitics -placement
+  # A routed layout is timed with its extraction, a placed one with the placer's estimate.
+  if {[setting LAYOUT_SPEF none] != "none"} {
+    if {![file exists $::env(LAYOUT_SPEF)]} { error "LAYOUT_SPEF $::env(LAYOUT_SPEF) does not exist" }
+    read_spef $::env(LAYOUT_SPEF)
+  } else {
+    source $::platform_dir/setRC.tcl
+    estimate_parasitics -placement
+  }
 }
 
 # The partition netlist holds module d2d_module, which the top netlist
@@ -45,12 +50,12 @@ proc load_flat {corners} {
   read_verilog [setting TOP_NETLIST]
   link_design d2d_adapter
   read_sdc [setting SDC]
-  if {[setting TOP_SPEF none] != "none"} {
-    read_spef $::env(TOP_SPEF)
-    foreach instance [partition_instances] { read_spef -path $instance [setting MODULE_SPEF] }
-  } else {
-    puts "NOTE no SPEF given: wires have no parasitics"
+  # Flat timing means nothing without the extracted wires, so a missing SPEF stops the run.
+  foreach name {TOP_SPEF MODULE_SPEF} {
+    if {![file exists [setting $name]]} { error "$name [setting $name] does not exist" }
   }
+  read_spef $::env(TOP_SPEF)
+  foreach instance [partition_instances] { read_spef -path $instance [setting MODULE_SPEF] }
 }
 
 proc load_design {{corners SS}} {
