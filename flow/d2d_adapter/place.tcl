@@ -17,14 +17,15 @@ global_placement -density $place_density
 # stands at every crossing from one level's flops into another's, clocked by
 # the clock of the element that launches into it, so data survives the skew
 # between the top's tree and the partitions' gated clocks. u_module3's chain
-# ends on scan_out[k] as the netlist has it: no flop of the top captures it,
-# and a latch there would make the port a half-cycle path.
+# ends on scan_out[k] through an AND gate with scan_en: no flop of the top
+# captures it, and a latch there would make the port a half-cycle path.
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] == $partition_master} { lappend partitions [list [$inst getName] $inst] }
 }
 set partitions [lmap item [lsort -dictionary -index 0 $partitions] {lindex $item 1}]
 set lockup [[ord::get_db] findMaster $lockup_master]
+set scan_out_gate [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 
 proc insert_lockup {name data clock load} {
   set block [ord::get_db_block]
@@ -56,13 +57,22 @@ foreach flops [chain_order [scan_flops] $scan_chains] {
     lappend elements [list "$name/scan_out\[$index\]" partition]
   }
 
+  # The scan output is gated by scan_en, so in mission mode, where scan_en is 0, the port stays at 0 and
+  # the chain's last flop far in the east has no path of the mission clock to the west edge.
+  set gate [odb::dbInst_create $block $scan_out_gate "scan_out_gate_$index"]
+  [$gate findITerm A] connect $tail
+  [$gate findITerm B] connect [port_net scan_en]
+  set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm Y] connect $gated
+  drive_port "scan_out\[$index\]" $gated
+
   lappend elements [list "scan_out\[$index\]" port]
   lappend chains [list $index $elements]
   incr index
 }
 write_chain_report $out_dir/scan_chains.txt $chains
 
-# The latches were made after the floorplan's supply connections
+# The latches and gates were made after the floorplan's supply connections
 global_connect
 save_stage 3_1_scan
 
