@@ -60,11 +60,12 @@ pnr-module-floorplan: $(PNR_MODULE)/2_floorplan.odb
 pnr-module-place: $(PNR_MODULE)/3_place.odb
 pnr-module-views: $(PNR_MODULE)/d2d_module_SS.lib $(PNR_MODULE)/d2d_module_TT.lib $(PNR_MODULE)/d2d_module_FF.lib
 
-$(PNR_MODULE)/2_floorplan.odb: $(MODULE_NETLIST) $(MODULE_SDC_FILES) $(FLOW_COMMON) \
-  flow/d2d_module/setup.tcl flow/d2d_module/floorplan.tcl flow/d2d_module/pdn.tcl
+$(eval $(call content_stamp,PNR_MODULE_2_floorplan_odb,$(MODULE_NETLIST) $(MODULE_SDC_FILES) $(FLOW_COMMON)  flow/d2d_module/setup.tcl flow/d2d_module/floorplan.tcl flow/d2d_module/pdn.tcl))
+$(PNR_MODULE)/2_floorplan.odb: $(STAMP_DIR)/PNR_MODULE_2_floorplan_odb.md5
 	$(call pnr_stage,$(MODULE_ENV),flow/d2d_module/floorplan.tcl,$(PNR_MODULE)/floorplan.log)
 
-$(PNR_MODULE)/3_place.odb: $(PNR_MODULE)/2_floorplan.odb flow/d2d_module/place.tcl
+$(eval $(call content_stamp,PNR_MODULE_3_place_odb,$(PNR_MODULE)/2_floorplan.odb flow/d2d_module/place.tcl))
+$(PNR_MODULE)/3_place.odb: $(STAMP_DIR)/PNR_MODULE_3_place_odb.md5
 	$(call pnr_stage,$(MODULE_ENV),flow/d2d_module/place.tcl,$(PNR_MODULE)/place.log)
 
 # CLOCK TREE, ROUTE AND FILL
@@ -72,14 +73,17 @@ pnr-module-cts: $(PNR_MODULE)/4_cts.odb
 pnr-module-route: $(PNR_MODULE)/6_final.odb
 pnr-module-gds: $(PNR_MODULE)/d2d_module.gds
 
-$(PNR_MODULE)/4_cts.odb: $(PNR_MODULE)/3_place.odb flow/d2d_module/cts.tcl
+$(eval $(call content_stamp,PNR_MODULE_4_cts_odb,$(PNR_MODULE)/3_place.odb flow/d2d_module/cts.tcl))
+$(PNR_MODULE)/4_cts.odb: $(STAMP_DIR)/PNR_MODULE_4_cts_odb.md5
 	$(call pnr_stage,$(MODULE_ENV),flow/d2d_module/cts.tcl,$(PNR_MODULE)/cts.log)
 
-$(PNR_MODULE)/6_final.odb: $(PNR_MODULE)/4_cts.odb flow/d2d_module/route.tcl
+$(eval $(call content_stamp,PNR_MODULE_6_final_odb,$(PNR_MODULE)/4_cts.odb flow/d2d_module/route.tcl))
+$(PNR_MODULE)/6_final.odb: $(STAMP_DIR)/PNR_MODULE_6_final_odb.md5
 	$(call pnr_stage,$(MODULE_ENV),flow/d2d_module/route.tcl,$(PNR_MODULE)/route.log)
 
 # Extraction, final timing, netlist, SDC and the clock latency for the top
-$(PNR_MODULE)/d2d_module.spef: $(PNR_MODULE)/6_final.odb flow/d2d_module/finish.tcl
+$(eval $(call content_stamp,PNR_MODULE_d2d_module_spef,$(PNR_MODULE)/6_final.odb flow/d2d_module/finish.tcl))
+$(PNR_MODULE)/d2d_module.spef: $(STAMP_DIR)/PNR_MODULE_d2d_module_spef.md5
 	$(call pnr_stage,$(MODULE_ENV),flow/d2d_module/finish.tcl,$(PNR_MODULE)/finish.log)
 
 $(PNR_MODULE)/clock_latency.txt: $(PNR_MODULE)/d2d_module.spef ;
@@ -88,13 +92,16 @@ $(PNR_MODULE)/clock_latency.txt: $(PNR_MODULE)/d2d_module.spef ;
 # From the routed database, one corner a session; the abstract LEF is
 # written with the slow view.
 MODULE_VIEW_ENV = $(MODULE_ENV) VIEW_STAGE=6_final
-$(PNR_MODULE)/d2d_module_SS.lib: $(PNR_MODULE)/d2d_module.spef flow/d2d_module/views.tcl
+$(eval $(call content_stamp,PNR_MODULE_d2d_module_SS_lib,$(PNR_MODULE)/d2d_module.spef flow/d2d_module/views.tcl))
+$(PNR_MODULE)/d2d_module_SS.lib: $(STAMP_DIR)/PNR_MODULE_d2d_module_SS_lib.md5
 	$(call pnr_stage,$(MODULE_VIEW_ENV) VIEW_CORNER=SS VIEW_SPEF=$(PNR_MODULE)/d2d_module_SS.spef,flow/d2d_module/views.tcl,$(PNR_MODULE)/views_SS.log)
 
-$(PNR_MODULE)/d2d_module_FF.lib: $(PNR_MODULE)/d2d_module.spef flow/d2d_module/views.tcl
+$(eval $(call content_stamp,PNR_MODULE_d2d_module_FF_lib,$(PNR_MODULE)/d2d_module.spef flow/d2d_module/views.tcl))
+$(PNR_MODULE)/d2d_module_FF.lib: $(STAMP_DIR)/PNR_MODULE_d2d_module_FF_lib.md5
 	$(call pnr_stage,$(MODULE_VIEW_ENV) VIEW_CORNER=FF VIEW_SPEF=$(PNR_MODULE)/d2d_module_FF.spef,flow/d2d_module/views.tcl,$(PNR_MODULE)/views_FF.log)
 
-$(PNR_MODULE)/d2d_module_TT.lib: $(PNR_MODULE)/d2d_module.spef flow/d2d_module/views.tcl
+$(eval $(call content_stamp,PNR_MODULE_d2d_module_TT_lib,$(PNR_MODULE)/d2d_module.spef flow/d2d_module/views.tcl))
+$(PNR_MODULE)/d2d_module_TT.lib: $(STAMP_DIR)/PNR_MODULE_d2d_module_TT_lib.md5
 	$(call pnr_stage,$(MODULE_VIEW_ENV) VIEW_CORNER=TT VIEW_SPEF=$(PNR_MODULE)/d2d_module_TT.spef,flow/d2d_module/views.tcl,$(PNR_MODULE)/views_TT.log)
 
 early: $(PNR_MODULE)/d2d_module_SS.lib $(PNR_MODULE)/d2d_module_TT.lib $(PNR_MODULE)/d2d_module_FF.lib
@@ -113,7 +120,8 @@ define stream_gds
 	@grep -h "^STREAM" $(2).log
 endef
 
-$(PNR_MODULE)/d2d_module.gds: $(PNR_MODULE)/6_final.odb flow/common/stream_gds.py
+$(eval $(call content_stamp,PNR_MODULE_d2d_module_gds,$(PNR_MODULE)/6_final.odb flow/common/stream_gds.py))
+$(PNR_MODULE)/d2d_module.gds: $(STAMP_DIR)/PNR_MODULE_d2d_module_gds.md5
 	$(call stream_gds,$(PNR_MODULE)/6_final.def,$@,$(ASAP7_TECH_LEFS) $(ASAP7_DIR)/lef/fakeram_256x64.lef,$(ASAP7_CELL_GDS))
 
 # TOP
@@ -122,16 +130,17 @@ pnr-adapter-place: $(PNR_ADAPTER)/3_place.odb
 
 # The top reads the partition as a block: its module body, if the netlist
 # carries one, is taken out.
-$(PNR_ADAPTER)/netlist.v: $(ADAPTER_NETLIST)
+$(eval $(call content_stamp,PNR_ADAPTER_netlist_v,$(ADAPTER_NETLIST)))
+$(PNR_ADAPTER)/netlist.v: $(STAMP_DIR)/PNR_ADAPTER_netlist_v.md5
 	@mkdir -p $(PNR_ADAPTER)
-	awk '/^module d2d_module[ (]/ { skip = 1 } !skip { print } skip && /^endmodule/ { skip = 0 }' $< > $@
+	awk '/^module d2d_module[ (]/ { skip = 1 } !skip { print } skip && /^endmodule/ { skip = 0 }' $(ADAPTER_NETLIST) > $@
 
-$(PNR_ADAPTER)/2_floorplan.odb: $(PNR_ADAPTER)/netlist.v $(ADAPTER_SDC_FILES) $(FLOW_COMMON) \
-  $(PNR_MODULE)/d2d_module_SS.lib $(PNR_MODULE)/d2d_module_FF.lib \
-  flow/d2d_adapter/setup.tcl flow/d2d_adapter/floorplan.tcl flow/d2d_adapter/pdn.tcl
+$(eval $(call content_stamp,PNR_ADAPTER_2_floorplan_odb,$(PNR_ADAPTER)/netlist.v $(ADAPTER_SDC_FILES) $(FLOW_COMMON)  $(PNR_MODULE)/d2d_module_SS.lib $(PNR_MODULE)/d2d_module_FF.lib  flow/d2d_adapter/setup.tcl flow/d2d_adapter/floorplan.tcl flow/d2d_adapter/pdn.tcl))
+$(PNR_ADAPTER)/2_floorplan.odb: $(STAMP_DIR)/PNR_ADAPTER_2_floorplan_odb.md5
 	$(call pnr_stage,$(ADAPTER_ENV),flow/d2d_adapter/floorplan.tcl,$(PNR_ADAPTER)/floorplan.log)
 
-$(PNR_ADAPTER)/3_place.odb: $(PNR_ADAPTER)/2_floorplan.odb flow/d2d_adapter/place.tcl
+$(eval $(call content_stamp,PNR_ADAPTER_3_place_odb,$(PNR_ADAPTER)/2_floorplan.odb flow/d2d_adapter/place.tcl))
+$(PNR_ADAPTER)/3_place.odb: $(STAMP_DIR)/PNR_ADAPTER_3_place_odb.md5
 	$(call pnr_stage,$(ADAPTER_ENV),flow/d2d_adapter/place.tcl,$(PNR_ADAPTER)/place.log)
 
 # CLOCK TREE, ROUTE, FILL AND GDS
@@ -141,29 +150,35 @@ pnr-adapter-route: $(PNR_ADAPTER)/6_final.odb
 pnr-adapter-finish: $(PNR_ADAPTER)/d2d_adapter.spef
 pnr-adapter-gds: $(PNR_ADAPTER)/d2d_adapter.gds
 
-$(PNR_ADAPTER)/4_cts.odb: $(PNR_ADAPTER)/3_place.odb $(PNR_MODULE)/clock_latency.txt flow/d2d_adapter/cts.tcl
+$(eval $(call content_stamp,PNR_ADAPTER_4_cts_odb,$(PNR_ADAPTER)/3_place.odb $(PNR_MODULE)/clock_latency.txt flow/d2d_adapter/cts.tcl))
+$(PNR_ADAPTER)/4_cts.odb: $(STAMP_DIR)/PNR_ADAPTER_4_cts_odb.md5
 	$(call pnr_stage,$(ADAPTER_ENV),flow/d2d_adapter/cts.tcl,$(PNR_ADAPTER)/cts.log)
 
-$(PNR_ADAPTER)/6_final.odb: $(PNR_ADAPTER)/4_cts.odb flow/d2d_adapter/route.tcl
+$(eval $(call content_stamp,PNR_ADAPTER_6_final_odb,$(PNR_ADAPTER)/4_cts.odb flow/d2d_adapter/route.tcl))
+$(PNR_ADAPTER)/6_final.odb: $(STAMP_DIR)/PNR_ADAPTER_6_final_odb.md5
 	$(call pnr_stage,$(ADAPTER_ENV),flow/d2d_adapter/route.tcl,$(PNR_ADAPTER)/route.log)
 
-$(PNR_ADAPTER)/d2d_adapter.spef: $(PNR_ADAPTER)/6_final.odb flow/d2d_adapter/finish.tcl
+$(eval $(call content_stamp,PNR_ADAPTER_d2d_adapter_spef,$(PNR_ADAPTER)/6_final.odb flow/d2d_adapter/finish.tcl))
+$(PNR_ADAPTER)/d2d_adapter.spef: $(STAMP_DIR)/PNR_ADAPTER_d2d_adapter_spef.md5
 	$(call pnr_stage,$(ADAPTER_ENV),flow/d2d_adapter/finish.tcl,$(PNR_ADAPTER)/finish.log)
 
 # The partitions' own GDS goes in ahead of the cell libraries.
-$(PNR_ADAPTER)/d2d_adapter.gds: $(PNR_ADAPTER)/6_final.odb $(PNR_MODULE)/d2d_module.gds flow/common/stream_gds.py
+$(eval $(call content_stamp,PNR_ADAPTER_d2d_adapter_gds,$(PNR_ADAPTER)/6_final.odb $(PNR_MODULE)/d2d_module.gds flow/common/stream_gds.py))
+$(PNR_ADAPTER)/d2d_adapter.gds: $(STAMP_DIR)/PNR_ADAPTER_d2d_adapter_gds.md5
 	$(call stream_gds,$(PNR_ADAPTER)/6_final.def,$@,$(ASAP7_TECH_LEFS) $(ASAP7_DIR)/lef/fakeram7_256x256.lef $(PNR_MODULE)/d2d_module.lef,$(PNR_MODULE)/d2d_module.gds $(ASAP7_CELL_GDS))
 
 # PICTURES
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 pnr-images: $(PNR_DIR)/d2d_module.png $(PNR_DIR)/d2d_adapter.png
 
-$(PNR_DIR)/d2d_module.png: $(PNR_MODULE)/3_place.odb flow/common/save_image.tcl
+$(eval $(call content_stamp,PNR_DIR_d2d_module_png,$(PNR_MODULE)/3_place.odb flow/common/save_image.tcl))
+$(PNR_DIR)/d2d_module.png: $(STAMP_DIR)/PNR_DIR_d2d_module_png.md5
 	FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PNR_MODULE)/3_place.def IMAGE_PNG=$@ \
 	  IMAGE_RESOLUTION=0.08 IMAGE_LEFS="$(ASAP7_LEF)/fakeram_256x64.lef" \
 	  $(PNR_IMAGE_TOOL) -exit flow/common/save_image.tcl > $(PNR_MODULE)/image.log 2>&1 || { tail -20 $(PNR_MODULE)/image.log; exit 1; }
 
-$(PNR_DIR)/d2d_adapter.png: $(PNR_ADAPTER)/3_place.odb flow/common/save_image.tcl
+$(eval $(call content_stamp,PNR_DIR_d2d_adapter_png,$(PNR_ADAPTER)/3_place.odb flow/common/save_image.tcl))
+$(PNR_DIR)/d2d_adapter.png: $(STAMP_DIR)/PNR_DIR_d2d_adapter_png.md5
 	FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PNR_ADAPTER)/3_place.def IMAGE_PNG=$@ \
 	  IMAGE_RESOLUTION=0.25 IMAGE_LEFS="$(ASAP7_LEF)/fakeram7_256x256.lef $(PNR_MODULE)/d2d_module.lef" \
 	  $(PNR_IMAGE_TOOL) -exit flow/common/save_image.tcl > $(PNR_ADAPTER)/image.log 2>&1 || { tail -20 $(PNR_ADAPTER)/image.log; exit 1; }
@@ -171,12 +186,14 @@ $(PNR_DIR)/d2d_adapter.png: $(PNR_ADAPTER)/3_place.odb flow/common/save_image.tc
 # Routed pictures, from the filled DEF
 pnr-images-routed: $(PNR_DIR)/d2d_module_routed.png $(PNR_DIR)/d2d_adapter_routed.png
 
-$(PNR_DIR)/d2d_module_routed.png: $(PNR_MODULE)/6_final.odb flow/common/save_image.tcl
+$(eval $(call content_stamp,PNR_DIR_d2d_module_routed_png,$(PNR_MODULE)/6_final.odb flow/common/save_image.tcl))
+$(PNR_DIR)/d2d_module_routed.png: $(STAMP_DIR)/PNR_DIR_d2d_module_routed_png.md5
 	FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PNR_MODULE)/6_final.def IMAGE_PNG=$@ \
 	  IMAGE_RESOLUTION=0.08 IMAGE_LEFS="$(ASAP7_LEF)/fakeram_256x64.lef" \
 	  $(PNR_IMAGE_TOOL) -exit flow/common/save_image.tcl > $(PNR_MODULE)/image_routed.log 2>&1 || { tail -20 $(PNR_MODULE)/image_routed.log; exit 1; }
 
-$(PNR_DIR)/d2d_adapter_routed.png: $(PNR_ADAPTER)/6_final.odb flow/common/save_image.tcl
+$(eval $(call content_stamp,PNR_DIR_d2d_adapter_routed_png,$(PNR_ADAPTER)/6_final.odb flow/common/save_image.tcl))
+$(PNR_DIR)/d2d_adapter_routed.png: $(STAMP_DIR)/PNR_DIR_d2d_adapter_routed_png.md5
 	FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PNR_ADAPTER)/6_final.def IMAGE_PNG=$@ \
 	  IMAGE_RESOLUTION=0.25 IMAGE_LEFS="$(ASAP7_LEF)/fakeram7_256x256.lef $(PNR_MODULE)/d2d_module.lef" \
 	  $(PNR_IMAGE_TOOL) -exit flow/common/save_image.tcl > $(PNR_ADAPTER)/image_routed.log 2>&1 || { tail -20 $(PNR_ADAPTER)/image_routed.log; exit 1; }

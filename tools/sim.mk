@@ -29,24 +29,28 @@ NETSIM_ADAPTER_STAGE ?= $(call netsim_stage,$(PNR_ADAPTER),3_place)
 $(NETSIM_CELLS) &: scripts/netsim_cells.py
 	$(PYTHON) scripts/netsim_cells.py --models $(FLOW_HOME)/platforms/asap7/verilog/stdcell --out $(NETSIM_DIR)/cells
 
-$(NETSIM_DIR)/d2d_module.v: $(PNR_MODULE)/$(NETSIM_MODULE_STAGE).odb scripts/write_netlist.tcl
+$(eval $(call content_stamp,NETSIM_DIR_d2d_module_v,$(PNR_MODULE)/$(NETSIM_MODULE_STAGE).odb scripts/write_netlist.tcl))
+$(NETSIM_DIR)/d2d_module.v: $(STAMP_DIR)/NETSIM_DIR_d2d_module_v.md5
 	@mkdir -p $(@D)
 	FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(PNR_MODULE)/$(NETSIM_MODULE_STAGE).def NETLIST_OUT=$@ \
 	  $(NETLIST_TOOL) -no_init -exit scripts/write_netlist.tcl > $(NETSIM_DIR)/netlist_module.log 2>&1 \
 	  || { tail -20 $(NETSIM_DIR)/netlist_module.log; exit 1; }
 
-$(NETSIM_DIR)/d2d_adapter.v: $(PNR_ADAPTER)/$(NETSIM_ADAPTER_STAGE).odb $(PNR_MODULE)/d2d_module_SS.lib scripts/write_netlist.tcl
+$(eval $(call content_stamp,NETSIM_DIR_d2d_adapter_v,$(PNR_ADAPTER)/$(NETSIM_ADAPTER_STAGE).odb $(PNR_MODULE)/d2d_module_SS.lib scripts/write_netlist.tcl))
+$(NETSIM_DIR)/d2d_adapter.v: $(STAMP_DIR)/NETSIM_DIR_d2d_adapter_v.md5
 	@mkdir -p $(@D)
 	FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(PNR_ADAPTER)/$(NETSIM_ADAPTER_STAGE).def PARTITION_LEF=$(PNR_MODULE)/d2d_module.lef \
 	  NETLIST_OUT=$@ $(NETLIST_TOOL) -no_init -exit scripts/write_netlist.tcl > $(NETSIM_DIR)/netlist_adapter.log 2>&1 \
 	  || { tail -20 $(NETSIM_DIR)/netlist_adapter.log; exit 1; }
 
 # Chain lengths and polarity from the chain reports of the scan step
-$(NETSIM_DIR)/d2d_module/scan_expect.svh: $(PNR_MODULE)/3_place.odb scripts/scan_expect.py
+$(eval $(call content_stamp,NETSIM_DIR_d2d_module_scan_expect_svh,$(PNR_MODULE)/3_place.odb scripts/scan_expect.py))
+$(NETSIM_DIR)/d2d_module/scan_expect.svh: $(STAMP_DIR)/NETSIM_DIR_d2d_module_scan_expect_svh.md5
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/scan_expect.py --chains $(PNR_MODULE)/scan_chains.txt --out $@
 
-$(NETSIM_DIR)/d2d_adapter/scan_expect.svh: $(PNR_MODULE)/3_place.odb $(PNR_ADAPTER)/3_place.odb scripts/scan_expect.py
+$(eval $(call content_stamp,NETSIM_DIR_d2d_adapter_scan_expect_svh,$(PNR_MODULE)/3_place.odb $(PNR_ADAPTER)/3_place.odb scripts/scan_expect.py))
+$(NETSIM_DIR)/d2d_adapter/scan_expect.svh: $(STAMP_DIR)/NETSIM_DIR_d2d_adapter_scan_expect_svh.md5
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/scan_expect.py --chains $(PNR_ADAPTER)/scan_chains.txt \
 	  --partition-chains $(PNR_MODULE)/scan_chains.txt --out $@

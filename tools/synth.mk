@@ -14,12 +14,14 @@ synth-module: $(SYNTH_DIR)/d2d_module/synth.v
 
 synth-top: $(SYNTH_DIR)/d2d_adapter/synth.v
 
-$(SYNTH_DIR)/d2d_module/synth.v: tools/synth.tcl constraints/d2d_module_flow.sdc constraints/d2d_module_interfaces.sdc $(SYNTH_MODULE_RTL)
+$(eval $(call content_stamp,SYNTH_DIR_d2d_module_synth_v,tools/synth.tcl constraints/d2d_module_flow.sdc constraints/d2d_module_interfaces.sdc $(SYNTH_MODULE_RTL)))
+$(SYNTH_DIR)/d2d_module/synth.v: $(STAMP_DIR)/SYNTH_DIR_d2d_module_synth_v.md5
 	@mkdir -p $(@D)
 	gatesyn tools/synth.tcl d2d_module $(@D) - $(SYNTH_MODULE_RTL) > $(@D).log 2>&1 || (tail -20 $(@D).log; exit 1)
 	@grep -E '^(cells|area|worst slack)' $(@D)/results.txt
 
-$(SYNTH_DIR)/d2d_adapter/synth.v: tools/synth.tcl constraints/d2d_adapter_flow.sdc constraints/d2d_adapter_interfaces.sdc $(SYNTH_TOP_RTL)
+$(eval $(call content_stamp,SYNTH_DIR_d2d_adapter_synth_v,tools/synth.tcl constraints/d2d_adapter_flow.sdc constraints/d2d_adapter_interfaces.sdc $(SYNTH_TOP_RTL)))
+$(SYNTH_DIR)/d2d_adapter/synth.v: $(STAMP_DIR)/SYNTH_DIR_d2d_adapter_synth_v.md5
 	@mkdir -p $(@D)
 	gatesyn tools/synth.tcl d2d_adapter $(@D) - $(SYNTH_TOP_RTL) > $(@D).log 2>&1 || (tail -20 $(@D).log; exit 1)
 	@grep -E '^(cells|area|worst slack)' $(@D)/results.txt
