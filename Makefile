@@ -155,6 +155,7 @@ flat-timing: $(PNR_MODULE)/$(FLAT_STAGE).odb $(PNR_ADAPTER)/$(FLAT_STAGE).odb $(
 	status=0; \
 	for mode in func shift; do for corner in SS FF; do \
 	    FLOW_HOME=$(FLOW_HOME) CLOCKS=propagated MODE=$$mode CORNER=$$corner SDC=constraints/d2d_adapter_$$mode.sdc \
+	      CLOCK_LATENCY_FILE=$(PNR_MODULE)/clock_latency.txt \
 	      TOP_NETLIST=$(FLAT_DIR)/d2d_adapter.v MODULE_NETLIST=$(FLAT_DIR)/d2d_module.v \
 	      TOP_SPEF=$(PNR_ADAPTER)/d2d_adapter_$$corner.spef MODULE_SPEF=$(PNR_MODULE)/d2d_module_$$corner.spef \
 	      $(FLAT_TOOL) -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \

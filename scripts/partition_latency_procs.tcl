@@ -1,9 +1,24 @@
+# WRITTEN LATENCY
+# The partition's hand-off file (CLOCK_LATENCY_FILE) gives its mean latency per corner, as the top's tree
+# was built against it. Without the file the plan's budget (CLOCK_BUDGET_PS, 250 ps) stands.
+proc written_latency {} {
+  if {[setting CLOCK_LATENCY_FILE none] == "none"} { return [setting CLOCK_BUDGET_PS 250] }
+  set corner [setting CORNER]
+  set channel [open $::env(CLOCK_LATENCY_FILE)]
+  set text [read $channel]
+  close $channel
+  foreach line [split $text \n] {
+    if {[lindex $line 0] == $corner && [lindex $line 1] == "all"} { return [lindex $line 3] }
+  }
+  error "no '$corner all' line in $::env(CLOCK_LATENCY_FILE)"
+}
+
 # PARTITION CLOCK LATENCY
 # The mean latency from each partition instance's clock pin to its own sinks
 # must lie within CLOCK_TOLERANCE_PS of the partition's written latency. A
 # partition read alone is its own single instance, from its clk_core port.
 proc report_partition_latency {sinks} {
-  set budget [setting CLOCK_BUDGET_PS 250]
+  set budget [written_latency]
   set tolerance [setting CLOCK_TOLERANCE_PS 20]
   set instances [partition_instances]
   if {[llength $instances] == 0} {
@@ -24,7 +39,7 @@ proc report_partition_latency {sinks} {
     set high [tcl::mathfunc::max {*}$latencies]
     set ok [expr {abs($mean - $budget) <= $tolerance}]
     if {!$ok} { set pass 0 }
-    puts [format "%s partition_latency %s mean %.1f ps (%.1f to %.1f over %d sinks), budget %g +- %g ps" \
+    puts [format "%s partition_latency %s mean %.1f ps (%.1f to %.1f over %d sinks), written %g +- %g ps" \
       [verdict $ok] $label $mean $low $high [llength $latencies] $budget $tolerance]
   }
   return $pass

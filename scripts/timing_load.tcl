@@ -29,6 +29,8 @@ proc load_layout {corner} {
   if {[setting PARTITION_LEF none] != "none"} { read_lef $::env(PARTITION_LEF) }
   read_corner_liberty $corner
   read_def [setting LAYOUT_DEF]
+  # The port budgets count from the mean clock arrival once the tree is built, as sign-off reads them.
+  set ::clock_tree_built 1
   read_sdc [setting SDC]
   # A routed layout is timed with its extraction, a placed one with the placer's estimate.
   if {[setting LAYOUT_SPEF none] != "none"} {
@@ -49,6 +51,8 @@ proc load_flat {corners} {
   read_verilog [setting MODULE_NETLIST]
   read_verilog [setting TOP_NETLIST]
   link_design d2d_adapter
+  # The port budgets count from the mean clock arrival once the tree is built, as sign-off reads them.
+  set ::clock_tree_built 1
   read_sdc [setting SDC]
   # Flat timing means nothing without the extracted wires, so a missing SPEF stops the run.
   foreach name {TOP_SPEF MODULE_SPEF} {

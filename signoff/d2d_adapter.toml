@@ -30,10 +30,21 @@ gds = "build/pnr/d2d_module/d2d_module.gds"
 lib = { slow = "build/pnr/d2d_module/d2d_module_SS.lib", typical = "build/pnr/d2d_module/d2d_module_TT.lib", fast = "build/pnr/d2d_module/d2d_module_FF.lib" }
 
 [[inserted]]
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_module*/scan_in*"]
 hold = { scan_en = 0 }
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains, with lock-up latches between levels, are stitched by placement"
+reason = "scan flops are swapped in after the floorplan and the chains, with lock-up latches between levels and a scan_en gate at each scan output, are stitched by placement, so each partition's scan_in is rewired from the RTL's direct chain"
+
+# LATCHES AND UNREAD INPUTS
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lock-up latch at each entry of a scan chain into a partition holds the data across the skew between the top's clock and the partition's gated clock"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "registers are words, so the two low address bits select nothing (a sub-word hsize gets ERROR), and the slave treats SEQ like NONSEQ, so htrans[0] is not needed"
 
 # PORT BUDGETS
 # The locked budgets bind the mission mode. Shift keeps the same delays against its longer period.

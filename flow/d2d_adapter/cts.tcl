@@ -43,6 +43,15 @@ foreach partition $partitions {
   lappend root_gates $gate
 }
 
+# ROOT GATES
+# Each root gate drives a partition's whole tree through one pin. At the size synthesis gave (x1) its slow
+# edge added 18 to 35 ps to the partition's latency in flat timing against the partition's own run, which
+# is driven by a buffer; the x4 gate gives the partition the edge its written latency assumes.
+set root_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+foreach gate $root_gates {
+  $gate swapMaster $root_gate_master
+}
+
 # TRUNK
 # The clock enters at the north centre and runs down the middle channel,
 # which has no rows, to the first buffer at the top of the spine. From there

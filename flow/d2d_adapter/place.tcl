@@ -59,12 +59,16 @@ foreach flops [chain_order [scan_flops] $scan_chains] {
 
   # The scan output is gated by scan_en, so in mission mode, where scan_en is 0, the port stays at 0 and
   # the chain's last flop far in the east has no path of the mission clock to the west edge.
+  # The port keeps its net, and the chain's end moves to a net of its own ahead of the gate.
+  set last [lindex $partitions end]
+  set chain_end [odb::dbNet_create $block "scan_chain_end_$index"]
+  set last_out [$last findITerm "scan_out\[$index\]"]
+  $last_out disconnect
+  $last_out connect $chain_end
   set gate [odb::dbInst_create $block $scan_out_gate "scan_out_gate_$index"]
-  [$gate findITerm A] connect $tail
+  [$gate findITerm A] connect $chain_end
   [$gate findITerm B] connect [port_net scan_en]
-  set gated [odb::dbNet_create $block "scan_out_gated_$index"]
-  [$gate findITerm Y] connect $gated
-  drive_port "scan_out\[$index\]" $gated
+  [$gate findITerm Y] connect [port_net "scan_out\[$index\]"]
 
   lappend elements [list "scan_out\[$index\]" port]
   lappend chains [list $index $elements]
