@@ -9,7 +9,9 @@ module d2d_lane_channel (
   input  logic [67:0]  dead,
   input  logic [67:0]  stuck,         // level of a dead lane
   input  logic [271:0] flip,
-  input  logic [67:0]  run_arm        // pulse: lengthen the lane's next run of seven ones to eight
+  input  logic [67:0]  run_arm,       // pulse: lengthen the lane's next run of seven ones to eight
+  output logic [67:0]  run_done,      // a run was forced in this cycle
+  output logic [135:0] run_slot       // time slot of the forced bit, 2 per lane
 );
 
   logic [271:0] history [0:16];
@@ -54,12 +56,14 @@ module d2d_lane_channel (
   always_comb begin
     rx_lane = line_out;
     run_forced = '0;
+    run_slot = '0;
     for (int p = 0; p < 68; p++) begin
       ones_next[p] = ones_run[p];
       for (int t = 0; t < 4; t++) begin
         if (run_pending[p] && !run_forced[p] && ones_next[p] == 4'd7 && rx_lane[4*p + t] == 1'b0) begin
           rx_lane[4*p + t] = 1'b1;
           run_forced[p] = 1'b1;
+          run_slot[2*p +: 2] = 2'(t);
         end
         if (rx_lane[4*p + t] === 1'b1)
           ones_next[p] = ones_next[p] == 4'd15 ? 4'd15 : ones_next[p] + 4'd1;
@@ -68,6 +72,8 @@ module d2d_lane_channel (
       end
     end
   end
+
+  assign run_done = run_forced;
 
   always @(posedge clk)
     for (int p = 0; p < 68; p++) begin

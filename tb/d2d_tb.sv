@@ -159,6 +159,10 @@ module d2d_tb;
   logic [271:0] channel_flip [4];
   logic [271:0] channel_noise [4];
   logic [67:0]  channel_run_arm [4];
+  logic [67:0]  channel_run_done [4];
+  logic [135:0] channel_run_slot [4];
+  logic [3:0]   run_slots_seen [4][68]; // time slots at which forced runs reached the receiver
+  int           run_last_slot [4][68];
   logic [67:0]  channel_failed [4];   // lanes the last lane test should also fail
   int           noise_period [4];
   logic         sb_inject_valid [4];
@@ -177,8 +181,17 @@ module d2d_tb;
       .dead   (channel_dead[s]),
       .stuck  (channel_stuck[s]),
       .flip   (channel_flip[s] | channel_noise[s]),
-      .run_arm(channel_run_arm[s])
+      .run_arm(channel_run_arm[s]),
+      .run_done(channel_run_done[s]),
+      .run_slot(channel_run_slot[s])
     );
+
+    always @(negedge clk)
+      for (int p = 0; p < LANES; p++)
+        if (channel_run_done[s][p] === 1'b1) begin
+          run_slots_seen[s][p][channel_run_slot[s][2*p +: 2]] = 1'b1;
+          run_last_slot[s][p] = int'(channel_run_slot[s][2*p +: 2]);
+        end
 
     d2d_sideband_link sideband (
       .clk         (clk),
@@ -256,6 +269,10 @@ module d2d_tb;
       channel_flip[s] = '0;
       channel_run_arm[s] = '0;
       channel_failed[s] = '0;
+      for (int p = 0; p < LANES; p++) begin
+        run_slots_seen[s][p] = '0;
+        run_last_slot[s][p] = -1;
+      end
       noise_period[s] = 0;
       sb_inject_valid[s] = 1'b0;
       sb_inject_data[s] = '0;
@@ -1902,6 +1919,44 @@ module d2d_tb;
   endtask
 
   // LANE ERRORS AND CRC FAILURES
+  // Every beat into module 0 is corrupted from its DESKEW_DONE on, so it
+  // never locks and must send RETRAIN when FRAME_LOCK times out.
+  task automatic lock_timeout_module0();
+    longint start;
+    longint deskew_done;
+    longint partner_done;
+    longint retrain;
+    int retrain_before;
+    int retrain_after;
+    counter(0, RETRAINS, retrain_before);
+    start = cycle;
+    reg_write(module_reg(0, LINK_CTRL), 32'hFF01);
+    wait_sideband(0, SB_DESKEW_DONE, start, 3000, deskew_done);
+    if (deskew_done < 0) begin
+      log.fail(cycle, "module 0 sent no DESKEW_DONE before the frame lock case");
+      return;
+    end
+    retrain = -1;
+    while (retrain < 0 && cycle - deskew_done < 2500) begin
+      channel_flip[1] = '0;
+      channel_flip[1][4 * physical_lane(int'(cycle % 64), monitor_map[1]) + int'(cycle % 4)] = 1'b1;
+      if (sb_seen_cycle[0][SB_RETRAIN] > deskew_done)
+        retrain = sb_seen_cycle[0][SB_RETRAIN];
+      wait_cycles(1);
+    end
+    channel_flip[1] = '0;
+    partner_done = sb_seen_cycle[1][SB_DESKEW_DONE];
+    if (retrain < 0)
+      log.fail(cycle, "module 0 sent no RETRAIN with every beat corrupted in FRAME_LOCK");
+    else
+      check_bound("cycles from the later DESKEW_DONE of pair 0/1 to module 0's RETRAIN without frame lock",
+                  int'(retrain - (partner_done > deskew_done ? partner_done : deskew_done)), 1023, 1023 + 24);
+    expect_link(4'b0011, 8000, "after the frame lock timeout");
+    counter(0, RETRAINS, retrain_after);
+    check_bound("module 0 RETRAINS for a software retrain and the frame lock timeout", retrain_after - retrain_before, 2, 2);
+    wait_queues_empty(4000, "after the frame lock timeout");
+  endtask
+
   task automatic test_lane_errors();
     int crc_before;
     int crc_after;
@@ -1978,6 +2033,7 @@ module d2d_tb;
     counter(1, RETRAINS, retrain_after);
     check_bound("module 1 RETRAINS after 16 errors at threshold 8", retrain_after - retrain_before, 1, 4);
     wait_queues_empty(4000, "after error burst");
+    lock_timeout_module0();
     // Random errors both ways
     for (int s = 0; s < 4; s++)
       noise_period[s] = 300;
@@ -2004,6 +2060,118 @@ module d2d_tb;
     expect_field(module_reg(s ^ 1, RX_REPAIR_MAP), 32'hF_FFFF, 32'(map), $sformatf("%s: module %0d RX map", what, s ^ 1));
     expect_field(module_reg(s, TX_REPAIR_MAP), 32'hF_FFFF, 32'(map), $sformatf("%s: module %0d TX map", what, s));
     monitor_map[s] = map;
+  endtask
+
+  // Lane test of pair 0/1 started by a retrain of module 0, with forced runs on
+  // the lanes of runs[1] into module 0. Module 0's TEST_DONE must name the lanes
+  // of failed.
+  task automatic run_lane_test(logic [67:0] runs [4], logic [67:0] failed, bit unrepairable, string what);
+    bit dead [LANES];
+    logic [31:0] data;
+    longint start;
+    for (int lane = 0; lane < LANES; lane++)
+      dead[lane] = failed[lane];
+    start = cycle;
+    reg_write(module_reg(0, LINK_CTRL), 32'h0801);
+    arm_runs(runs, start);
+    expect_link(4'b0011, 8000, what);
+    expect_test_done(0, start, 21'h1F_FFFF, {unrepairable, expected_map(dead)}, what);
+    // An unrepairable map is followed by a lane test without runs
+    for (int lane = 0; lane < LANES; lane++)
+      if (runs[1][lane] && !unrepairable) begin
+        reg_read(module_reg(0, LANE_ERRORS + lane), data);
+        check_bound($sformatf("%s: module 0 LANE_ERRORS[%0d] after one forced run", what, lane), int'(data[15:0]), 1, 7);
+      end
+  endtask
+
+  // FORCED RUNS INTO MODULE 0
+  // The run rule is checked in each time slot separately, so lanes 23, 39 and
+  // 51 of module 0 each fail a lane test with the eighth bit of the run in
+  // every slot. A lane's skew moves its run by whole bits, and the next skew
+  // is chosen from the slot the last run reached. Pair 0/1 carries no traffic
+  // meanwhile, so no first send is missed while the maps change.
+  task automatic forced_runs_module0();
+    int targets [3] = '{23, 39, 51};
+    logic [67:0] runs [4];
+    logic [67:0] failed;
+    int skew [3];
+    int slot [3];
+    int target;
+    bit done;
+    traffic(4'b0011, 0);
+    wait_delivered(4'b0011, 3000, "before the forced runs into module 0");
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_dead(1, lane, 0, 0);
+      set_skew(1, lane, 0);
+      run_slots_seen[1][lane] = '0;
+    end
+    channel_failed[1] = '0;
+    for (int s = 0; s < 4; s++)
+      runs[s] = '0;
+
+    // Repair lane 25 with lane 31 of group 1 is unrepairable, and the test
+    // that follows passes both.
+    runs[1][25] = 1'b1;
+    runs[1][31] = 1'b1;
+    runs[1][39] = 1'b1;
+    runs[1][51] = 1'b1;
+    failed = '0;
+    failed[39] = 1'b1;
+    failed[51] = 1'b1;
+    run_lane_test(runs, failed, 1'b1, "runs on repair lane 25 and lane 31 of group 1");
+    check_maps(1, "after the unrepairable lane test");
+
+    for (int k = 0; k < 3; k++) begin
+      skew[k] = 0;
+      slot[k] = -1;
+      for (int t = 0; t < 4; t++)
+        if (run_slots_seen[1][targets[k]][t])
+          slot[k] = t;
+    end
+    done = 0;
+    for (int attempt = 0; attempt < 10 && !done; attempt++) begin
+      runs[1] = '0;
+      for (int k = 0; k < 3; k++)
+        if (run_slots_seen[1][targets[k]] != 4'hF) begin
+          runs[1][targets[k]] = 1'b1;
+          // Aim at a missing slot, assuming the run keeps its place in the PRBS
+          target = -1;
+          for (int t = 3; t >= 0; t--)
+            if (!run_slots_seen[1][targets[k]][t])
+              target = t;
+          if (slot[k] >= 0)
+            skew[k] = (skew[k] + target - slot[k] + 4) % 4;
+          set_skew(1, targets[k], skew[k]);
+        end
+      run_lane_test(runs, runs[1], 1'b0, $sformatf("forced runs into module 0, lane test %0d", attempt));
+      channel_failed[1] = runs[1];
+      check_maps(1, $sformatf("forced runs into module 0, lane test %0d", attempt));
+      for (int k = 0; k < 3; k++)
+        if (runs[1][targets[k]])
+          slot[k] = run_last_slot[1][targets[k]];
+      done = 1;
+      for (int k = 0; k < 3; k++)
+        if (run_slots_seen[1][targets[k]] != 4'hF)
+          done = 0;
+      if (log.errors > 0)
+        break;
+    end
+    for (int k = 0; k < 3; k++)
+      if (run_slots_seen[1][targets[k]] != 4'hF)
+        log.fail(cycle, $sformatf("forced runs into module 0 lane %0d reached slots %b only", targets[k],
+                                  run_slots_seen[1][targets[k]]));
+    if (log.errors > 0)
+      return;
+
+    // Without runs the next test passes every lane again
+    for (int k = 0; k < 3; k++)
+      set_skew(1, targets[k], 0);
+    for (int s = 0; s < 4; s++)
+      runs[s] = '0;
+    channel_failed[1] = '0;
+    run_lane_test(runs, '0, 1'b0, "lane test after the forced runs");
+    check_maps(1, "lane test after the forced runs");
+    traffic(4'b0011, 1);
   endtask
 
   task automatic test_repair();
@@ -2106,10 +2274,81 @@ module d2d_tb;
     expect_link(4'b0011, 12000, "after the second dead lane was mended");
     check_maps(0, "after the second dead lane was mended");
     wait_queues_empty(4000, "repair end");
+    forced_runs_module0();
     wait_cycles(200);
     end_traffic(6000, "repair");
     for (int s = 0; s < 4; s++)
       require_traffic(s, 100, "repair");
+  endtask
+
+  // Polls LINK_STATUS[6] of module m
+  task automatic wait_deskew_failed(int m, int timeout, string what);
+    logic [31:0] data;
+    longint start;
+    bit seen;
+    start = cycle;
+    seen = 0;
+    while (cycle - start < timeout && !seen) begin
+      reg_read(module_reg(m, LINK_STATUS), data);
+      seen = data[6];
+      wait_cycles(20);
+    end
+    if (!seen)
+      log.fail(cycle, $sformatf("module %0d never reported a deskew failure: %s", m, what));
+  endtask
+
+  // DESKEW CASES OF MODULE 0
+  task automatic skew_cases_module0();
+    longint start;
+    longint marker;
+    logic [55:0] payload;
+    // Lane 43 alone is the latest, with its marker starting in slot 2, and
+    // the spread is one bit beyond the limit.
+    for (int lane = 0; lane < LANES; lane++)
+      set_skew(1, lane, 2);
+    set_skew(1, 43, MAX_SKEW + 3);
+    reg_write(module_reg(0, LINK_CTRL), 32'h0801);
+    wait_deskew_failed(0, 5000, $sformatf("lane 43 latest by %0d bits, marker from slot 2", MAX_SKEW + 1));
+    set_skew(1, 43, 6);
+    expect_link(4'b0011, 12000, "lane 43 latest by 4 bits, marker from slot 2");
+    wait_queues_empty(4000, "lane 43 latest");
+    // A failed run ends its own cases here, to keep it short
+    if (log.errors > 0)
+      return;
+
+    // Lane 16 is held at 1 until the search has started, so that the search
+    // arms in the gap after the next marker. Four ones on lane 16 in the cycle
+    // before the following marker then pass for its marker, and that lane
+    // stays a cycle off. No aligned marker reaches the deskew output, so the
+    // deskew must fail without a DESKEW_DONE.
+    for (int lane = 0; lane < LANES; lane++)
+      set_skew(1, lane, 0);
+    start = cycle;
+    reg_write(module_reg(0, LINK_CTRL), 32'h0801);
+    while (!(first_test_done(0, start, payload) && first_test_done(1, start, payload)) && cycle - start < 3000)
+      wait_cycles(1);
+    if (!(first_test_done(0, start, payload) && first_test_done(1, start, payload)))
+      log.fail(cycle, "pair 0/1 sent no TEST_DONE after a retrain");
+    set_dead(1, 16, 1, 1);
+    wait_cycles(100);
+    marker = cycle;
+    while (phy_rx_lane[0][3:0] !== 4'b1111 && cycle - marker < 64)
+      wait_cycles(1);
+    wait_cycles(1);
+    set_dead(1, 16, 0, 0);
+    wait_cycles(14);
+    if (phy_rx_lane[0][3:0] !== 4'b0000 || phy_rx_lane[0][4*16 +: 4] !== 4'b0000)
+      log.fail(cycle, "no gap on lanes 0 and 16 into module 0 before the early marker");
+    channel_flip[1][4*16 +: 4] = 4'b1111;
+    wait_cycles(1);
+    if (phy_rx_lane[0][3:0] !== 4'b1111)
+      log.fail(cycle, "no deskew marker into module 0 after lane 16's early marker");
+    channel_flip[1] = '0;
+    wait_deskew_failed(0, 2000, "lane 16 a cycle off after an early marker");
+    if (sb_seen_cycle[0][SB_DESKEW_DONE] >= start)
+      log.fail(cycle, $sformatf("module 0 sent DESKEW_DONE in cycle %0d with lane 16 a cycle off", sb_seen_cycle[0][SB_DESKEW_DONE]));
+    expect_link(4'b0011, 12000, "after lane 16 was a cycle off");
+    wait_queues_empty(4000, "lane 16 a cycle off");
   endtask
 
   // DESKEW
@@ -2149,6 +2388,7 @@ module d2d_tb;
     set_skew(0, 30, MAX_SKEW);
     expect_link(4'b0011, 12000, "after the skew was brought back in range");
     wait_queues_empty(4000, "skew end");
+    skew_cases_module0();
     // Module 2 sees markers from two skew classes with a quiet cycle between
     // them. Each retrain is requested at the same phase of module 3's marker
     // period and the channel latency steps through 16 cycles, so the search
