@@ -71,10 +71,10 @@ signoff: pnr-module pnr-adapter
 	exit $$status
 
 # SIGN-OFF, EARLY
-# The partition is judged on its placed DEF, the top on its synthesized netlist.
-early: $(PNR_MODULE)/3_place.odb $(SYNTH_DIR)/d2d_adapter/synth.v
+# Both levels are judged on their placed DEFs, which hold the scan flops that the mission constraints name.
+early: $(PNR_MODULE)/3_place.odb $(PNR_ADAPTER)/3_place.odb
 	$(SIGNOFF) run signoff/d2d_module.toml --early $(PNR_MODULE)/3_place.def -j $(SIGNOFF_JOBS) --out build/signoff/early_d2d_module
-	$(SIGNOFF) run signoff/d2d_adapter.toml --early $(SYNTH_DIR)/d2d_adapter/synth.v -j $(SIGNOFF_JOBS) --out build/signoff/early_d2d_adapter
+	$(SIGNOFF) run signoff/d2d_adapter.toml --early $(PNR_ADAPTER)/3_place.def -j $(SIGNOFF_JOBS) --out build/signoff/early_d2d_adapter
 
 # CI
 # The function checks of both levels, with mutants on the top, whose RTL holds every unit.

@@ -168,6 +168,20 @@ class Layout:
                 reached.append((inst, pin))
         return reached
 
+    def source_port(self, net, seen=None):
+        """The input port that drives a net, traced back through buffers and inverters."""
+        seen = seen or set()
+        if net is None or net in seen or net not in self.nets:
+            return None
+        seen.add(net)
+        for inst, pin in self.nets[net]:
+            if inst == "PIN":
+                return pin
+            master = self.components.get(inst, {}).get("master", "")
+            if PASS_THROUGH.match(master) and pin == "Y":
+                return self.source_port(self.net_of.get((inst, "A")), seen)
+        return None
+
     def driver(self, net, seen=None):
         """The driving pin of a net, traced back through buffers and inverters."""
         seen = seen or set()
@@ -390,9 +404,16 @@ def check_adapter(layout, settings, sizes, result):
             continue
         loads = layout.follow_loads(head["net"])
         result.check("chains", any(pin == "SI" for _, pin in loads), f"scan_in[{chain}] reaches no SI pin")
+        # The port is gated by scan_en: an AND whose A input carries the last partition's chain
         driver = layout.driver(tail["net"])
-        result.check("chains", driver is not None and driver[0] == (partitions[-1] if partitions else None),
-                     f"scan_out[{chain}] is not driven by the last partition's chain ({driver})")
+        gated = driver is not None and driver[2].startswith("AND2") and driver[1] == "Y"
+        enable = layout.net_of.get((driver[0], "B")) if gated else None
+        result.check("chains", gated and layout.source_port(enable) == "scan_en",
+                     f"scan_out[{chain}] is not gated by scan_en ({driver})")
+        source = layout.net_of.get((driver[0], "A")) if gated else None
+        end = layout.driver(source) if source else None
+        result.check("chains", end is not None and end[0] == (partitions[-1] if partitions else None),
+                     f"scan_out[{chain}] does not carry the last partition's chain ({end})")
         for name in partitions:
             net = layout.net_of.get((name, f"scan_in[{chain}]"))
             driver = layout.driver(net) if net else None
