@@ -1,9 +1,10 @@
 Runs
 ====
 
-One row a run that decided something. Slack is setup at SS with ideal clocks
-unless the stage says otherwise; hold is at FF. Area is standard-cell area
-without macros, from the run's own report. A dash means the stage did not
+One row a run that decided something. Slack is setup at SS, with ideal clocks
+before the clock tree and propagated clocks and extracted parasitics after
+routing; hold is at FF. The cell column counts placed cells (synthesized cells
+for a synthesis run). A dash means the stage did not
 produce the figure. Records of the runs are in this folder.
 
 .. list-table::
@@ -86,3 +87,47 @@ produce the figure. Records of the runs are in this folder.
      - \-
      - 32,841
      - `first placement <place_first.rst>`_
+   * - route-1
+     - 467ecb9
+     - d2d_module
+     - routed, GDS, views
+     - \+51
+     - 0
+     - \+11
+     - 0
+     - 0
+     - 40,615
+     - `first whole sign-off runs <signoff_first.rst>`_
+   * - route-1
+     - 467ecb9
+     - d2d_adapter
+     - routed, GDS
+     - \+24
+     - 0
+     - \+8
+     - 0
+     - 0
+     - 47,288
+     - `first whole sign-off runs <signoff_first.rst>`_
+   * - signoff-1
+     - 7bec532
+     - d2d_module
+     - whole sign-off, 26 checks pass
+     - \+55.6
+     - 0
+     - \+10.7
+     - 0
+     - 0
+     - 40,615
+     - `first whole sign-off runs <signoff_first.rst>`_
+   * - route-2
+     - 5ecd7b8
+     - d2d_adapter
+     - routed, GDS (scan_out gated)
+     - \+13.4
+     - 0
+     - \+7.8
+     - 0
+     - 0
+     - 48,017
+     - `first whole sign-off runs <signoff_first.rst>`_
