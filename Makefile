@@ -77,10 +77,11 @@ early: $(PNR_MODULE)/3_place.odb $(PNR_ADAPTER)/3_place.odb
 	$(SIGNOFF) run signoff/d2d_adapter.toml --early $(PNR_ADAPTER)/3_place.def -j $(SIGNOFF_JOBS) --out build/signoff/early_d2d_adapter
 
 # CI
-# The function checks of both levels, with mutants on the top, whose RTL holds every unit.
+# The function checks of both levels, with mutants and coverage (from RTL freeze on) on the top, whose RTL
+# holds every unit.
 ci-function:
 	$(SIGNOFF) run signoff/d2d_module.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_d2d_module
-	$(SIGNOFF) run signoff/d2d_adapter.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_d2d_adapter
+	$(SIGNOFF) run signoff/d2d_adapter.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_d2d_adapter
 
 # The proof must pass, and a planted gate fault must be found.
 ci-equivalence: equivalence equivalence-fault

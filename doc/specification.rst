@@ -1769,6 +1769,32 @@ through every chain, a short four-state simulation in which no control output
 is unknown after reset, flat timing across both levels, and the clock latency
 check of both levels.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 630c9f9, the last commit that changed ``rtl/``.
+From here an RTL change needs a reason from a report, a review or a failing
+test, and CI runs sign-off's coverage check with the mutants. The outlines
+that the partition's 53% starting utilization gives, as the flow builds them
+(runs record "First placement of both levels" and the routed runs of
+``runs/README.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Starting utilization
+   * - ``d2d_module``
+     - 213.894 x 72.900
+     - 211.734 x 70.740
+     - 52.99%
+   * - ``d2d_adapter``
+     - 904.500 x 171.180
+     - four partitions, channels of 10.746 um, spine below
+     - not a target at this level
+
 Open points
 -----------
 

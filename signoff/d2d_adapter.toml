@@ -30,10 +30,10 @@ gds = "build/pnr/d2d_module/d2d_module.gds"
 lib = { slow = "build/pnr/d2d_module/d2d_module_SS.lib", typical = "build/pnr/d2d_module/d2d_module_TT.lib", fast = "build/pnr/d2d_module/d2d_module_FF.lib" }
 
 [[inserted]]
-ports = ["scan_in*", "scan_out*", "u_module*/scan_in*"]
-hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0, "u_module*/scan_in*" = 0 }
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains, with lock-up latches between levels and a scan_en gate at each scan output, are stitched by placement, so each partition's scan_in is rewired from the RTL's direct chain"
+reason = "scan flops are swapped in after the floorplan and the chains, with lock-up latches between levels and a scan_en gate at each scan output, are stitched by placement, so each partition's scan_in is rewired from the RTL's direct chain; with scan_en at 0 a partition's scan_in reaches only SI pins, which then select nothing, so those pins are held for the comparison"
 
 # LATCHES AND UNREAD INPUTS
 [[allow]]
