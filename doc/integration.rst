@@ -19,7 +19,8 @@ The Makefile builds every view under ``build/``. ``make synth`` writes the
 synthesized netlists, and ``make pnr`` runs the layout flow of both levels.
 For the partition ``make pnr`` runs floorplan, placement, clock tree,
 routing and fill, then extraction, the partition's views and its GDS. For the
-top it runs floorplan and placement only.
+top it runs the same stages through routing, extraction and the GDS, with the
+partitions' GDS merged in.
 
 .. list-table::
    :header-rows: 1
@@ -214,20 +215,21 @@ and 14 mW per ``fakeram7_256x256`` (four in the top), figures for the abstract
 models and therefore estimates. The top's IR-drop run counts each partition
 copy with the power of the partition's own run, its 20 mW of SRAM included,
 applied at the partition's M6 supply pins. The top's own cells and its four
-SRAMs come on top. No power or IR-drop run has been recorded yet, so the block
-has no power figure to hand over.
+SRAMs come on top. The partition's own run gave 52.7 mW on the bench's
+workload (31.3 mW of it in the SRAMs, from the abstract models, so an
+estimate) and 0.31% of static drop against its 1.0% share.
 
 Not yet delivered
 -----------------
 
-* The top has no clock tree, routing, extraction or GDS. Its flow ends at
-  detailed placement, so there is no top SPEF, Liberty or GDS and no flat
-  timing with extracted parasitics.
-* The partition's flow runs through routing to its views and GDS, but no
-  run of those stages has a record in runs/ yet, so none of their figures is
-  handed over.
-* Neither level has passed sign-off. The open items stand in
-  ``signoff/pending`` and ``tb/pending`` with their figures.
-* The partition's cell count (33,160 against the plan's 24,000) and the top
-  trunk budget (the built trunk is longer than the one the budget was
-  derived for) are open, as the specification lists.
+* The partition passed sign-off (``signoff run signoff/d2d_module.toml``,
+  SIGNOFF PASS, figures in ``runs/signoff.csv``). The top's state is given in
+  the README with the run behind it.
+* In flat timing at SS three of the four partition copies sit 0.9 to 5.9 ps
+  beyond the 20 ps allowed around the partition's written latency of
+  236.9 ps. The written figure is measured from the partition's pin without
+  the port driver, and the copies from the root gate's output, so the chip
+  team should take the copies' figure (256.5 to 262.8 ps at SS, 143.9 to
+  147.4 ps at FF) when it balances other blocks against this one.
+* The partition's cell count (33,142 against the plan's estimate of 24,000)
+  stays open, as the specification lists.
