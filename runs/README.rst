@@ -131,3 +131,36 @@ produce the figure. Records of the runs are in this folder.
      - 0
      - 48,017
      - `first whole sign-off runs <signoff_first.rst>`_
+   * - route-3
+     - 4a76f91
+     - d2d_adapter
+     - routed, GDS (x4 root gates, gated scan_out)
+     - \+32.6
+     - 0
+     - \+11.1
+     - 0
+     - 0
+     - 47,844
+     - `sign-off of the frozen RTL <signoff_final.rst>`_
+   * - signoff-2
+     - 14f0b17
+     - d2d_module
+     - whole sign-off: SIGNOFF PASS
+     - \+55.6
+     - 0
+     - \+10.7
+     - 0
+     - 0
+     - 40,615
+     - `sign-off of the frozen RTL <signoff_final.rst>`_
+   * - flat-1
+     - d129a0f
+     - both
+     - flat timing with SPEF, func and shift
+     - \+18.0
+     - 0
+     - \+9.2
+     - \-
+     - \-
+     - \-
+     - `sign-off of the frozen RTL <signoff_final.rst>`_
