@@ -153,6 +153,17 @@ produce the figure. Records of the runs are in this folder.
      - 0
      - 40,615
      - `sign-off of the frozen RTL <signoff_final.rst>`_
+   * - signoff-2
+     - d129a0f
+     - d2d_adapter
+     - whole sign-off: 28 pass, ir fails
+     - \+36.4
+     - 0
+     - \+11.4
+     - 0
+     - 0
+     - 47,844
+     - `sign-off of the frozen RTL <signoff_final.rst>`_
    * - flat-1
      - d129a0f
      - both

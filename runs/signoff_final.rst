@@ -29,21 +29,25 @@ Top
 ---
 
 ``signoff run signoff/d2d_adapter.toml -j 10 --record`` on the top routed from
-the frozen RTL (setup +32.6 ps and hold +11.1 ps in the flow's own extracted
-report, hold buffers 6.73% of cell area). Every check it had reached when this
-record was written passed (``runs/excerpts/d2d_adapter_partial.txt``)::
+the frozen RTL took 82 minutes and passed 28 checks, the level check among
+them (the partition's passing run on the same GDS and RTL), and failed one
+(``runs/excerpts/d2d_adapter.txt``)::
 
-    PASS  equiv        6 of 6 items passed
-    PASS  rtl          6 of 6 items passed
-    PASS  mutants      2 of 2 items passed, 954 s
-    PASS  drc          3 of 3 items passed, 1934 s
-    PASS  lvs          7 of 7 items passed, 1957 s
     PASS  slack        36 of 36 items passed, 2112 s
-    PASS  grid         7 of 7 items passed, 3826 s
-    PASS  macros       11 of 11 items passed, 3988 s
+    PASS  power        3 of 3 items passed, 4248 s
+    FAIL  ir           0 of 2 items passed, 4904 s
+            fail drop/VDD: 10.905 % (at most 2), 76.3 mV at u_module0 (115.587, 132.144)
+            fail drop/VSS: 8.5951 % (at most 2), 60.2 mV at u_module3 (789.507, 131.76)
+    PASS  levels       1 of 1 items passed
+    SIGNOFF FAIL d2d_adapter (not signed off): 28 passed; failed: ir
 
-Power, ir, routing and levels had not finished after 67 minutes, so the top
-has no verdict and no IR-drop figure in this record. The equivalence checks
+Setup slack is +36.4 ps at SS and hold +11.4 ps at FF. The workload draws
+302 mW, 278 mW of it in the four partitions, whose own run's power the check
+applies at their supply pins, so the top's grid carries the partitions'
+current as the review case on the IR split asks. The drop peaks at the
+partitions' pins: the top's M8 and M9 straps and their joins down to the
+partitions' M6 pins were sized without this current. No fix has been tried
+yet; the item stands in ``tb/pending`` with its figure. The equivalence checks
 hold the partitions' scan_in pins at 0 for the comparison, because the chains
 reach them through lock-up latches that the RTL doesn't have, and with
 scan_en at 0 they reach only SI pins that select nothing.

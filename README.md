@@ -12,9 +12,9 @@ engines, the link power manager with the partitions' root clock gates, and a
 
 ![Routed top level: four partitions in a row over the spine with the holding-queue SRAMs](doc/images/d2d_adapter.png)
 
-**Status: not signed off.** Both levels are routed to GDS and have been
-through whole sign-off runs; the items still open are listed below and in
-`tb/pending`. Figures come from commit d129a0f unless a row names
+**Status: not signed off.** The partition gives SIGNOFF PASS. The top passes
+28 checks of its whole run and fails static IR drop; that and the other open
+items are listed below and in `tb/pending`. Figures come from commit d129a0f unless a row names
 another.
 
 ## Targets
@@ -25,7 +25,7 @@ another.
 | fabric acceptance to first lane beat | at most 7 cycles | 6 | bench `test=workload` | met |
 | replay, nak decode to first replayed beat | 5 cycles | 5 (CRC0 check to decode at most 12) | bench `test=nak_phase` | met |
 | setup and hold, partition, SS and FF, func and shift | not negative | setup +55.6 ps (SS), hold +10.7 ps (FF) | `signoff run signoff/d2d_module.toml`: SIGNOFF PASS | met |
-| setup and hold, top | not negative | slack 36 of 36 items pass in the whole run | `signoff run signoff/d2d_adapter.toml` (unfinished) | met (run not finished) |
+| setup and hold, top | not negative | setup +36.4 ps (SS), hold +11.4 ps (FF) | `signoff run signoff/d2d_adapter.toml` (28 checks pass; SIGNOFF FAIL on `ir` alone) | met |
 | flat timing, both levels with SPEF, func | not negative | setup +18.0 ps (SS), hold +9.2 ps (FF) | `make flat-timing` | met |
 | SLVT share of cells | at most 25% | 0% at both levels | `make targets` (`scripts/slvt_share.py`) | met |
 | insertion delay, clock pin to any flop or SRAM | at most 600 ps | 549.8 ps (SS, flat) | `make flat-timing` | met |
@@ -34,7 +34,7 @@ another.
 | partition starting utilization | 53% | 52.99% | `make targets` (`scripts/start_utilization.py`) | met |
 | channels between partitions | at most 12 um | 10.746 um | `make targets` (`scripts/channel_width.py`) | met |
 | static IR drop, partition share | 1.0% | 0.31% | sign-off `ir`, partition | met |
-| static IR drop, top share | 2.0% | not measured: the whole run had not reached power and ir when this was written | `signoff run signoff/d2d_adapter.toml` (unfinished) | open |
+| static IR drop, top share | 2.0% | 10.9% VDD, 8.6% VSS (302 mW, the partitions' own power included) | `signoff run signoff/d2d_adapter.toml`, `ir` | open |
 | partition latency in all four copies | within 20 ps of the written latency | SS: 256.5 to 262.8 ps against 236.9 written (3 copies 20.9 to 25.9 ps off); FF: 143.9 to 147.4 against 133.6 | `make flat-timing` | open |
 | partition cells (estimate) | about 24,000 | 33,142 synthesized at DESKEW_DEPTH 2 | `make synth-depths`, sign-off `size` | open (estimate) |
 | top's own cells (estimate) | about 14,000 | 14,661 synthesized | `make synth` | near |
@@ -66,7 +66,7 @@ Closed:
 
 Open (each in `tb/pending` with its figure):
 
-- The top's whole sign-off run (`signoff run signoff/d2d_adapter.toml --record`) on the routed top of the frozen RTL had passed every check it had reached (lock, size, structure, design, equiv, rtl, bench, coverage, gatesim, mutants, placement, crossings, drc, lvs, parasitics, electrical, slack, corners, exceptions, clocks, constrained, sdc, grid, macros) when this was written; power, ir, routing and levels had not finished, so the top is not signed off and its IR drop has no figure yet ([runs/excerpts/d2d_adapter_partial.txt](runs/excerpts/d2d_adapter_partial.txt)).
+- The top's static IR drop: 10.9% on VDD and 8.6% on VSS against its 2.0% share, worst at the partitions' supply pins, with the partitions' own 278 mW counted (sign-off `ir`, the only failing check of the top's whole run). The top's grid and its joins to the partitions' M6 pins need widening; not attempted yet.
 - The partition's latency in its four copies: at SS three copies are 0.9 to
   5.9 ps beyond the 20 ps allowed around the written 236.9 ps. The written
   figure leaves out the port driver that the copies' measurement from the
