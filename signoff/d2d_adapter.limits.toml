@@ -66,3 +66,8 @@ max = 7
 [[goal]]
 figure = "bench_replay_latency_cycles"
 max = 5
+
+# Outline at RTL freeze: four partitions of the 53% outline, channels of at most 12 um, the spine below
+[[goal]]
+figure = "die_area_um2"
+max = 155500

@@ -23,3 +23,8 @@ top_supply_layer = "M6"
 
 [power.macro_mw]
 fakeram_256x64 = 5.0
+
+# Outline at RTL freeze: the frozen netlist at 53% starting utilization, 213.894 x 72.900 um
+[[goal]]
+figure = "die_area_um2"
+max = 15600
