@@ -8,18 +8,20 @@ the plan as it then stood. C1 to C5 are faults that the testbench and the
 first placements found in the design as built, each answered by a change to
 the design. M1 to M7 are counterexamples that the protocol models found in
 the planned rules, numbered as the findings of the run record "Protocol model
-check". The specification carries every fix. A row is closed when its
-covering runs pass.
+check". L1 and L2 are faults that the whole sign-off runs and flat timing
+found in the routed layouts, and each changed the plan. The specification
+carries every fix. A row is closed when its covering runs pass.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 8 32 32 13
+   :widths: 5 7 28 28 16 16
 
    * - Case
      - Severity
      - Failing case
      - Fix
      - Covered by
+     - State
    * - R1
      - high
      - With data flits back to back, a NAK decoded in cycle D wants the slot
@@ -32,6 +34,7 @@ covering runs pass.
        port for its own 8 cycles, and a beat is written while it is on
        ``flit_in`` (M1).
      - ``nak_phase``, ``model/tx_pipeline.m``
+     - closed: ``nak_phase`` passes in the whole run, ``tx_pipeline`` passes
    * - R2
      - high
      - After a wake with a full holding queue and the fabric still sending,
@@ -41,6 +44,7 @@ covering runs pass.
        bypass slot with the queue empty. After a wake or retrain the queue
        drains read-only, one flit a slot.
      - ``wake_drain``, ``workload``
+     - closed: both runs pass in the whole run
    * - R3
      - high
      - With ready and data registered on both sides of the boundary, the
@@ -52,6 +56,7 @@ covering runs pass.
        leaves the FIFO only when taken. The partition's budget on these
        ports is 600 ps.
      - ``rx_stall``
+     - closed: ``rx_stall`` passes in the whole run
    * - R4
      - high
      - Module 0 is reset alone while its partner holds unacknowledged flits
@@ -62,6 +67,7 @@ covering runs pass.
        partner drops its window and RX state, restarts at 0 and counts the
        lost flits. Retrain and wake keep the window.
      - ``soft_reset``, ``chip_reset``, ``model/link_messages.m``
+     - closed: both runs pass in the whole run, the model runs pass
    * - R5
      - medium
      - A write in the first cycle after ``core_rst_n`` rises is accepted
@@ -73,6 +79,7 @@ covering runs pass.
        has left reset. A module in soft reset answers with the two-cycle
        ERROR.
      - ``chip_reset``, ``soft_reset``, ``ahb``
+     - closed: the three runs pass in the whole run
    * - R6
      - medium
      - A soft reset three beats into a ``fab<m>_rx`` flit sends five junk
@@ -81,6 +88,7 @@ covering runs pass.
      - The soft reset applies only at a flit boundary on both fabric ports,
        and the ingress beat counter counts out a started flit even in reset.
      - ``soft_reset``
+     - closed: ``soft_reset`` passes in the whole run
    * - R7
      - medium
      - About 390 um of trunk to the outer taps plus the root gate comes to
@@ -88,6 +96,9 @@ covering runs pass.
      - The trunk budget is 220 ps and the top's sinks are balanced to
        470 ps, 130 ps inside the 600 ps limit.
      - clock latency check of both levels on the first clock tree, flat
+     - open: every sink within 600 ps and skew 55.6 ps at SS in flat timing,
+       but the trunk to the partitions' clock pins is 248.1 to 257.4 ps
+       against 220 (row L2)
    * - S1
      - high
      - A flit waits in the staging FIFO while the fabric holds
@@ -101,6 +112,7 @@ covering runs pass.
        with a flit held on ``fab0_rx`` answers SLEEP_NAK and never parks),
        and every run checks that no module parks with
        ``fab<m>_rx_valid`` high
+     - closed: ``sleep_wake`` passes in the whole run
    * - S2
      - high
      - A flit accepted during the sleep handshake takes the bypass, and the
@@ -111,6 +123,7 @@ covering runs pass.
        into the holding queue, which is a wake cause. No request or ACK is
        sent while a flit is unacknowledged or in the TX pipeline.
      - ``sleep_wake``, ``model/link_messages.m``
+     - closed: ``sleep_wake`` passes in the whole run, the model runs pass
    * - S3
      - high
      - A link-reset from the partner clears the staging FIFO while the
@@ -120,6 +133,7 @@ covering runs pass.
        and are delivered. Only partly received flits and the sequence state
        are dropped. A flit being accepted on ``fab<m>_tx`` finishes first.
      - ``link_reset``
+     - closed: ``link_reset`` passes in the whole run
    * - S4
      - medium
      - After a retrain that lost acks, the receiver naks every replayed flit
@@ -130,6 +144,7 @@ covering runs pass.
        duplicate. It is dropped and the ack repeated, without a NAK. NAKs are
        sent only for a CRC failure, a gap ahead or a full FIFO.
      - ``link_reset``, ``model/link_messages.m``
+     - closed: ``link_reset`` passes in the whole run, the model runs pass
    * - S5
      - medium
      - The top's IR run knows only its own four 256x256 SRAMs. It leaves out
@@ -140,6 +155,8 @@ covering runs pass.
        own workload power, its 20 mW of SRAM included, at its M6 supply
        pins.
      - sign-off IR drop of the top
+     - open: the top's run loads each partition with its own 52.68 mW and
+       fails at 10.9% (row L1)
    * - S6
      - high
      - Software sets and clears a sleeping module's soft reset bit. The gate
@@ -153,6 +170,7 @@ covering runs pass.
      - ``sleep_wake`` (soft reset of sleeping module 0, which sends its
        LINK_RESET and links up), ``soft_reset`` (soft reset of module 1 while
        both sleep)
+     - closed: both runs pass in the whole run
 
    * - C1
      - high
@@ -167,6 +185,7 @@ covering runs pass.
        it, so the first slot after a retrain or a wake replays the oldest
        unacknowledged flit.
      - ``skew``, ``lane_errors``, ``wake_drain``
+     - closed: the three runs pass in the whole run
    * - C2
      - high
      - A wake cause arrives right after the sleep agreement. The partner
@@ -188,6 +207,7 @@ covering runs pass.
        a flit held in the staging FIFO during the hold, cannot occur, because
        such a module is not idle and never agrees to sleep. ``sleep_wake``
        checks that refusal instead.
+     - closed: ``sleep_wake`` passes in the whole run, the model runs pass
    * - C3
      - high
      - The partition offers every slot while it is ACTIVE. A ``link_idle``
@@ -197,6 +217,7 @@ covering runs pass.
        data flit lowers it from T2 on, and the top covers the flit from
        acceptance to T1 in its own idle term.
      - ``sleep_wake``, ``wake_drain``
+     - closed: both runs pass in the whole run
    * - C4
      - medium
      - The flow constraints timed the scan ports at 1 GHz. The path from
@@ -208,6 +229,8 @@ covering runs pass.
        them. Sign-off's shift mode times the same paths at 10 ns.
      - top placement place-3 (runs record "First placement of both
        levels"), sign-off timing in shift mode
+     - closed: shift timing passes in both whole runs (+3,514 ps setup at SS
+       in the top)
    * - C5
      - high
      - Synthesis ties the test enable of the clock gates it infers low (817
@@ -217,6 +240,8 @@ covering runs pass.
        ``scan_en`` when it swaps in the scan flops. The root gates keep
        ``test_mode | scan_en``.
      - scan shift simulation through every chain
+     - open: passed on netlists of an earlier layout, to be repeated on the
+       layouts of d129a0f
 
    * - M1
      - high
@@ -230,6 +255,8 @@ covering runs pass.
        within the 500 ps input budget.
      - ``tx_pipeline`` (and ``tx_pipeline_t2_write`` rejected),
        ``nak_phase``
+     - closed: ``tx_pipeline`` passes, ``tx_pipeline_t2_write`` is rejected,
+       ``nak_phase`` passes in the whole run
    * - M3
      - high
      - A module is reset while a message of its partner (a SLEEP_NAK, a
@@ -249,6 +276,8 @@ covering runs pass.
        reply (two requests, two replies, one training). ``chip_reset``: a
        stale TEST_DONE ahead of the partner's reply, which must not change
        module 2's TX map or unrepairable flag
+     - closed: the model runs pass and the short hold is rejected, both
+       testbench runs pass in the whole run
    * - M4
      - high
      - Both ends of a link are reset close together. One LINK_RESET reaches
@@ -262,6 +291,7 @@ covering runs pass.
        same cycle (each end trains once, ``LOST_FLITS`` 0). ``chip_reset``:
        the bench partner reset in mid-traffic and as module 2 sends
        RETRAIN
+     - closed: both testbench runs pass in the whole run
    * - M5
      - medium
      - The end that answers SLEEP_ACK parks at once, and the requester,
@@ -275,6 +305,7 @@ covering runs pass.
      - ``link_messages``, ``link_messages_sleep_reset``, ``sleep_wake``
        (threshold 1 across sleep entry and wake, ``CRC_ERRORS``,
        ``NAKS_SENT`` and ``RETRAINS`` unchanged at both ends)
+     - closed: the model runs pass, ``sleep_wake`` passes in the whole run
    * - M7
      - medium
      - The partner's LINK_RESET wakes a sleeping module, which sends
@@ -285,12 +316,48 @@ covering runs pass.
      - ``link_messages_sleep_reset``, ``soft_reset`` (module 1 reset while
        both sleep, no WAKE_REQ from either end, both awake with the link
        up)
+     - closed: the model run passes, ``soft_reset`` passes in the whole run
+   * - L1
+     - high
+     - The top's power grid. With each partition's own 52.68 mW applied at
+       its M6 supply pins, the top draws 301.9 mW, and its static drop is
+       10.9% on VDD at ``u_module0`` and 8.6% on VSS at ``u_module3`` against
+       the top's 2.0% share. The M8 straps of each rail are 50 um apart, so a
+       partition's current of about 75 mA runs along the 0.544 um M7 straps
+       for up to 25 um before it reaches one of them.
+     - The top's grid is derived from the current of each partition and of
+       the spine, path by path from the bumps to the partitions' M6 pins,
+       with the part of the 2.0% that each layer takes (specification, Top
+       grid derivation). M8 and M9 carry only power and can be wide and
+       dense.
+     - ``ir`` check of the whole sign-off run of ``d2d_adapter``
+     - open: 10.9% on VDD and 8.6% on VSS against 2.0% (whole run on the
+       layouts of d129a0f)
+   * - L2
+     - high
+     - The clock budget at the partition pin. The written latency (236.9 ps
+       at SS) is taken in the partition's own run from an ideally driven
+       clock pin, and flat timing measures each copy from its root gate's
+       output. At SS the copies' mean latencies are 256.5 to 262.8 ps, so
+       three copies lie 0.9 to 5.9 ps beyond the 20 ps allowed, while the
+       partition alone, measured like the copies, gives 259.8 ps.
+     - The written latency and the copies are taken between the same
+       points, the partition's clock pin and its flop and SRAM clock pins.
+       The partition's run takes the latency with a stated input transition
+       at the clock pin, the one that the root gate and its net deliver,
+       writes it for each corner, and flat timing holds each copy's pin to
+       that transition (specification, Clock budget at the partition pin).
+     - flat timing (``make flat-timing``), the partition latency check at SS
+       and FF
+     - open: copies 256.5 to 262.8 ps against 236.9 ps written at SS, all
+       four within at FF (flat timing on the layouts of d129a0f)
 
-At commit 7bec532 the twelve testbench runs pass, with the cases named in
-this table. Of the covering runs only the placement named for C4 and the
-protocol model runs have records in runs/ (the runs records "First placement
-of both levels" and "Protocol model check"). C4 also waits for sign-off's
-shift timing, and every other row waits for a testbench run with a record, so
-no row is closed yet. Finding 8 of the model check (a SLEEP_REQ during a
-wake) was also a counterexample, but the design as built already refused that
-request, so it has no row here.
+The state of each row comes from the runs on the layouts of commit d129a0f,
+recorded by commit 6ed76f2. "The whole run" is the whole sign-off run of
+``d2d_adapter``, whose bench check ran the twelve testbench runs on the RTL
+and whose gate simulation ran them again on the synthesized and the final
+netlists, every one passing. The model runs are those of ``make model`` in
+the runs record "Protocol model check". Flat timing is ``make flat-timing``
+in the runs record "Sign-off of the frozen RTL". Finding 8 of the model check
+(a SLEEP_REQ during a wake) was also a counterexample, but the design as built
+already refused that request, so it has no row here.

@@ -9,84 +9,98 @@ two of these blocks, one per long edge. The block has one functional clock
 (``clk_core``, 1.0 GHz), one synchronous reset (``core_rst_n``) and no
 asynchronous crossing. Ports and registers are specified in the interface
 document (Fleabane-D2D interface), and behaviour, floorplan and budgets in the
-specification (Fleabane-D2D specification). These notes cover what the chip
-team receives and what it must provide.
+specification (Fleabane-D2D specification).
 
-Hand-off views
---------------
+The figures in these notes come from the layouts of commit d129a0f and the
+runs made on them, which commit 6ed76f2 records: the whole sign-off runs of
+both levels, ``make flat-timing`` and ``make targets`` (runs record "Sign-off
+of the frozen RTL"). Each figure names its run. The partition gives SIGNOFF
+PASS. The top fails static IR drop alone, and the block is not signed off
+(Open items).
 
-The Makefile builds every view under ``build/``. ``make synth`` writes the
-synthesized netlists, and ``make pnr`` runs the layout flow of both levels.
-For the partition ``make pnr`` runs floorplan, placement, clock tree,
-routing and fill, then extraction, the partition's views and its GDS. For the
-top it runs the same stages through routing, extraction and the GDS, with the
-partitions' GDS merged in.
+Outline and pins
+----------------
+
+The block is 904.5 x 171.18 um (154,832 um^2) and is placed R0 with its south
+edge toward the PHYs. The partitions (213.894 x 72.900 um each) stand at
+y = 95.04 um and x = 8.64, 233.28, 457.92 and 682.56 um, with channels of
+10.746 um. The spine below them is 95.04 um tall. Every pin lies on the die
+edge, on a routing track of its layer, and is 0.5 um deep.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Level
-     - File under ``build/``
-     - Make target
-   * - netlist, synthesized
-     - both
-     - ``synth/LEVEL/synth.v``
-     - ``synth``
-   * - netlist, from layout
-     - partition
-     - ``pnr/d2d_module/d2d_module.v``
-     - ``pnr-module``
-   * - SPEF
-     - partition
-     - ``pnr/d2d_module/d2d_module.spef``, and one copy per corner
-       (``_SS``, ``_TT``, ``_FF``)
-     - ``pnr-module``
-   * - Liberty, SS, TT and FF
-     - partition
-     - ``pnr/d2d_module/d2d_module_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - ``pnr-module-views``
-   * - LEF abstract
-     - partition
-     - ``pnr/d2d_module/d2d_module.lef``
-     - ``pnr-module-views``
-   * - GDS
-     - partition
-     - ``pnr/d2d_module/d2d_module.gds``
-     - ``pnr-module-gds``
-   * - SDC, as written by layout
-     - partition
-     - ``pnr/d2d_module/d2d_module.sdc``
-     - ``pnr-module``
-   * - clock latency per corner
-     - partition
-     - ``pnr/d2d_module/clock_latency.txt``
-     - ``pnr-module``
-   * - placed DEF
-     - both
-     - ``pnr/LEVEL/3_place.def``
-     - ``pnr``
+   * - Ports
+     - Pins
+     - Edge
+     - Layer
+     - Placement
+   * - ``phy<m>_tx_lane``, ``phy<m>_rx_lane``
+     - 544 a module
+     - south
+     - M5
+     - under module m, each bit straight below the partition pin that it
+       comes from or goes to, so in the PHY's lane-to-bump order with the
+       repair lanes interleaved
+   * - ``phy<m>_sb_*``, ``phy<m>_park``
+     - 131 a module
+     - south
+     - M3
+     - under module m, below the partition's sideband pins near its middle
+   * - ``fab<m>_tx_*``, ``fab<m>_rx_*``
+     - 516 a module
+     - north
+     - M7
+     - above module m, each bit over the partition's own flit pin
+   * - ``clk_core``
+     - 1
+     - north
+     - M7
+     - x = 452.56 um, over the channel between ``u_module1`` and
+       ``u_module2``
+   * - ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``, ``ahb_*``
+     - 125
+     - west
+     - M4
+     - one column on the spine's edge, 0.192 um apart, centred at
+       y = 47.5 um, in that order
 
-The source constraints are in ``constraints/``: for each level one SDC per
-mode (``LEVEL_func.sdc``, ``LEVEL_shift.sdc``), the port budgets in
-``LEVEL_interfaces.sdc``, and the constraints that synthesis and layout read
-(``LEVEL_flow.sdc``). The partition's port budgets are the ones in
-``d2d_module_interfaces.sdc``, and its written clock latency is 250 ps.
+The block has 4,890 signal pins. The pin placement is written by
+``flow/d2d_adapter/floorplan.tcl``, and the LEF view holds the positions.
 
-A few properties of the views matter for their use:
+Routing layers
+~~~~~~~~~~~~~~
 
-* The kit has one set of extraction rules, so the three SPEF files of the
-  partition hold the same extraction.
-* The partition's Liberty views are written from the routed database with
-  its extracted parasitics, one corner per session and without the driving
-  cell of the clock port, so that the port's driver is not counted into every
-  arc.
-* The SRAM models are abstracts without layout. In the GDS the SRAMs are
-  empty cells, and every timing or power figure that rests on them is an
-  estimate.
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Use in the top
+     - Use in the partitions
+   * - M1, M2
+     - cell rails, M2 signals
+     - cell rails, M2 signals
+   * - M3 to M6
+     - signals, M5 and M6 power straps over the spine
+     - signals, M5 and M6 power straps, supply pins on M6
+   * - M7
+     - signals (the fabric buses run straight over each partition), power
+       straps 0.544 um wide every 10.8 um
+     - not used
+   * - M8, M9
+     - power alone, straps of each rail 1.6 um wide and 50 um apart
+     - not used
+
+The whole sign-off run of ``d2d_adapter`` finds no signal wire on M8 or M9
+and none above M7, and the partition's run none above M6. The chip must not
+route across the block on M1 to M7. M8 and M9 carry only the block's power
+grid today, but that grid is being redesigned with denser straps, so the
+chip should plan no route over the block on M8 or M9 until the block's LEF
+from the new grid is out.
 
 Boundary budgets
-----------------
+~~~~~~~~~~~~~~~~
 
 The top's ports are constrained with these budgets, minimum 0, a
 ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load. The chip's timing must leave
@@ -97,78 +111,164 @@ the block at least this much of the cycle:
 
    * - Ports
      - Budget outside the block
-     - Die edge
    * - ``phy<m>_*``
      - 400 ps
-     - south, under module m, in the PHY's lane-to-bump order
    * - ``fab<m>_*``
      - 500 ps
-     - north, above module m, in the partition's flit pin order
    * - ``ahb_*``
      - 550 ps
-     - west
    * - ``core_rst_n``
      - 500 ps
-     - west
    * - ``scan_*``, ``test_mode``
      - 500 ps, moved only in ``shift`` (10 ns clock)
-     - west
 
-``fab<m>_rx_data``, ``fab<m>_rx_valid`` and ``fab<m>_rx_ready`` pass the
-top without a register, between the fabric and the partition's FIFO output
-register. Their 500 ps outside the block and 100 ps of buffered wire inside
-it leave the partition 600 ps, so the fabric side of this interface must
-hold its budget exactly. The partition's own boundary budgets, and how they
-are derived, are in the specification (Boundary budgets).
+The budgets count from the block's mean clock arrival at its registers, not
+from the ``clk_core`` pin (SDC by mode). In the top's whole sign-off run that
+arrival is 493.3 ps at SS, 363.3 ps at TT and 290.4 ps at FF. ``fab<m>_rx_data``,
+``fab<m>_rx_valid`` and ``fab<m>_rx_ready`` pass the top without a register,
+between the fabric and the partition's FIFO output register. Their 500 ps
+outside the block and 100 ps of buffered wire inside it leave the partition
+600 ps, so the fabric side of this interface must hold its budget exactly.
+``phy<m>_tx_lane`` is driven by the partition's lane output register through
+the spine without a register, and ``phy<m>_rx_lane`` is registered at the
+partition's edge. In the whole run the worst setup slack is +36.4 ps at SS
+and the worst hold slack +11.4 ps at FF, both at fabric ports.
+
+Power
+-----
+
+Bumps and sources
+~~~~~~~~~~~~~~~~~
+
+The block takes VDD and VSS at bumps on its own M9 straps. Each bump stands
+on the crossing of an M9 and an M8 strap of its rail and feeds its M9 strap
+at the centre and at both edges of a 16 um pad. The sign-off configuration
+(``[power.sources]`` in ``signoff/d2d_adapter.toml``) lists these points, and
+the IR run takes them as ideal sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bumps
+     - Columns (x, um)
+     - Rows (y, um)
+   * - VDD
+     - 54
+     - 18, at 36.08 + 50k
+     - 36.08, 86.08, 136.08
+   * - VSS
+     - 72
+     - 18, at 11.08 + 50k
+     - 11.08, 61.08, 111.08, 161.08
+
+The chip must deliver the supply at these bumps, with its own drop kept
+outside the 3% static budget of the block. The bump map belongs to the top's
+power grid, which is being redesigned, so these positions may change with
+it.
+
+Current on each rail
+~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off runs take the power of the testbench's ``workload`` run
+(all four modules at full rate in both directions) at TT, 0.7 V, in ``func``,
+without glitch power. Each rail carries the power over 0.7 V. Every figure
+with an SRAM in it rests on the abstract SRAM models and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power
+     - Current per rail
+   * - one partition, at its M6 supply pins
+     - 52.7 mW
+     - 75.3 mA
+   * - four partitions
+     - 210.7 mW
+     - 301.0 mA
+   * - spine (the top's cells and its four 256x256 SRAMs)
+     - 91.2 mW
+     - 130.4 mA
+   * - block
+     - 301.9 mW
+     - 431.4 mA
+
+The static drop limit of 3% per rail is split between the levels: 1.0% in
+the partition, from its M6 supply pins to every cell, and 2.0% in the top,
+from the bumps to every supply pin, the partitions' pins included. The
+partition holds 0.31% (VSS, 0.30% on VDD). The top gives 10.9% on VDD at
+``u_module0`` and 8.6% on VSS at ``u_module3`` and fails its share (Open
+items).
 
 Clocking
 --------
 
-``clk_core`` enters at the north centre of the top, over the channel between
-``u_module1`` and ``u_module2``. The same pin carries the 10 ns scan clock in
-``shift``. Each partition's clock passes a root clock gate in the top
-(``u_slice<m>/u_power_mgr/u_root_gate``), which closes while the module
-sleeps. Its test enable is ``test_mode | scan_en``, so test mode and scan
-shift hold every partition clock on.
+``clk_core`` enters at the north centre of the top. The same pin carries the
+10 ns scan clock in ``shift``. The chip's clock tree ends at this pin, and the
+block's constraints assume a ``BUFx2_ASAP7_75t_R`` driving it. From the pin a
+hand-built trunk runs down the middle channel and along the spine to four
+taps, one under each partition. Each partition's clock passes a root clock
+gate in the top (``u_slice<m>/u_power_mgr/u_root_gate``), which closes while
+the module sleeps. Its test enable is ``test_mode | scan_en``, so test mode
+and scan shift hold every partition clock on.
 
 .. list-table::
    :header-rows: 1
 
    * - Segment
      - Budget
-   * - ``clk_core`` pin to root gate output (trunk)
+     - SS
+     - FF
+   * - ``clk_core`` pin to the partitions' clock pins (trunk and root gate)
      - 220 ps
+     - 248.1 to 257.4 ps
+     - 147.4 to 153.4 ps
    * - partition clock pin to its flops and SRAMs (written latency)
-     - 250 ps, all four instances within 20 ps
-   * - ``clk_core`` pin to the top's flops and SRAMs (balance)
+     - 250 ps, all four copies within 20 ps
+     - 236.9 ps written, copies 256.5 to 262.8 ps
+     - 133.6 ps written, copies 143.9 to 147.4 ps
+   * - ``clk_core`` pin to the top's flops and SRAMs
      - 470 ps
-   * - any sink
+     - 483.1 ps mean
+     - 281.3 ps mean
+   * - ``clk_core`` pin to any sink (insertion delay)
      - 600 ps at most
+     - 494.2 to 549.8 ps
+     - 287.0 to 318.2 ps
    * - skew across both levels
      - 100 ps at most
+     - 55.6 ps
+     - 31.2 ps
 
-The chip's clock tree ends at the block's ``clk_core`` pin. Inside the block
-every sink is budgeted at 470 ps at SS, which is the insertion delay the chip
-must balance against until a top clock tree has been built and measured.
+The insertion delay, skew and the copies' latency come from ``make
+flat-timing`` with each corner's extraction, the trunk and the top's mean
+from the clock reports of the top's finish stage, and the written latency
+from the partition's finish stage. The clock transition at any sink is at
+most 38.7 ps in the top's whole run. The chip should balance other blocks
+against the block's insertion delay, 494.2 to 549.8 ps at SS and 287.0 to
+318.2 ps at FF. The partition's own clock budget at its pin is being changed,
+and the specification gives it (Clock budget at the partition pin).
 
 Reset and power-up
 ------------------
 
 ``core_rst_n`` is synchronous and active low, so the clock must run while it
 is low. ASAP7 scan flops have no asynchronous reset. Hold ``core_rst_n`` low
-for at least 16 cycles of ``clk_core``, which the four-state reset
-simulation needs before every control output is known (specification, Chip
-reset). The fabric ingress beat counter is cleared outright after 8 cycles
-of chip reset. The root gates are forced open during the reset, so every
-partition sees it.
+for at least 16 cycles of ``clk_core``. The four-state reset simulation found
+every control output known after a pulse of 16 cycles (specification, Chip
+reset), but it has still to be repeated on the current layouts. The fabric
+ingress beat counter is cleared outright after 8 cycles of chip reset. The
+root gates are forced open during the reset, so every partition sees it.
 
 After ``core_rst_n`` is sampled high, the top leaves reset at once, and the
 partitions after the 64 gated edges that follow. Each partition then sends a
 LINK_RESET request to its partner and trains the link without software.
-Training takes about 400 cycles (an estimate from the state machine's
-timers) after the partitions leave reset. Until a module's link is up, fabric flits for it fill its holding
-queue. The AHB slave accepts a transfer in the first cycle after the reset,
-and its data phase waits until the addressed logic has left reset.
+Training takes about 400 cycles (an estimate from the state machine's timers)
+after the partitions leave reset. Until a module's link is up, fabric flits
+for it fill its holding queue. The AHB slave accepts a transfer in the first
+cycle after the reset, and its data phase waits until the addressed logic has
+left reset.
 
 The fabric must reset its own beat count on ``fab<m>_rx`` with
 ``core_rst_n``, because a chip reset may cut a flit in delivery. The partner
@@ -183,53 +283,223 @@ Sideband messages).
 Auto-sleep is off after reset (``PM_CTRL`` = 0). Software enables it per
 module once the link is up.
 
-Scan hookup
+Test
+----
+
+Test pins
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Mission mode
+     - Scan shift
+   * - ``test_mode``
+     - 0
+     - 1, holds every clock gate open
+   * - ``scan_en``
+     - 0
+     - 1, every scan flop takes its scan input
+   * - ``scan_in[7:0]``
+     - don't care
+     - chain inputs
+   * - ``scan_out[7:0]``
+     - 0 (gated with ``scan_en``)
+     - chain outputs
+   * - ``clk_core``
+     - 1.0 GHz
+     - 100 MHz scan clock
+
+Capture uses mission-mode timing with ``test_mode`` high.
+
+Scan chains
+~~~~~~~~~~~
+
+The block has 8 chains, from ``scan_in[k]`` to ``scan_out[k]``. Top chain k
+runs through the top's own segment and then through chain k of ``u_module0``
+to ``u_module3``. The layout flow stitches the chains by placement and writes
+each level's chains, with their order, length and polarity, to
+``build/pnr/LEVEL/scan_chains.txt``, which is the input for pattern
+generation. These are the chains of the layouts of d129a0f:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Top segment
+     - Partition chain k (each copy)
+     - Lock-up latches
+     - Flops, scan_in to scan_out
+     - Inverts
+   * - 0, 4
+     - 768
+     - 1,159 (inverting)
+     - 4
+     - 5,404
+     - no
+   * - 1, 2, 3, 5, 6, 7
+     - 768
+     - 1,160
+     - 4
+     - 5,408
+     - no
+
+A full load takes 5,408 shift cycles, 54.1 us at 100 MHz. The scan flops
+(``SDFH``) have only an inverted output, so a segment with an odd number of
+flops inverts. Partition chains 0 and 4 invert, and each full chain passes
+four of them, so no chain of the block inverts.
+
+A lock-up latch (``DLLx1_ASAP7_75t_R``, named ``scan_lockup_<k>_u_module<m>``)
+stands at each entry of a chain into a partition, 32 in all. It is clocked by
+the clock of the element that launches into it, so that a shift survives the
+skew between the top's tree and the partitions' gated clocks. No latch stands
+before ``scan_out[k]``, because the last element of each chain is a flop of
+``u_module3`` on its gated clock and the tester captures the port directly.
+The chip must route ``scan_out`` to the tester without an intermediate flop of
+another clock edge. Sign-off's ``shift`` timing of the whole run passes with
++3,514 ps of setup slack at SS (a lock-up latch into ``u_module0``) and
++11.4 ps of hold at FF.
+
+SDC by mode
 -----------
 
-The block has 8 scan chains, from ``scan_in[k]`` to ``scan_out[k]``, shifted
-with ``scan_en`` high and ``test_mode`` high at 100 MHz. Top chain k runs
-through the top's own flops and then through chain k of ``u_module0`` to
-``u_module3``, with a lock-up latch (``DLLx1_ASAP7_75t_R``) at each entry
-into a partition. No latch stands before ``scan_out[k]``. The last element
-of each chain is a flop of ``u_module3`` on its gated clock, and the tester
-captures the port directly, so the chip must route ``scan_out`` to the tester
-without an intermediate flop of another clock edge.
+Each level has one SDC per mode in ``constraints/``, and both modes read the
+level's port budgets from ``LEVEL_interfaces.sdc``:
 
-The scan flops (``SDFH``) have only an inverted output, so a chain with an
-odd number of flops inverts. The layout flow writes each level's chains,
-their lengths and whether they invert to ``build/pnr/LEVEL/scan_chains.txt``,
-which is the input for pattern generation. Capture uses mission-mode timing.
+.. list-table::
+   :header-rows: 1
 
-Power
+   * - File
+     - Mode
+     - Content
+   * - ``d2d_adapter_func.sdc``
+     - ``func``
+     - ``clk_core`` at 1000 ps, 30 ps setup and 10 ps hold uncertainty,
+       ``scan_en`` and ``test_mode`` held at 0, no timing into scan inputs
+       (the scan flops take D while ``scan_en`` is 0), port budgets
+   * - ``d2d_adapter_shift.sdc``
+     - ``shift``
+     - ``clk_core`` at 10,000 ps, ``scan_en`` and ``test_mode`` held at 1,
+       port budgets
+   * - ``d2d_module_func.sdc``, ``d2d_module_shift.sdc``
+     - ``func``, ``shift``
+     - the same for the partition, with its own port budgets
+   * - ``LEVEL_interfaces.sdc``
+     - both
+     - 5% early and late derates on cells and nets (10% on the typical-only
+       SRAMs), ``BUFx2_ASAP7_75t_R`` on every input and on ``clk_core``,
+       5 fF on every output, input and output delays by port group
+   * - ``LEVEL_flow.sdc``
+     - synthesis and layout
+     - the mission clock with ``scan_en`` and ``test_mode`` free, and ten
+       cycles on scan-only paths, each with its reason
+
+The port delays are counted from the level's mean clock arrival at its
+registers. The interface files take that arrival from the sign-off command's
+SDC helper (``source /opt/signoff/sdc.tcl``, ``at_mean_arrival``), so a timer
+outside this machine must provide the same procedure or use the SDC that
+``make views`` writes for each mode. Every timing exception carries its
+reason beside it.
+
+Views
 -----
 
-The static IR-drop limit of 3% per rail is split between the levels: 1.0% in
-the partition, from its M6 supply pins to every cell, and 2.0% in the top, from
-the bumps to every supply pin, the partitions' pins included. The top's power
-grid uses M8 and M9 straps fed at the bumps, VDD and VSS each on a 50 um
-pitch. The chip must deliver the supply at these bumps with its own drop kept
-outside the 3%.
+``make views`` writes the hand-off views of both levels from the routed
+databases, one folder a level, and ``make signoff`` builds them too:
 
-SRAM power is taken as 5 mW per ``fakeram_256x64`` (four in each partition)
-and 14 mW per ``fakeram7_256x256`` (four in the top), figures for the abstract
-models and therefore estimates. The top's IR-drop run counts each partition
-copy with the power of the partition's own run, its 20 mW of SRAM included,
-applied at the partition's M6 supply pins. The top's own cells and its four
-SRAMs come on top. The partition's own run gave 52.7 mW on the bench's
-workload (31.3 mW of it in the SRAMs, from the abstract models, so an
-estimate) and 0.31% of static drop against its 1.0% share.
+.. list-table::
+   :header-rows: 1
 
-Not yet delivered
------------------
+   * - View
+     - Levels
+     - Folder
+     - Make target
+   * - GDS
+     - both
+     - ``build/views/LEVEL/``
+     - ``views``
+   * - LEF abstract
+     - both
+     - ``build/views/LEVEL/``
+     - ``views``
+   * - Liberty, SS, TT and FF
+     - both
+     - ``build/views/LEVEL/``
+     - ``views``
+   * - netlist from layout
+     - both
+     - ``build/views/LEVEL/``
+     - ``views``
+   * - SPEF, one per corner
+     - both
+     - ``build/views/LEVEL/``
+     - ``views``
+   * - SDC, one per mode
+     - both
+     - ``build/views/LEVEL/``
+     - ``views``
+   * - scan chains
+     - both
+     - ``build/pnr/LEVEL/scan_chains.txt``
+     - ``pnr``
 
-* The partition passed sign-off (``signoff run signoff/d2d_module.toml``,
-  SIGNOFF PASS, figures in ``runs/signoff.csv``). The top's state is given in
-  the README with the run behind it.
-* In flat timing at SS three of the four partition copies sit 0.9 to 5.9 ps
-  beyond the 20 ps allowed around the partition's written latency of
-  236.9 ps. The written figure is measured from the partition's pin without
-  the port driver, and the copies from the root gate's output, so the chip
-  team should take the copies' figure (256.5 to 262.8 ps at SS, 143.9 to
-  147.4 ps at FF) when it balances other blocks against this one.
-* The partition's cell count (33,142 against the plan's estimate of 24,000)
-  stays open, as the specification lists.
+The views come from the stages that ``make pnr`` runs: floorplan, placement,
+clock tree, routing and fill, extraction, then the views and the GDS, the
+partition first. The top's GDS has the partitions' GDS merged in. For the
+partition the same views are written today by ``make pnr-module`` under
+``build/pnr/d2d_module/`` (Liberty and LEF by ``make pnr-module-views``, GDS
+by ``make pnr-module-gds``), with its written clock latency for each corner
+in ``clock_latency.txt``. The top's Liberty and LEF views have not been built
+yet.
+
+A few properties of the views matter for their use:
+
+* The kit has one set of extraction rules, so the three SPEF files of a level
+  hold the same extraction.
+* The Liberty views are written from the routed database with its extracted
+  parasitics, one corner per session and without the driving cell of the
+  clock port, so that the port's driver is not counted into every arc.
+
+What rests on the abstract SRAM views
+-------------------------------------
+
+Both SRAMs, ``fakeram_256x64`` (four in each partition) and
+``fakeram7_256x256`` (four in the top), are abstract views of the kit: a LEF,
+a typical-only Liberty and, for simulation, the behavioural models in
+``tb/models/``. They have no layout. These results rest on them:
+
+* Every timing path into or out of an SRAM, at every corner, because the same
+  typical model stands for SS and FF. The constraints give the SRAMs 10% of
+  derate in place of 5% for this reason.
+* The partition's written latency and the copies' latency, whose SRAM clock
+  pins are part of the measured sinks, and the hold on the retry SRAMs'
+  ``flit_in_data`` inputs.
+* Power, current and IR drop. The SRAMs' power is the requirements' figure
+  (5 mW a 256x64, 14 mW a 256x256) together with what their Liberty gives,
+  and they draw 31.3 mW in each partition and 67.4 mW in the top, about 64%
+  of the block's 301.9 mW.
+* The GDS, in which the SRAMs are empty cells, so DRC and LVS see only their
+  outlines and pins.
+* Area, outline and placement, which use the LEF sizes (16.72 x 42 um and
+  33.25 x 84 um).
+
+The chip team must take these figures as estimates until real SRAM views
+replace the abstracts, and repeat timing, power and IR drop then.
+
+Open items
+----------
+
+* The top's static IR drop, 10.9% on VDD and 8.6% on VSS against its 2.0%
+  share, is the one check that fails in the top's whole run. The top's power
+  grid, and with it the M8 and M9 use and possibly the bump map above, is
+  being redesigned.
+* At SS three of the four partition copies lie 0.9 to 5.9 ps beyond the 20 ps
+  allowed around the written latency. The partition's clock budget at its
+  pin is being redefined so that the written figure and the copies are taken
+  between the same points.
+* Flat timing does not yet check each copy against the partition's port
+  budgets.
+* The scan shift and four-state reset simulations have to be repeated on the
+  current layouts (specification, Open points).
+* ``make views`` and the top's Liberty and LEF views are not yet in place.

@@ -19,29 +19,29 @@ the sideband engines, the link power manager and the AHB-Lite register slave.
    * - Level
      - Module
      - Instances
-     - Own cells, plan
+     - Own cells, estimate
      - Own cells, synthesized
      - Memories
    * - partition
      - ``d2d_module``
      - ``u_module0`` to ``u_module3``, west to east
-     - 24,000
-     - 33,160 at ``DESKEW_DEPTH`` 2
+     - 24,000 (planned), corrected to 33,000
+     - 33,142 at ``DESKEW_DEPTH`` 2
      - 4 x ``fakeram_256x64`` (retry buffer)
    * - top
      - ``d2d_adapter``
      - one
      - 14,000
-     - 14,439
+     - 14,653
      - 4 x ``fakeram7_256x256`` (holding queues)
 
-``DESKEW_DEPTH`` (2 to 6) is the parameter that moves the partition's size
-most, because it sets the length of 68 per-lane delay lines. We synthesized
-the partition at every value to bring it nearest 24,000 cells, and the
-default is 2, which gave the fewest (33,160 cells, runs record "Synthesis and
-DESKEW_DEPTH", second sweep). No value comes near the plan, so the cell count
-stays an open target. Function is never padded or cut to move the count. The
-top's count is from the same record.
+The synthesized counts are standard cells without the SRAMs and the
+partitions, as the size check of the whole sign-off runs of both levels gives
+them (runs on the layouts of commit d129a0f, recorded by commit 6ed76f2). With
+buffers and ties aside the same check counts 33,133 and 14,651, or 147,183 for
+the block with its four partitions. ``DESKEW_DEPTH`` (2 to 6) is the parameter that moves
+the partition's size most, and the default is 2. The planned 24,000 cells was
+an estimate, which synthesis corrected to about 33,000 (Cell count).
 
 The ports, registers, sideband messages and the outcome of colliding
 requests are specified in the interface document (Fleabane-D2D interface).
@@ -843,9 +843,10 @@ every edge.
 pipeline and the partition hold counter need about 9 edges to settle from an
 unknown power-up state, and the four-state netlist simulation (``make
 reset-sim``) found ``fab<m>_tx_ready`` still unknown 62 cycles after a pulse
-of 8 cycles, and every control output known after a pulse of 16. That
-simulation ran on the design with a partition reset hold of 8 edges and has
-not been repeated with the hold of 64.
+of 8 cycles, and every control output known after a pulse of 16. Every run of
+that simulation so far, the one recorded with the sign-off of the frozen RTL
+included, read netlists with the partition reset hold of 8 edges, so it has
+still to be repeated on the layouts with the hold of 64 (Open points).
 
 .. list-table::
    :header-rows: 1
@@ -1048,16 +1049,131 @@ Floorplan and sizes
 -------------------
 
 The plan's sizes were derived from the kit's LEF sizes and the planned cell
-counts. The outlines below are the ones the floorplan scripts built, and each
-figure names the run it comes from. Every figure that uses the abstract SRAM
-models is an estimate.
+counts. The outlines below are the ones the floorplan scripts built, frozen
+since RTL freeze, and each figure names the run it comes from. Every figure
+that uses the abstract SRAM models is an estimate.
+
+Cell count
+~~~~~~~~~~
+
+The plan gave the partition about 24,000 cells. That was an estimate, made
+before any RTL, and synthesis corrected it. The frozen RTL synthesizes to
+33,142 standard cells at ``DESKEW_DEPTH`` 2 (the size check of the
+partition's whole sign-off run on the layouts of d129a0f, and the synthesis
+report's 33,146 less the four SRAMs). Every allowed depth lies between about
+33,000 and 36,000: the sweep of the runs record "Synthesis and DESKEW_DEPTH"
+gave 33,160, 33,768, 34,782, 35,228 and 35,703 cells for depths 2 to 6 (SRAMs
+included). The depth is therefore 2, and the partition's planned size is
+corrected to about 33,000 cells, about 147,000 for the block. No function was
+padded or cut to move the count.
+
+The count by unit shows where the estimate fell short. Synthesis keeps the
+RTL instance path of every register and SRAM but not of the logic between
+them, so ``scripts/cell_breakdown.py`` derives the breakdown from the
+netlist: a register or SRAM counts in the unit its name gives, and every other
+cell in the unit whose registers, SRAMs or clock gates it feeds. The table is
+that script's output on the partition's synthesized netlist
+(``python3 scripts/cell_breakdown.py --netlist build/synth/d2d_module/synth.v
+--top d2d_module``), from the synthesis that the whole sign-off runs read.
+The script counts the four SRAMs in ``u_retry_buffer`` and gives 33,146 in
+all. The table leaves the SRAMs out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+     - Registers
+     - Clock gates
+     - Other cells
+     - Total
+   * - ``u_rx_lanes``
+     - lane input register, 68 PRBS checkers with run detectors, error
+       counters, RX repair map
+     - 1,995
+     - 186
+     - 8,156
+     - 10,337
+   * - ``u_rx_deskew``
+     - 68 per-lane delay lines and marker search
+     - 1,507
+     - 1
+     - 4,622
+     - 6,130
+   * - ``u_rx_flit``
+     - CRC and sequence checks, ack and NAK, staging FIFO, output register
+     - 3,184
+     - 485
+     - 2,409
+     - 6,078
+   * - ``u_tx_lanes``
+     - striping, TX repair remap, PRBS and deskew patterns, lane output
+       register
+     - 885
+     - 0
+     - 2,161
+     - 3,046
+   * - ``u_tx_flit``
+     - slot decision, window, header and CRC insertion
+     - 882
+     - 15
+     - 1,782
+     - 2,679
+   * - ``u_rx_remap``
+     - RX repair remap and the beat's CRC data term
+     - 337
+     - 0
+     - 1,411
+     - 1,748
+   * - ``u_module_regs``
+     - register slice
+     - 228
+     - 38
+     - 1,173
+     - 1,439
+   * - ``u_link_fsm``
+     - link state machine
+     - 249
+     - 24
+     - 386
+     - 659
+   * - ``u_retry_buffer``
+     - retry buffer control (the four SRAMs are not counted here)
+     - 10
+     - 2
+     - 38
+     - 50
+   * - shared
+     - logic that feeds more than one unit
+     - 0
+     - 0
+     - 967
+     - 967
+   * - other
+     - the partition's registered reset (1), ``scan_out`` buffers (8)
+     - 1
+     - 0
+     - 8
+     - 9
+   * - total
+     -
+     - 9,278
+     - 751
+     - 23,113
+     - 33,142
+
+The per-lane logic (``u_rx_lanes``, ``u_rx_deskew``, ``u_rx_remap`` and
+``u_tx_lanes``) takes 64% of the partition, and the RX flit path with its
+10-beat staging FIFO another 18%. The plan sized none of these from RTL.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
 The floorplan script sizes the core from the synthesized netlist: cells and
 macros at 53% of the core, three times as wide as tall, snapped to whole rows
-and sites, with a margin of 1.08 um (four rows) to the die edge.
+and sites, with a margin of 1.08 um (four rows) to the die edge. The outline
+was frozen at RTL freeze, and the locked limits hold the partition's die to
+at most 15,600 um^2 and the top's to at most 155,500 um^2.
 
 .. list-table::
    :header-rows: 1
@@ -1067,26 +1183,28 @@ and sites, with a margin of 1.08 um (four rows) to the die edge.
      - Built
    * - cells
      - 24,000 at 0.18 um^2 (estimate)
-     - 33,160 at ``DESKEW_DEPTH`` 2
-   * - cells and 4 x ``fakeram_256x64`` (16.72 x 42 um, 2,809 um^2)
-     - 7,129 um^2
-     - 7,937 um^2
+     - 33,142 at ``DESKEW_DEPTH`` 2
    * - core
      - 200.02 x 66.96 um
      - 211.734 x 70.740 um (3,921 sites by 262 rows)
    * - utilization at the start
      - 53.2%
-     - 53.0%
+     - 52.99%
    * - die
      - about 200 x 67 um
-     - 213.894 x 72.900 um
+     - 213.894 x 72.900 um (15,592.9 um^2)
+   * - cells placed, utilization after placement and repair
+     -
+     - 40,615 cells, 62.2%
 
-The built column comes from the partition floorplan of the placements in the
-runs record "First placement of both levels" (cell count from "Synthesis and
-DESKEW_DEPTH"). The synthesized cells average 0.155 um^2 against the 0.18
-assumed, so the area is 11% above the plan while the count is 38% above it.
-The scan swap replaces every ``DFFHQNx1`` (20 sites) by ``SDFHx1`` (25 sites).
-In the first placement this took the partition from 53% to 59%.
+The built column comes from the partition's whole sign-off run on the layouts
+of d129a0f (die, core, placed cells and utilization) and from ``make
+targets`` on the same layouts (starting utilization, ``scripts/start_utilization.py``).
+The synthesized cells average 0.155 um^2 against the 0.18 assumed (runs record
+"Synthesis and DESKEW_DEPTH"), so the area came out 11% above the plan while
+the count came out 38% above it. The scan swap replaces every ``DFFHQNx1`` (20
+sites) by ``SDFHx1`` (25 sites), and the clock tree, port buffers and hold
+repair add the rest of the 40,615 placed cells.
 
 Partition placement
 ~~~~~~~~~~~~~~~~~~~
@@ -1124,10 +1242,12 @@ spine below them runs along the PHY row and holds the top's logic and the four
   come to 10.746 um, and the die is 904.5 um wide.
 * Die height. The spine, the partition's 72.9 um and 3.24 um above it for the
   fabric pins give 171.18 um. The die is 904.5 x 171.18 um (154,830 um^2).
-* Top utilization. The top's 14,439 synthesized cells (about 2,600 um^2 at
-  0.18, an estimate) and the four SRAMs (11,172 um^2) cover about 15% of the
-  area outside the partitions. The spine is set by the SRAM height and the die
-  width by the partitions, not by the top's logic.
+* Top utilization. The top's 14,653 synthesized cells became 47,844 placed
+  cells of 5,860.5 um^2 after scan, the clock tree and repair, and with the
+  four SRAMs (11,172 um^2) they cover about 18% of the area outside the
+  partitions (whole sign-off run of ``d2d_adapter`` on the layouts of
+  d129a0f). The spine is set by the SRAM height and the die width by the
+  partitions, not by the top's logic.
 * Pins. PHY buses enter on the south edge under each module in the
   partition's order (675 pins a module), fabric ports on the north edge above
   each module in the partition's flit pin order (516 a module), AHB-Lite on
@@ -1139,20 +1259,21 @@ spine below them runs along the PHY row and holds the top's logic and the four
   the spine buffered and unregistered.
 * M1 to M7 carry signals, M8 and M9 carry power.
 
-The die, channel and partition positions are those of the top placement
-place-3 in the runs record "First placement of both levels". The plan's die
-was about 846 x 166 um, and the difference comes from the larger partition.
+The die, channel and partition positions were set by the top placement
+place-3 (runs record "First placement of both levels") and are unchanged in
+the routed layouts of d129a0f, where ``make targets`` measures the channels at
+10.746 um (``scripts/channel_width.py``) and the whole sign-off run gives the
+die as 904.5 x 171.18 um (154,832 um^2, within the locked 155,500 um^2). The
+plan's die was about 846 x 166 um, and the difference comes from the larger
+partition.
 
 Clock tree
 ----------
 
 The trunk enters at the north centre, runs down the middle channel into the
 spine, and splits along it to four taps, one under each partition's clock pin.
-In the built die the outer taps are about 415 um from the pin (337 um along
-the spine and about 76 um down the channel), the inner ones about 190 um, and
-the inner branches are padded to the outer ones. The plan assumed 390 um. Each tap drives the module's root gate
-and the module's top-level flops and SRAM. SRAM clock pins hang on the
-register tree, not on a tree of their own.
+Each tap drives the module's root gate and the module's top-level flops and
+SRAM. SRAM clock pins hang on the register tree, not on a tree of their own.
 
 .. list-table::
    :header-rows: 1
@@ -1172,11 +1293,80 @@ register tree, not on a tree of their own.
 
 The partitions' sinks are at 220 + 250 = 470 ps, the same as the top's, which
 leaves 130 ps to the 600 ps limit. A trunk of about 390 um plus the root gate
-was estimated at 200 to 235 ps at SS, so its budget is 220 ps. The built
-trunk is about 25 um longer, and no top clock tree has been built yet, so the
-trunk budget is still unconfirmed. The written latency is the figure in the
-partition's timing views. The top is timed with it, and flat timing checks
-that every instance meets it within 20 ps.
+was estimated at 200 to 235 ps at SS, so its budget is 220 ps.
+
+Built tree
+~~~~~~~~~~
+
+The top's clock tree script places the trunk by hand and leaves the rest to
+the tree builder. One buffer (``BUFx12f_ASAP7_75t_L``) stands at the top of the
+spine under the clock pin, and an H along the spine reaches the four taps
+through a repeater and a branch buffer on each side, so that every tap sees
+four buffers and about 336 um of spine wire after the channel. The taps stand
+at x = 115.6, 340.3, 564.9 and 789.5 um, under the partitions' clock pins.
+Each root gate is an ``ICGx4_ASAP7_75t_R``: at the x1 size that synthesis
+chose, its slow edge added 18 to 35 ps to the copies' latency. The tree
+builder then balances the gated branches, the partitions' written latency and
+the top's registers below the taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Run
+   * - insertion delay, latest sink of both levels
+     - 549.8 ps
+     - 318.2 ps
+     - flat timing
+   * - earliest sink
+     - 494.2 ps
+     - 287.0 ps
+     - flat timing
+   * - skew across both levels
+     - 55.6 ps
+     - 31.2 ps
+     - flat timing
+   * - partition written latency (its own run)
+     - 236.9 ps
+     - 133.6 ps
+     - partition layout, finish stage
+   * - copies' mean latency from the root gate output
+     - 256.5 to 262.8 ps
+     - 143.9 to 147.4 ps
+     - flat timing
+   * - ``clk_core`` pin to the partitions' clock pins
+     - 248.1 to 257.4 ps
+     - 147.4 to 153.4 ps
+     - top layout, finish stage
+   * - top registers, mean
+     - 483.1 ps
+     - 281.3 ps
+     - top layout, finish stage
+
+Flat timing is ``make flat-timing`` on the routed layouts of d129a0f with each
+corner's extraction (runs record "Sign-off of the frozen RTL",
+``runs/excerpts/flat_timing.txt``). The layout figures are the clock reports
+of the top's finish stage (``make pnr-adapter-finish``) on the same layouts.
+Every sink lies within 600 ps and the skew within 100 ps. The trunk to the
+partitions' clock pins is 28 to 37 ps over its 220 ps at SS, because the built
+trunk is about 415 um long (337 um along the spine and about 76 um down the
+channel) against the 390 um behind the budget. At SS three copies lie 0.9 to
+5.9 ps beyond the 20 ps allowed around the written latency, which is the
+subject of the next subsection.
+
+Clock budget at the partition pin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+**Placeholder.** The partition's clock-latency hand-off is being changed, and
+this subsection will give its new derivation: the written latency at each
+corner, measured between the partition's clock pin and its flop and SRAM
+clock pins, the input transition at the clock pin that the latency assumes,
+and how flat timing holds each copy to both. Until then the written latency
+is the partition's own figure from an ideally driven clock pin (236.9 ps at
+SS, 133.6 ps at FF), and flat timing measures the copies from the root gate's
+output, so the two are not taken between the same points.
 
 Boundary budgets
 ----------------
@@ -1252,6 +1442,88 @@ SRAM and the power of the four partitions' cells, and both levels could pass
 while the total drop exceeds 3%. The partition's own run starts from ideal M6
 pins and does not cover this drop. The SRAM powers are the requirements'
 figures for abstract models and are estimates.
+
+Power and drop as built
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off runs of both levels on the layouts of d129a0f (recorded by
+commit 6ed76f2) take the power of the testbench's ``workload`` run at TT
+(0.7 V) in ``func``, with activity from a run without cell delays, so glitch
+power is left out. The current on each rail is that power over 0.7 V. Every
+figure that includes an SRAM is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power
+     - Current per rail
+   * - one partition (its own run), cells and clock
+     - 21.4 mW
+     - 30.5 mA
+   * - one partition, four retry SRAMs
+     - 31.3 mW
+     - 44.7 mA
+   * - one partition, total
+     - 52.7 mW
+     - 75.3 mA
+   * - four partitions in the top's run
+     - 210.7 mW
+     - 301.0 mA
+   * - top's four holding-queue SRAMs
+     - 67.4 mW
+     - 96.2 mA
+   * - top's own cells and clock
+     - 23.9 mW
+     - 34.1 mA
+   * - block total
+     - 301.9 mW
+     - 431.4 mA
+
+The partition's run reports 31.3 mW in its four 256x64 SRAMs and the top's
+run 278.1 mW in its macros, of which the four partitions take 210.7 mW
+(52.68 mW each, the partition run's figure). The rest, 67.4 mW, is in the four
+256x256 SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and rail
+     - Worst static drop
+     - Where
+     - Share
+   * - partition, VDD
+     - 0.297% (2.08 mV)
+     - a clock buffer at (112.2, 32.1) um
+     - 1.0%
+   * - partition, VSS
+     - 0.311% (2.18 mV)
+     - the clock buffer of retry SRAM 3 at (191.6, 71.8) um
+     - 1.0%
+   * - top, VDD
+     - 10.905% (76.3 mV)
+     - ``u_module0`` at (115.6, 132.1) um
+     - 2.0%
+   * - top, VSS
+     - 8.595% (60.2 mV)
+     - ``u_module3`` at (789.5, 131.8) um
+     - 2.0%
+
+The partition's drop is taken from its 17 M6 pin shapes of each rail, and the
+top's from the bumps, 54 for VDD and 72 for VSS, each fed at three points of
+its M9 strap. The partition holds its share. The top's drop peaks at the
+partitions' supply pins and is five times its share, so the top's grid is
+being derived again from this current.
+
+Top grid derivation
+~~~~~~~~~~~~~~~~~~~
+
+**Placeholder.** The top's power grid is being redesigned, and this
+subsection will give its derivation from the current above: the current of
+each partition and of the spine, the resistance of each path from a bump to a
+partition's M6 pin (M9, M8, M7, the V6 cuts and the partition's M6 straps),
+and the part of the 2.0% share that each layer takes. The grid described
+above is the one of the layouts of d129a0f, whose drop is given in the table.
 
 Threshold voltage
 -----------------
@@ -1699,7 +1971,10 @@ These checks hold in every run, outside the loss window that a reset opens:
        mid-traffic.
 
 At commit 7bec532 the twelve runs pass in Verilator 5.046 (about 14 s for all
-twelve) and in the team's simulator (tools/README.rst). They print
+twelve) and in the team's simulator (tools/README.rst). The whole sign-off run
+of ``d2d_adapter`` on the layouts of d129a0f (recorded by commit 6ed76f2) ran
+all twelve again on the RTL, and on the synthesized and the final netlists
+from three random start states and from all ones, and every run passed. They print
 ``FIGURE link_bits_per_cycle 256``, ``FIGURE tx_latency_cycles 6``,
 ``FIGURE replay_latency_cycles 5`` (``workload``) and ``FIGURE
 crc0_to_n0_max_cycles 12`` (``nak_phase``).
@@ -1716,7 +1991,9 @@ Mutants
 
 Sign-off's mutant check (``signoff run --only lock,design,bench,mutants``),
 run on the testbench of commit 7bec532, draws 30 mutants over the whole
-design and 20 in its control logic:
+design and 20 in its control logic. The whole sign-off run of ``d2d_adapter``
+recorded by commit 6ed76f2 gave the same scores, and the partition's own run
+29 of 30 and 20 of 20:
 
 .. list-table::
    :header-rows: 1
@@ -1776,8 +2053,9 @@ The RTL is frozen at commit 630c9f9, the last commit that changed ``rtl/``.
 From here an RTL change needs a reason from a report, a review or a failing
 test, and CI runs sign-off's coverage check with the mutants. The outlines
 that the partition's 53% starting utilization gives, as the flow builds them
-(runs record "First placement of both levels" and the routed runs of
-``runs/README.rst``):
+(runs record "First placement of both levels", and the whole sign-off runs on
+the layouts of d129a0f), are frozen with it, and the locked limits carry them
+as goals on the die area (at most 15,600 um^2 and 155,500 um^2):
 
 .. list-table::
    :header-rows: 1
@@ -1798,33 +2076,59 @@ that the partition's 53% starting utilization gives, as the flow builds them
 Open points
 -----------
 
-These points are known and not yet closed:
+The whole sign-off runs on the layouts of d129a0f (recorded by commit 6ed76f2)
+give SIGNOFF PASS for ``d2d_module``, and SIGNOFF FAIL for ``d2d_adapter`` on
+static IR drop alone, with 28 checks passed. The project's own checks and the
+testbench leave these points open, each with its best figure. The first
+three stand in ``tb/pending``.
 
+* Static IR drop of the top (``d2d_adapter:ir``). 10.9% on VDD at
+  ``u_module0`` and 8.6% on VSS at ``u_module3`` against the top's 2.0% share,
+  with 301.9 mW of workload power, 210.7 mW of it in the four partitions
+  (Power and drop as built). The grid's M8 straps of each rail are 50 um
+  apart, so a partition's current runs along the 0.544 um M7 straps for up
+  to 25 um before it reaches them. The top grid is being derived again (Top
+  grid derivation).
+* The partition's latency in its four copies (``partition_latency_flat``).
+  At SS the copies' mean latency is 262.8, 257.8, 261.3 and 256.5 ps against
+  the written 236.9 ps, so ``u_module0`` to ``u_module2`` lie 0.9 to 5.9 ps
+  beyond the 20 ps allowed. At FF all four are within (143.9 to 147.4 ps
+  against 133.6). The written figure and the copies are not measured between
+  the same points (Clock budget at the partition pin). The trunk to the
+  partitions' clock pins is 248.1 to 257.4 ps at SS against its 220 ps.
+* No testbench run writes a counter in the same cycle as an increment
+  (``bench_counter_collision``). The interface document gives the outcome
+  (the write clears and the increment is lost), and no run checks it.
+* Flat timing checks the clock figures alone. No script yet holds each copy
+  of the partition to its port budgets in flat timing.
+* The scan shift simulation and the four-state reset simulation recorded
+  with the sign-off of the frozen RTL read netlists of an earlier layout,
+  with 9,276 partition flops and the partition reset hold of 8 edges, because
+  the build did not write them again from the layouts of d129a0f (9,278 flops,
+  hold of 64 edges). Both must be repeated on the current layouts.
+* Mutants 97 and 110 survive because no forced run reaches the saturation of
+  the run-length counter. ``repair`` needs a run longer than 15 bits.
+* The short soft-reset pulses of ``soft_reset`` run with quiet fabric ports
+  only, so no run sets and clears the bit before both ports reach a flit
+  boundary under traffic.
 * The 34 cycles before the lane test's count window leave little margin for
   a partner that enters LANE_TEST a full 16-cycle sideband latency later,
-  which also applies to the lane test restarted with a resent LINK_RESET.
+  which also applies to the lane test restarted with a resent LINK_RESET. No
+  run has that latency (the testbench's sideband takes 4 cycles).
 * No model run combines lane faults, resets, sleep and retrain, and no
   passing model run has two resets. The crossing resets and the second reset
   of findings 3 and 4 are checked by the testbench only.
-* Mutants 97 and 110 survive because no forced run reaches the saturation of
-  the run-length counter. ``repair`` needs a run longer than 15 bits.
-* The four-state reset simulation has not been repeated since the partition
-  reset hold was raised from 8 to 64 edges.
-* The partition is 33,160 cells at ``DESKEW_DEPTH`` 2 and above 24,000 at
-  every allowed depth (runs record "Synthesis and DESKEW_DEPTH"). The depth
-  and the outline are set from that synthesis, and the cell target stays
-  open.
-* The top clock trunk is about 415 um long in the built die against the 390
-  um behind its 220 ps budget. No top clock tree has been built.
+* The hand-off views of the top (LEF and Liberty) have not been built yet.
+  The partition's are built by ``make pnr``.
+
+These are properties of the design, which the integration notes repeat for
+the chip team:
+
 * A soft reset waits for a fabric that stalls ``fab<m>_rx`` in the middle of
   a flit, and a bit cleared before the flit boundary has no effect. No status
   bit shows whether a reset is still pending or was applied.
 * The end that is reset loses flits that it had already committed to its
-  staging FIFO and acked, and neither end counts them. The testbench must
-  allow for this loss.
+  staging FIFO and acked, and neither end counts them. The testbench allows
+  for this loss.
 * A chip reset assumes that the fabric resets its own beat count on
   ``fab<m>_rx``.
-* The top's IR run must take each partition's power from the partition's
-  own sign-off run. Neither run has been made.
-* No testbench run has a record in runs/ yet, so no review row counts as
-  closed.
