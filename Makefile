@@ -11,14 +11,14 @@ LEVELS := d2d_module d2d_adapter
 
 # CONTENT STAMPS
 # A stage depends on the stamp of its inputs, and the stamp is rewritten only when their content changes,
-# so a checkout or a touch with no edit redoes nothing. A stamp made for the first time is dated at the epoch,
-# since whatever the build holds then was made from these inputs or doesn't exist yet.
+# so a checkout or a touch with no edit redoes nothing. A stamp made for the first time is dated now, so that
+# an output left in the build by earlier inputs is made again.
 STAMP_DIR := build/stamps
 define content_stamp
 $(STAMP_DIR)/$(1).md5: FORCE $(2)
 	@mkdir -p $(STAMP_DIR)
 	@cat $(2) | md5sum > $$@.new
-	@if [ ! -e $$@ ]; then mv $$@.new $$@; touch -d @0 $$@; elif cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@if [ ! -e $$@ ]; then mv $$@.new $$@; elif cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
 SIGNOFF_STAGE ?= 6_final
