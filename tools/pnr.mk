@@ -212,3 +212,38 @@ check-floorplan-bad:
 	$(PYTHON) scripts/check_floorplan.py --level d2d_module --setup tests/cases/check_floorplan_bad/setup.tcl \
 	  --outline tests/cases/check_floorplan_bad/placed.def --placed tests/cases/check_floorplan_bad/placed.def \
 	  --lef tests/cases/check_floorplan_bad/cells.lef --expect-fail tests/cases/check_floorplan_bad/expected.txt
+
+# TOP VIEWS
+# As for the partition: from the routed database with its extraction, one
+# corner a session, the abstract LEF with the slow view. The top reads each
+# corner's partition view.
+.PHONY: pnr-adapter-views pnr-mode-sdc
+pnr-adapter-views: $(PNR_ADAPTER)/d2d_adapter_SS.lib $(PNR_ADAPTER)/d2d_adapter_TT.lib $(PNR_ADAPTER)/d2d_adapter_FF.lib
+
+ADAPTER_VIEW_ENV = $(ADAPTER_ENV) VIEW_STAGE=6_final
+define adapter_liberty
+$$(eval $$(call content_stamp,PNR_ADAPTER_d2d_adapter_$(1)_lib,$(PNR_ADAPTER)/d2d_adapter.spef $(PNR_MODULE)/d2d_module_$(1).lib $(ADAPTER_SDC_FILES) flow/common/views.tcl flow/d2d_adapter/views.tcl))
+$(PNR_ADAPTER)/d2d_adapter_$(1).lib: $(STAMP_DIR)/PNR_ADAPTER_d2d_adapter_$(1)_lib.md5
+	$$(call pnr_stage,$$(ADAPTER_VIEW_ENV) VIEW_CORNER=$(1) VIEW_SPEF=$(PNR_ADAPTER)/d2d_adapter_$(1).spef,flow/d2d_adapter/views.tcl,$(PNR_ADAPTER)/views_$(1).log)
+endef
+$(foreach corner,SS TT FF,$(eval $(call adapter_liberty,$(corner))))
+
+$(PNR_ADAPTER)/d2d_adapter.lef: $(PNR_ADAPTER)/d2d_adapter_SS.lib ;
+
+# MODE CONSTRAINTS
+# Each level's SDC for each mode, read on the routed layout and written with
+# its references resolved.
+pnr-mode-sdc: $(foreach mode,func shift,$(PNR_MODULE)/d2d_module_$(mode).sdc $(PNR_ADAPTER)/d2d_adapter_$(mode).sdc)
+
+define mode_sdc
+$$(eval $$(call content_stamp,$(1)_$(3)_$(5)_sdc,$(2)/$(3).spef $(4) constraints/$(3)_$(5).sdc constraints/$(3)_interfaces.sdc flow/views/mode_sdc.tcl flow/$(3)/mode_sdc.tcl))
+$(2)/$(3)_$(5).sdc: $(STAMP_DIR)/$(1)_$(3)_$(5)_sdc.md5
+	$$(call pnr_stage,$$($(1)_ENV) VIEW_STAGE=6_final VIEW_SPEF=$(2)/$(3)_SS.spef MODE_SDC=constraints/$(3)_$(5).sdc MODE_SDC_OUT=$$@,flow/$(3)/mode_sdc.tcl,$(2)/mode_sdc_$(5).log)
+endef
+$(foreach mode,func shift,$(eval $(call mode_sdc,MODULE,$(PNR_MODULE),d2d_module,,$(mode))))
+$(foreach mode,func shift,$(eval $(call mode_sdc,ADAPTER,$(PNR_ADAPTER),d2d_adapter,$(foreach corner,SS TT FF,$(PNR_MODULE)/d2d_module_$(corner).lib),$(mode))))
+
+# Files that a stage writes beside its target
+$(PNR_MODULE)/d2d_module.lef: $(PNR_MODULE)/d2d_module_SS.lib ;
+$(PNR_MODULE)/d2d_module.v $(foreach corner,SS TT FF,$(PNR_MODULE)/d2d_module_$(corner).spef): $(PNR_MODULE)/d2d_module.spef ;
+$(PNR_ADAPTER)/d2d_adapter.v $(foreach corner,SS TT FF,$(PNR_ADAPTER)/d2d_adapter_$(corner).spef): $(PNR_ADAPTER)/d2d_adapter.spef ;
