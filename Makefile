@@ -61,7 +61,7 @@ signoff-function:
 # Every level from its netlist to GDS, the command on the partition and then the top (whose levels check
 # reads the partition's run in its default folder), then the project's own scripts on the routed layouts.
 # A failure is reported and the rest still runs; the target fails if anything failed.
-signoff: pnr-module pnr-adapter
+signoff: pnr-module pnr-adapter views
 	status=0; \
 	$(SIGNOFF) run signoff/d2d_module.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(SIGNOFF) run signoff/d2d_adapter.toml -j $(SIGNOFF_JOBS) || status=1; \
@@ -69,6 +69,39 @@ signoff: pnr-module pnr-adapter
 	$(MAKE) targets TARGET_STAGE=$(SIGNOFF_STAGE) TARGET_CLOCKS=propagated || status=1; \
 	$(MAKE) flat-timing FLAT_STAGE=$(SIGNOFF_STAGE) || status=1; \
 	exit $$status
+
+# HAND-OFF VIEWS
+# Both levels' views from the routed databases, gathered under build/views/LEVEL with a manifest. The
+# partition's port budgets are read from its written func SDC, and its clock-latency hand-off is copied as
+# the layout wrote it. Each entry is LEVEL|VIEW|CORNER_OR_MODE|SOURCE|NAME|MAKE_TARGET.
+VIEWS_DIR := build/views
+VIEWS_MANIFEST := $(VIEWS_DIR)/manifest.txt
+PARTITION_BUDGETS := $(VIEWS_DIR)/d2d_module/d2d_module_port_budgets.txt
+
+define level_views
+$(1)|gds|-|$(2)/$(1).gds|$(1).gds|$(3)-gds \
+$(1)|lef|-|$(2)/$(1).lef|$(1).lef|$(3)-views \
+$(foreach corner,SS TT FF,$(1)|liberty|$(corner)|$(2)/$(1)_$(corner).lib|$(1)_$(corner).lib|$(3)-views) \
+$(1)|netlist|-|$(2)/$(1).v|$(1).v|$(4) \
+$(foreach corner,SS TT FF,$(1)|spef|$(corner)|$(2)/$(1)_$(corner).spef|$(1)_$(corner).spef|$(4)) \
+$(foreach mode,func shift,$(1)|sdc|$(mode)|$(2)/$(1)_$(mode).sdc|$(1)_$(mode).sdc|pnr-mode-sdc)
+endef
+
+VIEW_ENTRIES := $(call level_views,d2d_module,$(PNR_MODULE),pnr-module,pnr-module) \
+  d2d_module|clock_latency|-|$(PNR_MODULE)/clock_latency.txt|d2d_module_clock_latency.txt|pnr-module \
+  d2d_module|port_budgets|func|$(PARTITION_BUDGETS)|d2d_module_port_budgets.txt|views \
+  $(call level_views,d2d_adapter,$(PNR_ADAPTER),pnr-adapter,pnr-adapter-finish)
+VIEW_SOURCES := $(foreach entry,$(VIEW_ENTRIES),$(word 4,$(subst |, ,$(entry))))
+
+.PHONY: views
+views: $(VIEWS_MANIFEST)
+
+$(PARTITION_BUDGETS): $(PNR_MODULE)/d2d_module_func.sdc scripts/port_budgets.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/port_budgets.py --sdc $< --out $@
+
+$(VIEWS_MANIFEST): $(VIEW_SOURCES) scripts/gather_views.py
+	$(PYTHON) scripts/gather_views.py --out $(VIEWS_DIR) --manifest $@ $(foreach entry,$(VIEW_ENTRIES),'$(entry)')
 
 # SIGN-OFF, EARLY
 # Both levels are judged on their placed DEFs, which hold the scan flops that the mission constraints name.
@@ -141,6 +174,69 @@ targets-bad:
 	      $(TIMING_TOOL) -no_init -exit scripts/$$script.tcl > build/gates/targets_bad/$$script.log 2>&1 && exit 1; \
 	    grep -h "^FAIL" build/gates/targets_bad/$$script.log || exit 1; \
 	done
+
+# ANALYSES
+# Figures for the run records on the views against flat timing, the flit buses' hold and the clock tree,
+# from the levels' layout netlists and extraction, one corner a session, and on power and IR drop, read
+# from the whole sign-off runs in SIGNOFF_RUNS. Each keeps its session logs in build/analyses, and the
+# tagged lines that the records quote in build/analyses/NAME.txt.
+ANALYSIS_DIR := build/analyses
+SIGNOFF_RUNS ?= build/signoff
+ANALYSIS_ENV = FLOW_HOME=$(FLOW_HOME) CLOCKS=propagated TOP_NETLIST=$(PNR_ADAPTER)/d2d_adapter.v \
+  MODULE_NETLIST=$(PNR_MODULE)/d2d_module.v
+ANALYSIS_INPUTS := $(PNR_MODULE)/d2d_module.v $(PNR_ADAPTER)/d2d_adapter.v \
+  $(foreach corner,SS FF,$(PNR_MODULE)/d2d_module_$(corner).spef $(PNR_ADAPTER)/d2d_adapter_$(corner).spef \
+  $(PNR_MODULE)/d2d_module_$(corner).lib)
+
+# Runs the session of $$script with the settings before it into $$log, keeps the lines that match $$tags,
+# and stops at the first failure.
+ANALYSIS_SESSION = $(ANALYSIS_ENV) $(FLAT_TOOL) -no_init -exit $$script > $$log 2>&1 \
+  || { grep -h "^Error" $$log; tail -3 $$log; exit 1; }; grep -h "$$tags" $$log >> $$out
+
+.PHONY: analyses views-vs-flat flit-bus-hold clock-tree power-report
+analyses: views-vs-flat flit-bus-hold clock-tree power-report
+
+# The top with each copy read as the partition's Liberty view, and both levels flat, in func at SS and FF
+views-vs-flat: $(ANALYSIS_INPUTS)
+	@mkdir -p $(ANALYSIS_DIR)
+	@out=$(ANALYSIS_DIR)/views_vs_flat.txt; rm -f $$out; script=scripts/views_timing.tcl; tags='^VIEWS\|^COPY\|^CLOCKPIN'; \
+	for view in views flat; do for corner in SS FF; do \
+	    log=$(ANALYSIS_DIR)/views_vs_flat_$${view}_$$corner.log; echo "analysis: $$script $$view $$corner"; \
+	    lib=; [ $$view = views ] && lib=PARTITION_LIB_$$corner=$(PNR_MODULE)/d2d_module_$$corner.lib; \
+	    env $$lib VIEW=$$view MODE=func CORNER=$$corner SDC=constraints/d2d_adapter_func.sdc \
+	      TOP_SPEF=$(PNR_ADAPTER)/d2d_adapter_$$corner.spef MODULE_SPEF=$(PNR_MODULE)/d2d_module_$$corner.spef \
+	      $(ANALYSIS_SESSION); \
+	done; done; cat $$out
+
+# Hold at FF on the flit buses in func, and at the lock-up latches in shift
+flit-bus-hold: $(ANALYSIS_INPUTS)
+	@mkdir -p $(ANALYSIS_DIR)
+	@out=$(ANALYSIS_DIR)/flit_bus_hold.txt; rm -f $$out; script=scripts/flit_bus_hold.tcl; tags='^NOTE shift\|^BUS\|^LOCKUP'; \
+	for mode in func shift; do \
+	    log=$(ANALYSIS_DIR)/flit_bus_hold_$$mode.log; echo "analysis: $$script $$mode FF"; \
+	    env VIEW=flat MODE=$$mode CORNER=FF SDC=constraints/d2d_adapter_$$mode.sdc \
+	      TOP_SPEF=$(PNR_ADAPTER)/d2d_adapter_FF.spef MODULE_SPEF=$(PNR_MODULE)/d2d_module_FF.spef \
+	      $(ANALYSIS_SESSION); \
+	done; cat $$out
+
+# Insertion, skew, root gates and partition clock pins at SS and FF
+clock-tree: $(ANALYSIS_INPUTS)
+	@mkdir -p $(ANALYSIS_DIR)
+	@out=$(ANALYSIS_DIR)/clock_tree.txt; rm -f $$out; script=scripts/clock_tree.tcl; tags='^PORT\|^TREE\|^ROOT'; \
+	for corner in SS FF; do \
+	    log=$(ANALYSIS_DIR)/clock_tree_$$corner.log; echo "analysis: $$script $$corner"; \
+	    env VIEW=flat MODE=func CORNER=$$corner SDC=constraints/d2d_adapter_func.sdc \
+	      TOP_SPEF=$(PNR_ADAPTER)/d2d_adapter_$$corner.spef MODULE_SPEF=$(PNR_MODULE)/d2d_module_$$corner.spef \
+	      $(ANALYSIS_SESSION); \
+	done; cat $$out
+
+# The runs must have read the layouts that are in the build now
+power-report: $(PNR_MODULE)/6_final.def $(PNR_ADAPTER)/6_final.def
+	@mkdir -p $(ANALYSIS_DIR)
+	$(PYTHON) scripts/power_report.py --runs $(SIGNOFF_RUNS) --module-def $(PNR_MODULE)/6_final.def \
+	  --adapter-def $(PNR_ADAPTER)/6_final.def --module-limits signoff/d2d_module.limits.toml \
+	  --adapter-limits signoff/d2d_adapter.limits.toml > $(ANALYSIS_DIR)/power.txt || { cat $(ANALYSIS_DIR)/power.txt; exit 1; }
+	@cat $(ANALYSIS_DIR)/power.txt
 
 # FLAT TIMING
 # Both levels' netlists and SPEF, in both modes at SS and FF. The netlists are written from the final DEFs,
