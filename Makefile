@@ -153,6 +153,7 @@ targets: $(PNR_MODULE)/$(TARGET_STAGE).odb $(PNR_ADAPTER)/$(TARGET_STAGE).odb
 	done; \
 	$(PYTHON) scripts/start_utilization.py --def $(PNR_MODULE)/2_1_outline.def --lef $(ASAP7_CELL_LEFS) $(ASAP7_LEF)/fakeram_256x64.lef || status=1; \
 	$(PYTHON) scripts/channel_width.py --def $(PNR_ADAPTER)/$(TARGET_STAGE).def --lef $(PNR_MODULE)/d2d_module.lef || status=1; \
+	$(PYTHON) scripts/bump_sources.py --check --def $(PNR_ADAPTER)/$(TARGET_STAGE).def signoff/d2d_adapter.toml || status=1; \
 	for script in clock_insertion clock_skew partition_latency; do \
 	    $(TARGET_ENV) LAYOUT_DEF=$(PNR_MODULE)/$(TARGET_STAGE).def SDC=$(MODULE_FLOW_SDC) \
 	      LAYOUT_SPEF=$(if $(filter 6_final,$(TARGET_STAGE)),$(PNR_MODULE)/d2d_module_SS.spef) \
@@ -168,6 +169,7 @@ targets-bad:
 	! $(PYTHON) scripts/hold_buffer_area.py --def tests/cases/targets_bad/module.def --lef $(ASAP7_CELL_LEFS)
 	! $(PYTHON) scripts/start_utilization.py --def tests/cases/targets_bad/module.def --lef $(ASAP7_CELL_LEFS)
 	! $(PYTHON) scripts/channel_width.py --def tests/cases/targets_bad/adapter.def --lef tests/cases/targets_bad/partition.lef
+	! $(PYTHON) scripts/bump_sources.py --check tests/cases/bump_sources_bad/d2d_adapter.toml
 	$(PYTHON) tests/cases/clock_bad/make_chain.py build/gates/targets_bad/chain.def
 	for script in clock_insertion clock_skew; do \
 	    FLOW_HOME=$(FLOW_HOME) CLOCKS=propagated LAYOUT_DEF=build/gates/targets_bad/chain.def SDC=tests/cases/clock_bad/chain.sdc \
