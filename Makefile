@@ -24,7 +24,7 @@ endef
 SIGNOFF_STAGE ?= 6_final
 
 .PHONY: FORCE help signoff model bench bench-module bench-adapter early ci ci-function ci-equivalence signoff-function \
-  check-design-bad targets targets-bad flat-timing
+  check-design-bad targets targets-bad flat-timing flat-timing-bad
 FORCE:
 
 include tools/synth.mk
@@ -242,21 +242,48 @@ power-report: $(PNR_MODULE)/6_final.def $(PNR_ADAPTER)/6_final.def
 
 # FLAT TIMING
 # Both levels' netlists and SPEF, in both modes at SS and FF. The netlists are written from the final DEFs,
-# and each corner reads that corner's extraction of both levels.
+# and each corner reads that corner's extraction of both levels. The port budgets are the partition's
+# sign-off entries. The clock pin transition is also read on the top's own layout at every corner, where
+# each copy's clock pin is a pin of the timer.
 FLAT_STAGE ?= 6_final
 FLAT_DIR := build/gates/flat
-flat-timing: $(PNR_MODULE)/$(FLAT_STAGE).odb $(PNR_ADAPTER)/$(FLAT_STAGE).odb $(PNR_ADAPTER)/d2d_adapter.spef
+FLAT_ENV = FLOW_HOME=$(FLOW_HOME) CLOCKS=propagated CLOCK_LATENCY_FILE=$(PNR_MODULE)/clock_latency.txt \
+  PORT_BUDGETS=signoff/d2d_module.toml
+flat-timing: $(PNR_MODULE)/$(FLAT_STAGE).odb $(PNR_ADAPTER)/$(FLAT_STAGE).odb $(PNR_ADAPTER)/d2d_adapter.spef $(PNR_MODULE)/clock_latency.txt
 	@mkdir -p $(FLAT_DIR)
 	FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(PNR_MODULE)/$(FLAT_STAGE).def NETLIST_OUT=$(FLAT_DIR)/d2d_module.v \
 	  $(TIMING_TOOL) -no_init -exit scripts/write_netlist.tcl > $(FLAT_DIR)/netlist_module.log 2>&1
 	FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(PNR_ADAPTER)/$(FLAT_STAGE).def PARTITION_LEF=$(PNR_MODULE)/d2d_module.lef \
 	  NETLIST_OUT=$(FLAT_DIR)/d2d_adapter.v $(TIMING_TOOL) -no_init -exit scripts/write_netlist.tcl > $(FLAT_DIR)/netlist_adapter.log 2>&1
 	status=0; \
+	for corner in SS TT FF; do \
+	    env $(FLAT_ENV) CORNER=$$corner SDC=constraints/d2d_adapter_func.sdc LAYOUT_DEF=$(PNR_ADAPTER)/$(FLAT_STAGE).def \
+	      PARTITION_LEF=$(PNR_MODULE)/d2d_module.lef PARTITION_LIB_$$corner=$(PNR_MODULE)/d2d_module_$$corner.lib \
+	      LAYOUT_SPEF=$(PNR_ADAPTER)/d2d_adapter_$$corner.spef \
+	      $(TIMING_TOOL) -no_init -exit scripts/clock_pin_transition.tcl > $(FLAT_DIR)/clock_pin_$$corner.log 2>&1 || status=1; \
+	    grep -h "^PASS\|^FAIL\|rror" $(FLAT_DIR)/clock_pin_$$corner.log; \
+	done; \
 	for mode in func shift; do for corner in SS FF; do \
-	    FLOW_HOME=$(FLOW_HOME) CLOCKS=propagated MODE=$$mode CORNER=$$corner SDC=constraints/d2d_adapter_$$mode.sdc \
-	      CLOCK_LATENCY_FILE=$(PNR_MODULE)/clock_latency.txt \
+	    $(FLAT_ENV) MODE=$$mode CORNER=$$corner SDC=constraints/d2d_adapter_$$mode.sdc \
 	      TOP_NETLIST=$(FLAT_DIR)/d2d_adapter.v MODULE_NETLIST=$(FLAT_DIR)/d2d_module.v \
 	      TOP_SPEF=$(PNR_ADAPTER)/d2d_adapter_$$corner.spef MODULE_SPEF=$(PNR_MODULE)/d2d_module_$$corner.spef \
 	      $(FLAT_TOOL) -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
 	    grep -h "^FLAT\|^PASS\|^FAIL\|rror" $(FLAT_DIR)/$${mode}_$$corner.log; \
 	done; done; exit $$status
+
+# The bad case must fail flat timing at both corners, with every line of its expected list.
+FLAT_BAD_DIR := build/gates/flat_bad
+flat-timing-bad:
+	@mkdir -p $(FLAT_BAD_DIR)
+	$(PYTHON) tests/cases/flat_timing_bad/make_case.py $(FLAT_BAD_DIR)
+	for corner in SS FF; do \
+	    FLOW_HOME=$(FLOW_HOME) CLOCKS=propagated MODE=func CORNER=$$corner SDC=tests/cases/flat_timing_bad/adapter.sdc \
+	      CLOCK_LATENCY_FILE=tests/cases/flat_timing_bad/clock_latency.txt PORT_BUDGETS=tests/cases/flat_timing_bad/budgets.toml \
+	      TOP_NETLIST=$(FLAT_BAD_DIR)/d2d_adapter.v MODULE_NETLIST=$(FLAT_BAD_DIR)/d2d_module.v \
+	      TOP_SPEF=$(FLAT_BAD_DIR)/d2d_adapter.spef MODULE_SPEF=$(FLAT_BAD_DIR)/d2d_module.spef \
+	      $(FLAT_TOOL) -no_init -exit scripts/flat_timing.tcl > $(FLAT_BAD_DIR)/func_$$corner.log 2>&1 && exit 1; \
+	    grep -h "^FAIL" $(FLAT_BAD_DIR)/func_$$corner.log || exit 1; \
+	done; \
+	while read -r line; do \
+	    grep -qF "$$line" $(FLAT_BAD_DIR)/func_SS.log $(FLAT_BAD_DIR)/func_FF.log || { echo "missing: $$line"; exit 1; }; \
+	done < tests/cases/flat_timing_bad/expected.txt

@@ -1,12 +1,35 @@
 source [file join [file dirname [info script]] timing_load.tcl]
 source [file join [file dirname [info script]] partition_latency_procs.tcl]
+source [file join [file dirname [info script]] port_budget_procs.tcl]
 
 # FLAT TIMING
 # Both levels in one netlist, one mode (its SDC) and one corner (SS or FF)
 # a session. Setup and hold are reported at the corner.
 set mode [setting MODE]
 set corner [setting CORNER]
+set budgets [read_port_budgets [setting PORT_BUDGETS]]
+
+# The port budgets need the clock's uncertainty, which the timer doesn't
+# report, so it is kept as the SDC sets it.
+set clock_uncertainty {setup 0.0 hold 0.0}
+rename set_clock_uncertainty sdc_set_clock_uncertainty
+proc set_clock_uncertainty {args} {
+  set checks {setup hold}
+  set value ""
+  foreach arg [lrange $args 0 end-1] {
+    switch -glob -- $arg {
+      -setup { set checks setup }
+      -hold { set checks hold }
+      -* { error "set_clock_uncertainty $arg is not read by the port budget check" }
+      default { set value $arg }
+    }
+  }
+  if {![string is double -strict $value]} { error "unread set_clock_uncertainty $args" }
+  foreach check $checks { dict set ::clock_uncertainty $check $value }
+  sdc_set_clock_uncertainty {*}$args
+}
 load_design $corner
+if {$mode == "shift"} { hold_scan_enables }
 
 set failed 0
 foreach {kind check} {max setup min hold} {
@@ -15,18 +38,35 @@ foreach {kind check} {max setup min hold} {
   puts [format "FLAT %s %s %s wns %.1f ps tns %.1f ps" $mode $corner $check $wns $tns]
   if {$wns < 0} { set failed 1 }
 }
+foreach kind {max min} {
+  report_checks -path_delay $kind -fields {slew cap} -digits 1
+}
 
 # Insertion and skew over every sink of both levels, then each partition copy against its written latency.
-# These are figures of the tree, so they are taken in mission mode: in shift, scan_en holds every clock
-# gate's test enable at 1, and the timer then passes no rising edge through the gate, which leaves the
-# gated sinks with no arrival.
+# These are figures of the tree, so they are taken in mission mode.
+set sinks [clock_sinks]
 if {$mode == "func"} {
-  set sinks [clock_sinks]
   if {![report_insertion $sinks]} { set failed 1 }
   if {![report_skew $sinks]} { set failed 1 }
   if {![report_partition_latency $sinks]} { set failed 1 }
 } else {
   puts "NOTE clock insertion, skew and partition latency are taken in mission mode only"
 }
+
+# PORT BUDGETS
+# Setup at SS and hold at FF, in both modes. In func the scan group is printed and not judged: scan_en
+# holds every scan flop on D, and the top's SDC takes the paths through scan_in out of this mode; shift
+# times them. In shift, scan_en at 1 turns every functional capture into a scan capture, so a functional
+# output may have no capture there, and only the scan group must be timed whole.
+set functional_groups [lsearch -all -inline -not [lmap budget $budgets {lindex $budget 0}] scan_*]
+set untimed_groups [dict get [list func {} shift $functional_groups] $mode]
+set note_groups [dict get {func {scan_*} shift {}} $mode]
+switch $corner {
+  SS { set kind max }
+  FF { set kind min }
+  default { error "port budgets are checked at SS and FF, not $corner" }
+}
+if {![report_port_budgets $budgets $sinks $kind $untimed_groups $note_groups]} { set failed 1 }
+
 puts "[verdict [expr {!$failed}]] flat_timing $mode $corner"
 if {$failed} { exit 1 }

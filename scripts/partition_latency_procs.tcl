@@ -1,25 +1,40 @@
 # WRITTEN LATENCY
-# The partition's hand-off file (CLOCK_LATENCY_FILE) gives its mean latency per corner, as the top's tree
-# was built against it. Without the file the plan's budget (CLOCK_BUDGET_PS, 250 ps) stands.
-proc written_latency {} {
-  if {[setting CLOCK_LATENCY_FILE none] == "none"} { return [setting CLOCK_BUDGET_PS 250] }
+# The partition's hand-off file (CLOCK_LATENCY_FILE) gives, for each corner, its mean latency from the
+# clock pin and the rising transition at the pin that the latency was taken with. The top's tree was
+# built against the latency. Without the file the plan's budget (CLOCK_BUDGET_PS, 250 ps) stands.
+proc handoff_value {group} {
   set corner [setting CORNER]
   set channel [open $::env(CLOCK_LATENCY_FILE)]
   set text [read $channel]
   close $channel
   foreach line [split $text \n] {
-    if {[lindex $line 0] == $corner && [lindex $line 1] == "all"} { return [lindex $line 3] }
+    if {[lindex $line 0] == $corner && [lindex $line 1] == $group} {
+      set value [lindex $line 3]
+      if {![string is double -strict $value]} { error "unread line in $::env(CLOCK_LATENCY_FILE): $line" }
+      return $value
+    }
   }
-  error "no '$corner all' line in $::env(CLOCK_LATENCY_FILE)"
+  error "no '$corner $group' line in $::env(CLOCK_LATENCY_FILE)"
+}
+
+proc written_latency {} {
+  if {[setting CLOCK_LATENCY_FILE none] == "none"} { return [setting CLOCK_BUDGET_PS 250] }
+  return [handoff_value all]
+}
+
+proc stated_transition {} {
+  return [handoff_value transition]
 }
 
 # PARTITION CLOCK LATENCY
-# The mean latency from each partition instance's clock pin to its own sinks
-# must lie within CLOCK_TOLERANCE_PS of the partition's written latency. A
-# partition read alone is its own single instance, from its clk_core port.
+# The mean latency from each partition instance's clock pin to its own sinks must lie within
+# CLOCK_TOLERANCE_PS of the partition's written latency, and the rising transition at the pin must be
+# no slower than the one the latency was written with. Both latencies are taken midway between the
+# early and late arrivals. A partition read alone is its own single instance, from its clk_core port.
 proc report_partition_latency {sinks} {
   set budget [written_latency]
   set tolerance [setting CLOCK_TOLERANCE_PS 20]
+  set stated [expr {[setting CLOCK_LATENCY_FILE none] == "none" ? "" : [stated_transition]}]
   set instances [partition_instances]
   if {[llength $instances] == 0} {
     if {[current_design] != $::partition_master} { error "no $::partition_master instance in [current_design]" }
@@ -27,8 +42,19 @@ proc report_partition_latency {sinks} {
   }
   set pass 1
   foreach instance $instances {
-    set latencies [dict values [sink_latencies $sinks $instance]]
     set label [expr {$instance == "" ? [current_design] : $instance}]
+    set edge ""
+    if {$instance != "" && $stated != ""} {
+      set load [clock_pin_load $instance]
+      set transition [get_property $load slew_max_rise]
+      if {![string is double -strict $transition]} { error "no transition at [get_full_name $load]: $transition" }
+      set ok [expr {$transition <= $stated}]
+      if {!$ok} { set pass 0 }
+      puts [format "%s clock_pin_transition %s %.1f ps at %s, stated %g ps" \
+        [verdict $ok] $label $transition [get_full_name $load] $stated]
+      set edge [format " at %g ps" $stated]
+    }
+    set latencies [dict values [sink_latencies $sinks $instance mid]]
     if {[llength $latencies] == 0} {
       puts "FAIL partition_latency $label: no clock sinks below it (an abstract view has none)"
       set pass 0
@@ -39,8 +65,8 @@ proc report_partition_latency {sinks} {
     set high [tcl::mathfunc::max {*}$latencies]
     set ok [expr {abs($mean - $budget) <= $tolerance}]
     if {!$ok} { set pass 0 }
-    puts [format "%s partition_latency %s mean %.1f ps (%.1f to %.1f over %d sinks), written %g +- %g ps" \
-      [verdict $ok] $label $mean $low $high [llength $latencies] $budget $tolerance]
+    puts [format "%s partition_latency %s mean %.1f ps (%.1f to %.1f over %d sinks) from the clock pin, written %g +- %g ps%s" \
+      [verdict $ok] $label $mean $low $high [llength $latencies] $budget $tolerance $edge]
   }
   return $pass
 }

@@ -105,38 +105,70 @@ proc clock_sinks {} {
 # With ideal clocks every sink stands at the SDC's ideal latency, which is
 # taken as 0 (the arrival that the timer keeps at a clock pin then still
 # holds the wire and cell delays, and means nothing).
-proc rise_arrival {pin} {
+proc rise_arrival {pin {kind max}} {
   if {[setting CLOCKS propagated] != "propagated"} { return 0.0 }
-  set value [get_property $pin arrival_max_rise]
-  if {![string is double -strict $value]} { error "no clock arrival at [get_full_name $pin]: $value" }
+  set value [get_property $pin arrival_${kind}_rise]
+  if {![string is double -strict $value] || [string match -nocase *inf* $value]} {
+    error "no clock arrival at [get_full_name $pin]: $value"
+  }
   return $value
 }
 
-# A partition's clock pin is hierarchical in the flat netlist and carries
-# no arrival, so the driver of the net on it stands in for it. The wire
-# from that driver to the partition pin is then counted into the partition.
-proc clock_origin {instance} {
-  if {$instance == ""} { return 0.0 }
-  set net [get_nets -of_objects [get_pins $instance/clk_core]]
-  foreach pin [get_pins -quiet -of_objects $net] {
-    if {[get_property $pin is_hierarchical]} { continue }
-    if {[get_property $pin direction] == "output"} { return [rise_arrival $pin] }
-  }
-  error "no driver of the clock pin of $instance"
+# Midway between the early and the late arrival, which takes the derates out
+# of a latency in the same way at both levels
+proc mid_arrival {pin} {
+  return [expr {([rise_arrival $pin max] + [rise_arrival $pin min]) / 2.0}]
 }
 
-# {pin latency} of each sink below an instance path ("" for the whole design)
-proc sink_latencies {sinks instance} {
-  set origin [clock_origin $instance]
+# A partition's clock pin is hierarchical in the flat netlist and has no
+# timing node. Its one load inside the partition, the entry buffer about
+# 2 um from the pin, stands in for it; the partition's own run puts under
+# 0.1 ps of wire between the two.
+proc clock_pin_load {instance} {
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects [get_nets $instance/clk_core]] {
+    if {[get_property $pin is_hierarchical] || [get_property $pin direction] != "input"} { continue }
+    lappend loads $pin
+  }
+  if {[llength $loads] != 1} { error "the clock pin of $instance reaches [llength $loads] cells, where one is expected" }
+  return [lindex $loads 0]
+}
+
+proc clock_arrival {pin kind} {
+  if {$kind == "mid"} { return [mid_arrival $pin] }
+  return [rise_arrival $pin $kind]
+}
+
+# {pin latency} of each sink below an instance path ("" for the whole design,
+# from its clock port), with late (max) or mid arrivals
+proc sink_latencies {sinks instance {kind max}} {
+  set origin [expr {$instance == "" ? 0.0 : [clock_arrival [clock_pin_load $instance] $kind]}]
   set found {}
   foreach pin $sinks {
     set name [get_full_name $pin]
     if {$instance != "" && ![string match "$instance/*" $name]} { continue }
-    lappend found $name [expr {[rise_arrival $pin] - $origin}]
+    lappend found $name [expr {[clock_arrival $pin $kind] - $origin}]
   }
   return $found
 }
 
 proc verdict {pass} {
   return [expr {$pass ? "PASS" : "FAIL"}]
+}
+
+# A gate whose test enable is held at 1 passes no rising edge in the timer,
+# so with shift's case analysis on the port every gated register, each
+# partition's included, would go untimed. The port is freed here, and the
+# scan flops' own enables are held at 1 in its place: every clock gate then
+# passes the clock, as it does in shift, and every scan flop takes SI.
+proc hold_scan_enables {} {
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  set enables {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
+    lappend enables [get_pins [get_full_name $cell]/SE]
+  }
+  if {[llength $enables] == 0} { error "no scan flops found" }
+  set_case_analysis 1 $enables
+  puts "NOTE shift: scan_en and test_mode freed, SE held at 1 on [llength $enables] scan flops"
 }

@@ -1,0 +1,135 @@
+Partition port budgets in flat timing
+=====================================
+
+Every copy of the partition must hold its port budgets when both levels are
+timed flat. Flat timing now checks them in both modes, for setup at SS and for
+hold at FF, on the layouts of commit ddb8140 as built in a clone of that
+commit (neither level was laid out again).
+
+Check
+-----
+
+The budgets are read from the partition's ``[[timing.port]]`` entries in
+``signoff/d2d_module.toml``, which give the same figures as
+``constraints/d2d_module_interfaces.sdc`` (480 ps for the lanes, 600 ps for
+``flit_out_*``, 500 ps for the rest, minimum 0). They count from the copy's
+mean clock arrival at its sinks, as the partition's SDC counts them. For each
+copy and group, ``scripts/port_budget_procs.tcl`` checks:
+
+* at SS, that the latest arrival at each input pin is within the input
+  budget, and that the path from each output pin to its capture leaves the
+  output budget (the required time at the pin against a period less the budget
+  and the uncertainty);
+* at FF, that the earliest arrival at each input pin is no earlier than the
+  mean clock, and that the top's hold requirement behind each output pin is
+  met by an output delay of 0.
+
+A boundary pin has no timing node in the flat netlist, so each figure is read
+at the end of the boundary net that errs to the safe side (for an input's late
+arrival the partition's input cell, for its early arrival the top's driver).
+Unread inputs are counted and left out. In ``func`` the scan group is printed
+and not judged, because ``scan_en`` holds every scan flop on D and the top's
+SDC takes the paths through ``scan_in`` out of that mode. In ``shift`` only the
+scan group must be timed whole. A budget form the script doesn't read, a port
+with no entry, a group with no pin, an output with no driver or no load, or a
+missing arrival stops the run.
+
+``make flat-timing-bad`` builds a two-copy case (``tests/cases/flat_timing_bad``)
+in which copy 0 misses an input and an output budget at SS and both hold
+budgets at FF, while its flat setup slack stays positive, and copy 1 holds
+every budget. The target passes only if every expected line appears::
+
+    FAIL port_budget func SS setup u_module0 flit_in_*: worst flit_in_data (input arrival) slack -79.2 ps, 579.2 against 500 ps (1 pins)
+    FAIL port_budget func SS setup u_module0 flit_out_*: worst flit_out_data (output path) slack -213.0 ps, 813.0 against 600 ps (1 pins)
+    FAIL port_budget func FF hold u_module0 rx_lane*: worst rx_lane (input arrival) slack -34.6 ps, -34.6 against 0 ps (1 pins)
+    FAIL port_budget func FF hold u_module0 tx_lane*: worst tx_lane (output path) slack -79.3 ps, -79.3 against 0 ps (1 pins)
+
+Result
+------
+
+``make flat-timing`` (excerpts ``runs/excerpts/flat_func_SS.txt`` and the
+others of each mode and corner). Hold at FF holds every budget in every copy.
+Setup at SS misses five groups (worst slack in ps, pin in brackets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (budget)
+     - ``u_module0``
+     - ``u_module1``
+     - ``u_module2``
+     - ``u_module3``
+   * - ``rx_lane`` in (480)
+     - -145.2
+     - -145.7
+     - -149.2
+     - -167.5
+   * - ``tx_lane`` out (480)
+     - -110.9
+     - -105.8
+     - -110.5
+     - -106.8
+   * - ``reg_*`` (500)
+     - -47.9 (``reg_rdata[23]``)
+     - +163.5
+     - -2.4 (``reg_rdata[15]``)
+     - -77.7 (``reg_rdata[18]``)
+   * - ``flit_out_*`` (600)
+     - +1.7
+     - -5.8 (``flit_out_ready``)
+     - +1.7
+     - -12.0 (``flit_out_ready``)
+   * - ``park`` out (500)
+     - +14.0
+     - -1.8
+     - +24.9
+     - +28.6
+   * - ``flit_in_*`` (500)
+     - +277.6
+     - +268.1
+     - +278.2
+     - +244.9
+   * - ``sb_*`` (500)
+     - +286.1
+     - +345.7
+     - +366.4
+     - +119.8
+   * - ``pm_*``, ``link_*``, ``core_rst_n``
+     - +254.3 or more
+     - +343.1 or more
+     - +331.9 or more
+     - +297.9 or more
+
+In ``shift`` the check stops at both corners, with no clock arrival at any
+sink of ``u_module0``: the root gates' test enable is held at 1 there, and the
+timer passes no rising edge through such a gate, so no sink of any copy is
+clocked in a flat ``shift`` session. ``flat-timing`` therefore fails in
+``shift``, and the shift figures of flat timing cover the top's own paths
+alone (this held before the change too, unseen). The ``func`` results:
+
+Worst hold slack at FF (``func``), any group: 25.5, 16.2, 18.4 and 17.0 ps in
+copies 0 to 3. The flat setup slack is still +18.0 ps at SS and hold +9.2 ps at
+FF, so no path fails: these are budgets that the top spends beyond its share,
+which the partition's own timing does not cover.
+
+Cause, as far as read
+---------------------
+
+The worst lane path (``u_module0/rx_lane[164]``, in the log of the run) enters
+at ``phy0_rx_lane[164]`` at the PHY's 400 ps after the top's mean clock
+(532.9 ps), then passes six repair buffers of the top's spine (``rebuffer``,
+``load_slew`` and ``max_length`` cells), which take about 205 ps to the
+partition's input cell where the spine's budget is 80 ps. The lanes out, the
+register read data and ``flit_out_ready`` run the same way through the top's
+buffered wires. The top's own constraints have no budget for these segments,
+so neither level's run saw them. No fix was tried here: it belongs to the top's
+layout or to its constraints, and the budgets were not moved.
+
+Not checked
+-----------
+
+* TT, the scan group in ``func``, and every group in ``shift`` (above).
+* The budgets' driving cell and load (``BUFx2``, 5 fF): the check compares
+  times at the pin, not the edge that the top's driver gives.
+* Common clock pessimism: the timer's pin slacks carry none of its credit, so
+  the output figures err to the safe side by the common part of the clock.
