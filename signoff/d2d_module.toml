@@ -28,12 +28,12 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # The partition's boundary budgets hold in both modes, since shift only lengthens the period.
 [[timing.port]]
 name = "rx_lane*"
-input_ns = [0.0, 0.480]
+input_ns = [0.0, 0.700]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "tx_lane*"
-output_ns = [0.0, 0.480]
+output_ns = [0.0, 0.700]
 load_ff = 5
 
 [[timing.port]]
@@ -45,7 +45,7 @@ load_ff = 5
 
 [[timing.port]]
 name = "flit_out_*"
-input_ns = [0.0, 0.600]
+input_ns = [0.0, 0.650]
 output_ns = [0.0, 0.600]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -60,7 +60,7 @@ load_ff = 5
 [[timing.port]]
 name = "reg_*"
 input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.500]
+output_ns = [0.0, 0.650]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -76,7 +76,7 @@ load_ff = 5
 
 [[timing.port]]
 name = "park"
-output_ns = [0.0, 0.500]
+output_ns = [0.0, 0.550]
 load_ff = 5
 
 [[timing.port]]
