@@ -11,3 +11,8 @@ set_case_analysis 1 [get_ports test_mode]
 
 # PORTS
 source [file join [file dirname [info script]] d2d_module_interfaces.sdc]
+
+# SCAN INPUTS
+# The top's lock-up latch ahead of each scan input passes its bit on the falling edge, at half the period,
+# and the wire to the partition follows.
+set_input_delay {*}$outside -max 7000 [get_ports scan_in*]

@@ -673,25 +673,35 @@ register nearest the partition's mean clock arrival, with minimum delays of
      - Input max
      - Output max
    * - ``rx_lane``
-     - 480 ps
+     - 680 ps
      -
    * - ``tx_lane``
      -
-     - 480 ps
-   * - ``flit_in_*``, ``sb_rx_*``, ``reg_req``, ``reg_write``, ``reg_addr``,
-       ``reg_wdata``, ``pm_*``, ``core_rst_n``
+     - 680 ps
+   * - ``flit_in_*``, ``sb_rx_*``, ``pm_*``, ``core_rst_n``
      - 500 ps
      -
-   * - ``flit_in_offer``, ``sb_tx_*``, ``reg_rdata``, ``reg_ack``,
-       ``link_*``, ``park``
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - 650 ps
+     -
+   * - ``flit_in_offer``, ``sb_tx_*``, ``link_*``
      -
      - 500 ps
-   * - ``flit_out_ready``
+   * - ``park``
+     -
      - 600 ps
+   * - ``reg_rdata``, ``reg_ack``
+     -
+     - 650 ps
+   * - ``flit_out_ready``
+     - 650 ps
      -
    * - ``flit_out_data``, ``flit_out_valid``
      -
-     - 600 ps
+     - 650 ps
+   * - ``scan_in`` in ``shift``
+     - 7000 ps
+     -
 
 The partition's written clock latency is 250 ps from its ``clk_core`` pin to
 every flop and SRAM, met by all four instances within 20 ps.

@@ -1382,32 +1382,57 @@ clock before the tree):
      - Input delay max / min
      - Output delay max / min
    * - ``rx_lane``
-     - 480 ps (PHY 400, spine 80) / 0
+     - 680 ps (PHY 400, spine 280) / 0
      -
    * - ``tx_lane``
      -
-     - 480 ps (PHY 400, spine 80) / 0
-   * - ``flit_in_data``, ``flit_in_valid``, ``sb_rx_*``, ``reg_req``,
-       ``reg_write``, ``reg_addr``, ``reg_wdata``, ``pm_sleep``,
+     - 680 ps (PHY 400, spine 280) / 0
+   * - ``flit_in_data``, ``flit_in_valid``, ``sb_rx_*``, ``pm_sleep``,
        ``pm_wake``, ``pm_awake``, ``core_rst_n``
      - 500 ps / 0
      -
-   * - ``flit_in_offer``, ``sb_tx_*``, ``reg_rdata``, ``reg_ack``,
-       ``link_*``, ``park``
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - 650 ps / 0
+     -
+   * - ``flit_in_offer``, ``sb_tx_*``, ``link_*``
      -
      - 500 ps / 0
+   * - ``park``
+     -
+     - 600 ps / 0
+   * - ``reg_rdata``, ``reg_ack``
+     -
+     - 650 ps / 0
    * - ``flit_out_ready``
-     - 600 ps (fabric 500, top wire 100) / 0
+     - 650 ps (fabric 500, top wire 150) / 0
      -
    * - ``flit_out_*`` (to ``fab<m>_rx_*``)
      -
-     - 600 ps (fabric 500, top wire 100) / 0
+     - 650 ps (fabric 500, top wire 150) / 0
+   * - ``scan_in`` in ``shift``
+     - 7000 ps / 0
+     -
 
-With 30 ps of setup uncertainty, a path inside the partition has 490 ps from
-its clock to a lane pin or from a lane pin to its register, 470 ps on the
-registered boundary signals, and 370 ps on the RX flit stream, which is the
-tightest. ``flit_out_ready`` drives the enable of the FIFO output register
-within those 370 ps. ``flit_in_data`` also goes straight to the data inputs of
+The first plan gave the spine 80 ps for the lanes, 100 ps for the fabric
+wires and 500 ps for every registered signal. Flat timing of the first routed
+top against those budgets (runs record "Partition port budgets in flat
+timing") showed the top spending about 225 ps from a PHY pin to a partition's
+lane pin and up to 190 ps back, because the spine is 95 um tall and the lanes
+that enter under a queue SRAM run round it. The register bus crosses the die
+between the AHB registers on the west edge and ``u_module3`` in up to 560 ps
+each way, the fabric wires take up to 110 ps and the park request about
+540 ps. The budgets above give the top those shares with 40 to 80 ps to spare,
+and the partition loses the same time inside, which it can afford, because
+each of these signals meets a register at its own edge. In ``shift`` the top's
+lock-up latch ahead of each partition's scan input passes its bit at the
+falling edge, half way through the 10 ns period, so the scan inputs arrive at
+up to about 6.2 ns.
+
+With 30 ps of setup uncertainty, a path inside the partition has 290 ps from
+its clock to a lane pin or from a lane pin to its register, 320 ps on the
+register bus and on the RX flit stream, 370 ps to ``park`` and 470 ps on the
+other registered boundary signals. ``flit_out_ready`` drives the enable of the FIFO
+output register within its 320 ps. ``flit_in_data`` also goes straight to the data inputs of
 the retry SRAMs at the north edge, because the SRAM takes each beat on the
 edge that loads T2 (Retry buffer). That leaves about 420 ps of the 500 ps input
 budget for some 60 um of wire after the SRAM's setup of about 50 ps.

@@ -1,8 +1,10 @@
 # PORT BUDGETS
 # The partition's [[timing.port]] entries (PORT_BUDGETS, its sign-off TOML) in ps: a list of
 # {pattern input_min input_max output_min output_max}, "" where the entry gives no figure.
-# The partition's SDC states the same figures; the first entry whose name matches a port binds.
+# The partition's SDC states the same figures; the first entry whose name matches a port binds. An entry
+# with modes binds only in those modes.
 proc read_port_budgets {file} {
+  set mode [setting MODE]
   set channel [open $file]
   set lines [split [read $channel] \n]
   close $channel
@@ -14,7 +16,9 @@ proc read_port_budgets {file} {
     if {[string match {\[*} $line]} {
       if {$entry != ""} {
         if {![dict exists $entry name]} { error "a \[\[timing.port\]\] entry in $file has no name" }
-        lappend budgets [list [dict get $entry name] {*}[dict get $entry input] {*}[dict get $entry output]]
+        if {![dict exists $entry modes] || $mode in [dict get $entry modes]} {
+          lappend budgets [list [dict get $entry name] {*}[dict get $entry input] {*}[dict get $entry output]]
+        }
       }
       set entry [expr {$line == {[[timing.port]]} ? {input {"" ""} output {"" ""}} : ""}]
       continue
@@ -29,6 +33,10 @@ proc read_port_budgets {file} {
       input_ns - output_ns {
         if {![regexp {^\[\s*([0-9.]+)\s*,\s*([0-9.]+)\s*\]$} $value -> low high]} { error "unread line in $file: $line" }
         dict set entry [string map {_ns ""} $key] [list [expr {1000.0 * $low}] [expr {1000.0 * $high}]]
+      }
+      modes {
+        if {![regexp {^\[\s*("\w+"\s*,?\s*)+\]$} $value]} { error "unread line in $file: $line" }
+        dict set entry modes [regexp -all -inline {\w+} $value]
       }
       driver - load_ff - optional { }
       default { error "budget form '$key' in $file is not read by this check: $line" }

@@ -28,12 +28,12 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # The partition's boundary budgets hold in both modes, since shift only lengthens the period.
 [[timing.port]]
 name = "rx_lane*"
-input_ns = [0.0, 0.700]
+input_ns = [0.0, 0.680]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "tx_lane*"
-output_ns = [0.0, 0.700]
+output_ns = [0.0, 0.680]
 load_ff = 5
 
 [[timing.port]]
@@ -46,7 +46,7 @@ load_ff = 5
 [[timing.port]]
 name = "flit_out_*"
 input_ns = [0.0, 0.650]
-output_ns = [0.0, 0.600]
+output_ns = [0.0, 0.650]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -59,7 +59,7 @@ load_ff = 5
 
 [[timing.port]]
 name = "reg_*"
-input_ns = [0.0, 0.500]
+input_ns = [0.0, 0.650]
 output_ns = [0.0, 0.650]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -76,7 +76,7 @@ load_ff = 5
 
 [[timing.port]]
 name = "park"
-output_ns = [0.0, 0.550]
+output_ns = [0.0, 0.600]
 load_ff = 5
 
 [[timing.port]]
@@ -86,7 +86,16 @@ driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_*"
+modes = ["func"]
 input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+# In shift the top's lock-up latch ahead of each scan input passes its bit on the falling edge, at half
+# the 10 ns period, and the wire to the partition follows.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 7.000]
 output_ns = [0.0, 0.500]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
