@@ -5,6 +5,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 LEVELS := d2d_module d2d_adapter
@@ -59,15 +60,20 @@ signoff-function:
 
 # SIGN-OFF
 # Every level from its netlist to GDS, the command on the partition and then the top (whose levels check
-# reads the partition's run in its default folder), then the project's own scripts on the routed layouts.
-# A failure is reported and the rest still runs; the target fails if anything failed.
+# reads the partition's run in its default folder), and beside them the project's own scripts on the routed
+# layouts, whose output is kept in build/own_checks.log and shown at the end. A failure is reported and the
+# rest still runs; the target fails if anything failed. SIGNOFF_FLAGS passes --record or --release to both runs.
 signoff: pnr-module pnr-adapter views
 	status=0; \
-	$(SIGNOFF) run signoff/d2d_module.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/d2d_adapter.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) scan-sim reset-sim || status=1; \
-	$(MAKE) targets TARGET_STAGE=$(SIGNOFF_STAGE) TARGET_CLOCKS=propagated || status=1; \
-	$(MAKE) flat-timing FLAT_STAGE=$(SIGNOFF_STAGE) || status=1; \
+	( own=0; \
+	  $(MAKE) scan-sim reset-sim || own=1; \
+	  $(MAKE) targets TARGET_STAGE=$(SIGNOFF_STAGE) TARGET_CLOCKS=propagated || own=1; \
+	  $(MAKE) flat-timing FLAT_STAGE=$(SIGNOFF_STAGE) || own=1; \
+	  exit $$own ) > build/own_checks.log 2>&1 & own_checks=$$!; \
+	$(SIGNOFF) run signoff/d2d_module.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/d2d_adapter.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$own_checks || { echo "FAIL own checks"; status=1; }; \
+	cat build/own_checks.log; \
 	exit $$status
 
 # HAND-OFF VIEWS
