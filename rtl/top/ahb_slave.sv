@@ -43,6 +43,7 @@ module ahb_slave (
     logic        top_select;
     logic [3:0]  module_select;
     logic [3:0]  partition_reset_seen;
+    logic [2:0][3:0] soft_reset_recent;   // SOFT_RESET one to three cycles ago
     logic        module_blocked;
     logic        module_answered;
     logic [31:0] module_read_mux;
@@ -93,17 +94,21 @@ module ahb_slave (
     // MODULE ACCESS
     // The start pulse, the acknowledge and the read data are registered on their way between the slave and the
     // far slices, which costs two wait states.
-    // The partition reset can only rise with the chip reset or after a SOFT_RESET write, never during a module
-    // access, so a copy one cycle late only delays the start after a release.
+    // A slice applies its soft reset from its own copy of the bit, one cycle late, so a reset can still start in
+    // the cycle after a clearing write and reach the partition 3 cycles after the bit cleared here. A module is
+    // not started while its bit was set in the last 3 cycles, and from then on partition_reset_seen shows it.
     always_ff @(posedge clk) begin
         if (chip_reset) begin
             partition_reset_seen <= 4'hF;
+            soft_reset_recent <= '0;
         end else begin
             partition_reset_seen <= partition_reset;
+            soft_reset_recent <= {soft_reset_recent[1:0], soft_reset};
         end
     end
 
-    assign module_blocked = |(module_select & partition_reset_seen);
+    assign module_blocked = |(module_select & (partition_reset_seen | soft_reset_recent[0] | soft_reset_recent[1]
+                                               | soft_reset_recent[2]));
     assign module_start_next = (state == MODULE_WAIT) & ~module_blocked;
 
     always_ff @(posedge clk) begin

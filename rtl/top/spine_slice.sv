@@ -161,7 +161,7 @@ module spine_slice (
     fabric_egress u_egress (
         .clk            (clk_core),
         .chip_reset     (chip_reset),
-        .block_request  (soft_reset_local | partition_reset),
+        .block_request  (soft_reset_local | module_reset | partition_reset),
         .flit_out_valid (flit_out_valid),
         .fab_rx_ready   (fab_rx_ready),
         .fab_rx_valid   (fab_rx_valid),
