@@ -504,6 +504,36 @@ where ``reg_addr`` is the index.
 The counters at indices 6 to 13 are 16 bits and saturate. Unmapped indices
 read 0 and ignore writes.
 
+Register timing
+~~~~~~~~~~~~~~~
+
+No register changes when it is read, so a read never clears a counter. A
+counter counts an event at the end of one cycle, and a clearing write that
+lands at the end of the same cycle wins, so that event is lost. Events from
+the next cycle on are counted. The cycles below are counted from the cycle a
+in which the AHB address phase is taken, with the module's root gate open or
+opened by the access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access or event
+     - Cycle
+   * - write to a top register lands
+     - end of a+2 (second wait state)
+   * - read of a top register returns the value held in
+     - a+1 (first wait state)
+   * - write to a module register lands
+     - end of a+6 (sixth wait state)
+   * - read of a module register returns the value held in
+     - a+6 (sixth wait state)
+   * - a message with an unknown opcode at ``phy<m>_sb_rx`` in cycle C is
+       counted in ``SB_DROPPED``
+     - end of C+3
+   * - a flit whose beat 7 arrives on ``rx_lane`` of the latest lane in
+       cycle r is counted in ``FLITS_RECEIVED``
+     - end of r+4, with its CRC1 check and sequence decision
+
 Partition ports
 ---------------
 
@@ -896,7 +926,10 @@ address or resource.
      - Outcome
    * - A counter (``CRC_ERRORS`` to ``DUPLICATES``, ``SB_DROPPED``) is
        written and incremented in the same cycle
-     - The write clears it and the increment is lost.
+     - The write clears it and the increment of that cycle is lost, four
+       for ``SB_DROPPED`` when all four modules drop in that cycle. The
+       increments of the following cycles are counted (Register timing). The
+       design has no register that clears on a read.
    * - ``LOST_FLITS`` is written in the cycle a link-reset loads it
      - The load wins, so a new count is never lost.
    * - ``LINK_CTRL[0]`` is written with 1 in the cycle the hardware takes an
@@ -907,6 +940,13 @@ address or resource.
        own LINK_RESET
      - The bit stays set, and the retrain starts once both conditions have
        cleared.
+   * - ``LINK_CTRL[0]`` rises in the cycle the partition takes a LINK_RESET
+       request from the partner, or while its reply has not yet been sent
+     - The request is taken first and the reply is sent. The bit stays set
+       until RETRAIN can follow the reply, 4 cycles later at the partition's
+       ``sb_tx``. Then RETRAIN is sent, the lane test restarts with it,
+       ``RETRAINS`` counts one and the bit clears. The partner, itself in
+       LANE_TEST, ignores the RETRAIN.
    * - ``PM_WAKE`` is written for a module that is awake, requesting or
        waking
      - Awake or waking: no effect. Requesting: the wake is remembered and
@@ -992,10 +1032,19 @@ address or resource.
    * - ``SOFT_RESET[m]`` set and cleared before both fabric ports have
        reached a flit boundary
      - No effect. The reset is never applied. ``fab<m>_tx_ready`` is low and
-       ``fab<m>_rx`` may be blocked at a flit boundary only while the bit is
-       set, accesses to module m get ERROR only while it is set, and the
-       partition, holding queue, sideband engine and power manager keep
+       ``fab<m>_rx`` may be blocked at a flit boundary only while the slice's
+       copy of the bit is set (up to 2 cycles after the clearing write
+       lands), accesses to module m get ERROR only while the bit is set, and
+       the partition, holding queue, sideband engine and power manager keep
        their state. No flit is lost and no LINK_RESET is sent.
+   * - ``SOFT_RESET[m]`` cleared by a write that lands at the end of cycle
+       W, with both fabric ports reaching a flit boundary in cycle W+1
+     - The reset is applied, because the slice acts on its copy of the bit,
+       which is still set in W+1. It then runs as a full soft reset: the
+       partition is held for 64 gated edges, ``fab<m>_rx`` stays blocked
+       until the partition has left reset, and a LINK_RESET request follows.
+       An access to module m whose address phase is in W+1 or later gets
+       OKAY after the partition has left reset and reads reset values.
    * - ``SOFT_RESET[m]`` set while module m sleeps
      - The root gate is forced open, the partition is reset for at least 64
        gated edges and the power manager returns to awake. The partner is

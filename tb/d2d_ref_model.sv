@@ -59,6 +59,17 @@ package d2d_ref_model;
 
   localparam logic [19:0] MAP_NO_REPAIR = {5'd8, 5'd8, 5'd8, 5'd8};
 
+  // REGISTER TIMING
+  // Cycles after an AHB address phase: the end of the cycle in which a write
+  // lands, and the cycle whose value a read returns.
+  localparam int TOP_WRITE_CYCLE = 2;
+  localparam int TOP_READ_CYCLE = 1;
+  localparam int MODULE_WRITE_CYCLE = 6;
+  localparam int MODULE_READ_CYCLE = 6;
+  // Cycles from an event at the pins to the end of the cycle that counts it
+  localparam int DROP_COUNT_DELAY = 3;        // message at phy<m>_sb_rx
+  localparam int FLIT_COUNT_DELAY = 4;        // beat 7 on rx_lane of the latest lane
+
   function automatic logic [31:0] module_address(int module_index, int register_index);
     return 32'h400 * (module_index + 1) + 4 * register_index;
   endfunction
@@ -401,6 +412,39 @@ package d2d_ref_model;
         RX_REPAIR_MAP, TX_REPAIR_MAP: mask = 32'hFFF0_0000;
         default: mask = (index >= 14 && index < 128) || index >= 196 ? 32'hFFFF_FFFF : 32'hFFFF_0000;
       endcase
+    endfunction
+  endclass
+
+  // COUNTER MODEL
+  // Each event is counted at the end of its cycle. A clearing write at the
+  // end of cycle W zeroes the counter, and an event of cycle W is lost to it.
+  class counter_model;
+    longint event_cycle [$];
+    int     event_count [$];
+
+    function void add(longint at, int count);
+      event_cycle.push_back(at);
+      event_count.push_back(count);
+    endfunction
+
+    // Events counted at the end of cycle at
+    function int at(longint cycle);
+      int count;
+      count = 0;
+      foreach (event_cycle[i])
+        if (event_cycle[i] == cycle)
+          count += event_count[i];
+      return count;
+    endfunction
+
+    // Value held in cycle read after a clearing write at the end of cycle clear
+    function int value(longint clear, longint read);
+      longint total;
+      total = 0;
+      foreach (event_cycle[i])
+        if (event_cycle[i] > clear && event_cycle[i] < read)
+          total += event_count[i];
+      return total > 16'hFFFF ? 16'hFFFF : int'(total);
     endfunction
   endclass
 

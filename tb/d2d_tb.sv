@@ -165,6 +165,7 @@ module d2d_tb;
   int           run_last_slot [4][68];
   logic [67:0]  channel_failed [4];   // lanes the last lane test should also fail
   int           noise_period [4];
+  logic [4:0]   sideband_latency [4];
   logic         sb_inject_valid [4];
   logic [63:0]  sb_inject_data [4];
   logic [271:0] channel_out [4];
@@ -195,6 +196,7 @@ module d2d_tb;
 
     d2d_sideband_link sideband (
       .clk         (clk),
+      .latency     (sideband_latency[s]),
       .tx_valid    (phy_sb_tx_valid[s]),
       .tx_data     (phy_sb_tx_data[s]),
       .inject_valid(sb_inject_valid[s^1]),
@@ -223,6 +225,7 @@ module d2d_tb;
 
   d2d_sideband_link partner_sideband (
     .clk         (clk),
+    .latency     (5'd4),
     .tx_valid    (phy_sb_tx_valid[2]),
     .tx_data     (phy_sb_tx_data[2]),
     .inject_valid(1'b0),
@@ -274,6 +277,7 @@ module d2d_tb;
         run_last_slot[s][p] = -1;
       end
       noise_period[s] = 0;
+      sideband_latency[s] = 5'd4;
       sb_inject_valid[s] = 1'b0;
       sb_inject_data[s] = '0;
     end
@@ -297,6 +301,9 @@ module d2d_tb;
   bit     rx_stalled [4];
   logic [255:0] rx_stalled_data [4];
   bit     checks_on;
+  bit     flit_count_on;
+  counter_model flit_events [4];     // FLITS_RECEIVED increments of module m
+  counter_model drop_events;         // SB_DROPPED increments
   bit     tx_block_check [4];
   bit     rx_block_check [4];
   longint lossable_until [4];
@@ -321,6 +328,10 @@ module d2d_tb;
       fab_tx_data[m] = '0;
     end
     checks_on = 0;
+    flit_count_on = 0;
+    drop_events = new();
+    for (int m = 0; m < 4; m++)
+      flit_events[m] = new();
   end
 
   // FABRIC PORTS
@@ -592,6 +603,9 @@ module d2d_tb;
               seq_of[m][serial] = seq;
               sent_cycle[m][serial] = cycle;
               data_sends[m]++;
+              // The partner takes the flit 4 cycles after beat 7 with no lane delay
+              if (flit_count_on)
+                flit_events[m ^ 1].add(cycle + FLIT_COUNT_DELAY, 1);
               last_was_replay[m] = 0;
               if (measure_latency[m] && streams[m].accept_cycle.exists(serial)) begin
                 latency_count++;
@@ -655,6 +669,7 @@ module d2d_tb;
     logic [2:0]  size;
     logic [31:0] rdata;
     bit          error;
+    longint      address_cycle;    // cycle in which the address phase was taken
     longint      done;
   } ahb_op_t;
 
@@ -683,17 +698,21 @@ module d2d_tb;
     end
   endtask
 
-  // Runs ahb_ops[0..ahb_count-1] back to back; call it on a falling edge.
   task automatic ahb_run();
+    ahb_run_from(0);
+  endtask
+
+  // Runs ahb_ops[first..ahb_count-1] back to back; call it on a falling edge.
+  task automatic ahb_run_from(int first);
     int address_index;
     int data_index;
     int waits;
     bit error_first;
-    address_index = 0;
+    address_index = first;
     data_index = -1;
     waits = 0;
     error_first = 0;
-    ahb_address(0);
+    ahb_address(first);
     forever begin
       @(posedge clk);
       if (ahb_hreadyout === 1'b1) begin
@@ -711,8 +730,10 @@ module d2d_tb;
         error_first = 0;
         waits = 0;
         data_index = address_index < ahb_count ? address_index : -1;
-        if (address_index < ahb_count)
+        if (address_index < ahb_count) begin
+          ahb_ops[address_index].address_cycle = cycle;
           address_index++;
+        end
         @(negedge clk);
         ahb_address(address_index);
         if (data_index < 0)
@@ -971,23 +992,30 @@ module d2d_tb;
   // after cycle since. Both ends have entered LANE_TEST within 16 cycles of
   // the pair's first LINK_RESET or RETRAIN, so 50 cycles after it the next
   // run of seven ones falls inside both count windows.
+  // First LINK_RESET or RETRAIN of a pair since a cycle, -1 if none yet
+  function automatic longint lane_test_message(int pair, longint since);
+    longint message;
+    logic [7:0] opcode;
+    message = -1;
+    for (int m = 2 * pair; m < 2 * pair + 2; m++)
+      for (int k = 0; k < 2; k++) begin
+        opcode = k == 0 ? SB_LINK_RESET : SB_RETRAIN;
+        if (sb_seen_cycle[m][opcode] >= since && (message < 0 || sb_seen_cycle[m][opcode] < message))
+          message = sb_seen_cycle[m][opcode];
+      end
+    return message;
+  endfunction
+
   task automatic arm_runs(logic [67:0] lanes [4], longint since);
     longint start;
     longint message [2];
-    logic [7:0] opcode;
     bit armed [2];
     for (int pair = 0; pair < 2; pair++)
       armed[pair] = lanes[2 * pair] == 0 && lanes[2 * pair + 1] == 0;
     start = cycle;
     while (!(armed[0] && armed[1]) && cycle - start < 3000) begin
       for (int pair = 0; pair < 2; pair++) begin
-        message[pair] = -1;
-        for (int m = 2 * pair; m < 2 * pair + 2; m++)
-          for (int k = 0; k < 2; k++) begin
-            opcode = k == 0 ? SB_LINK_RESET : SB_RETRAIN;
-            if (sb_seen_cycle[m][opcode] >= since && (message[pair] < 0 || sb_seen_cycle[m][opcode] < message[pair]))
-              message[pair] = sb_seen_cycle[m][opcode];
-          end
+        message[pair] = lane_test_message(pair, since);
         if (!armed[pair] && message[pair] >= 0 && cycle >= message[pair] + 50) begin
           channel_run_arm[2 * pair] = lanes[2 * pair];
           channel_run_arm[2 * pair + 1] = lanes[2 * pair + 1];
@@ -1000,6 +1028,37 @@ module d2d_tb;
     end
     if (!(armed[0] && armed[1]))
       log.fail(cycle, "no lane test began, forced runs not placed");
+  endtask
+
+  // Holds the lanes given at 0 for a number of cycles from 60 cycles after
+  // each pair's first LINK_RESET or RETRAIN since a cycle, inside both count
+  // windows as for arm_runs. A hold of 4 cycles or more is a run of at least
+  // 16 equal bits, which saturates the receiver's run-length counter.
+  task automatic hold_lanes(logic [67:0] lanes [4], longint since, int cycles);
+    longint start;
+    longint message [2];
+    bit done [2];
+    for (int pair = 0; pair < 2; pair++)
+      done[pair] = lanes[2 * pair] == 0 && lanes[2 * pair + 1] == 0;
+    start = cycle;
+    while (!(done[0] && done[1]) && cycle - start < 3000) begin
+      for (int pair = 0; pair < 2; pair++) begin
+        message[pair] = lane_test_message(pair, since);
+        if (!done[pair] && message[pair] >= 0 && cycle == message[pair] + 60)
+          for (int s = 2 * pair; s < 2 * pair + 2; s++) begin
+            channel_dead[s] = channel_dead[s] | lanes[s];
+            channel_stuck[s] = channel_stuck[s] & ~lanes[s];
+          end
+        if (!done[pair] && message[pair] >= 0 && cycle == message[pair] + 60 + cycles) begin
+          for (int s = 2 * pair; s < 2 * pair + 2; s++)
+            channel_dead[s] = channel_dead[s] & ~lanes[s];
+          done[pair] = 1;
+        end
+      end
+      @(negedge clk);
+    end
+    if (!(done[0] && done[1]))
+      log.fail(cycle, "no lane test began, lanes not held");
   endtask
 
   // First TEST_DONE payload of module m sent after cycle since.
@@ -1452,6 +1511,116 @@ module d2d_tb;
                                   sb_seen_count[m][SB_LOCKED] - count[m]));
   endtask
 
+  // Cycles with fab0_tx_ready high while watched
+  bit     ready_watch;
+  longint ready_high [$];
+  longint accept_seen [$];
+
+  initial ready_watch = 0;
+
+  always @(posedge clk)
+    if (ready_watch) begin
+      if (fab_tx_ready[0] === 1'b1)
+        ready_high.push_back(cycle);
+      if (tx_beat[0] == 0 && fab_tx_valid[0] === 1'b1 && fab_tx_ready[0] === 1'b1)
+        accept_seen.push_back(cycle);
+    end
+
+  function automatic string first_flit(longint accepted, longint cleared);
+    if (accepted < 0)
+      return "no fab0_tx flit taken in the 40 cycles after";
+    return $sformatf("first fab0_tx flit taken %0d cycles after", accepted - cleared);
+  endfunction
+
+  // Soft reset pulses of module 0 shorter than a flit, with pair 0/1 in
+  // traffic both ways, first at full rate and then with spaced flits. The bit
+  // is set, an access to module 0 gets ERROR, the bit is cleared, and a read
+  // of module 0 is pipelined behind the clearing write, so its address phase
+  // is the first cycle after the bit cleared. fab0_tx keeps a flit waiting
+  // whenever ready is low. A pulse that ended before both fabric ports
+  // reached a flit boundary has no effect: no LINK_RESET and no lost flit,
+  // and module 0 keeps its registers. A pulse that took effect is followed by
+  // a link-reset, and the read waits for the partition and gives reset values.
+  task automatic short_soft_resets_in_traffic();
+    int applied [2];
+    int requests;
+    longint set_cycle;
+    longint clear_cycle;
+    longint first_accept;
+    string what;
+    for (int spacing = 0; spacing < 2; spacing++) begin
+      applied[spacing] = 0;
+      tx_gap[0] = spacing ? 12 : 0;
+      tx_gap[1] = spacing ? 12 : 0;
+      traffic(4'b0011, 1);
+      wait_cycles(100);
+      for (int offset = 0; offset < 8; offset++) begin
+        what = $sformatf("soft reset pulse of module 0, %s traffic, offset %0d", spacing ? "spaced" : "full", offset);
+        reg_write(module_reg(0, REPLAY_TIMEOUT), 600);
+        wait_flit_start(0, spacing ? 0 : offset, 200);
+        if (spacing)
+          wait_cycles(2 * offset);
+        requests = request_count[0];
+        ready_high.delete();
+        accept_seen.delete();
+        ready_watch = 1;
+        ahb_count = 0;
+        ahb_queue(1, REG_SOFT_RESET, 32'h1);
+        ahb_queue(0, module_reg(0, LINK_STATUS), 0);
+        ahb_queue(1, REG_SOFT_RESET, 32'h0);
+        ahb_queue(0, module_reg(0, REPLAY_TIMEOUT), 0);
+        ahb_queue(0, module_reg(1, REPLAY_TIMEOUT), 0);
+        ahb_run();
+        wait_cycles(40);
+        ready_watch = 0;
+        set_cycle = ahb_ops[0].address_cycle + TOP_WRITE_CYCLE;
+        clear_cycle = ahb_ops[2].address_cycle + TOP_WRITE_CYCLE;
+        if (ahb_ops[3].address_cycle != clear_cycle + 1)
+          log.fail(cycle, $sformatf("%s: read of module 0 in cycle %0d, not the first cycle after the bit cleared in %0d", what,
+                                    ahb_ops[3].address_cycle, clear_cycle));
+        if (!ahb_ops[1].error)
+          log.fail(ahb_ops[1].done, $sformatf("%s: access to module 0 while its bit was set answered OKAY", what));
+        for (int i = 3; i < 5; i++)
+          if (ahb_ops[i].error)
+            log.fail(ahb_ops[i].done, $sformatf("%s: access %0d after the clearing write answered ERROR", what, i));
+        if (ahb_ops[4].rdata !== registers.replay_timeout[1])
+          log.fail(ahb_ops[4].done, $sformatf("%s: module 1 REPLAY_TIMEOUT read %h", what, ahb_ops[4].rdata));
+        foreach (ready_high[i])
+          if (ready_high[i] >= set_cycle + 3 && ready_high[i] <= clear_cycle + 2)
+            log.fail(ready_high[i], $sformatf("%s: fab0_tx_ready high while the bit was set (set in %0d, cleared in %0d)", what,
+                                              set_cycle, clear_cycle));
+        first_accept = -1;
+        foreach (accept_seen[i])
+          if (first_accept < 0 && accept_seen[i] > clear_cycle)
+            first_accept = accept_seen[i];
+        wait_cycles(110);
+        if (request_count[0] != requests) begin
+          applied[spacing]++;
+          registers.module_reset(0);
+          $display("INFO %s (bit cleared in cycle %0d) took effect, %s", what, clear_cycle, first_flit(first_accept, clear_cycle));
+          if (ahb_ops[3].rdata !== 32'd512)
+            log.fail(ahb_ops[3].done, $sformatf("%s: module 0 REPLAY_TIMEOUT read %h after a reset that took effect, expected 512", what,
+                                                ahb_ops[3].rdata));
+          expect_link(4'b0011, 8000, what);
+          end_loss(4'b0011);
+          check_lost_flits(1, what);
+        end else begin
+          $display("INFO %s (bit cleared in cycle %0d) had no effect, %s", what, clear_cycle, first_flit(first_accept, clear_cycle));
+          if (ahb_ops[3].rdata !== 32'd600)
+            log.fail(ahb_ops[3].done, $sformatf("%s: module 0 REPLAY_TIMEOUT read %h after a pulse without effect, expected 600", what,
+                                                ahb_ops[3].rdata));
+          expect_field(REG_PM_STATUS, 32'h0808, 32'h0808, {what, ": link up on both modules"});
+        end
+      end
+      $display("INFO %0d of 8 soft reset pulses in %s traffic took effect", applied[spacing], spacing ? "spaced" : "full");
+    end
+    if (applied[1] == 0)
+      log.fail(cycle, "no soft reset pulse took effect in spaced traffic, so no reset under traffic ended with an access");
+    reg_write(module_reg(0, REPLAY_TIMEOUT), 512);
+    tx_gap[0] = 0;
+    tx_gap[1] = 0;
+  endtask
+
   // Resets that meet the link-reset handshake, on pair 0/1
   task automatic soft_reset_cases();
     longint start;
@@ -1625,6 +1794,7 @@ module d2d_tb;
       expect_link(4'hF, 8000, $sformatf("after soft reset %0d", m));
       check_lost_flits(m ^ 1, $sformatf("soft reset %0d", m));
     end
+    short_soft_resets_in_traffic();
     soft_reset_cases();
     wait_cycles(300);
     end_traffic(4000, "soft_reset");
@@ -1760,6 +1930,91 @@ module d2d_tb;
     wait_cycles(8);
   endtask
 
+  // COUNTER WRITTEN IN THE CYCLE OF AN INCREMENT
+  // Unknown opcodes arrive on all four sideband inputs in every cycle while
+  // SB_DROPPED is cleared and read, so four drops meet the clearing write in
+  // its own cycle.
+  task automatic drop_collision();
+    longint clear;
+    int expected;
+    ahb_count = 0;
+    ahb_queue(1, REG_SB_DROPPED, 32'h0);
+    ahb_queue(0, REG_SB_DROPPED, 0);
+    ahb_queue(0, REG_SB_DROPPED, 0);
+    fork
+      begin
+        repeat (16) begin
+          for (int m = 0; m < 4; m++) begin
+            sb_inject_data[m] = {8'h3C + 8'(m), 56'(cycle)};
+            sb_inject_valid[m] = 1'b1;
+          end
+          drop_events.add(cycle + DROP_COUNT_DELAY, 4);
+          @(negedge clk);
+        end
+        for (int m = 0; m < 4; m++)
+          sb_inject_valid[m] = 1'b0;
+      end
+      begin
+        wait_cycles(4);
+        ahb_run();
+      end
+    join
+    wait_cycles(8);
+    ahb_queue(0, REG_SB_DROPPED, 0);
+    ahb_run_from(3);
+    ahb_check("SB_DROPPED written while drops arrive");
+    clear = ahb_ops[0].address_cycle + TOP_WRITE_CYCLE;
+    if (drop_events.at(clear) == 0)
+      log.fail(cycle, "no drop was counted in the cycle of the clearing write to SB_DROPPED");
+    for (int i = 1; i < 4; i++) begin
+      expected = drop_events.value(clear, ahb_ops[i].address_cycle + TOP_READ_CYCLE);
+      if (ahb_ops[i].rdata[15:0] !== 16'(expected))
+        log.fail(ahb_ops[i].done, $sformatf("SB_DROPPED read %0d after a clearing write that met %0d drops, expected %0d",
+                                            ahb_ops[i].rdata[15:0], drop_events.at(clear), expected));
+    end
+    $display("INFO SB_DROPPED cleared in cycle %0d with %0d drops in that cycle, then read %0d, %0d and %0d",
+             clear, drop_events.at(clear), ahb_ops[1].rdata[15:0], ahb_ops[2].rdata[15:0], ahb_ops[3].rdata[15:0]);
+  endtask
+
+  // Module 0 sends a flit in every slot and module 1 counts each in
+  // FLITS_RECEIVED. The clearing write is stepped over the eight cycles of
+  // the slot, so one of them meets the increment.
+  task automatic flit_count_collision();
+    longint clear;
+    int expected;
+    int met;
+    met = 0;
+    flit_count_on = 1;
+    traffic(4'b0001, 1);
+    wait_cycles(200);
+    for (int phase = 0; phase < 8; phase++) begin
+      while (int'(cycle % 8) != phase)
+        wait_cycles(1);
+      ahb_count = 0;
+      ahb_queue(1, module_reg(1, FLITS_RECEIVED), 32'hFFFF);
+      ahb_queue(0, module_reg(1, FLITS_RECEIVED), 0);
+      ahb_queue(0, module_reg(1, FLITS_RECEIVED), 0);
+      ahb_run();
+      ahb_check("FLITS_RECEIVED written in every cycle of a slot");
+      clear = ahb_ops[0].address_cycle + MODULE_WRITE_CYCLE;
+      if (flit_events[1].at(clear) > 0)
+        met++;
+      for (int i = 1; i < 3; i++) begin
+        expected = flit_events[1].value(clear, ahb_ops[i].address_cycle + MODULE_READ_CYCLE);
+        if (ahb_ops[i].rdata[15:0] !== 16'(expected))
+          log.fail(ahb_ops[i].done, $sformatf("module 1 FLITS_RECEIVED read %0d after a clearing write in cycle %0d (%0d flits taken in it), expected %0d",
+                                              ahb_ops[i].rdata[15:0], clear, flit_events[1].at(clear), expected));
+      end
+      wait_cycles(3);
+    end
+    traffic(4'b0001, 0);
+    wait_delivered(4'b0001, 2000, "FLITS_RECEIVED collision");
+    flit_count_on = 0;
+    $display("INFO module 1 FLITS_RECEIVED cleared in 8 cycles of a slot, %0d of them with a flit taken", met);
+    if (met != 1)
+      log.fail(cycle, $sformatf("%0d of 8 clearing writes met a FLITS_RECEIVED increment, expected 1", met));
+  endtask
+
   task automatic test_ahb();
     logic [31:0] data;
     int sent;
@@ -1889,6 +2144,8 @@ module d2d_tb;
     reg_write(REG_SB_DROPPED, 0);
     expect_field(REG_SB_DROPPED, 32'hFFFF, 0, "SB_DROPPED after write");
     expect_field(REG_PM_STATUS, 32'h1F1F_1F1F, 32'h0C0C_0C0C, "link up after unknown opcodes");
+    drop_collision();
+    flit_count_collision();
     // Module held in soft reset
     ahb_count = 0;
     ahb_queue(1, REG_SOFT_RESET, 32'h4);
@@ -2174,6 +2431,37 @@ module d2d_tb;
     traffic(4'b0011, 1);
   endtask
 
+  // Lane 34 into module 0 and lane 33 into module 2 are held at 0 for 6
+  // cycles in the count window of one lane test, a run of at least 24 equal
+  // bits. Each lane fails and is repaired. Lane 21 into module 2, dead since
+  // mid-traffic, is mended first so that group 1 stays repairable.
+  task automatic saturating_runs();
+    logic [67:0] held [4];
+    longint start;
+    traffic(4'hF, 0);
+    wait_delivered(4'hF, 3000, "before the saturating runs");
+    set_dead(3, 21, 0, 0);
+    for (int s = 0; s < 4; s++)
+      held[s] = '0;
+    held[1][34] = 1'b1;
+    held[3][33] = 1'b1;
+    channel_failed[1] = held[1];
+    channel_failed[3] = held[3];
+    start = cycle;
+    ahb_count = 0;
+    ahb_queue(1, module_reg(0, LINK_CTRL), 32'h0801);
+    ahb_queue(1, module_reg(2, LINK_CTRL), 32'h0801);
+    ahb_run();
+    ahb_check("retrains for the saturating runs");
+    hold_lanes(held, start, 6);
+    expect_link(4'hF, 8000, "saturating runs");
+    expect_test_done(0, start, 21'h1F_FFFF, {1'b0, channel_map(1)}, "lane 34 into module 0 held for 24 bits");
+    expect_test_done(2, start, 21'h1F_FFFF, {1'b0, channel_map(3)}, "lane 33 into module 2 held for 24 bits");
+    check_maps(1, "saturating run on lane 34");
+    check_maps(3, "saturating run on lane 33");
+    traffic(4'hF, 1);
+  endtask
+
   task automatic test_repair();
     logic [31:0] data;
     bit seen;
@@ -2275,6 +2563,8 @@ module d2d_tb;
     check_maps(0, "after the second dead lane was mended");
     wait_queues_empty(4000, "repair end");
     forced_runs_module0();
+    wait_cycles(200);
+    saturating_runs();
     wait_cycles(200);
     end_traffic(6000, "repair");
     for (int s = 0; s < 4; s++)
@@ -2781,6 +3071,136 @@ module d2d_tb;
     traffic(4'b0011, 1);
   endtask
 
+  localparam int LATE_CHECK_LANES [3] = '{0, 33, 67};
+
+  // Sideband and lane latency of pair 2/3 in late_partner_lane_tests, which
+  // +late_sideband= and +late_lane= can raise to measure the margin
+  int late_sideband;
+  int late_lane;
+
+  initial begin
+    late_sideband = 16;
+    late_lane = 0;
+    void'($value$plusargs("late_sideband=%d", late_sideband));
+    void'($value$plusargs("late_lane=%d", late_lane));
+  end
+
+  // LANE TEST WITH A LATE PARTNER
+  // Pair 2/3 with a sideband latency of 16 cycles each way, so that the end
+  // that starts a lane test is about 24 cycles ahead of its partner: a
+  // software retrain of each end, a soft reset of each end, and crossing soft
+  // resets 40 cycles apart, in which the first request reaches a partition
+  // still in reset and is sent again. Every lane test must pass each lane
+  // without a PRBS mismatch at both ends. The pair carries no traffic while
+  // its ends are reset, because the loss windows assume the bench's 4 cycles.
+  task automatic late_partner_lane_tests();
+    int locked [4];
+    int retrains [4];
+    logic [31:0] data;
+    longint start;
+    string what;
+    traffic(4'b1100, 0);
+    wait_delivered(4'b1100, 3000, "before the 16-cycle sideband");
+    wait_cycles(40);
+    sideband_latency[2] = 5'(late_sideband);
+    sideband_latency[3] = 5'(late_sideband);
+    channel_latency[2] = 4'(late_lane);
+    channel_latency[3] = 4'(late_lane);
+    for (int k = 0; k < 6; k++) begin
+      snapshot_locked(locked);
+      start = cycle;
+      case (k)
+        0, 1: begin
+          what = $sformatf("software retrain of module %0d with a %0d-cycle sideband", 2 + k, late_sideband);
+          traffic(4'b1100, 1);
+          reg_write(module_reg(2 + k, LINK_CTRL), 32'h0801);
+        end
+        2, 3: begin
+          what = $sformatf("soft reset of module %0d with a %0d-cycle sideband", k, late_sideband);
+          write_soft_reset(4'(1 << k));
+          wait_cycles(12);
+          write_soft_reset(4'b0000);
+        end
+        default: begin
+          what = $sformatf("soft resets of modules %0d and %0d 40 cycles apart with a %0d-cycle sideband", k - 2, 7 - k,
+                          late_sideband);
+          write_soft_reset(4'(1 << (k - 2)));
+          wait_cycles(40);
+          write_soft_reset(4'b1100);
+          wait_cycles(20);
+          write_soft_reset(4'(1 << (7 - k)));
+          wait_cycles(40);
+          write_soft_reset(4'b0000);
+        end
+      endcase
+      expect_link(4'b1100, 8000, what);
+      end_loss(4'b1100);
+      expect_one_training(1, locked, what);
+      expect_test_done(2, start, 21'h1F_FFFF, {1'b0, channel_map(3)}, what);
+      expect_test_done(3, start, 21'h1F_FFFF, {1'b0, channel_map(2)}, what);
+      // Without skew every lane sees its partner's pattern at the same time
+      foreach (LATE_CHECK_LANES[i])
+        for (int m = 2; m < 4; m++) begin
+          reg_read(module_reg(m, LANE_ERRORS + LATE_CHECK_LANES[i]), data);
+          if (data[15:0] != 0)
+            log.fail(cycle, $sformatf("%s: module %0d LANE_ERRORS[%0d] = %0d", what, m, LATE_CHECK_LANES[i], data[15:0]));
+        end
+      traffic(4'b1100, 0);
+      wait_delivered(4'b1100, 3000, what);
+    end
+    wait_cycles(40);
+    sideband_latency[2] = 5'd4;
+    sideband_latency[3] = 5'd4;
+    channel_latency[2] = 4'd0;
+    channel_latency[3] = 4'd0;
+    traffic(4'b1100, 1);
+  endtask
+
+  // Module 0's software retrain bit rises in the cycle its partition takes
+  // module 1's LINK_RESET request (delay 0), or while the reply is still owed
+  // (delay 1). The address phase follows the request at phy1_sb_tx by 1 or 2
+  // cycles: 4 to phy0_sb_rx, 3 to the partition and 1 to decode it, against
+  // MODULE_WRITE_CYCLE + 1 for the bit. The retrain must wait for the reply
+  // and then go out as RETRAIN, counted once. Module 0's CRC error threshold
+  // is off, because the idle lanes of module 1 in reset would otherwise start
+  // a retrain of their own.
+  task automatic retrain_meets_link_reset();
+    int requests;
+    int retrains_sent;
+    int count_before;
+    int count_after;
+    int locked [4];
+    logic [31:0] data;
+    string what;
+    traffic(4'b0011, 0);
+    wait_delivered(4'b0011, 3000, "before the retrain meets a link-reset");
+    reg_write(module_reg(0, LINK_CTRL), 32'h0000);
+    for (int delay = 0; delay < 2; delay++) begin
+      what = $sformatf("module 0 retrain bit %0s module 1's LINK_RESET request", delay ? "while the reply to" : "in the cycle it takes");
+      counter(0, RETRAINS, count_before);
+      requests = request_count[1];
+      retrains_sent = sb_seen_count[0][SB_RETRAIN];
+      snapshot_locked(locked);
+      write_soft_reset(4'b0010);
+      wait_cycles(12);
+      write_soft_reset(4'b0000);
+      while (request_count[1] == requests)
+        @(negedge clk);
+      wait_cycles(delay);
+      reg_write(module_reg(0, LINK_CTRL), 32'h0001);
+      expect_link(4'b0011, 8000, what);
+      end_loss(4'b0011);
+      counter(0, RETRAINS, count_after);
+      check_bound({what, ": RETRAIN messages of module 0"}, sb_seen_count[0][SB_RETRAIN] - retrains_sent, 1, 1);
+      check_bound({what, ": module 0 RETRAINS"}, count_after - count_before, 1, 1);
+      expect_field(module_reg(0, LINK_CTRL), 32'h1, 32'h0, {what, ": LINK_CTRL[0] after the retrain"});
+      expect_one_training(0, locked, what);
+      check_lost_flits(0, what);
+    end
+    reg_write(module_reg(0, LINK_CTRL), 32'h0800);
+    traffic(4'b0011, 1);
+  endtask
+
   // LINK RESET AT THE PARTNER
   task automatic test_link_reset();
     int nak_before;
@@ -2825,6 +3245,8 @@ module d2d_tb;
       check_bound($sformatf("module %0d DUPLICATES after lost acks", tx ^ 1), duplicates_after - duplicates_before, 1, 1000);
     end
     software_retrain_pairs();
+    late_partner_lane_tests();
+    retrain_meets_link_reset();
     // Throughput after a retrain in mid-traffic
     reg_write(module_reg(0, LINK_CTRL), 32'h0801);
     wait_cycles(40);
