@@ -1543,12 +1543,66 @@ being derived again from this current.
 Top grid derivation
 ~~~~~~~~~~~~~~~~~~~
 
-**Placeholder.** The top's power grid is being redesigned, and this
-subsection will give its derivation from the current above: the current of
-each partition and of the spine, the resistance of each path from a bump to a
-partition's M6 pin (M9, M8, M7, the V6 cuts and the partition's M6 straps),
-and the part of the 2.0% share that each layer takes. The grid described
-above is the one of the layouts of d129a0f, whose drop is given in the table.
+The top's share is 2.0% of 0.7 V, 14 mV on each rail from a bump to every
+supply pin. Each partition draws 75.3 mA on each rail and the spine 130 mA
+(its cells 34 mA and its SRAMs 96 mA). The grid analysis that the sign-off uses
+attaches a hardened partition to its M6 pins on the partition's vertical
+centre line, so the whole 75 mA enters there, about 4.4 mA on each of the 17
+pins of a rail and up to 6.5 mA on the pins nearest a bump row. The first grid
+carried this current on 0.544 um M7 straps with the nearest one 3.3 um from
+the centre line, and on M8 and M9 straps every 50 um, which gave 10.9% on VDD
+and 8.6% on VSS. The grid is therefore built outward from that line.
+
+Every layer from M6 up is taken at 0.40 ohm a square and every V6 or V7 cut at
+8.2 ohm (V8 6.3 ohm). For the worst copy on VDD (``u_module0``, whose centre
+line lies 20.5 um and 29.5 um from the nearest VDD bump columns) the path is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Built as
+     - Resistance on the path
+     - Drop
+   * - M6 pin
+     - the partition's 0.288 um pin, from the centre line to the M7 strap of
+       its rail 0.308 um away
+     - 0.41 ohm
+     - up to 2.5 mV
+   * - V6
+     - 21 cuts (3 x 7 at 0.08 um pitch) at each pin and M7 strap crossing
+     - 0.39 ohm
+     - 1.0 to 2.5 mV
+   * - M7
+     - a VDD and a VSS strap of 0.544 um either side of each centre line, on a
+       pitch of 11.232 um (a twentieth of the partition pitch)
+     - 0.74 ohm/um, up to 3 um to the nearest M8 strap of the rail
+     - 1.5 mV
+   * - M8
+     - 2.0 um straps every 6.0 um per rail (a third of M8 per rail)
+     - 1.2 ohm a square across the straps, 20 to 30 um to the bump columns
+     - 7 mV
+   * - M9
+     - 1.6 um straps every 5.556 um per rail (a ninth of the bump pitch), so
+       that each bump has a strap of its rail under its centre and three
+       under its 16 um pad
+     - 0.25 ohm/um
+     - 1.4 mV
+   * - V7, V8
+     - 182 and 204 cuts a crossing
+     - under 0.06 ohm
+     - under 0.1 mV
+
+This adds up to about 13 mV, or 1.8%, at the worst copy; ``u_module1`` and
+``u_module3`` lie within 4 um of a VDD bump column and see about 1.1%. VSS is
+the mirror image, with ``u_module1`` and ``u_module3`` the far copies. M8 takes
+the largest part, and M8 is at its widest strap (2 um) and closest spacing
+(1 um for wide metal), so the grid has no cheaper step left. M8 and M9 carry
+only power. M7 carries the fabric buses over the partitions as well, and its
+straps take two 0.544 um tracks in 11.232 um, less than the first grid's two
+in 10.8 um. The layer split above was read from the sign-off run's current
+file with ``scripts/ir_path.py``, and the record "Static IR drop of the top"
+(``runs/top_ir.rst``) gives the runs and the figures.
 
 Threshold voltage
 -----------------
