@@ -89,6 +89,8 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.500]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
 
 # In shift the top's lock-up latch ahead of each scan input passes its bit on the falling edge, at half
 # the 10 ns period, and the wire to the partition follows.
