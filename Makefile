@@ -125,7 +125,7 @@ ci-function:
 # The proof must pass, and a planted gate fault must be found.
 ci-equivalence: equivalence equivalence-fault
 
-ci: ci-function synth ci-equivalence pnr-module-place early check-floorplan check-floorplan-bad check-design-bad targets-bad
+ci: ci-function synth ci-equivalence pnr-module-place early check-floorplan check-floorplan-bad check-design-bad targets-bad flat-timing-bad
 
 # OWN CHECKS
 # DESIGN CHECK, BAD INPUTS

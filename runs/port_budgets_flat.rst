@@ -112,23 +112,80 @@ copies 0 to 3. The flat setup slack is still +18.0 ps at SS and hold +9.2 ps at
 FF, so no path fails: these are budgets that the top spends beyond its share,
 which the partition's own timing does not cover.
 
-Cause, as far as read
----------------------
+Cause
+-----
 
 The worst lane path (``u_module0/rx_lane[164]``, in the log of the run) enters
 at ``phy0_rx_lane[164]`` at the PHY's 400 ps after the top's mean clock
 (532.9 ps), then passes six repair buffers of the top's spine (``rebuffer``,
 ``load_slew`` and ``max_length`` cells), which take about 205 ps to the
-partition's input cell where the spine's budget is 80 ps. The lanes out, the
-register read data and ``flit_out_ready`` run the same way through the top's
-buffered wires. The top's own constraints have no budget for these segments,
-so neither level's run saw them. No fix was tried here: it belongs to the top's
-layout or to its constraints, and the budgets were not moved.
+partition's input cell where the plan gave the spine 80 ps. The spine is
+95 um tall, and the lanes that enter under a queue SRAM run round it. The
+register bus crosses up to 700 um between the AHB registers on the west edge
+and ``u_module3``, and the fabric ready fans out to the four slices. The plan's
+shares for these segments were set before the floorplan, and the top's own
+constraints hold only the whole path, so neither level's run saw them.
+
+In ``shift`` a second cause was found: the root gates' test enable is held at
+1, and the timer then passes no edge through the gates (see above).
+
+Fix
+---
+
+* The partition's budgets were set from the spine as built
+  (``constraints/d2d_module_interfaces.sdc``, ``signoff/d2d_module.toml``,
+  the specification's Boundary budgets): lanes 680 ps each way, the
+  register bus 650 ps each way, the fabric ready and the RX flit stream
+  650 ps, and ``park`` 600 ps. The partition loses the same time inside,
+  which it can afford, because each of these signals meets a register at its
+  own edge. A first step (lanes 700, ready and read data 650, park 550,
+  commit 06a5440) left the register bus's address inputs at ``u_module3``
+  57 ps over their 500 ps and the RX flit stream at 1 ps, so the second step
+  widened those and gave the lanes 20 ps back to the partition.
+* In ``shift``, flat timing frees ``scan_en`` and ``test_mode`` and holds
+  every scan flop's SE at 1 in their place (``hold_scan_enables`` in
+  ``scripts/timing_load.tcl``), so the clock gates pass the clock and every
+  partition sink has an arrival. The partition's scan inputs then showed
+  arrivals of 5.1 to 6.2 ns against the 500 ps budget: the top's lock-up
+  latch ahead of each passes its bit on the falling edge, half way through
+  the 10 ns period. The scan inputs' budget in ``shift`` is 7 ns
+  (``modes`` in the TOML entry, read by the check; the partition's shift SDC
+  states the same).
+
+After the second step, on a clone of commit 388191d with both levels laid out
+again (``make pnr-module pnr-adapter flat-timing``), the worst slack of each
+group in ``func`` at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (budget, ps)
+     - Worst copy
+     - Slack (ps)
+   * - ``flit_out_*`` (650)
+     - ``u_module3``, ``flit_out_ready``
+     - +42.3
+   * - ``tx_lane`` (680)
+     - ``u_module1``, ``tx_lane[163]``
+     - +49.6
+   * - ``reg_*`` (650)
+     - ``u_module3``, ``reg_rdata[30]``
+     - +57.8
+   * - ``rx_lane`` (680)
+     - ``u_module3``, ``rx_lane[140]``
+     - +60.0
+   * - every other group
+     - 
+     - more
+
+The partition's own run on that layout passed ``slack`` with the new budgets
+(setup +35.7 ps, hold +12.2 ps). The closure run's figures are in
+``runs/signoff_closure.rst``.
 
 Not checked
 -----------
 
-* TT, the scan group in ``func``, and every group in ``shift`` (above).
+* TT, and the scan group in ``func``, where ``scan_en`` is 0 (printed, not judged).
 * The budgets' driving cell and load (``BUFx2``, 5 fF): the check compares
   times at the pin, not the edge that the top's driver gives.
 * Common clock pessimism: the timer's pin slacks carry none of its credit, so
