@@ -175,3 +175,58 @@ produce the figure. Records of the runs are in this folder.
      - \-
      - \-
      - `sign-off of the frozen RTL <signoff_final.rst>`_
+   * - bench-4
+     - 79f8255
+     - both
+     - bench and mutants (``--only lock,design,bench,mutants``)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Class 4: tests and mutants <class4_tests.rst>`_
+   * - flat-2
+     - ddb8140
+     - both
+     - flat timing with the latency from the clock pin and the new port-budget check
+     - \+18.0
+     - 0
+     - \+9.2
+     - \-
+     - \-
+     - \-
+     - `partition latency <partition_latency.rst>`_, `port budgets <port_budgets_flat.rst>`_
+   * - grid-1 to grid-8
+     - 1ac2f4b
+     - d2d_adapter
+     - placement, scratch grid analysis of eight grids
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `static IR drop of the top <top_ir.rst>`_
+   * - flat-3
+     - 388191d
+     - both
+     - layout of both levels and flat timing with the second budgets
+     - \+26.8
+     - 0
+     - \+1.4
+     - 0
+     - 0
+     - 46,453 (top)
+     - `port budgets <port_budgets_flat.rst>`_
+   * - analyses-1
+     - ddb8140
+     - both
+     - views against flat timing, flit-bus hold, clock tree, power
+     - \+31.1 (views)
+     - \-
+     - \+12.7 (views)
+     - \-
+     - \-
+     - \-
+     - `views against flat <views_vs_flat.rst>`_, `flit buses <flit_bus_hold.rst>`_, `clock tree <clock_tree.rst>`_, `power <power.rst>`_
