@@ -4,13 +4,14 @@ Fleabane-D2D design review
 The plan was reviewed from the requirements and the plan alone, by working
 concrete cases through it. R1 to R7 are the faults found by the first review,
 and S1 to S6 the cases of a second one. Every one of these rows held against
-the plan as it then stood. C1 to C5 are faults that the testbench and the
+the plan as it then stood. C1 to C7 are faults that the testbench and the
 first placements found in the design as built, each answered by a change to
-the design. M1 to M7 are counterexamples that the protocol models found in
-the planned rules, numbered as the findings of the run record "Protocol model
-check". L1 and L2 are faults that the whole sign-off runs and flat timing
-found in the routed layouts, and each changed the plan. The specification
-carries every fix. A row is closed when its covering runs pass.
+the design or by a bound that the specification now states. M1 to M7 are
+counterexamples that the protocol models found in the planned rules,
+numbered as the findings of the run record "Protocol model check". L1 to L3
+are faults that the whole sign-off runs and flat timing found in the routed
+layouts, and each changed the plan. The specification carries every fix. A
+row is closed when its covering runs pass.
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +55,7 @@ carries every fix. A row is closed when its covering runs pass.
      - The FIFO output register drives ``fab<m>_rx_*`` through the top as
        buffered wires, and ``fab<m>_rx_ready`` enables it directly. A beat
        leaves the FIFO only when taken. The partition's budget on these
-       ports is 600 ps.
+       ports is 650 ps (600 ps in the plan, raised by L3).
      - ``rx_stall``
      - closed: ``rx_stall`` passes in the whole run
    * - R4
@@ -242,6 +243,45 @@ carries every fix. A row is closed when its covering runs pass.
      - scan shift simulation through every chain
      - open: passed on netlists of an earlier layout, to be repeated on the
        layouts of d129a0f
+   * - C6
+     - high
+     - ``SOFT_RESET[m]`` is cleared in the cycle before both fabric ports
+       reach a flit boundary. The slice still applies the reset from its copy
+       of the bit, one cycle late. The egress block lifts a cycle early, one
+       beat leaves the staging FIFO as the partition goes into reset, and
+       ``fab<m>_rx`` loses its flit framing for good. An AHB access to module
+       m, decided on the cleared bit, starts while the partition goes into
+       reset, gets no acknowledge, and every later AHB access hangs. Found by
+       the testbench run ``soft_reset`` (short pulses under traffic).
+     - The egress block is also requested by the module reset, so it holds
+       from the flit boundary until the partition has left reset. The AHB
+       slave starts no access to module m while bit m was set in any of the
+       last 3 cycles (commit 8ce2d68, top only). The specification gives the
+       rule (Resets, Module soft reset).
+     - ``soft_reset`` (6-cycle pulses of module 0 at 8 phases in full
+       traffic and 8 with spaced flits, an access pipelined behind the
+       clearing write, ``fab0_tx`` holding a flit)
+     - closed: ``soft_reset`` passes in the bench run of the runs record
+       "Class 4: tests and mutants". The gate-level runs need the new top
+       layout and come with the closure run
+   * - C7
+     - medium
+     - The lane test counts mismatches from cycle 34 of LANE_TEST. When the
+       partner enters LANE_TEST a full sideband latency later and the PHY
+       adds lane latency on top, the count window can open before the
+       checkers have settled on the partner's PRBS, and good lanes see
+       mismatches. At a 16-cycle sideband, a lane latency of 6 cycles gives
+       mismatches and 8 fails every lane once.
+     - No change to the design. The lane test allows at most 21 cycles of
+       sideband plus lane latency in one direction, so with the 16-cycle
+       sideband the PHY's lane latency must be at most 5 cycles. The
+       specification (Link training) and the integration notes state the
+       bound.
+     - ``link_reset`` (pair 2/3 with a 16-cycle sideband, no PRBS mismatch),
+       and runs outside sign-off with ``+late_sideband`` and ``+late_lane``
+       (runs record "Class 4: tests and mutants")
+     - open: the bound is a requirement on the PHY, which the chip team must
+       confirm, and the lane-latency runs are not part of sign-off
 
    * - M1
      - high
@@ -322,41 +362,66 @@ carries every fix. A row is closed when its covering runs pass.
      - The top's power grid. With each partition's own 52.68 mW applied at
        its M6 supply pins, the top draws 301.9 mW, and its static drop is
        10.9% on VDD at ``u_module0`` and 8.6% on VSS at ``u_module3`` against
-       the top's 2.0% share. The M8 straps of each rail are 50 um apart, so a
-       partition's current of about 75 mA runs along the 0.544 um M7 straps
-       for up to 25 um before it reaches one of them.
-     - The top's grid is derived from the current of each partition and of
-       the spine, path by path from the bumps to the partitions' M6 pins,
-       with the part of the 2.0% that each layer takes (specification, Top
-       grid derivation). M8 and M9 carry only power and can be wide and
-       dense.
-     - ``ir`` check of the whole sign-off run of ``d2d_adapter``
-     - open: 10.9% on VDD and 8.6% on VSS against 2.0% (whole run on the
-       layouts of d129a0f)
+       the top's 2.0% share. The current of a partition enters its M6 pins
+       on its centre line, 3.3 um from the nearest M7 strap of its rail, and
+       M8 and M9 straps stood 50 um apart.
+     - The grid is built outward from each partition's centre line
+       (``flow/d2d_adapter/pdn.tcl``, runs record "Static IR drop of the
+       top"): a 0.544 um VDD and VSS pair on M7 0.308 um either side of the
+       line on an 11.232 um pitch, 21 V6 cuts a crossing, M8 2.0 um straps
+       every 6.0 um per rail, and M9 1.6 um straps every 5.556 um per rail
+       under the bumps, each pad feeding three M9 straps at five points
+       (``scripts/bump_sources.py``). The specification derives it (Top grid
+       derivation).
+     - ``ir`` check of the top's whole sign-off run, and ``make targets``
+       (the sources against the routed M9 straps)
+     - open until the closure run. A grid analysis of the placed top outside
+       sign-off estimates 1.82% on VDD and 1.71% on VSS
    * - L2
      - high
      - The clock budget at the partition pin. The written latency (236.9 ps
-       at SS) is taken in the partition's own run from an ideally driven
-       clock pin, and flat timing measures each copy from its root gate's
-       output. At SS the copies' mean latencies are 256.5 to 262.8 ps, so
-       three copies lie 0.9 to 5.9 ps beyond the 20 ps allowed, while the
-       partition alone, measured like the copies, gives 259.8 ps.
-     - The written latency and the copies are taken between the same
-       points, the partition's clock pin and its flop and SRAM clock pins.
-       The partition's run takes the latency with a stated input transition
-       at the clock pin, the one that the root gate and its net deliver,
-       writes it for each corner, and flat timing holds each copy's pin to
-       that transition (specification, Clock budget at the partition pin).
-     - flat timing (``make flat-timing``), the partition latency check at SS
-       and FF
-     - open: copies 256.5 to 262.8 ps against 236.9 ps written at SS, all
-       four within at FF (flat timing on the layouts of d129a0f)
+       at SS) was taken in the partition's own run from a pin driven by the
+       SDC's ``BUFx2``, and flat timing took each copy's late arrival from
+       its root gate's output. At SS the copies' latencies were 256.5 to
+       262.8 ps, so three copies lay 0.9 to 5.9 ps beyond the 20 ps allowed.
+     - Both are taken between the same points, the partition's clock pin
+       and its flop and SRAM clock pins, with the mean of early and late
+       arrivals. The partition writes its latency for each corner at a stated
+       transition at the clock pin (30 ps SS, 20 ps TT, 15 ps FF), and flat
+       timing holds each copy's pin edge to it (runs record "Partition clock
+       latency in the four copies", and specification, Clock budget at the
+       partition pin).
+     - ``make flat-timing``, the partition latency and clock pin transition
+       checks at SS and FF
+     - open until the closure run. On the layouts of ddb8140 every copy is
+       within: 233.8 to 238.3 ps against 240.6 ps at SS, 132.0 to 134.0 ps
+       against 135.0 ps at FF
+   * - L3
+     - medium
+     - The partition's port budgets. The plan gave the spine 80 ps for the
+       lanes, 100 ps for the fabric wires and 500 ps for the register bus and
+       ``park``. Flat timing of the routed top showed about 225 ps across the
+       spine for the lanes, up to 560 ps for the register bus to
+       ``u_module3``, about 110 ps on the fabric wires and about 540 ps for
+       ``park``, so the partition's own timing did not cover what the top
+       spent (runs record "Partition port budgets in flat timing").
+     - The budgets are set from the spine as built: lanes 680 ps, the
+       register bus 650 ps each way, ``flit_out_*`` 650 ps each way,
+       ``park`` 600 ps, and ``scan_in`` 7000 ps in shift behind the lock-up
+       latch (specification, Boundary budgets, and
+       ``constraints/d2d_module_interfaces.sdc``).
+     - the port budget check of ``make flat-timing``, and the partition's
+       sign-off run
+     - open until the closure run
 
-The state of each row comes from the runs on the layouts of commit d129a0f,
-recorded by commit 6ed76f2. "The whole run" is the whole sign-off run of
-``d2d_adapter``, whose bench check ran the twelve testbench runs on the RTL
-and whose gate simulation ran them again on the synthesized and the final
-netlists, every one passing. The model runs are those of ``make model`` in
+Unless a row names another run, its state comes from the runs on the layouts
+of commit d129a0f, recorded by commit 6ed76f2. "The whole run" is the whole
+sign-off run of ``d2d_adapter`` on those layouts, whose bench check ran the
+twelve testbench runs on the RTL and whose gate simulation ran them again on
+the synthesized and the final netlists, every one passing. The closure run is
+the whole ``make signoff`` on the layouts with the new top grid, the new clock
+hand-off, the new port budgets and the soft reset fix. Its figures are not yet
+in this table. The model runs are those of ``make model`` in
 the runs record "Protocol model check". Flat timing is ``make flat-timing``
 in the runs record "Sign-off of the frozen RTL". Finding 8 of the model check
 (a SLEEP_REQ during a wake) was also a counterexample, but the design as built

@@ -11,12 +11,14 @@ asynchronous crossing. Ports and registers are specified in the interface
 document (Fleabane-D2D interface), and behaviour, floorplan and budgets in the
 specification (Fleabane-D2D specification).
 
-The figures in these notes come from the layouts of commit d129a0f and the
-runs made on them, which commit 6ed76f2 records: the whole sign-off runs of
-both levels, ``make flat-timing`` and ``make targets`` (runs record "Sign-off
-of the frozen RTL"). Each figure names its run. The partition gives SIGNOFF
-PASS. The top fails static IR drop alone, and the block is not signed off
-(Open items).
+Unless a figure names another run, it comes from the layouts of commit
+d129a0f and the runs made on them, which commit 6ed76f2 records: the whole
+sign-off runs of both levels, ``make flat-timing`` and ``make targets`` (runs
+record "Sign-off of the frozen RTL"). On those layouts the partition gives
+SIGNOFF PASS and the top fails static IR drop alone. The top's power grid,
+the partition's clock budget and its port budgets have since been rebuilt as
+described below, and the block is not signed off until the whole runs of
+both levels on the new layouts pass (Open items).
 
 Outline and pins
 ----------------
@@ -85,19 +87,21 @@ Routing layers
      - signals, M5 and M6 power straps over the spine
      - signals, M5 and M6 power straps, supply pins on M6
    * - M7
-     - signals (the fabric buses run straight over each partition), power
-       straps 0.544 um wide every 10.8 um
+     - signals (the fabric buses run straight over each partition), and a
+       VDD and VSS pair of 0.544 um power straps on an 11.232 um pitch
      - not used
-   * - M8, M9
-     - power alone, straps of each rail 1.6 um wide and 50 um apart
+   * - M8
+     - power alone, 2.0 um straps every 6.0 um per rail
+     - not used
+   * - M9
+     - power alone, 1.6 um straps every 5.556 um per rail, under the bumps
      - not used
 
-The whole sign-off run of ``d2d_adapter`` finds no signal wire on M8 or M9
-and none above M7, and the partition's run none above M6. The chip must not
-route across the block on M1 to M7. M8 and M9 carry only the block's power
-grid today, but that grid is being redesigned with denser straps, so the
-chip should plan no route over the block on M8 or M9 until the block's LEF
-from the new grid is out.
+The whole sign-off run of ``d2d_adapter`` on the layouts of d129a0f finds no
+signal wire on M8 or M9 and none above M7, and the partition's run none above
+M6. The chip must not route across the block on M1 to M7. The grid covers
+two thirds of M8 and 58% of M9, so no layer is left for routing over the
+block.
 
 Boundary budgets
 ~~~~~~~~~~~~~~~~
@@ -127,12 +131,78 @@ from the ``clk_core`` pin (SDC by mode). In the top's whole sign-off run that
 arrival is 493.3 ps at SS, 363.3 ps at TT and 290.4 ps at FF. ``fab<m>_rx_data``,
 ``fab<m>_rx_valid`` and ``fab<m>_rx_ready`` pass the top without a register,
 between the fabric and the partition's FIFO output register. Their 500 ps
-outside the block and 100 ps of buffered wire inside it leave the partition
-600 ps, so the fabric side of this interface must hold its budget exactly.
-``phy<m>_tx_lane`` is driven by the partition's lane output register through
-the spine without a register, and ``phy<m>_rx_lane`` is registered at the
-partition's edge. In the whole run the worst setup slack is +36.4 ps at SS
-and the worst hold slack +11.4 ps at FF, both at fabric ports.
+outside the block and 150 ps of buffered wire inside it make up the
+partition's 650 ps, so the fabric side of this interface must hold its
+budget exactly. ``phy<m>_tx_lane`` is driven by the partition's lane output
+register through the spine without a register, and ``phy<m>_rx_lane`` is
+registered at the partition's edge. In the whole run the worst setup slack is
++36.4 ps at SS and the worst hold slack +11.4 ps at FF, both at fabric ports.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's views carry its own port budgets, for a chip that times the
+block with the partition's views in place of its copies. They count from the
+partition's mean clock arrival at its registers, with minimum 0, a
+``BUFx2_ASAP7_75t_R`` driver and a 5 fF load, and they are the same in
+``constraints/d2d_module_interfaces.sdc`` and in the ``[[timing.port]]``
+entries of ``signoff/d2d_module.toml``. Each is the part of the cycle spent
+outside the partition, set from the top's spine as built (specification,
+Boundary budgets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input (max)
+     - Output (max)
+   * - ``rx_lane``, ``tx_lane``
+     - 680 ps (PHY 400, spine 280)
+     - 680 ps (PHY 400, spine 280)
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, and
+       ``reg_rdata``, ``reg_ack``
+     - 650 ps
+     - 650 ps
+   * - ``flit_out_ready``, and ``flit_out_data``, ``flit_out_valid``
+     - 650 ps (fabric 500, top wire 150)
+     - 650 ps (fabric 500, top wire 150)
+   * - ``park``
+     -
+     - 600 ps
+   * - ``flit_in_*``, ``sb_*``, ``pm_*``, ``link_*``, ``core_rst_n``,
+       ``test_mode``
+     - 500 ps
+     - 500 ps
+   * - ``scan_in`` in ``shift``
+     - 7000 ps
+     -
+   * - ``scan_in`` in ``func``, ``scan_out``, ``scan_en``
+     - 500 ps
+     - 500 ps
+
+In ``shift`` the top's lock-up latch ahead of each partition scan input
+passes its bit on the falling edge of the 10 ns clock, so the scan inputs
+arrive at up to about 6.2 ns. ``make views`` writes the budgets of the
+partition's written ``func`` SDC as a table,
+``build/views/d2d_module/d2d_module_port_budgets.txt``
+(``scripts/port_budgets.py``), and the ``shift`` figure of ``scan_in`` is in
+the partition's ``shift`` SDC view. Flat timing (``make flat-timing``) checks
+every copy in the block against these budgets in both modes, setup at SS and
+hold at FF.
+
+PHY latency
+~~~~~~~~~~~
+
+The sideband between the two adapters of a link may take at most 16 cycles
+of ``clk_core`` each way, from one adapter's ``phy<m>_sb_tx_*`` pins to the
+partner's ``phy<m>_sb_rx_*`` pins. The lane test allows at most 21 cycles of
+sideband latency and lane latency together in one direction, so with a
+16-cycle sideband the lanes may take at most 5 cycles from one adapter's
+``phy<m>_tx_lane`` pins to the partner's ``phy<m>_rx_lane`` pins, through
+both PHYs and the channel. At 6 cycles the lane test sees mismatches on good
+lanes, and at 8 it fails every lane once (runs record "Class 4: tests and
+mutants", runs outside sign-off). A slower PHY needs a later start of the
+lane test's count window, which is an RTL change.
 
 Power
 -----
@@ -140,11 +210,15 @@ Power
 Bumps and sources
 ~~~~~~~~~~~~~~~~~
 
-The block takes VDD and VSS at bumps on its own M9 straps. Each bump stands
-on the crossing of an M9 and an M8 strap of its rail and feeds its M9 strap
-at the centre and at both edges of a 16 um pad. The sign-off configuration
-(``[power.sources]`` in ``signoff/d2d_adapter.toml``) lists these points, and
-the IR run takes them as ideal sources.
+The block takes VDD and VSS at bumps on its own M9 straps, each rail on a
+50 um pitch with the VSS array half a pitch south-west of the VDD one. Each
+16 um pad lands on three M9 straps of its rail, one under its centre and one
+5.556 um to either side, and feeds each of them at five points 3.6 um apart.
+``scripts/bump_sources.py`` writes these points into the sign-off
+configuration (``[power.sources]`` in ``signoff/d2d_adapter.toml``), and the
+IR run takes them as ideal sources. ``make targets`` checks that the table is
+the script's and that every point lies on an M9 strap of its own rail in the
+routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -163,9 +237,38 @@ the IR run takes them as ideal sources.
      - 11.08, 61.08, 111.08, 161.08
 
 The chip must deliver the supply at these bumps, with its own drop kept
-outside the 3% static budget of the block. The bump map belongs to the top's
-power grid, which is being redesigned, so these positions may change with
-it.
+outside the 3% static budget of the block.
+
+Top power grid
+~~~~~~~~~~~~~~
+
+``flow/d2d_adapter/pdn.tcl`` builds the top's grid outward from each
+partition's vertical centre line, where the partition's current enters its
+M6 supply pins. The specification derives each layer from the current (Top
+grid derivation).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Built as
+   * - M1, M2
+     - cell rails over the spine
+   * - M5, M6
+     - 0.12 um and 0.288 um straps on a 4.32 um pitch over the spine, M5
+       straps on a 2.16 um pitch over the queue SRAMs
+   * - M7
+     - a VDD and a VSS strap of 0.544 um, 0.308 um either side of each
+       partition's centre line, repeated on an 11.232 um pitch (a twentieth
+       of the partition pitch), which pick up the partitions' M6 pins
+   * - V6
+     - 21 cuts at 0.08 um pitch at each crossing of M6 and M7
+   * - M8
+     - 2.0 um straps every 6.0 um per rail
+   * - M9
+     - 1.6 um straps every 5.556 um per rail (a ninth of the bump pitch), so
+       that a strap of each rail lies under the centre of every bump of that
+       rail and three under each pad
 
 Current on each rail
 ~~~~~~~~~~~~~~~~~~~~
@@ -197,9 +300,12 @@ with an SRAM in it rests on the abstract SRAM models and is an estimate.
 The static drop limit of 3% per rail is split between the levels: 1.0% in
 the partition, from its M6 supply pins to every cell, and 2.0% in the top,
 from the bumps to every supply pin, the partitions' pins included. The
-partition holds 0.31% (VSS, 0.30% on VDD). The top gives 10.9% on VDD at
-``u_module0`` and 8.6% on VSS at ``u_module3`` and fails its share (Open
-items).
+partition holds 0.31% (VSS, 0.30% on VDD). The top's first grid, with M8
+and M9 straps 50 um apart, gave 10.9% on VDD at ``u_module0`` and 8.6% on VSS
+at ``u_module3`` and failed its share. The grid above replaces it. A grid
+analysis of the placed top outside sign-off estimates 1.82% on VDD and 1.71%
+on VSS (runs record "Static IR drop of the top"), and the top's whole run
+decides (Open items).
 
 Clocking
 --------
@@ -226,8 +332,8 @@ and scan shift hold every partition clock on.
      - 147.4 to 153.4 ps
    * - partition clock pin to its flops and SRAMs (written latency)
      - 250 ps, all four copies within 20 ps
-     - 236.9 ps written, copies 256.5 to 262.8 ps
-     - 133.6 ps written, copies 143.9 to 147.4 ps
+     - 240.6 ps written, copies 233.8 to 238.3 ps
+     - 135.0 ps written, copies 132.0 to 134.0 ps
    * - ``clk_core`` pin to the top's flops and SRAMs
      - 470 ps
      - 483.1 ps mean
@@ -241,14 +347,67 @@ and scan shift hold every partition clock on.
      - 55.6 ps
      - 31.2 ps
 
-The insertion delay, skew and the copies' latency come from ``make
-flat-timing`` with each corner's extraction, the trunk and the top's mean
-from the clock reports of the top's finish stage, and the written latency
-from the partition's finish stage. The clock transition at any sink is at
-most 38.7 ps in the top's whole run. The chip should balance other blocks
-against the block's insertion delay, 494.2 to 549.8 ps at SS and 287.0 to
-318.2 ps at FF. The partition's own clock budget at its pin is being changed,
-and the specification gives it (Clock budget at the partition pin).
+The insertion delay and skew come from ``make flat-timing`` with each
+corner's extraction, and the trunk and the top's mean from the clock reports
+of the top's finish stage. The written latency and the copies' latency, both
+taken from the partition's clock pin as described below, come from the runs
+record "Partition clock latency in the four copies" on the layouts of commit
+ddb8140. The clock transition at any sink is at most 38.7 ps in the top's
+whole run. The chip should balance other blocks against the block's
+insertion delay, 494.2 to 549.8 ps at SS and 287.0 to 318.2 ps at FF.
+
+Clock budget at the partition pin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Inside the block, each partition's ``clk_core`` pin is driven by its root
+gate. Whatever drives that pin, the top's tree as built or a rebuilt one,
+must deliver a rising edge no slower than the stated transition of the
+corner. The partition's written latency holds only for such an edge, and it
+rises by about 0.4 ps for each ps of slower edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Stated transition at the pin
+     - Written latency, mean over 9,282 sinks
+   * - SS
+     - 30 ps
+     - 240.6 ps
+   * - TT
+     - 20 ps
+     - 172.6 ps
+   * - FF
+     - 15 ps
+     - 135.0 ps
+
+The latency is the mean over every flop and SRAM clock pin of the partition,
+each taken midway between its early and late arrival, from the clock pin with
+the stated transition on it and no driving cell. The top's root gates and
+their nets deliver 12.6 to 25.2 ps at SS and 6.1 to 12.7 ps at FF to the four
+copies, and each copy's mean lies 1.0 to 6.8 ps under the written figure
+(same runs record). Flat timing allows 20 ps around the written latency and
+holds the edge at each copy's pin to the stated one.
+
+The partition's finish stage (``flow/d2d_module/finish.tcl``) writes the
+budget to ``build/pnr/d2d_module/clock_latency.txt``, and ``make views``
+copies it as ``build/views/d2d_module/d2d_module_clock_latency.txt``. Lines
+that begin with ``#`` are comments. Every other line has seven fields:
+corner, group, count, mean, minimum, maximum and spread, in ps. For each
+corner a ``transition`` line gives the stated edge in the mean, minimum and
+maximum columns, with count 1 and spread 0, and then ``registers``,
+``macros`` (the SRAMs) and ``all`` give the latency of each group of clock
+pins. From the run above::
+
+    SS transition 1 30.0 30.0 30.0 0.0
+    SS all 9282 240.6 230.9 253.7 22.8
+    TT transition 1 20.0 20.0 20.0 0.0
+    TT all 9282 172.6 163.0 181.4 18.4
+    FF transition 1 15.0 15.0 15.0 0.0
+    FF all 9282 135.0 125.4 144.8 19.5
+
+The ``registers`` and ``macros`` lines of each corner stand between its
+``transition`` and ``all`` lines and are left out here.
 
 Reset and power-up
 ------------------
@@ -405,53 +564,53 @@ reason beside it.
 Views
 -----
 
-``make views`` writes the hand-off views of both levels from the routed
-databases, one folder a level, and ``make signoff`` builds them too:
+``make views`` gathers the hand-off views of both levels from the routed
+databases into ``build/views/<level>/``, building whatever is missing, and
+``make signoff`` runs it too. ``scripts/gather_views.py`` fails if a view is
+missing or empty, and writes ``build/views/manifest.txt`` with one line a
+file: level, view, corner or mode, file, size, SHA-256, the build file it was
+copied from and the make target that built it, under a header that names the
+commit.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Levels
-     - Folder
-     - Make target
+     - File in ``build/views/<level>/``
+     - Built by
    * - GDS
-     - both
-     - ``build/views/LEVEL/``
-     - ``views``
+     - ``<level>.gds``
+     - ``pnr-module-gds``, ``pnr-adapter-gds``
    * - LEF abstract
-     - both
-     - ``build/views/LEVEL/``
-     - ``views``
+     - ``<level>.lef``
+     - ``pnr-module-views``, ``pnr-adapter-views``
    * - Liberty, SS, TT and FF
-     - both
-     - ``build/views/LEVEL/``
-     - ``views``
-   * - netlist from layout
-     - both
-     - ``build/views/LEVEL/``
-     - ``views``
-   * - SPEF, one per corner
-     - both
-     - ``build/views/LEVEL/``
-     - ``views``
-   * - SDC, one per mode
-     - both
-     - ``build/views/LEVEL/``
+     - ``<level>_SS.lib``, ``<level>_TT.lib``, ``<level>_FF.lib``
+     - ``pnr-module-views``, ``pnr-adapter-views``
+   * - netlist from the layout
+     - ``<level>.v``
+     - ``pnr-module``, ``pnr-adapter-finish``
+   * - SPEF, SS, TT and FF
+     - ``<level>_SS.spef``, ``<level>_TT.spef``, ``<level>_FF.spef``
+     - ``pnr-module``, ``pnr-adapter-finish``
+   * - SDC, ``func`` and ``shift``
+     - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - ``pnr-mode-sdc``
+   * - partition clock budget (Clock budget at the partition pin)
+     - ``d2d_module_clock_latency.txt``
+     - ``pnr-module``
+   * - partition port budgets (Partition port budgets)
+     - ``d2d_module_port_budgets.txt``
      - ``views``
    * - scan chains
-     - both
-     - ``build/pnr/LEVEL/scan_chains.txt``
+     - ``build/pnr/<level>/scan_chains.txt`` (not gathered)
      - ``pnr``
 
-The views come from the stages that ``make pnr`` runs: floorplan, placement,
-clock tree, routing and fill, extraction, then the views and the GDS, the
-partition first. The top's GDS has the partitions' GDS merged in. For the
-partition the same views are written today by ``make pnr-module`` under
-``build/pnr/d2d_module/`` (Liberty and LEF by ``make pnr-module-views``, GDS
-by ``make pnr-module-gds``), with its written clock latency for each corner
-in ``clock_latency.txt``. The top's Liberty and LEF views have not been built
-yet.
+The level is ``d2d_module`` or ``d2d_adapter``, and the clock budget and port
+budget files are written for the partition only. The views come from the
+stages that ``make pnr`` runs: floorplan, placement, clock tree, routing and
+fill, extraction, then the views and the GDS, the partition first. The top's
+GDS has the partitions' GDS merged in.
 
 A few properties of the views matter for their use:
 
@@ -490,16 +649,19 @@ replace the abstracts, and repeat timing, power and IR drop then.
 Open items
 ----------
 
-* The top's static IR drop, 10.9% on VDD and 8.6% on VSS against its 2.0%
-  share, is the one check that fails in the top's whole run. The top's power
-  grid, and with it the M8 and M9 use and possibly the bump map above, is
-  being redesigned.
-* At SS three of the four partition copies lie 0.9 to 5.9 ps beyond the 20 ps
-  allowed around the written latency. The partition's clock budget at its
-  pin is being redefined so that the written figure and the copies are taken
-  between the same points.
-* Flat timing does not yet check each copy against the partition's port
-  budgets.
+The whole sign-off runs of both levels on the new layouts have not been
+recorded yet, and these items wait for them:
+
+* The top's static IR drop with the rebuilt grid. The first grid failed at
+  10.9% on VDD and 8.6% on VSS against the top's 2.0% share.
+* The partition's latency and the clock pin edge in all four copies, and
+  every copy's port budgets, in flat timing of both modes at SS and FF. The
+  latency check passes on the layouts of ddb8140. The port budget check has
+  run only against the first budgets, which five pin groups missed.
+* The soft reset fix in the top (commit 8ce2d68), whose gate-level runs need
+  the new top layout.
 * The scan shift and four-state reset simulations have to be repeated on the
   current layouts (specification, Open points).
-* ``make views`` and the top's Liberty and LEF views are not yet in place.
+* The top's own Liberty views have not been timed in a chip context.
+* The lane latency bound of 5 cycles (PHY latency) is a requirement on the
+  chip's PHY, which the chip team must confirm.

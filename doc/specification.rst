@@ -237,7 +237,8 @@ The top's sideband engine routes each incoming message by opcode to the
 partition or the power manager, and queues messages in both directions so that
 none is lost while the partition's clock is stopped. The message table and the
 latencies through the top are in the interface document. We take the sideband
-latency between partners as at most 16 cycles (the testbench uses 4).
+latency between partners as at most 16 cycles. The testbench uses 4 cycles,
+and 16 on pair 2/3 in one part of ``link_reset``.
 
 Flit format
 -----------
@@ -386,9 +387,19 @@ or with a run of 8 equal bits, which PRBS-7 never sends. The run rule is
 needed because a self-synchronizing checker fed a constant predicts that
 constant and sees no mismatches. One bit error on the channel gives 3
 mismatches in a checker with two taps, so a lane with a single error passes.
-``LANE_ERRORS`` keeps the mismatches of each lane. The 34 cycles before the
-count window cover a partner that enters LANE_TEST up to about 16 cycles
-later, which is one sideband latency plus a few register stages and the skew.
+``LANE_ERRORS`` keeps the mismatches of each lane.
+
+The 34 cycles before the count window cover a partner that enters LANE_TEST
+one full 16-cycle sideband latency later, with 5 cycles to spare. The
+sideband latency and the lanes' own latency of one direction must together
+stay within 21 cycles, so with the 16-cycle sideband the PHY's lane latency
+may be at most 5 cycles. The runs record "Class 4: tests and mutants" gives
+the runs behind this bound: ``link_reset`` with pair 2/3 on a 16-cycle
+sideband sees no PRBS mismatch, and the same run outside sign-off sees none
+with a sideband of 21 cycles (``+late_sideband=21``), 1 or 2 mismatches a
+lane after a retrain with 22, and, at a 16-cycle sideband, none with a lane
+latency of 5 cycles (``+late_lane=5``), mismatches with 6, and every lane
+failed once with 8.
 
 The deskew pattern repeats every 64 bits. The lanes can be delayed by 0 to
 4 x ``DESKEW_DEPTH`` + 2 bits, because landing the latest marker on slot 0
@@ -916,14 +927,49 @@ flit boundary on both fabric ports:
    partition then sends its LINK_RESET request and trains.
 
 A bit that is cleared before step 3 has been reached has no effect, and the
-reset is never applied. This happens when software sets and clears the bit
-within a few cycles while a flit is in progress on either fabric port, which
-in full traffic is nearly always the case. Clearing the bit lifts the block
-on ``fab<m>_rx``, and ``fab<m>_tx_ready`` follows its queue mode again. The partition, the holding queue, the sideband engine and
-the power manager are untouched, no flit is lost and no LINK_RESET is sent.
-Accesses to module m get ERROR only while the bit is set. Software that
-needs the reset must keep the bit set until the fabric has finished its
-flits on both ports.
+reset is never applied. Clearing the bit lifts the block on ``fab<m>_rx``, and
+``fab<m>_tx_ready`` follows its queue mode again. The partition, the holding
+queue, the sideband engine and the power manager are untouched, no flit is
+lost and no LINK_RESET is sent. Accesses to module m get ERROR only while the
+bit is set.
+
+The slice acts on its own copy of the bit, one cycle behind the register
+file. A bit cleared by a write that lands at the end of cycle W therefore
+still applies the reset when both ports reach their flit boundary in W+1.
+That reset then runs in full: ``fab<m>_rx`` stays blocked until the partition
+has left reset, and an access to module m waits for it and reads reset
+values. Software that sets and clears the bit within a few cycles while flits
+are in progress cannot tell in advance which of the two cases it gets. In the
+testbench run ``soft_reset``, 5 of 8 pulses of 6 cycles took effect in full
+traffic and 6 of 8 with spaced flits (runs record "Class 4: tests and
+mutants"). A pulse that took effect is seen as a LINK_RESET request and a new
+training. Software that needs the reset must keep the bit set until the
+fabric has finished its flits on both ports.
+
+Because a reset can still be applied from the slice's copy after the register
+file's bit has cleared, the top holds two paths while that can happen:
+
+* The egress block on ``fab<m>_rx_valid`` and ``flit_out_ready`` is requested
+  by the slice's copy of the bit, by the module reset and by the partition
+  reset. The block therefore holds without a gap from the flit boundary
+  until the partition has left reset, and no beat leaves the staging FIFO as
+  the partition goes into reset.
+* The AHB slave starts no access to module m while bit m was set in any of the
+  last 3 cycles. A reset applied from the slice's copy reaches the partition
+  at most 3 cycles after the bit cleared in the register file, and from then
+  on the slave's registered copy of the partition reset shows it. The first
+  access after a clearing write can wait up to 3 cycles longer, which the
+  interface document allows.
+
+Both terms come from flops (the module reset register, and a three-cycle
+history of ``SOFT_RESET`` in the AHB slave), so no long path is added.
+The frozen RTL had neither. Its egress block lifted one cycle too early, one
+beat left the staging FIFO as the partition went into reset, and the egress
+beat count was left at 1, so the fabric's flit framing was lost for good. An
+access to module m decided on the cleared bit started while the partition
+went into reset, got no acknowledge, and every later AHB access waited for
+ever. ``soft_reset`` found the fault, and the fix is in commit 8ce2d68
+(design review, C6).
 
 If the fabric holds ``fab<m>_rx_ready`` low in the middle of a flit, the soft
 reset waits for it. Sideband messages for the partition that arrive while it
@@ -941,8 +987,9 @@ request is among them. A soft reset of module m loses:
 The AHB slave decides between ERROR and an access in the first wait state,
 from the register file's own ``SOFT_RESET`` bit. An access to module m gets
 the ERROR only if the bit is set in that cycle. Once the bit is clear, an
-access waits until the partition has left reset and then completes with
-OKAY, so the first access after the clearing write never gets an ERROR.
+access waits for the 3 cycles above and until the partition has left reset,
+and then completes with OKAY, so the first access after the clearing write
+never gets an ERROR.
 
 Link-reset
 ~~~~~~~~~~
@@ -1328,11 +1375,11 @@ the top's registers below the taps.
      - 55.6 ps
      - 31.2 ps
      - flat timing
-   * - partition written latency (its own run)
+   * - partition written latency (its own run, ideally driven pin)
      - 236.9 ps
      - 133.6 ps
      - partition layout, finish stage
-   * - copies' mean latency from the root gate output
+   * - copies' mean late latency from the root gate output
      - 256.5 to 262.8 ps
      - 143.9 to 147.4 ps
      - flat timing
@@ -1352,21 +1399,108 @@ of the top's finish stage (``make pnr-adapter-finish``) on the same layouts.
 Every sink lies within 600 ps and the skew within 100 ps. The trunk to the
 partitions' clock pins is 28 to 37 ps over its 220 ps at SS, because the built
 trunk is about 415 um long (337 um along the spine and about 76 um down the
-channel) against the 390 um behind the budget. At SS three copies lie 0.9 to
-5.9 ps beyond the 20 ps allowed around the written latency, which is the
-subject of the next subsection.
+channel) against the 390 um behind the budget. The written latency and the
+copies' latency in this table were not taken between the same points, and at
+SS three copies lay 0.9 to 5.9 ps beyond the 20 ps allowed. The partition's
+clock budget is now taken as below, and on that basis every copy of the
+layouts of ddb8140 lies within it.
 
 Clock budget at the partition pin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-**Placeholder.** The partition's clock-latency hand-off is being changed, and
-this subsection will give its new derivation: the written latency at each
-corner, measured between the partition's clock pin and its flop and SRAM
-clock pins, the input transition at the clock pin that the latency assumes,
-and how flat timing holds each copy to both. Until then the written latency
-is the partition's own figure from an ideally driven clock pin (236.9 ps at
-SS, 133.6 ps at FF), and flat timing measures the copies from the root gate's
-output, so the two are not taken between the same points.
+The partition hands the top its clock budget as a written latency for each
+corner, taken at a stated input transition on its clock pin. The top must
+deliver an edge at each copy's pin that is no slower than the stated one, and
+each copy's mean latency must then lie within 20 ps of the written figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Stated transition at the clock pin
+     - Written latency, mean (range over 9,282 sinks)
+   * - SS
+     - 30 ps
+     - 240.6 ps (230.9 to 253.7)
+   * - TT
+     - 20 ps
+     - 172.6 ps (163.0 to 181.4)
+   * - FF
+     - 15 ps
+     - 135.0 ps (125.4 to 144.8)
+
+The partition's finish stage (``flow/d2d_module/finish.tcl``) writes the
+figures into ``clock_latency.txt``, from one timing session a corner on the
+routed layout with its extraction. The SDC's driving cell is taken off the
+clock port in that session and the stated transition is put on it, so the
+latency counts from the pin itself. The latency of a sink is the mean of its
+early and late arrivals, and the written figure is the mean over every flop
+and SRAM clock pin. The figures above come from the layout of commit ddb8140
+with the finish stage of commit 4cb3c90 (runs record "Partition clock
+latency in the four copies").
+
+The stated transition is the worst rising edge that the top's root gate and
+its net deliver to a copy's pin in the top's routed layout with extraction,
+rounded up to the next 5 ps, so that a rebuilt top tree stays within it. That
+edge is 25.2 ps at SS, 16.8 ps at TT and 12.6 ps at FF, all at ``u_module0``
+(the other copies 12.6 to 22.4, 8.2 to 14.8 and 6.0 to 11.0 ps). The
+partition's latency rises by about 0.4 ps for each ps of edge (229.6 ps at an
+ideal edge and 240.6 ps at 30 ps, SS), so a copy with a sharper edge comes in
+slightly early.
+
+Flat timing (``make flat-timing``) measures each copy between the same two
+points, from its clock pin to its own flop and SRAM clock pins, with the mean
+of early and late arrivals. It holds the rising transition at each copy's pin
+to the stated figure and allows 20 ps around the written latency, at SS and at
+FF. The pin is hierarchical in the flat netlist and has no timing node, so
+both figures are read at its one load, the entry buffer about 2 um inside
+(0.06 to 0.07 ps of wire in the partition's own run). The same target also
+reads the edge at each copy's pin on the top's own layout at all three
+corners (``scripts/clock_pin_transition.tcl``). On the layouts of ddb8140
+(same runs record):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - SS latency
+     - SS edge at the pin
+     - FF latency
+     - FF edge at the pin
+   * - written and stated
+     - 240.6 ps
+     - 30 ps
+     - 135.0 ps
+     - 15 ps
+   * - ``u_module0``
+     - 238.3 ps (-2.3)
+     - 25.2 ps
+     - 134.0 ps (-1.0)
+     - 12.7 ps
+   * - ``u_module1``
+     - 234.7 ps (-5.9)
+     - 15.5 ps
+     - 132.5 ps (-2.5)
+     - 7.6 ps
+   * - ``u_module2``
+     - 237.3 ps (-3.3)
+     - 22.5 ps
+     - 133.6 ps (-1.4)
+     - 11.1 ps
+   * - ``u_module3``
+     - 233.8 ps (-6.8)
+     - 12.6 ps
+     - 132.0 ps (-3.0)
+     - 6.1 ps
+
+The first hand-off took the written figure from a pin driven by the SDC's
+``BUFx2``, and flat timing took each copy's late arrival from the root gate's
+output. The late arrival of a tree of about 240 ps lies about 23 ps above the
+mean of early and late with the 5% derates, and that accounted for most of the
+20 to 26 ps between the two. The wire from the root gate to the pin is worth
+0.3 to 1.6 ps and the edge about 2 ps. The copies' latency is not checked at
+TT in flat timing, and a rebuilt top that delivers a slower edge than the
+stated one fails the check and needs a new stated figure with its reason.
 
 Boundary budgets
 ----------------
@@ -1537,8 +1671,8 @@ run 278.1 mW in its macros, of which the four partitions take 210.7 mW
 The partition's drop is taken from its 17 M6 pin shapes of each rail, and the
 top's from the bumps, 54 for VDD and 72 for VSS, each fed at three points of
 its M9 strap. The partition holds its share. The top's drop peaks at the
-partitions' supply pins and is five times its share, so the top's grid is
-being derived again from this current.
+partitions' supply pins and is five times its share, so the top's grid was
+derived again from this current.
 
 Top grid derivation
 ~~~~~~~~~~~~~~~~~~~
@@ -1931,8 +2065,8 @@ The self-checking top-level testbench has ``d2d_adapter`` as its dut and is
 written from this specification by someone other than the RTL's author. It
 pairs ``u_module0`` with ``u_module1`` and ``u_module2`` with ``u_module3``
 through a lane channel model (per-lane skew up to 4 x ``DESKEW_DEPTH`` - 1
-bits, bit errors, dead lanes) and a sideband link with 4 cycles of delay, and
-checks every delivered flit against a transaction-level reference model. In
+bits, bit errors, dead lanes) and a sideband link with 4 cycles of delay (16
+on pair 2/3 in part of ``link_reset``), and checks every delivered flit against a transaction-level reference model. In
 ``chip_reset`` a bench model of the partner chiplet's adapter stands in for
 ``u_module3``. It answers LINK_RESET requests, ignores stray replies, can be
 reset, and after its own reset requests a link-reset, discards other
@@ -1994,9 +2128,16 @@ These checks hold in every run, outside the loss window that a reset opens:
        from the flit boundary, ERROR for an access to the module, OKAY for
        the partner and the top. An access in cycle 0 or 1 after the clearing
        write, or pipelined behind it, reads reset values. The run accepts
-       ERROR there for up to 40 cycles and saw none. The partner's ``LOST_FLITS`` is checked against the window
-       seen on the pins (up to 4 more). Then, with pair 0/1's fabric ports
-       quiet, the protocol model's cases 3, 4 and 7 (Protocol model check).
+       ERROR there for up to 40 cycles and saw none. The partner's
+       ``LOST_FLITS`` is checked against the window seen on the pins (up to 4
+       more). Soft reset pulses of module 0 of 6 cycles at 8 phases in full
+       traffic and 8 with spaced flits, both directions busy, with an access
+       to module 0 pipelined behind the clearing write (its address phase is
+       the first cycle after the bit clears) and ``fab0_tx`` holding a flit.
+       A pulse without effect loses no flit and keeps module 0's registers,
+       and one with effect is followed by a link-reset and reset values.
+       Then, with pair 0/1's fabric ports quiet, the protocol model's cases
+       3, 4 and 7 (Protocol model check).
    * - ``chip_reset``
      - ``core_rst_n`` twice in mid-traffic, with an access in cycle 0 and in
        cycle 1 after the reset ends to top and partition registers, and
@@ -2010,7 +2151,12 @@ These checks hold in every run, outside the loss window that a reset opens:
        unmapped indices, read-only registers, non-word ``hsize`` (ERROR),
        counters after traffic and their clearing writes, ``SB_DROPPED`` up to
        saturation, and an access to a module held in soft reset and after
-       it.
+       it. A clearing write to ``SB_DROPPED`` while all four sideband inputs
+       drop a message in every cycle, and to module 1's ``FLITS_RECEIVED`` at
+       each of the 8 cycles of a slot in full traffic. The reference model
+       predicts every read from the event cycles and the register timing of
+       the interface document, and one clearing write in 8 meets a flit
+       increment.
    * - ``lane_errors``
      - Bit errors in both CRC halves of data flits (``CRC_ERRORS``,
        ``NAKS_SENT``, ``NAKS_RECEIVED`` and ``REPLAYS`` exactly 5 for 5
@@ -2024,6 +2170,9 @@ These checks hold in every run, outside the loss window that a reset opens:
        against the channel, a lane dying in mid-traffic, and a second dead
        lane in one group (unrepairable, the holding queue fills to 32 with
        ``fab0_tx_ready`` low, training resumes once the lane is mended).
+       Lane 34 into module 0 and lane 33 into module 2 held at 0 for 24 bits
+       in one count window, so that the run-length counter saturates, both
+       failed and repaired.
    * - ``skew``
      - The largest skew (4 x ``DESKEW_DEPTH`` - 1 bits, 7 at the default
        depth) and a spread beyond it (deskew failure, training retried),
@@ -2047,52 +2196,69 @@ These checks hold in every run, outside the loss window that a reset opens:
        a flit (three offsets), duplicates after lost acks on both pairs
        (``DUPLICATES`` rises, no NAK), software retrains on both modules of
        each pair, and ``link_bits_per_cycle`` 256 after a retrain in
-       mid-traffic.
+       mid-traffic. Pair 2/3 with a 16-cycle sideband each way: a software
+       retrain of each end, a soft reset of each end, and crossing soft
+       resets 40 cycles apart with a resent LINK_RESET, each lane test with no
+       PRBS mismatch at either end. Module 0's ``LINK_CTRL[0]`` rising in the
+       cycle its partition takes module 1's LINK_RESET request, and one cycle
+       later, which must give one RETRAIN after the reply and ``RETRAINS``
+       +1.
 
-At commit 7bec532 the twelve runs pass in Verilator 5.046 (about 14 s for all
-twelve) and in the team's simulator (tools/README.rst). The whole sign-off run
-of ``d2d_adapter`` on the layouts of d129a0f (recorded by commit 6ed76f2) ran
-all twelve again on the RTL, and on the synthesized and the final netlists
-from three random start states and from all ones, and every run passed. They print
-``FIGURE link_bits_per_cycle 256``, ``FIGURE tx_latency_cycles 6``,
-``FIGURE replay_latency_cycles 5`` (``workload``) and ``FIGURE
-crc0_to_n0_max_cycles 12`` (``nak_phase``).
-
-The testbench does not yet have these cases:
-
-* a counter written in the same cycle as an increment (``tb/pending``),
-* a soft reset bit set and cleared before both fabric ports reach a flit
-  boundary under traffic. The short pulses of ``soft_reset`` run with quiet
-  fabric ports, so every one of them takes effect.
+With the testbench of commit 79f8255 and the RTL of commit 8ce2d68, the
+twelve runs pass in the bench check of both levels (runs record "Class 4:
+tests and mutants": ``signoff run signoff/d2d_adapter.toml --only
+lock,design,bench,mutants -j 4 --out build/signoff/mut_a``, and the same for
+``d2d_module`` into ``build/signoff/mut_m``). They take 17.6 s of
+simulation in Verilator 5.046, against 15.7 s before the new cases. On the
+earlier testbench (commit 7bec532) the twelve runs also passed in the team's
+simulator (tools/README.rst), and the whole sign-off run of ``d2d_adapter``
+on the layouts of d129a0f (recorded by commit 6ed76f2) ran all twelve again
+on the RTL, and on the synthesized and the final netlists from three random
+start states and from all ones, and every run passed. They print ``FIGURE
+link_bits_per_cycle 256``, ``FIGURE tx_latency_cycles 6``, ``FIGURE
+replay_latency_cycles 5`` (``workload``) and ``FIGURE crc0_to_n0_max_cycles
+12`` (``nak_phase``). The current testbench has not yet run on netlists of
+the new top layout.
 
 Mutants
 ~~~~~~~
 
-Sign-off's mutant check (``signoff run --only lock,design,bench,mutants``),
-run on the testbench of commit 7bec532, draws 30 mutants over the whole
-design and 20 in its control logic. The whole sign-off run of ``d2d_adapter``
-recorded by commit 6ed76f2 gave the same scores, and the partition's own run
-29 of 30 and 20 of 20:
+Sign-off's mutant check draws 30 mutants over the whole design and 20 in its
+control logic at each level. The scores of the current testbench come from
+the runs of the record "Class 4: tests and mutants" (``build/signoff/mut_a``
+and ``build/signoff/mut_m``). Those of the testbench of commit 7bec532 are
+the same as in the whole sign-off runs recorded by commit 6ed76f2:
 
 .. list-table::
    :header-rows: 1
 
-   * - Draw
-     - Caught
-     - Score
+   * - Level and draw
+     - Testbench of 7bec532
+     - Testbench of 79f8255
      - Limit
-   * - whole design
-     - 28 of 30
-     - 93.3%
+   * - top, whole design
+     - 28 of 30, 93.3%
+     - 28 of 30, 93.3%
      - 85%
-   * - control logic
-     - 17 of 20
-     - 85.0%
+   * - top, control logic
+     - 17 of 20, 85.0%
+     - 17 of 20, 85.0%
+     - 70%
+   * - partition, whole design
+     - 29 of 30
+     - 30 of 30, 100%
+     - 85%
+   * - partition, control logic
+     - 20 of 20
+     - 20 of 20, 100%
      - 70%
 
+The top's draw is the same in both runs, and so are its five survivors. Each
+is equivalent:
+
 .. list-table::
    :header-rows: 1
-   :widths: 8 12 40 40
+   :widths: 8 12 30 50
 
    * - Mutant
      - Draw
@@ -2100,25 +2266,50 @@ recorded by commit 6ed76f2 gave the same scores, and the partition's own run
      - Why it survives
    * - 25
      - whole design
-     - write enable of holding queue 1's SRAM stuck at 1
-     - The SRAM reads first, so the stray write only overwrites the entry
-       that was just read.
+     - write enable of holding queue 1's SRAM stuck at 1 at the macro pin
+     - Equivalent. The enable is high only for a queue write or a drain
+       read, and a queue write writes anyway. A drain read of beat b of the
+       oldest flit also writes T0's data into that entry, which has been
+       read once and is dead from then on: the drain never stops inside a
+       flit, a module reset empties the queue, and the entry is read again
+       only after the ingress has rewritten all 8 of its beats, because a
+       drain never starts while a queue write is due. The read returns the
+       old content, because the SRAM reads before it writes.
    * - 26
      - whole design
      - bit 0 of ``data_failed - 1`` stuck at 0 in the unrepairable test of
        ``rx_lanes``
-     - Equivalent, because bit 0 of x & (x-1) is always 0.
+     - Equivalent, because bit 0 of x & (x - 1) is x[0] & ~x[0] = 0.
+   * - 97, 110
+     - control logic
+     - a lane's run-length counter at saturation keeps 12 instead of 8 (97)
+       or counts past 8 (110)
+     - Equivalent. The counter is read only through ``run_hit``, which sets
+       the sticky ``run_failed``. The saturated value 8 is reached only in a
+       counted cycle in which ``run_hit`` is already true, or held from such
+       a cycle, so ``run_failed`` is 1 from then on until ``test_clear``
+       clears both, and what the counter does after 8 is never seen. The
+       forced runs of 24 bits in ``repair`` saturate the counter on exactly
+       the mutated lanes, and both mutants still survive. A proof on a hand
+       copy of one lane's run-length logic (SymbiYosys with abc pdr,
+       unbounded, from reset) finds ``run_failed`` the same with and without
+       each mutant at each of the 4 bit steps, and rejects a changed design.
+       The proof is not kept in the repository.
    * - 107
      - control logic
      - ``reset_n`` stuck at 1 in a lane's ``run_failed`` flag
-     - The lane test clears the flag before it is used, so the reset is
-       never needed.
-   * - 97, 110
-     - control logic
-     - a lane's run-length counter keeps a wrong value at saturation (97) or
-       does not saturate (110)
-     - A real gap. No forced run is longer than 15 bits, so no run reaches
-       the saturation.
+     - Equivalent. ``run_failed`` reaches an output only through ``rx_map``
+       and ``unrepairable``, which are loaded at ``test_finish`` (LANE_TEST
+       timer 160). Every entry into LANE_TEST sets the timer to 0, and
+       ``test_clear`` (timer 0) clears ``run_failed`` before any
+       ``test_finish``. After a reset the state machine enters LANE_TEST from
+       RESET with the timer at 0, so a flag kept through the reset is cleared
+       before it is used.
+
+The partition's survivor 17 (``steps_open`` stuck at 1) is now caught by
+``link_reset``, where module 0's retrain bit rises in the cycle its partition
+takes its partner's LINK_RESET request. The mutant let the retrain be counted
+and the bit cleared without a RETRAIN being sent.
 
 Besides the testbench, the project's own scripts run a scan shift simulation
 through every chain, a short four-state simulation in which no control output
@@ -2128,9 +2319,11 @@ check of both levels.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 630c9f9, the last commit that changed ``rtl/``.
-From here an RTL change needs a reason from a report, a review or a failing
-test, and CI runs sign-off's coverage check with the mutants. The outlines
+The RTL was frozen at commit 630c9f9. From there an RTL change needs a reason
+from a report, a review or a failing test, and CI runs sign-off's coverage
+check with the mutants. One change has been made since, for a failing test:
+commit 8ce2d68 holds the egress block and module accesses after a soft reset
+bit clears (Module soft reset), in the top only. The outlines
 that the partition's 53% starting utilization gives, as the flow builds them
 (runs record "First placement of both levels", and the whole sign-off runs on
 the layouts of d129a0f), are frozen with it, and the locked limits carry them
@@ -2157,55 +2350,69 @@ Open points
 
 The whole sign-off runs on the layouts of d129a0f (recorded by commit 6ed76f2)
 give SIGNOFF PASS for ``d2d_module``, and SIGNOFF FAIL for ``d2d_adapter`` on
-static IR drop alone, with 28 checks passed. The project's own checks and the
-testbench leave these points open, each with its best figure. The first
-three stand in ``tb/pending``.
+static IR drop alone, with 28 checks passed. Since then the top's power grid,
+the partition's clock hand-off and port budgets, and the top's soft reset
+logic have changed, and only the whole runs of both levels on the new
+layouts can close the points below. Until those runs are recorded, each point
+stays open with its best figure:
 
-* Static IR drop of the top (``d2d_adapter:ir``). 10.9% on VDD at
-  ``u_module0`` and 8.6% on VSS at ``u_module3`` against the top's 2.0% share,
-  with 301.9 mW of workload power, 210.7 mW of it in the four partitions
-  (Power and drop as built). The grid's M8 straps of each rail are 50 um
-  apart, so a partition's current runs along the 0.544 um M7 straps for up
-  to 25 um before it reaches them. The top grid is being derived again (Top
-  grid derivation).
+* Static IR drop of the top (``d2d_adapter:ir``). The first grid gave 10.9% on
+  VDD at ``u_module0`` and 8.6% on VSS at ``u_module3`` against the top's 2.0%
+  share, with 301.9 mW of workload power, 210.7 mW of it in the four
+  partitions (Power and drop as built). The grid has been rebuilt from the
+  current (Top grid derivation). A grid analysis of the placed top outside
+  sign-off estimated 1.82% on VDD and 1.71% on VSS (runs record "Static IR
+  drop of the top"), which decides nothing.
 * The partition's latency in its four copies (``partition_latency_flat``).
-  At SS the copies' mean latency is 262.8, 257.8, 261.3 and 256.5 ps against
-  the written 236.9 ps, so ``u_module0`` to ``u_module2`` lie 0.9 to 5.9 ps
-  beyond the 20 ps allowed. At FF all four are within (143.9 to 147.4 ps
-  against 133.6). The written figure and the copies are not measured between
-  the same points (Clock budget at the partition pin). The trunk to the
-  partitions' clock pins is 248.1 to 257.4 ps at SS against its 220 ps.
-* No testbench run writes a counter in the same cycle as an increment
-  (``bench_counter_collision``). The interface document gives the outcome
-  (the write clears and the increment is lost), and no run checks it.
-* Flat timing checks the clock figures alone. No script yet holds each copy
-  of the partition to its port budgets in flat timing.
+  Taken between the same points, on the layouts of ddb8140 every copy lies
+  within 20 ps of the written figure, 233.8 to 238.3 ps against 240.6 ps at SS
+  and 132.0 to 134.0 ps against 135.0 ps at FF, and every pin edge is within
+  the stated one (Clock budget at the partition pin). The trunk and root gate
+  take 219.7 to 228.7 ps from the ``clk_core`` pin at SS against their 220 ps,
+  with every sink inside 600 ps (runs record "Clock tree of both levels").
+* The partition's port budgets in flat timing. Against the first budgets,
+  five pin groups missed at SS in the layouts of ddb8140, the worst
+  ``rx_lane`` by 167.5 ps, while the flat setup slack stayed at +18.0 ps
+  (runs record "Partition port budgets in flat timing"). The budgets were
+  then set from the spine as built (Boundary budgets), and no recorded run
+  has checked them yet. In ``shift`` that record's check stopped before any
+  copy was timed.
+* The soft reset fix (commit 8ce2d68) changes the top only. The current
+  testbench passes on the RTL, and its gate-level runs need the new top
+  layout.
 * The scan shift simulation and the four-state reset simulation recorded
   with the sign-off of the frozen RTL read netlists of an earlier layout,
   with 9,276 partition flops and the partition reset hold of 8 edges, because
   the build did not write them again from the layouts of d129a0f (9,278 flops,
   hold of 64 edges). Both must be repeated on the current layouts.
-* Mutants 97 and 110 survive because no forced run reaches the saturation of
-  the run-length counter. ``repair`` needs a run longer than 15 bits.
-* The short soft-reset pulses of ``soft_reset`` run with quiet fabric ports
-  only, so no run sets and clears the bit before both ports reach a flit
-  boundary under traffic.
-* The 34 cycles before the lane test's count window leave little margin for
-  a partner that enters LANE_TEST a full 16-cycle sideband latency later,
-  which also applies to the lane test restarted with a resent LINK_RESET. No
-  run has that latency (the testbench's sideband takes 4 cycles).
+* The lane test holds while the sideband and lane latencies of one direction
+  add up to at most 21 cycles (Link training). The specification bounds the
+  sideband at 16 cycles, so the PHY's lane latency must be at most 5 cycles,
+  and the integration notes state that bound for the chip team. The sign-off
+  runs cover a 16-cycle sideband, and the lane-latency figures come from runs
+  outside sign-off. A later start of the count window (``TEST_SETTLE`` in
+  ``link_fsm``) would widen the margin, which is an RTL change that has not
+  been made.
+* No run checks the load of ``LOST_FLITS`` against a clearing write in the
+  same cycle, because the cycle of the load is not visible at the pins.
 * No model run combines lane faults, resets, sleep and retrain, and no
   passing model run has two resets. The crossing resets and the second reset
   of findings 3 and 4 are checked by the testbench only.
-* The hand-off views of the top (LEF and Liberty) have not been built yet.
-  The partition's are built by ``make pnr``.
+* ``make views`` writes the top's Liberty views, but they have not been timed
+  in a chip context. The top was timed only with the partition's Liberty
+  views in place of its copies (runs record "The top on the partition's views
+  against flat timing").
 
 These are properties of the design, which the integration notes repeat for
 the chip team:
 
 * A soft reset waits for a fabric that stalls ``fab<m>_rx`` in the middle of
-  a flit, and a bit cleared before the flit boundary has no effect. No status
-  bit shows whether a reset is still pending or was applied.
+  a flit. A bit cleared before the flit boundary has no effect, unless both
+  ports reach the boundary in the cycle after the clearing write, when the
+  reset still runs in full. No status bit shows whether a reset is still
+  pending or was applied.
+* With a 16-cycle sideband the PHY's lane latency must be at most 5 cycles,
+  or the lane test can fail lanes that are good.
 * The end that is reset loses flits that it had already committed to its
   staging FIFO and acked, and neither end counts them. The testbench allows
   for this loss.

@@ -74,7 +74,6 @@ Open (each in `tb/pending` with its figure):
   259.8 ps); at FF all four are within.
 - The partition's cell count, 33,142 against the estimate of about 24,000,
   at the nearest `DESKEW_DEPTH` (2).
-- No bench run writes a counter in the same cycle as an increment.
 
 ## Using the repository
 
