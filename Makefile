@@ -62,7 +62,8 @@ signoff-function:
 # Every level from its netlist to GDS, the command on the partition and then the top (whose levels check
 # reads the partition's run in its default folder), and beside them the project's own scripts on the routed
 # layouts, whose output is kept in build/own_checks.log and shown at the end. A failure is reported and the
-# rest still runs; the target fails if anything failed. SIGNOFF_FLAGS passes --record or --release to both runs.
+# rest still runs; the target fails if anything failed. SIGNOFF_FLAGS passes --record or --release to both runs;
+# a release compares its figures with the committed record, so it runs after a recorded run, never with one.
 signoff: pnr-module pnr-adapter views
 	status=0; \
 	( own=0; \
