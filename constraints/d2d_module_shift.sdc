@@ -12,7 +12,9 @@ set_case_analysis 1 [get_ports test_mode]
 # PORTS
 source [file join [file dirname [info script]] d2d_module_interfaces.sdc]
 
-# SCAN INPUTS
-# The top's lock-up latch ahead of each scan input passes its bit on the falling edge, at half the period,
-# and the wire to the partition follows.
+# SCAN PORTS
+# The top's lock-up latches at the level crossings pass their bit on the falling edge, at half the period:
+# the one ahead of each scan input sends it, with the wire after it, and the one after each scan output
+# takes it from there on.
 set_input_delay {*}$outside -max 7000 [get_ports scan_in*]
+set_output_delay {*}$outside -max 6000 [get_ports scan_out*]

@@ -75,20 +75,30 @@ foreach kind {flops srams} {
 summary "both all" $everything
 
 # ROOT GATES AND PARTITION CLOCK PINS
-# Each copy's clock pin is driven by its root gate. The pin is hierarchical
-# in the flat netlist, so its transition is read at the partition's own
-# first clock cell, at the end of the wire through the pin.
-foreach instance $copies {
-  set net [get_nets -of_objects [get_pins $instance/clk_core]]
-  set gate ""
+# Each copy's clock pin is driven by its root gate, directly or through the
+# top's clock buffers after it. The pin is hierarchical in the flat netlist,
+# so its transition is read at the partition's own first clock cell, at the
+# end of the wire through the pin.
+proc net_driver {net} {
   foreach pin [get_pins -quiet -of_objects $net] {
     if {[get_property $pin is_hierarchical] || [get_property $pin direction] != "output"} { continue }
-    set gate [get_cells -of_objects $pin]
-    set gate_out $pin
+    return $pin
   }
-  if {$gate == "" || ![string match ICG* [get_property $gate ref_name]]} {
-    error "the clock pin of $instance is not driven by a clock gate"
+  return ""
+}
+foreach instance $copies {
+  set gate_out [net_driver [get_nets -of_objects [get_pins $instance/clk_core]]]
+  set buffers {}
+  while {$gate_out != "" && ![string match ICG* [get_property [get_cells -of_objects $gate_out] ref_name]]} {
+    set cell [get_cells -of_objects $gate_out]
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    if {[llength $inputs] != 1 || [llength $buffers] >= 8} { set gate_out ""; break }
+    lappend buffers [get_property $cell ref_name]
+    set gate_out [net_driver [get_nets -of_objects $inputs]]
   }
+  if {$gate_out == ""} { error "the clock pin of $instance is not driven by a clock gate" }
+  set gate [get_cells -of_objects $gate_out]
+  puts [format "ROOT %s %s buffers after the gate: %s" $corner $instance [expr {[llength $buffers] ? [join $buffers ,] : "none"}]]
   set gate_in [get_pins [get_full_name $gate]/CLK]
   set inner {}
   foreach pin [get_pins -quiet -of_objects [get_nets $instance/clk_core]] {

@@ -92,13 +92,14 @@ output_ns = [0.0, 0.500]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# In shift the top's lock-up latch ahead of each scan input passes its bit on the falling edge, at half
-# the 10 ns period, and the wire to the partition follows.
+# In shift the top's lock-up latches at the level crossings pass their bit on the falling edge, at half
+# the 10 ns period: the one ahead of each scan input sends it, with the wire after it, and the one after
+# each scan output takes it from there on.
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 7.000]
-output_ns = [0.0, 0.500]
+output_ns = [0.0, 6.000]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
