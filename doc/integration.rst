@@ -173,10 +173,10 @@ Boundary budgets):
        ``test_mode``
      - 500 ps
      - 500 ps
-   * - ``scan_in`` in ``shift``
+   * - ``scan_in``, ``scan_out`` in ``shift``
      - 7000 ps
-     -
-   * - ``scan_in`` in ``func``, ``scan_out``, ``scan_en``
+     - 6000 ps
+   * - ``scan_in``, ``scan_out`` in ``func``, ``scan_en``
      - 500 ps
      - 500 ps
 

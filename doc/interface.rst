@@ -729,12 +729,17 @@ register nearest the partition's mean clock arrival, with minimum delays of
    * - ``flit_out_data``, ``flit_out_valid``
      -
      - 650 ps
-   * - ``scan_in`` in ``shift``
+   * - ``scan_in``, ``scan_out`` in ``shift``
      - 7000 ps
-     -
+     - 6000 ps
 
-The partition's written clock latency is 250 ps from its ``clk_core`` pin to
-every flop and SRAM, met by all four instances within 20 ps.
+The partition's written clock latency runs from its ``clk_core`` pin to every
+flop and SRAM, midway between the early and late arrivals, with a stated
+rising transition at the pin: 233.9 ps at 30 ps (SS), 166.9 ps at 20 ps (TT)
+and 129.9 ps at 15 ps (FF), in the layout of commit a6c28e3
+(``clock_latency.txt`` of the partition's views). The top delivers an edge no
+slower than the stated one, and every copy lies within 20 ps of the written
+figure in flat timing.
 
 TX slot timing
 ~~~~~~~~~~~~~~

@@ -1543,9 +1543,9 @@ clock before the tree):
    * - ``flit_out_*`` (to ``fab<m>_rx_*``)
      -
      - 650 ps (fabric 500, top wire 150) / 0
-   * - ``scan_in`` in ``shift``
+   * - ``scan_in``, ``scan_out`` in ``shift``
      - 7000 ps / 0
-     -
+     - 6000 ps / 0
 
 The first plan gave the spine 80 ps for the lanes, 100 ps for the fabric
 wires and 500 ps for every registered signal. Flat timing of the first routed
@@ -1558,9 +1558,9 @@ each way, the fabric wires take up to 110 ps and the park request about
 540 ps. The budgets above give the top those shares with 40 to 80 ps to spare,
 and the partition loses the same time inside, which it can afford, because
 each of these signals meets a register at its own edge. In ``shift`` the top's
-lock-up latch ahead of each partition's scan input passes its bit at the
-falling edge, half way through the 10 ns period, so the scan inputs arrive at
-up to about 6.2 ns.
+lock-up latches at the level crossings pass their bit at the falling edge,
+half way through the 10 ns period: the scan inputs arrive at up to about
+6.2 ns, and the latch after each scan output takes its bit from 5 ns on.
 
 With 30 ps of setup uncertainty, a path inside the partition has 290 ps from
 its clock to a lane pin or from a lane pin to its register, 320 ps on the
