@@ -203,3 +203,58 @@ Failed attempts and open points
   ``flow/d2d_module/finish.tcl`` needs a new reason.
 * The specification's clock budget and the integration notes do not yet give
   the stated edge.
+
+Closure run
+-----------
+
+A clean build of commit a6c28e3 laid both levels out again, and ``make
+flat-timing`` ran on those layouts within ``make signoff``
+(``runs/excerpts/flat_func_SS.txt`` and ``runs/excerpts/flat_func_FF.txt``).
+The partition's hand-off file of that build gives 233.9 ps at SS, 166.9 ps at
+TT and 129.9 ps at FF, at a stated edge of 30, 20 and 15 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - SS mean (ps)
+     - SS against 233.9
+     - Pin edge SS
+     - FF mean (ps)
+     - FF against 129.9
+     - Pin edge FF
+   * - ``u_module0``
+     - 225.5
+     - \-8.4
+     - 8.1
+     - 126.4
+     - \-3.5
+     - 4.4
+   * - ``u_module1``
+     - 229.8
+     - \-4.1
+     - 20.8
+     - 128.2
+     - \-1.7
+     - 10.4
+   * - ``u_module2``
+     - 230.9
+     - \-3.0
+     - 23.6
+     - 128.7
+     - \-1.2
+     - 11.9
+   * - ``u_module3``
+     - 227.0
+     - \-6.9
+     - 12.4
+     - 126.9
+     - \-3.0
+     - 6.0
+
+Every copy passes at both corners, with 11.6 ps or more to spare. Each copy
+lies below the written figure by about what its faster edge is worth at 0.4 ps
+for each ps (2.6 to 8.8 ps at SS). ``u_module0`` has the sharpest edge because
+the top's tree now drives its pin through one more buffer after the root gate.
+On the top's own layout the pin edges are 4.3 to 23.5 ps (rise) at the three
+corners, 5.6 to 15.6 ps at TT against the stated 20 ps, and all pass.

@@ -190,3 +190,82 @@ Not checked
   times at the pin, not the edge that the top's driver gives.
 * Common clock pessimism: the timer's pin slacks carry none of its credit, so
   the output figures err to the safe side by the common part of the clock.
+
+Closure run
+-----------
+
+A clean build of commit a6c28e3, with both levels laid out again, ran ``make
+flat-timing`` within ``make signoff`` (``runs/excerpts/flat_*.txt``). Every
+judged budget passes in every copy, in both modes and at both corners. The
+worst slack of each group over the four copies (ps, copy and pin in brackets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (setup budget, ps)
+     - Setup SS, ``func``
+     - Setup SS, ``shift``
+     - Hold FF, ``func``
+     - Hold FF, ``shift``
+   * - ``rx_lane`` (680)
+     - \+48.2 (``u_module2``, ``rx_lane[165]``)
+     - \+80.9 (``u_module2``, ``rx_lane[165]``)
+     - \+24.4 (``u_module0``, ``rx_lane[25]``)
+     - \+21.3 (``u_module0``, ``rx_lane[25]``)
+   * - ``tx_lane`` (680)
+     - \+65.1 (``u_module2``, ``tx_lane[170]``)
+     - \+32.4 (``u_module2``, ``tx_lane[170]``)
+     - \+79.9 (``u_module3``, ``tx_lane[246]``)
+     - \+83.0 (``u_module3``, ``tx_lane[246]``)
+   * - ``flit_in_*`` (500)
+     - \+289.2 (``u_module1``, ``flit_in_data[251]``)
+     - \+289.2 (``u_module1``, ``flit_in_data[251]``)
+     - \+26.5 (``u_module0``, ``flit_in_data[193]``)
+     - \+26.5 (``u_module0``, ``flit_in_data[193]``)
+   * - ``flit_out_*`` (650)
+     - \+12.0 (``u_module3``, ``flit_out_ready``)
+     - \+44.7 (``u_module3``, ``flit_out_ready``)
+     - \+36.2 (``u_module0``, ``flit_out_ready``)
+     - \+33.0 (``u_module0``, ``flit_out_ready``)
+   * - ``sb_*`` (500)
+     - \+126.7 (``u_module3``, ``sb_rx_data[60]``)
+     - \+126.7 (``u_module3``, ``sb_rx_data[60]``)
+     - \+23.4 (``u_module1``, ``sb_tx_data[38]``)
+     - \+23.4 (``u_module1``, ``sb_tx_data[38]``)
+   * - ``reg_*`` (650)
+     - \+47.5 (``u_module3``, ``reg_write``)
+     - \+47.5 (``u_module3``, ``reg_write``)
+     - \+22.3 (``u_module1``, ``reg_rdata[4]``)
+     - \+22.3 (``u_module1``, ``reg_rdata[4]``)
+   * - ``pm_*`` (500)
+     - \+342.1 (``u_module3``, ``pm_sleep``)
+     - \+342.1 (``u_module3``, ``pm_sleep``)
+     - \+36.8 (``u_module2``, ``pm_wake``)
+     - \+36.8 (``u_module2``, ``pm_wake``)
+   * - ``link_*`` (500)
+     - \+414.5 (``u_module0``, ``link_idle``)
+     - \+414.5 (``u_module0``, ``link_idle``)
+     - \+31.3 (``u_module3``, ``link_up``)
+     - \+31.3 (``u_module3``, ``link_up``)
+   * - ``park`` (600)
+     - \+56.3 (``u_module0``)
+     - \+23.5 (``u_module0``)
+     - \+105.6 (``u_module3``)
+     - \+108.7 (``u_module3``)
+   * - ``core_rst_n`` (500)
+     - \+249.6 (``u_module0``)
+     - \+249.6 (``u_module0``)
+     - \+61.0 (``u_module2``)
+     - \+61.0 (``u_module2``)
+   * - ``scan_*`` (shift: 7,000 in, 6,000 out)
+     - printed, not judged
+     - \+919.1 (``u_module0``, ``scan_out[4]``)
+     - printed, not judged
+     - \+42.7 (``u_module2``, ``scan_out[2]``)
+
+The tightest budget is the fabric ready into ``u_module3`` at SS in ``func``
+(+12.0 ps, +42.3 ps on the layouts of 388191d). It starts at the same
+``fab3_rx_ready`` port as the worst flat setup path of the design (+4.8 ps).
+The scan outputs now pass in ``shift`` against their budget to the lock-up
+latch, by 919.1 ps or more at SS. In ``func`` the scan group prints slacks of
+-908.9 to -485.4 ps at SS, which are not judged there (see Check).
