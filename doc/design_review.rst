@@ -261,9 +261,9 @@ row is closed when its covering runs pass.
      - ``soft_reset`` (6-cycle pulses of module 0 at 8 phases in full
        traffic and 8 with spaced flits, an access pipelined behind the
        clearing write, ``fab0_tx`` holding a flit)
-     - closed: ``soft_reset`` passes in the bench run of the runs record
-       "Class 4: tests and mutants". The gate-level runs need the new top
-       layout and come with the closure run
+     - closed: ``soft_reset`` passes in the closure run, in the bench and in
+       the gate-level simulation of the synthesized and final netlists, at
+       both levels
    * - C7
      - medium
      - The lane test counts mismatches from cycle 34 of LANE_TEST. When the
@@ -375,8 +375,8 @@ row is closed when its covering runs pass.
        derivation).
      - ``ir`` check of the top's whole sign-off run, and ``make targets``
        (the sources against the routed M9 straps)
-     - open until the closure run. A grid analysis of the placed top outside
-       sign-off estimates 1.82% on VDD and 1.71% on VSS
+     - closed: the closure run's ``ir`` gives 1.84% on VDD and 1.73% on VSS
+       (runs record "Static IR drop of the top")
    * - L2
      - high
      - The clock budget at the partition pin. The written latency (236.9 ps
@@ -393,9 +393,9 @@ row is closed when its covering runs pass.
        partition pin).
      - ``make flat-timing``, the partition latency and clock pin transition
        checks at SS and FF
-     - open until the closure run. On the layouts of ddb8140 every copy is
-       within: 233.8 to 238.3 ps against 240.6 ps at SS, 132.0 to 134.0 ps
-       against 135.0 ps at FF
+     - closed: in the closure run every copy is within, 225.5 to 230.9 ps
+       against 233.9 ps at SS and 126.4 to 128.7 ps against 129.9 ps at FF,
+       with every pin edge within the stated one
    * - L3
      - medium
      - The partition's port budgets. The plan gave the spine 80 ps for the
@@ -407,21 +407,24 @@ row is closed when its covering runs pass.
        spent (runs record "Partition port budgets in flat timing").
      - The budgets are set from the spine as built: lanes 680 ps, the
        register bus 650 ps each way, ``flit_out_*`` 650 ps each way,
-       ``park`` 600 ps, and ``scan_in`` 7000 ps in shift behind the lock-up
-       latch (specification, Boundary budgets, and
+       ``park`` 600 ps, and in shift ``scan_in`` 7000 ps and ``scan_out``
+       6000 ps at the lock-up latches (specification, Boundary budgets, and
        ``constraints/d2d_module_interfaces.sdc``).
      - the port budget check of ``make flat-timing``, and the partition's
        sign-off run
-     - open until the closure run
+     - closed: in the closure run every group of every copy holds its budget
+       in both modes (tightest ``flit_out_ready`` of ``u_module3``, +12.0 ps
+       at SS), and the partition passes its own run with these budgets
+       (setup +35.7 ps, hold +12.2 ps)
 
 Unless a row names another run, its state comes from the runs on the layouts
 of commit d129a0f, recorded by commit 6ed76f2. "The whole run" is the whole
 sign-off run of ``d2d_adapter`` on those layouts, whose bench check ran the
 twelve testbench runs on the RTL and whose gate simulation ran them again on
 the synthesized and the final netlists, every one passing. The closure run is
-the whole ``make signoff`` on the layouts with the new top grid, the new clock
-hand-off, the new port budgets and the soft reset fix. Its figures are not yet
-in this table. The model runs are those of ``make model`` in
+``make signoff SIGNOFF_FLAGS=--record`` at commit a6c28e3 from an empty build,
+on the layouts with the new top grid, the new clock hand-off, the new port
+budgets and the soft reset fix (runs record "Sign-off of the closure"). The model runs are those of ``make model`` in
 the runs record "Protocol model check". Flat timing is ``make flat-timing``
 in the runs record "Sign-off of the frozen RTL". Finding 8 of the model check
 (a SLEEP_REQ during a wake) was also a counterexample, but the design as built

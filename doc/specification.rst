@@ -1688,8 +1688,10 @@ the centre line, and on M8 and M9 straps every 50 um, which gave 10.9% on VDD
 and 8.6% on VSS. The grid is therefore built outward from that line.
 
 Every layer from M6 up is taken at 0.40 ohm a square and every V6 or V7 cut at
-8.2 ohm (V8 6.3 ohm). For the worst copy on VDD (``u_module0``, whose centre
-line lies 20.5 um and 29.5 um from the nearest VDD bump columns) the path is:
+8.2 ohm (V8 6.3 ohm). The drop column is the split of the worst VDD path in
+the closure run's top sign-off (commit a6c28e3), read from its current file
+with ``scripts/ir_path.py``; the worst copy is ``u_module2``, whose centre
+line lies 21 um and 29 um from the nearest VDD bump columns:
 
 .. list-table::
    :header-rows: 1
@@ -1699,14 +1701,15 @@ line lies 20.5 um and 29.5 um from the nearest VDD bump columns) the path is:
      - Resistance on the path
      - Drop
    * - M6 pin
-     - the partition's 0.288 um pin, from the centre line to the M7 strap of
-       its rail 0.308 um away
+     - the partition's 0.288 um pin, from the node where the analysis
+       attaches the partition to the V6 array of the M7 strap of its rail,
+       0.308 um away
      - 0.41 ohm
-     - up to 2.5 mV
+     - 2.0 mV (the rest of the 12.9 mV below)
    * - V6
      - 21 cuts (3 x 7 at 0.08 um pitch) at each pin and M7 strap crossing
      - 0.39 ohm
-     - 1.0 to 2.5 mV
+     - 1.0 mV
    * - M7
      - a VDD and a VSS strap of 0.544 um either side of each centre line, on a
        pitch of 11.232 um (a twentieth of the partition pitch)
@@ -1715,28 +1718,28 @@ line lies 20.5 um and 29.5 um from the nearest VDD bump columns) the path is:
    * - M8
      - 2.0 um straps every 6.0 um per rail (a third of M8 per rail)
      - 1.2 ohm a square across the straps, 20 to 30 um to the bump columns
-     - 7 mV
+     - 7.9 mV
    * - M9
      - 1.6 um straps every 5.556 um per rail (a ninth of the bump pitch), so
        that each bump has a strap of its rail under its centre and three
        under its 16 um pad
      - 0.25 ohm/um
-     - 1.4 mV
+     - 0.5 mV
    * - V7, V8
-     - 182 and 204 cuts a crossing
+     - 182 and 187 or more cuts a crossing
      - under 0.06 ohm
      - under 0.1 mV
 
-This adds up to about 13 mV, or 1.8%, at the worst copy; ``u_module1`` and
-``u_module3`` lie within 4 um of a VDD bump column and see about 1.1%. VSS is
-the mirror image, with ``u_module1`` and ``u_module3`` the far copies. M8 takes
-the largest part, and M8 is at its widest strap (2 um) and closest spacing
-(1 um for wide metal), so the grid has no cheaper step left. M8 and M9 carry
-only power. M7 carries the fabric buses over the partitions as well, and its
-straps take two 0.544 um tracks in 11.232 um, less than the first grid's two
-in 10.8 um. The layer split above was read from the sign-off run's current
-file with ``scripts/ir_path.py``, and the record "Static IR drop of the top"
-(``runs/top_ir.rst``) gives the runs and the figures.
+The run gives 12.9 mV (1.84%) on VDD at ``u_module2`` and 12.1 mV (1.73%) on
+VSS at ``u_module3``, against 14 mV. ``u_module1`` and ``u_module3`` lie
+within 4 um of a VDD bump column and see about 1.1% on VDD; VSS is the mirror
+image, and there M7, M8 and M9 share the drop about equally (3.4, 2.9 and
+2.7 mV). M8 takes the largest part, and M8 is at its widest strap (2 um) and
+closest spacing (1 um for wide metal), so the grid has no cheaper step left.
+M8 and M9 carry only power. M7 carries the fabric buses over the partitions
+as well, and its straps take two 0.544 um tracks in 11.232 um, less than the
+first grid's two in 10.8 um. The record "Static IR drop of the top"
+(``runs/top_ir.rst``) gives the runs and the attempts.
 
 Threshold voltage
 -----------------

@@ -120,16 +120,55 @@ sign-off runs below decide. The same analysis of the old placed grid gave
 Sign-off
 --------
 
-The first ``--only`` run of the new grid (``build/signoff/top_ir_g8``)
-read the partitions' power from their Liberty only, because the partition's
-run no longer matched its rebuilt GDS, and gave 0.66%; it decides nothing.
-The whole runs of both levels in the closure run decide, and their figures
-are in ``runs/signoff_closure.rst``.
+* The first ``--only power,ir`` run of the new grid read the partitions'
+  power from their Liberty only, because the partition's run no longer
+  matched its rebuilt GDS, and gave 0.66%; it decides nothing. Its ``drc``
+  and ``routing`` checks passed on the new grid (V6 at 0.08 um, M8 at 2 um).
+* ``--only power,ir`` on the layouts of commit 388191d, after the partition's
+  own run on the same build (52.88 mW a copy): 1.84% on VDD, 1.73% on VSS.
+* The closure run, ``make signoff SIGNOFF_FLAGS=--record`` at commit a6c28e3
+  from an empty build, with the soft-reset fix in the top's RTL::
+
+      PASS  ir           2 of 2 items passed, 3423 s
+      Worstcase IR drop: 1.29e-02 V    Percentage drop  : 1.84 %   (VDD)
+      Worstcase IR drop: 1.21e-02 V    Percentage drop  : 1.73 %   (VSS)
+      u_module2,VDD,M1,564.7590,132.1440,0.687144
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - VDD
+     - VSS
+   * - first whole run (d129a0f)
+     - 10.905% at ``u_module0``
+     - 8.595% at ``u_module3``
+   * - closure run (a6c28e3)
+     - 1.84% at ``u_module2``
+     - 1.73% at ``u_module3``
+
+``scripts/ir_path.py`` on the closure run's current files splits the worst
+grid paths (the part from the feed points to the worst M6 node, 10.8 mV of the
+12.9 mV on VDD; the rest lies between that node and the node where the
+analysis attaches the partition)::
+
+    IRPATH VDD M8       7.91 mV
+    IRPATH VDD M7       1.46 mV
+    IRPATH VDD M6-M7    0.96 mV
+    IRPATH VDD M9       0.46 mV
+    IRPATH VSS M7       3.42 mV
+    IRPATH VSS M8       2.90 mV
+    IRPATH VSS M9       2.73 mV
+    IRPATH VSS M6-M7    1.09 mV
+
+The margin is 0.16% on VDD. M8 holds the largest part and is at its widest
+strap and closest spacing, so a further step would have to come from more
+bumps or from the partition's own M6 pins, both outside this closure.
 
 Not checked
 -----------
 
 * Current density: the kit's technology LEF gives no limits, and the sign-off
   does not judge it.
-* The partition's own share is unchanged (its grid and pins are as before);
-  its ``ir`` is rerun in its whole run.
+* The partition's grid and pins are unchanged; its own ``ir`` in the closure
+  run gives 0.28% on VDD and 0.37% on VSS against its 1.0% share.
