@@ -230,3 +230,47 @@ produce the figure. Records of the runs are in this folder.
      - \-
      - \-
      - `views against flat <views_vs_flat.rst>`_, `flit buses <flit_bus_hold.rst>`_, `clock tree <clock_tree.rst>`_, `power <power.rst>`_
+   * - closure
+     - a6c28e3
+     - d2d_module
+     - ``make signoff SIGNOFF_FLAGS=--record`` from an empty build: SIGNOFF PASS
+     - \+35.7
+     - 0
+     - \+12.2
+     - 0
+     - 0
+     - 40,595
+     - `sign-off of the closure <signoff_closure.rst>`_
+   * - closure
+     - a6c28e3
+     - d2d_adapter
+     - ``make signoff SIGNOFF_FLAGS=--record`` from an empty build: SIGNOFF PASS
+     - \+44.9
+     - 0
+     - \+13.1
+     - 0
+     - 0
+     - 45,813
+     - `sign-off of the closure <signoff_closure.rst>`_
+   * - closure
+     - a6c28e3
+     - both
+     - own checks of the closure run: flat timing, targets, scan and reset simulation
+     - \+4.8 (flat)
+     - 0
+     - \+12.8 (flat)
+     - \-
+     - \-
+     - \-
+     - `sign-off of the closure <signoff_closure.rst>`_
+   * - release
+     - a6c28e3
+     - d2d_module
+     - ``signoff run --release`` after the record: SIGNOFF PASS
+     - \+35.7
+     - 0
+     - \+12.2
+     - 0
+     - 0
+     - 40,595
+     - `sign-off of the closure <signoff_closure.rst>`_

@@ -12,11 +12,12 @@ engines, the link power manager with the partitions' root clock gates, and a
 
 ![Routed top level: four partitions in a row over the spine with the holding-queue SRAMs](doc/images/d2d_adapter.png)
 
-**Status: @STATUS@** Every figure below comes from one `make signoff
-SIGNOFF_FLAGS=--record` run of commit a6c28e3 from a fresh clone with an empty
-`build/` (record [runs/signoff_closure.rst](runs/signoff_closure.rst)), and
-the release runs that followed it. Later commits change documents, records and
-CI only.
+**Status: signed off.** `d2d_module` and `d2d_adapter` both give SIGNOFF
+PASS, and the project's own checks pass. Every figure below comes from one
+`make signoff SIGNOFF_FLAGS=--record` run of commit a6c28e3 from a fresh clone
+with an empty `build/` (record [runs/signoff_closure.rst](runs/signoff_closure.rst)),
+and the release runs that followed it on the same build. Later commits change
+documents, records and CI only. @RELEASE@
 
 ## Targets
 
@@ -26,7 +27,7 @@ CI only.
 | fabric acceptance to first lane beat | at most 7 cycles | 6 | bench `test=workload` | met |
 | replay, nak decode to first replayed beat | 5 cycles | 5 (CRC0 check to decode at most 12) | bench `test=nak_phase` | met |
 | setup and hold, partition, SS and FF, func and shift | not negative | setup +35.7 ps (SS), hold +12.2 ps (FF) | sign-off of `d2d_module`: SIGNOFF PASS | met |
-| setup and hold, top | not negative | @TOPSLACK@ | sign-off of `d2d_adapter`: @TOPVERDICT@ | @TOPSTATE@ |
+| setup and hold, top | not negative | setup +44.9 ps (SS), hold +13.1 ps (FF) | sign-off of `d2d_adapter`: SIGNOFF PASS | met |
 | flat timing, both levels with SPEF, func and shift | not negative | func: setup +4.8 ps (SS), hold +12.8 ps (FF); shift: setup +3813.7 ps, hold +12.8 ps | `make flat-timing` | met |
 | partition latency in all four copies | within 20 ps of the written latency | SS 225.5 to 230.9 ps against 233.9; FF 126.4 to 128.7 ps against 129.9 | `make flat-timing` | met |
 | partition port budgets in all four copies | every pin group within its budget, hold not negative | tightest `flit_out_ready` +12.0 ps (SS setup); all groups pass in both modes | `make flat-timing` | met |
@@ -36,13 +37,13 @@ CI only.
 | hold buffers, share of cell area | under 10% per level | 3.76% partition, 6.80% top | `make targets` | met |
 | partition starting utilization | 53% | 53.00% | `make targets` | met |
 | channels between partitions | at most 12 um | 10.962 um | `make targets` | met |
-| outline | partition at most 15,600 um2, top at most 155,500 um2 | 15,577 um2 (213.678 x 72.900 um); @TOPAREA@ | sign-off `goals` | @AREASTATE@ |
+| outline | partition at most 15,600 um2, top at most 155,500 um2 | 15,577 um2 (213.678 x 72.900 um); top 154,795 um2 (904.284 x 171.180 um) | sign-off `goals` | met |
 | static IR drop, partition share | 1.0% | 0.28% VDD, 0.37% VSS | sign-off `ir`, partition | met |
-| static IR drop, top share | 2.0% | @TOPIR@ | sign-off `ir`, top (partitions' own power included) | @IRSTATE@ |
+| static IR drop, top share | 2.0% | 1.84% VDD, 1.73% VSS (302.1 mW, 211.5 mW of it in the four partitions) | sign-off `ir`, top (partitions' own power included) | met |
 | partition cells (estimate, corrected after synthesis) | about 24,000, corrected to about 33,000 | 33,145 synthesized at DESKEW_DEPTH 2 | sign-off `size` | met |
-| top's own cells (estimate) | about 14,000 | @TOPCELLS@ synthesized | sign-off `size` | near |
-| mutants caught | 85% of 30, 70% of 20 in control | @MUTANTS@ | sign-off `mutants` | met |
-| coverage | 90% lines and branches | @COVERAGE@ | sign-off `coverage` | met |
+| top's own cells (estimate) | about 14,000 | 14,679 synthesized | sign-off `size` | near |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 30/30 and 20/20; top 28/30 and 17/20 (the five survivors are argued equivalent in the specification) | sign-off `mutants` | met |
+| coverage | 90% lines and branches | whole design 98.7% lines, 97.8% branches; partition 99.6%, 98.5% | sign-off `coverage` | met |
 
 ## Closed and open
 
@@ -56,7 +57,7 @@ Closed:
 - The RTL of both levels (frozen at 630c9f9, with one later fix of the top's
   soft reset, 8ce2d68) and the self-checking bench, whose twelve runs pass at
   both levels.
-- Both levels routed to GDS and signed off at commit a6c28e3: @CLOSEDSIGNOFF@
+- Both levels routed to GDS and signed off at commit a6c28e3: SIGNOFF PASS for `d2d_module` (28 checks) and for `d2d_adapter` (29 checks, the level check among them), recorded in `runs/signoff.csv`, with excerpts in `runs/excerpts/closure_*.txt`.
 - The closure classes, each with its record: the top's static IR drop
   ([runs/top_ir.rst](runs/top_ir.rst)), the partition's latency in its copies
   ([runs/partition_latency.rst](runs/partition_latency.rst)), the partition's
@@ -72,7 +73,24 @@ Closed:
 
 Open:
 
-@OPEN@
+Nothing is on the pending list (`tb/pending` is empty). These stay open as
+limits of what was run, each in the specification's open points:
+
+- The lane test holds while the sideband and lane latencies of one direction
+  add up to at most 21 cycles, so with a 16-cycle sideband the PHY's lane
+  latency must be at most 5 cycles. The integration notes state this as a
+  requirement on the PHY.
+- The margins are small in three places: the top's IR drop is 0.16% under
+  its share on VDD, flat setup at SS is +4.8 ps (a top port path from
+  `fab3_rx_ready`), and the tightest partition port budget is +12.0 ps
+  (`flit_out_ready` of `u_module3`).
+- The trunk to the partitions' clock pins takes 217.7 to 240.8 ps at SS
+  against the specification's 220 ps; insertion (545.2 ps) and skew
+  (73.1 ps) stay inside their limits (runs record "Clock tree of both levels").
+- The top's Liberty views have not been timed in a chip context, and every
+  figure that rests on the typical-only SRAM models is an estimate.
+- No run checks the load of `LOST_FLITS` against a clearing write in the same
+  cycle, which the pins don't show.
 
 ## Using the repository
 
