@@ -6,7 +6,8 @@ concrete cases through it. R1 to R7 are the faults found by the first review,
 and S1 to S6 the cases of a second one. Every one of these rows held against
 the plan as it then stood. C1 to C7 are faults that the testbench and the
 first placements found in the design as built, each answered by a change to
-the design or by a bound that the specification now states. M1 to M7 are
+the design or by a bound that the specification now states. C8 was found by
+reading the RTL and is not answered yet. M1 to M7 are
 counterexamples that the protocol models found in the planned rules,
 numbered as the findings of the run record "Protocol model check". L1 to L3
 are faults that the whole sign-off runs and flat timing found in the routed
@@ -97,9 +98,11 @@ row is closed when its covering runs pass.
      - The trunk budget is 220 ps and the top's sinks are balanced to
        470 ps, 130 ps inside the 600 ps limit.
      - clock latency check of both levels on the first clock tree, flat
-     - open: every sink within 600 ps and skew 55.6 ps at SS in flat timing,
-       but the trunk to the partitions' clock pins is 248.1 to 257.4 ps
-       against 220 (row L2)
+     - closed: in the closure run's flat timing every sink lies within
+       600 ps (545.2 ps at SS) and the skew is 73.1 ps at SS, and every copy
+       holds its written latency (row L2). The trunk and root gate take 217.7
+       to 229.4 ps at SS, up to 9.4 ps over their budget, and the top's flops
+       run ahead of the copies (runs record "Clock tree of both levels")
    * - S1
      - high
      - A flit waits in the staging FIFO while the fabric holds
@@ -156,8 +159,8 @@ row is closed when its covering runs pass.
        own workload power, its 20 mW of SRAM included, at its M6 supply
        pins.
      - sign-off IR drop of the top
-     - open: the top's run loads each partition with its own 52.68 mW and
-       fails at 10.9% (row L1)
+     - closed: the closure run's top sign-off loads each partition with its
+       own 52.88 mW and passes at 1.84% on VDD and 1.73% on VSS (row L1)
    * - S6
      - high
      - Software sets and clears a sleeping module's soft reset bit. The gate
@@ -230,8 +233,9 @@ row is closed when its covering runs pass.
        them. Sign-off's shift mode times the same paths at 10 ns.
      - top placement place-3 (runs record "First placement of both
        levels"), sign-off timing in shift mode
-     - closed: shift timing passes in both whole runs (+3,514 ps setup at SS
-       in the top)
+     - closed: shift timing passes in both sign-offs of the closure run
+       (setup at SS +3,831.0 ps in the top and +2,694.9 ps in the
+       partition), and flat timing in shift gives +3,813.7 ps
    * - C5
      - high
      - Synthesis ties the test enable of the clock gates it infers low (817
@@ -241,8 +245,8 @@ row is closed when its covering runs pass.
        ``scan_en`` when it swaps in the scan flops. The root gates keep
        ``test_mode | scan_en``.
      - scan shift simulation through every chain
-     - open: passed on netlists of an earlier layout, to be repeated on the
-       layouts of d129a0f
+     - closed: in the closure run every chain of both levels shifts with 0
+       mismatches, over 2,321 edges in the partition and 10,821 in the top
    * - C6
      - high
      - ``SOFT_RESET[m]`` is cleared in the cycle before both fabric ports
@@ -357,6 +361,19 @@ row is closed when its covering runs pass.
        both sleep, no WAKE_REQ from either end, both awake with the link
        up)
      - closed: the model run passes, ``soft_reset`` passes in the whole run
+   * - C8
+     - medium
+     - A software retrain taken in LANE_TEST after the partner's TEST_DONE
+       has arrived, or in the TEST_WAIT cycle that acts on it, discards that
+       TEST_DONE. Read from the RTL, this end then waits in TEST_WAIT, which
+       has no timer and ignores RETRAIN, while the partner times out in
+       DESKEW and starts a new lane test, so the two ends may take turns and
+       never train together until a LINK_RESET.
+     - None in the RTL yet. The interface document states the outcome as
+       built, and the integration notes forbid a software retrain while the
+       lane test runs.
+     - none: no testbench run sets ``LINK_CTRL[0]`` in that window
+     - open (found by reading the RTL after the closure run)
    * - L1
      - high
      - The top's power grid. With each partition's own 52.68 mW applied at
@@ -417,15 +434,19 @@ row is closed when its covering runs pass.
        at SS), and the partition passes its own run with these budgets
        (setup +35.7 ps, hold +12.2 ps)
 
-Unless a row names another run, its state comes from the runs on the layouts
-of commit d129a0f, recorded by commit 6ed76f2. "The whole run" is the whole
-sign-off run of ``d2d_adapter`` on those layouts, whose bench check ran the
-twelve testbench runs on the RTL and whose gate simulation ran them again on
-the synthesized and the final netlists, every one passing. The closure run is
-``make signoff SIGNOFF_FLAGS=--record`` at commit a6c28e3 from an empty build,
-on the layouts with the new top grid, the new clock hand-off, the new port
-budgets and the soft reset fix (runs record "Sign-off of the closure"). The model runs are those of ``make model`` in
-the runs record "Protocol model check". Flat timing is ``make flat-timing``
-in the runs record "Sign-off of the frozen RTL". Finding 8 of the model check
-(a SLEEP_REQ during a wake) was also a counterexample, but the design as built
-already refused that request, so it has no row here.
+Unless a row names another run, its state comes from the closure run, ``make
+signoff SIGNOFF_FLAGS=--record`` at commit a6c28e3 from a fresh clone with an
+empty build, on the layouts with the new top grid, the new clock hand-off, the
+new port budgets and the soft reset fix. Both levels give SIGNOFF PASS there,
+and the project's own checks pass (``runs/excerpts/closure_d2d_module.txt``,
+``runs/excerpts/closure_d2d_adapter.txt`` and
+``runs/excerpts/closure_own_checks.txt``). "The whole run" is the sign-off of
+``d2d_adapter`` in the closure run, whose bench check ran the twelve testbench
+runs on the RTL and whose gate simulation ran them again on the synthesized
+and the final netlists from three random start states and from all ones, every
+one passing. The same runs also passed in the sign-off of ``d2d_adapter`` on
+the layouts of commit d129a0f (recorded by commit 6ed76f2). The model runs
+are those of ``make model`` in the runs record "Protocol model check". Flat
+timing is ``make flat-timing`` within the closure run. Finding 8 of the model
+check (a SLEEP_REQ during a wake) was also a counterexample, but the design
+as built already refused that request, so it has no row here.

@@ -11,23 +11,23 @@ asynchronous crossing. Ports and registers are specified in the interface
 document (Fleabane-D2D interface), and behaviour, floorplan and budgets in the
 specification (Fleabane-D2D specification).
 
-Unless a figure names another run, it comes from the layouts of commit
-d129a0f and the runs made on them, which commit 6ed76f2 records: the whole
-sign-off runs of both levels, ``make flat-timing`` and ``make targets`` (runs
-record "Sign-off of the frozen RTL"). On those layouts the partition gives
-SIGNOFF PASS and the top fails static IR drop alone. The top's power grid,
-the partition's clock budget and its port budgets have since been rebuilt as
-described below, and the block is not signed off until the whole runs of
-both levels on the new layouts pass (Open items).
+Unless a figure names another run, it comes from the closure run, ``make
+signoff SIGNOFF_FLAGS=--record`` at commit a6c28e3 from a fresh clone with an
+empty build. That run builds both levels to GDS and runs the whole sign-off of
+each level, ``make flat-timing``, ``make targets`` and the scan and reset
+simulations on the routed layouts. Both levels give SIGNOFF PASS, and the
+project's own checks pass (``runs/excerpts/closure_d2d_module.txt``,
+``runs/excerpts/closure_d2d_adapter.txt`` and
+``runs/excerpts/closure_own_checks.txt``).
 
 Outline and pins
 ----------------
 
-The block is 904.5 x 171.18 um (154,832 um^2) and is placed R0 with its south
-edge toward the PHYs. The partitions (213.894 x 72.900 um each) stand at
-y = 95.04 um and x = 8.64, 233.28, 457.92 and 682.56 um, with channels of
-10.746 um. The spine below them is 95.04 um tall. Every pin lies on the die
-edge, on a routing track of its layer, and is 0.5 um deep.
+The block is 904.284 x 171.180 um (154,795 um^2) and is placed R0 with its
+south edge toward the PHYs. The partitions (213.678 x 72.900 um each, 15,577
+um^2) stand at y = 95.04 um and x = 8.64, 233.28, 457.92 and 682.56 um, with
+channels of 10.962 um. The spine below them is 95.04 um tall. Every pin lies
+on the die edge, on a routing track of its layer, and is 0.5 um deep.
 
 .. list-table::
    :header-rows: 1
@@ -97,11 +97,10 @@ Routing layers
      - power alone, 1.6 um straps every 5.556 um per rail, under the bumps
      - not used
 
-The whole sign-off run of ``d2d_adapter`` on the layouts of d129a0f finds no
-signal wire on M8 or M9 and none above M7, and the partition's run none above
-M6. The chip must not route across the block on M1 to M7. The grid covers
-two thirds of M8 and 58% of M9, so no layer is left for routing over the
-block.
+The top's sign-off finds no signal wire above M7, so none on M8 or M9, and the
+partition's sign-off none above M6. The chip must not route across the block
+on M1 to M7. The grid covers two thirds of M8 and 58% of M9, so no layer is
+left for routing over the block.
 
 Boundary budgets
 ~~~~~~~~~~~~~~~~
@@ -127,16 +126,18 @@ the block at least this much of the cycle:
      - 500 ps, moved only in ``shift`` (10 ns clock)
 
 The budgets count from the block's mean clock arrival at its registers, not
-from the ``clk_core`` pin (SDC by mode). In the top's whole sign-off run that
-arrival is 493.3 ps at SS, 363.3 ps at TT and 290.4 ps at FF. ``fab<m>_rx_data``,
+from the ``clk_core`` pin (SDC by mode). In the top's sign-off that arrival
+is 458.1 ps at SS, 339.8 ps at TT and 274.0 ps at FF. ``fab<m>_rx_data``,
 ``fab<m>_rx_valid`` and ``fab<m>_rx_ready`` pass the top without a register,
 between the fabric and the partition's FIFO output register. Their 500 ps
 outside the block and 150 ps of buffered wire inside it make up the
 partition's 650 ps, so the fabric side of this interface must hold its
 budget exactly. ``phy<m>_tx_lane`` is driven by the partition's lane output
 register through the spine without a register, and ``phy<m>_rx_lane`` is
-registered at the partition's edge. In the whole run the worst setup slack is
-+36.4 ps at SS and the worst hold slack +11.4 ps at FF, both at fabric ports.
+registered at the partition's edge. In the top's sign-off the worst setup
+slack is +44.9 ps at SS, from the fabric port ``fab3_rx_ready``. The worst
+hold slack is +13.1 ps at FF, on a scan path inside a sideband engine in
+``shift``, and +16.2 ps in ``func``.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -188,7 +189,11 @@ partition's written ``func`` SDC as a table,
 (``scripts/port_budgets.py``), and the ``shift`` figure of ``scan_in`` is in
 the partition's ``shift`` SDC view. Flat timing (``make flat-timing``) checks
 every copy in the block against these budgets in both modes, setup at SS and
-hold at FF.
+hold at FF. Every copy holds every budget, and the tightest is
+``flit_out_ready`` of ``u_module3``, 12.0 ps inside its 650 ps at SS. With
+these budgets the partition's own sign-off gives a worst setup slack of
++35.7 ps at SS and a worst hold slack of +12.2 ps at FF. Flat timing of both
+levels gives +4.8 ps of setup at SS and +12.8 ps of hold at FF in ``func``.
 
 PHY latency
 ~~~~~~~~~~~
@@ -273,7 +278,7 @@ grid derivation).
 Current on each rail
 ~~~~~~~~~~~~~~~~~~~~
 
-The whole sign-off runs take the power of the testbench's ``workload`` run
+The sign-off of each level takes the power of the testbench's ``workload`` run
 (all four modules at full rate in both directions) at TT, 0.7 V, in ``func``,
 without glitch power. Each rail carries the power over 0.7 V. Every figure
 with an SRAM in it rests on the abstract SRAM models and is an estimate.
@@ -285,27 +290,29 @@ with an SRAM in it rests on the abstract SRAM models and is an estimate.
      - Power
      - Current per rail
    * - one partition, at its M6 supply pins
-     - 52.7 mW
-     - 75.3 mA
+     - 52.88 mW
+     - 75.5 mA
    * - four partitions
-     - 210.7 mW
-     - 301.0 mA
+     - 211.52 mW
+     - 302.2 mA
    * - spine (the top's cells and its four 256x256 SRAMs)
-     - 91.2 mW
-     - 130.4 mA
+     - 90.59 mW
+     - 129.4 mA
    * - block
-     - 301.9 mW
-     - 431.4 mA
+     - 302.11 mW
+     - 431.6 mA
 
 The static drop limit of 3% per rail is split between the levels: 1.0% in
 the partition, from its M6 supply pins to every cell, and 2.0% in the top,
 from the bumps to every supply pin, the partitions' pins included. The
-partition holds 0.31% (VSS, 0.30% on VDD). The top's first grid, with M8
-and M9 straps 50 um apart, gave 10.9% on VDD at ``u_module0`` and 8.6% on VSS
-at ``u_module3`` and failed its share. The grid above replaces it. A grid
-analysis of the placed top outside sign-off estimates 1.82% on VDD and 1.71%
-on VSS (runs record "Static IR drop of the top"), and the top's whole run
-decides (Open items).
+partition holds 0.37% (VSS, 0.28% on VDD), and the top 1.84% on VDD at
+``u_module2`` and 1.73% on VSS at ``u_module3``. With the partition's own
+drop added to the top's drop at each copy's pins, the worst copy comes to
+2.12% on VDD and 2.10% on VSS against 3%, an estimate because the two worst
+points need not lie over each other (runs record "Workload power and static
+IR drop"). The top's first grid, with M8 and M9 straps 50 um apart, gave
+10.9% on VDD and 8.6% on VSS on the layouts of commit d129a0f, and the grid
+above replaced it (runs record "Static IR drop of the top").
 
 Clocking
 --------
@@ -328,33 +335,40 @@ and scan shift hold every partition clock on.
      - FF
    * - ``clk_core`` pin to the partitions' clock pins (trunk and root gate)
      - 220 ps
-     - 248.1 to 257.4 ps
-     - 147.4 to 153.4 ps
+     - 217.7 to 229.4 ps, and 240.8 ps to ``u_module0`` behind a buffer
+     - 134.2 to 141.4 ps, and 148.2 ps to ``u_module0``
    * - partition clock pin to its flops and SRAMs (written latency)
      - 250 ps, all four copies within 20 ps
-     - 240.6 ps written, copies 233.8 to 238.3 ps
-     - 135.0 ps written, copies 132.0 to 134.0 ps
+     - 233.9 ps written, copies 225.5 to 230.9 ps
+     - 129.9 ps written, copies 126.4 to 128.7 ps
    * - ``clk_core`` pin to the top's flops and SRAMs
      - 470 ps
-     - 483.1 ps mean
-     - 281.3 ps mean
-   * - ``clk_core`` pin to any sink (insertion delay)
+     - 443.4 ps mean (431.0 to 470.3 ps)
+     - 263.9 ps mean (252.5 to 277.5 ps)
+   * - ``clk_core`` pin to any sink (insertion delay), with the ``BUFx2``
+       into the pin
      - 600 ps at most
-     - 494.2 to 549.8 ps
-     - 287.0 to 318.2 ps
+     - 472.1 to 545.2 ps
+     - 273.4 to 317.8 ps
    * - skew across both levels
      - 100 ps at most
-     - 55.6 ps
-     - 31.2 ps
+     - 73.1 ps
+     - 44.4 ps
 
 The insertion delay and skew come from ``make flat-timing`` with each
-corner's extraction, and the trunk and the top's mean from the clock reports
-of the top's finish stage. The written latency and the copies' latency, both
-taken from the partition's clock pin as described below, come from the runs
-record "Partition clock latency in the four copies" on the layouts of commit
-ddb8140. The clock transition at any sink is at most 38.7 ps in the top's
-whole run. The chip should balance other blocks against the block's
-insertion delay, 494.2 to 549.8 ps at SS and 287.0 to 318.2 ps at FF.
+corner's extraction. Its arrivals include the delay of the ``BUFx2`` that the
+constraints put in front of ``clk_core`` (41.1 ps at SS, 21.0 ps at FF). The
+trunk and the top's flops come from ``make clock-tree`` on the same layouts
+(runs record "Clock tree of both levels"), which counts from the pin itself.
+The written latency and the copies' latency are taken from the partition's
+clock pin as described below. The clock transition at any sink is at most
+42.0 ps (TT) in the top's sign-off and 39.0 ps in the partition's. The trunk
+takes up to 9.4 ps more than its budget, 20.8 ps more to the pin of
+``u_module0``, and the top's flops run 23 to 44 ps ahead of the copies at SS,
+while every sink stays within 600 ps and the skew within 100 ps. The chip
+should balance other blocks against the block's insertion delay, 431.0 to
+504.1 ps at SS and 252.5 to 296.9 ps at FF from the pin, or 472.1 to 545.2 ps
+and 273.4 to 317.8 ps with the ``BUFx2`` counted.
 
 Clock budget at the partition pin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -373,21 +387,21 @@ rises by about 0.4 ps for each ps of slower edge.
      - Written latency, mean over 9,282 sinks
    * - SS
      - 30 ps
-     - 240.6 ps
+     - 233.9 ps
    * - TT
      - 20 ps
-     - 172.6 ps
+     - 166.9 ps
    * - FF
      - 15 ps
-     - 135.0 ps
+     - 129.9 ps
 
 The latency is the mean over every flop and SRAM clock pin of the partition,
 each taken midway between its early and late arrival, from the clock pin with
-the stated transition on it and no driving cell. The top's root gates and
-their nets deliver 12.6 to 25.2 ps at SS and 6.1 to 12.7 ps at FF to the four
-copies, and each copy's mean lies 1.0 to 6.8 ps under the written figure
-(same runs record). Flat timing allows 20 ps around the written latency and
-holds the edge at each copy's pin to the stated one.
+the stated transition on it and no driving cell. The top's tree delivers 8.1
+to 23.6 ps at SS and 4.4 to 11.9 ps at FF to the four copies' pins, and each
+copy's mean lies 1.2 to 8.4 ps under the written figure (runs record
+"Partition clock latency in the four copies"). Flat timing allows 20 ps around
+the written latency and holds the edge at each copy's pin to the stated one.
 
 The partition's finish stage (``flow/d2d_module/finish.tcl``) writes the
 budget to ``build/pnr/d2d_module/clock_latency.txt``, and ``make views``
@@ -397,14 +411,14 @@ corner, group, count, mean, minimum, maximum and spread, in ps. For each
 corner a ``transition`` line gives the stated edge in the mean, minimum and
 maximum columns, with count 1 and spread 0, and then ``registers``,
 ``macros`` (the SRAMs) and ``all`` give the latency of each group of clock
-pins. From the run above::
+pins. From the closure run::
 
     SS transition 1 30.0 30.0 30.0 0.0
-    SS all 9282 240.6 230.9 253.7 22.8
+    SS all 9282 233.9 224.8 250.4 25.6
     TT transition 1 20.0 20.0 20.0 0.0
-    TT all 9282 172.6 163.0 181.4 18.4
+    TT all 9282 166.9 158.8 178.8 20.0
     FF transition 1 15.0 15.0 15.0 0.0
-    FF all 9282 135.0 125.4 144.8 19.5
+    FF all 9282 129.9 122.2 141.0 18.8
 
 The ``registers`` and ``macros`` lines of each corner stand between its
 ``transition`` and ``all`` lines and are left out here.
@@ -414,9 +428,10 @@ Reset and power-up
 
 ``core_rst_n`` is synchronous and active low, so the clock must run while it
 is low. ASAP7 scan flops have no asynchronous reset. Hold ``core_rst_n`` low
-for at least 16 cycles of ``clk_core``. The four-state reset simulation found
-every control output known after a pulse of 16 cycles (specification, Chip
-reset), but it has still to be repeated on the current layouts. The fabric
+for at least 16 cycles of ``clk_core``. The four-state reset simulation, on
+netlists that hold the partition reset for 64 edges, found all 19 control
+outputs known after a pulse of 16 cycles and through the 64 cycles that
+follow (specification, Chip reset). The fabric
 ingress beat counter is cleared outright after 8 cycles of chip reset. The
 root gates are forced open during the reset, so every partition sees it.
 
@@ -480,7 +495,7 @@ runs through the top's own segment and then through chain k of ``u_module0``
 to ``u_module3``. The layout flow stitches the chains by placement and writes
 each level's chains, with their order, length and polarity, to
 ``build/pnr/LEVEL/scan_chains.txt``, which is the input for pattern
-generation. These are the chains of the layouts of d129a0f:
+generation. These are the chains of the closure run:
 
 .. list-table::
    :header-rows: 1
@@ -492,22 +507,34 @@ generation. These are the chains of the layouts of d129a0f:
      - Flops, scan_in to scan_out
      - Inverts
    * - 0, 4
-     - 768
+     - 769 (inverting)
      - 1,159 (inverting)
      - 4
-     - 5,404
-     - no
-   * - 1, 2, 3, 5, 6, 7
-     - 768
+     - 5,405
+     - yes
+   * - 2, 6
+     - 769 (inverting)
      - 1,160
      - 4
-     - 5,408
+     - 5,409
+     - yes
+   * - 1, 3, 5, 7
+     - 770
+     - 1,160
+     - 4
+     - 5,410
      - no
 
-A full load takes 5,408 shift cycles, 54.1 us at 100 MHz. The scan flops
+A full load takes 5,410 shift cycles, 54.1 us at 100 MHz. The scan flops
 (``SDFH``) have only an inverted output, so a segment with an odd number of
 flops inverts. Partition chains 0 and 4 invert, and each full chain passes
-four of them, so no chain of the block inverts.
+four of them, which cancel. The top's segments of chains 0, 2, 4 and 6 have an
+odd number of flops, so those four chains invert from ``scan_in`` to
+``scan_out``. The segment lengths change with the netlist and the placement,
+so the polarity of each chain must be read from ``scan_chains.txt`` of the
+build that is handed over. The scan shift simulation (``make scan-sim``)
+shifted every chain of both levels with no mismatch, over 2,321 edges in the
+partition and 10,821 in the top.
 
 A lock-up latch (``DLLx1_ASAP7_75t_R``, named ``scan_lockup_<k>_u_module<m>``)
 stands at each entry of a chain into a partition, 32 in all. It is clocked by
@@ -516,9 +543,10 @@ skew between the top's tree and the partitions' gated clocks. No latch stands
 before ``scan_out[k]``, because the last element of each chain is a flop of
 ``u_module3`` on its gated clock and the tester captures the port directly.
 The chip must route ``scan_out`` to the tester without an intermediate flop of
-another clock edge. Sign-off's ``shift`` timing of the whole run passes with
-+3,514 ps of setup slack at SS (a lock-up latch into ``u_module0``) and
-+11.4 ps of hold at FF.
+another clock edge. The top's sign-off times ``shift`` with +3,831.0 ps of
+setup slack at SS (the lock-up latch ``scan_lockup_5_u_module0`` into
+``u_module0``) and +13.1 ps of hold at FF, and flat timing of both levels in
+``shift`` gives +3,813.7 ps and +12.8 ps.
 
 SDC by mode
 -----------
@@ -637,7 +665,7 @@ a typical-only Liberty and, for simulation, the behavioural models in
 * Power, current and IR drop. The SRAMs' power is the requirements' figure
   (5 mW a 256x64, 14 mW a 256x256) together with what their Liberty gives,
   and they draw 31.3 mW in each partition and 67.4 mW in the top, about 64%
-  of the block's 301.9 mW.
+  of the block's 302.1 mW.
 * The GDS, in which the SRAMs are empty cells, so DRC and LVS see only their
   outlines and pins.
 * Area, outline and placement, which use the LEF sizes (16.72 x 42 um and
@@ -649,19 +677,19 @@ replace the abstracts, and repeat timing, power and IR drop then.
 Open items
 ----------
 
-The whole sign-off runs of both levels on the new layouts have not been
-recorded yet, and these items wait for them:
+The closure run closed the items that the runs on the layouts of commit
+d129a0f had left open: the top's static IR drop with the rebuilt grid
+(1.84% on VDD, 1.73% on VSS), the partition's latency, clock pin edge and port
+budgets in all four copies in flat timing of both modes, the gate-level runs
+of the soft reset fix (commit 8ce2d68), and the scan shift and reset
+simulations on the routed layouts. These items remain:
 
-* The top's static IR drop with the rebuilt grid. The first grid failed at
-  10.9% on VDD and 8.6% on VSS against the top's 2.0% share.
-* The partition's latency and the clock pin edge in all four copies, and
-  every copy's port budgets, in flat timing of both modes at SS and FF. The
-  latency check passes on the layouts of ddb8140. The port budget check has
-  run only against the first budgets, which five pin groups missed.
-* The soft reset fix in the top (commit 8ce2d68), whose gate-level runs need
-  the new top layout.
-* The scan shift and four-state reset simulations have to be repeated on the
-  current layouts (specification, Open points).
 * The top's own Liberty views have not been timed in a chip context.
 * The lane latency bound of 5 cycles (PHY latency) is a requirement on the
   chip's PHY, which the chip team must confirm.
+* Software must not set ``LINK_CTRL[0]`` (retrain) while ``LINK_STATUS``
+  shows the lane test. Read from the RTL, a retrain taken after the partner's
+  TEST_DONE has arrived discards it, and the two ends may then not train
+  again until a LINK_RESET; no run has shown or ruled out this case.
+* Flat timing checks the copies' latency at SS and FF, and at TT only the
+  edge at each copy's pin.

@@ -498,8 +498,9 @@ where ``reg_addr`` is the index.
      - ``LANE_ERRORS[p]``
      - RO
      - 0
-     - [9:0] PRBS mismatches of physical lane p = index - 128 in the count
-       window of the last lane test (at most 512)
+     - [9:0] PRBS mismatches of physical lane p = index - 128, counted in
+       the count window of a lane test and kept until the next one (at most
+       512)
 
 The counters at indices 6 to 13 are 16 bits and saturate. Unmapped indices
 read 0 and ignore writes.
@@ -913,6 +914,8 @@ opcodes 0x25 to 0x2F reach the power manager and are ignored without a count.
      - Latency
    * - ``phy<m>_sb_rx_valid`` to ``sb_rx_valid`` at the partition, gate open
      - 3 cycles
+   * - ``phy<m>_sb_rx_valid`` to the power manager
+     - 2 cycles
    * - ``sb_tx_valid`` at the partition to ``phy<m>_sb_tx_valid``
      - 3 cycles
    * - power manager decision to ``phy<m>_sb_tx_valid``
@@ -935,8 +938,30 @@ address or resource.
        for ``SB_DROPPED`` when all four modules drop in that cycle. The
        increments of the following cycles are counted (Register timing). The
        design has no register that clears on a read.
+   * - A retrain of the partition's own and a RETRAIN from the partner
+       taken in the same cycle
+     - The RETRAIN is taken. The partition goes to LANE_TEST without
+       sending RETRAIN, and ``RETRAINS`` counts one. A software retrain due
+       in that cycle is taken and ``LINK_CTRL[0]`` clears. A deskew failure
+       in that cycle does not set ``LINK_STATUS[6]``.
+   * - A NAK and a replay timer expiry in the same cycle
+     - One replay. ``REPLAYS`` counts one and ``NAKS_RECEIVED`` counts the
+       NAK. Every NAK and timer expiry up to and including the cycle of the
+       slot decision that starts a replay is taken by that one replay.
    * - ``LOST_FLITS`` is written in the cycle a link-reset loads it
      - The load wins, so a new count is never lost.
+   * - A second LINK_RESET request drops the window before ``LOST_FLITS``
+       was read
+     - Each load replaces the register, and the first count is lost. The
+       second load counts its own drop only, which is 0 when no flit has
+       entered the window since the first drop and no data flit is partly
+       received. Requests taken before one slot decision give a single load.
+   * - ``LANE_ERRORS[p]`` is read while a lane test runs
+     - The read returns the running count. With the lane test's first cycle
+       counted as 0, the value held in cycle 0 or 1 is still the previous one,
+       in cycles 2 to 34 it is 0, in 35 to 161 the mismatches counted so far,
+       and from 162 on the final count. Every restart of the lane test is a
+       new cycle 0.
    * - ``LINK_CTRL[0]`` is written with 1 in the cycle the hardware takes an
        earlier request
      - The bit stays set and a second retrain follows.
@@ -952,6 +977,32 @@ address or resource.
        ``sb_tx``. Then RETRAIN is sent, the lane test restarts with it,
        ``RETRAINS`` counts one and the bit clears. The partner, itself in
        LANE_TEST, ignores the RETRAIN.
+   * - A LINK_RESET request is taken in the cycle a retrain of the
+       partition's own would start on the CRC threshold, a deskew failure or
+       a frame lock time-out
+     - The request wins. The partition replies and restarts LANE_TEST, and
+       sends no RETRAIN. ``RETRAINS`` does not count, and the deskew failure
+       does not set ``LINK_STATUS[6]``. The cause lapses, because each one
+       applies only in its own state (ACTIVE, DESKEW, FRAME_LOCK).
+   * - ``LINK_CTRL[0]`` is set while the partition is in LANE_TEST or
+       TEST_WAIT
+     - Taken at the next free message slot, as in the other states. RETRAIN
+       is sent, ``RETRAINS`` counts one, the bit clears and the lane test
+       restarts from its first cycle. A partner in LANE_TEST or TEST_WAIT
+       ignores the RETRAIN. A TEST_DONE already taken from the partner, or
+       taken in the same cycle, is discarded, and the partner sends TEST_DONE
+       again only after a lane test of its own. After its own TEST_DONE this
+       end then stays in TEST_WAIT until that message, a LINK_RESET request
+       or another software retrain.
+   * - ``LINK_CTRL[15:8]`` or ``REPLAY_TIMEOUT`` is written while the count
+       of CRC-failed flits or the replay timer runs
+     - From the cycle after the write lands, the running count or timer is
+       compared with the new value, and neither is restarted. A threshold
+       at or below the count starts a retrain at the next free message slot,
+       and a timeout at or below the timer expires it in that cycle. A value
+       of 0 stops the comparison while the count and the timer keep running.
+       Every write to ``LINK_CTRL`` loads [15:8], a write that sets [0]
+       included.
    * - ``PM_WAKE`` is written for a module that is awake, requesting or
        waking
      - Awake or waking: no effect. Requesting: the wake is remembered and
@@ -963,6 +1014,12 @@ address or resource.
    * - ``IDLE_THRESHOLD`` is written while the idle count runs
      - The running count is not changed. The new value is loaded at the
        start of the next idle run.
+   * - ``PM_CTRL``, ``IDLE_THRESHOLD`` or ``PM_WAKE`` is written while
+       ``SOFT_RESET[m]`` holds module m's power manager in reset
+     - ``PM_CTRL`` and ``IDLE_THRESHOLD`` take the new value, and the power
+       manager uses it once it has left reset, the threshold from the first
+       idle run. ``PM_WAKE`` has no effect, because the power manager is
+       held awake and leaves reset awake.
    * - An AHB access to a sleeping module's registers
      - The root gate opens for 5 cycles and the access completes with OKAY
        after 9 wait states, as for an awake module. The link stays asleep
@@ -1008,17 +1065,30 @@ address or resource.
      - Before its own WAKE_REQ has gone, the module answers WAKE_ACK instead.
        After it, the WAKE_REQ is taken as the answer and nothing is sent.
        Crossing WAKE_REQs therefore both wake the link without a WAKE_ACK.
+   * - WAKE_REQ and a wake cause of the module's own (a flit for the holding
+       queue, ``PM_WAKE``, a partition-bound message) in the same cycle in
+       the asleep state
+     - The module answers WAKE_ACK and sends no WAKE_REQ, as for a WAKE_REQ
+       at any time before it enters waking. It wakes at once for a
+       partition-bound message and otherwise once ``link_parked`` is seen.
    * - SLEEP_REQ crossing SLEEP_REQ
      - Each end takes the other's request as the ACK and sends no answer.
        Both ends sleep.
+   * - SLEEP_REQ reaches the power manager in the cycle its own idle count
+       reaches the threshold
+     - The partner's request is decided first. The module answers SLEEP_ACK
+       and goes to asleep without sending SLEEP_REQ.
    * - SLEEP_REQ arriving at an awake module that is not idle, has flits
        queued or has auto-sleep off
      - SLEEP_NAK.
    * - SLEEP_REQ arriving in the asleep or waking state
      - SLEEP_NAK, in the first cycle without another message.
-   * - SLEEP_REQ arriving in the cycle after an offer
-     - Answered one cycle later, because that cycle decides the bypass ready
-       pulse.
+   * - SLEEP_REQ reaches the power manager in the cycle after an offer at
+       X or in the cycle of its bypass ready pulse (X+1 or X+2)
+     - It waits for the slot's flit to reach T0, and is decided in X+3 when
+       the offer got a bypass ready pulse in X+2, otherwise in X+2. The
+       answer is therefore at most two cycles late. A flit accepted on the
+       pulse is in T0 in X+3, and the answer is then SLEEP_NAK.
    * - A fabric flit arriving during the sleep handshake
      - It goes to the holding queue, which wakes the module once it sleeps.
        The bypass is closed from the request until a refusal or a wake.
@@ -1066,7 +1136,17 @@ address or resource.
        reset
      - Lost. The partition starts with its own LINK_RESET.
    * - A partition-bound message for a full inbound queue
-     - Dropped and counted in ``SB_DROPPED``.
+     - Dropped and counted in ``SB_DROPPED``. The queue is full when it holds
+       4 messages in the cycle after ``phy<m>_sb_rx_valid``. A message that
+       leaves the queue in that cycle makes room only from the next cycle.
+   * - A data beat reaches the staging FIFO with 10 beats held (the output
+       register not counted), in the cycle the fabric takes a beat from
+       ``fab<m>_rx``
+     - No room. The room test counts the beats held at the start of the
+       cycle (committed ones and those already written of the arriving
+       flit), and the entry that moves to the output register in that cycle
+       is free only from the next cycle. The beat is not written and the
+       flit is dropped at its beat 7, as for any flit without room.
    * - LINK_RESET request received while the fabric stalls ``fab<m>_rx``
        in the middle of a flit
      - The flit in delivery and every other complete flit in the staging FIFO
@@ -1087,12 +1167,30 @@ address or resource.
        ``phy<m>_sb_tx`` in the same cycle
      - The power manager's message goes first and the partition's follows a
        cycle later. Each stream keeps its own order.
+   * - Two messages of the partition due in the same cycle, or a LINK_RESET
+       reply owed while another message is due
+     - One message goes at each free slot, at least 4 cycles apart on
+       ``sb_tx_valid``, in this order: the LINK_RESET request after its own
+       reset, the LINK_RESET reply, the request sent again after 64 cycles,
+       RETRAIN, and the step message of the state (TEST_DONE, DESKEW_DONE,
+       LOCKED). The reply is on the partition's ``sb_tx_valid`` 3 cycles
+       after the request's ``sb_rx_valid`` at the earliest. A LINK_RESET
+       request taken, a RETRAIN taken and a RETRAIN of its own all restart
+       LANE_TEST, so a step message that has not gone by then is never
+       sent.
    * - A retry SRAM write and a replay read
      - Cannot meet. Each slot owns the port for its own cycles X+4 to X+11,
        and a first send writes beat b in X+4+b while the beat is on
        ``flit_in``.
    * - A NAK received while a replay runs
      - The replay restarts from the oldest unacknowledged flit.
+   * - The replay timer expires in the cycle an ack moves the window
+     - Both are taken. The timer restarts at 0, and the expiry starts a
+       replay at the first slot decision after that cycle, unless a replay
+       starts in that very cycle and takes it. The replay starts from the
+       oldest flit of the window snapshot, so it can resend flits acked in
+       that cycle, which the partner drops as duplicates. If the snapshot
+       window is empty, no replay starts and ``REPLAYS`` does not count.
    * - An ack received in the cycle before a slot decision, or in its cycle
      - The decision uses the window snapshot of the cycle before it, so a
        replay can resend one or two flits that have just been acked. The

@@ -26,21 +26,27 @@ the sideband engines, the link power manager and the AHB-Lite register slave.
      - ``d2d_module``
      - ``u_module0`` to ``u_module3``, west to east
      - 24,000 (planned), corrected to 33,000
-     - 33,142 at ``DESKEW_DEPTH`` 2
+     - 33,145 at ``DESKEW_DEPTH`` 2
      - 4 x ``fakeram_256x64`` (retry buffer)
    * - top
      - ``d2d_adapter``
      - one
      - 14,000
-     - 14,653
+     - 14,679
      - 4 x ``fakeram7_256x256`` (holding queues)
 
 The synthesized counts are standard cells without the SRAMs and the
-partitions, as the size check of the whole sign-off runs of both levels gives
-them (runs on the layouts of commit d129a0f, recorded by commit 6ed76f2). With
-buffers and ties aside the same check counts 33,133 and 14,651, or 147,183 for
-the block with its four partitions. ``DESKEW_DEPTH`` (2 to 6) is the parameter that moves
-the partition's size most, and the default is 2. The planned 24,000 cells was
+partitions, as the size check of the sign-off of each level gives them in the
+closure run. In this document the closure run is ``make signoff
+SIGNOFF_FLAGS=--record`` at commit a6c28e3 from a fresh clone with an empty
+build. It builds both levels to GDS, runs the whole sign-off of each level,
+which gives SIGNOFF PASS at both, and runs the project's own checks, which all
+pass. Its verdict lines are in ``runs/excerpts/closure_d2d_module.txt``,
+``runs/excerpts/closure_d2d_adapter.txt`` and
+``runs/excerpts/closure_own_checks.txt``. With buffers and ties aside the same
+size check counts 33,136 and 14,677, or 147,221 for the block with its four
+partitions. ``DESKEW_DEPTH`` (2 to 6) is the parameter that moves the
+partition's size most, and the default is 2. The planned 24,000 cells was
 an estimate, which synthesis corrected to about 33,000 (Cell count).
 
 The ports, registers, sideband messages and the outcome of colliding
@@ -641,10 +647,11 @@ request until a refusal or a wake, new fabric flits go into the holding queue
 and not to the bypass.
 
 A module that receives SLEEP_REQ while awake answers SLEEP_ACK if it is idle
-and has auto-sleep enabled, and SLEEP_NAK otherwise. A request that meets the
-cycle after an offer or the cycle of its ready pulse is answered once the
-slot's flit, if any, is in T0, at most two cycles later. The transitions
-are:
+and has auto-sleep enabled, and SLEEP_NAK otherwise. A request that reaches
+the power manager in the cycle after an offer at X (X+1) or in the cycle of
+its bypass ready pulse (X+2) waits until the slot's flit, if any, is in T0. It
+is decided in X+3 when the offer got a bypass ready pulse and in X+2
+otherwise, at most two cycles late. The transitions are:
 
 .. list-table::
    :header-rows: 1
@@ -854,10 +861,11 @@ every edge.
 pipeline and the partition hold counter need about 9 edges to settle from an
 unknown power-up state, and the four-state netlist simulation (``make
 reset-sim``) found ``fab<m>_tx_ready`` still unknown 62 cycles after a pulse
-of 8 cycles, and every control output known after a pulse of 16. Every run of
-that simulation so far, the one recorded with the sign-off of the frozen RTL
-included, read netlists with the partition reset hold of 8 edges, so it has
-still to be repeated on the layouts with the hold of 64 (Open points).
+of 8 cycles, and every control output known after a pulse of 16. In the
+closure run it read the netlists with the partition reset hold of 64 edges:
+with ``core_rst_n`` low for 16 cycles, all 19 held control outputs were known
+from cycle 4 of the reset at the latest and stayed known through the 64
+cycles checked after the release.
 
 .. list-table::
    :header-rows: 1
@@ -1105,9 +1113,9 @@ Cell count
 
 The plan gave the partition about 24,000 cells. That was an estimate, made
 before any RTL, and synthesis corrected it. The frozen RTL synthesizes to
-33,142 standard cells at ``DESKEW_DEPTH`` 2 (the size check of the
-partition's whole sign-off run on the layouts of d129a0f, and the synthesis
-report's 33,146 less the four SRAMs). Every allowed depth lies between about
+33,145 standard cells at ``DESKEW_DEPTH`` 2 (the size check of the
+partition's sign-off in the closure run, and the synthesis report's 33,149
+less the four SRAMs). Every allowed depth lies between about
 33,000 and 36,000: the sweep of the runs record "Synthesis and DESKEW_DEPTH"
 gave 33,160, 33,768, 34,782, 35,228 and 35,703 cells for depths 2 to 6 (SRAMs
 included). The depth is therefore 2, and the partition's planned size is
@@ -1121,8 +1129,8 @@ netlist: a register or SRAM counts in the unit its name gives, and every other
 cell in the unit whose registers, SRAMs or clock gates it feeds. The table is
 that script's output on the partition's synthesized netlist
 (``python3 scripts/cell_breakdown.py --netlist build/synth/d2d_module/synth.v
---top d2d_module``), from the synthesis that the whole sign-off runs read.
-The script counts the four SRAMs in ``u_retry_buffer`` and gives 33,146 in
+--top d2d_module``), on the synthesis that the closure run's sign-off read.
+The script counts the four SRAMs in ``u_retry_buffer`` and gives 33,149 in
 all. The table leaves the SRAMs out.
 
 .. list-table::
@@ -1139,14 +1147,14 @@ all. The table leaves the SRAMs out.
        counters, RX repair map
      - 1,995
      - 186
-     - 8,156
-     - 10,337
+     - 8,126
+     - 10,307
    * - ``u_rx_deskew``
      - 68 per-lane delay lines and marker search
      - 1,507
      - 1
-     - 4,622
-     - 6,130
+     - 4,583
+     - 6,091
    * - ``u_rx_flit``
      - CRC and sequence checks, ack and NAK, staging FIFO, output register
      - 3,184
@@ -1158,44 +1166,44 @@ all. The table leaves the SRAMs out.
        register
      - 885
      - 0
-     - 2,161
-     - 3,046
+     - 2,164
+     - 3,049
    * - ``u_tx_flit``
      - slot decision, window, header and CRC insertion
      - 882
      - 15
-     - 1,782
-     - 2,679
+     - 1,780
+     - 2,677
    * - ``u_rx_remap``
      - RX repair remap and the beat's CRC data term
      - 337
      - 0
-     - 1,411
-     - 1,748
+     - 1,419
+     - 1,756
    * - ``u_module_regs``
      - register slice
      - 228
      - 38
-     - 1,173
-     - 1,439
+     - 1,176
+     - 1,442
    * - ``u_link_fsm``
      - link state machine
      - 249
      - 24
-     - 386
-     - 659
+     - 377
+     - 650
    * - ``u_retry_buffer``
      - retry buffer control (the four SRAMs are not counted here)
      - 10
      - 2
-     - 38
-     - 50
+     - 41
+     - 53
    * - shared
      - logic that feeds more than one unit
      - 0
      - 0
-     - 967
-     - 967
+     - 1,033
+     - 1,033
    * - other
      - the partition's registered reset (1), ``scan_out`` buffers (8)
      - 1
@@ -1206,8 +1214,8 @@ all. The table leaves the SRAMs out.
      -
      - 9,278
      - 751
-     - 23,113
-     - 33,142
+     - 23,116
+     - 33,145
 
 The per-lane logic (``u_rx_lanes``, ``u_rx_deskew``, ``u_rx_remap`` and
 ``u_tx_lanes``) takes 64% of the partition, and the RX flit path with its
@@ -1218,9 +1226,10 @@ Partition outline
 
 The floorplan script sizes the core from the synthesized netlist: cells and
 macros at 53% of the core, three times as wide as tall, snapped to whole rows
-and sites, with a margin of 1.08 um (four rows) to the die edge. The outline
-was frozen at RTL freeze, and the locked limits hold the partition's die to
-at most 15,600 um^2 and the top's to at most 155,500 um^2.
+and sites, with a margin of 1.08 um (four rows) to the die edge. The method
+was frozen at RTL freeze, so the outline follows the synthesized area to the
+site, and the locked limits hold the partition's die to at most 15,600 um^2
+and the top's to at most 155,500 um^2.
 
 .. list-table::
    :header-rows: 1
@@ -1230,28 +1239,30 @@ at most 15,600 um^2 and the top's to at most 155,500 um^2.
      - Built
    * - cells
      - 24,000 at 0.18 um^2 (estimate)
-     - 33,142 at ``DESKEW_DEPTH`` 2
+     - 33,145 at ``DESKEW_DEPTH`` 2
    * - core
      - 200.02 x 66.96 um
-     - 211.734 x 70.740 um (3,921 sites by 262 rows)
+     - 211.518 x 70.740 um (3,917 sites by 262 rows)
    * - utilization at the start
      - 53.2%
-     - 52.99%
+     - 53.00%
    * - die
      - about 200 x 67 um
-     - 213.894 x 72.900 um (15,592.9 um^2)
+     - 213.678 x 72.900 um (15,577.1 um^2)
    * - cells placed, utilization after placement and repair
      -
-     - 40,615 cells, 62.2%
+     - 40,595 cells, 62.0%
 
-The built column comes from the partition's whole sign-off run on the layouts
-of d129a0f (die, core, placed cells and utilization) and from ``make
-targets`` on the same layouts (starting utilization, ``scripts/start_utilization.py``).
-The synthesized cells average 0.155 um^2 against the 0.18 assumed (runs record
-"Synthesis and DESKEW_DEPTH"), so the area came out 11% above the plan while
-the count came out 38% above it. The scan swap replaces every ``DFFHQNx1`` (20
-sites) by ``SDFHx1`` (25 sites), and the clock tree, port buffers and hold
-repair add the rest of the 40,615 placed cells.
+The built column comes from the partition's sign-off in the closure run (die,
+core, placed cells and utilization) and from ``make targets`` in the same run
+(starting utilization, ``scripts/start_utilization.py``, 7,930.2 um^2 of cells
+and macros over 14,962.8 um^2 of rows). The build of d129a0f gave a core four
+sites wider (211.734 um) from a synthesis with 33,142 cells and slightly more
+area. The synthesized cells average 0.155 um^2 against the 0.18 assumed (runs
+record "Synthesis and DESKEW_DEPTH"), so the core came out 12% above the plan
+while the count came out 38% above it. The scan swap replaces every
+``DFFHQNx1`` (20 sites) by ``SDFHx1`` (25 sites), and the clock tree, port
+buffers and hold repair add the rest of the 40,595 placed cells.
 
 Partition placement
 ~~~~~~~~~~~~~~~~~~~
@@ -1270,7 +1281,7 @@ Partition placement
   per group), with its pin edge facing the group's logic, and a halo.
 
 The south edge carries 1,291 pins (1,056 lane and flit bits and 235 others) on
-the 211.7 um core edge, one pin per 0.164 um, or one in three tracks of M5
+the 211.5 um core edge, one pin per 0.164 um, or one in three tracks of M5
 (0.048 um pitch).
 
 Top
@@ -1285,15 +1296,16 @@ spine below them runs along the PHY row and holds the top's logic and the four
   spine is 352 rows (95.04 um), and the partitions stand at y = 95.04 um.
 * Die width. The partitions are placed from an 8 um margin on a 1.728 um grid
   (a common multiple of the site and the M3, M5 and M7 pitches), at x = 8.64,
-  233.28, 457.92 and 682.56 um. With the 213.894 um partition the channels
-  come to 10.746 um, and the die is 904.5 um wide.
+  233.28, 457.92 and 682.56 um. With the 213.678 um partition of the closure
+  run the channels come to 10.962 um, and the die is 904.284 um wide.
 * Die height. The spine, the partition's 72.9 um and 3.24 um above it for the
-  fabric pins give 171.18 um. The die is 904.5 x 171.18 um (154,830 um^2).
-* Top utilization. The top's 14,653 synthesized cells became 47,844 placed
-  cells of 5,860.5 um^2 after scan, the clock tree and repair, and with the
+  fabric pins give 171.18 um. The die is 904.284 x 171.18 um
+  (154,795 um^2).
+* Top utilization. The top's 14,679 synthesized cells became 45,813 placed
+  cells of 5,849.8 um^2 after scan, the clock tree and repair, and with the
   four SRAMs (11,172 um^2) they cover about 18% of the area outside the
-  partitions (whole sign-off run of ``d2d_adapter`` on the layouts of
-  d129a0f). The spine is set by the SRAM height and the die width by the
+  partitions (sign-off of ``d2d_adapter`` in the closure run). The spine is
+  set by the SRAM height and the die width by the
   partitions, not by the top's logic.
 * Pins. PHY buses enter on the south edge under each module in the
   partition's order (675 pins a module), fabric ports on the north edge above
@@ -1301,16 +1313,17 @@ spine below them runs along the PHY row and holds the top's logic and the four
   the west, and ``clk_core`` at the north centre over the channel between
   ``u_module1`` and ``u_module2``.
 * The fabric buses run on M7 straight over each partition from the north
-  edge to the spine. The 516 nets of a module take 15% of the 3,342 M7 tracks
-  (0.064 um pitch) over the partition's 213.9 um. The lane buses pass through
+  edge to the spine. The 516 nets of a module take 15% of the 3,338 M7 tracks
+  (0.064 um pitch) over the partition's 213.7 um. The lane buses pass through
   the spine buffered and unregistered.
 * M1 to M7 carry signals, M8 and M9 carry power.
 
 The die, channel and partition positions were set by the top placement
-place-3 (runs record "First placement of both levels") and are unchanged in
-the routed layouts of d129a0f, where ``make targets`` measures the channels at
-10.746 um (``scripts/channel_width.py``) and the whole sign-off run gives the
-die as 904.5 x 171.18 um (154,832 um^2, within the locked 155,500 um^2). The
+place-3 (runs record "First placement of both levels"). The partitions stand
+at the same positions in the closure run, where ``make targets`` measures the
+channels at 10.962 um (``scripts/channel_width.py``) and the top's sign-off
+gives the die as 904.284 x 171.18 um (154,795 um^2, within the locked
+155,500 um^2). The
 plan's die was about 846 x 166 um, and the difference comes from the larger
 partition.
 
@@ -1363,47 +1376,62 @@ the top's registers below the taps.
      - SS
      - FF
      - Run
-   * - insertion delay, latest sink of both levels
-     - 549.8 ps
-     - 318.2 ps
+   * - insertion delay, latest sink of both levels (a retry SRAM clock pin
+       of ``u_module0``, estimate)
+     - 545.2 ps
+     - 317.8 ps
      - flat timing
-   * - earliest sink
-     - 494.2 ps
-     - 287.0 ps
+   * - earliest sink (a top flop of the AHB slave)
+     - 472.1 ps
+     - 273.4 ps
      - flat timing
    * - skew across both levels
-     - 55.6 ps
-     - 31.2 ps
+     - 73.1 ps
+     - 44.4 ps
      - flat timing
-   * - partition written latency (its own run, ideally driven pin)
-     - 236.9 ps
-     - 133.6 ps
+   * - partition written latency, at the stated edge on its clock pin
+     - 233.9 ps
+     - 129.9 ps
      - partition layout, finish stage
-   * - copies' mean late latency from the root gate output
-     - 256.5 to 262.8 ps
-     - 143.9 to 147.4 ps
+   * - copies' mean latency from their clock pins
+     - 225.5 to 230.9 ps
+     - 126.4 to 128.7 ps
      - flat timing
-   * - ``clk_core`` pin to the partitions' clock pins
-     - 248.1 to 257.4 ps
-     - 147.4 to 153.4 ps
-     - top layout, finish stage
-   * - top registers, mean
-     - 483.1 ps
-     - 281.3 ps
-     - top layout, finish stage
+   * - ``clk_core`` pin to the root gate outputs
+     - 217.7 to 229.4 ps
+     - 134.2 to 141.4 ps
+     - clock-tree analysis
+   * - ``clk_core`` pin to the clock pin of ``u_module0``, behind one more
+       buffer
+     - 240.8 ps
+     - 148.2 ps
+     - clock-tree analysis
+   * - top flops, earliest to latest (mean)
+     - 431.0 to 470.3 ps (443.4 ps)
+     - 252.5 to 277.5 ps (263.9 ps)
+     - clock-tree analysis
 
-Flat timing is ``make flat-timing`` on the routed layouts of d129a0f with each
-corner's extraction (runs record "Sign-off of the frozen RTL",
-``runs/excerpts/flat_timing.txt``). The layout figures are the clock reports
-of the top's finish stage (``make pnr-adapter-finish``) on the same layouts.
-Every sink lies within 600 ps and the skew within 100 ps. The trunk to the
-partitions' clock pins is 28 to 37 ps over its 220 ps at SS, because the built
-trunk is about 415 um long (337 um along the spine and about 76 um down the
-channel) against the 390 um behind the budget. The written latency and the
-copies' latency in this table were not taken between the same points, and at
-SS three copies lay 0.9 to 5.9 ps beyond the 20 ps allowed. The partition's
-clock budget is now taken as below, and on that basis every copy of the
-layouts of ddb8140 lies within it.
+Flat timing is ``make flat-timing`` in the closure run, with each corner's
+extraction (``runs/excerpts/flat_func_SS.txt`` and
+``runs/excerpts/flat_func_FF.txt``). Its arrivals include the delay of the
+SDC's ``BUFx2`` into the ``clk_core`` pin (41.1 ps at SS, 21.0 ps at FF). The
+clock-tree analysis is ``make clock-tree`` on the layouts of the same build
+(runs record "Clock tree of both levels"), whose figures are late arrivals
+counted from the pin itself, so its latest sink is 504.1 ps at SS and
+296.9 ps at FF. The written latency is the partition's hand-off file of the
+same build.
+
+Every sink lies within 600 ps at SS, by 54.8 ps with the driving buffer
+counted and by 95.9 ps from the pin itself, and the skew is 26.9 ps inside its
+100 ps. Two of the segment budgets above are not met as planned, and these
+limits do not depend on them. The trunk and root gate take up to
+9.4 ps more than their 220 ps, because the built trunk is about 415 um long
+(337 um along the spine and about 76 um down the channel) against the 390 um
+behind the budget, and the tree builder put one buffer between the root gate
+of ``u_module0`` and its pin, which adds 18.0 ps at SS. The top's flops are not
+balanced to the partitions' sinks at 470 ps: their mean lies 23 to 44 ps ahead
+of the copies' means at SS, and the skew spans from a top flop to a retry SRAM
+of ``u_module0``.
 
 Clock budget at the partition pin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1421,13 +1449,13 @@ each copy's mean latency must then lie within 20 ps of the written figure.
      - Written latency, mean (range over 9,282 sinks)
    * - SS
      - 30 ps
-     - 240.6 ps (230.9 to 253.7)
+     - 233.9 ps (224.8 to 250.4)
    * - TT
      - 20 ps
-     - 172.6 ps (163.0 to 181.4)
+     - 166.9 ps (158.8 to 178.8)
    * - FF
      - 15 ps
-     - 135.0 ps (125.4 to 144.8)
+     - 129.9 ps (122.2 to 141.0)
 
 The partition's finish stage (``flow/d2d_module/finish.tcl``) writes the
 figures into ``clock_latency.txt``, from one timing session a corner on the
@@ -1435,17 +1463,23 @@ routed layout with its extraction. The SDC's driving cell is taken off the
 clock port in that session and the stated transition is put on it, so the
 latency counts from the pin itself. The latency of a sink is the mean of its
 early and late arrivals, and the written figure is the mean over every flop
-and SRAM clock pin. The figures above come from the layout of commit ddb8140
-with the finish stage of commit 4cb3c90 (runs record "Partition clock
-latency in the four copies").
+and SRAM clock pin. The figures above are the partition's hand-off file in
+the closure run (``build/pnr/d2d_module/clock_latency.txt``). The SRAM clock
+pins alone lie at 248.2 ps at SS and 139.3 ps at FF, and every figure that
+includes them rests on the typical-only SRAM model.
 
 The stated transition is the worst rising edge that the top's root gate and
 its net deliver to a copy's pin in the top's routed layout with extraction,
-rounded up to the next 5 ps, so that a rebuilt top tree stays within it. That
-edge is 25.2 ps at SS, 16.8 ps at TT and 12.6 ps at FF, all at ``u_module0``
-(the other copies 12.6 to 22.4, 8.2 to 14.8 and 6.0 to 11.0 ps). The
+rounded up to the next 5 ps, so that a rebuilt top tree stays within it. It
+was set on the top's layout of commit ddb8140, where that edge was 25.2 ps at
+SS, 16.8 ps at TT and 12.6 ps at FF, all at ``u_module0`` (runs record
+"Partition clock latency in the four copies"). In the closure run the top's
+own layout gives 8.1 to 23.5 ps at SS, 5.6 to 15.6 ps at TT and 4.3 to
+11.8 ps at FF, worst at ``u_module2``. The pin of ``u_module0``, the worst
+before, is now driven through a buffer and sees the sharpest edge. The
 partition's latency rises by about 0.4 ps for each ps of edge (229.6 ps at an
-ideal edge and 240.6 ps at 30 ps, SS), so a copy with a sharper edge comes in
+ideal edge and 240.6 ps at 30 ps, SS, on the layout of ddb8140), so a copy
+with a sharper edge comes in
 slightly early.
 
 Flat timing (``make flat-timing``) measures each copy between the same two
@@ -1456,8 +1490,8 @@ FF. The pin is hierarchical in the flat netlist and has no timing node, so
 both figures are read at its one load, the entry buffer about 2 um inside
 (0.06 to 0.07 ps of wire in the partition's own run). The same target also
 reads the edge at each copy's pin on the top's own layout at all three
-corners (``scripts/clock_pin_transition.tcl``). On the layouts of ddb8140
-(same runs record):
+corners (``scripts/clock_pin_transition.tcl``). In the closure run every copy
+passes at both corners, with 11.6 ps or more to spare:
 
 .. list-table::
    :header-rows: 1
@@ -1468,30 +1502,33 @@ corners (``scripts/clock_pin_transition.tcl``). On the layouts of ddb8140
      - FF latency
      - FF edge at the pin
    * - written and stated
-     - 240.6 ps
+     - 233.9 ps
      - 30 ps
-     - 135.0 ps
+     - 129.9 ps
      - 15 ps
    * - ``u_module0``
-     - 238.3 ps (-2.3)
-     - 25.2 ps
-     - 134.0 ps (-1.0)
-     - 12.7 ps
+     - 225.5 ps (-8.4)
+     - 8.1 ps
+     - 126.4 ps (-3.5)
+     - 4.4 ps
    * - ``u_module1``
-     - 234.7 ps (-5.9)
-     - 15.5 ps
-     - 132.5 ps (-2.5)
-     - 7.6 ps
+     - 229.8 ps (-4.1)
+     - 20.8 ps
+     - 128.2 ps (-1.7)
+     - 10.4 ps
    * - ``u_module2``
-     - 237.3 ps (-3.3)
-     - 22.5 ps
-     - 133.6 ps (-1.4)
-     - 11.1 ps
+     - 230.9 ps (-3.0)
+     - 23.6 ps
+     - 128.7 ps (-1.2)
+     - 11.9 ps
    * - ``u_module3``
-     - 233.8 ps (-6.8)
-     - 12.6 ps
-     - 132.0 ps (-3.0)
-     - 6.1 ps
+     - 227.0 ps (-6.9)
+     - 12.4 ps
+     - 126.9 ps (-3.0)
+     - 6.0 ps
+
+Each copy lies below the written figure by about what its sharper edge is
+worth at 0.4 ps for each ps (2.6 to 8.8 ps at SS).
 
 The first hand-off took the written figure from a pin driven by the SDC's
 ``BUFx2``, and flat timing took each copy's late arrival from the root gate's
@@ -1605,11 +1642,12 @@ figures for abstract models and are estimates.
 Power and drop as built
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The whole sign-off runs of both levels on the layouts of d129a0f (recorded by
-commit 6ed76f2) take the power of the testbench's ``workload`` run at TT
-(0.7 V) in ``func``, with activity from a run without cell delays, so glitch
-power is left out. The current on each rail is that power over 0.7 V. Every
-figure that includes an SRAM is an estimate.
+The sign-off of each level in the closure run takes the power of the
+testbench's ``workload`` run at TT (0.7 V) in ``func``, with activity from a
+run without cell delays, so glitch power is left out. The current on each
+rail is that power over 0.7 V. Every figure that includes an SRAM is an
+estimate. ``make power-report`` splits the two runs' figures (runs record
+"Workload power and static IR drop").
 
 .. list-table::
    :header-rows: 1
@@ -1618,30 +1656,30 @@ figure that includes an SRAM is an estimate.
      - Power
      - Current per rail
    * - one partition (its own run), cells and clock
-     - 21.4 mW
-     - 30.5 mA
+     - 21.6 mW
+     - 30.8 mA
    * - one partition, four retry SRAMs
      - 31.3 mW
      - 44.7 mA
    * - one partition, total
-     - 52.7 mW
-     - 75.3 mA
+     - 52.9 mW
+     - 75.5 mA
    * - four partitions in the top's run
-     - 210.7 mW
-     - 301.0 mA
+     - 211.5 mW
+     - 302.2 mA
    * - top's four holding-queue SRAMs
      - 67.4 mW
      - 96.2 mA
    * - top's own cells and clock
-     - 23.9 mW
-     - 34.1 mA
+     - 23.2 mW
+     - 33.2 mA
    * - block total
-     - 301.9 mW
-     - 431.4 mA
+     - 302.1 mW
+     - 431.6 mA
 
 The partition's run reports 31.3 mW in its four 256x64 SRAMs and the top's
-run 278.1 mW in its macros, of which the four partitions take 210.7 mW
-(52.68 mW each, the partition run's figure). The rest, 67.4 mW, is in the four
+run 278.9 mW in its macros, of which the four partitions take 211.5 mW
+(52.88 mW each, the partition run's figure). The rest, 67.4 mW, is in the four
 256x256 SRAMs.
 
 .. list-table::
@@ -1652,37 +1690,42 @@ run 278.1 mW in its macros, of which the four partitions take 210.7 mW
      - Where
      - Share
    * - partition, VDD
-     - 0.297% (2.08 mV)
-     - a clock buffer at (112.2, 32.1) um
+     - 0.282% (1.97 mV)
+     - the clock buffer of retry SRAM 3 at (191.4, 71.6) um
      - 1.0%
    * - partition, VSS
-     - 0.311% (2.18 mV)
-     - the clock buffer of retry SRAM 3 at (191.6, 71.8) um
+     - 0.370% (2.59 mV)
+     - the clock buffer of retry SRAM 3 at (191.4, 71.8) um
      - 1.0%
    * - top, VDD
-     - 10.905% (76.3 mV)
-     - ``u_module0`` at (115.6, 132.1) um
+     - 1.837% (12.9 mV)
+     - ``u_module2`` supply pins at (564.8, 132.1) um
      - 2.0%
    * - top, VSS
-     - 8.595% (60.2 mV)
-     - ``u_module3`` at (789.5, 131.8) um
+     - 1.730% (12.1 mV)
+     - ``u_module3`` supply pins at (789.4, 131.8) um
      - 2.0%
 
-The partition's drop is taken from its 17 M6 pin shapes of each rail, and the
-top's from the bumps, 54 for VDD and 72 for VSS, each fed at three points of
-its M9 strap. The partition holds its share. The top's drop peaks at the
-partitions' supply pins and is five times its share, so the top's grid was
-derived again from this current.
+The partition's drop is taken from its 17 M6 pin shapes of each rail. The
+top's is taken from the bumps, 54 for VDD and 72 for VSS, each feeding the
+three M9 straps of its rail under its pad at five points (810 and 1,080
+points). Both levels hold their shares. The drop at each copy's pins in the
+top's run, with the partition's own worst drop added, is 1.34% to 2.12% on
+VDD and 1.11% to 2.10% on VSS, against the 3% of the whole budget. That sum is
+an estimate, because the partition's run assumes ideal pins and the two worst
+points need not lie over each other. The top's first grid, on the layouts of
+d129a0f, gave 10.9% on VDD and 8.6% on VSS, so the grid was derived again from
+the partitions' current.
 
 Top grid derivation
 ~~~~~~~~~~~~~~~~~~~
 
 The top's share is 2.0% of 0.7 V, 14 mV on each rail from a bump to every
-supply pin. Each partition draws 75.3 mA on each rail and the spine 130 mA
-(its cells 34 mA and its SRAMs 96 mA). The grid analysis that the sign-off uses
-attaches a hardened partition to its M6 pins on the partition's vertical
-centre line, so the whole 75 mA enters there, about 4.4 mA on each of the 17
-pins of a rail and up to 6.5 mA on the pins nearest a bump row. The first grid
+supply pin. In the closure run each partition draws 75.5 mA on each rail and
+the spine 129 mA (its cells 33 mA and its SRAMs 96 mA). The grid analysis that
+the sign-off uses attaches a hardened partition to its M6 pins on the
+partition's vertical centre line, so the whole 75 mA enters there, about
+4.4 mA on each of the 17 pins of a rail on average. The first grid
 carried this current on 0.544 um M7 straps with the nearest one 3.3 um from
 the centre line, and on M8 and M9 straps every 50 um, which gave 10.9% on VDD
 and 8.6% on VSS. The grid is therefore built outward from that line.
@@ -2220,8 +2263,11 @@ on the RTL, and on the synthesized and the final netlists from three random
 start states and from all ones, and every run passed. They print ``FIGURE
 link_bits_per_cycle 256``, ``FIGURE tx_latency_cycles 6``, ``FIGURE
 replay_latency_cycles 5`` (``workload``) and ``FIGURE crc0_to_n0_max_cycles
-12`` (``nak_phase``). The current testbench has not yet run on netlists of
-the new top layout.
+12`` (``nak_phase``). In the closure run the current testbench passed the
+same way at both levels: the bench check ran the twelve runs on the RTL, and
+the gate-level check ran them again on the synthesized and the final
+netlists from three random start states and from all ones, with the same four
+figures.
 
 Mutants
 ~~~~~~~
@@ -2256,8 +2302,9 @@ the same as in the whole sign-off runs recorded by commit 6ed76f2:
      - 20 of 20, 100%
      - 70%
 
-The top's draw is the same in both runs, and so are its five survivors. Each
-is equivalent:
+The closure run, with the testbench of 79f8255, gives the same scores as that
+column at both levels. The top's draw is the same in all three runs, and so are its five survivors.
+Each is equivalent:
 
 .. list-table::
    :header-rows: 1
@@ -2326,11 +2373,11 @@ The RTL was frozen at commit 630c9f9. From there an RTL change needs a reason
 from a report, a review or a failing test, and CI runs sign-off's coverage
 check with the mutants. One change has been made since, for a failing test:
 commit 8ce2d68 holds the egress block and module accesses after a soft reset
-bit clears (Module soft reset), in the top only. The outlines
-that the partition's 53% starting utilization gives, as the flow builds them
-(runs record "First placement of both levels", and the whole sign-off runs on
-the layouts of d129a0f), are frozen with it, and the locked limits carry them
-as goals on the die area (at most 15,600 um^2 and 155,500 um^2):
+bit clears (Module soft reset), in the top only. The way the flow derives the
+outlines from the partition's 53% starting utilization (runs record "First
+placement of both levels") is frozen with it, and the locked limits carry the
+results as goals on the die area (at most 15,600 um^2 and 155,500 um^2). The
+closure run builds:
 
 .. list-table::
    :header-rows: 1
@@ -2340,62 +2387,50 @@ as goals on the die area (at most 15,600 um^2 and 155,500 um^2):
      - Core (um)
      - Starting utilization
    * - ``d2d_module``
-     - 213.894 x 72.900
-     - 211.734 x 70.740
-     - 52.99%
+     - 213.678 x 72.900
+     - 211.518 x 70.740
+     - 53.00%
    * - ``d2d_adapter``
-     - 904.500 x 171.180
-     - four partitions, channels of 10.746 um, spine below
+     - 904.284 x 171.180
+     - four partitions, channels of 10.962 um, spine below
      - not a target at this level
 
 Open points
 -----------
 
-The whole sign-off runs on the layouts of d129a0f (recorded by commit 6ed76f2)
-give SIGNOFF PASS for ``d2d_module``, and SIGNOFF FAIL for ``d2d_adapter`` on
-static IR drop alone, with 28 checks passed. Since then the top's power grid,
-the partition's clock hand-off and port budgets, and the top's soft reset
-logic have changed, and only the whole runs of both levels on the new
-layouts can close the points below. Until those runs are recorded, each point
-stays open with its best figure:
+The closure run gives SIGNOFF PASS at both levels, and the project's own
+checks pass on its layouts. It closes the points that the whole runs on the
+layouts of d129a0f (recorded by commit 6ed76f2) had left open. The top's
+static drop is 1.84% on VDD and 1.73% on VSS against its 2.0% share. Every
+copy's latency lies within 20 ps of the written figure (225.5 to 230.9 ps
+against 233.9 ps at SS, 126.4 to 128.7 ps against 129.9 ps at FF), and every
+copy holds its port budgets in both modes, the tightest (``flit_out_ready``
+of ``u_module3``, setup at SS) by 12.0 ps. Flat timing passes with setup
++4.8 ps at SS and hold +12.8 ps at FF in ``func``, and +3,813.7 ps and
++12.8 ps in ``shift``. The soft reset fix (commit 8ce2d68) passes the twelve
+testbench runs on the RTL and on both netlists of each level. The scan shift
+simulation shifts every chain of both levels with no mismatch (2,321 edges in
+the partition, 10,821 in the top), and the reset simulation, on netlists that
+hold the partition reset for 64 edges, finds all 19 control outputs known.
 
-* Static IR drop of the top (``d2d_adapter:ir``). The first grid gave 10.9% on
-  VDD at ``u_module0`` and 8.6% on VSS at ``u_module3`` against the top's 2.0%
-  share, with 301.9 mW of workload power, 210.7 mW of it in the four
-  partitions (Power and drop as built). The grid has been rebuilt from the
-  current (Top grid derivation). A grid analysis of the placed top outside
-  sign-off estimated 1.82% on VDD and 1.71% on VSS (runs record "Static IR
-  drop of the top"), which decides nothing.
-* The partition's latency in its four copies (``partition_latency_flat``).
-  Taken between the same points, on the layouts of ddb8140 every copy lies
-  within 20 ps of the written figure, 233.8 to 238.3 ps against 240.6 ps at SS
-  and 132.0 to 134.0 ps against 135.0 ps at FF, and every pin edge is within
-  the stated one (Clock budget at the partition pin). The trunk and root gate
-  take 219.7 to 228.7 ps from the ``clk_core`` pin at SS against their 220 ps,
-  with every sink inside 600 ps (runs record "Clock tree of both levels").
-* The partition's port budgets in flat timing. Against the first budgets,
-  five pin groups missed at SS in the layouts of ddb8140, the worst
-  ``rx_lane`` by 167.5 ps, while the flat setup slack stayed at +18.0 ps
-  (runs record "Partition port budgets in flat timing"). The budgets were
-  then set from the spine as built (Boundary budgets), and no recorded run
-  has checked them yet. In ``shift`` that record's check stopped before any
-  copy was timed.
-* The soft reset fix (commit 8ce2d68) changes the top only. The current
-  testbench passes on the RTL, and its gate-level runs need the new top
-  layout.
-* The scan shift simulation and the four-state reset simulation recorded
-  with the sign-off of the frozen RTL read netlists of an earlier layout,
-  with 9,276 partition flops and the partition reset hold of 8 edges, because
-  the build did not write them again from the layouts of d129a0f (9,278 flops,
-  hold of 64 edges). Both must be repeated on the current layouts.
+These points stay open:
+
 * The lane test holds while the sideband and lane latencies of one direction
   add up to at most 21 cycles (Link training). The specification bounds the
   sideband at 16 cycles, so the PHY's lane latency must be at most 5 cycles,
-  and the integration notes state that bound for the chip team. The sign-off
-  runs cover a 16-cycle sideband, and the lane-latency figures come from runs
-  outside sign-off. A later start of the count window (``TEST_SETTLE`` in
-  ``link_fsm``) would widen the margin, which is an RTL change that has not
-  been made.
+  and the integration notes state that bound for the chip team. The bench runs
+  in sign-off cover a 16-cycle sideband, and the lane-latency figures come
+  from runs outside sign-off. A later start of the count window
+  (``TEST_SETTLE`` in ``link_fsm``) would widen the margin, which is an RTL
+  change that has not been made.
+* A software retrain (``LINK_CTRL[0]``) taken in LANE_TEST after the
+  partner's TEST_DONE has arrived, or in the TEST_WAIT cycle that acts on it,
+  discards that TEST_DONE (interface document, Requests that meet). Read from
+  the RTL, the two ends may then take turns in TEST_WAIT, which has no timer
+  and ignores RETRAIN, and in DESKEW, and not train again until a LINK_RESET.
+  No run has shown it or ruled it out; the closure run's bench issues software
+  retrains only outside this window. Software should not set ``LINK_CTRL[0]``
+  while ``LINK_STATUS`` shows the lane test, and the integration notes say so.
 * No run checks the load of ``LOST_FLITS`` against a clearing write in the
   same cycle, because the cycle of the load is not visible at the pins.
 * No model run combines lane faults, resets, sleep and retrain, and no
@@ -2405,6 +2440,22 @@ stays open with its best figure:
   in a chip context. The top was timed only with the partition's Liberty
   views in place of its copies (runs record "The top on the partition's views
   against flat timing").
+* Flat timing checks the copies' latency at SS and FF only. At TT it reads
+  only the edge at each copy's pin, on the top's own layout.
+* The trunk and root gate take 217.7 to 229.4 ps at SS against their 220 ps,
+  and 240.8 ps to the pin of ``u_module0`` behind its buffer, and the top's
+  flops run 23 to 44 ps ahead of the copies instead of being balanced to them
+  (Built tree). The limits on insertion delay and skew hold.
+* The partition's equivalence with its RTL in sign-off is not a full proof.
+  32 of 28,766 compare points (``u_rx_remap.beat_term`` and others) rest on
+  20,000 random cycles, in which no difference was found.
+* Sign-off's DRC runs its deck on a sample of windows (36 of 176 in the
+  partition, 328 of 1,638 in the top). The kit has no LVS deck, so LVS traces
+  the metal to the cells' pins and extracts no device. The SRAMs are black
+  boxes in both.
+* Every figure that rests on the abstract SRAM models (timing into and out of
+  the SRAMs, the SRAM clock pins, power and IR drop) stays an estimate until
+  real SRAM views replace them.
 
 These are properties of the design, which the integration notes repeat for
 the chip team:

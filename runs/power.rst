@@ -1,15 +1,16 @@
 Workload power and static IR drop
 =================================
 
-The figures below are read from the whole sign-off runs of both levels on the
-routed layouts of commit ddb8140 (``signoff run signoff/d2d_module.toml`` and
-``signoff run signoff/d2d_adapter.toml``, each in its default folder), by
-``make power-report SIGNOFF_RUNS=DIR``. The script reads each run's
-``report.json``, ``power/instances.tsv`` and ``ir/`` files and reruns no check.
-It stops if a run read another ``6_final.def`` than the one in the build, if
-the cells, clock and SRAM parts don't add up to the run's total, or if a line
-of the IR items can't be read. Both runs read the layouts that are in the build
-of ddb8140, so the figures are from that build.
+The figures below are read from the whole sign-off runs of both levels in the
+closure run, ``make signoff SIGNOFF_FLAGS=--record`` at commit a6c28e3 from a
+fresh clone with an empty build, each run in its default folder. ``make
+power-report`` read them afterwards (``scripts/power_report.py``). The script
+reads each run's ``report.json``, ``power/instances.tsv`` and ``ir/`` files and
+reruns no check. It stops if a run read another ``6_final.def`` than the one
+in the build, if the cells, clock and SRAM parts don't add up to the run's
+total, or if a line of the IR items can't be read. Both runs read the layouts
+of that build, and both give SIGNOFF PASS. The script's output is in
+``runs/excerpts/power.txt``.
 
 Power
 -----
@@ -30,40 +31,42 @@ network (tree buffers and clock gates).
      - SRAMs (estimate)
      - Total
    * - ``d2d_module``, one copy
-     - 16.94
-     - 4.43
+     - 16.88
+     - 4.69
      - 31.31
-     - 52.68
+     - 52.88
    * - four partition copies
-     - 67.76
-     - 17.70
-     - 125.25
-     - 210.71
+     - 67.53
+     - 18.77
+     - 125.23
+     - 211.52
    * - ``d2d_adapter``, its own cells and SRAMs
-     - 20.33
-     - 3.55
+     - 19.98
+     - 3.25
      - 67.36
-     - 91.23
+     - 90.59
    * - block
-     - 88.09
-     - 21.25
-     - 192.61
-     - 301.95
+     - 87.51
+     - 22.01
+     - 192.59
+     - 302.11
 
-Every SRAM figure is an estimate. The abstract models give 2.83 mW per SRAM
-(11.31 mW for the four ``fakeram_256x64`` of a partition, 11.36 mW for the
-top's four ``fakeram7_256x256``), and the run adds the power that the locked
-limits state for each SRAM (``power.macro_mw``: 5 mW per 256x64, 14 mW per
-256x256). The SRAMs then make up 64% of the block's power, so the block total
-moves with these stated figures.
+Every SRAM figure is an estimate. The abstract models give about 2.8 mW per
+SRAM (11.31 mW for the four ``fakeram_256x64`` of a partition, 11.36 mW for
+the top's four ``fakeram7_256x256``), and the run adds the power that the
+locked limits state for each SRAM (``power.macro_mw``: 5 mW per 256x64, 14 mW
+per 256x256). The SRAMs then make up 64% of the block's power, so the block
+total moves with these stated figures. At 0.7 V the block draws 431.6 mA on
+each rail, and one partition 75.5 mA.
 
 Static IR drop
 --------------
 
 The partition's run starts from ideal supplies at its 17 M6 pin shapes per
-rail. The top's run feeds each rail at the bumps of ``[power.sources]`` and
-applies each partition copy's 52.68 mW at its M6 supply pins, so the top's
-figure carries the partitions' current.
+rail. The top's run feeds each rail at the points of ``[power.sources]``
+(810 for VDD and 1,080 for VSS, five on each of the three M9 straps under a
+bump) and applies each partition copy's 52.88 mW at its M6 supply pins, so the
+top's figure carries the partitions' current.
 
 .. list-table:: Worst static drop per rail
    :header-rows: 1
@@ -76,28 +79,28 @@ figure carries the partitions' current.
      - Check
    * - ``d2d_module``
      - VDD
-     - 0.297% (2.1 mV)
+     - 0.282% (2.0 mV)
      - 1.0%
-     - ``clkbuf_leaf_195_clk_core`` (112.2, 32.1)
+     - ``u_retry_buffer_g_slice_3__u_sram_u_macro_clock`` (191.4, 71.6)
      - pass
    * - ``d2d_module``
      - VSS
-     - 0.311% (2.2 mV)
+     - 0.370% (2.6 mV)
      - 1.0%
-     - ``u_retry_buffer_g_slice_3__u_sram_u_macro_clock`` (191.6, 71.8)
+     - ``u_retry_buffer_g_slice_3__u_sram_u_macro_clock`` (191.4, 71.8)
      - pass
    * - ``d2d_adapter``
      - VDD
-     - 10.905% (76.3 mV)
+     - 1.837% (12.9 mV)
      - 2.0%
-     - ``u_module0`` supply pins (115.6, 132.1)
-     - fail
+     - ``u_module2`` supply pins (564.8, 132.1)
+     - pass
    * - ``d2d_adapter``
      - VSS
-     - 8.595% (60.2 mV)
+     - 1.730% (12.1 mV)
      - 2.0%
-     - ``u_module3`` supply pins (789.5, 131.8)
-     - fail
+     - ``u_module3`` supply pins (789.4, 131.8)
+     - pass
 
 The top's drop peaks at the partitions' pins. The table gives the drop at each
 copy's pins in the top's run, and that drop with the partition's own worst
@@ -110,36 +113,68 @@ need not lie over each other.
 
    * - Copy
      - VDD at its pins
-     - VDD with the partition's 0.297%
+     - VDD with the partition's 0.282%
      - VSS at its pins
-     - VSS with the partition's 0.311%
+     - VSS with the partition's 0.370%
    * - ``u_module0``
-     - 76.3 mV, 10.91%
-     - 11.20%
-     - 44.9 mV, 6.41%
-     - 6.72%
+     - 12.6 mV, 1.80%
+     - 2.08%
+     - 5.2 mV, 0.74%
+     - 1.11%
    * - ``u_module1``
-     - 57.6 mV, 8.23%
-     - 8.53%
-     - 59.4 mV, 8.49%
-     - 8.80%
+     - 7.4 mV, 1.06%
+     - 1.34%
+     - 12.0 mV, 1.72%
+     - 2.09%
    * - ``u_module2``
-     - 72.7 mV, 10.39%
-     - 10.69%
-     - 36.5 mV, 5.22%
-     - 5.53%
+     - 12.9 mV, 1.84%
+     - 2.12%
+     - 5.7 mV, 0.82%
+     - 1.19%
    * - ``u_module3``
-     - 65.6 mV, 9.37%
-     - 9.66%
-     - 60.2 mV, 8.60%
-     - 8.91%
+     - 7.5 mV, 1.08%
+     - 1.36%
+     - 12.1 mV, 1.73%
+     - 2.10%
 
-The partition holds its 1.0% share with a wide margin. The top misses its
-2.0% share by five times on VDD and four times on VSS, and every copy's pins
-are beyond the whole 3% budget before the partition's own drop is added. This
-is the top's open IR class, for which the top grid is being rebuilt. Once the
-new layouts have whole sign-off runs, ``make power-report`` rebuilds these
-tables from them.
+Both levels hold their shares. The partition uses under two fifths of its
+1.0%, and the top's worst pin is 0.16 points inside its 2.0% on VDD and
+0.27 points on VSS. With the partition's own drop added, every copy lies
+between 1.34% and 2.12% on VDD and between 1.11% and 2.10% on VSS, against
+3%. The copies under a bump column of a rail see about half the drop of those
+between two columns, so ``u_module0`` and ``u_module2`` are worst on VDD and
+``u_module1`` and ``u_module3`` on VSS.
+
+.. list-table:: Before and after the top's grid was rebuilt
+   :header-rows: 1
+
+   * - Figure
+     - Layouts of d129a0f (recorded by 6ed76f2)
+     - Closure run (a6c28e3)
+   * - block power
+     - 301.95 mW
+     - 302.11 mW
+   * - one partition copy
+     - 52.68 mW
+     - 52.88 mW
+   * - top, VDD
+     - 10.905% at ``u_module0``, fail
+     - 1.837% at ``u_module2``, pass
+   * - top, VSS
+     - 8.595% at ``u_module3``, fail
+     - 1.730% at ``u_module3``, pass
+   * - partition, VDD and VSS
+     - 0.297% and 0.311%
+     - 0.282% and 0.370%
+   * - worst copy with the partition's drop added
+     - 11.20% (VDD, ``u_module0``)
+     - 2.12% (VDD, ``u_module2``)
+
+The power moved by less than 0.1%. The top's drop fell by a factor of six on
+VDD and five on VSS, because the grid now picks up each partition's current
+on its centre line and carries it on wide M8 and dense M9 straps to the bumps
+(runs record "Static IR drop of the top"). The partition's grid is unchanged,
+and its own drop moved by less than 0.06 points on the new layout.
 
 Not covered here: dynamic drop, electromigration limits (the kit gives none),
 and the TT corner is the only one with power figures.

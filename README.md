@@ -91,6 +91,11 @@ limits of what was run, each in the specification's open points:
   figure that rests on the typical-only SRAM models is an estimate.
 - No run checks the load of `LOST_FLITS` against a clearing write in the same
   cycle, which the pins don't show.
+- A software retrain taken during the lane test after the partner's
+  TEST_DONE has arrived may leave the two ends out of step until a link
+  reset (design review C8). This was read from the RTL after the closure run
+  and has not been run; the integration notes tell software not to retrain
+  while the lane test runs.
 
 ## Using the repository
 
