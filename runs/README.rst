@@ -274,3 +274,14 @@ produce the figure. Records of the runs are in this folder.
      - 0
      - 40,595
      - `sign-off of the closure <signoff_closure.rst>`_
+   * - release
+     - a6c28e3
+     - d2d_adapter
+     - ``signoff run --release`` after the record: SIGNOFF PASS
+     - \+44.9
+     - 0
+     - \+13.1
+     - 0
+     - 0
+     - 45,813
+     - `sign-off of the closure <signoff_closure.rst>`_

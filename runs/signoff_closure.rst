@@ -115,4 +115,8 @@ timing").
 Release
 -------
 
-@RELEASE_SECTION@
+``signoff run signoff/LEVEL.toml --release`` ran on the same build once the
+record was written, the partition's at 6 cores and the top's at 8
+(``runs/excerpts/release_d2d_module.txt``, ``runs/excerpts/release_d2d_adapter.txt``).
+Each compared its figures with ``runs/signoff.csv`` and found nothing open:
+SIGNOFF PASS for ``d2d_module`` and SIGNOFF PASS for ``d2d_adapter``.

@@ -17,7 +17,10 @@ PASS, and the project's own checks pass. Every figure below comes from one
 `make signoff SIGNOFF_FLAGS=--record` run of commit a6c28e3 from a fresh clone
 with an empty `build/` (record [runs/signoff_closure.rst](runs/signoff_closure.rst)),
 and the release runs that followed it on the same build. Later commits change
-documents, records and CI only. @RELEASE@
+documents, records and CI only. The release runs (`signoff run signoff/LEVEL.toml --release` on the same build,
+after the record) give SIGNOFF PASS for `d2d_module` and SIGNOFF PASS for
+`d2d_adapter`. Release 1.0 is the commit whose message begins "Release 1.0";
+it holds this README.
 
 ## Targets
 
