@@ -120,3 +120,19 @@ record was written, the partition's at 6 cores and the top's at 8
 (``runs/excerpts/release_d2d_module.txt``, ``runs/excerpts/release_d2d_adapter.txt``).
 Each compared its figures with ``runs/signoff.csv`` and found nothing open:
 SIGNOFF PASS for ``d2d_module`` and SIGNOFF PASS for ``d2d_adapter``.
+
+A clean build of release 1.0
+----------------------------
+
+The closure run's ``build/`` was empty but had been used before, which hid a
+fault of the make file. A later ``make signoff`` of a fresh clone of the
+release commit 5207ee6, with an empty ``build/`` that was not a link, gave
+SIGNOFF PASS for both levels, the record check passed and every figure
+equalled the README's, and it then exited 1 on ``FAIL own checks``. The
+target ``targets`` wrote ``build/gates/clock_insertion.log``,
+``clock_skew.log`` and ``partition_latency.log`` before anything had made
+``build/gates``, so those three scripts did not run on the partition. So a
+clean ``make signoff`` of release 1.0 fails for this reason. The target now
+makes the folder that it writes (release 1.1), and the 1.1 run was made in a
+fresh clone whose ``build/`` was empty and not a link to a folder used
+before.
