@@ -244,6 +244,8 @@ $(foreach mode,func shift,$(eval $(call mode_sdc,MODULE,$(PNR_MODULE),d2d_module
 $(foreach mode,func shift,$(eval $(call mode_sdc,ADAPTER,$(PNR_ADAPTER),d2d_adapter,$(foreach corner,SS TT FF,$(PNR_MODULE)/d2d_module_$(corner).lib),$(mode))))
 
 # Files that a stage writes beside its target
+$(PNR_MODULE)/scan_chains.txt $(PNR_MODULE)/2_1_outline.def: $(PNR_MODULE)/3_place.odb ;
+$(PNR_ADAPTER)/scan_chains.txt: $(PNR_ADAPTER)/3_place.odb ;
 $(PNR_MODULE)/d2d_module.lef: $(PNR_MODULE)/d2d_module_SS.lib ;
 $(PNR_MODULE)/d2d_module.v $(foreach corner,SS TT FF,$(PNR_MODULE)/d2d_module_$(corner).spef): $(PNR_MODULE)/d2d_module.spef ;
 $(PNR_ADAPTER)/d2d_adapter.v $(foreach corner,SS TT FF,$(PNR_ADAPTER)/d2d_adapter_$(corner).spef): $(PNR_ADAPTER)/d2d_adapter.spef ;

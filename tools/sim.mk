@@ -11,8 +11,10 @@ SIM_THREADS ?= 4
 NETLIST_TOOL ?= openroad
 PNR_MODULE ?= build/pnr/d2d_module
 PNR_ADAPTER ?= build/pnr/d2d_adapter
+OWN_MODULE ?= $(PNR_MODULE)
+OWN_ADAPTER ?= $(PNR_ADAPTER)
 
-NETSIM_DIR := build/netsim
+NETSIM_DIR ?= build/netsim
 NETSIM_CELLS := $(foreach vt,R L SL,$(NETSIM_DIR)/cells/asap7_$(vt).v)
 NETSIM_MACROS := tb/models/fakeram_256x64.v tb/models/fakeram7_256x256.v
 NETSIM_OPTIONS = --timescale 1ns/10ps -nospecify --threads $(SIM_THREADS)
@@ -20,8 +22,8 @@ NETSIM_OPTIONS = --timescale 1ns/10ps -nospecify --threads $(SIM_THREADS)
 # The latest stage with a DEF; from a clean build, the stage that the
 # layout rules reach first for the level.
 netsim_stage = $(or $(notdir $(basename $(lastword $(wildcard $(foreach stage,3_place 4_cts 6_final,$(1)/$(stage).def))))),$(2))
-NETSIM_MODULE_STAGE ?= $(call netsim_stage,$(PNR_MODULE),6_final)
-NETSIM_ADAPTER_STAGE ?= $(call netsim_stage,$(PNR_ADAPTER),3_place)
+NETSIM_MODULE_STAGE ?= $(call netsim_stage,$(OWN_MODULE),6_final)
+NETSIM_ADAPTER_STAGE ?= $(call netsim_stage,$(OWN_ADAPTER),3_place)
 
 .PHONY: scan-sim scan-sim-bad reset-sim reset-sim-bad
 
@@ -29,31 +31,31 @@ NETSIM_ADAPTER_STAGE ?= $(call netsim_stage,$(PNR_ADAPTER),3_place)
 $(NETSIM_CELLS) &: scripts/netsim_cells.py
 	$(PYTHON) scripts/netsim_cells.py --models $(FLOW_HOME)/platforms/asap7/verilog/stdcell --out $(NETSIM_DIR)/cells
 
-$(eval $(call content_stamp,NETSIM_DIR_d2d_module_v,$(PNR_MODULE)/$(NETSIM_MODULE_STAGE).odb scripts/write_netlist.tcl))
+$(eval $(call content_stamp,NETSIM_DIR_d2d_module_v,$(OWN_MODULE)/$(NETSIM_MODULE_STAGE).odb scripts/write_netlist.tcl))
 $(NETSIM_DIR)/d2d_module.v: $(STAMP_DIR)/NETSIM_DIR_d2d_module_v.md5
 	@mkdir -p $(@D)
-	FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(PNR_MODULE)/$(NETSIM_MODULE_STAGE).def NETLIST_OUT=$@ \
+	FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(OWN_MODULE)/$(NETSIM_MODULE_STAGE).def NETLIST_OUT=$@ \
 	  $(NETLIST_TOOL) -no_init -exit scripts/write_netlist.tcl > $(NETSIM_DIR)/netlist_module.log 2>&1 \
 	  || { tail -20 $(NETSIM_DIR)/netlist_module.log; exit 1; }
 
-$(eval $(call content_stamp,NETSIM_DIR_d2d_adapter_v,$(PNR_ADAPTER)/$(NETSIM_ADAPTER_STAGE).odb $(PNR_MODULE)/d2d_module_SS.lib scripts/write_netlist.tcl))
+$(eval $(call content_stamp,NETSIM_DIR_d2d_adapter_v,$(OWN_ADAPTER)/$(NETSIM_ADAPTER_STAGE).odb $(OWN_MODULE)/d2d_module_SS.lib scripts/write_netlist.tcl))
 $(NETSIM_DIR)/d2d_adapter.v: $(STAMP_DIR)/NETSIM_DIR_d2d_adapter_v.md5
 	@mkdir -p $(@D)
-	FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(PNR_ADAPTER)/$(NETSIM_ADAPTER_STAGE).def PARTITION_LEF=$(PNR_MODULE)/d2d_module.lef \
+	FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(OWN_ADAPTER)/$(NETSIM_ADAPTER_STAGE).def PARTITION_LEF=$(OWN_MODULE)/d2d_module.lef \
 	  NETLIST_OUT=$@ $(NETLIST_TOOL) -no_init -exit scripts/write_netlist.tcl > $(NETSIM_DIR)/netlist_adapter.log 2>&1 \
 	  || { tail -20 $(NETSIM_DIR)/netlist_adapter.log; exit 1; }
 
 # Chain lengths and polarity from the chain reports of the scan step
-$(eval $(call content_stamp,NETSIM_DIR_d2d_module_scan_expect_svh,$(PNR_MODULE)/3_place.odb scripts/scan_expect.py))
+$(eval $(call content_stamp,NETSIM_DIR_d2d_module_scan_expect_svh,$(OWN_MODULE)/scan_chains.txt scripts/scan_expect.py))
 $(NETSIM_DIR)/d2d_module/scan_expect.svh: $(STAMP_DIR)/NETSIM_DIR_d2d_module_scan_expect_svh.md5
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/scan_expect.py --chains $(PNR_MODULE)/scan_chains.txt --out $@
+	$(PYTHON) scripts/scan_expect.py --chains $(OWN_MODULE)/scan_chains.txt --out $@
 
-$(eval $(call content_stamp,NETSIM_DIR_d2d_adapter_scan_expect_svh,$(PNR_MODULE)/3_place.odb $(PNR_ADAPTER)/3_place.odb scripts/scan_expect.py))
+$(eval $(call content_stamp,NETSIM_DIR_d2d_adapter_scan_expect_svh,$(OWN_MODULE)/scan_chains.txt $(OWN_ADAPTER)/scan_chains.txt scripts/scan_expect.py))
 $(NETSIM_DIR)/d2d_adapter/scan_expect.svh: $(STAMP_DIR)/NETSIM_DIR_d2d_adapter_scan_expect_svh.md5
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/scan_expect.py --chains $(PNR_ADAPTER)/scan_chains.txt \
-	  --partition-chains $(PNR_MODULE)/scan_chains.txt --out $@
+	$(PYTHON) scripts/scan_expect.py --chains $(OWN_ADAPTER)/scan_chains.txt \
+	  --partition-chains $(OWN_MODULE)/scan_chains.txt --out $@
 
 NETSIM_MODULE_FILES = $(NETSIM_CELLS) $(NETSIM_MACROS) $(NETSIM_DIR)/d2d_module.v
 NETSIM_ADAPTER_FILES = $(NETSIM_MODULE_FILES) $(NETSIM_DIR)/d2d_adapter.v
@@ -79,7 +81,7 @@ scan-sim: $(NETSIM_MODULE_FILES) $(NETSIM_ADAPTER_FILES) \
 # A partition copy with one flop taken out of chain 3 must fail, on that chain.
 scan-sim-bad: $(NETSIM_MODULE_FILES) $(NETSIM_DIR)/d2d_module/scan_expect.svh tb/netlist/scan_shift_tb.sv
 	$(PYTHON) tests/cases/scan_sim_bad/break_link.py --netlist $(NETSIM_DIR)/d2d_module.v \
-	  --chains $(PNR_MODULE)/scan_chains.txt --chain 3 --out $(NETSIM_DIR)/d2d_module_broken.v
+	  --chains $(OWN_MODULE)/scan_chains.txt --chain 3 --out $(NETSIM_DIR)/d2d_module_broken.v
 	! $(SIM) sim $(NETSIM_OPTIONS) -I $(NETSIM_DIR)/d2d_module +define+SCAN_DUT=d2d_module $(NETSIM_CELLS) $(NETSIM_MACROS) \
 	  $(NETSIM_DIR)/d2d_module_broken.v tb/netlist/scan_shift_tb.sv --top scan_shift_tb > $(NETSIM_DIR)/scan_bad.log 2>&1
 	grep "^SCAN [0-9]* edges" $(NETSIM_DIR)/scan_bad.log
