@@ -31,6 +31,7 @@ FORCE:
 include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
+include tools/eco.mk
 include model/model.mk
 
 help:
@@ -44,27 +45,50 @@ help:
 	@echo "make reset-sim      no control output unknown after reset, on the latest netlists"
 	@echo "make model          Murphi protocol models (outside CI)"
 	@echo "make ci             what CI runs"
-	@echo "make signoff        every level to GDS, the sign-off command on each, then the own scripts"
+	@echo "make eco            the ECO of release 1.1 on the released layouts (build/eco)"
+	@echo "make signoff        release 1.1: every level to GDS, the ECO, the sign-off command on each, the own scripts"
+	@echo "make signoff-1.0    release 1.0 as signed off: its layouts, configurations and own scripts"
 
 # SIGN-OFF, FUNCTION
 bench: bench-module bench-adapter
 
-bench-module:
-	$(SIGNOFF) run signoff/d2d_module.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench_d2d_module
+# On the patched RTL and bench of release 1.1
+bench-module: eco-src
+	$(SIGNOFF) run signoff/d2d_module_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench_d2d_module
 
-bench-adapter:
-	$(SIGNOFF) run signoff/d2d_adapter.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench_d2d_adapter
+bench-adapter: eco-src
+	$(SIGNOFF) run signoff/d2d_adapter_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench_d2d_adapter
 
-signoff-function:
-	$(SIGNOFF) run signoff/d2d_adapter.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function_d2d_adapter
+signoff-function: eco-src
+	$(SIGNOFF) run signoff/d2d_adapter_eco.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function_d2d_adapter
 
 # SIGN-OFF
-# Every level from its netlist to GDS, the command on the partition and then the top (whose levels check
-# reads the partition's run in its default folder), and beside them the project's own scripts on the routed
-# layouts, whose output is kept in build/own_checks.log and shown at the end. A failure is reported and the
-# rest still runs; the target fails if anything failed. SIGNOFF_FLAGS passes --record or --release to both runs;
-# a release compares its figures with the committed record, so it runs after a recorded run, never with one.
-signoff: pnr-module pnr-adapter views
+# Release 1.1: the released layouts of 1.0 are rebuilt from the committed files, the ECO is applied to them,
+# and the command runs on the ECO's configuration of the partition and then of the top (whose levels check
+# reads the partition's run). Beside them the project's own scripts run on the ECO layouts, with their output
+# kept in build/eco/own_checks.log and shown at the end. A failure is reported and the rest still runs; the
+# target fails if anything failed. SIGNOFF_FLAGS passes --record or --release to both runs; a release compares
+# its figures with the committed record, so it runs after a recorded run, never with one.
+ECO_OWN = OWN_MODULE=$(ECO_MODULE) OWN_ADAPTER=$(ECO_ADAPTER) OWN_GATES=$(ECO_DIR)/gates NETSIM_DIR=$(ECO_DIR)/netsim \
+  OWN_MODULE_CONFIG=signoff/d2d_module_eco.toml OWN_ADAPTER_CONFIG=signoff/d2d_adapter_eco.toml
+
+signoff: eco views
+	status=0; \
+	( own=0; \
+	  $(MAKE) scan-sim reset-sim $(ECO_OWN) || own=1; \
+	  $(MAKE) targets TARGET_STAGE=$(SIGNOFF_STAGE) TARGET_CLOCKS=propagated $(ECO_OWN) || own=1; \
+	  $(MAKE) flat-timing FLAT_STAGE=$(SIGNOFF_STAGE) $(ECO_OWN) || own=1; \
+	  $(MAKE) eco-top-unchanged eco-top-unchanged-bad || own=1; \
+	  exit $$own ) > $(ECO_DIR)/own_checks.log 2>&1 & own_checks=$$!; \
+	$(SIGNOFF) run signoff/d2d_module_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/d2d_adapter_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$own_checks || { echo "FAIL own checks"; status=1; }; \
+	cat $(ECO_DIR)/own_checks.log; \
+	exit $$status
+
+# Release 1.0 as it was signed off: both levels to GDS, the command on their own configurations, and the own
+# scripts on those layouts, kept in build/own_checks.log.
+signoff-1.0: pnr-module pnr-adapter pnr-module-views pnr-adapter-views pnr-mode-sdc
 	status=0; \
 	( own=0; \
 	  $(MAKE) scan-sim reset-sim || own=1; \
@@ -78,7 +102,7 @@ signoff: pnr-module pnr-adapter views
 	exit $$status
 
 # HAND-OFF VIEWS
-# Both levels' views from the routed databases, gathered under build/views/LEVEL with a manifest. The
+# Both levels' views of release 1.1 from the ECO's databases, gathered under build/views/LEVEL with a manifest. The
 # partition's port budgets are read from its written func SDC, and its clock-latency hand-off is copied as
 # the layout wrote it. Each entry is LEVEL|VIEW|CORNER_OR_MODE|SOURCE|NAME|MAKE_TARGET.
 VIEWS_DIR := build/views
@@ -86,24 +110,24 @@ VIEWS_MANIFEST := $(VIEWS_DIR)/manifest.txt
 PARTITION_BUDGETS := $(VIEWS_DIR)/d2d_module/d2d_module_port_budgets.txt
 
 define level_views
-$(1)|gds|-|$(2)/$(1).gds|$(1).gds|$(3)-gds \
-$(1)|lef|-|$(2)/$(1).lef|$(1).lef|$(3)-views \
-$(foreach corner,SS TT FF,$(1)|liberty|$(corner)|$(2)/$(1)_$(corner).lib|$(1)_$(corner).lib|$(3)-views) \
-$(1)|netlist|-|$(2)/$(1).v|$(1).v|$(4) \
-$(foreach corner,SS TT FF,$(1)|spef|$(corner)|$(2)/$(1)_$(corner).spef|$(1)_$(corner).spef|$(4)) \
-$(foreach mode,func shift,$(1)|sdc|$(mode)|$(2)/$(1)_$(mode).sdc|$(1)_$(mode).sdc|pnr-mode-sdc)
+$(1)|gds|-|$(2)/$(1).gds|$(1).gds|$(3) \
+$(1)|lef|-|$(2)/$(1).lef|$(1).lef|$(3) \
+$(foreach corner,SS TT FF,$(1)|liberty|$(corner)|$(2)/$(1)_$(corner).lib|$(1)_$(corner).lib|$(3)) \
+$(1)|netlist|-|$(2)/$(1).v|$(1).v|$(3) \
+$(foreach corner,SS TT FF,$(1)|spef|$(corner)|$(2)/$(1)_$(corner).spef|$(1)_$(corner).spef|$(3)) \
+$(foreach mode,func shift,$(1)|sdc|$(mode)|$(2)/$(1)_$(mode).sdc|$(1)_$(mode).sdc|$(3))
 endef
 
-VIEW_ENTRIES := $(call level_views,d2d_module,$(PNR_MODULE),pnr-module,pnr-module) \
-  d2d_module|clock_latency|-|$(PNR_MODULE)/clock_latency.txt|d2d_module_clock_latency.txt|pnr-module \
+VIEW_ENTRIES := $(call level_views,d2d_module,$(ECO_MODULE),eco-module) \
+  d2d_module|clock_latency|-|$(ECO_MODULE)/clock_latency.txt|d2d_module_clock_latency.txt|eco-module \
   d2d_module|port_budgets|func|$(PARTITION_BUDGETS)|d2d_module_port_budgets.txt|views \
-  $(call level_views,d2d_adapter,$(PNR_ADAPTER),pnr-adapter,pnr-adapter-finish)
+  $(call level_views,d2d_adapter,$(ECO_ADAPTER),eco-adapter)
 VIEW_SOURCES := $(foreach entry,$(VIEW_ENTRIES),$(word 4,$(subst |, ,$(entry))))
 
 .PHONY: views
 views: $(VIEWS_MANIFEST)
 
-$(PARTITION_BUDGETS): $(PNR_MODULE)/d2d_module_func.sdc scripts/port_budgets.py
+$(PARTITION_BUDGETS): $(ECO_MODULE)/d2d_module_func.sdc scripts/port_budgets.py
 	@mkdir -p $(dir $@)
 	$(PYTHON) scripts/port_budgets.py --sdc $< --out $@
 
@@ -117,16 +141,17 @@ early: $(PNR_MODULE)/3_place.odb $(PNR_ADAPTER)/3_place.odb
 	$(SIGNOFF) run signoff/d2d_adapter.toml --early $(PNR_ADAPTER)/3_place.def -j $(SIGNOFF_JOBS) --out build/signoff/early_d2d_adapter
 
 # CI
-# The function checks of both levels, with mutants and coverage (from RTL freeze on) on the top, whose RTL
-# holds every unit.
-ci-function:
-	$(SIGNOFF) run signoff/d2d_module.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_d2d_module
-	$(SIGNOFF) run signoff/d2d_adapter.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_d2d_adapter
+# The function checks of both levels on the patched RTL and bench of release 1.1, with mutants and coverage
+# on the top, whose RTL holds every unit. The flow, synthesis and equivalence runs stay those of 1.0, whose
+# layouts the ECO starts from.
+ci-function: eco-src
+	$(SIGNOFF) run signoff/d2d_module_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_d2d_module
+	$(SIGNOFF) run signoff/d2d_adapter_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_d2d_adapter
 
 # The proof must pass, and a planted gate fault must be found.
 ci-equivalence: equivalence equivalence-fault
 
-ci: ci-function synth ci-equivalence pnr-module-place early check-floorplan check-floorplan-bad check-design-bad targets-bad flat-timing-bad
+ci: ci-function synth ci-equivalence eco-patch-check pnr-module-place early check-floorplan check-floorplan-bad check-design-bad targets-bad flat-timing-bad
 
 # OWN CHECKS
 # DESIGN CHECK, BAD INPUTS
@@ -143,6 +168,11 @@ check-design-bad: $(PNR_MODULE)/3_place.odb
 	done
 
 # TARGETS THAT SIGN-OFF DOESN'T MEASURE
+# The own checks read the layouts in OWN_MODULE and OWN_ADAPTER, the released ones unless make signoff
+# points them at the ECO's, and write under OWN_GATES.
+OWN_GATES ?= build/gates
+OWN_MODULE_CONFIG ?= signoff/d2d_module.toml
+OWN_ADAPTER_CONFIG ?= signoff/d2d_adapter.toml
 # Run on the stage that TARGET_STAGE names. The clock figures need a clock tree: on the placed stage the
 # clocks are ideal and every latency is 0.
 TARGET_STAGE ?= 3_place
@@ -152,22 +182,37 @@ FLAT_TOOL ?= sta
 ASAP7_CELL_LEFS := $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TARGET_ENV = FLOW_HOME=$(FLOW_HOME) CLOCKS=$(TARGET_CLOCKS)
 
-targets: $(PNR_MODULE)/$(TARGET_STAGE).odb $(PNR_ADAPTER)/$(TARGET_STAGE).odb
+targets: $(OWN_MODULE)/$(TARGET_STAGE).odb $(OWN_ADAPTER)/$(TARGET_STAGE).odb
+	@mkdir -p $(OWN_GATES)
 	status=0; \
-	for level in $(PNR_MODULE) $(PNR_ADAPTER); do \
+	for level in $(OWN_MODULE) $(OWN_ADAPTER); do \
 	    $(PYTHON) scripts/slvt_share.py --def $$level/$(TARGET_STAGE).def || status=1; \
 	    $(PYTHON) scripts/hold_buffer_area.py --def $$level/$(TARGET_STAGE).def --lef $(ASAP7_CELL_LEFS) || status=1; \
 	done; \
-	$(PYTHON) scripts/start_utilization.py --def $(PNR_MODULE)/2_1_outline.def --lef $(ASAP7_CELL_LEFS) $(ASAP7_LEF)/fakeram_256x64.lef || status=1; \
-	$(PYTHON) scripts/channel_width.py --def $(PNR_ADAPTER)/$(TARGET_STAGE).def --lef $(PNR_MODULE)/d2d_module.lef || status=1; \
-	$(PYTHON) scripts/bump_sources.py --check --def $(PNR_ADAPTER)/$(TARGET_STAGE).def signoff/d2d_adapter.toml || status=1; \
+	$(PYTHON) scripts/start_utilization.py --def $(OWN_MODULE)/2_1_outline.def --lef $(ASAP7_CELL_LEFS) $(ASAP7_LEF)/fakeram_256x64.lef || status=1; \
+	$(PYTHON) scripts/channel_width.py --def $(OWN_ADAPTER)/$(TARGET_STAGE).def --lef $(OWN_MODULE)/d2d_module.lef || status=1; \
+	$(PYTHON) scripts/bump_sources.py --check --def $(OWN_ADAPTER)/$(TARGET_STAGE).def $(OWN_ADAPTER_CONFIG) || status=1; \
 	for script in clock_insertion clock_skew partition_latency; do \
-	    $(TARGET_ENV) LAYOUT_DEF=$(PNR_MODULE)/$(TARGET_STAGE).def SDC=$(MODULE_FLOW_SDC) \
-	      LAYOUT_SPEF=$(if $(filter 6_final,$(TARGET_STAGE)),$(PNR_MODULE)/d2d_module_SS.spef) \
-	      $(TIMING_TOOL) -no_init -exit scripts/$$script.tcl > build/gates/$$script.log 2>&1 || status=1; \
-	    grep -h "^PASS\|^FAIL\|rror" build/gates/$$script.log; \
+	    $(TARGET_ENV) LAYOUT_DEF=$(OWN_MODULE)/$(TARGET_STAGE).def SDC=$(MODULE_FLOW_SDC) \
+	      LAYOUT_SPEF=$(if $(filter 6_final,$(TARGET_STAGE)),$(OWN_MODULE)/d2d_module_SS.spef) \
+	      $(TIMING_TOOL) -no_init -exit scripts/$$script.tcl > $(OWN_GATES)/$$script.log 2>&1 || status=1; \
+	    grep -h "^PASS\|^FAIL\|rror" $(OWN_GATES)/$$script.log; \
 	done; \
 	exit $$status
+
+# The ECO leaves the top's layout as released: its final DEF must equal the released one byte for byte, which
+# holds the placement, pins, pin order and outline that sign-off's frozen check reads from a layout start.
+# The bad input is the partition, whose layout the ECO changed.
+.PHONY: eco-top-unchanged eco-top-unchanged-bad
+eco-top-unchanged: $(ECO_ADAPTER)/6_final.odb
+	@if cmp -s $(PNR_ADAPTER)/6_final.def $(ECO_ADAPTER)/6_final.def; then \
+	    echo "PASS top layout $(ECO_ADAPTER)/6_final.def equals $(PNR_ADAPTER)/6_final.def"; \
+	else echo "FAIL top layout $(ECO_ADAPTER)/6_final.def differs from $(PNR_ADAPTER)/6_final.def"; exit 1; fi
+
+eco-top-unchanged-bad: $(ECO_MODULE)/6_final.odb
+	@if cmp -s $(PNR_MODULE)/6_final.def $(ECO_MODULE)/6_final.def; then \
+	    echo "FAIL the comparison finds no change in the partition, which the ECO changed"; exit 1; \
+	else echo "PASS the comparison finds the partition's change"; fi
 
 # Every target script must fail on its bad input.
 targets-bad:
@@ -253,27 +298,27 @@ power-report: $(PNR_MODULE)/6_final.def $(PNR_ADAPTER)/6_final.def
 # sign-off entries. The clock pin transition is also read on the top's own layout at every corner, where
 # each copy's clock pin is a pin of the timer.
 FLAT_STAGE ?= 6_final
-FLAT_DIR := build/gates/flat
-FLAT_ENV = FLOW_HOME=$(FLOW_HOME) CLOCKS=propagated CLOCK_LATENCY_FILE=$(PNR_MODULE)/clock_latency.txt \
-  PORT_BUDGETS=signoff/d2d_module.toml
-flat-timing: $(PNR_MODULE)/$(FLAT_STAGE).odb $(PNR_ADAPTER)/$(FLAT_STAGE).odb $(PNR_ADAPTER)/d2d_adapter.spef $(PNR_MODULE)/clock_latency.txt
+FLAT_DIR = $(OWN_GATES)/flat
+FLAT_ENV = FLOW_HOME=$(FLOW_HOME) CLOCKS=propagated CLOCK_LATENCY_FILE=$(OWN_MODULE)/clock_latency.txt \
+  PORT_BUDGETS=$(OWN_MODULE_CONFIG)
+flat-timing: $(OWN_MODULE)/$(FLAT_STAGE).odb $(OWN_ADAPTER)/$(FLAT_STAGE).odb $(OWN_ADAPTER)/d2d_adapter.spef $(OWN_MODULE)/clock_latency.txt
 	@mkdir -p $(FLAT_DIR)
-	FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(PNR_MODULE)/$(FLAT_STAGE).def NETLIST_OUT=$(FLAT_DIR)/d2d_module.v \
+	FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(OWN_MODULE)/$(FLAT_STAGE).def NETLIST_OUT=$(FLAT_DIR)/d2d_module.v \
 	  $(TIMING_TOOL) -no_init -exit scripts/write_netlist.tcl > $(FLAT_DIR)/netlist_module.log 2>&1
-	FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(PNR_ADAPTER)/$(FLAT_STAGE).def PARTITION_LEF=$(PNR_MODULE)/d2d_module.lef \
+	FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(OWN_ADAPTER)/$(FLAT_STAGE).def PARTITION_LEF=$(OWN_MODULE)/d2d_module.lef \
 	  NETLIST_OUT=$(FLAT_DIR)/d2d_adapter.v $(TIMING_TOOL) -no_init -exit scripts/write_netlist.tcl > $(FLAT_DIR)/netlist_adapter.log 2>&1
 	status=0; \
 	for corner in SS TT FF; do \
-	    env $(FLAT_ENV) CORNER=$$corner SDC=constraints/d2d_adapter_func.sdc LAYOUT_DEF=$(PNR_ADAPTER)/$(FLAT_STAGE).def \
-	      PARTITION_LEF=$(PNR_MODULE)/d2d_module.lef PARTITION_LIB_$$corner=$(PNR_MODULE)/d2d_module_$$corner.lib \
-	      LAYOUT_SPEF=$(PNR_ADAPTER)/d2d_adapter_$$corner.spef \
+	    env $(FLAT_ENV) CORNER=$$corner SDC=constraints/d2d_adapter_func.sdc LAYOUT_DEF=$(OWN_ADAPTER)/$(FLAT_STAGE).def \
+	      PARTITION_LEF=$(OWN_MODULE)/d2d_module.lef PARTITION_LIB_$$corner=$(OWN_MODULE)/d2d_module_$$corner.lib \
+	      LAYOUT_SPEF=$(OWN_ADAPTER)/d2d_adapter_$$corner.spef \
 	      $(TIMING_TOOL) -no_init -exit scripts/clock_pin_transition.tcl > $(FLAT_DIR)/clock_pin_$$corner.log 2>&1 || status=1; \
 	    grep -h "^PASS\|^FAIL\|rror" $(FLAT_DIR)/clock_pin_$$corner.log; \
 	done; \
 	for mode in func shift; do for corner in SS FF; do \
 	    $(FLAT_ENV) MODE=$$mode CORNER=$$corner SDC=constraints/d2d_adapter_$$mode.sdc \
 	      TOP_NETLIST=$(FLAT_DIR)/d2d_adapter.v MODULE_NETLIST=$(FLAT_DIR)/d2d_module.v \
-	      TOP_SPEF=$(PNR_ADAPTER)/d2d_adapter_$$corner.spef MODULE_SPEF=$(PNR_MODULE)/d2d_module_$$corner.spef \
+	      TOP_SPEF=$(OWN_ADAPTER)/d2d_adapter_$$corner.spef MODULE_SPEF=$(OWN_MODULE)/d2d_module_$$corner.spef \
 	      $(FLAT_TOOL) -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
 	    grep -h "^FLAT\|^PASS\|^FAIL\|rror" $(FLAT_DIR)/$${mode}_$$corner.log; \
 	done; done; exit $$status
