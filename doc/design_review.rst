@@ -7,7 +7,8 @@ and S1 to S6 the cases of a second one. Every one of these rows held against
 the plan as it then stood. C1 to C7 are faults that the testbench and the
 first placements found in the design as built, each answered by a change to
 the design or by a bound that the specification now states. C8 was found by
-reading the RTL and is not answered yet. M1 to M7 are
+reading the RTL after release 1.0 and is fixed in release 1.1, and C9 is a
+first fix for it that the testbench refuted. M1 to M7 are
 counterexamples that the protocol models found in the planned rules,
 numbered as the findings of the run record "Protocol model check". L1 to L3
 are faults that the whole sign-off runs and flat timing found in the routed
@@ -364,16 +365,84 @@ row is closed when its covering runs pass.
    * - C8
      - medium
      - A software retrain taken in LANE_TEST after the partner's TEST_DONE
-       has arrived, or in the TEST_WAIT cycle that acts on it, discards that
-       TEST_DONE. Read from the RTL, this end then waits in TEST_WAIT, which
-       has no timer and ignores RETRAIN, while the partner times out in
-       DESKEW and starts a new lane test, so the two ends may take turns and
-       never train together until a LINK_RESET.
-     - None in the RTL yet. The interface document states the outcome as
-       built, and the integration notes forbid a software retrain while the
-       lane test runs.
-     - none: no testbench run sets ``LINK_CTRL[0]`` in that window
-     - open (found by reading the RTL after the closure run)
+       has arrived discards that TEST_DONE, while the partner waits in
+       TEST_WAIT, which has no timer and ignored RETRAIN. This end then waits
+       in TEST_WAIT after its own new TEST_DONE, the partner moves on to
+       DESKEW, times out, retrains alone and waits in TEST_WAIT in turn, and
+       the two ends take turns every 434 cycles (446 at a 16-cycle sideband)
+       until a LINK_RESET. A retrain in the TEST_WAIT cycle that acts on the
+       partner's TEST_DONE trains, because the partner has already moved on
+       to DESKEW and takes the RETRAIN there.
+     - Release 1.1: a RETRAIN received in TEST_WAIT is taken, so the partner
+       runs its lane test again and sends a new TEST_DONE. A RETRAIN in
+       LANE_TEST is still ignored. Built as a functional ECO on the routed
+       partition of 1.0 (``eco/rtl.patch``, runs record "Functional ECO:
+       a software retrain in the lane test").
+     - ``link_reset,retrain_in_lane_test`` (cases a to d at 4- and 16-cycle
+       sideband), the model runs ``link_messages_lane_test`` and
+       ``link_messages_lane_test_crossed`` (the rule passes the liveness
+       check) and ``link_messages_wait_ignores_retrain`` (the 1.0 rule must
+       fail it), the sign-off of ``d2d_module_eco`` and ``d2d_adapter_eco``
+     - closed in release 1.1: case a fails on the 1.0 RTL and every case
+       passes on the patched RTL, and the model runs give the counterexample
+       and the pass
+   * - C9
+     - medium
+     - The first fix proposed for C8 kept a partner's TEST_DONE across a
+       software retrain taken in LANE_TEST. With retrains at both ends 10
+       cycles apart, the LANE_TEST end first, the partner restarts its own
+       lane test, so the kept TEST_DONE is stale: the first end leaves for
+       DESKEW inside the partner's count window, the partner's lanes fail as
+       unrepairable, and the ends fall into the turns of C8.
+     - Not built. The rule of C8 (RETRAIN taken in TEST_WAIT) replaced it,
+       and a retrain of its own still discards the partner's TEST_DONE.
+     - ``link_reset,retrain_in_lane_test`` case d in both orders, and the
+       model's bad input ``link_messages_test_done_kept``, whose
+       counterexample takes a retrain in TEST_WAIT
+     - closed: case d passes at both sideband latencies with the C8 rule
+   * - C11
+     - medium
+     - Review of the first fix (C9), which also holds for 1.0. The end that
+       finishes its lane test first takes a software retrain in TEST_WAIT
+       before the partner's TEST_DONE reaches it. The partner, already in
+       DESKEW, takes the RETRAIN and tests again, while its first TEST_DONE,
+       still on its way, reaches the restarted end and is kept. That end
+       reaches DESKEW inside the partner's count window, the partner's lanes
+       fail as unrepairable and it restarts without a message, and from then
+       on one end waits in TEST_WAIT, which ignored RETRAIN, while the other
+       times out in DESKEW: a loop of 868 cycles (10-cycle sideband between
+       the partitions) that never reaches ACTIVE.
+     - The C8 fix: a RETRAIN taken in TEST_WAIT breaks the loop at its first
+       deskew failure, so the extra round ends as in C10.
+     - The first review's sweep of 1.0 and of the first fix, and the second
+       review's sweeps of the C8 fix (retrains at every cycle at both ends,
+       crossing retrains, a partner's CRC-threshold retrain, link-resets),
+       both in scratch harnesses outside the repository. No bench run of the
+       repository takes this case.
+     - closed in release 1.1 by the runs outside the bench; listed as not in
+       the bench
+   * - C10
+     - low
+     - Review of the C8 fix. A software retrain taken in LANE_TEST less than
+       one sideband latency before the partner sends its TEST_DONE, or while
+       that TEST_DONE is on its way: the RETRAIN reaches the partner in
+       TEST_WAIT and it runs its lane test again, while this end takes the
+       TEST_DONE as current and reaches DESKEW inside the partner's count
+       window. At a 16-cycle sideband, takes 544 to 590 with the partner's
+       TEST_DONE sent at 568: the partner's lane test fails as unrepairable
+       twice, this end's deskew fails, and both ends are ACTIVE 833 cycles
+       after the take, against 342 to 411 outside the window. The interface
+       document said that both ends train once.
+     - No RTL change: training stays within the 2,048-cycle bound, and a
+       change that tells an old TEST_DONE from a new one is the kind of fix
+       that C9 refuted. The specification (Link training, Retrain) and the
+       interface document now describe the extra round.
+     - The review's sweep of a retrain at every cycle of the lane test and of
+       crossing retrains at both ends (a scratch harness of two partitions,
+       outside the repository), and the position sweep of case a in the runs
+       record. No bench run of the repository takes a retrain in this window.
+     - closed for the documents; the window is listed as run outside the
+       bench only
    * - L1
      - high
      - The top's power grid. With each partition's own 52.68 mW applied at

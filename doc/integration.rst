@@ -11,9 +11,19 @@ asynchronous crossing. Ports and registers are specified in the interface
 document (Fleabane-D2D interface), and behaviour, floorplan and budgets in the
 specification (Fleabane-D2D specification).
 
-Unless a figure names another run, it comes from the closure run, ``make
-signoff SIGNOFF_FLAGS=--record`` at commit a6c28e3 from a fresh clone with an
-empty build. That run builds both levels to GDS and runs the whole sign-off of
+Release 1.1 changes one rule of the partition's link state machine: a RETRAIN
+received in TEST_WAIT is taken, so software may set ``LINK_CTRL[0]`` in any
+state, the lane test included (design review C8). It was built as a
+functional ECO on the routed partition of release 1.0, and the top's own
+layout is the released one. The ports, pins, outline, clock tree and scan
+chains of both levels are unchanged, and so are the partition's LEF and its
+written clock latency. The hand-off views of ``make views`` are those of 1.1.
+The figures of the 1.1 run are in the runs record "Functional ECO: a software
+retrain in the lane test" and in the README.
+
+Unless a figure names another run, it comes from the closure run of release
+1.0, ``make signoff SIGNOFF_FLAGS=--record`` at commit a6c28e3 from a fresh
+clone with an empty build (now ``make signoff-1.0``). That run builds both levels to GDS and runs the whole sign-off of
 each level, ``make flat-timing``, ``make targets`` and the scan and reset
 simulations on the routed layouts. Both levels give SIGNOFF PASS, and the
 project's own checks pass (``runs/excerpts/closure_d2d_module.txt``,
@@ -687,9 +697,5 @@ simulations on the routed layouts. These items remain:
 * The top's own Liberty views have not been timed in a chip context.
 * The lane latency bound of 5 cycles (PHY latency) is a requirement on the
   chip's PHY, which the chip team must confirm.
-* Software must not set ``LINK_CTRL[0]`` (retrain) while ``LINK_STATUS``
-  shows the lane test. Read from the RTL, a retrain taken after the partner's
-  TEST_DONE has arrived discards it, and the two ends may then not train
-  again until a LINK_RESET; no run has shown or ruled out this case.
 * Flat timing checks the copies' latency at SS and FF, and at TT only the
   edge at each copy's pin.

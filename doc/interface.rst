@@ -984,16 +984,35 @@ address or resource.
        sends no RETRAIN. ``RETRAINS`` does not count, and the deskew failure
        does not set ``LINK_STATUS[6]``. The cause lapses, because each one
        applies only in its own state (ACTIVE, DESKEW, FRAME_LOCK).
-   * - ``LINK_CTRL[0]`` is set while the partition is in LANE_TEST or
-       TEST_WAIT
+   * - ``LINK_CTRL[0]`` is set while the partition is in LANE_TEST, before
+       the partner's TEST_DONE has arrived
      - Taken at the next free message slot, as in the other states. RETRAIN
        is sent, ``RETRAINS`` counts one, the bit clears and the lane test
-       restarts from its first cycle. A partner in LANE_TEST or TEST_WAIT
-       ignores the RETRAIN. A TEST_DONE already taken from the partner, or
-       taken in the same cycle, is discarded, and the partner sends TEST_DONE
-       again only after a lane test of its own. After its own TEST_DONE this
-       end then stays in TEST_WAIT until that message, a LINK_RESET request
-       or another software retrain.
+       restarts from its first cycle. A partner that is still in its own lane
+       test when the RETRAIN arrives ignores it and sends its TEST_DONE when
+       its test ends, and both ends train once. If the partner's TEST_DONE
+       leaves less than one sideband latency after the retrain, the RETRAIN
+       reaches the partner in TEST_WAIT and the partner runs its lane test
+       again, while this end takes that TEST_DONE as current. Training then
+       recovers through the partner's unrepairable restart and this end's
+       deskew failure, within the bound of the specification (Retrain).
+   * - ``LINK_CTRL[0]`` is set while the partition is in LANE_TEST after the
+       partner's TEST_DONE has arrived, or in TEST_WAIT, including the cycle
+       that acts on the partner's TEST_DONE
+     - Taken as above, and a TEST_DONE already taken from the partner is
+       discarded. The partner, in TEST_WAIT or beyond, takes the RETRAIN,
+       counts it in ``RETRAINS`` and runs its lane test again, so both ends
+       send a new TEST_DONE and train. A partner still in its own lane test
+       ignores the RETRAIN and sends its TEST_DONE when its test ends. A
+       partner's TEST_DONE that is on its way is taken as current, as in the
+       row above.
+   * - ``LINK_CTRL[0]`` is set at both ends during the lane test, within a
+       few cycles
+     - Each end takes its own retrain. A RETRAIN that reaches the other end
+       in LANE_TEST is ignored, and one that reaches it in TEST_WAIT restarts
+       its lane test once more. Both ends train, after one more round through
+       an unrepairable restart and a deskew failure where a TEST_DONE was on
+       its way, as in the rows above.
    * - ``LINK_CTRL[15:8]`` or ``REPLAY_TIMEOUT`` is written while the count
        of CRC-failed flits or the replay timer runs
      - From the cycle after the write lands, the running count or timer is
@@ -1159,10 +1178,15 @@ address or resource.
        lost, and its sender sends it again 64 cycles after the last one and
        restarts its lane test, so both ends leave the lane test together.
        Training completes once.
-   * - RETRAIN received in LANE_TEST or TEST_WAIT, for example two retrains
-       started in the same cycle at both ends
+   * - RETRAIN received in LANE_TEST, for example two retrains started in
+       the same cycle at both ends
      - Ignored and not counted in ``RETRAINS``. Each end runs its own lane
        test once and the link trains once.
+   * - RETRAIN received in TEST_WAIT, from a partner that restarted its lane
+       test after this end's TEST_DONE
+     - Taken and counted in ``RETRAINS``. The lane test restarts, the
+       partner's earlier TEST_DONE, if any, is discarded, and no RETRAIN is
+       sent back.
    * - A partition message and a power manager message for
        ``phy<m>_sb_tx`` in the same cycle
      - The power manager's message goes first and the partition's follows a

@@ -244,7 +244,8 @@ partition or the power manager, and queues messages in both directions so that
 none is lost while the partition's clock is stopped. The message table and the
 latencies through the top are in the interface document. We take the sideband
 latency between partners as at most 16 cycles. The testbench uses 4 cycles,
-and 16 on pair 2/3 in one part of ``link_reset``.
+and 16 on pair 2/3 in one part of ``link_reset`` and in
+``retrain_in_lane_test``.
 
 Flit format
 -----------
@@ -436,12 +437,16 @@ These events interrupt the sequence:
   reset at once, the TX window is dropped at the next slot decision,
   ``LOST_FLITS`` is loaded, the reply is sent and the partition goes to
   LANE_TEST (see Link-reset).
-* RETRAIN received in any state but RESET, LANE_TEST and TEST_WAIT: LANE_TEST,
-  keeping the window. In LANE_TEST and TEST_WAIT the message is ignored and
-  not counted, because restarting there would send a second TEST_DONE that
-  the partner no longer expects. When both ends start a retrain together,
-  each ignores the other's RETRAIN and the link trains once.
-* A retrain of its own: send RETRAIN, then LANE_TEST keeping the window.
+* RETRAIN received in any state but RESET and LANE_TEST: LANE_TEST, keeping
+  the window. In LANE_TEST the message is ignored and not counted, because
+  this end's TEST_DONE is still to come. When both ends start a retrain
+  together, each ignores the other's RETRAIN and the link trains once. In
+  TEST_WAIT the RETRAIN comes from a partner that restarted its lane test at
+  most one sideband latency before this end's TEST_DONE left, or after it,
+  so this end runs its lane test again and sends a new TEST_DONE.
+* A retrain of its own: send RETRAIN, then LANE_TEST keeping the window. A
+  TEST_DONE already received from the partner is discarded, because the
+  partner sends a new one after its next lane test.
 * While its own LINK_RESET request is unanswered, the partition discards
   every partner message other than LINK_RESET.
 
@@ -456,6 +461,30 @@ deskew failure and on a frame lock timeout. It then sends RETRAIN, and the
 partner retrains too. ``RETRAINS`` counts the retrains of its own and the
 RETRAIN messages taken. After the retrain the TX replays from the oldest
 unacknowledged flit.
+
+The software bit may be set in any state, the lane test included. With good
+lanes, both ends are ACTIVE within 2,048 cycles of the cycle in which a
+software retrain is taken. The longest sequence that the rules allow is one
+lane test at each end started up to 21 cycles apart (a sideband latency and
+the message's 5 cycles), 166 cycles each with its TEST_DONE, 21 cycles for
+the TEST_DONEs to cross, a deskew failure after 256 cycles where a partner's
+TEST_DONE that was already on its way is taken as current (see below), and
+then a whole second training of about 550 cycles with its three exchanges,
+about 1,050 cycles in all. The bound leaves twice that. The testbench
+measures 342 to 411 cycles in ``retrain_in_lane_test``.
+
+A partner's TEST_DONE that is on its way when this end restarts its lane
+test, or that leaves less than one sideband latency after the restart,
+arrives after the restart and is taken as current. Its map is still the
+partner's measurement of this end's lanes, but the partner takes the RETRAIN
+in TEST_WAIT and runs its own lane test again, and this end can reach DESKEW
+before the partner's test ends. The partner's lanes then fail in its count
+window as unrepairable, and training recovers through the partner's
+unrepairable restart and this end's deskew failure, which the bound above
+allows for once. Such a retrain trains in about 790 to 850 cycles. Moving the
+retrain of ``retrain_in_lane_test`` case a over cycles 60 to 175 of the lane
+test, which covers this window, trained within the bound at every position
+(runs record "Functional ECO: a software retrain in the lane test").
 
 The software bit is taken only while ``pm_awake`` is high and no answer to
 the partition's own LINK_RESET is awaited. Otherwise it stays set and is
@@ -1795,11 +1824,14 @@ Protocol model check
 
 The retry, ack and replay rules and the link-reset, retrain and sleep
 exchanges were checked in Murphi before their RTL, with two models at the
-smallest size at which requests collide. ``make model`` runs them outside CI
-with rumur, compiled with ``-O2 -mcx16``, 4 threads and a limit of 300 s per
-run. A run passes only on "No error found", so a time-out, a crash or a
-missing tool fails. The runs and traces are in the run record "Protocol model
-check" in runs/.
+smallest size at which requests collide. A software retrain in LANE_TEST and
+TEST_WAIT was added to the message model after release 1.0, together with
+the deskew failure and the unrepairable restart that bring two ends back
+into step. ``make model`` runs them outside CI with rumur, compiled with
+``-O2 -mcx16``, 4 threads and a limit of 300 s per run. A run passes only on
+"No error found", so a time-out, a crash or a missing tool fails. The runs
+and traces are in the run records "Protocol model check" and "Protocol model
+check: software retrain in the lane test" in runs/.
 
 Models
 ~~~~~~
@@ -1810,10 +1842,10 @@ in each direction. Each end has the retry window with cumulative acks, one
 NAK until a good in-order flit, replay from the oldest unacknowledged flit
 and a replay timer that can fire at any time, the receiver's sequence check
 with the duplicate rule, a one-flit staging FIFO that the fabric drains at any
-time, training with its messages, retrain keeping the window, the power
-manager's sleep and wake handshakes, and a module reset with the link-reset
-exchange. A message that the receiving state does not expect stops the run.
-It checks:
+time, training with its messages, retrain keeping the window, a software
+retrain at either end in LANE_TEST and TEST_WAIT, the power manager's sleep
+and wake handshakes, and a module reset with the link-reset exchange. A
+message that the receiving state does not expect stops the run. It checks:
 
 * order and data: every flit carries an identity that the design never sees,
   and the receiver must accept the identities in order, each once. Only a
@@ -1832,6 +1864,42 @@ size at which a replay, a duplicate and a gap can meet, and it is tight, with
 the modulus exactly twice the window. The design's window of 32 and duplicate
 band of 32 in 8-bit numbers leave a margin of eight times the window.
 
+In the model TEST_WAIT is LANE_TEST after the own TEST_DONE. A software
+retrain in the lane test is taken only while the end's power manager is
+awake and no answer to its own LINK_RESET is awaited. It can come in any
+cycle of LANE_TEST or TEST_WAIT, and in the TEST_WAIT cycle that acts on the
+partner's TEST_DONE, which the model takes together with the retrain in one
+step. It sends RETRAIN and restarts LANE_TEST, and drops a TEST_DONE already
+taken from the partner. A RETRAIN received in TEST_WAIT restarts LANE_TEST
+without a message back, and one received in LANE_TEST is ignored (finding
+11).
+
+After such a retrain the sideband can carry messages of a lane test that
+its sender has abandoned, and the two ends can leave the lane test apart.
+The design brings them back into step with its training timers, so the lane
+test runs model these parts of them:
+
+* A lane test or a deskew ends only once every message that was in flight
+  as it began has arrived. A lane test takes 163 cycles and a deskew at
+  least 66, and such a message arrives within the 34 cycles before the count
+  window (Link training).
+* A lane test whose partner is out of the lane test after that point, or
+  leaves it before the test ends, is unrepairable, because its count window
+  sees no PRBS. TEST_DONE carries the flag, and an end that sees its own or
+  the partner's unrepairable result restarts LANE_TEST without a message
+  when its TEST_WAIT acts.
+* A deskew can fail at any time, which stands for both the 256-cycle time-out
+  and a spread failure. The end sends RETRAIN and restarts LANE_TEST.
+* TEST_DONE and DESKEW_DONE are recorded as the partition records them. A
+  TEST_DONE that arrives in LANE_TEST while another is held is taken as
+  current, one that arrives in DESKEW is dropped, and a DESKEW_DONE that
+  arrives in the lane test is dropped. A RETRAIN that reaches DESKEW
+  restarts LANE_TEST.
+
+In the runs without a retrain in the lane test these parts are off. A
+RETRAIN in DESKEW and the late messages are then still errors, so those runs
+keep their checks and their state counts.
+
 ``model/tx_pipeline.m`` steps the partition's TX one cycle per rule, with NAK
 arrival (a CRC0 check in that cycle), ack arrival and ``flit_in_valid`` in
 X+4 chosen freely. It holds the slot decision, two slots in flight, the
@@ -1845,32 +1913,47 @@ the CRC0 check to N0 stays within its bound.
 
 What the models leave out:
 
-* No run combines lane faults, resets, sleep and retrain, and each run allows
-  at most one reset or one retrain. Crossing resets and a second reset of the
-  same end (findings 3 and 4) are therefore in no passing run, although the
-  resend of finding 4 is in the model's rules. The testbench checks both in
-  ``soft_reset``.
+* No run combines fabric traffic with lane faults, resets, sleep and
+  retrain, and each run with traffic allows at most one reset or one retrain.
+  Crossing resets and a second reset of the same end (findings 3 and 4) are
+  therefore in no passing run, although the resend of finding 4 is in the
+  model's rules. The testbench checks both in ``soft_reset``.
+* The lane test runs carry no fabric flits (window 0) and lose or corrupt
+  NOPs only. The window across a retrain is checked in
+  ``link_messages_retrain``, whose retrain comes from ACTIVE only.
 * One flit in flight per lane direction, a one-flit staging FIFO, and
-  sideband queues of 4 messages (3 in the retrain run). A message that needs
-  an answer waits for room, which stands in for the sideband's bounded
-  latency.
+  sideband queues of 4 messages (3 in ``link_messages_retrain`` and
+  ``link_messages_lane_test_crossed``). A message that needs an answer waits
+  for room, which stands in for the sideband's bounded latency.
 * No timing. The replay timer, the idle threshold, the CRC error threshold
   and the sideband latency fire at any time, and the reset hold is modelled
-  as "no answer to an earlier link-reset is outstanding". The deskew and
-  frame lock timeouts are not modelled either.
-* Lane test results, repair maps, deskew failure and the unrepairable retry,
-  the holding queue and the fabric side of the top, header and CRC insertion
-  at T3 and T4, and the ack timing of the pipeline.
+  as "no answer to an earlier link-reset is outstanding". The lane test and
+  deskew timers appear only as the orders listed above, so a retrain in the
+  lane test is checked against every order of events, also those that the
+  design's timers exclude, except the ones ruled out there.
+* The frame lock time-out, and a retrain of its own in DESKEW or frame lock
+  other than the deskew failure, are in no run. A RETRAIN that reaches frame
+  lock is still an error, and no run reaches one.
+* A partner that leaves the lane test in the last cycles of the count window
+  always makes the model's lane test unrepairable, while the design may still
+  pass it. Lane faults do not make a lane test unrepairable in the model.
+* Repair maps, the holding queue and the fabric side of the top, header and
+  CRC insertion at T3 and T4, and the ack timing of the pipeline.
 * The pipeline model has 2 SRAM entries and no RX side or link delay.
 
 Runs
 ~~~~
 
 The whole message model did not finish within the limit (a first attempt was
-stopped after 30 minutes at 395 million states), so it runs as four runs of
-the same file that differ in constants only. Two bad inputs must be
-rejected: the pipeline with the planned write from the T2 register, and the
-message model with a reset hold shorter than a sideband round trip.
+stopped after 30 minutes at 395 million states), so it runs as six runs of
+the same file that differ in constants only. Four bad inputs must be
+rejected: the pipeline with the planned write from the T2 register, the
+message model with a reset hold shorter than a sideband round trip,
+``link_messages_lane_test`` with the TEST_WAIT rule of release 1.0 and
+software retrains in LANE_TEST only (``link_messages_wait_ignores_retrain``,
+finding 11), and ``link_messages_lane_test`` with the first candidate fix
+(``link_messages_test_done_kept``, finding 12). The last two run on one
+thread, so that their traces repeat.
 
 .. list-table::
    :header-rows: 1
@@ -1880,6 +1963,7 @@ message model with a reset hold shorter than a sideband round trip.
      - Sleep
      - Resets
      - Retrains
+     - Lane test retrains
      - Liveness
      - States
      - Time
@@ -1889,38 +1973,63 @@ message model with a reset hold shorter than a sideband round trip.
      - yes
      - 0
      - 0
+     - 0
      - yes
      - 1,028,716
-     - 33 s
+     - 35 s
      - pass
    * - ``link_messages_reset``
      - yes
      - no
      - 1
      - 0
+     - 0
      - yes
      - 2,459,334
-     - 89 s
+     - 103 s
      - pass
    * - ``link_messages_sleep_reset``
      - no
      - yes
      - 1
      - 0
+     - 0
      - yes
      - 1,467,210
-     - 57 s
+     - 61 s
      - pass
    * - ``link_messages_retrain``
      - no
      - no
      - 0
      - 1
+     - 0
      - no
      - 14,186,294
-     - 87 s
+     - 95 s
+     - pass
+   * - ``link_messages_lane_test``
+     - no
+     - no
+     - 0
+     - 1
+     - 2
+     - yes
+     - 30,886
+     - 1 s
+     - pass
+   * - ``link_messages_lane_test_crossed``
+     - NOPs
+     - yes
+     - 1
+     - 2
+     - 4
+     - yes
+     - 1,625,142
+     - 101 s
      - pass
    * - ``tx_pipeline``
+     -
      -
      -
      -
@@ -1937,29 +2046,70 @@ message model with a reset hold shorter than a sideband round trip.
      -
      -
      -
+     -
      - rejected as required
    * - ``link_messages_short_reset``
      -
      - no
      - 1
      - 0
+     - 0
      -
      -
      -
      - rejected as required
+   * - ``link_messages_wait_ignores_retrain``
+     - no
+     - no
+     - 0
+     - 1
+     - 2, in LANE_TEST
+     - yes
+     - 4,160
+     - 0 s
+     - rejected as required
+   * - ``link_messages_test_done_kept``
+     - no
+     - no
+     - 0
+     - 1
+     - 2
+     - yes
+     - 12,742
+     - 1 s
+     - rejected as required
 
-The whole target took 4 min 57 s, compiling included. A retrain in the
-message model stands for both a software request and the CRC error
+The states and times are from one run of ``make model``, one run at a time,
+on a shared machine whose load average was 5 to 10. The bad inputs stop at
+their counterexample, and their states are those explored until then. The
+whole target took 7 min 50 s one run at a time, compiling included, which is
+over five minutes, so ``make model`` runs two verifiers at a time
+(``MODEL_JOBS``). Run so, it took 3 min 50 s on the same machine (load
+average 2 to 6), and 4 min 28 s in a later run with a whole sign-off run
+beside it.
+
+A retrain from ACTIVE stands for both a software request and the CRC error
 threshold. The retrain run checks safety and stuck states only, because the
 liveness proof over its 14 million states did not finish within the limit.
+With fabric flits, the liveness proof of even one retrain in the lane test
+did not finish within the limit in a trial copy, so the lane test runs have
+no fabric flits. With nothing to send
+their idle link has no enabled rule, so they run without rumur's stuck-state
+check, and the liveness property stands in for it: a state without an
+enabled rule before the link is up fails it. The liveness property is the
+check that tells the two TEST_WAIT rules apart. With the rule of release 1.0
+the deskew failure still lets both ends move, so no state is stuck, but
+from some states the link can no longer come up.
 
 Findings
 ~~~~~~~~
 
 The models found counterexamples in the rules as first planned (findings 1,
-3, 4, 5, 7 and 8). The other findings are rules that were settled while the
-models were written and that the runs then held. All of them are rules of
-this specification and are built in the RTL:
+3, 4, 5, 7 and 8) and in the lane test rules of release 1.0 and of a first
+candidate fix (findings 11 and 12). The other findings are rules that were
+settled while the models were written and that the runs then held. Findings
+1 to 10 are rules of this specification and are built in the RTL of release
+1.0. The rule of finding 11 changes the link state machine of release 1.0:
 
 #. The retry SRAM takes beat b in cycle X+4+b, while the beat is on
    ``flit_in``, and captures it on the edge that loads T2 (Retry buffer). The
@@ -1995,10 +2145,45 @@ this specification and are built in the RTL:
    whose power manager the reset had returned to awake.
 #. A SLEEP_REQ that arrives while the power manager is waking is refused with
    SLEEP_NAK.
-#. A RETRAIN received in LANE_TEST or TEST_WAIT is ignored. With this rule
-   RETRAIN never reached a module in DESKEW or frame lock.
+#. A RETRAIN received in LANE_TEST is ignored, because this end's TEST_DONE
+   is still to come and a restart would make it send a second one. Release
+   1.0 ignored RETRAIN in TEST_WAIT as well (finding 11). With retrains from
+   ACTIVE only, RETRAIN never reached a module in DESKEW or frame lock.
 #. Several counterexamples were faults of the model and were corrected
    there.
+#. A RETRAIN received in TEST_WAIT restarts LANE_TEST, clears the
+   partner's TEST_DONE, counts in ``RETRAINS`` and sends no RETRAIN back.
+   It comes from a partner that restarted its lane test after this end's
+   TEST_DONE and now waits for a new one. A retrain of its own still drops
+   a TEST_DONE taken from the partner, in every state. With the rule of
+   release 1.0, which ignored RETRAIN in TEST_WAIT, the run
+   ``link_messages_wait_ignores_retrain`` reaches a state from which the link
+   cannot come up (design review C8). End 1 retrains from ACTIVE and end 0
+   follows on the RETRAIN. End 0 finishes its lane test first and sends
+   TEST_DONE, which end 1 takes in LANE_TEST. End 1 then takes
+   ``LINK_CTRL[0]``, drops that TEST_DONE, sends RETRAIN and restarts its
+   lane test, and end 0 ignores the RETRAIN in TEST_WAIT. No state with the
+   link up can be reached from there. End 1's next TEST_DONE moves end 0 to
+   DESKEW while end 1 waits in TEST_WAIT for a TEST_DONE that end 0 does not
+   send again, the RETRAIN of end 0's deskew failure is ignored in TEST_WAIT
+   too, and the two ends take turns in the lane test. With the rule above, ``link_messages_lane_test`` and
+   ``link_messages_lane_test_crossed`` pass with a retrain in any cycle of
+   LANE_TEST and TEST_WAIT at either end. A TEST_DONE that its sender has
+   abandoned can still be taken as current, and the ends can still leave the
+   lane test apart. The unrepairable restart and the deskew failure then
+   bring them back into step, each turn costing a lane test (163 cycles) or a
+   deskew time-out (256 cycles) in the design. A trial copy without the
+   deskew failure fails the liveness property with this rule too.
+#. The first candidate fix kept a TEST_DONE already taken from the partner
+   across a retrain of its own in LANE_TEST, and left TEST_WAIT as in
+   release 1.0. The kept message is stale once the partner restarts its own
+   lane test from TEST_WAIT, and the run ``link_messages_test_done_kept``
+   reaches a state from which the link cannot come up. End 0 retrains from
+   ACTIVE and end 1 follows and takes end 0's TEST_DONE in LANE_TEST. End 0
+   takes ``LINK_CTRL[0]`` in TEST_WAIT and restarts, and end 1 ignores its
+   RETRAIN in LANE_TEST and moves to DESKEW on the old TEST_DONE. End 0's
+   lane test then ends unrepairable twice, and end 0 waits in TEST_WAIT,
+   where it ignores the RETRAIN of end 1's deskew failure.
 
 Besides these, a LINK_RESET request cancels the receiver's pending sleep
 request, and the power manager needs no rules for stale answers once the
@@ -2019,7 +2204,11 @@ idle, so in the checked rules the window that survives a sleep is always
 empty. Unacknowledged flits survive a retrain, which the retrain run covers.
 
 Each finding is a testbench case. At commit 7bec532 the testbench has all of
-them except finding 6, whose case cannot occur as it is worded:
+findings 1 to 9 except finding 6, whose case cannot occur as it is worded.
+Findings 11 and 12 came later and have no row below. Their cases are
+``LINK_CTRL[0]`` at the end that holds the partner's TEST_DONE in LANE_TEST
+(finding 11), and at the end whose TEST_DONE the partner holds, while it is
+in TEST_WAIT (finding 12):
 
 .. list-table::
    :header-rows: 1
@@ -2112,7 +2301,7 @@ written from this specification by someone other than the RTL's author. It
 pairs ``u_module0`` with ``u_module1`` and ``u_module2`` with ``u_module3``
 through a lane channel model (per-lane skew up to 4 x ``DESKEW_DEPTH`` - 1
 bits, bit errors, dead lanes) and a sideband link with 4 cycles of delay (16
-on pair 2/3 in part of ``link_reset``), and checks every delivered flit against a transaction-level reference model. In
+on pair 2/3 in part of ``link_reset`` and in ``retrain_in_lane_test``), and checks every delivered flit against a transaction-level reference model. In
 ``chip_reset`` a bench model of the partner chiplet's adapter stands in for
 ``u_module3``. It answers LINK_RESET requests, ignores stray replies, can be
 reset, and after its own reset requests a link-reset, discards other
@@ -2249,6 +2438,20 @@ These checks hold in every run, outside the loss window that a reset opens:
        cycle its partition takes module 1's LINK_RESET request, and one cycle
        later, which must give one RETRAIN after the reply and ``RETRAINS``
        +1.
+   * - ``retrain_in_lane_test``
+     - A software retrain of one end in the lane test, on pair 0/1 with a
+       4-cycle sideband and on pair 2/3 with a 16-cycle one, in traffic: (a)
+       in LANE_TEST after the partner's TEST_DONE has arrived, (b) in the
+       TEST_WAIT cycle that acts on it, (c) in LANE_TEST before it, and (d)
+       at both ends 10 cycles apart, in each order. Each case enters the
+       lane test by a retrain from ACTIVE and takes its retrain at a cycle
+       found from the pins. Both ends must be ACTIVE within 2,048 cycles of
+       the retrain, with the RETRAIN and TEST_DONE messages, the maps, the
+       ``RETRAINS`` counts and the window that the rules give, and traffic
+       must then flow both ways with every flit delivered once and in order.
+       It runs after ``link_reset`` in the same simulation
+       (``+test=link_reset,retrain_in_lane_test``), because the bench check
+       takes at most twelve runs.
 
 With the testbench of commit 79f8255 and the RTL of commit 8ce2d68, the
 twelve runs pass in the bench check of both levels (runs record "Class 4:

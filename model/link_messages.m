@@ -7,6 +7,7 @@ const
   SLEEP: true;          -- sleep requests
   RESETS: 0;            -- module resets in one run
   RETRAINS: 0;          -- retrains (software or CRC error threshold) in one run
+  TEST_RETRAINS: 0;     -- software retrains in LANE_TEST or TEST_WAIT in one run
   SIDE_DEPTH: 4;        -- sideband messages queued or in flight per direction
 
 type
@@ -17,7 +18,8 @@ type
 
   LinkState: enum { RESET, LANE_TEST, DESKEW, FRAME_LOCK, ACTIVE, PARK };
   PowerState: enum { AWAKE, REQUESTING, ASLEEP, WAKING };
-  Message: enum { LINK_RESET, LINK_RESET_REPLY, RETRAIN, TEST_DONE, DESKEW_DONE, LOCKED,
+  Message: enum { LINK_RESET, LINK_RESET_REPLY, RETRAIN, TEST_DONE, TEST_UNREPAIRABLE,
+                  DESKEW_DONE, LOCKED,
                   SLEEP_REQ, SLEEP_ACK, SLEEP_NAK, WAKE_REQ, WAKE_ACK };
 
   Flit: record
@@ -43,7 +45,11 @@ type
     state: LinkState;
     sent: boolean;          -- own message of this training step sent
     got: boolean;           -- partner's message of this training step received
+    restart: boolean;       -- own or partner's lane test result unrepairable
+    absent: boolean;        -- partner out of the lane test during this one
     await_reply: boolean;   -- own link-reset not yet answered
+    early_in: 0..SIDE_DEPTH;   -- messages to this end in flight as the step began
+    early_out: 0..SIDE_DEPTH;  -- messages from this end in flight as the step began
 
     base: Seq;              -- oldest unacknowledged sequence number
     used: Count;            -- flits in the retry window
@@ -69,6 +75,7 @@ var
   faults: boolean;                    -- loss, corruption, resets and retrains still possible
   resets_left: 0..RESETS;
   retrains_left: 0..RETRAINS;
+  test_retrains_left: 0..TEST_RETRAINS;
 
 -- HELPERS
 
@@ -111,6 +118,13 @@ begin
   end;
   undefine side[i].slot[side[i].count - 1];
   side[i].count := side[i].count - 1;
+
+  if port[i].early_out > 0 then
+    port[i].early_out := port[i].early_out - 1;
+  end;
+  if port[partner(i)].early_in > 0 then
+    port[partner(i)].early_in := port[partner(i)].early_in - 1;
+  end;
 end;
 
 procedure push_flit(i: LinkEnd; f: Flit);
@@ -139,11 +153,31 @@ begin
   lane[i].count := 0;
 end;
 
+-- Only a retrain in the lane test leaves messages of an abandoned lane test
+-- on the sideband. The timing rules for that case apply only in its runs, so
+-- the other runs keep their checks and state counts.
+function stale_training(): boolean;
+begin
+  return TEST_RETRAINS > 0;
+end;
+
+-- A lane test (163 cycles) and a deskew search (66 cycles at least) outlast
+-- any sideband latency, so every message in flight as one begins arrives
+-- before it ends.
 procedure enter_training(i: LinkEnd; step: LinkState);
 begin
   port[i].state := step;
   port[i].sent := false;
   port[i].got := false;
+  port[i].restart := false;
+  port[i].absent := false;
+  if stale_training() & (step = LANE_TEST | step = DESKEW) then
+    port[i].early_in := side[partner(i)].count;
+    port[i].early_out := side[i].count;
+  else
+    port[i].early_in := 0;
+    port[i].early_out := 0;
+  end;
 end;
 
 -- A training step ends in the cycle that completes its exchange.
@@ -152,7 +186,11 @@ begin
   if port[i].sent & port[i].got then
     switch port[i].state
     case LANE_TEST:
-      enter_training(i, DESKEW);
+      if port[i].restart then
+        enter_training(i, LANE_TEST);
+      else
+        enter_training(i, DESKEW);
+      end;
     case DESKEW:
       enter_training(i, FRAME_LOCK);
     case FRAME_LOCK:
@@ -216,6 +254,14 @@ procedure retrain(i: LinkEnd);
 begin
   send_message(i, RETRAIN);
   enter_training(i, LANE_TEST);
+end;
+
+-- In LANE_TEST this end's TEST_DONE is still to come, so a RETRAIN is ignored.
+-- In TEST_WAIT it comes from a partner that restarted its lane test after
+-- this end's TEST_DONE and now waits for a new one.
+function takes_retrain(i: LinkEnd): boolean;
+begin
+  return port[i].state != LANE_TEST | port[i].sent;
 end;
 
 procedure receive_good(i: LinkEnd; f: Flit);
@@ -371,23 +417,48 @@ begin
     port[i].await_reply := false;
 
   case RETRAIN:
-    switch port[i].state
-    case ACTIVE, PARK:
-      enter_training(i, LANE_TEST);
-    case LANE_TEST:
-    else
-      error "RETRAIN during deskew or frame lock";
+    if takes_retrain(i) then
+      switch port[i].state
+      case ACTIVE, PARK, LANE_TEST:
+        enter_training(i, LANE_TEST);
+      case DESKEW:
+        if !stale_training() then
+          error "RETRAIN during deskew";
+        end;
+        enter_training(i, LANE_TEST);
+      else
+        error "RETRAIN during frame lock";
+      end;
     end;
 
-  case TEST_DONE:
-    assert port[i].state = LANE_TEST & !port[i].got "unexpected TEST_DONE";
-    port[i].got := true;
-    advance(i);
+  -- The partition records TEST_DONE and DESKEW_DONE in every state and
+  -- clears each as it enters the step. One sent before its sender restarted
+  -- can so arrive a step late, or in LANE_TEST while another TEST_DONE is
+  -- held, which is then taken as current. Without retrains in the lane test
+  -- these cases stay errors.
+  case TEST_DONE, TEST_UNREPAIRABLE:
+    switch port[i].state
+    case LANE_TEST:
+      if port[i].got & !stale_training() then
+        error "unexpected TEST_DONE";
+      end;
+      port[i].got := true;
+      port[i].restart := (port[i].sent & port[i].restart) | m = TEST_UNREPAIRABLE;
+      advance(i);
+    case DESKEW:
+      if !stale_training() then
+        error "unexpected TEST_DONE";
+      end;
+    else
+      error "unexpected TEST_DONE";
+    end;
 
   case DESKEW_DONE:
-    assert port[i].state = DESKEW & !port[i].got "unexpected DESKEW_DONE";
-    port[i].got := true;
-    advance(i);
+    if port[i].state != LANE_TEST | !stale_training() then
+      assert port[i].state = DESKEW & !port[i].got "unexpected DESKEW_DONE";
+      port[i].got := true;
+      advance(i);
+    end;
 
   case LOCKED:
     assert port[i].state = FRAME_LOCK & !port[i].got "unexpected LOCKED";
@@ -434,7 +505,7 @@ begin
 
   -- A partition-bound message wakes a sleeping module.
   switch m
-  case LINK_RESET, LINK_RESET_REPLY, RETRAIN, TEST_DONE, DESKEW_DONE, LOCKED:
+  case LINK_RESET, LINK_RESET_REPLY, RETRAIN, TEST_DONE, TEST_UNREPAIRABLE, DESKEW_DONE, LOCKED:
     if port[i].power = ASLEEP then
       wake(i, PARTNER_LINK);
     end;
@@ -470,6 +541,18 @@ begin
       end;
     end;
   end;
+
+  -- A lane test counts errors from cycle 33 on, once the messages in flight
+  -- at its start have arrived. A partner out of the lane test from then on
+  -- makes it unrepairable.
+  if stale_training() then
+    for i: LinkEnd do
+      if port[i].state = LANE_TEST & !port[i].sent & port[i].early_in = 0
+         & port[i].early_out = 0 & port[partner(i)].state != LANE_TEST then
+        port[i].absent := true;
+      end;
+    end;
+  end;
 end;
 
 -- RULES
@@ -477,20 +560,28 @@ end;
 ruleset i: LinkEnd do
 
   -- Training steps
+  -- Both ends see both results, so an unrepairable one restarts the lane test
+  -- at both without a message.
   rule "lane test done"
-    port[i].state = LANE_TEST & !port[i].sent & port[partner(i)].state = LANE_TEST
-      & side[i].count < SIDE_DEPTH
+    port[i].state = LANE_TEST & !port[i].sent
+      & port[i].early_in = 0 & port[i].early_out = 0 & side[i].count < SIDE_DEPTH
+      & (port[partner(i)].state = LANE_TEST | port[i].absent)
   ==>
   begin
     port[i].sent := true;
-    send_message(i, TEST_DONE);
+    if port[i].absent then
+      port[i].restart := true;
+      send_message(i, TEST_UNREPAIRABLE);
+    else
+      send_message(i, TEST_DONE);
+    end;
     advance(i);
     normalize();
   end;
 
   rule "deskew done"
     port[i].state = DESKEW & !port[i].sent & port[partner(i)].state = DESKEW
-      & side[i].count < SIDE_DEPTH
+      & port[i].early_in = 0 & port[i].early_out = 0 & side[i].count < SIDE_DEPTH
   ==>
   begin
     port[i].sent := true;
@@ -702,6 +793,35 @@ ruleset i: LinkEnd do
     normalize();
   end;
 
+  -- TEST_WAIT acts on the partner's TEST_DONE in the cycle after taking it,
+  -- and a retrain in either cycle discards the message.
+  ruleset acting: boolean do
+    rule "software retrain in the lane test"
+      faults & test_retrains_left > 0 & port[i].state = LANE_TEST & port[i].power = AWAKE
+        & !port[i].await_reply & side[i].count < SIDE_DEPTH
+        & (!acting | (port[i].sent & side[partner(i)].count > 0
+                      & (side[partner(i)].slot[0] = TEST_DONE
+                         | side[partner(i)].slot[0] = TEST_UNREPAIRABLE)))
+    ==>
+    begin
+      if acting then
+        pop_message(partner(i));
+      end;
+      test_retrains_left := test_retrains_left - 1;
+      retrain(i);
+      normalize();
+    end;
+  end;
+
+  -- A deskew can fail at any time, by its time-out or by a spread failure.
+  rule "deskew failure"
+    stale_training() & port[i].state = DESKEW & !port[i].sent & side[i].count < SIDE_DEPTH
+  ==>
+  begin
+    retrain(i);
+    normalize();
+  end;
+
   rule "module reset"
     faults & resets_left > 0
   ==>
@@ -748,7 +868,11 @@ begin
     port[i].state := ACTIVE;
     port[i].sent := false;
     port[i].got := false;
+    port[i].restart := false;
+    port[i].absent := false;
     port[i].await_reply := false;
+    port[i].early_in := 0;
+    port[i].early_out := 0;
     drop_link_state(i);
     port[i].next_id := 0;
     port[i].fifo_full := false;
@@ -765,6 +889,7 @@ begin
   faults := true;
   resets_left := RESETS;
   retrains_left := RETRAINS;
+  test_retrains_left := TEST_RETRAINS;
 end;
 
 -- PROPERTIES
