@@ -2470,6 +2470,9 @@ replay_latency_cycles 5`` (``workload``) and ``FIGURE crc0_to_n0_max_cycles
 same way at both levels: the bench check ran the twelve runs on the RTL, and
 the gate-level check ran them again on the synthesized and the final
 netlists from three random start states and from all ones, with the same four
+figures. In the run of release 1.1 (commit f150384) the twelve runs, with
+``link_reset,retrain_in_lane_test`` as the twelfth, passed the same way on the
+patched RTL and on the netlists of the ECO, at both levels, with the same four
 figures.
 
 Mutants
@@ -2507,6 +2510,8 @@ the same as in the whole sign-off runs recorded by commit 6ed76f2:
 
 The closure run, with the testbench of 79f8255, gives the same scores as that
 column at both levels. The top's draw is the same in all three runs, and so are its five survivors.
+The run of release 1.1 draws the same mutants from the patched RTL and gives
+the same scores and the same five survivors.
 Each is equivalent:
 
 .. list-table::
@@ -2601,8 +2606,11 @@ closure run builds:
 Open points
 -----------
 
-The closure run gives SIGNOFF PASS at both levels, and the project's own
-checks pass on its layouts. It closes the points that the whole runs on the
+The run of release 1.1 (commit f150384) gives SIGNOFF PASS on both ECO
+configurations, and the own checks pass on the ECO layouts with the figures
+below, except that ``u_module0``'s latency at FF is 126.5 ps and flat shift
+setup +3,813.6 ps. The closure run of release 1.0 gives
+SIGNOFF PASS at both levels, and the project's own checks pass on its layouts. It closes the points that the whole runs on the
 layouts of d129a0f (recorded by commit 6ed76f2) had left open. The top's
 static drop is 1.84% on VDD and 1.73% on VSS against its 2.0% share. Every
 copy's latency lies within 20 ps of the written figure (225.5 to 230.9 ps
@@ -2626,14 +2634,12 @@ These points stay open:
   from runs outside sign-off. A later start of the count window
   (``TEST_SETTLE`` in ``link_fsm``) would widen the margin, which is an RTL
   change that has not been made.
-* A software retrain (``LINK_CTRL[0]``) taken in LANE_TEST after the
-  partner's TEST_DONE has arrived, or in the TEST_WAIT cycle that acts on it,
-  discards that TEST_DONE (interface document, Requests that meet). Read from
-  the RTL, the two ends may then take turns in TEST_WAIT, which has no timer
-  and ignores RETRAIN, and in DESKEW, and not train again until a LINK_RESET.
-  No run has shown it or ruled it out; the closure run's bench issues software
-  retrains only outside this window. Software should not set ``LINK_CTRL[0]``
-  while ``LINK_STATUS`` shows the lane test, and the integration notes say so.
+* Release 1.1 takes a RETRAIN in TEST_WAIT (Link training, Retrain), which
+  closes the turns of C8. A retrain taken less than one sideband latency
+  before the partner's TEST_DONE leaves, or while it is on its way, costs one
+  more round within the bound; no bench run takes a retrain in that window,
+  which ran only in sweeps outside the bench (runs record "Functional ECO: a
+  software retrain in the lane test").
 * No run checks the load of ``LOST_FLITS`` against a clearing write in the
   same cycle, because the cycle of the load is not visible at the pins.
 * No model run combines lane faults, resets, sleep and retrain, and no

@@ -285,3 +285,80 @@ produce the figure. Records of the runs are in this folder.
      - 0
      - 45,813
      - `sign-off of the closure <signoff_closure.rst>`_
+   * - eco-trial-1
+     - work tree before 4315ba7
+     - d2d_module
+     - first fix of C8 (a kept TEST_DONE), ECO stage and sign-off without the function group: 22 passed; the bench then refuted the fix
+     - \+37.0
+     - 0
+     - \+12.2
+     - 0
+     - 0
+     - 40,600
+     - `functional ECO <eco_retrain.rst>`_
+   * - eco-trial-2
+     - work tree before 4315ba7
+     - d2d_module
+     - the C8 rule, 68 patch cells without repair: setup missed at extraction, so the stage gained its repair of the new cells
+     - \-48.1 (flow)
+     - \-264.8
+     - \+12.6 (flow)
+     - 0
+     - 0
+     - 40,618
+     - `functional ECO <eco_retrain.rst>`_
+   * - eco-trial-3
+     - work tree before 4315ba7
+     - d2d_adapter
+     - ECO top with a DEF start for ``[frozen]``: ERROR "frozen.start is the final layout itself", so the start became the released netlist
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 45,813
+     - `functional ECO <eco_retrain.rst>`_
+   * - eco-trial-4
+     - work tree before 4315ba7
+     - d2d_module
+     - the C8 rule with the repair of the new cells, sign-off without the function group: 22 passed
+     - \+36.2
+     - 0
+     - \+12.0
+     - 0
+     - 0
+     - 40,661
+     - `functional ECO <eco_retrain.rst>`_
+   * - release-1.1
+     - f150384
+     - d2d_module
+     - ``make signoff SIGNOFF_FLAGS=--record``, fresh clone, empty build: 1.0 rebuilt, ECO, SIGNOFF PASS of ``d2d_module_eco``
+     - \+36.2
+     - 0
+     - \+12.0
+     - 0
+     - 0
+     - 40,661
+     - `functional ECO <eco_retrain.rst>`_
+   * - release-1.1
+     - f150384
+     - d2d_adapter
+     - the same run: SIGNOFF PASS of ``d2d_adapter_eco``, the top's layout as released
+     - \+44.9
+     - 0
+     - \+13.1
+     - 0
+     - 0
+     - 45,813
+     - `functional ECO <eco_retrain.rst>`_
+   * - release-1.1
+     - f150384
+     - both
+     - own checks of the same run on the ECO layouts: flat timing, targets, scan and reset simulation, the top's DEF against the release
+     - \+4.8 (flat)
+     - 0
+     - \+12.8 (flat)
+     - \-
+     - \-
+     - \-
+     - `functional ECO <eco_retrain.rst>`_

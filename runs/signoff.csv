@@ -16,6 +16,23 @@ d2d_adapter,setup_slack_ns,0.044904
 d2d_adapter,synth_cells,14679
 d2d_adapter,timed_endpoints,30962
 d2d_adapter,wire_length_um,841227
+d2d_adapter_eco,bench_crc0_to_n0_max_cycles,12
+d2d_adapter_eco,bench_cycles,3202
+d2d_adapter_eco,bench_link_bits_per_cycle,256
+d2d_adapter_eco,bench_replay_latency_cycles,5
+d2d_adapter_eco,bench_tx_latency_cycles,6
+d2d_adapter_eco,cell_area_um2,5849.83
+d2d_adapter_eco,core_area_um2,83789.3
+d2d_adapter_eco,die_area_um2,154795
+d2d_adapter_eco,excepted_endpoints,6188
+d2d_adapter_eco,exceptions,6
+d2d_adapter_eco,hold_slack_ns,0.013122
+d2d_adapter_eco,period_ns,1
+d2d_adapter_eco,power_mw,302.162
+d2d_adapter_eco,setup_slack_ns,0.044904
+d2d_adapter_eco,synth_cells,14679
+d2d_adapter_eco,timed_endpoints,30962
+d2d_adapter_eco,wire_length_um,841227
 d2d_module,bench_crc0_to_n0_max_cycles,12
 d2d_module,bench_cycles,3202
 d2d_module,bench_link_bits_per_cycle,256
@@ -33,3 +50,20 @@ d2d_module,setup_slack_ns,0.035689
 d2d_module,synth_cells,33145
 d2d_module,timed_endpoints,40358
 d2d_module,wire_length_um,237700
+d2d_module_eco,bench_crc0_to_n0_max_cycles,12
+d2d_module_eco,bench_cycles,3202
+d2d_module_eco,bench_link_bits_per_cycle,256
+d2d_module_eco,bench_replay_latency_cycles,5
+d2d_module_eco,bench_tx_latency_cycles,6
+d2d_module_eco,cell_area_um2,6414.75
+d2d_module_eco,core_area_um2,14962.8
+d2d_module_eco,die_area_um2,15577.1
+d2d_module_eco,excepted_endpoints,0
+d2d_module_eco,exceptions,4
+d2d_module_eco,hold_slack_ns,0.011969
+d2d_module_eco,period_ns,1
+d2d_module_eco,power_mw,52.8932
+d2d_module_eco,setup_slack_ns,0.036195
+d2d_module_eco,synth_cells,33302
+d2d_module_eco,timed_endpoints,40358
+d2d_module_eco,wire_length_um,238109
