@@ -1464,14 +1464,11 @@ buffer of their own, so the net to the partition's pin gets no tree buffer.
 The tree builder then balances the gated branches, the partitions' written
 latency and the top's registers below the taps.
 
-In the trial layout of release 1.2 (commit 4db5ba8, flat timing with
-``scripts/flat_timing.tcl``) the trunk takes 210.9 to 217.2 ps at SS from the clock pin to the root
-gate outputs, against the 220 ps budget, the latest sink lies at 531.2 ps
-(SS) and 311.7 ps (FF) with the SDC's driving cell counted, and the skew
-across both levels is 48.2 ps (SS) and 32.8 ps (FF). About 145 ps of the trunk is its four buffers and 30 ps the root gate,
-and the wires take the rest. The runs record "Spine revision" gives the
-trunk layouts that were tried. The table below is release 1.1's, until the
-recorded run of release 1.2 replaces it.
+In release 1.2 the trunk takes 210.9 to 217.2 ps at SS from the clock pin to
+the root gate outputs, against the 220 ps budget. About 145 ps of it is its
+four buffers and 30 ps the root gate, and the wires take the rest. No buffer
+stands between a root gate and its partition's pin. The runs record "Spine
+revision" gives the trunk layouts that were tried.
 
 .. list-table::
    :header-rows: 1
@@ -1480,62 +1477,42 @@ recorded run of release 1.2 replaces it.
      - SS
      - FF
      - Run
-   * - insertion delay, latest sink of both levels (a retry SRAM clock pin
-       of ``u_module0``, estimate)
-     - 545.2 ps
-     - 317.8 ps
+   * - insertion delay, latest sink of both levels
+     - 531.2 ps (a holding-queue SRAM clock pin of ``u_slice1``, estimate)
+     - 311.7 ps (an ingress flop of ``u_slice0``)
      - flat timing
-   * - earliest sink (a top flop of the AHB slave)
-     - 472.1 ps
-     - 273.4 ps
+   * - earliest sink
+     - 483.0 ps (a top register flop)
+     - 278.9 ps (a flop of the AHB slave)
      - flat timing
    * - skew across both levels
-     - 73.1 ps
-     - 44.4 ps
+     - 48.2 ps
+     - 32.8 ps
      - flat timing
    * - partition written latency, at the stated edge on its clock pin
-     - 233.9 ps
-     - 129.9 ps
+     - 236.9 ps
+     - 133.3 ps
      - partition layout, finish stage
    * - copies' mean latency from their clock pins
-     - 225.5 to 230.9 ps
-     - 126.4 to 128.7 ps
+     - 229.8 to 230.7 ps
+     - 130.2 to 130.6 ps
      - flat timing
    * - ``clk_core`` pin to the root gate outputs
-     - 217.7 to 229.4 ps
-     - 134.2 to 141.4 ps
-     - clock-tree analysis
-   * - ``clk_core`` pin to the clock pin of ``u_module0``, behind one more
-       buffer
-     - 240.8 ps
-     - 148.2 ps
-     - clock-tree analysis
-   * - top flops, earliest to latest (mean)
-     - 431.0 to 470.3 ps (443.4 ps)
-     - 252.5 to 277.5 ps (263.9 ps)
-     - clock-tree analysis
+     - 210.9 to 217.2 ps
+     - not measured
+     - flat timing
 
-Flat timing is ``make flat-timing`` in the closure run, with each corner's
-extraction (``runs/excerpts/flat_func_SS.txt`` and
-``runs/excerpts/flat_func_FF.txt``). Its arrivals include the delay of the
-SDC's ``BUFx2`` into the ``clk_core`` pin (41.1 ps at SS, 21.0 ps at FF). The
-clock-tree analysis is ``make clock-tree`` on the layouts of the same build
-(runs record "Clock tree of both levels"), whose figures are late arrivals
-counted from the pin itself, so its latest sink is 504.1 ps at SS and
-296.9 ps at FF. The written latency is the partition's hand-off file of the
-same build.
+Flat timing is ``make flat-timing`` in the recorded run of release 1.2 (commit
+2af353f), with each corner's extraction (``runs/excerpts/spine_flat_func_SS.txt``
+and ``runs/excerpts/spine_flat_func_FF.txt``). Its arrivals include the delay
+of the SDC's ``BUFx2`` into the ``clk_core`` pin (40.8 ps at SS); the trunk
+figure is counted from the pin itself. The written latency is the partition's
+hand-off file of the same build. ``make clock-tree`` was not run on release
+1.2; its runs record "Clock tree of both levels" is release 1.1's.
 
-Every sink lies within 600 ps at SS, by 54.8 ps with the driving buffer
-counted and by 95.9 ps from the pin itself, and the skew is 26.9 ps inside its
-100 ps. Two of the segment budgets above are not met as planned, and these
-limits do not depend on them. The trunk and root gate take up to
-9.4 ps more than their 220 ps, because the built trunk is about 415 um long
-(337 um along the spine and about 76 um down the channel) against the 390 um
-behind the budget, and the tree builder put one buffer between the root gate
-of ``u_module0`` and its pin, which adds 18.0 ps at SS. The top's flops are not
-balanced to the partitions' sinks at 470 ps: their mean lies 23 to 44 ps ahead
-of the copies' means at SS, and the skew spans from a top flop to a retry SRAM
-of ``u_module0``.
+Every sink lies within 600 ps at SS, by 68.8 ps with the driving buffer
+counted, and the skew is 48.2 ps inside its 100 ps. The trunk meets its 220 ps
+with 2.8 ps to spare at ``u_module0``.
 
 Clock budget at the partition pin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1553,13 +1530,13 @@ each copy's mean latency must then lie within 20 ps of the written figure.
      - Written latency, mean (range over 9,282 sinks)
    * - SS
      - 30 ps
-     - 233.9 ps (224.8 to 250.4)
+     - 236.9 ps (223.6 to 254.1)
    * - TT
      - 20 ps
-     - 166.9 ps (158.8 to 178.8)
+     - 170.3 ps (160.0 to 184.9)
    * - FF
      - 15 ps
-     - 129.9 ps (122.2 to 141.0)
+     - 133.3 ps (123.9 to 146.4)
 
 The partition's finish stage (``flow/d2d_module/finish.tcl``) writes the
 figures into ``clock_latency.txt``, from one timing session a corner on the
@@ -1568,19 +1545,19 @@ clock port in that session and the stated transition is put on it, so the
 latency counts from the pin itself. The latency of a sink is the mean of its
 early and late arrivals, and the written figure is the mean over every flop
 and SRAM clock pin. The figures above are the partition's hand-off file in
-the closure run (``build/pnr/d2d_module/clock_latency.txt``). The SRAM clock
-pins alone lie at 248.2 ps at SS and 139.3 ps at FF, and every figure that
-includes them rests on the typical-only SRAM model.
+the recorded run of release 1.2 (``build/pnr/d2d_module/clock_latency.txt``).
+The SRAM clock pins alone lie at 246.1 ps at SS and 140.1 ps at FF, and every
+figure that includes them rests on the typical-only SRAM model.
 
 The stated transition is the worst rising edge that the top's root gate and
 its net deliver to a copy's pin in the top's routed layout with extraction,
 rounded up to the next 5 ps, so that a rebuilt top tree stays within it. It
 was set on the top's layout of commit ddb8140, where that edge was 25.2 ps at
 SS, 16.8 ps at TT and 12.6 ps at FF, all at ``u_module0`` (runs record
-"Partition clock latency in the four copies"). In the closure run the top's
-own layout gives 8.1 to 23.5 ps at SS, 5.6 to 15.6 ps at TT and 4.3 to
-11.8 ps at FF, worst at ``u_module2``. The pin of ``u_module0``, the worst
-before, is now driven through a buffer and sees the sharpest edge. The
+"Partition clock latency in the four copies"). In the recorded run of
+release 1.2, where each root gate is an ``ICGx4`` under its partition's pin,
+the top's own layout gives 11.7 to 14.6 ps at SS, 7.6 to 9.5 ps at TT and
+5.6 to 7.0 ps at FF, worst at ``u_module2``. The
 partition's latency rises by about 0.4 ps for each ps of edge (229.6 ps at an
 ideal edge and 240.6 ps at 30 ps, SS, on the layout of ddb8140), so a copy
 with a sharper edge comes in
@@ -1594,8 +1571,8 @@ FF. The pin is hierarchical in the flat netlist and has no timing node, so
 both figures are read at its one load, the entry buffer about 2 um inside
 (0.06 to 0.07 ps of wire in the partition's own run). The same target also
 reads the edge at each copy's pin on the top's own layout at all three
-corners (``scripts/clock_pin_transition.tcl``). In the closure run every copy
-passes at both corners, with 11.6 ps or more to spare:
+corners (``scripts/clock_pin_transition.tcl``). In the recorded run of
+release 1.2 every copy passes at both corners, with 12.9 ps or more to spare:
 
 .. list-table::
    :header-rows: 1
@@ -1606,33 +1583,33 @@ passes at both corners, with 11.6 ps or more to spare:
      - FF latency
      - FF edge at the pin
    * - written and stated
-     - 233.9 ps
+     - 236.9 ps
      - 30 ps
-     - 129.9 ps
+     - 133.3 ps
      - 15 ps
    * - ``u_module0``
-     - 225.5 ps (-8.4)
-     - 8.1 ps
-     - 126.4 ps (-3.5)
-     - 4.4 ps
+     - 230.6 ps (-6.3)
+     - 14.1 ps
+     - 130.6 ps (-2.7)
+     - 6.9 ps
    * - ``u_module1``
-     - 229.8 ps (-4.1)
-     - 20.8 ps
-     - 128.2 ps (-1.7)
-     - 10.4 ps
+     - 230.6 ps (-6.3)
+     - 14.2 ps
+     - 130.6 ps (-2.7)
+     - 6.9 ps
    * - ``u_module2``
-     - 230.9 ps (-3.0)
-     - 23.6 ps
-     - 128.7 ps (-1.2)
-     - 11.9 ps
+     - 230.7 ps (-6.2)
+     - 14.6 ps
+     - 130.6 ps (-2.7)
+     - 7.1 ps
    * - ``u_module3``
-     - 227.0 ps (-6.9)
-     - 12.4 ps
-     - 126.9 ps (-3.0)
-     - 6.0 ps
+     - 229.8 ps (-7.1)
+     - 11.7 ps
+     - 130.2 ps (-3.1)
+     - 5.6 ps
 
 Each copy lies below the written figure by about what its sharper edge is
-worth at 0.4 ps for each ps (2.6 to 8.8 ps at SS).
+worth at 0.4 ps for each ps (6.2 to 7.1 ps at SS).
 
 The first hand-off took the written figure from a pin driven by the SDC's
 ``BUFx2``, and flat timing took each copy's late arrival from the root gate's

@@ -155,6 +155,37 @@ the readings of those sessions.
        of setup, ``rx_lane`` of ``u_module0`` +7.8 ps of hold
      - kept, since sign-off wants the port buffers; the margins go on the
        pending list
+   * - third attempts at the margins, from the work tree of 2af353f (not
+       committed; run t16): each lock-up latch into ``u_module0`` moved
+       beside the last top flop of its chain after placement, and every
+       port buffer and handshake gate fixed in place after the tree
+     - the path of chain 4 into its latch went from +18.9 ps to +381.7 ps,
+       but the latch of chain 7 now stood behind 14 buffers of its flop's
+       functional net and borrowed 191.5 ps, which the timer reads as
+       0.0 ps of slack; with the port buffers fixed, the repair on global
+       routes built the register bus of ``u_slice3`` (445 um from the stage
+       to the bus register) as a chain of 34 buffers that runs back and
+       forth along the spine: -220.6 ps, -94.8 ps at the finish stage
+     - dropped
+   * - (t17e) only the four ``fab*_rx_ready`` port buffers fixed at their
+       pins, on the tree of 4db5ba8
+     - the repair no longer moved them to the handshake gate, but hold
+       repair put a buffer on the pin's net: ``flit_out_ready`` of
+       ``u_module3`` 2.4 ps over its 600 ps budget, flat setup +19.8 ps,
+       ``rx_lane`` hold +6.3 ps
+     - dropped
+   * - (t18a, t18b) the lock-up latches may not borrow time
+       (``set_max_time_borrow 0`` in the layout's constraints), with the
+       repair aiming at 10 ps (t18a) and at 20 ps (t18b) after the tree
+       and on global routes
+     - t18a: the repair on global routes left the register bus of
+       ``u_slice3`` at -270.5 ps (-162.0 ps at the finish stage). t18b:
+       flat setup +38.4 ps, hold +14.3 ps, but ``flit_out_ready`` of
+       ``u_module1`` and ``u_module2`` 1.4 and 2.8 ps over its budget (a
+       repair buffer at the fabric pin and the port buffer moved to the
+       handshake gate), ``rx_lane`` hold +7.6 ps
+     - dropped: a budget held counts before a margin; 4db5ba8 stays the
+       best routed database, and both margins stay on the pending list
 
 Before and after
 ----------------
