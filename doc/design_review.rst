@@ -529,8 +529,8 @@ closed when its covering runs pass.
        highest row, and the trunk took up to 257.6 ps; the trunk's row now
        comes from the spine alone (runs record "Spine revision").
      - the top's sign-off ``electrical`` check
-     - open: the trial layout has a buffer at every port; no sign-off run has
-       checked it yet
+     - closed: in the recorded run of release 1.2 (commit 2af353f) the top's
+       ``electrical`` check passes, 13 of 13 items
    * - V1
      - high
      - The bump table of the integration notes still gave the columns of
@@ -543,8 +543,9 @@ closed when its covering runs pass.
        (17 columns, 4 rows).
      - ``make targets`` (the sign-off sources against the routed M9 straps);
        the notes' table is read against the script
-     - open: the notes are corrected; the recorded run of release 1.2 is to
-       come
+     - closed: in the recorded run of release 1.2 ``make targets`` finds the
+       1,830 feed points of the sign-off configuration on their rails' M9
+       straps, and the notes' table gives the same columns
    * - V2
      - high
      - ``flit_out_*`` missed its 600 ps budget in flat timing in all four
@@ -560,8 +561,9 @@ closed when its covering runs pass.
        ``AND2x6`` cells that drive their wires alone, held from repair
        (specification, Spine).
      - the port budget check of ``make flat-timing``
-     - open: on the trial layout the fabric and park groups hold their
-       budgets (runs record "Spine revision"); the recorded run is to come
+     - closed: in the recorded run of release 1.2 every group of every copy
+       holds its budget (``flit_out_ready`` of ``u_module1`` +1.6 ps at SS,
+       ``park`` +41.3 ps); the margin goal of 20 ps is on the pending list
    * - V3
      - medium
      - The project's own port budget check stopped on the revised top
@@ -594,17 +596,21 @@ closed when its covering runs pass.
        pin for ``u_module0``.
      - The fence starts 2 um east of the clock pin.
      - the placed top, root gate positions
-     - open: the recorded run is to come
+     - closed: in the recorded run of release 1.2 each root gate stands under
+       its partition's clock pin with no buffer after it (``make clock-tree``
+       on the same layouts)
    * - V6
      - low
      - The trunk took 223.0 and 222.0 ps at SS to the root gates of
        ``u_module0`` and ``u_module2`` against the 220 ps budget, while the
        limits on insertion, skew and the copies' latency held.
      - Four layouts of the trunk were tried (runs record "Spine revision").
-       The best puts the trunk above the SRAMs on double-width wires and
-       leaves two root gates 2 to 9 ps over.
+       The one built runs one row below the top of the spine, above the
+       SRAMs, on double-width wires, with its row taken from the spine's
+       rows alone.
      - ``trunk_latency_ss`` of ``make flat-timing``
-     - open: on the pending list with its best figure
+     - closed: the trunk one row below the top of the spine takes 210.9 to
+       217.2 ps in the recorded run of release 1.2
    * - V7
      - low
      - The spine height did not follow from its parts: 1.08 + 3.24 + 2 + 84 +
@@ -623,7 +629,8 @@ closed when its covering runs pass.
      - The documents take their figures from the recorded run of the
        revision.
      - the recorded run
-     - open: the trial figures are marked as such until that run
+     - closed: the README, specification, interface document and integration
+       notes take their figures from the recorded run of release 1.2
 
 Unless a row names another run, its state comes from the closure run, ``make
 signoff SIGNOFF_FLAGS=--record`` at commit a6c28e3 from a fresh clone with an

@@ -11,32 +11,58 @@ asynchronous crossing. Ports and registers are specified in the interface
 document (Fleabane-D2D interface), and behaviour, floorplan and budgets in the
 specification (Fleabane-D2D specification).
 
-Release 1.1 changes one rule of the partition's link state machine: a RETRAIN
-received in TEST_WAIT is taken, so software may set ``LINK_CTRL[0]`` in any
-state, the lane test included (design review C8). It was built as a
-functional ECO on the routed partition of release 1.0, and the top's own
-layout is the released one. The ports, pins, outline, clock tree and scan
-chains of both levels are unchanged, and so are the partition's LEF and its
-written clock latency. The hand-off views of ``make views`` are those of 1.1.
-The figures of the 1.1 run are in the runs record "Functional ECO: a software
-retrain in the lane test" and in the README.
+Release 1.1 changed one rule of the partition's link state machine: a
+RETRAIN received in TEST_WAIT is taken, so software may set ``LINK_CTRL[0]``
+in any state, the lane test included (design review C8). It was built as a
+functional ECO on the routed partition of release 1.0 and kept the top's
+layout of 1.0 (runs record "Functional ECO: a software retrain in the lane
+test").
 
-Unless a figure names another run, it comes from the closure run of release
-1.0, ``make signoff SIGNOFF_FLAGS=--record`` at commit a6c28e3 from a fresh
-clone with an empty build (now ``make signoff-1.0``). That run builds both levels to GDS and runs the whole sign-off of
-each level, ``make flat-timing``, ``make targets`` and the scan and reset
-simulations on the routed layouts. Both levels give SIGNOFF PASS, and the
-project's own checks pass (``runs/excerpts/closure_d2d_module.txt``,
-``runs/excerpts/closure_d2d_adapter.txt`` and
-``runs/excerpts/closure_own_checks.txt``).
+Release 1.2 rebuilds both levels from RTL that contains the 1.1 rule, with a
+revised spine (specification, Spine, and runs record "Spine revision"). Each
+lane crosses the spine on one straight M5 wire, the queue SRAMs stand at the
+top of the spine, and a register stage in each spine slice sits on the
+register bus, so a module register access now takes 11 wait states
+(interface document, AHB-Lite slave). The trunk runs above the SRAMs on
+double-width wires, and each root gate is an ``ICGx4`` directly under its
+partition's clock pin with no buffer after it. Every port that switches has a
+port buffer, the PHY pins' in a band of rows along the south edge and the
+fabric pins' in four rows of the north margin. The bump columns stand midway
+between the partitions' centre lines, and a hold repair at FF alone follows
+the routing of the top. The partition's port budgets return to the plan's
+split (Partition port budgets). Its outline, pins, written clock latency and
+scan chains differ from those of 1.1, so the views of the two releases must
+not be mixed.
+
+Unless a figure names another run, it comes from the recorded run of release
+1.2, ``make signoff SIGNOFF_FLAGS=--record`` at commit 2af353f from a fresh
+clone with an empty build. That run builds both levels to GDS and runs the
+whole sign-off of each level, ``make flat-timing``, ``make targets`` and the
+scan and reset simulations on the routed layouts. The partition gives
+SIGNOFF PASS with all 28 checks that apply. The top's sign-off report of
+this run is not yet in these notes. Every check
+of the top that had reported passed, among them the bench, equivalence, LVS,
+DRC, power, ``electrical`` (a port buffer at every port that switches) and
+``slack`` in both modes at every corner, while its IR drop, routing, clock
+and constraint checks had not. The top's figures below are therefore marked
+with the run that gave them, or given as not yet recorded. The project's
+own checks pass with three misses that stand on the pending list with their
+figures: flat timing holds every port budget in all four copies but misses
+the revision's goal of 20 ps of margin on the budgets and on the flat setup
+slack at SS (Partition port budgets). Their lines are in
+``runs/excerpts/spine_own_checks.txt`` and ``runs/excerpts/spine_flat_*.txt``.
+Figures that this run did not measure are marked with the run that gave them,
+mostly the closure run of release 1.0 (``make signoff
+SIGNOFF_FLAGS=--record`` at commit a6c28e3), whose top layout release 1.1
+kept.
 
 Outline and pins
 ----------------
 
-The block is 904.284 x 171.180 um (154,795 um^2) and is placed R0 with its
-south edge toward the PHYs. The partitions (213.678 x 72.900 um each, 15,577
+The block is 904.500 x 171.180 um (154,832 um^2) and is placed R0 with its
+south edge toward the PHYs. The partitions (213.894 x 72.900 um each, 15,593
 um^2) stand at y = 95.04 um and x = 8.64, 233.28, 457.92 and 682.56 um, with
-channels of 10.962 um. The spine below them is 95.04 um tall. Every pin lies
+channels of 10.746 um. The spine below them is 95.04 um tall. Every pin lies
 on the die edge, on a routing track of its layer, and is 0.5 um deep.
 
 .. list-table::
@@ -107,8 +133,10 @@ Routing layers
      - power alone, 1.6 um straps every 5.556 um per rail, under the bumps
      - not used
 
-The top's sign-off finds no signal wire above M7, so none on M8 or M9, and the
-partition's sign-off none above M6. The chip must not route across the block
+The layout flow routes the top's signals on M1 to M7 and the partition's on
+M1 to M6. The partition's sign-off finds no signal wire above M6. The top's
+routing check of release 1.2 is not yet recorded here (in release 1.0 it
+found no signal wire above M7). The chip must not route across the block
 on M1 to M7. The grid covers two thirds of M8 and 58% of M9, so no layer is
 left for routing over the block.
 
@@ -136,8 +164,9 @@ the block at least this much of the cycle:
      - 500 ps, moved only in ``shift`` (10 ns clock)
 
 The budgets count from the block's mean clock arrival at its registers, not
-from the ``clk_core`` pin (SDC by mode). In the top's sign-off that arrival
-is 458.1 ps at SS, 339.8 ps at TT and 274.0 ps at FF. ``fab<m>_rx_data``,
+from the ``clk_core`` pin (SDC by mode). The top's sign-off reports that
+arrival for each corner, and its figures for release 1.2 are not yet
+recorded here. ``fab<m>_rx_data``,
 ``fab<m>_rx_valid`` and ``fab<m>_rx_ready`` pass the top without a register,
 between the fabric and the partition's FIFO output register. Their 500 ps
 outside the block and 100 ps of wire inside it make up the partition's
@@ -146,10 +175,10 @@ outside the block and 100 ps of wire inside it make up the partition's
 buffer next to the fabric pin. ``phy<m>_tx_lane`` and ``phy<m>_park`` are
 driven by the partition's port cells straight across the spine to a port
 buffer next to the PHY pin, and ``phy<m>_rx_lane`` passes one buffer next to
-the PHY pin and is registered at the partition's edge. In the top's sign-off the worst setup
-slack is +44.9 ps at SS, from the fabric port ``fab3_rx_ready``. The worst
-hold slack is +13.1 ps at FF, on a scan path inside a sideband engine in
-``shift``, and +16.2 ps in ``func``.
+the PHY pin and is registered at the partition's edge. The top's own
+sign-off passed its slack check in both modes at every corner in the
+recorded run of release 1.2, but its worst slacks are not yet recorded here.
+Flat timing of both levels is given under Partition port budgets.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -197,11 +226,20 @@ partition's written ``func`` SDC as a table,
 (``scripts/port_budgets.py``), and the ``shift`` figure of ``scan_in`` is in
 the partition's ``shift`` SDC view. Flat timing (``make flat-timing``) checks
 every copy in the block against these budgets in both modes, setup at SS and
-hold at FF. Every copy holds every budget, and the tightest is
-``flit_out_ready`` of ``u_module3``, 12.0 ps inside its 650 ps at SS. With
-these budgets the partition's own sign-off gives a worst setup slack of
-+35.7 ps at SS and a worst hold slack of +12.2 ps at FF. Flat timing of both
-levels gives +4.8 ps of setup at SS and +12.8 ps of hold at FF in ``func``.
+hold at FF. In ``func`` it prints the scan group without judging it, because
+``scan_en`` holds every scan flop on D there, and ``shift`` times the scan
+pins. Every copy holds every budget that is judged. The tightest group
+in setup is ``flit_out_ready`` of ``u_module1``, 1.6 ps inside its 600 ps at
+SS, and in hold ``rx_lane`` of ``u_module0``, +7.8 ps at FF in ``func`` and
++5.4 ps in ``shift``. Both stay below the revision's goal of 20 ps of margin
+on every group, and are on the pending list with their causes (runs record
+"Spine revision"). With these budgets the partition's own sign-off gives a
+worst setup slack of +38.9 ps at SS (``flit_in_data`` into a retry SRAM, an
+estimate) and a worst hold slack of +10.5 ps at FF. Flat timing of both
+levels gives +18.9 ps of setup at SS and +14.0 ps of hold at FF in ``func``.
+The worst setup path is a scan path from a top flop of chain 4 to the lock-up
+latch ahead of ``u_module0``, timed in ``func`` against the latch's half
+cycle, and it misses the revision's goal of 20 ps by 1.1 ps.
 
 PHY latency
 ~~~~~~~~~~~
@@ -233,7 +271,7 @@ line lies about 12.5 um from a column of each rail. Each
 configuration (``[power.sources]`` in ``signoff/d2d_adapter.toml``), and the
 IR run takes them as ideal sources. ``make targets`` checks that the table is
 the script's and that every point lies on an M9 strap of its own rail in the
-routed layout.
+routed layout, and all 1,830 points pass.
 
 .. list-table::
    :header-rows: 1
@@ -300,27 +338,31 @@ with an SRAM in it rests on the abstract SRAM models and is an estimate.
      - Power
      - Current per rail
    * - one partition, at its M6 supply pins
-     - 52.88 mW
-     - 75.5 mA
+     - 52.61 mW
+     - 75.2 mA
    * - four partitions
-     - 211.52 mW
-     - 302.2 mA
+     - 210.43 mW
+     - 300.6 mA
    * - spine (the top's cells and its four 256x256 SRAMs)
-     - 90.59 mW
-     - 129.4 mA
+     - not yet recorded for 1.2 (90.59 mW in release 1.0)
+     - not yet recorded for 1.2 (129.4 mA in release 1.0)
    * - block
-     - 302.11 mW
-     - 431.6 mA
+     - not yet recorded for 1.2 (302.11 mW in release 1.0)
+     - not yet recorded for 1.2 (431.6 mA in release 1.0)
 
 The static drop limit of 3% per rail is split between the levels: 1.0% in
 the partition, from its M6 supply pins to every cell, and 2.0% in the top,
 from the bumps to every supply pin, the partitions' pins included. The
-partition holds 0.37% (VSS, 0.28% on VDD), and the top 1.84% on VDD at
-``u_module2`` and 1.73% on VSS at ``u_module3``. With the partition's own
-drop added to the top's drop at each copy's pins, the worst copy comes to
-2.12% on VDD and 2.10% on VSS against 3%, an estimate because the two worst
-points need not lie over each other (runs record "Workload power and static
-IR drop"). The top's first grid, with M8 and M9 straps 50 um apart, gave
+partition holds 0.34% on VDD and 0.28% on VSS, both worst at the last retry
+SRAM (``g_slice[3]``) near its north-east corner. The top's drop in the
+recorded run of 1.2 is not yet recorded here. With the same grid and bump
+columns, a sign-off of commit 624a862 (the first layout of the revision, on
+a cached build) gave 1.56% on VDD and 1.45% on VSS, under the revision's
+goal of 1.8% (runs record "Spine revision"). In release 1.0 the top held
+1.84% on VDD and 1.73% on VSS, and with the partition's own drop added at
+each copy's pins the worst copy came to 2.12% on VDD and 2.10% on VSS
+against 3% (runs record "Workload power and static IR drop").
+The top's first grid, with M8 and M9 straps 50 um apart, gave
 10.9% on VDD and 8.6% on VSS on the layouts of commit d129a0f, and the grid
 above replaced it (runs record "Static IR drop of the top").
 
@@ -345,40 +387,48 @@ and scan shift hold every partition clock on.
      - FF
    * - ``clk_core`` pin to the partitions' clock pins (trunk and root gate)
      - 220 ps
-     - 217.7 to 229.4 ps, and 240.8 ps to ``u_module0`` behind a buffer
-     - 134.2 to 141.4 ps, and 148.2 ps to ``u_module0``
+     - 210.9 to 217.2 ps
+     - 129.1 to 133.2 ps
    * - partition clock pin to its flops and SRAMs (written latency)
      - 250 ps, all four copies within 20 ps
-     - 233.9 ps written, copies 225.5 to 230.9 ps
-     - 129.9 ps written, copies 126.4 to 128.7 ps
+     - 236.9 ps written, copies 229.8 to 230.7 ps
+     - 133.3 ps written, copies 130.2 to 130.6 ps
    * - ``clk_core`` pin to the top's flops and SRAMs
      - 470 ps
-     - 443.4 ps mean (431.0 to 470.3 ps)
-     - 263.9 ps mean (252.5 to 277.5 ps)
+     - 456.9 ps mean (442.3 to 490.4 ps)
+     - 267.8 ps mean (258.1 to 290.9 ps)
    * - ``clk_core`` pin to any sink (insertion delay), with the ``BUFx2``
        into the pin
      - 600 ps at most
-     - 472.1 to 545.2 ps
-     - 273.4 to 317.8 ps
+     - 483.0 to 531.2 ps
+     - 278.9 to 311.7 ps
    * - skew across both levels
      - 100 ps at most
-     - 73.1 ps
-     - 44.4 ps
+     - 48.2 ps
+     - 32.8 ps
 
 The insertion delay and skew come from ``make flat-timing`` with each
 corner's extraction. Its arrivals include the delay of the ``BUFx2`` that the
-constraints put in front of ``clk_core`` (41.1 ps at SS, 21.0 ps at FF). The
-trunk and the top's flops come from ``make clock-tree`` on the same layouts
-(runs record "Clock tree of both levels"), which counts from the pin itself.
-The written latency and the copies' latency are taken from the partition's
-clock pin as described below. The clock transition at any sink is at most
-42.0 ps (TT) in the top's sign-off and 39.0 ps in the partition's. The trunk
-takes up to 9.4 ps more than its budget, 20.8 ps more to the pin of
-``u_module0``, and the top's flops run 23 to 44 ps ahead of the copies at SS,
-while every sink stays within 600 ps and the skew within 100 ps. The chip
-should balance other blocks against the block's insertion delay, 431.0 to
-504.1 ps at SS and 252.5 to 296.9 ps at FF from the pin, or 472.1 to 545.2 ps
-and 273.4 to 317.8 ps with the ``BUFx2`` counted.
+constraints put in front of ``clk_core`` (40.8 ps at SS, 20.8 ps at FF). The
+trunk and the top's flops and SRAMs are counted from the pin itself. The
+trunk at SS comes from the same flat timing session, and the trunk at FF and
+the top's sinks from ``make clock-tree``, which ran on a copy of the recorded
+run's build after that run (``make analyses``). The written latency and the
+copies' latency are taken from the partition's clock pin as described below.
+The clock transition at any sink is at most 43.0 ps (TT) in the partition's
+sign-off. The top's figure for release 1.2 is not yet recorded here.
+
+The trunk meets its budget with 2.8 ps to spare at ``u_module0``, every sink
+lies within 600 ps with 68.8 ps to spare at SS, and the skew stays within
+100 ps. At SS the top's mean lies 4.9 to 12.2 ps ahead of the copies' means
+(461.8 to 469.1 ps from the pin) and within its 470 ps, but its latest sinks
+pass it: a holding-queue SRAM clock pin at 490.4 ps (an estimate on the
+typical-only SRAM model) and register bus flops of ``u_slice3`` at 476.8 ps.
+That SRAM pin is the latest sink of the block at SS, and an ingress flop the
+latest at FF. The chip should balance other blocks against the
+block's insertion delay, 442.3 to 490.4 ps at SS and 258.1 to 290.9 ps at FF
+from the pin, or 483.0 to 531.2 ps and 278.9 to 311.7 ps with the ``BUFx2``
+counted.
 
 Clock budget at the partition pin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -387,7 +437,8 @@ Inside the block, each partition's ``clk_core`` pin is driven by its root
 gate. Whatever drives that pin, the top's tree as built or a rebuilt one,
 must deliver a rising edge no slower than the stated transition of the
 corner. The partition's written latency holds only for such an edge, and it
-rises by about 0.4 ps for each ps of slower edge.
+rises by about 0.4 ps for each ps of slower edge (measured on the partition
+layout of commit ddb8140, specification, Clock budget at the partition pin).
 
 .. list-table::
    :header-rows: 1
@@ -397,20 +448,25 @@ rises by about 0.4 ps for each ps of slower edge.
      - Written latency, mean over 9,282 sinks
    * - SS
      - 30 ps
-     - 233.9 ps
+     - 236.9 ps
    * - TT
      - 20 ps
-     - 166.9 ps
+     - 170.3 ps
    * - FF
      - 15 ps
-     - 129.9 ps
+     - 133.3 ps
 
 The latency is the mean over every flop and SRAM clock pin of the partition,
 each taken midway between its early and late arrival, from the clock pin with
-the stated transition on it and no driving cell. The top's tree delivers 8.1
-to 23.6 ps at SS and 4.4 to 11.9 ps at FF to the four copies' pins, and each
-copy's mean lies 1.2 to 8.4 ps under the written figure (runs record
-"Partition clock latency in the four copies"). Flat timing allows 20 ps around
+the stated transition on it and no driving cell. The SRAM clock pins alone
+lie at 246.1 ps at SS and 140.1 ps at FF, so every figure with them rests on
+the typical-only SRAM model. On the top's own layout the tree delivers
+rising edges of 11.7 to 14.6 ps at SS, 7.6 to 9.5 ps at TT and 5.6 to 7.0 ps
+at FF to the four copies' pins, worst at ``u_module2``
+(``runs/excerpts/spine_own_checks.txt``). In flat timing each copy's mean
+lies 6.2 to 7.1 ps under the written figure at SS and 2.7 to 3.1 ps under it
+at FF (``runs/excerpts/spine_flat_func_SS.txt`` and
+``runs/excerpts/spine_flat_func_FF.txt``). Flat timing allows 20 ps around
 the written latency and holds the edge at each copy's pin to the stated one.
 
 The partition's finish stage (``flow/d2d_module/finish.tcl``) writes the
@@ -421,14 +477,14 @@ corner, group, count, mean, minimum, maximum and spread, in ps. For each
 corner a ``transition`` line gives the stated edge in the mean, minimum and
 maximum columns, with count 1 and spread 0, and then ``registers``,
 ``macros`` (the SRAMs) and ``all`` give the latency of each group of clock
-pins. From the closure run::
+pins. From the recorded run of release 1.2::
 
     SS transition 1 30.0 30.0 30.0 0.0
-    SS all 9282 233.9 224.8 250.4 25.6
+    SS all 9282 236.9 223.6 254.1 30.6
     TT transition 1 20.0 20.0 20.0 0.0
-    TT all 9282 166.9 158.8 178.8 20.0
+    TT all 9282 170.3 160.0 184.9 25.0
     FF transition 1 15.0 15.0 15.0 0.0
-    FF all 9282 129.9 122.2 141.0 18.8
+    FF all 9282 133.3 123.9 146.4 22.5
 
 The ``registers`` and ``macros`` lines of each corner stand between its
 ``transition`` and ``all`` lines and are left out here.
@@ -438,10 +494,10 @@ Reset and power-up
 
 ``core_rst_n`` is synchronous and active low, so the clock must run while it
 is low. ASAP7 scan flops have no asynchronous reset. Hold ``core_rst_n`` low
-for at least 16 cycles of ``clk_core``. The four-state reset simulation, on
-netlists that hold the partition reset for 64 edges, found all 19 control
-outputs known after a pulse of 16 cycles and through the 64 cycles that
-follow (specification, Chip reset). The fabric
+for at least 16 cycles of ``clk_core``. The four-state reset simulation on
+the routed netlists, which hold the partition reset for 64 edges, found all
+19 control outputs known by the fifth cycle of a 16-cycle pulse and through
+the 64 cycles that follow (specification, Chip reset). The fabric
 ingress beat counter is cleared outright after 8 cycles of chip reset. The
 root gates are forced open during the reset, so every partition sees it.
 
@@ -505,7 +561,7 @@ runs through the top's own segment and then through chain k of ``u_module0``
 to ``u_module3``. The layout flow stitches the chains by placement and writes
 each level's chains, with their order, length and polarity, to
 ``build/pnr/LEVEL/scan_chains.txt``, which is the input for pattern
-generation. These are the chains of the closure run:
+generation. These are the chains of the recorded run of release 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -517,34 +573,28 @@ generation. These are the chains of the closure run:
      - Flops, scan_in to scan_out
      - Inverts
    * - 0, 4
-     - 769 (inverting)
+     - 807 (inverting)
      - 1,159 (inverting)
      - 4
-     - 5,405
+     - 5,443
      - yes
-   * - 2, 6
-     - 769 (inverting)
+   * - 1, 2, 3, 5, 6, 7
+     - 807 (inverting)
      - 1,160
      - 4
-     - 5,409
+     - 5,447
      - yes
-   * - 1, 3, 5, 7
-     - 770
-     - 1,160
-     - 4
-     - 5,410
-     - no
 
-A full load takes 5,410 shift cycles, 54.1 us at 100 MHz. The scan flops
+A full load takes 5,447 shift cycles, 54.5 us at 100 MHz. The scan flops
 (``SDFH``) have only an inverted output, so a segment with an odd number of
 flops inverts. Partition chains 0 and 4 invert, and each full chain passes
-four of them, which cancel. The top's segments of chains 0, 2, 4 and 6 have an
-odd number of flops, so those four chains invert from ``scan_in`` to
-``scan_out``. The segment lengths change with the netlist and the placement,
-so the polarity of each chain must be read from ``scan_chains.txt`` of the
-build that is handed over. The scan shift simulation (``make scan-sim``)
-shifted every chain of both levels with no mismatch, over 2,321 edges in the
-partition and 10,821 in the top.
+four of them, which cancel. Every top segment has 807 flops, so all eight
+chains invert from ``scan_in`` to ``scan_out``. The segment lengths change
+with the netlist and the placement (in releases 1.0 and 1.1 only chains 0, 2,
+4 and 6 inverted), so the polarity of each chain must be read from
+``scan_chains.txt`` of the build that is handed over. The scan shift
+simulation (``make scan-sim``) shifted every chain of both levels with no
+mismatch, over 2,321 edges in the partition and 10,895 in the top.
 
 A lock-up latch (``DLLx1_ASAP7_75t_R``, named ``scan_lockup_<k>_u_module<m>``)
 stands at each entry of a chain into a partition, 32 in all. It is clocked by
@@ -553,10 +603,10 @@ skew between the top's tree and the partitions' gated clocks. No latch stands
 before ``scan_out[k]``, because the last element of each chain is a flop of
 ``u_module3`` on its gated clock and the tester captures the port directly.
 The chip must route ``scan_out`` to the tester without an intermediate flop of
-another clock edge. The top's sign-off times ``shift`` with +3,831.0 ps of
-setup slack at SS (the lock-up latch ``scan_lockup_5_u_module0`` into
-``u_module0``) and +13.1 ps of hold at FF, and flat timing of both levels in
-``shift`` gives +3,813.7 ps and +12.8 ps.
+another clock edge. The top's own sign-off passed ``shift`` at every corner,
+and its slacks in that mode are not yet recorded here. Flat timing of both
+levels in ``shift`` gives +3,804.1 ps of setup slack at SS (the lock-up latch
+``scan_lockup_7_u_module0`` into ``u_module0``) and +13.5 ps of hold at FF.
 
 SDC by mode
 -----------
@@ -674,8 +724,9 @@ a typical-only Liberty and, for simulation, the behavioural models in
   ``flit_in_data`` inputs.
 * Power, current and IR drop. The SRAMs' power is the requirements' figure
   (5 mW a 256x64, 14 mW a 256x256) together with what their Liberty gives,
-  and they draw 31.3 mW in each partition and 67.4 mW in the top, about 64%
-  of the block's 302.1 mW.
+  and they draw 31.3 mW in each partition. In release 1.0 the top's four
+  drew 67.4 mW, and all 20 about 64% of the block's 302.1 mW. The top's
+  power for 1.2 is not yet recorded here.
 * The GDS, in which the SRAMs are empty cells, so DRC and LVS see only their
   outlines and pins.
 * Area, outline and placement, which use the LEF sizes (16.72 x 42 um and
@@ -687,13 +738,22 @@ replace the abstracts, and repeat timing, power and IR drop then.
 Open items
 ----------
 
-The closure run closed the items that the runs on the layouts of commit
-d129a0f had left open: the top's static IR drop with the rebuilt grid
-(1.84% on VDD, 1.73% on VSS), the partition's latency, clock pin edge and port
-budgets in all four copies in flat timing of both modes, the gate-level runs
-of the soft reset fix (commit 8ce2d68), and the scan shift and reset
-simulations on the routed layouts. These items remain:
+The recorded run of release 1.2 leaves these items open:
 
+* The revision's margin goals. Every port budget and every slack holds, but
+  flat setup at SS is +18.9 ps and the tightest port budget groups are
+  +1.6 ps of setup (``flit_out_ready`` of ``u_module1``) and +7.8 ps of hold
+  (``rx_lane`` of ``u_module0``), each against a goal of 20 ps. Both keys
+  stand on the pending list, and the runs record "Spine revision" gives
+  their causes and the attempts at them.
+* The top's sign-off report of the recorded run, with its power, IR drop,
+  slacks, clock figures and cell count, and the own check of the top's IR
+  drop against the revision's goal of 1.8% (``make ir-goal``), which reads
+  that report, are still to be recorded in these notes.
+* ``make analyses`` ran on a copy of the recorded run's build, and its
+  clock tree figures are given above. Its power report stopped because that
+  copy holds no sign-off reports, so the drop of both levels added at each
+  copy's pins has not been measured for 1.2.
 * The top's own Liberty views have not been timed in a chip context.
 * The lane latency bound of 5 cycles (PHY latency) is a requirement on the
   chip's PHY, which the chip team must confirm.

@@ -695,7 +695,10 @@ Boundary timing
 
 The partition's SDC uses these budgets, counted from the clock arrival at the
 register nearest the partition's mean clock arrival, with minimum delays of
-0. The derivation is in the specification.
+0. The derivation is in the specification (Boundary budgets). These are the
+plan's figures, which release 1.2 restores. Release 1.1 had given the lanes
+680 ps, the register bus, ``flit_out_ready`` and ``flit_out_*`` 650 ps and
+``park`` 600 ps, so a partition view of 1.1 carries those.
 
 .. list-table::
    :header-rows: 1
@@ -704,43 +707,40 @@ register nearest the partition's mean clock arrival, with minimum delays of
      - Input max
      - Output max
    * - ``rx_lane``
-     - 680 ps
+     - 480 ps
      -
    * - ``tx_lane``
      -
-     - 680 ps
+     - 480 ps
    * - ``flit_in_*``, ``sb_rx_*``, ``pm_*``, ``core_rst_n``
      - 500 ps
      -
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - 500 ps
      -
-   * - ``flit_in_offer``, ``sb_tx_*``, ``link_*``
+   * - ``flit_in_offer``, ``sb_tx_*``, ``link_*``, ``park``
      -
      - 500 ps
-   * - ``park``
-     -
-     - 600 ps
    * - ``reg_rdata``, ``reg_ack``
      -
      - 500 ps
    * - ``flit_out_ready``
-     - 650 ps
+     - 600 ps
      -
    * - ``flit_out_data``, ``flit_out_valid``
      -
-     - 650 ps
+     - 600 ps
    * - ``scan_in``, ``scan_out`` in ``shift``
      - 7000 ps
      - 6000 ps
 
 The partition's written clock latency runs from its ``clk_core`` pin to every
 flop and SRAM, midway between the early and late arrivals, with a stated
-rising transition at the pin: 233.9 ps at 30 ps (SS), 166.9 ps at 20 ps (TT)
-and 129.9 ps at 15 ps (FF), in the layout of commit a6c28e3
-(``clock_latency.txt`` of the partition's views). The top delivers an edge no
-slower than the stated one, and every copy lies within 20 ps of the written
-figure in flat timing.
+rising transition at the pin: 236.9 ps at 30 ps (SS), 170.3 ps at 20 ps (TT)
+and 133.3 ps at 15 ps (FF), in the partition's layout of the recorded run of
+release 1.2 at commit 2af353f (``clock_latency.txt`` of the partition's
+views). The top delivers an edge no slower than the stated one, and every copy
+lies within 20 ps of the written figure in flat timing.
 
 TX slot timing
 ~~~~~~~~~~~~~~

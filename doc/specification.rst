@@ -26,28 +26,42 @@ the sideband engines, the link power manager and the AHB-Lite register slave.
      - ``d2d_module``
      - ``u_module0`` to ``u_module3``, west to east
      - 24,000 (planned), corrected to 33,000
-     - 33,145 at ``DESKEW_DEPTH`` 2
+     - 33,218 at ``DESKEW_DEPTH`` 2
      - 4 x ``fakeram_256x64`` (retry buffer)
    * - top
      - ``d2d_adapter``
      - one
      - 14,000
-     - 14,679
+     - 15,156
      - 4 x ``fakeram7_256x256`` (holding queues)
 
+In this document the recorded run of release 1.2 is ``make signoff
+SIGNOFF_FLAGS=--record`` at commit 2af353f from a fresh clone with an empty
+build, and every figure without another source comes from it. It builds both
+levels to GDS, runs the whole sign-off of each level and runs the project's
+own checks. Its verdict lines are in
+``runs/excerpts/release12_d2d_module.txt``,
+``runs/excerpts/release12_d2d_adapter.txt`` and
+``runs/excerpts/spine_own_checks.txt``. The partition's sign-off gives SIGNOFF
+PASS, and the own checks pass except for two goals of flat timing that miss
+and stand on the pending list (Open points). The top's sign-off had not
+finished when this document was brought to release 1.2. Every check of it that
+had finished passes (among them bench, gate-level simulation, mutants, slack,
+electrical, DRC and LVS), while ``ir``, ``routing`` and the constraint checks
+were still running. The figures that only its report gives (the top's power,
+static drop and coverage) are therefore marked with the run they come from.
+Figures marked as release 1.0's come from its closure run, the same command at
+commit a6c28e3.
+
 The synthesized counts are standard cells without the SRAMs and the
-partitions, as the size check of the sign-off of each level gives them in the
-closure run. In this document the closure run is ``make signoff
-SIGNOFF_FLAGS=--record`` at commit a6c28e3 from a fresh clone with an empty
-build. It builds both levels to GDS, runs the whole sign-off of each level,
-which gives SIGNOFF PASS at both, and runs the project's own checks, which all
-pass. Its verdict lines are in ``runs/excerpts/closure_d2d_module.txt``,
-``runs/excerpts/closure_d2d_adapter.txt`` and
-``runs/excerpts/closure_own_checks.txt``. With buffers and ties aside the same
-size check counts 33,136 and 14,677, or 147,221 for the block with its four
-partitions. ``DESKEW_DEPTH`` (2 to 6) is the parameter that moves the
-partition's size most, and the default is 2. The planned 24,000 cells was
-an estimate, which synthesis corrected to about 33,000 (Cell count).
+partitions, the partition's as the size check of its sign-off gives it and
+the top's from its synthesis report (15,164 cells less the four SRAMs and the
+four partitions). Buffers and ties aside, the partition's size check counts
+33,209 and the top's netlist holds 15,154 (its two tie cells aside), or
+147,990 for the block with its four partitions. ``DESKEW_DEPTH`` (2 to 6) is
+the parameter that moves the partition's size most, and the default is 2.
+The planned 24,000 cells was an estimate, which synthesis corrected to about
+33,000 (Cell count).
 
 The ports, registers, sideband messages and the outcome of colliding
 requests are specified in the interface document (Fleabane-D2D interface).
@@ -903,10 +917,10 @@ pipeline and the partition hold counter need about 9 edges to settle from an
 unknown power-up state, and the four-state netlist simulation (``make
 reset-sim``) found ``fab<m>_tx_ready`` still unknown 62 cycles after a pulse
 of 8 cycles, and every control output known after a pulse of 16. In the
-closure run it read the netlists with the partition reset hold of 64 edges:
-with ``core_rst_n`` low for 16 cycles, all 19 held control outputs were known
-from cycle 4 of the reset at the latest and stayed known through the 64
-cycles checked after the release.
+recorded run of release 1.2 it read the netlists with the partition reset
+hold of 64 edges: with ``core_rst_n`` low for 16 cycles, all 19 held control
+outputs were known from cycle 4 of the reset at the latest (``phy<m>_park``)
+and stayed known through the 64 cycles checked after the release.
 
 .. list-table::
    :header-rows: 1
@@ -1153,14 +1167,14 @@ Cell count
 ~~~~~~~~~~
 
 The plan gave the partition about 24,000 cells. That was an estimate, made
-before any RTL, and synthesis corrected it. The frozen RTL synthesizes to
-33,145 standard cells at ``DESKEW_DEPTH`` 2 (the size check of the
-partition's sign-off in the closure run, and the synthesis report's 33,149
-less the four SRAMs). Every allowed depth lies between about
+before any RTL, and synthesis corrected it. The RTL of release 1.2
+synthesizes to 33,218 standard cells at ``DESKEW_DEPTH`` 2 (the size check of
+the partition's sign-off, and the synthesis report's 33,222 less the four
+SRAMs). Every allowed depth lies between about
 33,000 and 36,000: the sweep of the runs record "Synthesis and DESKEW_DEPTH"
 gave 33,160, 33,768, 34,782, 35,228 and 35,703 cells for depths 2 to 6 (SRAMs
 included). The depth is therefore 2, and the partition's planned size is
-corrected to about 33,000 cells, about 147,000 for the block. No function was
+corrected to about 33,000 cells, about 148,000 for the block. No function was
 padded or cut to move the count.
 
 The count by unit shows where the estimate fell short. Synthesis keeps the
@@ -1170,8 +1184,8 @@ netlist: a register or SRAM counts in the unit its name gives, and every other
 cell in the unit whose registers, SRAMs or clock gates it feeds. The table is
 that script's output on the partition's synthesized netlist
 (``python3 scripts/cell_breakdown.py --netlist build/synth/d2d_module/synth.v
---top d2d_module``), on the synthesis that the closure run's sign-off read.
-The script counts the four SRAMs in ``u_retry_buffer`` and gives 33,149 in
+--top d2d_module``), on the synthesis that the sign-off of release 1.2 read.
+The script counts the four SRAMs in ``u_retry_buffer`` and gives 33,222 in
 all. The table leaves the SRAMs out.
 
 .. list-table::
@@ -1188,51 +1202,51 @@ all. The table leaves the SRAMs out.
        counters, RX repair map
      - 1,995
      - 186
-     - 8,126
-     - 10,307
+     - 8,235
+     - 10,416
    * - ``u_rx_deskew``
      - 68 per-lane delay lines and marker search
      - 1,507
      - 1
-     - 4,583
-     - 6,091
+     - 4,590
+     - 6,098
    * - ``u_rx_flit``
      - CRC and sequence checks, ack and NAK, staging FIFO, output register
      - 3,184
      - 485
-     - 2,409
-     - 6,078
+     - 2,402
+     - 6,071
    * - ``u_tx_lanes``
      - striping, TX repair remap, PRBS and deskew patterns, lane output
        register
      - 885
      - 0
-     - 2,164
-     - 3,049
+     - 2,159
+     - 3,044
    * - ``u_tx_flit``
      - slot decision, window, header and CRC insertion
      - 882
      - 15
-     - 1,780
-     - 2,677
+     - 1,778
+     - 2,675
    * - ``u_rx_remap``
      - RX repair remap and the beat's CRC data term
      - 337
      - 0
-     - 1,419
-     - 1,756
+     - 1,407
+     - 1,744
    * - ``u_module_regs``
      - register slice
      - 228
      - 38
-     - 1,176
-     - 1,442
+     - 1,187
+     - 1,453
    * - ``u_link_fsm``
      - link state machine
      - 249
      - 24
-     - 377
-     - 650
+     - 398
+     - 671
    * - ``u_retry_buffer``
      - retry buffer control (the four SRAMs are not counted here)
      - 10
@@ -1243,8 +1257,8 @@ all. The table leaves the SRAMs out.
      - logic that feeds more than one unit
      - 0
      - 0
-     - 1,033
-     - 1,033
+     - 984
+     - 984
    * - other
      - the partition's registered reset (1), ``scan_out`` buffers (8)
      - 1
@@ -1255,8 +1269,8 @@ all. The table leaves the SRAMs out.
      -
      - 9,278
      - 751
-     - 23,116
-     - 33,145
+     - 23,189
+     - 33,218
 
 The per-lane logic (``u_rx_lanes``, ``u_rx_deskew``, ``u_rx_remap`` and
 ``u_tx_lanes``) takes 64% of the partition, and the RX flit path with its
@@ -1280,30 +1294,31 @@ and the top's to at most 155,500 um^2.
      - Built
    * - cells
      - 24,000 at 0.18 um^2 (estimate)
-     - 33,145 at ``DESKEW_DEPTH`` 2
+     - 33,218 at ``DESKEW_DEPTH`` 2
    * - core
      - 200.02 x 66.96 um
-     - 211.518 x 70.740 um (3,917 sites by 262 rows)
+     - 211.734 x 70.740 um (3,921 sites by 262 rows)
    * - utilization at the start
      - 53.2%
-     - 53.00%
+     - 52.99%
    * - die
      - about 200 x 67 um
-     - 213.678 x 72.900 um (15,577.1 um^2)
+     - 213.894 x 72.900 um (15,592.9 um^2)
    * - cells placed, utilization after placement and repair
      -
-     - 40,595 cells, 62.0%
+     - 39,934 cells, 61.8%
 
-The built column comes from the partition's sign-off in the closure run (die,
-core, placed cells and utilization) and from ``make targets`` in the same run
-(starting utilization, ``scripts/start_utilization.py``, 7,930.2 um^2 of cells
-and macros over 14,962.8 um^2 of rows). The build of d129a0f gave a core four
-sites wider (211.734 um) from a synthesis with 33,142 cells and slightly more
-area. The synthesized cells average 0.155 um^2 against the 0.18 assumed (runs
-record "Synthesis and DESKEW_DEPTH"), so the core came out 12% above the plan
-while the count came out 38% above it. The scan swap replaces every
-``DFFHQNx1`` (20 sites) by ``SDFHx1`` (25 sites), and the clock tree, port
-buffers and hold repair add the rest of the 40,595 placed cells.
+The built column comes from the partition's sign-off in the recorded run of
+release 1.2 (die, core, placed cells and utilization) and from ``make
+targets`` in the same run (starting utilization,
+``scripts/start_utilization.py``, 7,937.4 um^2 of cells and macros over
+14,978.1 um^2 of rows). The core is four sites wider than the 211.518 um of
+release 1.0, whose netlist held 7,930.2 um^2 of cells and macros (closure run
+of release 1.0). The synthesized cells average 0.155 um^2 against the 0.18
+assumed (runs record "Synthesis and DESKEW_DEPTH"), so the core came out 12%
+above the plan while the count came out 38% above it. The scan swap replaces
+every ``DFFHQNx1`` (20 sites) by ``SDFHx1`` (25 sites), and the clock tree,
+port buffers and hold repair add the rest of the 39,934 placed cells.
 
 Partition placement
 ~~~~~~~~~~~~~~~~~~~
@@ -1322,7 +1337,7 @@ Partition placement
   per group), with its pin edge facing the group's logic, and a halo.
 
 The south edge carries 1,291 pins (1,056 lane and flit bits and 235 others) on
-the 211.5 um core edge, one pin per 0.164 um, or one in three tracks of M5
+the 211.7 um core edge, one pin per 0.164 um, or one in three tracks of M5
 (0.048 um pitch).
 
 Top
@@ -1412,7 +1427,7 @@ partition the plan's budgets back (Boundary budgets):
   those latches hang on a buffer of their own next to them, and the net to
   the pin carries no tree buffer.
 
-The top's 15,335 synthesized cells (the register stages add 300 flops) and
+The top's 15,156 synthesized cells (the register stages add 300 flops) and
 the four SRAMs (11,172 um^2) cover about a fifth of the area outside the
 partitions. The spine is set by the SRAM height and the die width by the
 partitions, not by the top's logic.
@@ -1499,20 +1514,28 @@ revision" gives the trunk layouts that were tried.
      - flat timing
    * - ``clk_core`` pin to the root gate outputs
      - 210.9 to 217.2 ps
-     - not measured
-     - flat timing
+     - 129.1 to 133.2 ps
+     - flat timing (SS), clock-tree analysis (FF)
+   * - top flops, earliest to latest (mean)
+     - 442.3 to 476.8 ps (456.9 ps)
+     - 258.1 to 290.9 ps (267.8 ps)
+     - clock-tree analysis
 
 Flat timing is ``make flat-timing`` in the recorded run of release 1.2 (commit
 2af353f), with each corner's extraction (``runs/excerpts/spine_flat_func_SS.txt``
 and ``runs/excerpts/spine_flat_func_FF.txt``). Its arrivals include the delay
 of the SDC's ``BUFx2`` into the ``clk_core`` pin (40.8 ps at SS); the trunk
-figure is counted from the pin itself. The written latency is the partition's
-hand-off file of the same build. ``make clock-tree`` was not run on release
-1.2; its runs record "Clock tree of both levels" is release 1.1's.
+figure is counted from the pin itself. The clock-tree analysis is ``make
+clock-tree`` (within ``make analyses``) on a copy of the same build, whose
+figures are late arrivals counted from the pin itself, so its latest sink is
+490.4 ps at SS. Its runs record "Clock tree of both levels" is release 1.1's.
+The written latency is the partition's hand-off file of the same build.
 
 Every sink lies within 600 ps at SS, by 68.8 ps with the driving buffer
 counted, and the skew is 48.2 ps inside its 100 ps. The trunk meets its 220 ps
-with 2.8 ps to spare at ``u_module0``.
+with 2.8 ps to spare at ``u_module0``. The top's flops are not quite balanced
+to the partitions' sinks, and their mean lies 4.9 to 12.2 ps ahead of the
+copies' flop means at SS (461.8 to 469.1 ps) and 2.5 to 7.0 ps ahead at FF.
 
 Clock budget at the partition pin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1688,7 +1711,9 @@ Both sides register every boundary signal except the lanes and the RX flit
 stream, which the partition registers at its own edge. The flit buses abut the
 spine, and once the trees are balanced for setup they become hold-critical at
 FF. Hold is fixed inside each level against the minimum delays of 0, and the
-hold buffer share (under 10% of standard-cell area) is counted per level.
+hold buffer share (under 10% of standard-cell area) is counted per level. In
+the recorded run of release 1.2 hold buffers take 3.47% of the partition's
+cell area and 5.59% of the top's (``make targets``).
 
 Power and IR drop
 -----------------
@@ -1718,12 +1743,15 @@ figures for abstract models and are estimates.
 Power and drop as built
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off of each level in the closure run takes the power of the
-testbench's ``workload`` run at TT (0.7 V) in ``func``, with activity from a
-run without cell delays, so glitch power is left out. The current on each
-rail is that power over 0.7 V. Every figure that includes an SRAM is an
-estimate. ``make power-report`` splits the two runs' figures (runs record
-"Workload power and static IR drop").
+The sign-off of each level takes the power of the testbench's ``workload``
+run at TT (0.7 V) in ``func``, with activity from a run without cell delays,
+so glitch power is left out. The current on each rail is that power over
+0.7 V. Every figure that includes an SRAM is an estimate. ``make
+power-report`` splits the two runs' figures (runs record "Workload power and
+static IR drop"). The partition's rows come from the recorded run of release
+1.2. The top's rows are those of the closure run of release 1.0, with that
+release's partition (52.88 mW a copy), because the top's report of release
+1.2 had not been written when this section was brought up to date.
 
 .. list-table::
    :header-rows: 1
@@ -1732,31 +1760,31 @@ estimate. ``make power-report`` splits the two runs' figures (runs record
      - Power
      - Current per rail
    * - one partition (its own run), cells and clock
-     - 21.6 mW
-     - 30.8 mA
+     - 21.3 mW
+     - 30.4 mA
    * - one partition, four retry SRAMs
      - 31.3 mW
      - 44.7 mA
    * - one partition, total
-     - 52.9 mW
-     - 75.5 mA
-   * - four partitions in the top's run
+     - 52.6 mW
+     - 75.2 mA
+   * - four partitions in the top's run (release 1.0)
      - 211.5 mW
      - 302.2 mA
-   * - top's four holding-queue SRAMs
+   * - top's four holding-queue SRAMs (release 1.0)
      - 67.4 mW
      - 96.2 mA
-   * - top's own cells and clock
+   * - top's own cells and clock (release 1.0)
      - 23.2 mW
      - 33.2 mA
-   * - block total
+   * - block total (release 1.0)
      - 302.1 mW
      - 431.6 mA
 
-The partition's run reports 31.3 mW in its four 256x64 SRAMs and the top's
-run 278.9 mW in its macros, of which the four partitions take 211.5 mW
-(52.88 mW each, the partition run's figure). The rest, 67.4 mW, is in the four
-256x256 SRAMs.
+The partition's run reports 31.3 mW in its four 256x64 SRAMs. In release 1.0
+the top's run reported 278.9 mW in its macros, of which the four partitions
+took 211.5 mW (the partition run's figure) and the four 256x256 SRAMs the
+rest, 67.4 mW.
 
 .. list-table::
    :header-rows: 1
@@ -1766,39 +1794,44 @@ run 278.9 mW in its macros, of which the four partitions take 211.5 mW
      - Where
      - Share
    * - partition, VDD
-     - 0.282% (1.97 mV)
-     - the clock buffer of retry SRAM 3 at (191.4, 71.6) um
+     - 0.341% (2.39 mV)
+     - the clock buffer of retry SRAM 3 at (191.6, 71.6) um
      - 1.0%
    * - partition, VSS
-     - 0.370% (2.59 mV)
-     - the clock buffer of retry SRAM 3 at (191.4, 71.8) um
+     - 0.284% (1.99 mV)
+     - the clock buffer of retry SRAM 3 at (191.6, 71.8) um
      - 1.0%
    * - top, VDD
-     - 1.837% (12.9 mV)
-     - ``u_module2`` supply pins at (564.8, 132.1) um
+     - 1.56% (10.9 mV)
+     - sign-off of commit 624a862, the grid and bumps of release 1.2
      - 2.0%
    * - top, VSS
-     - 1.730% (12.1 mV)
-     - ``u_module3`` supply pins at (789.4, 131.8) um
+     - 1.45% (10.2 mV)
+     - sign-off of commit 624a862, the grid and bumps of release 1.2
      - 2.0%
 
 The partition's drop is taken from its 17 M6 pin shapes of each rail. The
-top's is taken from the bumps, 54 for VDD and 72 for VSS, each feeding the
-three M9 straps of its rail under its pad at five points (810 and 1,080
-points). Both levels hold their shares. The drop at each copy's pins in the
-top's run, with the partition's own worst drop added, is 1.34% to 2.12% on
-VDD and 1.11% to 2.10% on VSS, against the 3% of the whole budget. That sum is
-an estimate, because the partition's run assumes ideal pins and the two worst
-points need not lie over each other. The top's first grid, on the layouts of
-d129a0f, gave 10.9% on VDD and 8.6% on VSS, so the grid was derived again from
-the partitions' current.
+top's is taken from the bumps, 54 for VDD and 68 for VSS, each feeding the
+three M9 straps of its rail under its pad at five points (810 and 1,020
+points). Both levels hold their shares. The top's figures come from the
+sign-off of commit 624a862 (runs record "Spine revision"), the first layout
+of the revision, whose grid and bumps release 1.2 keeps, and the recorded
+run's own figures are still to be read. In release 1.0, with the bump
+columns of then, the drop at each copy's pins in the top's run with the
+partition's own worst drop added was 1.34% to 2.12% on VDD and 1.11% to
+2.10% on VSS, against the 3% of the whole budget. That sum is an estimate,
+because the partition's run assumes ideal pins and the two worst points need
+not lie over each other. The top's first grid, on the layouts of d129a0f,
+gave 10.9% on VDD and 8.6% on VSS, so the grid was derived again from the
+partitions' current.
 
 Top grid derivation
 ~~~~~~~~~~~~~~~~~~~
 
 The top's share is 2.0% of 0.7 V, 14 mV on each rail from a bump to every
-supply pin. In the closure run each partition draws 75.5 mA on each rail and
-the spine 129 mA (its cells 33 mA and its SRAMs 96 mA). The grid analysis that
+supply pin. In the recorded run of release 1.2 each partition draws 75.2 mA on
+each rail, and in release 1.0 the spine drew 129 mA (its cells 33 mA and its
+SRAMs 96 mA). The grid analysis that
 the sign-off uses attaches a hardened partition to its M6 pins on the
 partition's vertical centre line, so the whole 75 mA enters there, about
 4.4 mA on each of the 17 pins of a rail on average. The first grid
@@ -1807,10 +1840,11 @@ the centre line, and on M8 and M9 straps every 50 um, which gave 10.9% on VDD
 and 8.6% on VSS. The grid is therefore built outward from that line.
 
 Every layer from M6 up is taken at 0.40 ohm a square and every V6 or V7 cut at
-8.2 ohm (V8 6.3 ohm). The drop column is the split of the worst VDD path in
-the closure run's top sign-off (commit a6c28e3), read from its current file
-with ``scripts/ir_path.py``; the worst copy is ``u_module2``, whose centre
-line lies 21 um and 29 um from the nearest VDD bump columns:
+8.2 ohm (V8 6.3 ohm). The drop column is release 1.0's, not rerun for 1.2:
+the split of the worst VDD path in the closure run's top sign-off (commit
+a6c28e3), read from its current file with ``scripts/ir_path.py``, with the
+bump columns of that release. Its worst copy is ``u_module2``, whose centre
+line lay 21 um and 29 um from the nearest VDD bump columns:
 
 .. list-table::
    :header-rows: 1
@@ -1849,22 +1883,27 @@ line lies 21 um and 29 um from the nearest VDD bump columns:
      - under 0.06 ohm
      - under 0.1 mV
 
-The run gives 12.9 mV (1.84%) on VDD at ``u_module2`` and 12.1 mV (1.73%) on
-VSS at ``u_module3``, against 14 mV. ``u_module1`` and ``u_module3`` lie
-within 4 um of a VDD bump column and see about 1.1% on VDD; VSS is the mirror
-image, and there M7, M8 and M9 share the drop about equally (3.4, 2.9 and
-2.7 mV). M8 takes the largest part, and M8 is at its widest strap (2 um) and
+That run gave 12.9 mV (1.84%) on VDD at ``u_module2`` and 12.1 mV (1.73%) on
+VSS at ``u_module3``, against 14 mV. ``u_module1`` and ``u_module3`` lay
+within 4 um of a VDD bump column and saw about 1.1% on VDD. VSS was the mirror
+image, and there M7, M8 and M9 shared the drop about equally (3.4, 2.9 and 2.7
+mV). M8 takes the largest part, and M8 is at its widest strap (2 um) and
 closest spacing (1 um for wide metal), so the grid has no cheaper step left.
-M8 and M9 carry only power. M7 carries the fabric buses over the partitions
-as well, and its straps take two 0.544 um tracks in 11.232 um, less than the
-first grid's two in 10.8 um. The record "Static IR drop of the top"
-(``runs/top_ir.rst``) gives the runs and the attempts.
+Release 1.2 keeps the grid and moves the bump columns of each rail midway
+between the partitions' centre lines, so that every centre line lies about
+12.5 um from a column of each rail, with 54 VDD and 68 VSS bumps. With them
+the sign-off of commit 624a862 gave 1.56% on VDD and 1.45% on VSS (runs record
+"Spine revision"). M8 and M9 carry only power. M7 carries the fabric buses
+over the partitions as well, and its straps take two 0.544 um tracks in 11.232
+um, less than the first grid's two in 10.8 um. The record "Static IR drop of
+the top" (``runs/top_ir.rst``) gives the runs and the attempts.
 
 Threshold voltage
 -----------------
 
 RVT and LVT are used by default. SLVT is used only where a repair needs it,
-for at most 25% of cells.
+for at most 25% of cells. Neither level of the recorded run of release 1.2
+holds an SLVT cell (``make targets``).
 
 Protocol model check
 --------------------
@@ -2537,36 +2576,39 @@ These checks hold in every run, outside the loss window that a reset opens:
        +3 at both ends and a window in use, and then traffic both ways with
        every flit delivered once and in order.
 
-With the testbench of commit 79f8255 and the RTL of commit 8ce2d68, the
-twelve runs pass in the bench check of both levels (runs record "Class 4:
-tests and mutants": ``signoff run signoff/d2d_adapter.toml --only
+In the recorded run of release 1.2 the testbench of commit 9a7676e passes at
+both levels. The bench check runs the twelve runs on the RTL, with
+``link_reset,retrain_in_lane_test,retrain_windows`` as the twelfth, and the
+gate-level check runs them again on the synthesized and the final netlists
+from three random start states and from all ones. Every run passes and
+prints ``FIGURE link_bits_per_cycle 256``, ``FIGURE tx_latency_cycles 6``,
+``FIGURE replay_latency_cycles 5`` (``workload``) and ``FIGURE
+crc0_to_n0_max_cycles 12`` (``nak_phase``). The twelve runs take 45 s of
+simulation in the partition's run and 55 s in the top's, and sign-off notes
+that more than 40 s slows its gate-level and mutant checks. Its coverage
+check gives 99.6% of lines and 98.8% of branches in the partition, against
+90% each, and passes in the top.
+
+The earlier testbenches passed the same way: that of commit 7bec532 in the
+team's simulator (tools/README.rst) and in the whole sign-off runs on the
+layouts of d129a0f (recorded by commit 6ed76f2), that of commit 79f8255 with
+the RTL of commit 8ce2d68 in the runs of the record "Class 4: tests and
+mutants" (``signoff run signoff/d2d_adapter.toml --only
 lock,design,bench,mutants -j 4 --out build/signoff/mut_a``, and the same for
-``d2d_module`` into ``build/signoff/mut_m``). They take 17.6 s of
-simulation in Verilator 5.046, against 15.7 s before the new cases. On the
-earlier testbench (commit 7bec532) the twelve runs also passed in the team's
-simulator (tools/README.rst), and the whole sign-off run of ``d2d_adapter``
-on the layouts of d129a0f (recorded by commit 6ed76f2) ran all twelve again
-on the RTL, and on the synthesized and the final netlists from three random
-start states and from all ones, and every run passed. They print ``FIGURE
-link_bits_per_cycle 256``, ``FIGURE tx_latency_cycles 6``, ``FIGURE
-replay_latency_cycles 5`` (``workload``) and ``FIGURE crc0_to_n0_max_cycles
-12`` (``nak_phase``). In the closure run the current testbench passed the
-same way at both levels: the bench check ran the twelve runs on the RTL, and
-the gate-level check ran them again on the synthesized and the final
-netlists from three random start states and from all ones, with the same four
-figures. In the run of release 1.1 (commit f150384) the twelve runs, with
-``link_reset,retrain_in_lane_test`` as the twelfth, passed the same way on the
-patched RTL and on the netlists of the ECO, at both levels, with the same four
-figures.
+``d2d_module`` into ``build/signoff/mut_m``) and in the closure run of
+release 1.0, and that of release 1.1 (commit f150384) on the patched RTL and
+the netlists of the ECO, each with the same four figures.
 
 Mutants
 ~~~~~~~
 
 Sign-off's mutant check draws 30 mutants over the whole design and 20 in its
-control logic at each level. The scores of the current testbench come from
-the runs of the record "Class 4: tests and mutants" (``build/signoff/mut_a``
-and ``build/signoff/mut_m``). Those of the testbench of commit 7bec532 are
-the same as in the whole sign-off runs recorded by commit 6ed76f2:
+control logic at each level. The scores of the recorded run of release 1.2
+(testbench of commit 9a7676e) are given beside those of the earlier
+testbenches. Those of the testbench of commit 79f8255 come from the runs of
+the record "Class 4: tests and mutants" (``build/signoff/mut_a`` and
+``build/signoff/mut_m``), and those of commit 7bec532 are the same as in the
+whole sign-off runs recorded by commit 6ed76f2:
 
 .. list-table::
    :header-rows: 1
@@ -2574,29 +2616,38 @@ the same as in the whole sign-off runs recorded by commit 6ed76f2:
    * - Level and draw
      - Testbench of 7bec532
      - Testbench of 79f8255
+     - Release 1.2
      - Limit
    * - top, whole design
+     - 28 of 30, 93.3%
      - 28 of 30, 93.3%
      - 28 of 30, 93.3%
      - 85%
    * - top, control logic
      - 17 of 20, 85.0%
      - 17 of 20, 85.0%
+     - 17 of 20, 85.0%
      - 70%
    * - partition, whole design
      - 29 of 30
+     - 30 of 30, 100%
      - 30 of 30, 100%
      - 85%
    * - partition, control logic
      - 20 of 20
      - 20 of 20, 100%
+     - 20 of 20, 100%
      - 70%
 
-The closure run, with the testbench of 79f8255, gives the same scores as that
-column at both levels. The top's draw is the same in all three runs, and so are its five survivors.
-The run of release 1.1 draws the same mutants from the patched RTL and gives
-the same scores and the same five survivors.
-Each is equivalent:
+The closure run of release 1.0, with the testbench of 79f8255, gives the same
+scores as that column at both levels, and the run of release 1.1 draws the
+same mutants from the patched RTL with the same scores. The top's draw is the
+same in those runs, and so are its five survivors. Release 1.2 draws from the
+RTL with the register stage and the merged TEST_WAIT rule. Sign-off proves
+one more mutant of each top draw equivalent and leaves it out of the score
+(4, a module reset term of the sideband engine, and 108, a constant in the
+power manager's reset branch), and the same five survivors remain, the two
+of the whole-design draw now numbered 26 and 27. Each is equivalent:
 
 .. list-table::
    :header-rows: 1
@@ -2606,7 +2657,7 @@ Each is equivalent:
      - Draw
      - Change
      - Why it survives
-   * - 25
+   * - 26 (25 in releases 1.0 and 1.1)
      - whole design
      - write enable of holding queue 1's SRAM stuck at 1 at the macro pin
      - Equivalent. The enable is high only for a queue write or a drain
@@ -2617,7 +2668,7 @@ Each is equivalent:
        only after the ingress has rewritten all 8 of its beats, because a
        drain never starts while a queue write is due. The read returns the
        old content, because the SRAM reads before it writes.
-   * - 26
+   * - 27 (26 in releases 1.0 and 1.1)
      - whole design
      - bit 0 of ``data_failed - 1`` stuck at 0 in the unrepairable test of
        ``rx_lanes``
@@ -2663,13 +2714,21 @@ RTL freeze
 
 The RTL was frozen at commit 630c9f9. From there an RTL change needs a reason
 from a report, a review or a failing test, and CI runs sign-off's coverage
-check with the mutants. One change has been made since, for a failing test:
-commit 8ce2d68 holds the egress block and module accesses after a soft reset
-bit clears (Module soft reset), in the top only. The way the flow derives the
-outlines from the partition's 53% starting utilization (runs record "First
-placement of both levels") is frozen with it, and the locked limits carry the
-results as goals on the die area (at most 15,600 um^2 and 155,500 um^2). The
-closure run builds:
+check with the mutants. Three changes have been made since:
+
+* commit 8ce2d68 holds the egress block and module accesses after a soft
+  reset bit clears (Module soft reset), in the top only, for a failing test,
+* the link state machine takes a RETRAIN received in TEST_WAIT (Retrain,
+  design review C8), which release 1.1 brought in as a functional ECO and
+  release 1.2 merges into the RTL (commit c55c011),
+* each spine slice registers the register bus once more (Spine, commits
+  a4c6b5b and f714aca), because the unregistered bus took up to 560 ps
+  across the die (runs record "Partition port budgets in flat timing").
+
+The way the flow derives the outlines from the partition's 53% starting
+utilization (runs record "First placement of both levels") is frozen with
+it, and the locked limits carry the results as goals on the die area (at
+most 15,600 um^2 and 155,500 um^2). The recorded run of release 1.2 builds:
 
 .. list-table::
    :header-rows: 1
@@ -2679,34 +2738,37 @@ closure run builds:
      - Core (um)
      - Starting utilization
    * - ``d2d_module``
-     - 213.678 x 72.900
-     - 211.518 x 70.740
-     - 53.00%
+     - 213.894 x 72.900
+     - 211.734 x 70.740
+     - 52.99%
    * - ``d2d_adapter``
-     - 904.284 x 171.180
-     - four partitions, channels of 10.962 um, spine below
+     - 904.500 x 171.180
+     - four partitions, channels of 10.746 um, spine below
      - not a target at this level
 
 Open points
 -----------
 
-The run of release 1.1 (commit f150384) gives SIGNOFF PASS on both ECO
-configurations, and the own checks pass on the ECO layouts with the figures
-below, except that ``u_module0``'s latency at FF is 126.5 ps and flat shift
-setup +3,813.6 ps. The closure run of release 1.0 gives
-SIGNOFF PASS at both levels, and the project's own checks pass on its layouts. It closes the points that the whole runs on the
-layouts of d129a0f (recorded by commit 6ed76f2) had left open. The top's
-static drop is 1.84% on VDD and 1.73% on VSS against its 2.0% share. Every
-copy's latency lies within 20 ps of the written figure (225.5 to 230.9 ps
-against 233.9 ps at SS, 126.4 to 128.7 ps against 129.9 ps at FF), and every
-copy holds its port budgets in both modes, the tightest (``flit_out_ready``
-of ``u_module3``, setup at SS) by 12.0 ps. Flat timing passes with setup
-+4.8 ps at SS and hold +12.8 ps at FF in ``func``, and +3,813.7 ps and
-+12.8 ps in ``shift``. The soft reset fix (commit 8ce2d68) passes the twelve
-testbench runs on the RTL and on both netlists of each level. The scan shift
-simulation shifts every chain of both levels with no mismatch (2,321 edges in
-the partition, 10,821 in the top), and the reset simulation, on netlists that
-hold the partition reset for 64 edges, finds all 19 control outputs known.
+The recorded run of release 1.2 gives SIGNOFF PASS for the partition, every
+check of the top's sign-off that had finished when this was written passes,
+and the project's own checks pass on its layouts except for the two goals of
+flat timing below. The top's verdict, its ``ir``, ``routing`` and constraint
+checks are still to be read. With the grid and bumps of release 1.2 the top's
+static drop was 1.56% on VDD and 1.45% on VSS in the sign-off of commit
+624a862 (runs record "Spine revision"), against its 2.0% share. Every copy's
+latency lies within 20 ps of the written figure (229.8 to 230.7 ps against
+236.9 ps at SS, 130.2 to 130.6 ps against 133.3 ps at FF), and every copy
+holds its port budgets in both modes, the tightest by 1.6 ps of setup at SS
+(``flit_out_ready`` of ``u_module1`` in ``func``) and by 5.4 ps of hold at FF
+(``rx_lane`` of ``u_module0`` in ``shift``, 7.8 ps in ``func``). Flat timing
+passes with setup +18.9 ps at SS and hold +14.0 ps at FF in ``func``, and
++3,804.1 ps and +13.5 ps in ``shift``. The twelve testbench runs pass on the
+RTL and on both netlists of each level. The scan shift simulation shifts every
+chain of both levels with no mismatch (2,321 edges in the partition, 10,895 in
+the top), and the reset simulation, on netlists that hold the partition reset
+for 64 edges, finds all 19 control outputs known. Before it, release 1.0 (the
+closure run at a6c28e3) and release 1.1 (commit f150384, a functional ECO)
+each gave SIGNOFF PASS at both levels.
 
 These points stay open:
 
@@ -2718,12 +2780,13 @@ These points stay open:
   from runs outside sign-off. A later start of the count window
   (``TEST_SETTLE`` in ``link_fsm``) would widen the margin, which is an RTL
   change that has not been made.
-* Release 1.1 takes a RETRAIN in TEST_WAIT (Link training, Retrain), which
-  closes the turns of C8. A retrain taken less than one sideband latency
-  before the partner's TEST_DONE leaves, or while it is on its way, costs one
-  more round within the bound; no bench run takes a retrain in that window,
-  which ran only in sweeps outside the bench (runs record "Functional ECO: a
-  software retrain in the lane test").
+* A retrain taken less than one sideband latency before the partner's
+  TEST_DONE leaves, or while it is on its way, costs one more round within
+  the 2,048-cycle bound (Retrain). The bench run ``retrain_windows`` takes
+  such a retrain at the first, middle and last cycle of each window and
+  passes in the recorded run of release 1.2. The cycles between ran only in
+  sweeps outside the bench (runs record "Functional ECO: a software retrain
+  in the lane test").
 * No run checks the load of ``LOST_FLITS`` against a clearing write in the
   same cycle, because the cycle of the load is not visible at the pins.
 * No model run combines lane faults, resets, sleep and retrain, and no
@@ -2732,18 +2795,27 @@ These points stay open:
 * ``make views`` writes the top's Liberty views, but they have not been timed
   in a chip context. The top was timed only with the partition's Liberty
   views in place of its copies (runs record "The top on the partition's views
-  against flat timing").
+  against flat timing"). On a copy of the build of release 1.2 (``make
+  views-vs-flat``) the views give the same worst setup slack as flat timing
+  at SS (+18.9 ps) and the same worst hold slack at FF (+14.0 ps) in
+  ``func``.
 * Flat timing checks the copies' latency at SS and FF only. At TT it reads
   only the edge at each copy's pin, on the top's own layout.
-* The trunk and root gate take 217.7 to 229.4 ps at SS against their 220 ps,
-  and 240.8 ps to the pin of ``u_module0`` behind its buffer, and the top's
-  flops run 23 to 44 ps ahead of the copies instead of being balanced to them
-  (Built tree). The limits on insertion delay and skew hold.
+* Two goals that the spine revision set itself miss in flat timing, and
+  both stand on the pending list with their causes after three attempts
+  (runs record "Spine revision"). The worst setup slack at SS is +18.9 ps
+  against 20 ps, on the scan path from the last top flop of chain 4 in
+  ``u_slice2`` to the lock-up latch ahead of ``u_module0``, timed in
+  ``func``. The port budget margin is +1.6 ps of setup at SS
+  (``flit_out_ready`` of ``u_module1``) and +7.8 ps of hold at FF
+  (``rx_lane`` of ``u_module0``) against 20 ps. The budgets and limits
+  themselves hold.
 * The partition's equivalence with its RTL in sign-off is not a full proof.
   32 of 28,766 compare points (``u_rx_remap.beat_term`` and others) rest on
   20,000 random cycles, in which no difference was found.
 * Sign-off's DRC runs its deck on a sample of windows (36 of 176 in the
-  partition, 328 of 1,638 in the top). The kit has no LVS deck, so LVS traces
+  partition in the recorded run of release 1.2, 328 of 1,638 in the top in
+  the closure run of release 1.0). The kit has no LVS deck, so LVS traces
   the metal to the cells' pins and extracts no device. The SRAMs are black
   boxes in both.
 * Every figure that rests on the abstract SRAM models (timing into and out of
