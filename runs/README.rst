@@ -417,3 +417,69 @@ produce the figure. Records of the runs are in this folder.
      - 0
      - 43,035 (top)
      - `spine revision <spine_revision.rst>`_
+   * - spine-trial-t16
+     - work tree of 2af353f, not committed
+     - top
+     - lock-up latches beside their chain's last top flop and every port buffer fixed in place: a latch borrows 191.5 ps (read as 0.0 ps), the register bus of ``u_slice3`` at -220.6 ps after the repair on global routes
+     - \-94.8 (finish stage)
+     - \-1,111.4
+     - \+6.4 (finish stage)
+     - \-
+     - 0
+     - 42,486 (top)
+     - `spine revision <spine_revision.rst>`_
+   * - spine-trial-t17e
+     - work tree of 2af353f, not committed
+     - both
+     - the four fabric ``rx_ready`` port buffers fixed at their pins, on the tree of 4db5ba8: ``flit_out_ready`` of ``u_module3`` 2.4 ps over its budget, ``rx_lane`` hold +6.3 ps
+     - \+19.8 (flat)
+     - 0
+     - \+14.3 (flat)
+     - \-
+     - 0
+     - 42,605 (top)
+     - `spine revision <spine_revision.rst>`_
+   * - spine-trial-t18a
+     - work tree of 2af353f, not committed
+     - top
+     - no time borrowing at the lock-up latches, repair aiming at 10 ps: the register bus of ``u_slice3`` at -270.5 ps after the repair on global routes
+     - \-162.0 (finish stage)
+     - \-1,065.4
+     - \+12.6 (finish stage)
+     - \-
+     - 0
+     - 44,457 (top)
+     - `spine revision <spine_revision.rst>`_
+   * - spine-trial-t18b
+     - work tree of 2af353f, not committed
+     - both
+     - no time borrowing at the lock-up latches, repair aiming at 20 ps: ``flit_out_ready`` of ``u_module1`` and ``u_module2`` 1.4 and 2.8 ps over its budget
+     - \+38.4 (flat)
+     - 0
+     - \+14.3 (flat)
+     - \-
+     - 0
+     - 42,983 (top)
+     - `spine revision <spine_revision.rst>`_
+   * - spine-record
+     - 2af353f
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone, empty build that is not a link, exit 0 after 211 min: SIGNOFF PASS for ``d2d_module`` (28 checks) and ``d2d_adapter`` (29 checks), ``make ir-goal`` 1.562% and 1.445%, own checks pass with the two margin goals on the pending list; flat ``func`` setup +18.9 ps, hold +14.0 ps
+     - \+38.9 (partition), +29.2 (top)
+     - 0
+     - \+10.5 (partition), +12.8 (top)
+     - \-
+     - 0
+     - 39,934 and 42,607
+     - `spine revision <spine_revision.rst>`_
+   * - spine-release-module
+     - 2af353f
+     - d2d_module
+     - ``signoff run signoff/d2d_module.toml --release`` on the build of the record: SIGNOFF PASS (29 checks, the record compared)
+     - \+38.9
+     - 0
+     - \+10.5
+     - \-
+     - 0
+     - 39,934
+     - `spine revision <spine_revision.rst>`_

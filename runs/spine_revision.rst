@@ -190,96 +190,106 @@ the readings of those sessions.
 Before and after
 ----------------
 
-Release 1.1 from its closure and record runs; release 1.2 from the trial
-layout of commit 4db5ba8: the partition's layout of ``make pnr-module`` at
-commit 92b6a53 with its finish and views, the top's flow stages run by hand
-on a netlist that the synthesis script made from the RTL of commit f714aca,
-and ``scripts/flat_timing.tcl`` at SS and FF in ``func``. Where 1330e3d (no
-port buffers on the straight nets) differs, it is given in brackets. Sign-off figures of
-release 1.2 are those of the recorded run, which is still to come.
+Release 1.1 from its closure and record runs. Release 1.2 from its recorded
+run, ``make signoff SIGNOFF_FLAGS=--record`` at commit 2af353f from a fresh
+clone with an empty build that is not a link, whose top layout is the one of
+the trial of 4db5ba8 cell for cell (42,607 cells, the same finish-stage
+slacks). Flat timing is ``make flat-timing`` in that run; where the layout
+without port buffers (1330e3d) differs, it is given in brackets. The RX lane
+delay was read in a scratch session on the trial's own extraction and was not
+measured again.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.1
-     - Release 1.2 (trial)
+     - Release 1.2
    * - partition port budgets (lanes, reg, ``flit_out``, park)
      - 680, 650, 650, 600 ps
      - 480, 500, 600, 500 ps
    * - RX lane, PHY pin to partition pin (top's own extraction)
      - about 205 ps worst
-     - 41.6 ps median, 50.1 ps worst
+     - 41.6 ps median, 50.1 ps worst (trial)
    * - tightest port budget group, setup at SS
      - +12.0 ps (``flit_out_ready``, 650 ps)
-     - +1.6 ps (``flit_out_ready``, 600 ps) [+21.7 ps]
-   * - tightest port budget group, hold at FF
+     - +1.6 ps (``flit_out_ready`` of ``u_module1``, 600 ps) [+21.7 ps]
+   * - tightest port budget group, hold at FF in ``func``
      - not negative
      - +7.8 ps (``rx_lane`` of ``u_module0``) [+5.7 ps]
    * - register bus, tightest setup at SS
      - about 560 ps of 650 ps to ``u_module3``
-     - +284.7 ps inside 500 ps (``reg_req`` of ``u_module0``)
-   * - trunk, pin to root gate outputs at SS
-     - 217.7 to 229.4 ps (240.8 ps to ``u_module0``'s pin)
-     - 210.9 to 217.2 ps [214.1 to 219.8 ps]
+     - +308.9 ps inside 500 ps (``reg_rdata`` of ``u_module1``)
+   * - trunk, pin to root gate outputs at SS / FF
+     - 217.7 to 229.4 ps (240.8 ps to ``u_module0``'s pin) / 134.2 to 141.4 ps
+     - 210.9 to 217.2 ps [214.1 to 219.8 ps] / 129.1 to 133.2 ps, no buffer after any root gate
    * - insertion at SS / FF (driving cell counted)
      - 545.2 / 317.8 ps
      - 531.2 / 311.7 ps
    * - skew across both levels at SS / FF
      - 73.1 / 44.4 ps
      - 48.2 / 32.8 ps
-   * - copies' latency against the written figure at SS
-     - 225.5 to 230.9 ps against 233.9 ps
-     - 229.8 to 230.7 ps against 236.9 ps
+   * - copies' latency against the written figure at SS / FF
+     - 225.5 to 230.9 ps against 233.9 ps / 126.5 to 128.7 ps against 129.9 ps
+     - 229.8 to 230.7 ps against 236.9 ps / 130.2 to 130.6 ps against 133.3 ps
    * - flat setup at SS / hold at FF, ``func``
      - +4.8 / +12.8 ps
      - +18.9 / +14.0 ps [+32.7 / +13.2 ps]
-   * - top's own setup SS / hold FF at its finish stage
-     - sign-off +44.9 / +13.1 ps
-     - +16.1 / +13.5 ps [+27.6 / +13.6 ps]
-   * - hold buffers, share of the top's cell area
-     - 6.80%
-     - 5.59% [6.59%]
-   * - partition setup / hold (its own finish stage)
-     - +35.7 / +12.2 ps (sign-off)
-     - +35.8 / +10.8 ps
+   * - flat setup at SS / hold at FF, ``shift``
+     - +3,813.6 / +12.8 ps
+     - +3,804.1 / +13.5 ps
+   * - top setup SS / hold FF, sign-off
+     - +44.9 / +13.1 ps
+     - +29.2 / +12.8 ps
+   * - partition setup SS / hold FF, sign-off
+     - +36.2 / +12.0 ps
+     - +38.9 / +10.5 ps
+   * - static IR drop of the top, VDD / VSS
+     - 1.84% / 1.73%
+     - 1.562% / 1.445%
+   * - static IR drop of the partition, VDD / VSS
+     - 0.28% / 0.37%
+     - 0.341% / 0.284%
+   * - power, block / one partition
+     - 302.16 / 52.89 mW
+     - 301.96 / 52.61 mW
+   * - hold buffers, share of cell area, top / partition
+     - 6.80% / 3.78%
+     - 5.59% / 3.47%
+   * - cells, synthesized top / partition
+     - 14,679 / 33,302
+     - 15,156 / 33,218 (placed 42,607 / 39,934)
    * - partition die
      - 213.678 x 72.900 um
      - 213.894 x 72.900 um (15,593 um^2)
    * - top die, channels
      - 904.284 x 171.18 um, 10.962 um
      - 904.5 x 171.18 um (154,832 um^2), 10.746 um
-   * - top cells after synthesis
-     - 14,679
-     - 15,164
-   * - static IR drop of the top, VDD / VSS
-     - 1.84% / 1.73%
-     - 1.56% / 1.45% in the sign-off of 624a862 (same grid and bumps)
+   * - mutants caught, top; coverage of the whole design
+     - 28/30 and 17/20; 98.7% lines, 97.8% branches
+     - 28/30 and 17/20; 98.2% lines, 97.7% branches
 
-Not run
--------
+Sign-off and what was not run
+-----------------------------
 
-No sign-off run of release 1.2 has been recorded. A ``make signoff`` of
-commit 624a862 (the first layout of the revision, before the trunk row, the
-straight RX flit and park nets, the handshake gates and the hold stage) ran
-on a cached build. Its partition run passed every layout and timing check
-and failed only the checks that run the bench, which then still expected the
-old register timing. Its top run failed the same bench checks and
-``electrical``::
+The recorded run gives SIGNOFF PASS at both levels
+(``runs/excerpts/release12_d2d_module.txt`` and
+``runs/excerpts/release12_d2d_adapter.txt``), and the project's own checks
+pass (``runs/excerpts/spine_own_checks.txt``): scan shift through all eight
+chains of both levels, the four-state reset simulation, ``make targets``,
+flat timing in both modes at SS and FF, and ``make ir-goal``. Three goal
+lines of flat timing fail and stand on the pending list
+(``setup_margin_ss``, and ``port_budget_margin`` at SS setup and FF hold), each
+with its best figure, its cause and the three attempts above. The release
+runs on the same build follow the record: the partition's gives SIGNOFF
+PASS (``runs/excerpts/release12_release_d2d_module.txt``), and the top's was
+still running when this record was written.
 
-    FAIL  electrical   12 of 13 items passed, 4658 s
-            fail port_buffers: 1088 ports meet logic with no buffer or pad between: phy0_tx_lane[0], ...
-    PASS  slack        36 of 36 items passed, 4659 s
-    PASS  drc          3 of 3 items passed, 4275 s
-    PASS  lvs          7 of 7 items passed, 2151 s
-    Percentage drop  : 1.56 %   (ir/VDD.log)
-    Percentage drop  : 1.45 %   (ir/VSS.log)
-
-The moved bump columns brought the top's drop from 1.84% and 1.73% to 1.56%
-on VDD and 1.45% on VSS, under the revision's 1.8% goal (the review had
-estimated 1.6% from the M8 share). ``runs/excerpts/spine_signoff_624a862.txt``
-keeps the run's verdict lines. The rule wants a buffer at every port that
-switches, so the straight nets
-without one (TX lanes there; the RX flit stream, ``park`` and the handshake
-ports in the later trial layout) fail it. TT, the ``shift`` mode and the scan and reset
-simulations were not run on the trial layout.
+``make analyses`` ran on a copy of the record's build (views against flat,
+flit-bus hold, clock tree, and the power report once both sign-off reports
+were there); the trunk at FF and the root gates without a buffer after them
+come from its clock-tree analysis. The first sign-off of the revision, a
+``make signoff`` of commit 624a862 on a cached build, had failed the top's
+``electrical`` check (1,088 TX lane ports with no buffer, design review L4);
+its verdict lines are in ``runs/excerpts/spine_signoff_624a862.txt``. The
+protocol models (``make model``) and TT flat timing were not run for 1.2.
