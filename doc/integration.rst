@@ -37,15 +37,12 @@ not be mixed.
 Unless a figure names another run, it comes from the recorded run of release
 1.2, ``make signoff SIGNOFF_FLAGS=--record`` at commit 2af353f from a fresh
 clone with an empty build. That run builds both levels to GDS and runs the
-whole sign-off of each level, ``make flat-timing``, ``make targets`` and the
-scan and reset simulations on the routed layouts. The partition gives
-SIGNOFF PASS with all 28 checks that apply. The top's sign-off report of
-this run is not yet in these notes. Every check
-of the top that had reported passed, among them the bench, equivalence, LVS,
-DRC, power, ``electrical`` (a port buffer at every port that switches) and
-``slack`` in both modes at every corner, while its IR drop, routing, clock
-and constraint checks had not. The top's figures below are therefore marked
-with the run that gave them, or given as not yet recorded. The project's
+whole sign-off of each level, ``make flat-timing``, ``make targets``,
+``make ir-goal`` and the scan and reset simulations on the routed layouts,
+and it exited 0 after 211 minutes. Both levels give SIGNOFF PASS, the
+partition with all 28 checks that apply and the top with all 29, among them
+``electrical`` (a port buffer at every port that switches), IR drop and
+``slack`` in both modes at every corner. The project's
 own checks pass with three misses that stand on the pending list with their
 figures: flat timing holds every port budget in all four copies but misses
 the revision's goal of 20 ps of margin on the budgets and on the flat setup
@@ -134,11 +131,11 @@ Routing layers
      - not used
 
 The layout flow routes the top's signals on M1 to M7 and the partition's on
-M1 to M6. The partition's sign-off finds no signal wire above M6. The top's
-routing check of release 1.2 is not yet recorded here (in release 1.0 it
-found no signal wire above M7). The chip must not route across the block
-on M1 to M7. The grid covers two thirds of M8 and 58% of M9, so no layer is
-left for routing over the block.
+M1 to M6. The partition's sign-off finds no signal wire above M6, and the
+top's finds none above M7 and no supply wire above M9, with no open, short
+or router violation among its 48,655 signal nets. The chip must not route
+across the block on M1 to M7. The grid covers two thirds of M8 and 58% of M9,
+so no layer is left for routing over the block.
 
 Boundary budgets
 ~~~~~~~~~~~~~~~~
@@ -164,9 +161,9 @@ the block at least this much of the cycle:
      - 500 ps, moved only in ``shift`` (10 ns clock)
 
 The budgets count from the block's mean clock arrival at its registers, not
-from the ``clk_core`` pin (SDC by mode). The top's sign-off reports that
-arrival for each corner, and its figures for release 1.2 are not yet
-recorded here. ``fab<m>_rx_data``,
+from the ``clk_core`` pin (SDC by mode). The top's sign-off gives that
+arrival as 471.3 ps at SS, 346.9 ps at TT and 277.7 ps at FF in both modes.
+``fab<m>_rx_data``,
 ``fab<m>_rx_valid`` and ``fab<m>_rx_ready`` pass the top without a register,
 between the fabric and the partition's FIFO output register. Their 500 ps
 outside the block and 100 ps of wire inside it make up the partition's
@@ -175,10 +172,49 @@ outside the block and 100 ps of wire inside it make up the partition's
 buffer next to the fabric pin. ``phy<m>_tx_lane`` and ``phy<m>_park`` are
 driven by the partition's port cells straight across the spine to a port
 buffer next to the PHY pin, and ``phy<m>_rx_lane`` passes one buffer next to
-the PHY pin and is registered at the partition's edge. The top's own
-sign-off passed its slack check in both modes at every corner in the
-recorded run of release 1.2, but its worst slacks are not yet recorded here.
-Flat timing of both levels is given under Partition port budgets.
+the PHY pin and is registered at the partition's edge.
+
+The top's own sign-off times the partitions by their Liberty views and passes
+in both modes at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Worst setup slack
+     - Worst hold slack
+   * - ``func``
+     - SS
+     - +29.2 ps
+     - +50.5 ps
+   * - ``func``
+     - TT
+     - +157.6 ps
+     - +27.3 ps
+   * - ``func``
+     - FF
+     - +210.3 ps
+     - +12.8 ps
+   * - ``shift``
+     - SS
+     - +3,834.2 ps
+     - +39.9 ps
+   * - ``shift``
+     - TT
+     - +4,185.4 ps
+     - +25.5 ps
+   * - ``shift``
+     - FF
+     - +4,384.9 ps
+     - +12.8 ps
+
+The worst setup path in ``func`` is the scan path from
+``u_slice2.u_sb_engine.rx_data[57]`` to the lock-up latch
+``scan_lockup_4_u_module0``, which flat timing gives +18.9 ps. The worst hold
+path at FF, in both modes, runs from ``u_slice2.u_reg_bus.reg_wdata[31]`` into
+the register stage of the same slice. Flat timing of both levels is given
+under Partition port budgets.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -344,27 +380,33 @@ with an SRAM in it rests on the abstract SRAM models and is an estimate.
      - 210.43 mW
      - 300.6 mA
    * - spine (the top's cells and its four 256x256 SRAMs)
-     - not yet recorded for 1.2 (90.59 mW in release 1.0)
-     - not yet recorded for 1.2 (129.4 mA in release 1.0)
+     - 91.53 mW
+     - 130.8 mA
    * - block
-     - not yet recorded for 1.2 (302.11 mW in release 1.0)
-     - not yet recorded for 1.2 (431.6 mA in release 1.0)
+     - 301.96 mW
+     - 431.4 mA
+
+The block total is the top's sign-off figure, and the spine's share of it
+comes from ``make power-report`` on the layouts and sign-off runs of the
+recorded run.
 
 The static drop limit of 3% per rail is split between the levels: 1.0% in
 the partition, from its M6 supply pins to every cell, and 2.0% in the top,
 from the bumps to every supply pin, the partitions' pins included. The
 partition holds 0.34% on VDD and 0.28% on VSS, both worst at the last retry
-SRAM (``g_slice[3]``) near its north-east corner. The top's drop in the
-recorded run of 1.2 is not yet recorded here. With the same grid and bump
-columns, a sign-off of commit 624a862 (the first layout of the revision, on
-a cached build) gave 1.56% on VDD and 1.45% on VSS, under the revision's
-goal of 1.8% (runs record "Spine revision"). In release 1.0 the top held
-1.84% on VDD and 1.73% on VSS, and with the partition's own drop added at
-each copy's pins the worst copy came to 2.12% on VDD and 2.10% on VSS
-against 3% (runs record "Workload power and static IR drop").
-The top's first grid, with M8 and M9 straps 50 um apart, gave
-10.9% on VDD and 8.6% on VSS on the layouts of commit d129a0f, and the grid
-above replaced it (runs record "Static IR drop of the top").
+SRAM (``g_slice[3]``) near its north-east corner. The top holds 1.56% on
+VDD (10.9 mV, at the supply pins of ``u_module2``) and 1.45% on VSS
+(10.1 mV, at those of ``u_module0``), within its share and under the
+revision's goal of 1.8% on each rail (``make ir-goal``, runs record "Spine
+revision"). With the partition's own drop added at each copy's pins, the
+copies come to 1.81% to 1.90% on VDD and 1.59% to 1.73% on VSS against 3%
+(``make power-report`` on the layouts and sign-off runs of the recorded
+run). In release 1.0, with the bump columns of then, the top held 1.84% on
+VDD and 1.73% on VSS and the worst copy came to 2.12% and 2.10% (runs record
+"Workload power and static IR drop"). The top's first grid, with M8 and M9
+straps 50 um apart, gave 10.9% on VDD and 8.6% on VSS on the layouts of
+commit d129a0f, and the grid above replaced it (runs record "Static IR drop
+of the top").
 
 Clocking
 --------
@@ -415,8 +457,8 @@ trunk at SS comes from the same flat timing session, and the trunk at FF and
 the top's sinks from ``make clock-tree``, which ran on a copy of the recorded
 run's build after that run (``make analyses``). The written latency and the
 copies' latency are taken from the partition's clock pin as described below.
-The clock transition at any sink is at most 43.0 ps (TT) in the partition's
-sign-off. The top's figure for release 1.2 is not yet recorded here.
+The clock transition at any register clock pin is at most 43.0 ps (TT) in the
+sign-off of each level.
 
 The trunk meets its budget with 2.8 ps to spare at ``u_module0``, every sink
 lies within 600 ps with 68.8 ps to spare at SS, and the skew stays within
@@ -603,10 +645,10 @@ skew between the top's tree and the partitions' gated clocks. No latch stands
 before ``scan_out[k]``, because the last element of each chain is a flop of
 ``u_module3`` on its gated clock and the tester captures the port directly.
 The chip must route ``scan_out`` to the tester without an intermediate flop of
-another clock edge. The top's own sign-off passed ``shift`` at every corner,
-and its slacks in that mode are not yet recorded here. Flat timing of both
-levels in ``shift`` gives +3,804.1 ps of setup slack at SS (the lock-up latch
-``scan_lockup_7_u_module0`` into ``u_module0``) and +13.5 ps of hold at FF.
+another clock edge. In ``shift`` the top's own sign-off gives +3,834.2 ps of
+setup slack at SS (the lock-up latch ``scan_lockup_7_u_module0`` into
+``u_module0``) and +12.8 ps of hold at FF (Boundary budgets). Flat timing of
+both levels gives +3,804.1 ps on the same path and +13.5 ps of hold at FF.
 
 SDC by mode
 -----------
@@ -724,9 +766,8 @@ a typical-only Liberty and, for simulation, the behavioural models in
   ``flit_in_data`` inputs.
 * Power, current and IR drop. The SRAMs' power is the requirements' figure
   (5 mW a 256x64, 14 mW a 256x256) together with what their Liberty gives,
-  and they draw 31.3 mW in each partition. In release 1.0 the top's four
-  drew 67.4 mW, and all 20 about 64% of the block's 302.1 mW. The top's
-  power for 1.2 is not yet recorded here.
+  and they draw 31.3 mW in each partition and 67.4 mW in the top, so all 20
+  draw 192.6 mW, about 64% of the block's 301.96 mW.
 * The GDS, in which the SRAMs are empty cells, so DRC and LVS see only their
   outlines and pins.
 * Area, outline and placement, which use the LEF sizes (16.72 x 42 um and
@@ -746,14 +787,6 @@ The recorded run of release 1.2 leaves these items open:
   (``rx_lane`` of ``u_module0``), each against a goal of 20 ps. Both keys
   stand on the pending list, and the runs record "Spine revision" gives
   their causes and the attempts at them.
-* The top's sign-off report of the recorded run, with its power, IR drop,
-  slacks, clock figures and cell count, and the own check of the top's IR
-  drop against the revision's goal of 1.8% (``make ir-goal``), which reads
-  that report, are still to be recorded in these notes.
-* ``make analyses`` ran on a copy of the recorded run's build, and its
-  clock tree figures are given above. Its power report stopped because that
-  copy holds no sign-off reports, so the drop of both levels added at each
-  copy's pins has not been measured for 1.2.
 * The top's own Liberty views have not been timed in a chip context.
 * The lane latency bound of 5 cycles (PHY latency) is a requirement on the
   chip's PHY, which the chip team must confirm.

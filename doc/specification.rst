@@ -39,27 +39,22 @@ In this document the recorded run of release 1.2 is ``make signoff
 SIGNOFF_FLAGS=--record`` at commit 2af353f from a fresh clone with an empty
 build, and every figure without another source comes from it. It builds both
 levels to GDS, runs the whole sign-off of each level and runs the project's
-own checks. Its verdict lines are in
+own checks, and it exited 0 after 211 minutes. Its verdict lines are in
 ``runs/excerpts/release12_d2d_module.txt``,
 ``runs/excerpts/release12_d2d_adapter.txt`` and
-``runs/excerpts/spine_own_checks.txt``. The partition's sign-off gives SIGNOFF
-PASS, and the own checks pass except for two goals of flat timing that miss
-and stand on the pending list (Open points). The top's sign-off had not
-finished when this document was brought to release 1.2. Every check of it that
-had finished passes (among them bench, gate-level simulation, mutants, slack,
-electrical, DRC and LVS), while ``ir``, ``routing`` and the constraint checks
-were still running. The figures that only its report gives (the top's power,
-static drop and coverage) are therefore marked with the run they come from.
-Figures marked as release 1.0's come from its closure run, the same command at
-commit a6c28e3.
+``runs/excerpts/spine_own_checks.txt``. Both levels give SIGNOFF PASS, the
+partition with 28 checks and the top with 29, and the own checks pass except
+for two goals of flat timing that miss and stand on the pending list (Open
+points). Figures marked as release 1.0's come from its closure run, the same
+command at commit a6c28e3.
 
 The synthesized counts are standard cells without the SRAMs and the
-partitions, the partition's as the size check of its sign-off gives it and
-the top's from its synthesis report (15,164 cells less the four SRAMs and the
-four partitions). Buffers and ties aside, the partition's size check counts
-33,209 and the top's netlist holds 15,154 (its two tie cells aside), or
-147,990 for the block with its four partitions. ``DESKEW_DEPTH`` (2 to 6) is
-the parameter that moves the partition's size most, and the default is 2.
+partitions, as the size check of each level's sign-off gives them (the top's
+synthesis report lists 15,164 cells with the four SRAMs and the four
+partitions). Buffers and ties aside, the size checks count 33,209 in the
+partition and 15,154 in the top, or 147,990 for the block with its four
+partitions. ``DESKEW_DEPTH`` (2 to 6) is the parameter that moves the
+partition's size most, and the default is 2.
 The planned 24,000 cells was an estimate, which synthesis corrected to about
 33,000 (Cell count).
 
@@ -1748,10 +1743,9 @@ run at TT (0.7 V) in ``func``, with activity from a run without cell delays,
 so glitch power is left out. The current on each rail is that power over
 0.7 V. Every figure that includes an SRAM is an estimate. ``make
 power-report`` splits the two runs' figures (runs record "Workload power and
-static IR drop"). The partition's rows come from the recorded run of release
-1.2. The top's rows are those of the closure run of release 1.0, with that
-release's partition (52.88 mW a copy), because the top's report of release
-1.2 had not been written when this section was brought up to date.
+static IR drop"). The rows below are its split on the layouts and sign-off
+runs of the recorded run of release 1.2, whose top sign-off gives the block
+301.96 mW.
 
 .. list-table::
    :header-rows: 1
@@ -1768,23 +1762,25 @@ release's partition (52.88 mW a copy), because the top's report of release
    * - one partition, total
      - 52.6 mW
      - 75.2 mA
-   * - four partitions in the top's run (release 1.0)
-     - 211.5 mW
-     - 302.2 mA
-   * - top's four holding-queue SRAMs (release 1.0)
+   * - four partitions in the top's run
+     - 210.4 mW
+     - 300.6 mA
+   * - top's four holding-queue SRAMs
      - 67.4 mW
      - 96.2 mA
-   * - top's own cells and clock (release 1.0)
-     - 23.2 mW
-     - 33.2 mA
-   * - block total (release 1.0)
-     - 302.1 mW
-     - 431.6 mA
+   * - top's own cells and clock
+     - 24.2 mW
+     - 34.5 mA
+   * - block total
+     - 302.0 mW
+     - 431.4 mA
 
-The partition's run reports 31.3 mW in its four 256x64 SRAMs. In release 1.0
-the top's run reported 278.9 mW in its macros, of which the four partitions
-took 211.5 mW (the partition run's figure) and the four 256x256 SRAMs the
-rest, 67.4 mW.
+The partition's run reports 31.3 mW in its four 256x64 SRAMs. The top's run
+reports 277.8 mW in its macros, of which the four partitions take 210.4 mW
+(the partition run's figure) and the four 256x256 SRAMs the rest, 67.4 mW.
+In each level 11.3 mW of the SRAMs' power comes from their Liberty models and
+the rest is the requirements' figure (4 x 5 mW and 4 x 14 mW). In release
+1.0 the block drew 302.1 mW.
 
 .. list-table::
    :header-rows: 1
@@ -1802,42 +1798,74 @@ rest, 67.4 mW.
      - the clock buffer of retry SRAM 3 at (191.6, 71.8) um
      - 1.0%
    * - top, VDD
-     - 1.56% (10.9 mV)
-     - sign-off of commit 624a862, the grid and bumps of release 1.2
+     - 1.562% (10.9 mV)
+     - the supply pins of ``u_module2`` at (564.9, 132.1) um
      - 2.0%
    * - top, VSS
-     - 1.45% (10.2 mV)
-     - sign-off of commit 624a862, the grid and bumps of release 1.2
+     - 1.445% (10.1 mV)
+     - the supply pins of ``u_module0`` at (115.6, 131.8) um
      - 2.0%
 
 The partition's drop is taken from its 17 M6 pin shapes of each rail. The
 top's is taken from the bumps, 54 for VDD and 68 for VSS, each feeding the
 three M9 straps of its rail under its pad at five points (810 and 1,020
-points). Both levels hold their shares. The top's figures come from the
-sign-off of commit 624a862 (runs record "Spine revision"), the first layout
-of the revision, whose grid and bumps release 1.2 keeps, and the recorded
-run's own figures are still to be read. In release 1.0, with the bump
-columns of then, the drop at each copy's pins in the top's run with the
-partition's own worst drop added was 1.34% to 2.12% on VDD and 1.11% to
-2.10% on VSS, against the 3% of the whole budget. That sum is an estimate,
+points). Both levels hold their shares, and the top also holds the spine
+revision's goal of 1.8% on each rail (``make ir-goal`` in the same run). The
+sign-off of commit 624a862, the first layout of the revision with the same
+grid and bumps, had given 1.56% on VDD and 1.45% on VSS (runs record "Spine
+revision"). ``make power-report`` on the layouts and sign-off runs of the
+recorded run adds the partition's own worst drop to the top's drop at each
+copy's pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - VDD, top at the pins
+     - VDD with the partition's 0.341%
+     - VSS, top at the pins
+     - VSS with the partition's 0.284%
+   * - ``u_module0``
+     - 1.47% (10.3 mV)
+     - 1.81%
+     - 1.45% (10.1 mV)
+     - 1.73%
+   * - ``u_module1``
+     - 1.50% (10.5 mV)
+     - 1.84%
+     - 1.31% (9.1 mV)
+     - 1.59%
+   * - ``u_module2``
+     - 1.56% (10.9 mV)
+     - 1.90%
+     - 1.36% (9.5 mV)
+     - 1.64%
+   * - ``u_module3``
+     - 1.48% (10.4 mV)
+     - 1.82%
+     - 1.39% (9.7 mV)
+     - 1.68%
+
+Every copy stays under the 3% of the whole budget. That sum is an estimate,
 because the partition's run assumes ideal pins and the two worst points need
-not lie over each other. The top's first grid, on the layouts of d129a0f,
-gave 10.9% on VDD and 8.6% on VSS, so the grid was derived again from the
-partitions' current.
+not lie over each other. In release 1.0, with the bump columns of then, the
+same sum was 1.34% to 2.12% on VDD and 1.11% to 2.10% on VSS. The top's
+first grid, on the layouts of d129a0f, gave 10.9% on VDD and 8.6% on VSS, so
+the grid was derived again from the partitions' current.
 
 Top grid derivation
 ~~~~~~~~~~~~~~~~~~~
 
 The top's share is 2.0% of 0.7 V, 14 mV on each rail from a bump to every
 supply pin. In the recorded run of release 1.2 each partition draws 75.2 mA on
-each rail, and in release 1.0 the spine drew 129 mA (its cells 33 mA and its
-SRAMs 96 mA). The grid analysis that
-the sign-off uses attaches a hardened partition to its M6 pins on the
-partition's vertical centre line, so the whole 75 mA enters there, about
-4.4 mA on each of the 17 pins of a rail on average. The first grid
-carried this current on 0.544 um M7 straps with the nearest one 3.3 um from
-the centre line, and on M8 and M9 straps every 50 um, which gave 10.9% on VDD
-and 8.6% on VSS. The grid is therefore built outward from that line.
+each rail and the spine 130.8 mA (its cells and clock 34.5 mA and its SRAMs
+96.2 mA). The grid analysis that the sign-off uses attaches a hardened
+partition to its M6 pins on the partition's vertical centre line, so the
+whole 75 mA enters there, about 4.4 mA on each of the 17 pins of a rail on
+average. The first grid carried this current on 0.544 um M7 straps with the
+nearest one 3.3 um from the centre line, and on M8 and M9 straps every 50 um,
+which gave 10.9% on VDD and 8.6% on VSS. The grid is therefore built outward
+from that line.
 
 Every layer from M6 up is taken at 0.40 ohm a square and every V6 or V7 cut at
 8.2 ohm (V8 6.3 ohm). The drop column is release 1.0's, not rerun for 1.2:
@@ -1892,10 +1920,12 @@ closest spacing (1 um for wide metal), so the grid has no cheaper step left.
 Release 1.2 keeps the grid and moves the bump columns of each rail midway
 between the partitions' centre lines, so that every centre line lies about
 12.5 um from a column of each rail, with 54 VDD and 68 VSS bumps. With them
-the sign-off of commit 624a862 gave 1.56% on VDD and 1.45% on VSS (runs record
-"Spine revision"). M8 and M9 carry only power. M7 carries the fabric buses
-over the partitions as well, and its straps take two 0.544 um tracks in 11.232
-um, less than the first grid's two in 10.8 um. The record "Static IR drop of
+the recorded run of release 1.2 gives 10.9 mV (1.56%) on VDD at ``u_module2``
+and 10.1 mV (1.45%) on VSS at ``u_module0``, the same percentages as the
+sign-off of commit 624a862 (runs record "Spine revision"). M8 and M9 carry
+only power. M7 carries the fabric buses over the partitions as well, and its
+straps take two 0.544 um tracks in 11.232 um, less than the first grid's two
+in 10.8 um. The record "Static IR drop of
 the top" (``runs/top_ir.rst``) gives the runs and the attempts.
 
 Threshold voltage
@@ -2586,8 +2616,9 @@ prints ``FIGURE link_bits_per_cycle 256``, ``FIGURE tx_latency_cycles 6``,
 crc0_to_n0_max_cycles 12`` (``nak_phase``). The twelve runs take 45 s of
 simulation in the partition's run and 55 s in the top's, and sign-off notes
 that more than 40 s slows its gate-level and mutant checks. Its coverage
-check gives 99.6% of lines and 98.8% of branches in the partition, against
-90% each, and passes in the top.
+check gives 99.6% of lines and 98.8% of branches in the partition and 98.2%
+of lines (1,105 of 1,125) and 97.7% of branches (500 of 512) in the top,
+against 90% each.
 
 The earlier testbenches passed the same way: that of commit 7bec532 in the
 team's simulator (tools/README.rst) and in the whole sign-off runs on the
@@ -2749,15 +2780,16 @@ most 15,600 um^2 and 155,500 um^2). The recorded run of release 1.2 builds:
 Open points
 -----------
 
-The recorded run of release 1.2 gives SIGNOFF PASS for the partition, every
-check of the top's sign-off that had finished when this was written passes,
-and the project's own checks pass on its layouts except for the two goals of
-flat timing below. The top's verdict, its ``ir``, ``routing`` and constraint
-checks are still to be read. With the grid and bumps of release 1.2 the top's
-static drop was 1.56% on VDD and 1.45% on VSS in the sign-off of commit
-624a862 (runs record "Spine revision"), against its 2.0% share. Every copy's
-latency lies within 20 ps of the written figure (229.8 to 230.7 ps against
-236.9 ps at SS, 130.2 to 130.6 ps against 133.3 ps at FF), and every copy
+The recorded run of release 1.2 gives SIGNOFF PASS at both levels, and the
+project's own checks pass on its layouts except for the two goals of flat
+timing below. The top's static drop is 1.56% on VDD and 1.45% on VSS,
+against its 2.0% share and the spine revision's goal of 1.8% (``make
+ir-goal``). The top's own sign-off, with the partitions timed by their
+Liberty views, gives a worst setup slack of +29.2 ps at SS and a worst hold
+slack of +12.8 ps at FF in ``func``, and +3,834.2 ps and +12.8 ps in
+``shift``. Every copy's latency lies within 20 ps of the written figure
+(229.8 to 230.7 ps against 236.9 ps at SS, 130.2 to 130.6 ps against
+133.3 ps at FF), and every copy
 holds its port budgets in both modes, the tightest by 1.6 ps of setup at SS
 (``flit_out_ready`` of ``u_module1`` in ``func``) and by 5.4 ps of hold at FF
 (``rx_lane`` of ``u_module0`` in ``shift``, 7.8 ps in ``func``). Flat timing
@@ -2814,9 +2846,9 @@ These points stay open:
   32 of 28,766 compare points (``u_rx_remap.beat_term`` and others) rest on
   20,000 random cycles, in which no difference was found.
 * Sign-off's DRC runs its deck on a sample of windows (36 of 176 in the
-  partition in the recorded run of release 1.2, 328 of 1,638 in the top in
-  the closure run of release 1.0). The kit has no LVS deck, so LVS traces
-  the metal to the cells' pins and extracts no device. The SRAMs are black
+  partition and 328 of 1,638 in the top in the recorded run of release 1.2).
+  The kit has no LVS deck, so LVS traces the metal to the cells' pins and
+  extracts no device. The SRAMs are black
   boxes in both.
 * Every figure that rests on the abstract SRAM models (timing into and out of
   the SRAMs, the SRAM clock pins, power and IR drop) stays an estimate until
