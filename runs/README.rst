@@ -483,3 +483,14 @@ produce the figure. Records of the runs are in this folder.
      - 0
      - 39,934
      - `spine revision <spine_revision.rst>`_
+   * - spine-release-adapter
+     - 2af353f
+     - d2d_adapter
+     - ``signoff run signoff/d2d_adapter.toml --release`` on the build of the record: SIGNOFF PASS (30 checks, the record compared)
+     - \+29.2
+     - 0
+     - \+12.8
+     - \-
+     - 0
+     - 42,607
+     - `spine revision <spine_revision.rst>`_

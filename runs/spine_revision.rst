@@ -281,9 +281,9 @@ flat timing in both modes at SS and FF, and ``make ir-goal``. Three goal
 lines of flat timing fail and stand on the pending list
 (``setup_margin_ss``, and ``port_budget_margin`` at SS setup and FF hold), each
 with its best figure, its cause and the three attempts above. The release
-runs on the same build follow the record: the partition's gives SIGNOFF
-PASS (``runs/excerpts/release12_release_d2d_module.txt``), and the top's was
-still running when this record was written.
+runs on the same build follow the record, and both give SIGNOFF PASS with
+the record compared (``runs/excerpts/release12_release_d2d_module.txt``,
+``runs/excerpts/release12_release_d2d_adapter.txt``).
 
 ``make analyses`` ran on a copy of the record's build (views against flat,
 flit-bus hold, clock tree, and the power report once both sign-off reports

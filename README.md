@@ -12,14 +12,13 @@ engines, the link power manager with the partitions' root clock gates, and a
 
 ![Routed top level: four partitions in a row over the spine with the holding-queue SRAMs](doc/images/d2d_adapter.png)
 
-**Status: release 1.2 has passed its recorded run; its release runs are
-under way, and until they pass, release 1.1 stays the signed-off release.**
-The recorded run, one `make signoff
+**Status: release 1.2 is signed off.** The recorded run, one `make signoff
 SIGNOFF_FLAGS=--record` of commit 2af353f from a fresh clone with an empty
 `build/` that is not a link, exited 0 after 211 minutes with SIGNOFF PASS for
 `d2d_module` (28 checks) and `d2d_adapter` (29 checks), and the project's own
-checks passed. The release run of the partition on the same build gives
-SIGNOFF PASS (29 checks, the record compared); the top's is running. The
+checks passed. The release runs on the same build (`signoff run
+signoff/LEVEL.toml --release`) give SIGNOFF PASS for `d2d_module` (29 checks)
+and `d2d_adapter` (30 checks), each with the record compared. The
 figures below come from the recorded run (`runs/signoff.csv`; verdict lines in
 `runs/excerpts/release12_*.txt`, own checks in
 `runs/excerpts/spine_own_checks.txt`). Two of the revision's own goals, 20 ps
@@ -38,7 +37,9 @@ centre lines. The 1.1 patch is merged into the RTL and bench, and the bench
 gains the retrain windows of design review C10 and C11 at 4- and 16-cycle
 sideband latency (run record [runs/spine_revision.rst](runs/spine_revision.rst)).
 
-Release 1.1 is commit 141cca1 and release 1.0 commit 5207ee6; each rebuilds
+Release 1.2 is the commit whose message begins "Release 1.2"; it builds the
+same layouts as 2af353f, since the commits between change documents and
+records only. Release 1.1 is commit 141cca1 and release 1.0 commit 5207ee6; each rebuilds
 with `make signoff` from its own checkout (the 1.0 checkout's own checks
 stop on a missing folder, runs record "Sign-off of the closure").
 
