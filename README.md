@@ -114,6 +114,13 @@ Open:
   gate in the spine; an RX lane's top delay must lie between about 20 ps at FF
   and 60 ps at SS; a TX lane's wire is driven by the partition's own output
   cell. Every budget itself holds.
+- The repair on global routes can build the 445 um register-bus path from
+  the stage of `u_slice3` to its bus register as a chain of buffers that runs
+  back and forth along the spine (-220.6 and -270.5 ps in the trials t16 and
+  t18a of the run record). The committed flow does not (the recorded run
+  repeats the trial layout of 4db5ba8 cell for cell), but a change to the
+  top's placement can bring it back; the register bus has no placement
+  guide between the stage and the bus register.
 - The lane test holds while the sideband and lane latencies of one direction
   add up to at most 21 cycles, so with a 16-cycle sideband the PHY's lane
   latency must be at most 5 cycles. The integration notes state this as a
