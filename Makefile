@@ -25,7 +25,7 @@ endef
 SIGNOFF_STAGE ?= 6_final
 
 .PHONY: FORCE help signoff model bench bench-module bench-adapter early ci ci-function ci-equivalence signoff-function \
-  check-design-bad targets targets-bad flat-timing flat-timing-bad ir-goal
+  check-design-bad targets targets-bad flat-timing flat-timing-bad ir-goal lockup-loads lockup-loads-bad
 FORCE:
 
 include tools/synth.mk
@@ -71,6 +71,7 @@ signoff: pnr-module pnr-adapter pnr-module-views pnr-adapter-views pnr-mode-sdc 
 	  $(MAKE) scan-sim reset-sim || own=1; \
 	  $(MAKE) targets TARGET_STAGE=$(SIGNOFF_STAGE) TARGET_CLOCKS=propagated || own=1; \
 	  $(MAKE) flat-timing FLAT_STAGE=$(SIGNOFF_STAGE) || own=1; \
+	  $(MAKE) lockup-loads || own=1; \
 	  exit $$own ) > build/own_checks.log 2>&1 & own_checks=$$!; \
 	$(SIGNOFF) run signoff/d2d_module.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/d2d_adapter.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
@@ -127,7 +128,8 @@ ci-function:
 # The proof must pass, and a planted gate fault must be found.
 ci-equivalence: equivalence equivalence-fault
 
-ci: ci-function synth ci-equivalence pnr-module-place early check-floorplan check-floorplan-bad check-design-bad targets-bad flat-timing-bad
+ci: ci-function synth ci-equivalence pnr-module-place early check-floorplan check-floorplan-bad check-design-bad targets-bad flat-timing-bad \
+  lockup-loads-bad
 
 # OWN CHECKS
 # DESIGN CHECK, BAD INPUTS
@@ -157,6 +159,10 @@ TIMING_TOOL ?= openroad
 FLAT_TOOL ?= sta
 ASAP7_CELL_LEFS := $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TARGET_ENV = FLOW_HOME=$(FLOW_HOME) CLOCKS=$(TARGET_CLOCKS)
+# Reach from a control register to the nearest spare cluster, about half of each level's cluster pitch in x
+# plus half in y (35.3 x 35.4 um in the partition, 75.2 x 46.4 um in the spine)
+SPARE_REACH_MODULE ?= 40
+SPARE_REACH_ADAPTER ?= 65
 
 targets: $(OWN_MODULE)/$(TARGET_STAGE).odb $(OWN_ADAPTER)/$(TARGET_STAGE).odb
 	@mkdir -p $(OWN_GATES)
@@ -165,6 +171,8 @@ targets: $(OWN_MODULE)/$(TARGET_STAGE).odb $(OWN_ADAPTER)/$(TARGET_STAGE).odb
 	    $(PYTHON) scripts/slvt_share.py --def $$level/$(TARGET_STAGE).def || status=1; \
 	    $(PYTHON) scripts/hold_buffer_area.py --def $$level/$(TARGET_STAGE).def --lef $(ASAP7_CELL_LEFS) || status=1; \
 	done; \
+	$(PYTHON) scripts/spare_report.py --def $(OWN_MODULE)/$(TARGET_STAGE).def --max-distance $(SPARE_REACH_MODULE) || status=1; \
+	$(PYTHON) scripts/spare_report.py --def $(OWN_ADAPTER)/$(TARGET_STAGE).def --max-distance $(SPARE_REACH_ADAPTER) || status=1; \
 	$(PYTHON) scripts/start_utilization.py --def $(OWN_MODULE)/2_1_outline.def --lef $(ASAP7_CELL_LEFS) $(ASAP7_LEF)/fakeram_256x64.lef || status=1; \
 	$(PYTHON) scripts/channel_width.py --def $(OWN_ADAPTER)/$(TARGET_STAGE).def --lef $(OWN_MODULE)/d2d_module.lef || status=1; \
 	$(PYTHON) scripts/bump_sources.py --check --def $(OWN_ADAPTER)/$(TARGET_STAGE).def $(OWN_ADAPTER_CONFIG) || status=1; \
@@ -197,6 +205,9 @@ targets-bad:
 	! $(PYTHON) scripts/slvt_share.py --def tests/cases/targets_bad/module.def
 	! $(PYTHON) scripts/hold_buffer_area.py --def tests/cases/targets_bad/module.def --lef $(ASAP7_CELL_LEFS)
 	! $(PYTHON) scripts/start_utilization.py --def tests/cases/targets_bad/module.def --lef $(ASAP7_CELL_LEFS)
+	! $(PYTHON) scripts/spare_report.py --def tests/cases/targets_bad/module.def --max-distance $(SPARE_REACH_MODULE) \
+	  > build/gates/targets_bad/spare_report.log 2>&1
+	grep -h "no spares" build/gates/targets_bad/spare_report.log
 	! $(PYTHON) scripts/channel_width.py --def tests/cases/targets_bad/adapter.def --lef tests/cases/targets_bad/partition.lef
 	! $(PYTHON) scripts/bump_sources.py --check tests/cases/bump_sources_bad/d2d_adapter.toml
 	$(PYTHON) tests/cases/clock_bad/make_chain.py build/gates/targets_bad/chain.def
@@ -216,6 +227,22 @@ targets-bad:
 	! $(PYTHON) scripts/ir_goal.py --top $(IR_BAD)/d2d_adapter.json --partition $(IR_BAD)/d2d_module.json \
 	  --top-def tests/cases/targets_bad/module.def > build/gates/targets_bad/ir_goal_layout.log 2>&1
 	grep -h "another layout" build/gates/targets_bad/ir_goal_layout.log
+
+# LOCK-UP LATCHES
+# The func constraints false-path the D pin of every scan_lockup_* latch, which holds only while each latch
+# drives nothing but one partition's scan_in. The check reads the top's layout netlist, through its repeaters.
+lockup-loads: $(OWN_ADAPTER)/6_final.odb $(OWN_ADAPTER)/d2d_adapter.v
+	@mkdir -p $(OWN_GATES)
+	$(PYTHON) scripts/lockup_loads.py $(OWN_ADAPTER)/d2d_adapter.v > $(OWN_GATES)/lockup_loads.log 2>&1; \
+	status=$$?; grep -h "^PASS\|^FAIL" $(OWN_GATES)/lockup_loads.log; exit $$status
+
+# A latch that also drives a flop's D, and one named outside the pattern, must each fail.
+lockup-loads-bad:
+	@mkdir -p build/gates/lockup_bad
+	! $(PYTHON) scripts/lockup_loads.py tests/cases/lockup_bad/d2d_adapter.v > build/gates/lockup_bad/lockup_loads.log 2>&1
+	grep -h "^FAIL scan_lockup_1_u_module0: load status_flop/D is not a scan_in pin" build/gates/lockup_bad/lockup_loads.log
+	grep -h "^FAIL lockup_0_u_module1: name outside scan_lockup_\*" build/gates/lockup_bad/lockup_loads.log
+	! grep -h "^FAIL scan_lockup_0_u_module0" build/gates/lockup_bad/lockup_loads.log
 
 # STATIC IR DROP OF THE TOP
 # Read from the top's whole sign-off run, so make signoff runs it after that run, which must have read the

@@ -27,3 +27,7 @@ set_multicycle_path -hold 9 -to [get_ports scan_out*]
 # cycle it held back the repair of every mission path, so it gets the same ten cycles as the scan ports.
 set_multicycle_path -setup 10 -to [get_pins u_module*/scan_in*]
 set_multicycle_path -hold 9 -to [get_pins u_module*/scan_in*]
+# Setup into the latches is left untimed for the same reason as in the func constraints (the latch only
+# feeds a partition's scan_in). Hold stays timed, because this one file serves both modes and the layout
+# must still repair hold into the latches for shift. Shift sign-off times setup on these paths at 10 ns.
+set_false_path -setup -to [get_pins scan_lockup_*/D]

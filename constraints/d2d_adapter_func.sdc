@@ -17,5 +17,12 @@ set_case_analysis 0 [get_ports test_mode]
 set_false_path -to [get_pins */SI]
 set_false_path -through [get_pins u_module*/scan_in*]
 
+# LOCK-UP LATCHES
+# The path into each lock-up latch ahead of a partition's scan_in is also a scan path only. The latch drives
+# that scan_in and nothing else (make lockup-loads checks it on the layout netlist), and the partition never
+# captures scan_in with scan_en at 0. Timed here, the path is a half-cycle path against the latch's opening
+# edge. The shift mode keeps timing it.
+set_false_path -to [get_pins scan_lockup_*/D]
+
 # PORTS
 source [file join [file dirname [info script]] d2d_adapter_interfaces.sdc]

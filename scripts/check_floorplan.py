@@ -15,6 +15,11 @@ MAX_CHANNEL_UM = 12.0
 TOP_LAYER = {"d2d_module": "M6", "d2d_adapter": "M7"}
 SUPPLY_LAYER = {"d2d_module": "M6", "d2d_adapter": "M9"}
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+SPARE = re.compile(r"^spare_(\d+)_(\d+)$")
+SPARE_TIE = re.compile(r"^spare_tie_(\d+)_(\d+)$")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "H", "L"}
 
 
 class Failures:
@@ -40,13 +45,68 @@ def layer_index(name):
 
 
 def read_setup(path):
+    """Plain settings, and braced lists that may run over several lines, as their words joined by spaces."""
     settings = {}
     with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+        lines = iter(handle.read().splitlines())
+    for line in lines:
+        match = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
+        if not match:
+            continue
+        name, value = match.groups()
+        if value.startswith("{"):
+            body = line[line.index("{") + 1:]
+            while body.count("{") >= body.count("}"):
+                body += " " + next(lines, "}")
+            value = " ".join(body[:body.rindex("}")].split())
+        settings[name] = value
     return settings
+
+
+def spare_plan(settings):
+    """Columns, rows and the cells of one cluster as (master, count) from the flow settings, or None."""
+    try:
+        columns, rows = int(settings["spare_columns"]), int(settings["spare_rows"])
+        words = settings["spare_mix"].split()
+        mix = [(words[index], int(words[index + 1])) for index in range(0, len(words), 2)]
+    except (KeyError, ValueError, IndexError):
+        return None
+    if columns < 1 or rows < 1 or not mix or len(words) % 2:
+        return None
+    return columns, rows, mix
+
+
+def spare_clusters(layout):
+    """Spare cells by cluster number, as lists of instance names, and tie cells by cluster number."""
+    spares, ties = defaultdict(list), defaultdict(list)
+    for name in layout.components:
+        match = SPARE_TIE.match(name) or SPARE.match(name)
+        if match:
+            (ties if name.startswith("spare_tie_") else spares)[int(match.group(1))].append(name)
+    return spares, ties
+
+
+def centroid(layout, names):
+    points = [layout.components[name]["location"] for name in names if layout.components[name]["location"]]
+    if not points:
+        return None
+    return sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points)
+
+
+def format_point(point):
+    return "none" if point is None else f"({point[0]:.2f}, {point[1]:.2f})"
+
+
+def core_box(layout, row_height=0.27):
+    if not layout.rows:
+        return None
+    return (min(row[0] for row in layout.rows), min(row[1] for row in layout.rows),
+            max(row[2] for row in layout.rows), max(row[3] for row in layout.rows) + row_height)
+
+
+def standard_cells(layout):
+    return [name for name, item in layout.components.items()
+            if STANDARD_CELL.search(item["master"]) and not PHYSICAL.match(item["master"])]
 
 
 def read_lef_sizes(paths):
@@ -241,8 +301,81 @@ def check_layers(layout, settings, level, result):
 def check_scan_common(layout, settings, result):
     result.check("chains", settings.get("scan_chains") == str(SCAN_CHAINS),
                  f"flow setting scan_chains is {settings.get('scan_chains')}, the plan gives {SCAN_CHAINS}")
-    plain = [name for name, item in layout.components.items() if re.match(r"^DFF", item["master"])]
+    plain = [name for name, item in layout.components.items()
+             if re.match(r"^DFF", item["master"]) and not SPARE.match(name)]
     result.check("chains", not plain, f"{len(plain)} flops without scan, first {plain[:1]}")
+
+
+def check_spares(layout, settings, box, result):
+    plan = spare_plan(settings)
+    if plan is None:
+        result.check("spares", False, "flow settings spare_columns, spare_rows or spare_mix missing or unreadable")
+        return
+    columns, rows, mix = plan
+    spares, ties = spare_clusters(layout)
+
+    # Count and mix
+    planned = columns * rows * sum(count for _, count in mix)
+    found = sum(len(names) for names in spares.values())
+    result.check("spares", found == planned,
+                 f"{found} spare cells, the plan has {columns} x {rows} clusters of {sum(count for _, count in mix)} = {planned}")
+    for cluster in sorted(set(spares) | set(range(columns * rows))):
+        counts = defaultdict(int)
+        for name in spares.get(cluster, []):
+            counts[layout.components[name]["master"]] += 1
+        result.check("spares", dict(counts) == dict(mix),
+                     f"cluster {cluster} holds {dict(sorted(counts.items())) or 'nothing'}, not the planned mix")
+    cells = len(standard_cells(layout))
+    share = 100.0 * found / cells if cells else 0.0
+    print(f"spare cells {found} in {len(spares)} clusters, {share:.2f} % of {cells} standard cells "
+          f"(spares and ties counted, taps and fill left out)")
+    result.check("spares", share >= 1.0, f"spare cells are {share:.2f} % of the standard cells, under 1 %")
+
+    # Grid
+    if box is None:
+        result.check("spare_pitch", False, "no box for the spare grid (no rows or partitions)")
+    else:
+        pitch_x, pitch_y = (box[2] - box[0]) / columns, (box[3] - box[1]) / rows
+        for cluster in range(columns * rows):
+            row, column = divmod(cluster, columns)
+            planned_centre = (box[0] + pitch_x * (column + 0.5), box[1] + pitch_y * (row + 0.5))
+            found_centre = centroid(layout, spares.get(cluster, []))
+            result.check("spare_pitch", found_centre is not None
+                         and abs(found_centre[0] - planned_centre[0]) <= pitch_x / 4
+                         and abs(found_centre[1] - planned_centre[1]) <= pitch_y / 4,
+                         f"cluster {cluster} centroid of cell origins {format_point(found_centre)} is not within a quarter "
+                         f"pitch ({pitch_x / 4:.2f} x {pitch_y / 4:.2f} um) of its grid point "
+                         f"({planned_centre[0]:.2f}, {planned_centre[1]:.2f})")
+
+    # Ties
+    fanout = int(settings.get("spare_tie_fanout", 0) or 0)
+    result.check("spare_ties", fanout > 0, "flow setting spare_tie_fanout missing")
+    result.check("spare_ties", bool(ties), "no spare tie cells")
+    for cluster, names in sorted(ties.items()):
+        for tie in names:
+            members = layout.nets.get(tie)
+            result.check("spare_ties", layout.components[tie]["master"] == settings.get("spare_tie"),
+                         f"{tie} is {layout.components[tie]['master']}, the plan has {settings.get('spare_tie')}")
+            if members is None:
+                result.check("spare_ties", False, f"no net {tie}")
+                continue
+            loads = [(inst, pin) for inst, pin in members if inst != tie]
+            strangers = [f"{inst}/{pin}" for inst, pin in loads if not SPARE.match(inst) or pin in OUTPUT_PINS]
+            result.check("spare_ties", not strangers, f"net {tie} reaches {strangers[:3]}, not only spare inputs")
+            result.check("spare_ties", len(loads) <= fanout, f"net {tie} drives {len(loads)} pins, over {fanout}")
+            result.check("spare_ties", len(loads) < len(members), f"net {tie} is not driven by its tie cell")
+
+    # Outputs and scan
+    for names in spares.values():
+        for name in names:
+            master = layout.components[name]["master"]
+            for pin in sorted(OUTPUT_PINS):
+                net = layout.net_of.get((name, pin))
+                result.check("spare_outputs", net is None, f"{name}/{pin} drives net {net}")
+            for pin in ("SI", "SE"):
+                net = layout.net_of.get((name, pin))
+                result.check("spare_scan", net is None, f"{name}/{pin} is on net {net}")
+            result.check("spare_scan", not master.startswith("SDF"), f"{name} is a scan flop ({master})")
 
 
 def check_module(layout, outline, settings, sizes, result):
@@ -334,6 +467,9 @@ def check_module(layout, outline, settings, sizes, result):
         result.check("chains", driver is not None and driver[2].startswith("SDF"),
                      f"scan_out[{chain}] is not driven by a scan flop ({driver})")
 
+    # Spare cells, on a grid over the core
+    check_spares(layout, settings, core_box(layout), result)
+
 
 def check_adapter(layout, settings, sizes, result):
     x0, y0, x1, y1 = layout.die
@@ -419,6 +555,14 @@ def check_adapter(layout, settings, sizes, result):
             driver = layout.driver(net) if net else None
             result.check("chains", driver is not None and driver[2].startswith("DLL"),
                          f"{name}/scan_in[{chain}] has no lock-up latch before it ({driver})")
+
+    # Spare cells, on a grid over the spine from the core's south edge to the partitions' halo
+    core = core_box(layout)
+    bottoms = [span[2] for span in spans]
+    box = None
+    if core and bottoms:
+        box = (core[0], core[1], core[2], min(bottoms) - float(settings.get("partition_halo", 0)))
+    check_spares(layout, settings, box, result)
 
 
 def main():

@@ -7,6 +7,7 @@ import sys
 from check_floorplan import Layout, read_lef_sizes
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE = re.compile(r"^spare_(tie_)?\d+_\d+$")
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 
@@ -23,10 +24,15 @@ def main():
     total = 0.0
     hold = 0.0
     buffers = 0
+    spares = 0
     missing = set()
     for name, item in layout.components.items():
         master = item["master"]
         if not STANDARD_CELL.search(master) or PHYSICAL.match(master):
+            continue
+        # Spare cells and their ties are left out, so that the share is of the working logic
+        if SPARE.match(name):
+            spares += 1
             continue
         if master not in sizes:
             missing.add(master)
@@ -42,7 +48,7 @@ def main():
     share = 100.0 * hold / total
     verdict = "PASS" if share < args.limit else "FAIL"
     print(f"{verdict} hold_buffer_area {share:.2f} % ({buffers} buffers, {hold:.1f} of {total:.1f} um2, "
-          f"limit under {args.limit:g} %) {args.layout}")
+          f"limit under {args.limit:g} %, {spares} spare and tie cells left out of the area) {args.layout}")
     return 0 if verdict == "PASS" else 1
 
 

@@ -7,6 +7,7 @@ import sys
 from check_floorplan import Layout
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP|FILLERxp)")
+SPARE = re.compile(r"^spare_(tie_)?\d+_\d+$")
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 
@@ -19,11 +20,13 @@ def main():
     layout = Layout(args.layout)
     cells = 0
     slvt = 0
-    for item in layout.components.values():
+    spares = 0
+    for name, item in layout.components.items():
         match = STANDARD_CELL.search(item["master"])
         if not match or PHYSICAL.match(item["master"]):
             continue
         cells += 1
+        spares += bool(SPARE.match(name))
         if match.group(1) == "SL":
             slvt += 1
     if cells == 0:
@@ -31,7 +34,7 @@ def main():
         return 1
     share = 100.0 * slvt / cells
     verdict = "PASS" if share <= args.limit else "FAIL"
-    print(f"{verdict} slvt_share {share:.2f} % ({slvt} of {cells} cells, limit {args.limit:g} %) {args.layout}")
+    print(f"{verdict} slvt_share {share:.2f} % ({slvt} of {cells} cells, {spares} spare and tie cells counted, limit {args.limit:g} %) {args.layout}")
     return 0 if verdict == "PASS" else 1
 
 

@@ -168,6 +168,8 @@ proc sink_latencies {corner} {
     set inst [$pin instance]
     set cell [get_cells [get_full_name $inst]]
     if {[string match ICG* [get_property $cell ref_name]]} { continue }
+    # Spare flops have their clock pin tied low until an ECO uses them
+    if {[string match spare_* [get_full_name $inst]]} { continue }
     with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
     if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
       error "no clock arrival at [get_full_name $pin] in: $text"

@@ -120,6 +120,20 @@ save_stage 3_1_scan
 
 source $flow_dir/common/place.tcl
 
+# SPARE CELLS
+# Over the spine, from the core's south edge to the partitions' halo
+source $flow_dir/common/spares.tcl
+set core [$block getCoreArea]
+set spine_top [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] == $partition_master} {
+    set spine_top [expr {min($spine_top, [[$inst getBBox] yMin] - round($partition_halo * $dbu))}]
+  }
+}
+insert_spares [lmap value [list [$core xMin] [$core yMin] [$core xMax] $spine_top] {expr {double($value) / $dbu}}] \
+  $spare_columns $spare_rows $spare_mix $spare_tie $spare_tie_fanout
+check_placement -verbose
+
 # DESIGN CHECKS
 # Before the save, so that a failed check leaves no placed database behind.
 source $flow_dir/common/check_design.tcl

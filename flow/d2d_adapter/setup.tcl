@@ -50,6 +50,19 @@ set place_density 0.6
 set scan_chains 8
 set lockup_master DLLx1_ASAP7_75t_R
 
+# SPARE CELLS
+# Twenty-four clusters of 20 cells on a 12 x 2 grid over the spine, for the power managers, sideband
+# engines, holding-queue control and the AHB slave.
+set spare_columns 12
+set spare_rows 2
+set spare_mix {
+  DFFHQNx1_ASAP7_75t_R 4 INVx2_ASAP7_75t_R 3 NAND2x1_ASAP7_75t_R 3 NOR2x1_ASAP7_75t_R 2
+  AOI22x1_ASAP7_75t_R 2 OAI21x1_ASAP7_75t_R 2 XOR2x1_ASAP7_75t_R 1 AND2x2_ASAP7_75t_R 1
+  OR2x2_ASAP7_75t_R 1 BUFx4_ASAP7_75t_R 1
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_tie_fanout 24
+
 # CLOCK TREE
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set trunk_row_offset 0.54        ;# trunk one row below the top of the spine, above the SRAMs and their pins

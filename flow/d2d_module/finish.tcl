@@ -32,6 +32,7 @@ if {[info exists ::env(LATENCY_CORNER)]} {
     set name [get_full_name $pin]
     set inst [$block findInst [file dirname $name]]
     if {[string match ICG* [[$inst getMaster] getName]]} { continue }
+    if {[string match spare_* [$inst getName]]} { continue }
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {![string is double -strict $early] || ![string is double -strict $late]} { error "no clock arrival at $name" }

@@ -28,6 +28,14 @@ save_stage 3_1_scan
 
 source $flow_dir/common/place.tcl
 
+# SPARE CELLS
+source $flow_dir/common/spares.tcl
+set core [[ord::get_db_block] getCoreArea]
+set dbu [[ord::get_db_block] getDefUnits]
+insert_spares [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {double($value) / $dbu}}] \
+  $spare_columns $spare_rows $spare_mix $spare_tie $spare_tie_fanout
+check_placement -verbose
+
 # DESIGN CHECKS
 # Before the save, so that a failed check leaves no placed database behind.
 source $flow_dir/common/check_design.tcl

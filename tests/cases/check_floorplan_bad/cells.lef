@@ -8,4 +8,10 @@ END DFFHQNx1_ASAP7_75t_R
 MACRO SDFHx1_ASAP7_75t_R
   SIZE 1.35 BY 0.27 ;
 END SDFHx1_ASAP7_75t_R
+MACRO NAND2x1_ASAP7_75t_R
+  SIZE 0.432 BY 0.27 ;
+END NAND2x1_ASAP7_75t_R
+MACRO TIELOx1_ASAP7_75t_R
+  SIZE 0.216 BY 0.27 ;
+END TIELOx1_ASAP7_75t_R
 END LIBRARY

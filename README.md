@@ -149,7 +149,7 @@ SIGNOFF PASS at every level is signed off.
 | `make signoff` | both levels to GDS from the committed files, the `signoff` command on the partition and then the top, the top's IR drop goal, and beside them the project's own scripts; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `signoff run signoff/LEVEL.toml --release` | the release bars, after a recorded run |
 | `make bench` | sign-off's design and bench checks on both levels |
-| `make scan-sim`, `make reset-sim`, `make targets`, `make flat-timing`, `make ir-goal` | the project's own checks on the layouts and the top's sign-off run |
+| `make scan-sim`, `make reset-sim`, `make targets`, `make flat-timing`, `make lockup-loads`, `make ir-goal` | the project's own checks on the layouts and the top's sign-off run |
 | `make analyses` | views against flat timing, flit-bus hold, clock tree and power, from the layouts and the whole runs |
 | `make model` | the Murphi protocol models (outside CI) |
 
