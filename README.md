@@ -75,6 +75,14 @@ stop on a missing folder, runs record "Sign-off of the closure").
 
 ## Closed and open
 
+### Release 1.3 in progress (spare cells)
+
+Release 1.2 (commit e401d73) remains the signed-off release. The work toward 1.3 on this branch is not signed off:
+
+- Both flows insert spare cells after legal placement (flow/common/spares.tcl): 408 cells in 12 clusters on a 6 x 2 grid in the partition (35.3 x 35.4 um pitch), 480 in 24 clusters on a 12 x 2 grid over the spine at the top, inputs tied low by TIELOx1 cells of their cluster, outputs open. The floorplan check holds count, mix, pitch, ties, open outputs and scan exclusion; the targets script reports spares by type and the farthest control register (32.0 um in the partition, 58.7 um at the top, on the placed trial layouts).
+- The lock-up latches' D pins take a false path in func (a setup-only one in the flow's constraints); make lockup-loads checks from the routed netlist that each of the 32 latches loads only a partition's scan_in, and fails on the bad netlist in tests/cases/lockup_bad.
+- Trial layouts of this tree (flow figures, not sign-off): the partition with spares routes with setup +38.6 ps SS and hold +7.4 ps FF; the top with spares misses setup by 132.0 ps at SS. The register bus, whose repair depends on the placement, is the expected cause and has not been read or built to a plan yet. No sign-off run, make signoff or flat timing has been run on this tree.
+
 Closed in release 1.2:
 
 - The 1.1 patch is part of the RTL and bench; its configurations, make
