@@ -42,7 +42,7 @@ define pnr_stage
 	@echo "pnr: $(2)"
 	@start=$$(date +%s); $(1) $(PNR_TOOL) -exit $(2) > $(3) 2>&1 || { tail -30 $(3); exit 1; }; \
 	  echo "pnr: $(2) took $$(( $$(date +%s) - start )) s" | tee -a $(3)
-	@grep -h "^STAGE\|^HOLD\|^STRAIGHT\|^REG_STAGE\|^OUTLINE\|^SCAN\|^CHANNEL\|^LEVELS\|^TRUNK sinks\|^LATENCY\|^CLOCK\|^ANTENNA\|GRT-9010\|GRT-0118\|GRT-0119" $(3) || true
+	@grep -h "^STAGE\|^HELD\|^HOLD\|^STRAIGHT\|^REG_STAGE\|^REG_BUS\|^SLICE\|^TOP_REGS\|^OUTLINE\|^SCAN\|^CHANNEL\|^LEVELS\|^TRUNK sinks\|^LATENCY\|^CLOCK\|^ANTENNA\|GRT-9010\|GRT-0118\|GRT-0119" $(3) || true
 	@grep -h "DRT-0199" $(3) | tail -1 || true
 endef
 
@@ -64,7 +64,7 @@ $(eval $(call content_stamp,PNR_MODULE_2_floorplan_odb,$(MODULE_NETLIST) $(MODUL
 $(PNR_MODULE)/2_floorplan.odb: $(STAMP_DIR)/PNR_MODULE_2_floorplan_odb.md5
 	$(call pnr_stage,$(MODULE_ENV),flow/d2d_module/floorplan.tcl,$(PNR_MODULE)/floorplan.log)
 
-$(eval $(call content_stamp,PNR_MODULE_3_place_odb,$(PNR_MODULE)/2_floorplan.odb flow/d2d_module/place.tcl))
+$(eval $(call content_stamp,PNR_MODULE_3_place_odb,$(PNR_MODULE)/2_floorplan.odb flow/d2d_module/place.tcl flow/d2d_module/setup.tcl $(FLOW_COMMON)))
 $(PNR_MODULE)/3_place.odb: $(STAMP_DIR)/PNR_MODULE_3_place_odb.md5
 	$(call pnr_stage,$(MODULE_ENV),flow/d2d_module/place.tcl,$(PNR_MODULE)/place.log)
 
@@ -73,16 +73,16 @@ pnr-module-cts: $(PNR_MODULE)/4_cts.odb
 pnr-module-route: $(PNR_MODULE)/6_final.odb
 pnr-module-gds: $(PNR_MODULE)/d2d_module.gds
 
-$(eval $(call content_stamp,PNR_MODULE_4_cts_odb,$(PNR_MODULE)/3_place.odb flow/d2d_module/cts.tcl))
+$(eval $(call content_stamp,PNR_MODULE_4_cts_odb,$(PNR_MODULE)/3_place.odb flow/d2d_module/cts.tcl flow/d2d_module/setup.tcl $(FLOW_COMMON)))
 $(PNR_MODULE)/4_cts.odb: $(STAMP_DIR)/PNR_MODULE_4_cts_odb.md5
 	$(call pnr_stage,$(MODULE_ENV),flow/d2d_module/cts.tcl,$(PNR_MODULE)/cts.log)
 
-$(eval $(call content_stamp,PNR_MODULE_6_final_odb,$(PNR_MODULE)/4_cts.odb flow/d2d_module/route.tcl))
+$(eval $(call content_stamp,PNR_MODULE_6_final_odb,$(PNR_MODULE)/4_cts.odb flow/d2d_module/route.tcl flow/d2d_module/setup.tcl $(FLOW_COMMON)))
 $(PNR_MODULE)/6_final.odb: $(STAMP_DIR)/PNR_MODULE_6_final_odb.md5
 	$(call pnr_stage,$(MODULE_ENV),flow/d2d_module/route.tcl,$(PNR_MODULE)/route.log)
 
 # Extraction, final timing, netlist, SDC and the clock latency for the top
-$(eval $(call content_stamp,PNR_MODULE_d2d_module_spef,$(PNR_MODULE)/6_final.odb flow/d2d_module/finish.tcl))
+$(eval $(call content_stamp,PNR_MODULE_d2d_module_spef,$(PNR_MODULE)/6_final.odb flow/d2d_module/finish.tcl flow/d2d_module/setup.tcl $(FLOW_COMMON)))
 $(PNR_MODULE)/d2d_module.spef: $(STAMP_DIR)/PNR_MODULE_d2d_module_spef.md5
 	$(call pnr_stage,$(MODULE_ENV),flow/d2d_module/finish.tcl,$(PNR_MODULE)/finish.log)
 
@@ -139,7 +139,7 @@ $(eval $(call content_stamp,PNR_ADAPTER_2_floorplan_odb,$(PNR_ADAPTER)/netlist.v
 $(PNR_ADAPTER)/2_floorplan.odb: $(STAMP_DIR)/PNR_ADAPTER_2_floorplan_odb.md5
 	$(call pnr_stage,$(ADAPTER_ENV),flow/d2d_adapter/floorplan.tcl,$(PNR_ADAPTER)/floorplan.log)
 
-$(eval $(call content_stamp,PNR_ADAPTER_3_place_odb,$(PNR_ADAPTER)/2_floorplan.odb flow/d2d_adapter/place.tcl))
+$(eval $(call content_stamp,PNR_ADAPTER_3_place_odb,$(PNR_ADAPTER)/2_floorplan.odb flow/d2d_adapter/place.tcl flow/d2d_adapter/reg_bus.tcl flow/d2d_adapter/setup.tcl $(FLOW_COMMON)))
 $(PNR_ADAPTER)/3_place.odb: $(STAMP_DIR)/PNR_ADAPTER_3_place_odb.md5
 	$(call pnr_stage,$(ADAPTER_ENV),flow/d2d_adapter/place.tcl,$(PNR_ADAPTER)/place.log)
 
@@ -150,17 +150,17 @@ pnr-adapter-route: $(PNR_ADAPTER)/6_final.odb
 pnr-adapter-finish: $(PNR_ADAPTER)/d2d_adapter.spef
 pnr-adapter-gds: $(PNR_ADAPTER)/d2d_adapter.gds
 
-$(eval $(call content_stamp,PNR_ADAPTER_4_cts_odb,$(PNR_ADAPTER)/3_place.odb $(PNR_MODULE)/clock_latency.txt flow/d2d_adapter/cts.tcl))
+$(eval $(call content_stamp,PNR_ADAPTER_4_cts_odb,$(PNR_ADAPTER)/3_place.odb $(PNR_MODULE)/clock_latency.txt flow/d2d_adapter/cts.tcl flow/d2d_adapter/setup.tcl $(FLOW_COMMON)))
 $(PNR_ADAPTER)/4_cts.odb: $(STAMP_DIR)/PNR_ADAPTER_4_cts_odb.md5
 	$(call pnr_stage,$(ADAPTER_ENV),flow/d2d_adapter/cts.tcl,$(PNR_ADAPTER)/cts.log)
 
 # The routed top then gets its hold repair at FF alone (flow/d2d_adapter/hold.tcl), which rewrites 6_final.
-$(eval $(call content_stamp,PNR_ADAPTER_6_final_odb,$(PNR_ADAPTER)/4_cts.odb flow/d2d_adapter/route.tcl flow/d2d_adapter/hold.tcl))
+$(eval $(call content_stamp,PNR_ADAPTER_6_final_odb,$(PNR_ADAPTER)/4_cts.odb flow/d2d_adapter/route.tcl flow/d2d_adapter/hold.tcl flow/d2d_adapter/setup.tcl $(FLOW_COMMON)))
 $(PNR_ADAPTER)/6_final.odb: $(STAMP_DIR)/PNR_ADAPTER_6_final_odb.md5
 	$(call pnr_stage,$(ADAPTER_ENV),flow/d2d_adapter/route.tcl,$(PNR_ADAPTER)/route.log)
 	$(call pnr_stage,$(ADAPTER_ENV),flow/d2d_adapter/hold.tcl,$(PNR_ADAPTER)/hold.log)
 
-$(eval $(call content_stamp,PNR_ADAPTER_d2d_adapter_spef,$(PNR_ADAPTER)/6_final.odb flow/d2d_adapter/finish.tcl))
+$(eval $(call content_stamp,PNR_ADAPTER_d2d_adapter_spef,$(PNR_ADAPTER)/6_final.odb flow/d2d_adapter/finish.tcl flow/d2d_adapter/setup.tcl $(FLOW_COMMON)))
 $(PNR_ADAPTER)/d2d_adapter.spef: $(STAMP_DIR)/PNR_ADAPTER_d2d_adapter_spef.md5
 	$(call pnr_stage,$(ADAPTER_ENV),flow/d2d_adapter/finish.tcl,$(PNR_ADAPTER)/finish.log)
 
