@@ -17,6 +17,7 @@ SUPPLY_LAYER = {"d2d_module": "M6", "d2d_adapter": "M9"}
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
 SPARE = re.compile(r"^spare_(\d+)_(\d+)$")
 SPARE_TIE = re.compile(r"^spare_tie_(\d+)_(\d+)$")
+REG_BUS_REPEATER = re.compile(r"^regbus_(\d)_(req|rsp)_(\d+)_(\d+)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "H", "L"}
@@ -160,6 +161,7 @@ class Layout:
             halo = re.search(r"\+\s+HALO\s+(?:SOFT\s+)?(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)", item)
             self.components[name] = {
                 "master": master,
+                "status": place.group(1) if place else None,
                 "location": (int(place.group(2)) / self.dbu, int(place.group(3)) / self.dbu) if place else None,
                 "orient": place.group(4) if place else None,
                 "halo": [int(value) / self.dbu for value in halo.groups()] if halo else None,
@@ -378,6 +380,56 @@ def check_spares(layout, settings, box, result):
             result.check("spare_scan", not master.startswith("SDF"), f"{name} is a scan flop ({master})")
 
 
+def check_reg_bus(layout, settings, result):
+    """Register-bus repeaters as planned: count per slice, master, fixed, chained from net to net,
+    every chain of a slice and direction equally long, and each station within its block."""
+    try:
+        master = settings["reg_bus_repeater"]
+        planned = [int(value) for value in settings["reg_bus_repeaters"].split()]
+        request_bits = int(settings["reg_bus_request_bits"]) + 1  # with the clock request
+        response_bits = int(settings["reg_bus_response_bits"])
+        columns = int(settings["reg_bus_columns"])
+        pitch = float(settings["reg_bus_column_pitch"])
+    except (KeyError, ValueError):
+        result.check("reg_bus", False, "flow settings of the register bus missing or unreadable")
+        return
+    chains = defaultdict(dict)
+    for name, item in layout.components.items():
+        match = REG_BUS_REPEATER.match(name)
+        if not match:
+            continue
+        module, direction, bit, index = int(match.group(1)), match.group(2), int(match.group(3)), int(match.group(4))
+        chains[(module, direction)].setdefault(bit, {})[index] = name
+        result.check("reg_bus", item["master"] == master, f"{name} is {item['master']}, the plan has {master}")
+        result.check("reg_bus", item["status"] in ("FIXED", "FIRM"), f"{name} is {item['status']}, not fixed")
+    for module, count in enumerate(planned):
+        found = sum(len(chain) for direction in ("req", "rsp") for chain in chains.get((module, direction), {}).values())
+        result.check("reg_bus", found == count, f"u_slice{module} has {found} bus repeaters, the plan has {count}")
+        print(f"register bus u_slice{module}: {found} repeaters")
+        for direction, bits in (("req", request_bits), ("rsp", response_bits)):
+            found_chains = chains.get((module, direction), {})
+            if count == 0:
+                continue
+            result.check("reg_bus", sorted(found_chains) == list(range(bits)),
+                         f"u_slice{module} {direction}: {len(found_chains)} chains, the plan has {bits}")
+            lengths = {len(chain) for chain in found_chains.values()}
+            result.check("reg_bus", len(lengths) == 1, f"u_slice{module} {direction}: chains of lengths {sorted(lengths)}")
+            for bit, chain in found_chains.items():
+                for index in range(1, len(chain)):
+                    if index not in chain or index - 1 not in chain:
+                        result.check("reg_bus", False, f"u_slice{module} {direction} bit {bit} misses repeater {index}")
+                        break
+                    net = layout.net_of.get((chain[index - 1], "Y"))
+                    result.check("reg_bus", net is not None and layout.net_of.get((chain[index], "A")) == net,
+                                 f"{chain[index - 1]} does not drive {chain[index]}")
+            for index in range(max(lengths) if lengths else 0):
+                xs = [layout.components[chain[index]]["location"][0] for chain in found_chains.values()
+                      if index in chain and layout.components[chain[index]]["location"]]
+                if xs:
+                    result.check("reg_bus", max(xs) - min(xs) <= columns * pitch + 8.0,
+                                 f"u_slice{module} {direction} station {index} spreads over {max(xs) - min(xs):.1f} um")
+
+
 def check_module(layout, outline, settings, sizes, result):
     x0, y0, x1, y1 = layout.die
     width, height = x1 - x0, y1 - y0
@@ -563,6 +615,9 @@ def check_adapter(layout, settings, sizes, result):
     if core and bottoms:
         box = (core[0], core[1], core[2], min(bottoms) - float(settings.get("partition_halo", 0)))
     check_spares(layout, settings, box, result)
+
+    # Register bus, repeaters by plan
+    check_reg_bus(layout, settings, result)
 
 
 def main():

@@ -56,6 +56,46 @@ foreach kind {max min} {
   report_checks -path_delay $kind -fields {slew cap} -digits 1
 }
 
+# REGISTER BUS
+# The worst path of each slice's register bus, each way, with the repeaters
+# on it (regbus_<slice>_<req|rsp>_<bit>_<n>, built by the top's flow to its
+# plan), and of the clock request that rides with the request bits. Printed,
+# not judged: the flat slack above holds every one of them.
+proc reg_bus_path {kind args} {
+  set paths [find_timing_paths -path_delay $kind -group_path_count 1 -endpoint_path_count 1 {*}$args]
+  if {![llength $paths]} { return "" }
+  set path [lindex $paths 0]
+  set repeaters 0
+  foreach ref [get_property $path points] {
+    set pin [get_property $ref pin]
+    if {[regexp {^regbus_\d_(req|rsp)_\d+_\d+/Y$} [get_full_name $pin]]} { incr repeaters }
+  }
+  return [list [sta::time_sta_ui [get_property $path slack]] $repeaters [get_full_name [get_property $path endpoint]]]
+}
+if {$mode == "func"} {
+  foreach slice {0 1 2 3} {
+    set bus [get_cells -quiet u_slice${slice}.u_reg_bus.*]
+    set stage [get_cells -quiet u_slice${slice}.u_reg_stage.*]
+    if {![llength $bus] || ![llength $stage]} { error "no register bus or register stage cells of u_slice$slice" }
+    set request [get_pins -quiet regbus_${slice}_req_*_0/A]
+    set clock_request [get_pins -quiet regbus_${slice}_req_42_0/A]
+    foreach {name from to through} [list request $bus $stage {} response $stage $bus {} clock_request $bus {} $clock_request] {
+      if {$name == "clock_request" && ![llength $through]} { continue }
+      foreach kind {max min} {
+        set args {}
+        if {[llength $from]} { lappend args -from $from }
+        if {[llength $to]} { lappend args -to $to }
+        if {[llength $through]} { lappend args -through $through }
+        set found [reg_bus_path $kind {*}$args]
+        if {$found == ""} { error "no $name path of u_slice$slice timed" }
+        lassign $found slack repeaters endpoint
+        puts [format "REG_BUS %s %s u_slice%d %s %s slack %.1f ps, %d repeaters on the path, at %s" $mode $corner $slice \
+          $name [expr {$kind == "max" ? "setup" : "hold"}] $slack $repeaters $endpoint]
+      }
+    }
+  }
+}
+
 # Insertion and skew over every sink of both levels, then each partition copy against its written latency,
 # and at SS the trunk to each copy's root gate. These are figures of the tree, so they are taken in mission
 # mode.

@@ -129,11 +129,17 @@ proc partition_instances {} {
 
 # CLOCK SINKS
 # Every edge-triggered register clock pin, SRAM clock pins included. Clock
-# gates and lock-up latches are no sinks. Every flop of the kit in use
-# captures on the rising edge, and a falling-edge flop stops the scripts
-# rather than be timed against the wrong edge.
+# gates and lock-up latches are no sinks, nor are the spare flops (spare_*
+# at either level), whose clock pins are tied until an ECO connects them.
+# Every flop of the kit in use captures on the rising edge, and a
+# falling-edge flop stops the scripts rather than be timed against the wrong
+# edge.
 proc clock_sinks {} {
-  set sinks [all_registers -edge_triggered -clock_pins]
+  set sinks {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[regexp {(^|/)spare_[^/]*/[^/]+$} [get_full_name $pin]]} { continue }
+    lappend sinks $pin
+  }
   foreach pin $sinks {
     if {[regexp {^S?DFFL} [get_property [get_cells -of_objects $pin] ref_name]]} {
       error "[get_full_name $pin] is a falling-edge sink, which these scripts don't time"

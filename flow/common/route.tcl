@@ -13,11 +13,25 @@ estimate_parasitics -global_routing
 report_corners 5_1_global_route
 
 # REPAIR ON GLOBAL ROUTES
+# Held cells stay where the earlier stages put them: repair on global routes
+# moved a held fabric port buffer of the top from its pin 80 um into the
+# spine and put new buffers on the port's net, which cost the rx_ready port
+# path 22 ps. They are fixed while repair runs and free again for the
+# legalizer after.
+set held_in_place {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch] && [$inst getPlacementStatus] == "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held_in_place $inst
+  }
+}
+puts "HELD [llength $held_in_place] held cells fixed during repair"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+foreach inst $held_in_place { $inst setPlacementStatus PLACED }
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

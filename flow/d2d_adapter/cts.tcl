@@ -67,6 +67,30 @@ foreach name $held_ports {
 }
 puts "PORTS $placed held ports with a $lane_buffer next to their pins"
 
+# READY OUTPUTS
+# Each fab<m>_tx_ready comes from a register of the holding queue in the spine
+# and leaves on the north edge, about 80 um up over the partition. Its port
+# buffer stands next to the pin in the north margin as well, held in place,
+# but the wire up to it is left to repair: without the buffer at the pin,
+# repair built fab0_tx_ready as a chain of eight BUFx2 cells and missed by
+# 10.7 ps at the final stage.
+set ready_placed 0
+foreach name [port_names fab*_tx_ready] {
+  set bterm [$block findBTerm $name]
+  set cells {}
+  foreach iterm [[$bterm getNet] getITerms] { lappend cells [$iterm getInst] }
+  if {[llength $cells] != 1} { error "$name meets [llength $cells] cells after port buffering" }
+  set buffer [lindex $cells 0]
+  if {![string match BUF* [[$buffer getMaster] getName]]} { error "$name has no port buffer" }
+  $buffer swapMaster $port_master
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax] - [$port_master getWidth]) / 2}] $row_high
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  incr ready_placed
+}
+puts "PORTS $ready_placed ready outputs with a $lane_buffer next to their pins"
+
 proc microns {value} { return [expr {double($value) / $::dbu}] }
 
 # QUEUE SRAM CLOCKS

@@ -45,6 +45,43 @@ foreach inst [$block getInsts] {
     [expr {double($pins_low) / $dbu}] [expr {double($pins_high) / $dbu + 5.0}] [expr {double($top) / $dbu}]]
 }
 
+# SLICE CONTROL REGIONS
+# Each slice's power manager and its own registers (the local copies of the
+# top's settings) stand in a region of the spine beside their register stage:
+# from slice_control_width west of the stage's fence to the SRAM's halo, below
+# the fence down to slice_control_floor. Without it, moving the bus registers
+# west drew u_slice3's idle counter and threshold copy 600 um west, to the east
+# edge of the first SRAM, and their paths from the holding queue missed by
+# 254 ps at placement. The regions are inclusive: other cells may stand in them.
+set sram_west {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] == $sram_master} { lappend sram_west [expr {[[$inst getBBox] xMin] - round($sram_halo_x * $dbu)}] }
+}
+set sram_west [lsort -integer $sram_west]
+foreach module {0 1 2 3} {
+  set stage [lindex [[$block findRegion reg_stage_$module] getBoundaries] 0]
+  set x0 [expr {[$stage xMin] - round($slice_control_width * $dbu)}]
+  set x1 [lindex $sram_west $module]
+  set y0 [expr {round($slice_control_floor * $dbu)}]
+  set y1 [$stage yMin]
+  set members {}
+  foreach cell [$block getInsts] {
+    if {[$cell getGroup] != "NULL" || [$cell isFixed]} { continue }
+    if {[regexp "^u_slice${module}\[./\](u_power_mgr\[./\]|\[^./\]+\$)" [$cell getName]]} { lappend members $cell }
+  }
+  if {![llength $members]} { error "no control cells found for u_slice$module" }
+  set region [odb::dbRegion_create $block slice_control_$module]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region slice_control_$module]
+  foreach cell $members { $group addInst $cell }
+  puts [format "SLICE u_slice%d %d control cells in %.2f %.2f %.2f %.2f um" $module [llength $members] \
+    [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
+}
+
+source $flow_dir/common/spares.tcl
+source $flow_dir/d2d_adapter/reg_bus.tcl
+
 # FIRST PLACEMENT
 # Wire-length driven, only to give the scan stitching locations.
 global_placement -density $place_density
@@ -116,6 +153,7 @@ write_chain_report $out_dir/scan_chains.txt $chains
 
 # The latches and gates were made after the floorplan's supply connections
 global_connect
+reg_bus_hold
 save_stage 3_1_scan
 
 source $flow_dir/common/place.tcl
@@ -141,3 +179,4 @@ check_design $::env(SDC) [dict create $sram_master R0 $partition_master R0] $out
 
 save_stage 3_place
 report_stage 3_place
+

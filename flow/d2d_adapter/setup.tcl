@@ -50,6 +50,26 @@ set place_density 0.6
 set scan_chains 8
 set lockup_master DLLx1_ASAP7_75t_R
 
+# REGISTER BUS
+# Every slice's bus register in one fence at the west end of the spine, between the AHB slave's pins and
+# u_slice0's register stage; repeaters at stations 10 and 110 um east of each queue SRAM's halo, and one
+# launch station at the driving end (flow/d2d_adapter/reg_bus.tcl, derived in the specification).
+set reg_bus_fence {60.0 38.0 100.0 50.0}   ;# um, x0 y0 x1 y1
+set reg_bus_repeater BUFx8_ASAP7_75t_R
+set reg_bus_station_offsets {10.0 110.0}  ;# um east of each SRAM's halo
+set reg_bus_end_gap 20.0                  ;# um, no station closer than this to either fence
+set reg_bus_pitch 125.0                   ;# um, a slice closer than this to the fence gets no repeaters
+set reg_bus_columns 15                    ;# repeaters per row of a station
+set reg_bus_column_pitch 1.296            ;# um, twice the repeater's width
+set reg_bus_bands {40.0 54.0 60.0 66.0}   ;# um, lowest row of each slice's request repeaters
+set reg_bus_request_bits 42
+set reg_bus_response_bits 33
+set reg_bus_repeaters {0 228 380 532}     ;# per slice, as the specification derives them
+
+# SLICE CONTROL
+set slice_control_width 60.0             ;# um west of the register stage's fence
+set slice_control_floor 52.0             ;# um, lowest edge of the region
+
 # SPARE CELLS
 # Twenty-four clusters of 20 cells on a 12 x 2 grid over the spine, for the power managers, sideband
 # engines, holding-queue control and the AHB slave.
