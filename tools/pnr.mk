@@ -214,6 +214,8 @@ check-floorplan-bad:
 	$(PYTHON) scripts/check_floorplan.py --level d2d_module --setup tests/cases/check_floorplan_bad/setup.tcl \
 	  --outline tests/cases/check_floorplan_bad/placed.def --placed tests/cases/check_floorplan_bad/placed.def \
 	  --lef tests/cases/check_floorplan_bad/cells.lef --expect-fail tests/cases/check_floorplan_bad/expected.txt
+	$(PYTHON) scripts/check_floorplan.py --level d2d_adapter --setup tests/cases/check_floorplan_bad_top/setup.tcl \
+	  --placed tests/cases/check_floorplan_bad_top/placed.def --expect-fail tests/cases/check_floorplan_bad_top/expected.txt
 
 # TOP VIEWS
 # As for the partition: from the routed database with its extraction, one
