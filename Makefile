@@ -337,11 +337,14 @@ FLAT_FUNC_VERDICTS := --expect 'trunk_latency_ss' --expect 'setup_margin_ss func
   $(foreach corner,SS FF,--finished 'flat_timing func $(corner)' --expect 'flat_slack func $(corner)' \
     --expect 'port_budget func $(corner)' --expect 'port_budget_margin func $(corner)' --expect 'clock_insertion $(corner)' \
     --expect 'clock_skew $(corner)' --expect 'partition_latency $(corner)')
-FLAT_VERDICTS := $(FLAT_FUNC_VERDICTS) \
+# TT is timed in mission mode for its slack, tree and register-bus figures; the budgets are judged at SS and FF.
+FLAT_TT_VERDICTS := --finished 'flat_timing func TT' --expect 'flat_slack func TT' --expect 'clock_insertion TT' \
+  --expect 'clock_skew TT' --expect 'partition_latency TT'
+FLAT_VERDICTS := $(FLAT_FUNC_VERDICTS) $(FLAT_TT_VERDICTS) \
   $(foreach corner,SS FF,--finished 'flat_timing shift $(corner)' --expect 'flat_slack shift $(corner)' --expect 'port_budget shift $(corner)') \
   $(foreach corner,SS TT FF,--finished 'clock_pin_transition $(corner)' --expect 'clock_pin_transition $(corner)')
 FLAT_LOGS = $(foreach corner,SS TT FF,$(FLAT_DIR)/clock_pin_$(corner).log) \
-  $(foreach mode,func shift,$(foreach corner,SS FF,$(FLAT_DIR)/$(mode)_$(corner).log))
+  $(foreach mode,func shift,$(foreach corner,SS FF,$(FLAT_DIR)/$(mode)_$(corner).log)) $(FLAT_DIR)/func_TT.log
 flat-timing: $(OWN_MODULE)/$(FLAT_STAGE).odb $(OWN_ADAPTER)/$(FLAT_STAGE).odb $(OWN_ADAPTER)/d2d_adapter.spef $(OWN_MODULE)/clock_latency.txt
 	@mkdir -p $(FLAT_DIR)
 	FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(OWN_MODULE)/$(FLAT_STAGE).def NETLIST_OUT=$(FLAT_DIR)/d2d_module.v \
@@ -355,13 +358,13 @@ flat-timing: $(OWN_MODULE)/$(FLAT_STAGE).odb $(OWN_ADAPTER)/$(FLAT_STAGE).odb $(
 	      $(TIMING_TOOL) -no_init -exit scripts/clock_pin_transition.tcl > $(FLAT_DIR)/clock_pin_$$corner.log 2>&1; \
 	    grep -h "^PASS\|^FAIL\|^END\|rror" $(FLAT_DIR)/clock_pin_$$corner.log; \
 	done; \
-	for mode in func shift; do for corner in SS FF; do \
+	for session in func_SS func_FF shift_SS shift_FF func_TT; do mode=$${session%_*}; corner=$${session#*_}; \
 	    $(FLAT_ENV) MODE=$$mode CORNER=$$corner SDC=constraints/d2d_adapter_$$mode.sdc \
 	      TOP_NETLIST=$(FLAT_DIR)/d2d_adapter.v MODULE_NETLIST=$(FLAT_DIR)/d2d_module.v \
 	      TOP_SPEF=$(OWN_ADAPTER)/d2d_adapter_$$corner.spef MODULE_SPEF=$(OWN_MODULE)/d2d_module_$$corner.spef \
 	      $(FLAT_TOOL) -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1; \
-	    grep -h "^FLAT\|^PASS\|^FAIL\|^NOTE trunk\|^END\|rror" $(FLAT_DIR)/$${mode}_$$corner.log; \
-	done; done; \
+	    grep -h "^FLAT\|^PASS\|^FAIL\|^NOTE trunk\|^REG_BUS\|^END\|rror" $(FLAT_DIR)/$${mode}_$$corner.log; \
+	done; \
 	$(PYTHON) scripts/pending.py --pending tb/pending $(FLAT_VERDICTS) $(FLAT_LOGS)
 
 # The bad case must fail flat timing at both corners with every line of its expected list, and its flat
@@ -375,7 +378,7 @@ flat-timing-bad:
 	@mkdir -p $(FLAT_BAD_DIR)
 	$(PYTHON) $(FLAT_BAD_CASE)/make_case.py $(FLAT_BAD_DIR)
 	for corner in SS FF; do \
-	    FLOW_HOME=$(FLOW_HOME) CLOCKS=propagated MODE=func CORNER=$$corner SDC=$(FLAT_BAD_CASE)/adapter.sdc PARTITION_COPIES=2 \
+	    FLOW_HOME=$(FLOW_HOME) CLOCKS=propagated MODE=func CORNER=$$corner SDC=$(FLAT_BAD_CASE)/adapter.sdc PARTITION_COPIES=2 REG_BUS_SLICES= \
 	      CLOCK_LATENCY_FILE=$(FLAT_BAD_CASE)/clock_latency.txt PORT_BUDGETS=$(FLAT_BAD_CASE)/budgets.toml \
 	      TOP_NETLIST=$(FLAT_BAD_DIR)/d2d_adapter.v MODULE_NETLIST=$(FLAT_BAD_DIR)/d2d_module.v \
 	      TOP_SPEF=$(FLAT_BAD_DIR)/d2d_adapter.spef MODULE_SPEF=$(FLAT_BAD_DIR)/d2d_module.spef \
@@ -399,3 +402,16 @@ flat-timing-bad:
 	! $(PYTHON) scripts/pending.py --pending $(FLAT_BAD_CASE)/pending $(FLAT_FUNC_VERDICTS) \
 	  $(FLAT_BAD_DIR)/func_SS_unfinished.log $(FLAT_BAD_DIR)/func_FF.log > $(FLAT_BAD_DIR)/pending_unfinished.txt
 	grep -h "^UNMET flat_timing func SS: the session did not finish" $(FLAT_BAD_DIR)/pending_unfinished.txt
+
+# PICTURES OF THE SPARES AND THE REGISTER BUS
+# Drawn from the routed DEFs by scripts/layout_picture.py into doc/images (generated files, committed with
+# their generator): the partition with its spare cells in red and their ties in orange, and the top with
+# its spares in red, their ties in orange and the register-bus repeaters in green.
+.PHONY: pictures
+pictures: $(OWN_MODULE)/6_final.odb $(OWN_ADAPTER)/6_final.odb
+	$(PYTHON) scripts/layout_picture.py --def $(OWN_MODULE)/6_final.def --lef $(ASAP7_CELL_LEFS) $(ASAP7_LEF)/fakeram_256x64.lef \
+	  --png doc/images/d2d_module_spares.png --um-per-pixel 0.1 --mark '^spare_tie_=orange' --mark '^spare_=red' --min-mark 4
+	$(PYTHON) scripts/layout_picture.py --def $(OWN_ADAPTER)/6_final.def \
+	  --lef $(ASAP7_CELL_LEFS) $(ASAP7_LEF)/fakeram7_256x256.lef $(OWN_MODULE)/d2d_module.lef \
+	  --png doc/images/d2d_adapter_spares.png --um-per-pixel 0.25 --mark '^spare_tie_=orange' --mark '^spare_=red' \
+	  --mark '^regbus_=green' --min-mark 3

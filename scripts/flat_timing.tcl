@@ -70,10 +70,13 @@ proc reg_bus_path {kind args} {
     set pin [get_property $ref pin]
     if {[regexp {^regbus_\d_(req|rsp)_\d+_\d+/Y$} [get_full_name $pin]]} { incr repeaters }
   }
-  return [list [sta::time_sta_ui [get_property $path slack]] $repeaters [get_full_name [get_property $path endpoint]]]
+  # The path's slack property is in the SDC's time unit (ps) already
+  return [list [get_property $path slack] $repeaters [get_full_name [get_property $path endpoint]]]
 }
+# REG_BUS_SLICES names the slices (all four unless set; the small bad case of the flat check has none).
+set reg_bus_slices [expr {[info exists ::env(REG_BUS_SLICES)] ? $::env(REG_BUS_SLICES) : {0 1 2 3}}]
 if {$mode == "func"} {
-  foreach slice {0 1 2 3} {
+  foreach slice $reg_bus_slices {
     set bus [get_cells -quiet u_slice${slice}.u_reg_bus.*]
     set stage [get_cells -quiet u_slice${slice}.u_reg_stage.*]
     if {![llength $bus] || ![llength $stage]} { error "no register bus or register stage cells of u_slice$slice" }
@@ -120,13 +123,20 @@ set note_groups [dict get {func {scan_*} shift {}} $mode]
 switch $corner {
   SS { set kind max }
   FF { set kind min }
+  TT { set kind "" }
   default { error "port budgets are checked at SS and FF, not $corner" }
 }
-lassign [report_port_budgets $budgets $sinks $kind $untimed_groups $note_groups] pass tightest
-if {!$pass} { set failed 1 }
+# At TT the session reports slack, the tree and the register bus only: the budgets are judged at the
+# corners that bound them, setup at SS and hold at FF.
+if {$kind == ""} {
+  puts "NOTE port budgets are judged at SS (setup) and FF (hold), not at $corner"
+} else {
+  lassign [report_port_budgets $budgets $sinks $kind $untimed_groups $note_groups] pass tightest
+  if {!$pass} { set failed 1 }
+}
 
 # The tightest judged group of any copy must keep the margin, in mission mode.
-if {$mode == "func"} {
+if {$mode == "func" && $kind != ""} {
   if {$tightest == ""} { error "no port budget group was timed in $mode at $corner" }
   lassign $tightest slack instance group port
   set ok [meets_goal port_budget_margin $slack]

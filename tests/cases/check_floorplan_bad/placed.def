@@ -17,7 +17,7 @@ COMPONENTS 13 ;
     - spare_0_1 NAND2x1_ASAP7_75t_R + PLACED ( 51080 33480 ) N ;
     - spare_0_2 NAND2x1_ASAP7_75t_R + PLACED ( 51512 33480 ) N ;
     - spare_tie_0_0 TIELOx1_ASAP7_75t_R + PLACED ( 51944 33480 ) N ;
-    - spare_1_0 DFFHQNx1_ASAP7_75t_R + PLACED ( 120000 33480 ) N ;
+    - spare_1_0 SDFHx1_ASAP7_75t_R + PLACED ( 120000 33480 ) N ;
     - spare_1_1 NAND2x1_ASAP7_75t_R + PLACED ( 121080 33480 ) N ;
     - spare_tie_1_0 TIELOx1_ASAP7_75t_R + PLACED ( 121512 33480 ) N ;
 END COMPONENTS
@@ -47,13 +47,14 @@ PINS 6 ;
         + LAYER M6 ( -100000 -144 ) ( 100000 144 )
         + FIXED ( 101000 40000 ) N ;
 END PINS
-NETS 6 ;
+NETS 7 ;
     - clk_core ( PIN clk_core ) ( flop_0 CLK ) ( flop_1 CLK ) + USE SIGNAL ;
-    - scan_in[0] ( PIN scan_in[0] ) ( flop_0 SI ) + USE SIGNAL ;
+    - scan_in[0] ( PIN scan_in[0] ) ( flop_0 SI ) ( spare_1_0 SI ) + USE SIGNAL ;
     - scan_out[0] ( PIN scan_out[0] ) ( flop_0 QN ) + USE SIGNAL ;
     - tx_lane[0] ( PIN tx_lane[0] ) ( flop_1 QN ) + USE SIGNAL ;
     - spare_tie_0_0 ( spare_tie_0_0 L ) ( spare_0_0 CLK ) ( spare_0_0 D ) ( spare_0_1 A ) ( spare_0_1 B )
       ( spare_0_2 A ) ( spare_0_2 B ) + USE SIGNAL ;
-    - spare_tie_1_0 ( spare_tie_1_0 L ) ( spare_1_0 CLK ) ( spare_1_0 D ) ( spare_1_1 A ) ( spare_1_1 B ) + USE SIGNAL ;
+    - spare_tie_1_0 ( spare_tie_1_0 L ) ( spare_1_0 CLK ) ( spare_1_0 D ) ( spare_1_1 A ) ( spare_1_1 B ) ( flop_0 D ) + USE SIGNAL ;
+    - spare_bad_out ( spare_0_1 Y ) ( flop_1 D ) + USE SIGNAL ;
 END NETS
 END DESIGN
