@@ -31,3 +31,13 @@ set_multicycle_path -hold 9 -to [get_pins u_module*/scan_in*]
 # feeds a partition's scan_in). Hold stays timed, because this one file serves both modes and the layout
 # must still repair hold into the latches for shift. Shift sign-off times setup on these paths at 10 ns.
 set_false_path -setup -to [get_pins scan_lockup_*/D]
+
+# HOLD MARGIN AT THE PARTITION'S REGISTER OUTPUTS AND SIDEBAND INPUTS
+# The partition's budget for its reg_* outputs leaves the top no hold margin at the pin: flat timing judges
+# the top's share against the copy's mean clock, and each register stage captures up to 30 ps after it, so
+# the reg_rdata groups of two copies came out 4 to 9 ps short at FF while the flow, which reads the
+# partition's own output timing, saw 35 ps. The sideband inputs into the sideband engines' first flops
+# read 2.2 ps short in flat timing for the same reason (their capture clock is about 50 ps after the
+# input's reference). The layout repairs hold on these captures against 40 ps more uncertainty; their
+# setup slack is over 100 ps.
+set_clock_uncertainty -hold 50 [get_pins {u_slice*.u_reg_stage.bus_rdata*/CLK u_slice*.u_reg_stage.bus_ack*/CLK u_slice*.u_sb_engine.rx_data*/CLK}]

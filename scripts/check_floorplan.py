@@ -355,11 +355,15 @@ def check_spares(layout, settings, box, result):
     result.check("spare_ties", bool(ties), "no spare tie cells")
     for cluster, names in sorted(ties.items()):
         for tie in names:
-            members = layout.nets.get(tie)
+            # The tie's net is the one on its output pin (L); it must not share the tie's name, since a
+            # netlist with a wire and a cell of one name can't be read back
+            net = layout.net_of.get((tie, "L"))
+            members = layout.nets.get(net) if net else None
+            result.check("spare_ties", net != tie, f"net {tie} has the name of its tie cell")
             result.check("spare_ties", layout.components[tie]["master"] == settings.get("spare_tie"),
                          f"{tie} is {layout.components[tie]['master']}, the plan has {settings.get('spare_tie')}")
             if members is None:
-                result.check("spare_ties", False, f"no net {tie}")
+                result.check("spare_ties", False, f"no net on {tie}/L")
                 continue
             loads = [(inst, pin) for inst, pin in members if inst != tie]
             strangers = [f"{inst}/{pin}" for inst, pin in loads if not SPARE.match(inst) or pin in OUTPUT_PINS]

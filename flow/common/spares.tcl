@@ -1,7 +1,8 @@
 # SPARE CELLS
 # Clusters of unused cells on a grid over a box of the core, for metal-only changes. Each cell goes to
 # the free sites nearest its cluster's centre, found by query in the legal placement. Cluster c holds
-# spare_<c>_<n>, and its inputs are tied low by spare_tie_<c>_<k>, each driving at most
+# spare_<c>_<n>, and its inputs are tied low by spare_tie_<c>_<k> on net spare_tie_net_<c>_<k> (a net must not share a
+# cell's name, or the written netlist can't be read back), each driving at most
 # spare_tie_fanout pins. Outputs stay open. The gates and ties are held from repair and resizing; the
 # flops are left free, because the tree builder stops on a held flop, and they are on no clock net.
 
@@ -155,7 +156,7 @@ proc insert_spares {box columns rows mix tie_master tie_fanout} {
       for {set k 0} {$k < $ties} {incr k} {
         set inst [odb::dbInst_create $block $tie "spare_tie_${cluster}_$k"]
         spare_place $block $spans taken $inst $cx $cy $reach
-        set net [odb::dbNet_create $block "spare_tie_${cluster}_$k"]
+        set net [odb::dbNet_create $block "spare_tie_net_${cluster}_$k"]
         [lindex [lmap iterm [$inst getITerms] {expr {[[$iterm getMTerm] getIoType] == "OUTPUT" ? $iterm : [continue]}}] 0] connect $net
         foreach iterm [lrange $inputs [expr {$k * $tie_fanout}] [expr {($k + 1) * $tie_fanout - 1}]] { $iterm connect $net }
         lappend held $inst

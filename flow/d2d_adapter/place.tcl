@@ -67,6 +67,8 @@ foreach module {0 1 2 3} {
   set members {}
   foreach cell [$block getInsts] {
     if {[$cell getGroup] != "NULL" || [$cell isFixed]} { continue }
+    # The root gate is left out: the clock tree puts it under the partition's clock pin
+    if {[regexp {[./]u_root_gate[./]} [$cell getName]]} { continue }
     if {[regexp "^u_slice${module}\[./\](u_power_mgr\[./\]|\[^./\]+\$)" [$cell getName]]} { lappend members $cell }
   }
   if {![llength $members]} { error "no control cells found for u_slice$module" }

@@ -71,12 +71,13 @@ set slice_control_width 60.0             ;# um west of the register stage's fenc
 set slice_control_floor 52.0             ;# um, lowest edge of the region
 
 # SPARE CELLS
-# Twenty-four clusters of 20 cells on a 12 x 2 grid over the spine, for the power managers, sideband
-# engines, holding-queue control and the AHB slave.
+# Twenty-four clusters of 22 cells on a 12 x 2 grid over the spine, for the power managers, sideband
+# engines, holding-queue control and the AHB slave: 528 cells, 1.08 % of the 49,000 cells of the routed
+# top with its 1,140 register-bus repeaters (20 a cluster gave 0.98 %).
 set spare_columns 12
 set spare_rows 2
 set spare_mix {
-  DFFHQNx1_ASAP7_75t_R 4 INVx2_ASAP7_75t_R 3 NAND2x1_ASAP7_75t_R 3 NOR2x1_ASAP7_75t_R 2
+  DFFHQNx1_ASAP7_75t_R 4 INVx2_ASAP7_75t_R 3 NAND2x1_ASAP7_75t_R 4 NOR2x1_ASAP7_75t_R 3
   AOI22x1_ASAP7_75t_R 2 OAI21x1_ASAP7_75t_R 2 XOR2x1_ASAP7_75t_R 1 AND2x2_ASAP7_75t_R 1
   OR2x2_ASAP7_75t_R 1 BUFx4_ASAP7_75t_R 1
 }
