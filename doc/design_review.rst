@@ -631,6 +631,36 @@ closed when its covering runs pass.
      - the recorded run
      - closed: the README, specification, interface document and integration
        notes take their figures from the recorded run of release 1.2
+   * - P1
+     - high
+     - A spare tie net carried its tie cell's name, and sign-off's netlist
+       read stopped on it (structure, crossings and equivalence of the
+       partition failed in a scratch sign-off run of the 1.3 work).
+     - Tie nets are ``spare_tie_net_<c>_<k>``; the floorplan check fails a
+       net named like its tie.
+     - ``make check-floorplan`` and its bad case; the partition's sign-off
+     - closed: the partition gives SIGNOFF PASS with its spares in a sign-off
+       run of commit a480c38 that was not recorded
+       (``runs/excerpts/spares_module_scratch.txt``)
+   * - P2
+     - medium
+     - The slice control regions took in each power manager's root clock
+       gate, which then stood 5 um below the partition's clock pin: trunk
+       235.0 ps and a 35.5 ps clock pin transition at ``u_module0``.
+     - The root gates stay out of the regions.
+     - ``make flat-timing``
+     - closed in the trial of a480c38 (clock pin transitions 13.3 to 19.8 ps
+       at SS)
+   * - P3
+     - high
+     - In the 1.3 trial three port budgets are missed: ``sb_rx_data`` of
+       ``u_module3`` (-54.8 ps), ``flit_out_*`` and ``tx_lane`` of
+       ``u_module0`` (-19.7, -3.8 ps); the trunk to ``u_module0`` and
+       ``u_module2`` is over 220 ps.
+     - Open. Two fences tried made it worse (runs record "Spare cells and
+       the register bus").
+     - ``make flat-timing``
+     - open: 1.3 is not signed off
 
 Unless a row names another run, its state comes from the closure run, ``make
 signoff SIGNOFF_FLAGS=--record`` at commit a6c28e3 from a fresh clone with an

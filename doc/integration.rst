@@ -750,6 +750,20 @@ A few properties of the views matter for their use:
   parasitics, one corner per session and without the driving cell of the
   clock port, so that the port's driver is not counted into every arc.
 
+Spare cells (release 1.3 work, not signed off)
+----------------------------------------------
+
+The 1.3 layouts carry spare cells for metal-only changes: 408 in the
+partition (so each of the four copies holds the same 408) and 528 in the
+top's spine, each cluster's inputs tied low by its own tie cells and its
+outputs open (specification, Spare cells). They need nothing from the
+integrator: they have no scan, no reset and no clock until an ECO connects
+them, they are outside the scan chains, and the partition's Liberty and LEF
+views are unchanged by them apart from the cell count and area. The top's
+register bus is built with fixed repeaters (specification, Register bus); its
+access timing (11 wait states) is that of release 1.2. The figures of this
+document remain those of release 1.2's recorded run.
+
 What rests on the abstract SRAM views
 -------------------------------------
 

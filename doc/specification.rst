@@ -1150,6 +1150,37 @@ at 10 ns is the check that the exception is safe. At one cycle the path from
 kept repair off the mission paths (runs record "First placement of both
 levels").
 
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Every exception of the constraints, with its reason (the reasons are written
+beside each in ``constraints/``):
+
+* ``func``, both levels: ``scan_en`` and ``test_mode`` at 0 by case
+  analysis. Scan shift and test mode are off in mission mode.
+* ``func``, top: false paths to every ``SI`` pin and through every
+  partition's ``scan_in``. With ``scan_en`` at 0 no scan flop captures
+  ``SI``, so these paths carry no mission data; ``shift`` times them.
+* ``func``, top: false path to the D pin of every lock-up latch
+  (``scan_lockup_*``). Each latch's only load is one partition's
+  ``scan_in``, which the partition never captures with ``scan_en`` at 0.
+  ``make lockup-loads`` (``scripts/lockup_loads.py``) checks on the routed
+  netlist that each of the 32 latches loads nothing else, and fails on a
+  netlist in which a latch has a second load. Timed, the path was a
+  half-cycle path against the latch's opening edge and the worst func path
+  of release 1.2 (+18.9 ps, with no mission data on it). ``shift`` keeps
+  timing it.
+* Flow constraints (synthesis and layout), both levels: ten cycles for
+  setup, and hold at the launch edge, on paths from ``scan_in``,
+  ``scan_en`` and ``test_mode`` and to ``scan_out``, since these ports move
+  only in ``shift``, whose clock is 10 ns. In the top the same on paths to
+  the partitions' ``scan_in``, and no setup into the lock-up latches (hold
+  stays timed, so that the layout repairs hold into them for shift).
+
+None of them lies on a mission path within one clock: each rests on the
+case analysis of ``scan_en``, which sign-off's ``func`` mode applies, and
+sign-off's ``shift`` mode times the same paths at 10 ns.
+
 Floorplan and sizes
 -------------------
 
@@ -1426,6 +1457,152 @@ The top's 15,156 synthesized cells (the register stages add 300 flops) and
 the four SRAMs (11,172 um^2) cover about a fifth of the area outside the
 partitions. The spine is set by the SRAM height and the die width by the
 partitions, not by the top's logic.
+
+Register bus
+~~~~~~~~~~~~
+
+Release 1.2 left the crossing between each slice's bus register
+(``u_slice<m>/u_reg_bus``) and its register stage to the placer and to the
+repair on global routes. Its flops were spread over up to 440 um of spine,
+and in two trials of the spine revision the repair built the crossing of
+``u_slice3`` as a chain of up to 34 buffers running back and forth along the
+spine (-220.6 and -270.5 ps, runs record "Spine revision"). From release 1.3
+the top's flow builds the crossing to this plan, from the floorplan alone
+(``flow/d2d_adapter/reg_bus.tcl``):
+
+* Ends. The bus registers of all four slices stand in one fence at the west
+  end of the spine, x 60 to 100 um and y 38 to 50 um, between the AHB-Lite
+  pins (x = 0, y 35 to 60 um) and ``u_slice0``'s register stage, so that the
+  AHB slave's registers, its read multiplexer and the bus registers stand
+  within about 100 um of each other and of the pins. Each register stage
+  keeps its fence under its partition's ``reg_*`` pins (Spine). The fences
+  take the cells that synthesis put around the named flops: a cell whose
+  every input comes from one end belongs to it (the inverter behind a flop's
+  inverted output), then a cell whose every load lies in one end (an enable
+  multiplexer, a reset gate or a clock gate).
+* Nets. Each slice has 42 request nets from the bus register to the stage
+  (``reg_req``, ``reg_write``, 8 address and 32 data bits), 33 response nets
+  back (``reg_ack`` and 32 read-data bits), and the clock request from the
+  bus register to the slice's power manager, which rides with the request
+  bits. The flow stops if it finds another number.
+* Distance. From the fence's east edge (x = 100 um) to the west edge of the
+  stage fences: 17.6 um for ``u_slice0``, 242.2 um for ``u_slice1``,
+  466.9 um for ``u_slice2`` and 691.5 um for ``u_slice3``, plus up to 50 um
+  up the spine. The crossing passes over the queue SRAMs of the slices
+  between (33.25 um each, 41.25 um with their halos), which block M1 to M4.
+* Repeaters. ``BUFx8_ASAP7_75t_R`` (RVT, 0.648 um wide). Stations stand at
+  10 um and 110 um east of each SRAM's halo (x = 186.8, 286.8, 411.5, 511.5,
+  636.1 and 736.1 um), so that no repeater has to stand over an SRAM and the
+  spans alternate between 100 um of open spine and about 125 um with an SRAM
+  in it. A slice uses every station that lies more than 20 um from either
+  fence, plus a launch station at the driving end: for the request bits
+  1 um east of the bus register fence, for the response bits just under the
+  stage's fence. A slice whose stage lies within 125 um of the fence with no
+  station between (``u_slice0``) gets no repeater. Each station holds one
+  repeater for each net, 15 to a row at a 1.296 um pitch; each slice's
+  request repeaters use their own rows (``u_slice1`` from y = 54 um,
+  ``u_slice2`` from 60 um, ``u_slice3`` from 66 um) and its response
+  repeaters the three rows above. That gives 3, 5 and 7 repeaters on every
+  net of ``u_slice1``, ``u_slice2`` and ``u_slice3``: 228, 380 and 532
+  repeaters, 1,140 in all. The floorplan check holds these counts, the
+  master, the fixed status, the chaining and each station's spread.
+* Placement and holding. The repeaters are placed on free sites found by
+  query in the floorplan, before any cell is placed, and fixed. The
+  repeaters and the nets between them are held from repair and resizing, and
+  the flow fixes every held cell while the repair on global routes runs. The
+  net from the driving register to its launch station stays free, so repair
+  may size that register's output stage. Placement, the clock tree and
+  repair can change only the first few microns of each crossing.
+* Layer. The router chooses the layer: OpenROAD's own commands have no
+  per-net layer range, so the plan names none. The router takes the long
+  horizontal spans on M4 and M6, and M6 over the SRAMs, which block M1 to
+  M4. The delays below are those the timer measured on the layout.
+* Delay and slack. At SS one ``BUFx8`` stage with its 100 to 125 um span
+  takes 85 to 125 ps on global-route estimates (18 to 22 fF, 35 to 38 ps
+  transition), so the seven spans of ``u_slice3`` take about 720 ps of the
+  cycle, after the register's clock-to-output (about 100 ps) and before the
+  stage's setup (30 to 50 ps) and 30 ps of uncertainty. At FF the same path
+  is about half as long, and its hold slack is over 300 ps. The figures of
+  the routed layout are in the runs record "Spare cells and the register
+  bus", with the path's slack in the layouts with and without spares and in
+  one with the spares at another pitch.
+* Slice control. A slice's power manager and its own registers (the local
+  copies of the top's settings) stand in a region beside the register
+  stage, from 60 um west of the stage's fence to the SRAM's halo and from
+  y = 52 um up to the fence. Without it, moving the bus registers west drew
+  ``u_slice3``'s idle counter and threshold copy 600 um west, and their paths
+  from the holding queue missed by 254 ps at placement. The power manager's
+  root clock gate stays out of the region, under the partition's clock pin.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a fix found after the base layers are
+committed can be made in the metal layers alone
+(``flow/common/spares.tcl``).
+
+* Mix. Each level's mix follows the logic that a late fix is likely to
+  touch. In the partition that is the link state machine, the error counters
+  and the PRBS checkers: state and counter bits (flops), their next-state
+  and compare terms (NAND2, NOR2, AOI22, OAI21), and the XOR2 of the PRBS
+  and CRC compares, in 12 clusters of 34: 6 ``DFFHQNx1``, 4 ``INVx2``,
+  4 ``NAND2x1``, 4 ``NOR2x1``, 3 ``AOI22x1``, 3 ``OAI21x1``, 4 ``XOR2x1``,
+  2 ``AND2x2``, 2 ``OR2x2`` and 2 ``BUFx4``. In the top it is the power
+  managers, the sideband engines, the holding-queue control and the AHB
+  slave, state machines and handshakes with few arithmetic terms, in 24
+  clusters of 22: 4 ``DFFHQNx1``, 3 ``INVx2``, 4 ``NAND2x1``, 3 ``NOR2x1``,
+  2 ``AOI22x1``, 2 ``OAI21x1``, and one each of ``XOR2x1``, ``AND2x2``,
+  ``OR2x2`` and ``BUFx4``. All are RVT (``_R``) cells.
+* Count. At least 1% of each level's standard cells, counted on the routed
+  layout with the spares and their ties in and the tap and fill cells out:
+  408 spares in the partition and 528 in the top. The top had 20 a cluster
+  until the register-bus repeaters raised its cell count, which left it at
+  0.98%.
+* Clusters and pitch. The partition's clusters stand on a 6 x 2 grid over
+  the core, at a pitch of 35.289 x 35.370 um; the top's on a 12 x 2 grid over
+  the spine, from the core's south edge to the partitions' halo, at
+  75.195 x 46.440 um. A register then lies within half a pitch in each
+  direction of a cluster's centre, at most 35.3 um of wire in the partition
+  and 60.8 um in the top (Manhattan), where the legal sites let the cluster
+  stand at its grid point. ``make targets`` holds the farthest control
+  register to 40 um in the partition and 65 um in the top
+  (``scripts/spare_report.py``). At SS, 40 um of signal wire driven by a x1
+  cell costs about 5 ps, and 65 um about 12 ps (0.38 r c L^2 with the
+  platform's signal estimate of 32.3 ohm/um and 0.173 fF/um, plus the
+  driver's resistance into the wire's capacitance): a fix built from a spare
+  pays about one gate delay more than one built beside the register.
+* Ties. Every input of a spare is tied low by a ``TIELOx1`` of its own
+  cluster, each tie driving at most 24 pins. Outputs stay open.
+* Kept through the flow. The gates, ties and tie nets are held
+  (dont_touch) from the moment they are wired, so repair, resizing and
+  buffering leave them as they are, and the flow fixes every held cell while
+  the repair on global routes runs. The spare flops are not held, because
+  the tree builder stops on a held flop. They are on no clock net, so the
+  tree doesn't touch them, and nothing reads their outputs, so repair has
+  nothing to do with them. Fill goes round them like any placed cell. The
+  ECO stage (``flow/d2d_module/eco.tcl``) locks every start cell, spares
+  included. The floorplan check (``scripts/check_floorplan.py``) holds the
+  count, mix, pitch, ties, open outputs and scan exclusion of both levels.
+* Scan, reset and clock. Spare flops are ``DFFHQNx1``: no scan and no reset,
+  so they are outside the chains, and their clock pins are tied low like
+  every other input. An ECO that uses one connects its clock pin to the
+  nearest leaf net of the clock tree and its data pin to the fix; a flop
+  that needs a reset takes it through a spare gate. The timing scripts leave
+  spare flops out of the clock sinks (``clock_sinks`` in
+  ``scripts/timing_load.tcl``).
+* Metal-only ECO. On the routed database: an incremental global route, the
+  spares' ties disconnected from the pins the fix uses and the pins
+  connected, the touched nets' wires removed, the incremental route ended and
+  a detailed route of the changed nets, then fill and the final stages as
+  for any layout. Only metal and via shapes change. No such ECO has been run
+  on release 1.3.
+
+The spares are inserted after the legal placement, at free sites found by
+query nearest each cluster's centre, and the four partition copies share the
+one partition layout. The starting utilization stays that of the
+synthesized netlist (spares come later), the hold-buffer share is given with
+the spares left out of the standard-cell area, and the SLVT share and the
+cell counts include them.
 
 Clock tree
 ----------

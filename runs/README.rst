@@ -494,3 +494,47 @@ produce the figure. Records of the runs are in this folder.
      - 0
      - 42,607
      - `spine revision <spine_revision.rst>`_
+   * - spares-regbus-trial
+     - a480c38
+     - d2d_adapter
+     - layout to the final stage in a work copy, then ``make flat-timing``: flat setup +30.3 ps SS, three port budgets missed (runs record)
+     - \+29.1
+     - 0
+     - \+11.8
+     - \-
+     - 0
+     - 48,867
+     - `spare cells and the register bus <spare_cells.rst>`_
+   * - spares-module-signoff
+     - a480c38
+     - d2d_module
+     - ``signoff run signoff/d2d_module.toml`` in a scratch copy, not recorded: SIGNOFF PASS
+     - \+41.3
+     - 0
+     - \+6.6
+     - \-
+     - 0
+     - 40,453
+     - `spare cells and the register bus <spare_cells.rst>`_
+   * - spares-no-spares
+     - a480c38, scratch edit
+     - d2d_adapter
+     - top without spares, to the final stage, not committed; register bus read at global route
+     - \-12.3
+     - \-12.3
+     - \+12.9
+     - \-
+     - 0
+     - 50,545
+     - `spare cells and the register bus <spare_cells.rst>`_
+   * - spares-other-pitch
+     - a480c38, scratch edit
+     - d2d_adapter
+     - top with 8 x 2 spare clusters, to the final stage, not committed; register bus read at global route
+     - \-13.0
+     - \-19.8
+     - \+12.6
+     - \-
+     - 0
+     - 49,830
+     - `spare cells and the register bus <spare_cells.rst>`_

@@ -12,7 +12,7 @@ engines, the link power manager with the partitions' root clock gates, and a
 
 ![Routed top level: four partitions in a row over the spine with the holding-queue SRAMs](doc/images/d2d_adapter.png)
 
-**Status: release 1.2 is signed off.** The recorded run, one `make signoff
+**Status: release 1.2 is signed off; release 1.3 (spare cells, the register bus built to a plan, the lock-up latch constraint) is in progress and not signed off (Closed and open).** The recorded run, one `make signoff
 SIGNOFF_FLAGS=--record` of commit 2af353f from a fresh clone with an empty
 `build/` that is not a link, exited 0 after 211 minutes with SIGNOFF PASS for
 `d2d_module` (28 checks) and `d2d_adapter` (29 checks), and the project's own
@@ -75,13 +75,34 @@ stop on a missing folder, runs record "Sign-off of the closure").
 
 ## Closed and open
 
-### Release 1.3 in progress (spare cells)
+### Release 1.3 in progress (spare cells, register bus by plan)
 
-Release 1.2 (commit e401d73) remains the signed-off release. The work toward 1.3 on this branch is not signed off:
+Release 1.2 (commit e401d73) remains the signed-off release. Release 1.3 is not signed off: no recorded run or release run of it exists, and its trial layout misses three of the specification's port budgets in flat timing. The figures below come from the layouts of commit a480c38, built by the committed flow in a work copy (flow figures and `make flat-timing` / `make targets` of that build), and from one sign-off run of the partition that was not recorded (`runs/excerpts/spares_module_scratch.txt`).
 
-- Both flows insert spare cells after legal placement (flow/common/spares.tcl): 408 cells in 12 clusters on a 6 x 2 grid in the partition (35.3 x 35.4 um pitch), 480 in 24 clusters on a 12 x 2 grid over the spine at the top, inputs tied low by TIELOx1 cells of their cluster, outputs open. The floorplan check holds count, mix, pitch, ties, open outputs and scan exclusion; the targets script reports spares by type and the farthest control register (32.0 um in the partition, 58.7 um at the top, on the placed trial layouts).
-- The lock-up latches' D pins take a false path in func (a setup-only one in the flow's constraints); make lockup-loads checks from the routed netlist that each of the 32 latches loads only a partition's scan_in, and fails on the bad netlist in tests/cases/lockup_bad.
-- Trial layouts of this tree (flow figures, not sign-off): the partition with spares routes with setup +38.6 ps SS and hold +7.4 ps FF; the top with spares misses setup by 132.0 ps at SS. The register bus, whose repair depends on the placement, is the expected cause and has not been read or built to a plan yet. No sign-off run, make signoff or flat timing has been run on this tree.
+Done:
+
+- Spare cells in both flows (`flow/common/spares.tcl`), placed after legal placement at free sites found by query: 408 in the partition (12 clusters of 34 on a 6 x 2 grid, 1.01% of its 40,453 routed cells) and 528 in the top (24 clusters of 22 on a 12 x 2 grid over the spine, 1.08% of its 48,867 routed cells), RVT cells, inputs tied low by a `TIELOx1` of their cluster on a net of its own, outputs open, gates and ties held from repair. The floorplan check holds count, mix, pitch, ties, open outputs and scan exclusion, and each of those checks fails its bad case. `make targets` reports spares by type and the farthest control register from a cluster (33.7 um in the partition and 59.8 um in the top, against 40 and 65 um). Specification, Spare cells.
+- The register bus built to a plan (`flow/d2d_adapter/reg_bus.tcl`): the bus registers of all slices in one fence beside the AHB slave at the west end of the spine, 1,140 `BUFx8` repeaters at stations fixed by the floorplan (3, 5 and 7 on each net of `u_slice1`, `u_slice2` and `u_slice3`), placed before any cell, fixed and held. The same repeaters stand in the layouts with and without spares and with spares at another pitch; at global route the tightest bus path of `u_slice3` has +13.8 to +32.3 ps across those three (runs record "Spare cells and the register bus"). The floorplan check holds the plan and fails its bad case. Specification, Register bus.
+- Lock-up latch constraint settled from the netlist: `make lockup-loads` finds 32 latches, each loading only one partition's `scan_in`, and fails its bad netlist; func takes a false path to the latches' D pins, the flow's constraints a setup-only one. Specification, Timing exceptions.
+- The partition with spares gives SIGNOFF PASS in one sign-off run that was not recorded: setup +41.3 ps SS, hold +6.6 ps FF, 52.58 mW, IR 0.313%, mutants 100%, coverage 99.6% lines and 98.8% branches, equivalence and LVS passing with the spares in place.
+- Flat timing now times func at TT too and prints the register bus's worst paths; `make model` ran on this tree (7 runs passed, 4 bad inputs rejected, 5 min 45 s).
+
+Measured on the layouts of a480c38 (`make flat-timing`, both levels with their extraction):
+
+- Flow, final stage: partition setup +38.6 ps SS, hold +7.4 ps FF; top setup +29.1 ps, hold +11.8 ps.
+- func: setup +30.3 ps at SS (the `setup_margin_ss` goal of 20 ps is met, and its row left `tb/pending`), hold +12.8 ps at FF; at TT setup +128.3 ps, hold +24.9 ps. shift: setup +3834.3 ps, hold +9.3 ps.
+- Register bus of `u_slice3`: +134.0 ps (request) and +150.6 ps (response) of setup at SS, +293.8 and +292.3 ps of hold at FF.
+- Insertion 543.6 / 318.9 ps, skew 59.3 / 42.2 ps, copies' latency 231.8 to 234.2 ps (SS) and 131.8 to 132.7 ps (FF) against the written 238.4 / 134.6 ps.
+- Hold buffers 3.44% (partition) and 4.42% (top) of cell area with spares left out; SLVT 0%.
+- Full lines in `runs/excerpts/spares_flat_timing.txt`.
+
+Open:
+
+- Port budgets (specification targets) missed in flat timing: `sb_rx_data` of `u_module3` by 54.8 ps (the sideband output register of `u_slice3` stands 200 um west of its partition), `flit_out_*` of `u_module0` by 19.7 ps and `tx_lane` of `u_module0` by 3.8 ps (`u_module0`'s clock arrives 7 to 9 ps later than in 1.2). Every hold budget holds. 1.3 cannot be signed off until these hold.
+- Trunk over its 220 ps goal to `u_module0` (223.7 ps) and `u_module2` (222.6 ps) (`tb/pending`, `trunk_latency_ss`); tap 0 carries about 300 more sinks than the others.
+- Port budget margin goal of 20 ps (`tb/pending`): -54.8 ps setup, +13.2 ps hold.
+- The top's placement still moves registers that the plan does not hold: renaming the spare tie nets alone moved the sideband output register above by 200 um. Two more fences tried (the sideband engines beside the register stages, the bus registers 46 um further west) made `u_module0`'s trunk and budgets worse and were dropped (runs record "Spare cells and the register bus").
+- No sign-off run of the top on these layouts has finished, no recorded `make signoff` of 1.3 and no release runs; the README's targets table below is still that of release 1.2.
 
 Closed in release 1.2:
 
@@ -122,13 +143,10 @@ Open:
   gate in the spine; an RX lane's top delay must lie between about 20 ps at FF
   and 60 ps at SS; a TX lane's wire is driven by the partition's own output
   cell. Every budget itself holds.
-- The repair on global routes can build the 445 um register-bus path from
-  the stage of `u_slice3` to its bus register as a chain of buffers that runs
-  back and forth along the spine (-220.6 and -270.5 ps in the trials t16 and
-  t18a of the run record). The committed flow does not (the recorded run
-  repeats the trial layout of 4db5ba8 cell for cell), but a change to the
-  top's placement can bring it back; the register bus has no placement
-  guide between the stage and the bus register.
+- The repair on global routes could build the 445 um register-bus path of
+  1.2 as a chain of buffers back and forth along the spine (trials t16 and
+  t18a). The 1.3 work builds the bus to a plan instead (above); 1.2's layout
+  itself is unchanged.
 - The lane test holds while the sideband and lane latencies of one direction
   add up to at most 21 cycles, so with a 16-cycle sideband the PHY's lane
   latency must be at most 5 cycles. The integration notes state this as a
@@ -137,8 +155,9 @@ Open:
   figure that rests on the typical-only SRAM models is an estimate.
 - No run checks the load of `LOST_FLITS` against a clearing write in the same
   cycle, which the pins don't show.
-- The protocol models (`make model`) and TT flat timing were not run on 1.2;
-  `make analyses` ran on a copy of the recorded run's build.
+- The protocol models (`make model`) and TT flat timing were not run on 1.2
+  (both ran on the 1.3 trial, above); `make analyses` ran on a copy of the
+  recorded run's build.
 
 ## Using the repository
 
