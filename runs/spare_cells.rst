@@ -292,8 +292,13 @@ Open
 * The top's placement still moves registers that the plan does not fence:
   the spare tie nets' new names alone moved the sideband output register of
   ``u_slice3`` by 200 um.
-* No recorded ``make signoff`` and no release run of 1.3; the top has had no
-  sign-off run on these layouts.
+* No recorded ``make signoff`` and no release run of 1.3. One sign-off run
+  of the top on these layouts, not recorded, passed every check but
+  ``record``, which compares with release 1.2's record: setup +26.4 ps SS,
+  hold +10.0 ps FF, 307.36 mW, IR 1.564%, mutants 28/30 and 17/20
+  (``runs/excerpts/spares_adapter_scratch.txt``). It times the top with the
+  partition's views, so the port budgets missed in flat timing don't show
+  there.
 
 Pictures
 --------

@@ -102,7 +102,7 @@ Open:
 - Trunk over its 220 ps goal to `u_module0` (223.7 ps) and `u_module2` (222.6 ps) (`tb/pending`, `trunk_latency_ss`); tap 0 carries about 300 more sinks than the others.
 - Port budget margin goal of 20 ps (`tb/pending`): -54.8 ps setup, +13.2 ps hold.
 - The top's placement still moves registers that the plan does not hold: renaming the spare tie nets alone moved the sideband output register above by 200 um. Two more fences tried (the sideband engines beside the register stages, the bus registers 46 um further west) made `u_module0`'s trunk and budgets worse and were dropped (runs record "Spare cells and the register bus").
-- No sign-off run of the top on these layouts has finished, no recorded `make signoff` of 1.3 and no release runs; the README's targets table below is still that of release 1.2.
+- One sign-off run of the top on these layouts, not recorded (`runs/excerpts/spares_adapter_scratch.txt`): every check passes except `record`, which compares with release 1.2's record (synthesized cells 16,431 with the register-bus repeaters counted, against 15,156; wire length): setup +26.4 ps SS, hold +10.0 ps FF, 307.36 mW, IR 1.564%, mutants 28/30 and 17/20, coverage 98.2% lines and 97.7% branches, with equivalence, LVS, DRC and gate simulation passing with the spares in place. Sign-off times the top with the partition's views, not flat, so the three budgets above don't show there. No recorded `make signoff` of 1.3 and no release runs; the README's targets table below is still that of release 1.2.
 
 Closed in release 1.2:
 
