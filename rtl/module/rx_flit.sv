@@ -185,6 +185,7 @@ module rx_flit (
   logic         accept_flit;
   logic         duplicate_flit;
   logic         nak_cause;
+  logic         in_order_arrival;
   logic         discard_beats;
   logic [3:0]   write_index_next;
 
@@ -213,6 +214,10 @@ module rx_flit (
                      && ((!flit_good && !error_suppress)
                          || (flit_good && header_type == TYPE_DATA && !behind && !accept_flit));
   assign discard_beats = (flit_end && !accept_flit) || !process_enable;
+
+  // A good in-order flit lifts the NAK block even when it is dropped for want of room, so every stall that
+  // overflows the FIFO gets its own NAK and no recovery waits for the partner's timer.
+  assign in_order_arrival = flit_end && data_beat && flit_good && in_order;
 
   always_comb begin
     if (discard_beats) begin
@@ -317,7 +322,7 @@ module rx_flit (
         nak_blocked <= 1'b1;
       end
 
-      if (nak_cause && !nak_blocked) begin
+      if (nak_cause && (!nak_blocked || in_order_arrival)) begin
         nak_request <= 1'b1;
       end else if (header_sent) begin
         nak_request <= 1'b0;

@@ -14,8 +14,10 @@ module fabric_egress (
     logic [2:0] rx_beat_next;
 
     // FEEDTHROUGH
-    assign fab_rx_valid = flit_out_valid & ~rx_blocked;
-    assign flit_out_ready = fab_rx_ready & ~rx_blocked;
+    // rx_blocked is loaded by the registered chip reset and shows a cycle after it, so the reset itself
+    // blocks the first cycle.
+    assign fab_rx_valid = flit_out_valid & ~rx_blocked & ~chip_reset;
+    assign flit_out_ready = fab_rx_ready & ~rx_blocked & ~chip_reset;
 
     // BEAT COUNTER
     assign rx_beat_next = rx_beat + {2'd0, fab_rx_valid & fab_rx_ready};

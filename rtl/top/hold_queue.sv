@@ -2,11 +2,14 @@
 module hold_queue (
     input  logic         clk,
     input  logic         pin_reset_n,      // core_rst_n pin, for the checks only
+    input  logic         chip_reset,
     input  logic         module_reset,
     input  logic         soft_reset,       // slice copy of the SOFT_RESET bit: no new fabric flit
     input  logic         flit_in_offer,
     input  logic         awake,
     input  logic         link_up,
+    input  logic         awake_next,       // power manager awake in the next cycle
+    input  logic         link_up_next,     // partition link_up, registered as link_up in the next cycle
     input  logic         accept,
     input  logic         ingress_busy,
     input  logic [2:0]   ingress_beat,
@@ -21,6 +24,8 @@ module hold_queue (
 );
 
     logic       stream_mode;
+    logic       stream_mode_next;
+    logic       ready_registered;
     logic       queue_empty;
     logic       port_free;
     logic       write_beat;
@@ -51,6 +56,7 @@ module hold_queue (
 
     // MODE
     assign stream_mode = awake & link_up;
+    assign stream_mode_next = awake_next & link_up_next;
     assign queue_empty = (queue_count == 6'd0);
     assign port_free = ~accept & ~(ingress_busy & (ingress_beat != 3'd7));
     assign write_beat = (accept & ~ready_bypass) | (ingress_busy & ingress_to_queue);
@@ -63,17 +69,23 @@ module hold_queue (
     // FABRIC READY
     // A bypass ready is one cycle per offer, two cycles after the offer left the partition.
     assign bypass_ready = offer_pending & stream_mode & queue_empty & port_free & ~soft_reset;
-    assign queue_ready = ~stream_mode & ~queue_count[5] & port_free & ~drain_active & ~soft_reset;
+
+    // Queue ready is registered from the mode of the cycle it stands in, so it is low from the first cycle of
+    // stream mode and the power manager never sees a ready left over from queue mode.
+    assign queue_ready = ~stream_mode_next & ~queue_count[5] & port_free & ~drain_active & ~drain_start & ~soft_reset;
 
     always_ff @(posedge clk) begin
         if (module_reset) begin
-            fab_tx_ready <= 1'b0;
+            ready_registered <= 1'b0;
             ready_bypass <= 1'b0;
         end else begin
-            fab_tx_ready <= bypass_ready | queue_ready;
+            ready_registered <= bypass_ready | queue_ready;
             ready_bypass <= bypass_ready;
         end
     end
+
+    // The module reset comes two cycles after the pin; the registered chip reset holds ready low from the first.
+    assign fab_tx_ready = ready_registered & ~chip_reset;
 
     // DRAIN
     // A drain starts only when no queue write is due, so the SRAM never reads and writes in one slot.

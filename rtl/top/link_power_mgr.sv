@@ -31,6 +31,7 @@ module link_power_mgr (
     output logic [2:0]  send_code,
     output logic [1:0]  power_state,
     output logic        awake,
+    output logic        awake_next,
     output logic        link_up_status,
     output logic        link_parked_status
 );
@@ -266,5 +267,6 @@ module link_power_mgr (
 
     assign power_state = state;
     assign awake = (state == AWAKE);
+    assign awake_next = (state_next == AWAKE);
 
 endmodule

@@ -78,6 +78,7 @@ module spine_slice (
     logic [255:0] queue_read_data;
     logic         queue_read_valid;
     logic         awake;
+    logic         awake_next;
     logic         ingress_quiet;
     logic         rx_blocked;
     logic         clock_request;
@@ -138,11 +139,14 @@ module spine_slice (
     hold_queue u_hold_queue (
         .pin_reset_n        (pin_reset_n),
         .clk              (clk_core),
+        .chip_reset       (chip_reset),
         .module_reset     (module_reset),
         .soft_reset       (soft_reset_local),
         .flit_in_offer    (flit_in_offer),
         .awake            (awake),
         .link_up          (link_up_status),
+        .awake_next       (awake_next),
+        .link_up_next     (link_up),
         .accept           (accept),
         .ingress_busy     (ingress_busy),
         .ingress_beat     (ingress_beat),
@@ -234,6 +238,7 @@ module spine_slice (
         .send_code          (send_code),
         .power_state        (power_state),
         .awake              (awake),
+        .awake_next         (awake_next),
         .link_up_status     (link_up_status),
         .link_parked_status (link_parked_status)
     );
