@@ -231,7 +231,8 @@ When ``fab<m>_tx_ready`` is high depends on the holding queue's mode:
      - high while fewer than 32 flits are queued, no flit is in progress on
        the port and no drain is active
    * - soft reset
-     - ``SOFT_RESET[m]`` set, from the second cycle after the write
+     - ``SOFT_RESET[m]`` set, from the third cycle after the write (a+5
+       for an address phase in a)
      - low
    * - chip reset
      - ``core_rst_n`` low and until the reset pipeline has released the top
@@ -301,7 +302,8 @@ Address decode:
    * - module register, with the module's gate open or closed
      - 11 wait states, then OKAY
    * - module register while the partition is held in reset after a chip
-       reset, or after its soft reset bit was cleared
+       reset, or after its soft reset bit was cleared (a word access; a
+       non-word access gets the ERROR at once)
      - waits until the partition has left reset, then as above, and never
        ERROR
    * - module register while ``SOFT_RESET[m]`` is set in the first wait
@@ -315,8 +317,8 @@ delayed copy. A write that clears the bit takes effect at the end of its
 second wait state, so every later access to module m sees the bit clear. It
 waits while the partition is still held in reset (at least until 3 cycles
 after the clearing write, longer while the 64 gated reset edges have not
-passed) and then completes with OKAY after the usual wait states. ERROR is
-given only while the bit is set.
+passed) and then completes with OKAY after the usual wait states. A word
+access gets ERROR only while the bit is set.
 
 A read returns ``ahb_hrdata`` in the cycle ``ahb_hreadyout`` returns high.
 ``ahb_hwdata`` is registered in the first data phase cycle and written in the
@@ -430,7 +432,8 @@ where ``reg_addr`` is the index.
      - 0
      - [3:0] link state (0 RESET, 1 LANE_TEST, 2 TEST_WAIT, 3 DESKEW,
        4 DESKEW_WAIT, 5 FRAME_LOCK, 6 LOCK_WAIT, 7 ACTIVE, 8 PARK), [4] link
-       up, [5] unrepairable, [6] deskew failed, [7] replaying
+       up, [5] unrepairable, from the last TEST_DONE exchange, [6] deskew
+       failed, cleared when DESKEW_DONE is sent, [7] replaying
    * - 3
      - ``RX_REPAIR_MAP``
      - RO
@@ -473,7 +476,8 @@ where ``reg_addr`` is the index.
      - ``REPLAYS``
      - RO, WC
      - 0
-     - [15:0] replays started by a NAK or the timer
+     - [15:0] replays started by a NAK, the timer, or the end of a retrain
+       that kept flits in the window
    * - 10
      - ``FLITS_SENT``
      - RO, WC
@@ -1054,8 +1058,8 @@ address or resource.
        and ``PM_STATUS`` keeps the asleep state.
    * - An AHB access to a module whose ``SOFT_RESET`` bit is set
      - Two-cycle ERROR. Nothing is written.
-   * - An AHB access to a module after its ``SOFT_RESET`` bit was cleared,
-       the first access after the clearing write included
+   * - An AHB word access to a module after its ``SOFT_RESET`` bit was
+       cleared, the first access after the clearing write included
      - Never ERROR. It waits until the partition has left reset, then
        completes with OKAY.
    * - An AHB access in the first cycle after ``core_rst_n`` rises
@@ -1135,11 +1139,11 @@ address or resource.
    * - ``SOFT_RESET[m]`` set and cleared before both fabric ports have
        reached a flit boundary
      - No effect. The reset is never applied. ``fab<m>_tx_ready`` is low and
-       ``fab<m>_rx`` may be blocked at a flit boundary only while the slice's
-       copy of the bit is set (up to 2 cycles after the clearing write
-       lands), accesses to module m get ERROR only while the bit is set, and
-       the partition, holding queue, sideband engine and power manager keep
-       their state. No flit is lost and no LINK_RESET is sent.
+       ``fab<m>_rx`` may be blocked at a flit boundary only until 2 cycles
+       after the clearing write lands, word accesses to module m get ERROR
+       only while the bit is set, and the partition, holding queue,
+       sideband engine and power manager keep their state. No flit is lost
+       and no LINK_RESET is sent.
    * - ``SOFT_RESET[m]`` cleared by a write that lands at the end of cycle
        W, with both fabric ports reaching a flit boundary in cycle W+1
      - The reset is applied, because the slice acts on its copy of the bit,
@@ -1224,7 +1228,8 @@ address or resource.
        oldest flit of the window snapshot, so it can resend flits acked in
        that cycle, which the partner drops as duplicates. If the snapshot
        window is empty, no replay starts and ``REPLAYS`` does not count.
-   * - An ack received in the cycle before a slot decision, or in its cycle
+   * - An ack whose CRC0 check is in X-3 or later, for the slot with its
+       offer point at X
      - The decision uses the window snapshot of the cycle before it, so a
        replay can resend one or two flits that have just been acked. The
        partner drops them as duplicates.

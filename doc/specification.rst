@@ -134,7 +134,8 @@ The content of a slot is decided once and never changed afterwards:
   a NOP in the cycle before the offer point X (count 7) and pulses
   ``flit_in_offer`` in cycle X for an offer. The decision works from a
   snapshot of the retry window taken in X-2 (count 6), to keep the path from
-  the ack to the decision short.
+  the ack to the decision short. It holds the acks whose CRC0 check was in
+  X-4 or earlier.
 * The top answers an offer with a flit on ``flit_in`` in cycles X+4 to X+11,
   taken from the bypass or from the holding queue, or with
   ``flit_in_valid`` low in cycle X+4. A slot without a flit carries a NOP.
@@ -351,12 +352,16 @@ first column.
      - LANE_TEST
      - All 68 lanes send PRBS-7 (x^7+x^6+1, 4 bits a cycle, slot 0 first),
        each seeded with its lane number + 1, so that lane 0 does not start at
-       0. The checkers synchronize on the received bits. Counting the state's
-       first cycle as 0, the error counters are cleared in cycle 1, count in
-       cycles 34 to 161 (128 cycles, each cycle's mismatches registered
-       before they are added), and the RX map is registered in cycle 162.
-       TEST_DONE with the RX map and the unrepairable flag is sent in cycle
-       163, or when the sideband is free.
+       0. The checkers synchronize on the received bits. Cycle 0 is the
+       cycle of the LINK_RESET request or RETRAIN on ``sb_tx_valid``. When
+       the partner's LINK_RESET request or RETRAIN starts the test, cycle 0
+       is 2 cycles after that message's ``sb_rx_valid``, and after an
+       unrepairable result it is the cycle after the decision in TEST_WAIT.
+       The error counters are cleared in cycle 1, count in cycles 34 to 161
+       (128 cycles, each cycle's mismatches registered before they are
+       added), and the RX map is registered in cycle 162. TEST_DONE with
+       the RX map and the unrepairable flag is on ``sb_tx_valid`` in cycle
+       164, or later when the sideband is busy.
    * - 2
      - TEST_WAIT
      - The PRBS continues until the partner's TEST_DONE. If either end is
@@ -402,7 +407,8 @@ A lane fails the lane test with 8 or more bit mismatches in the count window,
 or with a run of 8 equal bits, which PRBS-7 never sends. The run rule is
 needed because a self-synchronizing checker fed a constant predicts that
 constant and sees no mismatches. One bit error on the channel gives 3
-mismatches in a checker with two taps, so a lane with a single error passes.
+mismatches in a checker with two taps, so a lane with a single error passes
+unless the error makes a run of 8 equal bits.
 ``LANE_ERRORS`` keeps the mismatches of each lane.
 
 The 34 cycles before the count window cover a partner that enters LANE_TEST
@@ -841,8 +847,8 @@ In queue mode ready may rise in the cycle after beat 7, so flits can follow
 back to back. The beats are written from T0. In drain mode the SRAM is
 addressed in X+2 to X+9 for the offer at X, its data is valid in X+3 to X+10,
 and T1 holds the beats in X+4 to X+11, the same cycles as a bypassed flit.
-The count rises when a flit for the queue is accepted and falls when the last
-beat of a drained flit is addressed. ``QUEUE_STATUS`` shows it.
+The count includes a queued flit from A+2 for its acceptance in A, and drops
+a drained flit from X+9 for the offer at X. ``QUEUE_STATUS`` shows it.
 
 The single port is never asked to read and write in the same slot. A drain
 starts only in a cycle with no beat for the queue at the port, and ready for
@@ -966,9 +972,10 @@ sideband engine and power manager in the top, and leaves the AHB slave, the
 register file and the other three modules running. It takes effect only at a
 flit boundary on both fabric ports:
 
-#. Setting the bit lowers ``fab<m>_tx_ready`` from the second cycle after
-   the write, in every queue mode, because the slice acts on its registered
-   copy of the bit. A transfer already started on ``fab<m>_tx`` finishes.
+#. Setting the bit lowers ``fab<m>_tx_ready`` from the third cycle after
+   the write (a+5 for an address phase in a), in every queue mode, because
+   the slice acts on its registered copy of the bit. A transfer already
+   started on ``fab<m>_tx`` finishes.
 #. The top counts beats taken on ``fab<m>_rx`` modulo 8. At the next flit
    boundary it blocks ``fab<m>_rx_valid`` and ``flit_out_ready`` with an AND
    gate in the feedthrough, before the next beat can move, so the fabric
@@ -988,8 +995,8 @@ A bit that is cleared before step 3 has been reached has no effect, and the
 reset is never applied. Clearing the bit lifts the block on ``fab<m>_rx``, and
 ``fab<m>_tx_ready`` follows its queue mode again. The partition, the holding
 queue, the sideband engine and the power manager are untouched, no flit is
-lost and no LINK_RESET is sent. Accesses to module m get ERROR only while the
-bit is set.
+lost and no LINK_RESET is sent. Word accesses to module m get ERROR only while
+the bit is set.
 
 The slice acts on its own copy of the bit, one cycle behind the register
 file. A bit cleared by a write that lands at the end of cycle W therefore
@@ -1043,11 +1050,11 @@ request is among them. A soft reset of module m loses:
   acked.
 
 The AHB slave decides between ERROR and an access in the first wait state,
-from the register file's own ``SOFT_RESET`` bit. An access to module m gets
-the ERROR only if the bit is set in that cycle. Once the bit is clear, an
-access waits for the 3 cycles above and until the partition has left reset,
-and then completes with OKAY, so the first access after the clearing write
-never gets an ERROR.
+from the register file's own ``SOFT_RESET`` bit. A word access to module m
+gets the ERROR only if the bit is set in that cycle. Once the bit is clear, a
+word access waits for the 3 cycles above and until the partition has left
+reset, and then completes with OKAY, so the first word access after the
+clearing write never gets an ERROR.
 
 Link-reset
 ~~~~~~~~~~
