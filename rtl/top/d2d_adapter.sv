@@ -72,6 +72,7 @@ module d2d_adapter (
 
     logic         test_enable;
     logic         chip_reset;
+    logic [3:0]   slice_chip_reset;
     logic         chip_reset_settled;
     logic [3:0]   module_reset;
     logic [3:0]   partition_reset_n;
@@ -195,6 +196,7 @@ module d2d_adapter (
         .soft_apply         (soft_apply),
         .gate_enable        (gate_open),
         .chip_reset         (chip_reset),
+        .slice_chip_reset   (slice_chip_reset),
         .chip_reset_settled (chip_reset_settled),
         .module_reset       (module_reset),
         .partition_reset_n  (partition_reset_n)
@@ -256,7 +258,7 @@ module d2d_adapter (
         .pin_reset_n        (core_rst_n),
         .clk_core           (clk_core),
         .test_enable        (test_enable),
-        .chip_reset         (chip_reset),
+        .chip_reset         (slice_chip_reset[0]),
         .chip_reset_settled (chip_reset_settled),
         .module_reset       (module_reset[0]),
         .partition_reset    (~partition_reset_n[0]),
@@ -349,7 +351,7 @@ module d2d_adapter (
         .pin_reset_n        (core_rst_n),
         .clk_core           (clk_core),
         .test_enable        (test_enable),
-        .chip_reset         (chip_reset),
+        .chip_reset         (slice_chip_reset[1]),
         .chip_reset_settled (chip_reset_settled),
         .module_reset       (module_reset[1]),
         .partition_reset    (~partition_reset_n[1]),
@@ -442,7 +444,7 @@ module d2d_adapter (
         .pin_reset_n        (core_rst_n),
         .clk_core           (clk_core),
         .test_enable        (test_enable),
-        .chip_reset         (chip_reset),
+        .chip_reset         (slice_chip_reset[2]),
         .chip_reset_settled (chip_reset_settled),
         .module_reset       (module_reset[2]),
         .partition_reset    (~partition_reset_n[2]),
@@ -535,7 +537,7 @@ module d2d_adapter (
         .pin_reset_n        (core_rst_n),
         .clk_core           (clk_core),
         .test_enable        (test_enable),
-        .chip_reset         (chip_reset),
+        .chip_reset         (slice_chip_reset[3]),
         .chip_reset_settled (chip_reset_settled),
         .module_reset       (module_reset[3]),
         .partition_reset    (~partition_reset_n[3]),

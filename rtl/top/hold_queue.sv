@@ -68,19 +68,19 @@ module hold_queue (
 
     // FABRIC READY
     // A bypass ready is one cycle per offer, two cycles after the offer left the partition.
-    assign bypass_ready = offer_pending & stream_mode & queue_empty & port_free & ~soft_reset;
-
     // Queue ready is registered from the mode of the cycle it stands in, so it is low from the first cycle of
-    // stream mode and the power manager never sees a ready left over from queue mode.
-    assign queue_ready = ~stream_mode_next & ~queue_count[5] & port_free & ~drain_active & ~drain_start & ~soft_reset;
+    // stream mode and the power manager never sees a ready left over from queue mode. port_free, which comes
+    // from the fabric valid, joins both last.
+    assign bypass_ready = offer_pending & stream_mode & queue_empty & ~soft_reset;
+    assign queue_ready = ~stream_mode_next & ~queue_count[5] & ~drain_active & ~drain_start & ~soft_reset;
 
     always_ff @(posedge clk) begin
         if (module_reset) begin
             ready_registered <= 1'b0;
             ready_bypass <= 1'b0;
         end else begin
-            ready_registered <= bypass_ready | queue_ready;
-            ready_bypass <= bypass_ready;
+            ready_registered <= port_free & (bypass_ready | queue_ready);
+            ready_bypass <= port_free & bypass_ready;
         end
     end
 

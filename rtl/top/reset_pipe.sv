@@ -5,6 +5,7 @@ module reset_pipe (
     input  logic [3:0] soft_apply,         // slice m asks for its soft reset: bit set and at a flit boundary
     input  logic [3:0] gate_enable,        // root gate of module m passes the next edge
     output logic       chip_reset,
+    output logic [3:0] slice_chip_reset,   // copy of chip_reset for slice m
     output logic       chip_reset_settled, // chip reset asserted for 8 cycles in a row
     output logic [3:0] module_reset,       // chip reset or applied soft reset of module m
     output logic [3:0] partition_reset_n
@@ -19,10 +20,17 @@ module reset_pipe (
     logic [6:0] hold_count_next [4];
 
     // CHIP RESET
-    // core_rst_n drives this flop and the AHB state machine only, and everything else takes the registered copy.
+    // core_rst_n drives this flop, the slices' copies of it and the AHB state machine only, and everything else
+    // takes a registered copy.
     always_ff @(posedge clk) begin
         chip_reset <= ~core_rst_n;
         chip_reset_history <= {chip_reset_history[6:0], chip_reset};
+    end
+
+    // Each slice has a copy of its own, which stands by the slice's fabric pins and holds them low from the
+    // first cycle of the reset: one register could not reach the ports of all four slices within that cycle.
+    always_ff @(posedge clk) begin
+        slice_chip_reset <= {4{~core_rst_n}};
     end
 
     assign chip_reset_settled = &chip_reset_history;
