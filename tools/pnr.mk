@@ -253,3 +253,67 @@ $(PNR_ADAPTER)/scan_chains.txt: $(PNR_ADAPTER)/3_place.odb ;
 $(PNR_MODULE)/d2d_module.lef: $(PNR_MODULE)/d2d_module_SS.lib ;
 $(PNR_MODULE)/d2d_module.v $(foreach corner,SS TT FF,$(PNR_MODULE)/d2d_module_$(corner).spef): $(PNR_MODULE)/d2d_module.spef ;
 $(PNR_ADAPTER)/d2d_adapter.v $(foreach corner,SS TT FF,$(PNR_ADAPTER)/d2d_adapter_$(corner).spef): $(PNR_ADAPTER)/d2d_adapter.spef ;
+
+# EQUIVALENCE OF THE PLACED PARTITION
+# The netlist of the last stage that CI reaches, written by openroad from the placed DEF without the well taps,
+# is proved against the RTL. It holds the scan flops, the clock gates' test enables on scan_en, the spare
+# cells and the placement repair. The layout may take SLVT cells, so all three Vt libraries are read.
+EQ_PLACE_DIR := build/equivalence/d2d_module_place
+EQ_NETLIST_TOOL ?= openroad
+EQ_PLACE_LIBRARIES := $(foreach vt,RVT LVT SLVT,$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(foreach group,SIMPLE AO OA,$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz)) \
+  $(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Held inputs and removed ports, each with its reason:
+# - scan_en is held at 0, the functional mode: every scan flop then loads D and every clock gate follows its
+#   enable, as the RTL does. Shift itself is checked by the scan shift simulation (make scan-sim).
+# - test_mode needs no constant, since no cell of the partition reads it (the root gates that take it are in
+#   the top). It stays free, so a cell that came to read it would show as a difference.
+# - scan_out is taken off the reference and off a copy of the netlist, because the RTL ties it to 0 and the
+#   layout drives it from the last flop of each chain.
+# - scan_in stays on both sides. With scan_en at 0 nothing reads it.
+EQ_PLACE_JOB := "constants: {scan_en: 0}"
+
+.PHONY: equivalence-place equivalence-place-fault
+
+$(eval $(call content_stamp,EQ_PLACE_DIR_netlist_v,$(PNR_MODULE)/3_place.odb scripts/write_netlist.tcl))
+$(EQ_PLACE_DIR)/netlist.v: $(STAMP_DIR)/EQ_PLACE_DIR_netlist_v.md5
+	@mkdir -p $(@D)
+	FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(PNR_MODULE)/3_place.def NETLIST_OUT=$@ NETLIST_LOGIC_ONLY=1 \
+	  $(EQ_NETLIST_TOOL) -no_init -exit scripts/write_netlist.tcl > $(EQ_PLACE_DIR)/netlist.log 2>&1 \
+	  || { tail -20 $(EQ_PLACE_DIR)/netlist.log; exit 1; }
+	@grep -h "^NETLIST" $(EQ_PLACE_DIR)/netlist.log
+
+# The copy keeps scan_out as an internal wire. The checks after the edit fail the rule if the port is left.
+$(EQ_PLACE_DIR)/netlist_functional.v: $(EQ_PLACE_DIR)/netlist.v
+	perl -0pe 's/^ +scan_out,\n//m; s/^ output (\[\d+:\d+\]) scan_out;/ wire $$1 scan_out;/m' $< > $@
+	grep -q '^ wire \[[0-9]*:[0-9]*\] scan_out;' $@
+	! grep -q '^ *scan_out[,)]' $@
+
+$(eval $(call content_stamp,EQ_PLACE_DIR_reference_v,$(SYNTH_MODULE_RTL) $(SYNTH_DIR)/d2d_module/libraries.txt))
+$(EQ_PLACE_DIR)/reference.v: $(STAMP_DIR)/EQ_PLACE_DIR_reference_v.md5
+	@mkdir -p $(@D)
+	gatesyn ref --top d2d_module $$(sed 's/^/--lib /' $(SYNTH_DIR)/d2d_module/libraries.txt) --remove-port scan_out \
+	  --threads 4 --findings $(EQ_PLACE_DIR)/reference.found -o $@ $(SYNTH_MODULE_RTL) > $(EQ_PLACE_DIR)/reference.log 2>&1 \
+	  || { tail -20 $(EQ_PLACE_DIR)/reference.log; exit 1; }
+
+$(EQ_PLACE_DIR)/libraries.txt: tools/pnr.mk
+	@mkdir -p $(@D)
+	printf '%s\n' $(EQ_PLACE_LIBRARIES) > $@
+
+EQ_PLACE_INPUTS := $(EQ_PLACE_DIR)/netlist_functional.v $(EQ_PLACE_DIR)/reference.v $(EQ_PLACE_DIR)/libraries.txt \
+  $(SYNTH_DIR)/d2d_module/synth.v
+
+equivalence-place: $(EQ_PLACE_INPUTS)
+	$(call EQCHECK_RUN,$(EQ_PLACE_DIR)/netlist_functional.v,$(EQ_PLACE_DIR)/reference.v,$(SYNTH_DIR)/d2d_module,$(EQ_PLACE_DIR)/libraries.txt,$(EQ_PLACE_DIR)/proof,$(EQ_PLACE_JOB))
+
+# A copy of the netlist in which one scan flop takes its chain neighbour on D and its function input on SI
+# (tests/cases/equivalence_place_bad). The check must find the difference (exit 1); no answer (exit 2) or a
+# crash fails this target as well.
+equivalence-place-fault: $(EQ_PLACE_INPUTS) $(PNR_MODULE)/scan_chains.txt
+	$(PYTHON) tests/cases/equivalence_place_bad/swap_scan_data.py --netlist $(EQ_PLACE_DIR)/netlist_functional.v \
+	  --chains $(PNR_MODULE)/scan_chains.txt --out $(EQ_PLACE_DIR)/netlist_fault.v
+	! cmp -s $(EQ_PLACE_DIR)/netlist_fault.v $(EQ_PLACE_DIR)/netlist_functional.v
+	status=0; ( $(call EQCHECK_RUN,$(EQ_PLACE_DIR)/netlist_fault.v,$(EQ_PLACE_DIR)/reference.v,$(SYNTH_DIR)/d2d_module,$(EQ_PLACE_DIR)/libraries.txt,$(EQ_PLACE_DIR)/fault,$(EQ_PLACE_JOB)) ) || status=$$?; \
+	    test $$status -eq 1

@@ -35,17 +35,19 @@ synth-depths:
 
 # EQUIVALENCE
 # The checker refuses inputs in its own folder and paths through links, so the netlist, reference and hints are
-# copied one folder below a real working folder. Arguments: synthesis folder, working folder.
-define SYNTH_EQCHECK
-rm -rf $(2) && mkdir -p $(2)/in && \
-cp -r $(1)/synth.v $(1)/reference.v $(1)/reference.v.boxes $(1)/hints $(2)/in/ && \
-work=$$(readlink -f $(2)) && \
-libraries=$$(sed "s/.*/'&'/" $(1)/libraries.txt | paste -sd,); \
-clock_gates=$$(sed -n 's/^# the job needs clock_gates: //p' $(1)/hints/hints.lec); \
+# copied one folder below a real working folder. Arguments: netlist, reference (its .boxes beside it), synthesis
+# folder (hints), list of library files, working folder, and job lines beyond the common ones, each quoted.
+define EQCHECK_RUN
+rm -rf $(5) && mkdir -p $(5)/in && \
+cp $(1) $(5)/in/netlist.v && cp $(2) $(5)/in/reference.v && cp $(2).boxes $(5)/in/reference.v.boxes && \
+cp -r $(3)/hints $(5)/in/ && \
+work=$$(readlink -f $(5)) && \
+libraries=$$(sed "s/.*/'&'/" $(4) | paste -sd,); \
+clock_gates=$$(sed -n 's/^# the job needs clock_gates: //p' $(3)/hints/hints.lec); \
 printf '%s\n' \
     "input_paths:" \
     "  - ['in/reference.v', 'in/reference.v.boxes']" \
-    "  - ['in/synth.v', 'in/reference.v.boxes']" \
+    "  - ['in/netlist.v', 'in/reference.v.boxes']" \
     "verilog_design1_top: 'd2d_module'" \
     "verilog_design2_top: 'd2d_module'" \
     "liberty_files: [$$libraries]" \
@@ -58,19 +60,24 @@ printf '%s\n' \
     "report_json: 'report.json'" \
     "log_file: 'eqcheck.log'" \
     "threads: 4" \
-    "budget_wall_s: 1800" > $$work/job.yaml; \
-cd $$work && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; exit $$status
+    "budget_wall_s: 1800" $(6) > $$work/job.yaml; \
+cd $$work && start=$$(date +%s); eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+tail -1 run.log; echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
 endef
 
+# The synthesized netlist, against the reference that synthesis wrote
 equivalence: $(SYNTH_DIR)/d2d_module/synth.v
-	$(call SYNTH_EQCHECK,$(SYNTH_DIR)/d2d_module,$(SYNTH_DIR)/eqcheck_d2d_module)
+	$(call EQCHECK_RUN,$(SYNTH_DIR)/d2d_module/synth.v,$(SYNTH_DIR)/d2d_module/reference.v,$(SYNTH_DIR)/d2d_module,$(SYNTH_DIR)/d2d_module/libraries.txt,$(SYNTH_DIR)/eqcheck_d2d_module)
 
 # The inverter that drives tx_lane[0] becomes a buffer in a copy of the netlist. The check must find the
 # difference (exit 1); no answer (exit 2) fails this target as well.
 equivalence-fault: $(SYNTH_DIR)/d2d_module/synth.v
 	rm -rf $(SYNTH_DIR)/fault && mkdir -p $(SYNTH_DIR)/fault
-	cd $(SYNTH_DIR)/d2d_module && cp -r synth.v reference.v reference.v.boxes hints libraries.txt ../fault/
-	perl -0pi -e 's/INVx\d+_ASAP7_75t_([RL]) (\S+) \(\n(\s+)\.Y\(tx_lane\[0\]\)/BUFx2_ASAP7_75t_$$1 $$2 (\n$$3.Y(tx_lane[0])/' $(SYNTH_DIR)/fault/synth.v
+	perl -0pe 's/INVx\d+_ASAP7_75t_([RL]) (\S+) \(\n(\s+)\.Y\(tx_lane\[0\]\)/BUFx2_ASAP7_75t_$$1 $$2 (\n$$3.Y(tx_lane[0])/' \
+	  $(SYNTH_DIR)/d2d_module/synth.v > $(SYNTH_DIR)/fault/synth.v
 	! cmp -s $(SYNTH_DIR)/fault/synth.v $(SYNTH_DIR)/d2d_module/synth.v
-	status=0; ( $(call SYNTH_EQCHECK,$(SYNTH_DIR)/fault,$(SYNTH_DIR)/eqcheck_fault) ) || status=$$?; \
+	status=0; ( $(call EQCHECK_RUN,$(SYNTH_DIR)/fault/synth.v,$(SYNTH_DIR)/d2d_module/reference.v,$(SYNTH_DIR)/d2d_module,$(SYNTH_DIR)/d2d_module/libraries.txt,$(SYNTH_DIR)/eqcheck_fault) ) || status=$$?; \
 	    test $$status -eq 1
+
+# Files that synthesis writes beside its netlist
+$(SYNTH_DIR)/d2d_module/libraries.txt $(SYNTH_DIR)/d2d_module/reference.v: $(SYNTH_DIR)/d2d_module/synth.v ;
