@@ -38,6 +38,7 @@ help:
 	@echo "make synth          synthesis of both levels (build/synth)"
 	@echo "make pnr            floorplan, scan and placement of both levels (build/pnr)"
 	@echo "make equivalence    partition netlist against its RTL"
+	@echo "make equivalence-place placed partition netlist against its RTL"
 	@echo "make bench          sign-off's design and bench checks on both levels"
 	@echo "make early          sign-off's early checks on both levels"
 	@echo "make check-floorplan floorplan and scan targets on the placed levels"
@@ -125,10 +126,11 @@ ci-function:
 	$(SIGNOFF) run signoff/d2d_module.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_d2d_module
 	$(SIGNOFF) run signoff/d2d_adapter.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_d2d_adapter
 
-# The proof must pass, and a planted gate fault must be found.
-ci-equivalence: equivalence equivalence-fault
+# The partition's synthesized and placed netlists must both prove equal to the RTL, and the planted fault in
+# a copy of each must be found.
+ci-equivalence: equivalence equivalence-fault equivalence-place equivalence-place-fault
 
-ci: ci-function synth ci-equivalence pnr-module-place early check-floorplan check-floorplan-bad check-design-bad targets-bad flat-timing-bad \
+ci: ci-function synth pnr-module-place ci-equivalence early check-floorplan check-floorplan-bad check-design-bad targets-bad flat-timing-bad \
   lockup-loads-bad
 
 # OWN CHECKS

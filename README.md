@@ -169,7 +169,7 @@ SIGNOFF PASS at every level is signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks CI runs (`.ci/run` calls it): bench with mutants and coverage, synthesis, equivalence, partition placement, early sign-off, floorplan and own checks with their bad inputs |
+| `make ci` | the checks CI runs (`.ci/run` calls it): bench with mutants and coverage, synthesis, partition placement, equivalence of the partition's synthesized and placed netlists with the RTL and a planted fault in each, early sign-off, floorplan and own checks with their bad inputs |
 | `make synth`, `make pnr` | synthesis and layout of both levels to GDS, in `build/` |
 | `make views` | the hand-off views of both levels in `build/views/LEVEL/` with a manifest: GDS, LEF, Liberty (SS, TT, FF), layout netlist, SPEF (SS, TT, FF), SDC (func, shift), and for the partition its clock-latency file and port budgets |
 | `make eco` | a functional ECO of the patches in `eco/` on the routed layouts, in `build/eco` (none at present) |
