@@ -235,9 +235,13 @@ When ``fab<m>_tx_ready`` is high depends on the holding queue's mode:
        for an address phase in a)
      - low
    * - chip reset
-     - ``core_rst_n`` low and until the reset pipeline has released the top
+     - from the cycle after the edge that first samples ``core_rst_n`` low
+       (cycle 1) until the reset pipeline has released the top
      - low
 
+Queue mode's ready follows the mode of its own cycle: it may be high from
+the first cycle of queue mode and is low from the first cycle of bypass or
+drain mode, where only a bypass pulse raises ready.
 In queue mode ready may rise in the cycle after beat 7, so the fabric can
 send flits back to back into the queue. In bypass a flit accepted in cycle A
 has its first beat on ``phy<m>_tx_lane`` in cycle A+6. A flit presented while
@@ -269,7 +273,9 @@ every event:
   has left reset, and may cut a flit in delivery. The fabric must reset its
   beat count with ``core_rst_n``.
 
-``fab<m>_rx_valid`` is low while the module is in chip or soft reset.
+``fab<m>_rx_valid`` is low while the module is in chip or soft reset, in a
+chip reset from the cycle after the edge that first samples ``core_rst_n``
+low (cycle 1).
 
 Ready reaches the partition's FIFO output register through the top without a
 register, with a budget of 500 ps at the top port and 600 ps at the partition

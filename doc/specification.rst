@@ -555,7 +555,8 @@ pass by d = (E - s) mod 256:
 
 A NAK is sent once, as the NAK flag in the next slot's header with byte 1
 naming the last good flit. No second NAK is sent until a good in-order flit
-has arrived.
+has arrived; a good in-order flit dropped for want of room is itself naked,
+so each stall that overflows the FIFO costs one replay round trip.
 
 A data flit can fail its CRC while ``pm_awake`` is low only before the sleep
 is agreed, when the partner has not yet seen the SLEEP_REQ. The partner then
@@ -697,7 +698,10 @@ of them (the default 256 gives 257). The timer is loaded from the threshold
 whenever the module is not idle, not awake or has auto-sleep off, so a new
 threshold applies from the next idle run. The power manager takes no sleep
 decision while ``fab<m>_tx_ready`` is high, nor in the cycle after an offer,
-because the bypass ready pulse for that offer is decided in that cycle. An
+because the bypass ready pulse for that offer is decided in that cycle. Queue mode's ready is registered from the mode of the cycle it stands in, so
+ready is low from the first cycle of stream mode (after a refusal, a wake or
+at link up) unless it is a bypass pulse, and an idle module answers a
+request in that cycle with SLEEP_ACK. An
 offer that the fabric leaves unused does not end the idle run. From the
 request until a refusal or a wake, new fabric flits go into the holding queue
 and not to the bypass.
@@ -954,13 +958,17 @@ A fabric transfer on ``fab<m>_tx`` that started before the reset is counted
 out by the ingress beat counter, which keeps counting in reset, so the first
 transfer after the reset starts on a flit boundary. After 8 cycles of chip
 reset the counter is cleared outright, which is later than any started flit
-can last. ``fab<m>_rx_valid`` is blocked from the reset until the partition
-has left it. The fabric is expected to reset its own beat count on
+can last. ``fab<m>_tx_ready``, ``fab<m>_rx_valid`` and the ready to the
+partition's FIFO are low from the cycle after the edge that first samples
+``core_rst_n`` low (cycle 1, the first cycle of the registered chip reset),
+and ``fab<m>_rx_valid`` stays blocked until the partition has left reset. The fabric is expected to reset its own beat count on
 ``fab<m>_rx`` with the same reset.
 
 The AHB slave's address phase registers and its data phase state machine are
 reset by ``core_rst_n`` directly, and every other top flop by the registered
-chip reset. A transfer in the first cycle after the reset is therefore
+chip reset. Each spine slice takes its own copy of that register, which
+stands by the slice's fabric pins, since one register could not reach the
+ports of all four slices in the first cycle of the reset. A transfer in the first cycle after the reset is therefore
 accepted and takes effect, and its data phase holds ``ahb_hreadyout`` low
 until the addressed logic has left reset.
 
@@ -1435,8 +1443,8 @@ partition the plan's budgets back (Boundary budgets):
   in the south band. The four rows of the north margin (169.02 to 170.10 um)
   hold the fabric pins' port buffers alone: a soft blockage keeps the
   placer's cells out, and each buffer is put next to its pin by hand. The two gates that
-  block the fabric handshake during a partition reset (``fab<m>_rx_valid``
-  and ``flit_out_ready``) are ``AND2x6`` cells held from repair, each driving
+  block the fabric handshake during a partition or chip reset (``fab<m>_rx_valid``
+  and ``flit_out_ready``) are ``AND3x4`` cells held from repair, each driving
   its wire alone, because repair buffers ahead of and after them took about
   70 ps of the 100 ps that the fabric wires have.
 * Queue SRAMs. Each SRAM stands at the top of the spine under its partition,
