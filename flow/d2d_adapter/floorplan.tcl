@@ -162,9 +162,9 @@ puts "STRAIGHT $straight_nets nets held unbuffered"
 
 # FABRIC HANDSHAKE
 # fab<m>_rx_valid and flit_out_ready each pass one gate of the top, which
-# blocks the stream while the partition is reset. The gate is an AND2x6 that
-# drives the wire on its own: repair buffers ahead of it and after it took
-# about 70 ps of the 100 ps that the fabric wires have.
+# blocks the stream while the partition or the top is reset. The gate is an
+# AND3x4 that drives the wire on its own: repair buffers ahead of it and after
+# it took about 70 ps of the 100 ps that the fabric wires have.
 set gate_master [[ord::get_db] findMaster $handshake_gate]
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -178,7 +178,7 @@ foreach module {0 1 2 3} {
   set ready_net [[$partition findITerm flit_out_ready] getNet]
   foreach net [list $valid_net $ready_net] {
     set gate [driver_of $net]
-    if {![string match AND2* [[$gate getMaster] getName]]} { error "[$net getName] is driven by [[$gate getMaster] getName]" }
+    if {![string match AND3* [[$gate getMaster] getName]]} { error "[$net getName] is driven by [[$gate getMaster] getName]" }
     $gate swapMaster $gate_master
     $gate setDoNotTouch 1
     $net setDoNotTouch 1
