@@ -558,7 +558,7 @@ closed when its covering runs pass.
      - ``fab<m>_rx_data`` and ``phy<m>_park`` are straight nets like the TX
        lanes, driven by the partition's port cell with no cell of the top.
        The two handshake gates (``fab<m>_rx_valid``, ``flit_out_ready``) are
-       ``AND3x4`` cells (the third input is the chip reset) that drive their wires alone, held from repair
+       ``AND2x6`` cells (an ``AND2`` ahead of them joins the partition's and the chip reset's blocks) that drive their wires alone, held from repair
        (specification, Spine).
      - the port budget check of ``make flat-timing``
      - closed: in the recorded run of release 1.2 every group of every copy

@@ -1444,7 +1444,8 @@ partition the plan's budgets back (Boundary budgets):
   hold the fabric pins' port buffers alone: a soft blockage keeps the
   placer's cells out, and each buffer is put next to its pin by hand. The two gates that
   block the fabric handshake during a partition or chip reset (``fab<m>_rx_valid``
-  and ``flit_out_ready``) are ``AND3x4`` cells held from repair, each driving
+  and ``flit_out_ready``) are ``AND2x6`` cells held from repair, with the
+  partition's and the top's reset blocks joined by an ``AND2`` ahead of them, each driving
   its wire alone, because repair buffers ahead of and after them took about
   70 ps of the 100 ps that the fabric wires have.
 * Queue SRAMs. Each SRAM stands at the top of the spine under its partition,

@@ -162,10 +162,14 @@ puts "STRAIGHT $straight_nets nets held unbuffered"
 
 # FABRIC HANDSHAKE
 # fab<m>_rx_valid and flit_out_ready each pass one gate of the top, which
-# blocks the stream while the partition or the top is reset. The gate is an
-# AND3x4 that drives the wire on its own: repair buffers ahead of it and after
-# it took about 70 ps of the 100 ps that the fabric wires have.
+# blocks the stream while the partition or the top is reset. Synthesis gives
+# an AND3 of the stream signal and the two blocks. It is split into an AND2x6
+# that takes the stream signal and drives the wire on its own, and an AND2 of
+# the two registered blocks ahead of it: the AND3x4 left flit_out_valid 13 ps
+# over its port budget, and repair buffers ahead of the gate and after it had
+# taken about 70 ps of the 100 ps that the fabric wires have.
 set gate_master [[ord::get_db] findMaster $handshake_gate]
+set open_master [[ord::get_db] findMaster $handshake_open_gate]
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }
@@ -176,10 +180,28 @@ foreach module {0 1 2 3} {
   set partition [lindex $partitions $module]
   set valid_net [[$block findBTerm "fab${module}_rx_valid"] getNet]
   set ready_net [[$partition findITerm flit_out_ready] getNet]
-  foreach net [list $valid_net $ready_net] {
+  set stream_nets [list [[$partition findITerm flit_out_valid] getNet] [[$block findBTerm "fab${module}_rx_ready"] getNet]]
+  foreach net [list $valid_net $ready_net] stream_net $stream_nets kind {valid ready} {
     set gate [driver_of $net]
     if {![string match AND3* [[$gate getMaster] getName]]} { error "[$net getName] is driven by [[$gate getMaster] getName]" }
-    $gate swapMaster $gate_master
+    set blocks {}
+    set through 0
+    foreach iterm [$gate getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      if {[$iterm getNet] == $stream_net} { incr through } else { lappend blocks [$iterm getNet] }
+    }
+    if {$through != 1 || [llength $blocks] != 2} { error "[$gate getName] does not gate [$stream_net getName] with two blocks" }
+    lassign [$gate getLocation] x y
+    odb::dbInst_destroy $gate
+    set open_net [odb::dbNet_create $block handshake_open_${kind}_$module]
+    set open [odb::dbInst_create $block $open_master handshake_open_${kind}_$module]
+    [$open findITerm A] connect [lindex $blocks 0]
+    [$open findITerm B] connect [lindex $blocks 1]
+    [$open findITerm Y] connect $open_net
+    set gate [odb::dbInst_create $block $gate_master handshake_${kind}_$module]
+    [$gate findITerm A] connect $stream_net
+    [$gate findITerm B] connect $open_net
+    [$gate findITerm Y] connect $net
     $gate setDoNotTouch 1
     $net setDoNotTouch 1
   }

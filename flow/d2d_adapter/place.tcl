@@ -81,6 +81,36 @@ foreach module {0 1 2 3} {
     [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
 }
 
+# SLICE CHIP RESET COPIES
+# Each slice's copy of the chip reset gates its fabric ports from the first
+# cycle of the reset, so it stands near the top of the spine under the
+# partition's flit_out_valid pin, by the handshake gates and the ready
+# register. Left free, the placer drew three of the four copies to the reset
+# pin on the west edge, and the paths to the ports missed by 30 to 54 ps.
+set partition_insts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] == $partition_master} { lappend partition_insts [list [$inst getName] $inst] }
+}
+set partition_insts [lmap item [lsort -dictionary -index 0 $partition_insts] {lindex $item 1}]
+foreach module {0 1 2 3} partition $partition_insts {
+  set copy ""
+  foreach inst [$block getInsts] {
+    if {[regexp "^u_reset_pipe\\.slice_chip_reset\\\\?\\\[$module\\\\?\\\]" [$inst getName]]} { set copy $inst }
+  }
+  if {$copy == ""} { error "no chip reset copy for u_slice$module" }
+  set pin [[$partition findITerm flit_out_valid] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  # Below the register stage's fence, which takes the rows next to the partition
+  set y1 [expr {min([[$partition getBBox] yMin] - round($partition_halo * $dbu), [[lindex [[$block findRegion reg_stage_$module] getBoundaries] 0] yMin])}]
+  set region [odb::dbRegion_create $block slice_chip_reset_$module]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {$x - round(12.0 * $dbu)}] [expr {$y1 - round(8.0 * $dbu)}] [expr {$x + round(12.0 * $dbu)}] $y1
+  set group [odb::dbGroup_create $region slice_chip_reset_$module]
+  $group addInst $copy
+  puts [format "SLICE u_slice%d chip reset copy in %.2f %.2f %.2f %.2f um" $module \
+    [expr {double($x) / $dbu - 12.0}] [expr {double($y1) / $dbu - 8.0}] [expr {double($x) / $dbu + 12.0}] [expr {double($y1) / $dbu}]]
+}
+
 source $flow_dir/common/spares.tcl
 source $flow_dir/d2d_adapter/reg_bus.tcl
 

@@ -26,7 +26,8 @@ set sram_halo_y 2.0
 set sram_offset 24.0             ;# east of the partition's middle, clear of its control pins and register stage
 set lane_band 3.24               ;# rows under the SRAMs for the RX lane port buffers
 set lane_buffer BUFx6f_ASAP7_75t_L
-set handshake_gate AND3x4_ASAP7_75t_L
+set handshake_gate AND2x6_ASAP7_75t_L
+set handshake_open_gate AND2x2_ASAP7_75t_L
 
 # PINS
 set phy_pin_layer M5
