@@ -12,7 +12,7 @@ engines, the link power manager with the partitions' root clock gates, and a
 
 ![Routed top level: four partitions in a row over the spine with the holding-queue SRAMs](doc/images/d2d_adapter.png)
 
-**Status: release 1.2 is signed off; release 1.3 (spare cells, the register bus built to a plan, the lock-up latch constraint) is in progress and not signed off (Closed and open).** The recorded run, one `make signoff
+**Status: release 1.2 is signed off; release 1.3 (spare cells, the register bus built to a plan, the lock-up latch constraint, and the repairs below) is in progress and not signed off (Closed and open). The RTL at this commit differs from 1.2's, and its layouts have not been signed off.** The recorded run, one `make signoff
 SIGNOFF_FLAGS=--record` of commit 2af353f from a fresh clone with an empty
 `build/` that is not a link, exited 0 after 211 minutes with SIGNOFF PASS for
 `d2d_module` (28 checks) and `d2d_adapter` (29 checks), and the project's own
@@ -74,6 +74,25 @@ stop on a missing folder, runs record "Sign-off of the closure").
 | coverage | 90% lines and branches | whole design 98.2% lines, 97.7% branches; partition 99.6%, 98.8% | sign-off `coverage` | met |
 
 ## Closed and open
+
+### Repairs in progress (RTL faults and checks)
+
+Landed, not yet signed off:
+
+- Holding queue: queue mode's ready is registered from the mode of the cycle it stands in (`rtl/top/hold_queue.sv`), so ready is low from the first cycle of stream mode and an idle module answers a partner's SLEEP_REQ with SLEEP_ACK in the cycle after its own request was refused, after a wake and at link up (specification, Sleep and wake, Entry).
+- RX: a good in-order flit dropped for want of FIFO room lifts the NAK block and is naked (`rtl/module/rx_flit.sv`), so each stall that overflows the FIFO costs one replay round trip and no recovery waits for the partner's timer (specification, Retry and replay).
+- Chip reset: `fab<m>_tx_ready`, `fab<m>_rx_valid` and the ready to the partition are low from cycle 1 of a chip reset, gated by a copy of the registered chip reset in each slice (`rtl/top/reset_pipe.sv`, `fabric_egress.sv`, `hold_queue.sv`; specification, Chip reset; interface, Fabric TX and RX protocol).
+- CI's equivalence step proves the partition's placed netlist against the RTL as well as the synthesized one, each with a planted fault it must find (`make ci-equivalence`).
+- The bench's twelve runs pass in Poppy with the mended RTL (run of 7ffe557 in a work copy); the bench does not yet hold tests of the three faults.
+- Specification and interface: eight passages corrected (soft reset ready timing, `QUEUE_STATUS` timing, `REPLAYS`, the slot decision's snapshot, non-word access in reset, single bit errors in the lane test, `LINK_STATUS[5]` and `[6]`, lane test cycle numbering).
+
+Open:
+
+- Bench tests that fail on the RTL before these repairs and pass after them, one for each fault: not yet in the bench.
+- Shift timing: the shift SDCs still hold `scan_en` and `test_mode` at 1 by case analysis, which stops the clock at every clock gate, so shift timing at sign-off leaves every gated register, the partitions and the lock-up latches untimed; only `make flat-timing`, which holds the scan flops' SE pins instead, times them. The hand-off shift SDCs carry the same case analysis. Not yet changed.
+- Flat timing derates the partitions' `fakeram_256x64` by the global 5% instead of 10%. Not yet changed.
+- Layout of these repairs (built by the committed flow in a work copy, flow figures of the final stage): partition setup +31.1 ps SS, hold +7.9 ps FF; top setup -4.1 ps SS on `core_rst_n` to `u_slice3`'s chip reset copy (780 um from the reset pin), hold +4.4 ps FF, 49,570 cells, no DRC. The top does not close yet.
+- No sign-off run of either level on these layouts.
 
 ### Release 1.3 in progress (spare cells, register bus by plan)
 
