@@ -93,6 +93,13 @@ Layouts
      - repair could not buffer the wire down the channel, which has no
        rows; dropped
 
+``make flat-timing`` on r5: func setup -22.9 ps at SS (``core_rst_n`` to
+``u_slice3``'s chip reset copy), hold -0.5 ps at FF (``fab2_tx_data[159]`` into
+``u_slice2``'s T0 register); every port budget of every copy holds, the
+tightest ``flit_out_ready`` of ``u_module3`` by +0.4 ps (SS setup) and
+``rx_lane`` of ``u_module2`` by +3.7 ps (FF hold); trunk 220.0 ps to
+``u_module0`` (goal at most 220); shift setup +3939.0 ps, hold +5.0 ps.
+
 Run r5 is the committed flow (703f50d) and reproduces exactly (built twice).
 Its one miss, ``core_rst_n`` to ``u_slice3``'s copy, is open: the reset pin
 stands at the west end of the spine, the copy under ``u_module3``'s fabric

@@ -91,7 +91,7 @@ Open:
 - Bench tests that fail on the RTL before these repairs and pass after them, one for each fault: not yet in the bench.
 - Shift timing: the shift SDCs still hold `scan_en` and `test_mode` at 1 by case analysis, which stops the clock at every clock gate, so shift timing at sign-off leaves every gated register, the partitions and the lock-up latches untimed; only `make flat-timing`, which holds the scan flops' SE pins instead, times them. The hand-off shift SDCs carry the same case analysis. Not yet changed.
 - Flat timing derates the partitions' `fakeram_256x64` by the global 5% instead of 10%. Not yet changed.
-- Layout of these repairs (built by the committed flow in a work copy, flow figures of the final stage): partition setup +31.1 ps SS, hold +7.9 ps FF; top setup -4.1 ps SS on `core_rst_n` to `u_slice3`'s chip reset copy (780 um from the reset pin), hold +4.4 ps FF, 49,570 cells, no DRC. The top does not close yet.
+- Layout of these repairs (built by the committed flow in a work copy, flow figures of the final stage): partition setup +31.1 ps SS, hold +7.9 ps FF; top setup -4.1 ps SS on `core_rst_n` to `u_slice3`'s chip reset copy (780 um from the reset pin), hold +4.4 ps FF, 49,570 cells, no DRC. The top does not close yet. `make flat-timing` on these layouts: func setup -22.9 ps SS on the same path, hold -0.5 ps FF (`fab2_tx_data[159]` into `u_slice2`'s T0 register); every port budget of every copy holds (tightest +0.4 ps setup, `flit_out_ready` of `u_module3`; +3.7 ps hold, `rx_lane` of `u_module2`), which the 1.3 trial layout of a480c38 missed; trunk 220.0 ps to `u_module0`; shift +3939.0 / +5.0 ps (runs record [runs/rtl_repairs.rst](runs/rtl_repairs.rst)).
 - No sign-off run of either level on these layouts.
 
 ### Release 1.3 in progress (spare cells, register bus by plan)
