@@ -58,14 +58,14 @@
       "+test=workload",
       "+test=nak_phase",
       "+test=wake_drain",
-      "+test=rx_stall",
+      "+test=rx_stall,nak_after_stall",
       "+test=soft_reset",
-      "+test=chip_reset",
+      "+test=chip_reset,chip_reset_ports",
       "+test=ahb",
       "+test=lane_errors",
       "+test=repair",
       "+test=skew",
-      "+test=sleep_wake",
+      "+test=sleep_wake,sleep_after_refusal",
       "+test=link_reset,retrain_in_lane_test,retrain_windows"
     ]
   },

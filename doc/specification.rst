@@ -2611,7 +2611,7 @@ pairs ``u_module0`` with ``u_module1`` and ``u_module2`` with ``u_module3``
 through a lane channel model (per-lane skew up to 4 x ``DESKEW_DEPTH`` - 1
 bits, bit errors, dead lanes) and a sideband link with 4 cycles of delay (16
 on pair 2/3 in part of ``link_reset``, in ``retrain_in_lane_test`` and in
-``retrain_windows``), and checks every delivered flit against a transaction-level reference model. In
+``retrain_windows``, 7 in ``sleep_after_refusal``), and checks every delivered flit against a transaction-level reference model. In
 ``chip_reset`` a bench model of the partner chiplet's adapter stands in for
 ``u_module3``. It answers LINK_RESET requests, ignores stray replies, can be
 reset, and after its own reset requests a link-reset, discards other
@@ -2670,6 +2670,23 @@ These checks hold in every run, outside the loss window that a reset opens:
        flit in full traffic and from idle between spaced flits, random ready
        on modules 2 and 3, and a 300-cycle stall that must overflow the FIFO
        into a NAK and a replay.
+   * - ``nak_after_stall``
+     - Pair 0/1 with 1-cycle lanes. With every replay timer off,
+       ``fab1_rx_ready`` is held low for 400 cycles while 40 flits are
+       offered on ``fab0_tx`` from its first cycle. Every flit must be
+       delivered in order within one replay round trip (47 cycles from an
+       in-order flit's beat 7 at ``phy1_rx_lane`` to that of its replay) and
+       one flit every 8 cycles after ``fab1_rx_ready`` rises. ``NAKS_SENT``
+       of module 1 must equal the in-order flits that reached it without
+       room (each arrival of that flit seen on ``phy0_tx_lane`` during the
+       stall, plus one where an arrival overlaps its end) and the NAK flags on
+       ``phy1_tx_lane``, and module 0's ``NAKS_RECEIVED`` and ``REPLAYS``
+       must equal it. Then module 0's timer at 512 cycles with
+       ``fab1_rx_ready`` low for 200 cycles of every 300 and 60 flits: all
+       delivered within ten periods and one stall, since each 100-cycle
+       window moves at least 6 flits, the same counts per stall, and no
+       replay by the timer. It runs after ``rx_stall``
+       (``+test=rx_stall,nak_after_stall``).
    * - ``soft_reset``
      - Module 0's soft reset at each of the 8 beat offsets of a
        ``fab0_rx`` flit in mid-traffic, and each other module's once. While
@@ -2698,6 +2715,18 @@ These checks hold in every run, outside the loss window that a reset opens:
        2 sends RETRAIN. Module 2 must answer with one reply and no request and
        load ``LOST_FLITS``, which is read once the reply has gone, and the
        partner trains 5 times in all.
+   * - ``chip_reset_ports``
+     - With cycle 0 the cycle whose rising edge first samples ``core_rst_n``
+       low, ``fab<m>_tx_ready`` must be low on every module in cycles 1 to
+       L+2 and ``fab<m>_rx_valid`` in cycles 1 to L+66, where L is the last
+       cycle with ``core_rst_n`` low. Three cases: every module in queue
+       mode with ready high during training after a first reset, with a
+       flit presented on ``fab0_tx`` from cycle 1 that must be taken only
+       after the reset, traffic both ways with ``fab<m>_rx_ready`` high 70%
+       of the time and a beat waiting on ``fab0_rx`` or ``fab3_rx`` in
+       cycle 0, and pair 0/1 asleep in queue mode. It runs after
+       ``chip_reset`` (``+test=chip_reset,chip_reset_ports``) with the bench
+       partner disconnected.
    * - ``ahb``
      - The register map: reset values of every register, writable fields,
        unmapped indices, read-only registers, non-word ``hsize`` (ERROR),
@@ -2745,6 +2774,18 @@ These checks hold in every run, outside the loss window that a reset opens:
        SLEEP_REQ, a flit at the answering module 0, 2 and 4 cycles after its
        SLEEP_ACK (the held wake), crossing SLEEP_REQs, a full holding queue
        while the wake cannot finish, and a soft reset of a sleeping module.
+   * - ``sleep_after_refusal``
+     - Module 0 idle with auto-sleep on and ``IDLE_THRESHOLD`` 30. The bench
+       holds its SLEEP_REQ back from module 1, refuses it with SLEEP_NAK at
+       ``phy0_sb_rx`` one cycle ahead of module 1's own SLEEP_REQ, and
+       module 0 must answer SLEEP_ACK 4 to 6 cycles after that request,
+       after which both sleep. Module 1's request is stepped over the eight
+       phases of module 0's slots. Then pair 2/3 on a 7-cycle sideband and
+       4-cycle lanes, ``IDLE_THRESHOLD`` 0 and every module on auto-sleep:
+       12 flits on ``fab3_tx`` and ``fab0_tx`` wake all four modules, and
+       every module must park again within 1,000 cycles of the last
+       delivery, at four start offsets. It runs after ``sleep_wake``
+       (``+test=sleep_wake,sleep_after_refusal``).
    * - ``link_reset``
      - The partner's soft reset while ``fab1_rx`` is stalled in the middle of
        a flit (three offsets), duplicates after lost acks on both pairs
@@ -2806,7 +2847,13 @@ gate-level check runs them again on the synthesized and the final netlists
 from three random start states and from all ones. Every run passes and
 prints ``FIGURE link_bits_per_cycle 256``, ``FIGURE tx_latency_cycles 6``,
 ``FIGURE replay_latency_cycles 5`` (``workload``) and ``FIGURE
-crc0_to_n0_max_cycles 12`` (``nak_phase``). The twelve runs take 45 s of
+crc0_to_n0_max_cycles 12`` (``nak_phase``). The runs ``sleep_after_refusal``,
+``nak_after_stall`` and ``chip_reset_ports`` came later and fail on the RTL of
+commit 6a16ecc, which answers the request after a refusal with SLEEP_NAK, sends
+no NAK for an in-order flit dropped for want of room after a first NAK, and
+keeps ``fab<m>_tx_ready`` high in cycles 1 and 2 of a chip reset and
+``fab<m>_rx_valid`` high in cycle 1. Their three bench runs stand in
+``tb/pending`` until the RTL meets them. The twelve runs take 45 s of
 simulation in the partition's run and 55 s in the top's, and sign-off notes
 that more than 40 s slows its gate-level and mutant checks. Its coverage
 check gives 99.6% of lines and 98.8% of branches in the partition and 98.2%

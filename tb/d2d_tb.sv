@@ -185,6 +185,9 @@ module d2d_tb;
   logic [271:0] channel_out [4];
   logic         sideband_valid [4];
   logic [63:0]  sideband_data [4];
+  bit           sb_hold_on [4];         // hold back one opcode on its way to module m
+  logic [7:0]   sb_hold_opcode [4];
+  int           sb_held [4];
 
   for (genvar s = 0; s < 4; s++) begin : link
     d2d_lane_channel channel (
@@ -263,7 +266,7 @@ module d2d_tb;
   always_comb begin
     for (int m = 0; m < 4; m++) begin
       phy_rx_lane[m] = channel_out[m^1];
-      phy_sb_rx_valid[m] = sideband_valid[m^1];
+      phy_sb_rx_valid[m] = sideband_valid[m^1] & ~(sb_hold_on[m] & (sideband_data[m^1][63:56] == sb_hold_opcode[m]));
       phy_sb_rx_data[m] = sideband_data[m^1];
     end
     if (partner_on) begin
@@ -294,8 +297,16 @@ module d2d_tb;
       sideband_latency[s] = 5'd4;
       sb_inject_valid[s] = 1'b0;
       sb_inject_data[s] = '0;
+      sb_hold_on[s] = 0;
+      sb_hold_opcode[s] = '0;
+      sb_held[s] = 0;
     end
   end
+
+  always @(posedge clk)
+    for (int m = 0; m < 4; m++)
+      if (sb_hold_on[m] && sideband_valid[m^1] === 1'b1 && sideband_data[m^1][63:56] == sb_hold_opcode[m])
+        sb_held[m]++;
 
   // BENCH STATE
   // Sampled on the rising edge, driven on the falling edge.
@@ -322,6 +333,7 @@ module d2d_tb;
   bit     rx_block_check [4];
   longint lossable_until [4];
   int     delivered_base [4];    // flits delivered before the current run of the list
+  longint tx_in_reset_from [4];  // the fabric presents a flit during a chip reset from this cycle on
 
   initial begin
     for (int m = 0; m < 4; m++) begin
@@ -340,6 +352,7 @@ module d2d_tb;
       tx_block_check[m] = 0;
       rx_block_check[m] = 0;
       lossable_until[m] = -1;
+      tx_in_reset_from[m] = 64'h7FFF_FFFF_FFFF_FFFF;
       fab_tx_valid[m] = 1'b0;
       fab_tx_data[m] = '0;
     end
@@ -356,7 +369,7 @@ module d2d_tb;
 
     // TX handshake and beats
     always @(posedge clk) begin
-      if (!core_rst_n && tx_beat[m] == 0) begin
+      if (!core_rst_n && tx_beat[m] == 0 && cycle < tx_in_reset_from[m]) begin
         tx_beat[m] <= -1;
       end else if (tx_beat[m] == 0 && core_rst_n && fab_tx_valid[m] === 1'b1 && fab_tx_ready[m] === 1'b1) begin
         streams[m].accept(tx_flit[m], cycle);
@@ -375,7 +388,7 @@ module d2d_tb;
     end
 
     always @(negedge clk) begin
-      if (tx_beat[m] == -1 && tx_gap_count[m] == 0 && tx_on[m] && core_rst_n) begin
+      if (tx_beat[m] == -1 && tx_gap_count[m] == 0 && tx_on[m] && (core_rst_n || cycle >= tx_in_reset_from[m])) begin
         tx_flit[m] = streams[m].build();
         tx_beat[m] = 0;
       end
@@ -429,6 +442,8 @@ module d2d_tb;
   int     predicted_lost [4];        // window of module m when LINK_RESET reached it
   logic [55:0] test_done_payload [4][$];
   longint      test_done_cycle [4][$];
+  logic [7:0]  pm_message_opcode [4][$];  // power manager messages on phy<m>_sb_tx
+  longint      pm_message_cycle [4][$];
 
   initial
     for (int m = 0; m < 4; m++)
@@ -480,6 +495,10 @@ module d2d_tb;
           test_done_payload[m].push_back(phy_sb_tx_data[m][55:0]);
           test_done_cycle[m].push_back(cycle);
         end
+        if (phy_sb_tx_data[m][63:56] >= SB_SLEEP_REQ && phy_sb_tx_data[m][63:56] <= SB_WAKE_ACK) begin
+          pm_message_opcode[m].push_back(phy_sb_tx_data[m][63:56]);
+          pm_message_cycle[m].push_back(cycle);
+        end
         if (phy_sb_tx_data[m][63:56] == SB_LINK_RESET && phy_sb_tx_data[m][8]) begin
           reply_count[m]++;
         end else if (phy_sb_tx_data[m][63:56] == SB_LINK_RESET) begin
@@ -528,6 +547,9 @@ module d2d_tb;
   int     latency_count;
   longint locked_gap_min;            // partner's LOCKED at the rx pins to a DATA flit's beat 0
   longint data_starts [4][$];       // beat 0 of each DATA flit of module m, also one cut off on the lanes
+  int     lane_serial [4][$];       // each framed DATA flit of module m, first sends and replays
+  logic [7:0] lane_seq [4][$];
+  longint lane_beat0 [4][$];
 
   initial begin
     latency_max = -1;
@@ -585,8 +607,12 @@ module d2d_tb;
             $display("TRACE cycle %0d module %0d flit: seq %0d ack %0d flags %h byte3 %h bytes 4-7 %h", cycle - 7, m,
                      flit[7:0], flit[15:8], flit[23:16], flit[31:24], flit[63:32]);
           first_beat = cycle - 7;
-          if (flit[8*2 +: 2] == TYPE_DATA && payload_marked(flit) && payload_stream(flit) == m)
+          if (flit[8*2 +: 2] == TYPE_DATA && payload_marked(flit) && payload_stream(flit) == m) begin
             data_starts[m].push_back(first_beat);
+            lane_serial[m].push_back(payload_serial(flit));
+            lane_seq[m].push_back(flit[7:0]);
+            lane_beat0[m].push_back(first_beat);
+          end
           if (flit[8*2 + 4]) begin
             last_ack[m] = flit[15:8];
             ack_known[m] = 1;
@@ -1583,6 +1609,223 @@ module d2d_tb;
       require_traffic(s, 100, "rx_stall");
   endtask
 
+  // NAK AFTER A FABRIC STALL
+  // Pair 0/1 with 1-cycle lanes and the replay timers off. An in-order flit
+  // whose beat 7 reaches phy1_rx_lane in cycle r and finds no room is checked
+  // in r+4, and its NAK rides in the header of the first slot whose T3 (X+6)
+  // comes after that, so the NAK's beat 3 leaves phy1_tx_lane by r+17 and
+  // reaches phy0_rx_lane by r+18. The replay's first beat leaves phy0_tx_lane
+  // at most 21 cycles later, and the replayed in-order flit has its beat 7 at
+  // phy1_rx_lane by r+47.
+  localparam int STALL_ROUND_TRIP = 47;
+  // From beat 7 at the rx pins: the CRC1 check 4 cycles later, then the
+  // flit's 8 beats and the output register at a beat a cycle.
+  localparam int STALL_DELIVERY = 16;
+
+  // Once fab1_rx_ready is high from cycle T, the FIFO frees a beat a cycle, so
+  // a flit whose beat 0 reaches the pins in T or later finds room. The last
+  // flit dropped therefore has its beat 7 before T+7, the replay that its NAK
+  // starts brings the oldest flit within a round trip of it, and the rest
+  // follow at one flit every 8 cycles.
+  function automatic longint stall_bound(longint ready_cycle, int flits);
+    return ready_cycle + 7 + STALL_ROUND_TRIP + 8 * (flits - 1) + STALL_DELIVERY;
+  endfunction
+
+  // Arrivals at phy1_rx_lane of the flit with sequence seq while fab1_rx_ready
+  // was low from cycle first to cycle last: sure counts those whose 8 beats
+  // all arrived from first + 8 on, after the FIFO had filled, and overlap
+  // those that overlap either end of the stall.
+  task automatic stall_arrivals(logic [7:0] seq, longint first, longint last, output int sure, output int overlap);
+    longint beat0;
+    sure = 0;
+    overlap = 0;
+    foreach (lane_seq[0][i])
+      if (lane_seq[0][i] == seq) begin
+        beat0 = lane_beat0[0][i] + channel_latency[0];
+        if (beat0 >= first + 8 && beat0 + 7 <= last)
+          sure++;
+        else if (beat0 + 7 >= first - 8 && beat0 <= last)
+          overlap++;
+      end
+  endtask
+
+  function automatic int nak_flags(int m, longint since);
+    int count;
+    count = 0;
+    foreach (nak_beat3[m][i])
+      if (nak_beat3[m][i] >= since)
+        count++;
+    return count;
+  endfunction
+
+  // Every NAK flag from module 1 reaches module 0 with good CRCs and starts
+  // a replay of its own, because two NAKs are at least a round trip apart and
+  // no timer runs.
+  task automatic check_stall_counters(int counts_start [3], int counts_end [3], int expected_low, int expected_high, longint since, string what);
+    int counts [3];
+    int flags;
+    for (int k = 0; k < 3; k++)
+      counts[k] = counts_end[k] - counts_start[k];
+    flags = nak_flags(1, since);
+    $display("INFO %s: module 1 NAKS_SENT %0d (NAK flags on phy1_tx_lane %0d, in-order flits without room %0d to %0d), module 0 NAKS_RECEIVED %0d, REPLAYS %0d",
+             what, counts[0], flags, expected_low, expected_high, counts[1], counts[2]);
+    check_bound({what, ": module 1 NAKS_SENT against the in-order flits that found no room"}, counts[0], expected_low, expected_high);
+    check_bound({what, ": module 1 NAK flags on phy1_tx_lane against NAKS_SENT"}, flags, counts[0], counts[0]);
+    check_bound({what, ": module 0 NAKS_RECEIVED against module 1 NAKS_SENT"}, counts[1], counts[0], counts[0]);
+    check_bound({what, ": module 0 REPLAYS against NAKS_RECEIVED"}, counts[2], counts[1], counts[1]);
+  endtask
+
+  task automatic snapshot_stall_counters(output int naks [3]);
+    counter(1, NAKS_SENT, naks[0]);
+    counter(0, NAKS_RECEIVED, naks[1]);
+    counter(0, REPLAYS, naks[2]);
+  endtask
+
+  // Input A: fab1_rx_ready low for 400 cycles, 40 flits offered on fab0_tx
+  // in its first cycle. Flit 0 fills the empty FIFO, so flit 1 is the
+  // in-order flit of the whole stall, and its first send, which leaves the
+  // lanes well after first + 8, finds no room either.
+  task automatic stall_with_timers_off();
+    int counts_start [3];
+    int counts_end [3];
+    int sure;
+    int overlap;
+    int first_serial;
+    int delivered_start;
+    int accepted_start;
+    longint stall_start;
+    longint ready_cycle;
+    longint bound;
+    logic [7:0] seq;
+    string what;
+    what = "40 flits into a 400-cycle fab1_rx stall, replay timers off";
+    for (int m = 0; m < 4; m++)
+      reg_write(module_reg(m, REPLAY_TIMEOUT), 0);
+    snapshot_stall_counters(counts_start);
+    first_serial = streams[0].next_serial;
+    delivered_start = streams[0].delivered;
+    accepted_start = streams[0].accepted;
+    stall_start = cycle;
+    rx_hold[1] = 1;
+    fork
+      send_flits(0, 40, 4000, what);
+      begin
+        wait_cycles(400);
+        rx_hold[1] = 0;
+        ready_cycle = cycle;
+        bound = stall_bound(ready_cycle, 40 - (streams[0].delivered - delivered_start));
+        while ((streams[0].required() > 0 || streams[0].accepted - accepted_start < 40) && cycle < bound)
+          wait_cycles(1);
+        if (streams[0].required() > 0 || streams[0].accepted - accepted_start < 40)
+          log.fail(cycle, $sformatf("%s: module 1 delivered %0d of the %0d flits that module 0 accepted (of 40 offered) by cycle %0d, %0d cycles after fab1_rx_ready rose in %0d",
+                                    what, streams[0].delivered - delivered_start, streams[0].accepted - accepted_start,
+                                    bound, bound - ready_cycle, ready_cycle));
+        else
+          $display("INFO %s: every flit delivered %0d cycles after fab1_rx_ready rose, bound %0d", what, cycle - ready_cycle, bound - ready_cycle);
+        snapshot_stall_counters(counts_end);
+        // A timer brings back a link that the missing NAKs left hanging
+        for (int m = 0; m < 4; m++)
+          reg_write(module_reg(m, REPLAY_TIMEOUT), 512);
+      end
+    join
+    wait_delivered(4'b0001, 20000, {what, ", recovery"});
+    seq = 8'h00;
+    foreach (lane_serial[0][i])
+      if (lane_serial[0][i] == first_serial + 1)
+        seq = lane_seq[0][i];
+    stall_arrivals(seq, stall_start, ready_cycle - 1, sure, overlap);
+    check_stall_counters(counts_start, counts_end, sure, sure + overlap, stall_start, what);
+  endtask
+
+  // Input B: module 0 keeps its replay timer of 512 cycles and fab1_rx_ready
+  // is low for 200 cycles of every 300, with 60 flits from module 0. A
+  // window of 100 ready cycles moves at least 6 flits (beat 7 from T+54 on,
+  // every 8 cycles, up to T+99), and flit 0 waits in the FIFO over the first
+  // stall, so the last of the 60 is committed in the tenth window and leaves
+  // early in the eleventh.
+  localparam int STALL_PERIOD = 300;
+  localparam int STALL_LOW = 200;
+
+  task automatic periodic_stalls();
+    int counts_start [3];
+    int counts_end [3];
+    int sure;
+    int overlap;
+    int total_sure;
+    int total_overlap;
+    int accepted_start;
+    longint start;
+    longint bound;
+    longint stall_first [$];
+    longint stall_last [$];
+    logic [7:0] stall_seq [$];
+    string what;
+    what = "60 flits into fab1_rx stalls of 200 cycles every 300, replay timer 512";
+    for (int m = 0; m < 4; m++)
+      reg_write(module_reg(m, REPLAY_TIMEOUT), m == 0 ? 512 : 0);
+    snapshot_stall_counters(counts_start);
+    accepted_start = streams[0].accepted;
+    start = cycle;
+    bound = start + STALL_PERIOD * 10 + STALL_LOW + STALL_DELIVERY;
+    fork
+      send_flits(0, 60, 8000, what);
+      begin
+        wait_cycles(1);
+        while ((streams[0].required() > 0 || streams[0].accepted - accepted_start < 60) && cycle < bound) begin
+          rx_hold[1] = 1;
+          stall_first.push_back(cycle);
+          wait_cycles(STALL_LOW);
+          rx_hold[1] = 0;
+          stall_last.push_back(cycle - 1);
+          stall_seq.push_back(8'(last_ack[1] + 1));
+          for (int i = 0; i < STALL_PERIOD - STALL_LOW && (streams[0].required() > 0 || streams[0].accepted - accepted_start < 60); i++)
+            wait_cycles(1);
+        end
+        if (streams[0].required() > 0 || streams[0].accepted - accepted_start < 60)
+          log.fail(cycle, $sformatf("%s: module 1 delivered %0d of the 60 flits by cycle %0d, %0d cycles after the first stall began",
+                                    what, streams[0].accepted - accepted_start - streams[0].required(), cycle, cycle - start));
+        else
+          $display("INFO %s: every flit delivered %0d cycles after the first stall began, bound %0d", what, cycle - start, bound - start);
+        snapshot_stall_counters(counts_end);
+        rx_hold[1] = 0;
+      end
+    join
+    wait_delivered(4'b0001, 20000, {what, ", recovery"});
+    // The in-order flit of a stall is the one after the last flit that
+    // module 1 acked by its end.
+    total_sure = 0;
+    total_overlap = 0;
+    foreach (stall_first[k]) begin
+      stall_arrivals(stall_seq[k], stall_first[k], stall_last[k], sure, overlap);
+      total_sure += sure;
+      total_overlap += overlap;
+    end
+    check_stall_counters(counts_start, counts_end, total_sure, total_sure + total_overlap, start, what);
+    for (int m = 0; m < 4; m++)
+      reg_write(module_reg(m, REPLAY_TIMEOUT), 512);
+  endtask
+
+  task automatic test_nak_after_stall();
+    channel_latency[0] = 4'd1;
+    channel_latency[1] = 4'd1;
+    chip_reset(16);
+    checks_on = 1;
+    expect_link(4'hF, 8000, "nak_after_stall");
+    // Both lane monitors need a DATA flit to frame on
+    send_flits(0, 2, 3000, "nak_after_stall");
+    send_flits(1, 2, 3000, "nak_after_stall");
+    wait_delivered(4'b0011, 3000, "nak_after_stall");
+    wait_cycles(100);
+    stall_with_timers_off();
+    wait_cycles(100);
+    periodic_stalls();
+    require_traffic(0, 100, "nak_after_stall");
+    channel_latency[0] = 4'd0;
+    channel_latency[1] = 4'd0;
+    chip_reset(16);
+    expect_link(4'hF, 8000, "nak_after_stall, lanes back to 0 cycles");
+  endtask
+
   // Writes SOFT_RESET as it stands in the model with the bits given. A
   // module newly in reset may lose every flit it accepted until it trains
   // again, and its partner the window that the link-reset drops.
@@ -2035,6 +2278,153 @@ module d2d_tb;
       log.fail(cycle, $sformatf("the partner trained %0d times, expected 5 (one per chip reset and one per own reset)", partner.trainings));
     for (int s = 0; s < 4; s++)
       require_traffic(s, 100, "chip_reset");
+  endtask
+
+  // FABRIC PORTS FROM THE FIRST CYCLE OF A CHIP RESET
+  // Cycle 0 is the cycle whose rising edge first samples core_rst_n low, and
+  // the registered chip reset is high from cycle 1. With core_rst_n low in
+  // cycles 0 to L, the top leaves reset in L+2, so a registered ready can
+  // rise in L+3 at the earliest. The partition's own registered reset holds
+  // it to the end of L+66 (64 gated edges and two registers after the edge
+  // that samples core_rst_n high), and fab<m>_rx_valid stays low to then.
+  longint reset_zero;                 // cycle 0 of the watched chip reset, -1 when none
+  longint ready_low_until;
+  longint valid_low_until;
+  longint port_high_first [4][2];     // per module: fab_tx_ready, fab_rx_valid
+  longint port_high_last [4][2];
+  int     port_high_count [4][2];
+  longint reset_take [4];             // first cycle of the reset in which fab<m>_tx took a flit
+
+  initial reset_zero = -1;
+
+  always @(posedge clk)
+    if (reset_zero >= 0 && cycle > reset_zero)
+      for (int m = 0; m < 4; m++)
+        for (int k = 0; k < 2; k++)
+          if (cycle <= (k == 0 ? ready_low_until : valid_low_until)
+              && (k == 0 ? fab_tx_ready[m] : fab_rx_valid[m]) !== 1'b0) begin
+            if (port_high_count[m][k] == 0)
+              port_high_first[m][k] = cycle - reset_zero;
+            port_high_last[m][k] = cycle - reset_zero;
+            port_high_count[m][k]++;
+            if (k == 0 && fab_tx_valid[m] === 1'b1 && tx_beat[m] == 0 && reset_take[m] < 0)
+              reset_take[m] = cycle - reset_zero;
+          end
+
+  // A chip reset with core_rst_n low for 16 cycles from this cycle on, which
+  // is its cycle 0. A flit presented on fab0_tx from cycle 1 stays presented
+  // until it is taken after the reset.
+  task automatic watched_chip_reset(string what, bit present_flit);
+    longint zero;
+    longint accepts;
+    string name;
+    for (int s = 0; s < 4; s++)
+      open_loss(s, cycle + 16 + 24);
+    for (int m = 0; m < 4; m++) begin
+      tx_block_check[m] = 0;
+      rx_block_check[m] = 0;
+      for (int k = 0; k < 2; k++)
+        port_high_count[m][k] = 0;
+      reset_take[m] = -1;
+    end
+    accepts = tx_accepts[0];
+    zero = cycle;
+    ready_low_until = zero + 16 + 1;
+    valid_low_until = zero + 16 + 65;
+    reset_zero = zero;
+    core_rst_n = 1'b0;
+    if (present_flit) begin
+      tx_in_reset_from[0] = zero + 1;
+      tx_on[0] = 1;
+    end
+    wait_cycles(16);
+    registers.chip_reset();
+    core_rst_n = 1'b1;
+    while (cycle <= valid_low_until)
+      wait_cycles(1);
+    reset_zero = -1;
+    for (int m = 0; m < 4; m++)
+      for (int k = 0; k < 2; k++)
+        if (port_high_count[m][k] > 0) begin
+          if (k == 0)
+            name = $sformatf("fab%0d_tx_ready", m);
+          else
+            name = $sformatf("fab%0d_rx_valid", m);
+          log.fail(zero + port_high_first[m][k], $sformatf("%s: %s high in %0d of cycles %0d to %0d of the chip reset (cycle 0 = %0d, low required in cycles 1 to %0d)",
+                                                           what, name, port_high_count[m][k], port_high_first[m][k],
+                                                           port_high_last[m][k], zero, k == 0 ? 17 : 81));
+        end
+    for (int m = 0; m < 4; m++)
+      if (reset_take[m] >= 0)
+        log.fail(zero + reset_take[m], $sformatf("%s: fab%0d_tx took a flit in cycle %0d of the chip reset", what, m, reset_take[m]));
+    if (present_flit) begin
+      tx_in_reset_from[0] = 64'h7FFF_FFFF_FFFF_FFFF;
+      while (tx_beat[0] == 0 && cycle < zero + 200)
+        wait_cycles(1);
+      tx_on[0] = 0;
+      if (tx_accepts[0] == accepts)
+        log.fail(cycle, $sformatf("%s: the flit presented in the reset was not taken after it", what));
+    end
+  endtask
+
+  task automatic test_chip_reset_ports();
+    longint start;
+    logic [31:0] status;
+    string what;
+    partner_on = 0;
+    partner.traffic_on = 0;
+    traffic(4'hF, 0);
+    for (int m = 0; m < 4; m++)
+      tx_gap[m] = 0;
+    chip_reset(16);
+    checks_on = 1;
+    // A: every module in queue mode with ready high while the links train
+    what = "chip reset during training, flit on fab0_tx from cycle 1";
+    start = cycle;
+    while (!(fab_tx_ready[0] === 1'b1 && fab_tx_ready[1] === 1'b1 && fab_tx_ready[2] === 1'b1 && fab_tx_ready[3] === 1'b1)
+           && cycle - start < 100)
+      wait_cycles(1);
+    if (cycle - start >= 100)
+      log.fail(cycle, $sformatf("%s: fab<m>_tx_ready not high on every module in queue mode after the first reset", what));
+    wait_cycles(10);
+    watched_chip_reset(what, 1);
+    expect_link(4'hF, 8000, what);
+    wait_delivered(4'b0001, 3000, what);
+    // B: traffic both ways, fab<m>_rx_ready high 70% of the time
+    for (int k = 0; k < 2; k++) begin
+      what = $sformatf("chip reset in traffic with fab_rx_ready high 70%% of the time, case %0d", k);
+      for (int m = 0; m < 4; m++)
+        rx_random[m] = 30;
+      traffic(4'hF, 1);
+      wait_cycles(300 + 5 * k);
+      start = cycle;
+      while (fab_rx_valid[3 * k] !== 1'b1 && cycle - start < 200)
+        wait_cycles(1);
+      if (fab_rx_valid[3 * k] !== 1'b1)
+        log.fail(cycle, $sformatf("%s: fab%0d_rx_valid never high, the reset meets no beat", what, 3 * k));
+      watched_chip_reset(what, 0);
+      expect_link(4'hF, 8000, what);
+      wait_cycles(200);
+    end
+    for (int m = 0; m < 4; m++)
+      rx_random[m] = 0;
+    // C: pair 0/1 asleep in queue mode, pair 2/3 in traffic
+    what = "chip reset with pair 0/1 asleep";
+    traffic(4'b0011, 0);
+    wait_delivered(4'b0011, 3000, what);
+    reg_write(REG_IDLE_THRESHOLD, 48);
+    reg_write(REG_PM_CTRL, 32'b0011);
+    wait_parked(0, 1, 3000, what);
+    wait_parked(1, 1, 3000, what);
+    wait_cycles(30);
+    reg_read(REG_PM_STATUS, status);
+    if (status[1:0] != 2'd2 || fab_tx_ready[0] !== 1'b1)
+      log.fail(cycle, $sformatf("%s: module 0 not asleep with fab0_tx_ready high before the reset (PM_STATUS %h)", what, status));
+    watched_chip_reset(what, 0);
+    expect_link(4'hF, 8000, what);
+    end_traffic(4000, "chip_reset_ports");
+    for (int s = 2; s < 4; s++)
+      require_traffic(s, 50, "chip_reset_ports");
   endtask
 
   // REGISTER ACCESS
@@ -3162,6 +3552,157 @@ module d2d_tb;
       log.fail(cycle, "the lane monitor framed no DATA flit, sequence numbers after reset unchecked");
     for (int s = 0; s < 4; s++)
       require_traffic(s, 50, "sleep_wake");
+  endtask
+
+  // SLEEP ANSWER AFTER A REFUSAL
+  // First power manager answer (SLEEP_ACK or SLEEP_NAK) of module m on
+  // phy<m>_sb_tx in cycle since or later.
+  function automatic bit first_answer(int m, longint since, output logic [7:0] opcode, output longint at);
+    foreach (pm_message_cycle[m][i])
+      if (pm_message_cycle[m][i] >= since
+          && (pm_message_opcode[m][i] == SB_SLEEP_ACK || pm_message_opcode[m][i] == SB_SLEEP_NAK)) begin
+        opcode = pm_message_opcode[m][i];
+        at = pm_message_cycle[m][i];
+        return 1;
+      end
+    opcode = '0;
+    at = -1;
+    return 0;
+  endfunction
+
+  // Module 0 asks to sleep and the bench holds its request back from module
+  // 1. Once module 1 asks in turn, the bench refuses module 0's request with
+  // SLEEP_NAK at phy0_sb_rx in cycle C, one cycle ahead of module 1's
+  // request. The refusal reaches the power manager in C+2 (2 cycles from the
+  // pin), so module 0 is awake, idle and has auto-sleep on from C+3, when the
+  // request reaches it. The answer leaves 2 cycles after the decision, in
+  // C+5, or up to two cycles later where the request meets an offer. The
+  // delay between the two PM_CTRL writes steps module 1's request over the
+  // eight phases of module 0's slots.
+  task automatic refusal_then_request(int offset);
+    longint start;
+    longint seen;
+    longint refusal;
+    logic [7:0] opcode;
+    longint answer;
+    int held;
+    string what;
+    what = $sformatf("SLEEP_REQ one cycle after SLEEP_NAK, PM_CTRL writes %0d cycles apart", offset);
+    wait_cycles(40);
+    held = sb_held[1];
+    sb_hold_opcode[1] = SB_SLEEP_REQ;
+    sb_hold_on[1] = 1;
+    start = cycle;
+    reg_write(REG_PM_CTRL, 32'b0001);
+    wait_sideband(0, SB_SLEEP_REQ, start, 400, seen);
+    if (seen < 0) begin
+      log.fail(cycle, $sformatf("%s: idle module 0 sent no SLEEP_REQ", what));
+      sb_hold_on[1] = 0;
+      return;
+    end
+    wait_cycles(offset);
+    start = cycle;
+    reg_write(REG_PM_CTRL, 32'b0011);
+    wait_sideband(1, SB_SLEEP_REQ, start, 400, seen);
+    if (seen < 0) begin
+      log.fail(cycle, $sformatf("%s: idle module 1 sent no SLEEP_REQ", what));
+      sb_hold_on[1] = 0;
+      return;
+    end
+    while (cycle < seen + sideband_latency[1] - 1)
+      @(negedge clk);
+    refusal = cycle;
+    sideband_inject(0, {SB_SLEEP_NAK, 56'h0});
+    wait_cycles(16);
+    sb_hold_on[1] = 0;
+    if (sb_held[1] == held)
+      log.fail(cycle, $sformatf("%s: module 0's SLEEP_REQ was not held back from module 1", what));
+    if (!first_answer(0, refusal + 1, opcode, answer))
+      log.fail(cycle, $sformatf("%s: module 0 gave no answer to the SLEEP_REQ at phy0_sb_rx in cycle %0d (SLEEP_NAK in %0d)",
+                                what, refusal + 1, refusal));
+    else if (opcode != SB_SLEEP_ACK || answer < refusal + 5 || answer > refusal + 7)
+      log.fail(answer, $sformatf("%s: idle module 0 answered %s in cycle %0d to the SLEEP_REQ at phy0_sb_rx in cycle %0d (SLEEP_NAK in %0d), expected SLEEP_ACK in cycles %0d to %0d",
+                                 what, message_name({opcode, 56'h0}), answer, refusal + 1, refusal, refusal + 5, refusal + 7));
+    else
+      $display("INFO %s: SLEEP_NAK at phy0_sb_rx in cycle %0d, SLEEP_ACK %0d cycles after the request", what, refusal, answer - refusal - 1);
+    wait_parked(0, 1, 3000, what);
+    wait_parked(1, 1, 3000, what);
+    reg_write(REG_PM_CTRL, 0);
+    reg_write(REG_PM_WAKE, 32'b0001);
+    wait_parked(0, 0, 2000, {what, ", wake"});
+    expect_link(4'b0011, 8000, {what, ", wake"});
+  endtask
+
+  // Pair 2/3 on a 7-cycle sideband and 4-cycle lanes with IDLE_THRESHOLD 0
+  // and every module on auto-sleep. Flits on fab3_tx and fab0_tx wake both
+  // pairs, and once they are delivered each pair must sleep again. The start
+  // of the flits steps by a cycle each time, which moves the phase at which
+  // the two requests of pair 2/3 meet. An ack reaches the sender within a
+  // replay round trip and a sleep handshake takes two sideband crossings, so
+  // SLEEP_AGAIN_CYCLES leaves room for many refused requests.
+  localparam int SLEEP_AGAIN_CYCLES = 1000;
+
+  task automatic sleep_again_after_wake(int offset);
+    int refusals [4];
+    longint start;
+    bit parked;
+    string what;
+    what = $sformatf("sleep again after a wake by 12 flits, IDLE_THRESHOLD 0, offset %0d", offset);
+    reg_write(REG_IDLE_THRESHOLD, 0);
+    reg_write(REG_PM_CTRL, 32'hF);
+    for (int m = 0; m < 4; m++)
+      wait_parked(m, 1, 3000, {what, ", first sleep"});
+    wait_cycles(40 + offset);
+    for (int m = 0; m < 4; m++)
+      refusals[m] = sb_seen_count[m][SB_SLEEP_NAK];
+    fork
+      send_flits(3, 12, 4000, what);
+      send_flits(0, 12, 4000, what);
+    join
+    wait_delivered(4'b1001, 4000, what);
+    start = cycle;
+    parked = 0;
+    while (!parked && cycle - start < SLEEP_AGAIN_CYCLES) begin
+      parked = 1;
+      for (int m = 0; m < 4; m++)
+        if (phy_park[m] !== 1'b1)
+          parked = 0;
+      wait_cycles(1);
+    end
+    for (int m = 0; m < 4; m++) begin
+      $display("INFO %s: module %0d sent %0d SLEEP_NAK after the wake", what, m, sb_seen_count[m][SB_SLEEP_NAK] - refusals[m]);
+      if (phy_park[m] !== 1'b1)
+        log.fail(cycle, $sformatf("%s: module %0d not parked %0d cycles after the flits were delivered (%0d SLEEP_NAK sent since the wake)",
+                                  what, m, SLEEP_AGAIN_CYCLES, sb_seen_count[m][SB_SLEEP_NAK] - refusals[m]));
+    end
+    reg_write(REG_PM_CTRL, 0);
+    reg_write(REG_IDLE_THRESHOLD, 32'h0100);
+  endtask
+
+  task automatic test_sleep_after_refusal();
+    channel_latency[2] = 4'd4;
+    channel_latency[3] = 4'd4;
+    sideband_latency[2] = 5'd7;
+    sideband_latency[3] = 5'd7;
+    chip_reset(16);
+    checks_on = 1;
+    expect_link(4'hF, 8000, "sleep_after_refusal");
+    reg_write(REG_IDLE_THRESHOLD, 30);
+    for (int offset = 0; offset < 8; offset++)
+      refusal_then_request(offset);
+    for (int offset = 0; offset < 4; offset++)
+      sleep_again_after_wake(offset);
+    // The lanes of a parked pair are quiet, so their latencies change here
+    if (phy_park[2] === 1'b1 && phy_park[3] === 1'b1) begin
+      channel_latency[2] = 4'd0;
+      channel_latency[3] = 4'd0;
+      sideband_latency[2] = 5'd4;
+      sideband_latency[3] = 5'd4;
+    end
+    reg_write(REG_PM_WAKE, 32'hF);
+    expect_link(4'hF, 8000, "sleep_after_refusal, wake at the end");
+    require_traffic(0, 48, "sleep_after_refusal");
+    require_traffic(3, 48, "sleep_after_refusal");
   endtask
 
   // Software retrains of both modules of a pair at once. Pair 0/1 sets both
@@ -4306,13 +4847,16 @@ module d2d_tb;
       "nak_phase": test_nak_phase();
       "wake_drain": test_wake_drain();
       "rx_stall": test_rx_stall();
+      "nak_after_stall": test_nak_after_stall();
       "soft_reset": test_soft_reset();
       "chip_reset": test_chip_reset();
+      "chip_reset_ports": test_chip_reset_ports();
       "ahb": test_ahb();
       "lane_errors": test_lane_errors();
       "repair": test_repair();
       "skew": test_skew();
       "sleep_wake": test_sleep_wake();
+      "sleep_after_refusal": test_sleep_after_refusal();
       "link_reset": test_link_reset();
       "retrain_in_lane_test": test_retrain_in_lane_test();
       "retrain_windows": test_retrain_windows();
