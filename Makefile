@@ -25,7 +25,8 @@ endef
 SIGNOFF_STAGE ?= 6_final
 
 .PHONY: FORCE help signoff model bench bench-module bench-adapter early ci ci-function ci-equivalence signoff-function \
-  check-design-bad targets targets-bad flat-timing flat-timing-bad ir-goal lockup-loads lockup-loads-bad
+  check-design-bad targets targets-bad flat-timing flat-timing-bad ir-goal lockup-loads lockup-loads-bad \
+  shift-clocks shift-clocks-bad
 FORCE:
 
 include tools/synth.mk
@@ -73,6 +74,7 @@ signoff: pnr-module pnr-adapter pnr-module-views pnr-adapter-views pnr-mode-sdc 
 	  $(MAKE) targets TARGET_STAGE=$(SIGNOFF_STAGE) TARGET_CLOCKS=propagated || own=1; \
 	  $(MAKE) flat-timing FLAT_STAGE=$(SIGNOFF_STAGE) || own=1; \
 	  $(MAKE) lockup-loads || own=1; \
+	  $(MAKE) shift-clocks || own=1; \
 	  exit $$own ) > build/own_checks.log 2>&1 & own_checks=$$!; \
 	$(SIGNOFF) run signoff/d2d_module.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/d2d_adapter.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
@@ -131,7 +133,7 @@ ci-function:
 ci-equivalence: equivalence equivalence-fault equivalence-place equivalence-place-fault
 
 ci: ci-function synth pnr-module-place ci-equivalence early check-floorplan check-floorplan-bad check-design-bad targets-bad flat-timing-bad \
-  lockup-loads-bad
+  lockup-loads-bad shift-clocks-bad
 
 # OWN CHECKS
 # DESIGN CHECK, BAD INPUTS
@@ -246,6 +248,41 @@ lockup-loads-bad:
 	grep -h "^FAIL lockup_0_u_module1: name outside scan_lockup_\*" build/gates/lockup_bad/lockup_loads.log
 	! grep -h "^FAIL scan_lockup_0_u_module0" build/gates/lockup_bad/lockup_loads.log
 
+# SHIFT CLOCKS
+# Each level's routed layout with its shift constraints, at SS with its extraction: every flop, latch, SRAM
+# and partition clock pin must see the clock edge, and no endpoint may be unconstrained.
+SHIFT_ENV = FLOW_HOME=$(FLOW_HOME) CLOCKS=propagated CORNER=SS
+SHIFT_CLOCKS = $(TIMING_TOOL) -no_init -exit scripts/shift_clocks.tcl
+SHIFT_LINES := "^PASS\|^FAIL\|^END\|rror"
+shift-clocks: $(OWN_MODULE)/6_final.odb $(OWN_MODULE)/d2d_module.spef $(OWN_MODULE)/d2d_module_SS.lib \
+  $(OWN_ADAPTER)/6_final.odb $(OWN_ADAPTER)/d2d_adapter.spef
+	@mkdir -p $(OWN_GATES)
+	@status=0; \
+	$(SHIFT_ENV) LEVEL=d2d_module LAYOUT_DEF=$(OWN_MODULE)/6_final.def LAYOUT_SPEF=$(OWN_MODULE)/d2d_module_SS.spef \
+	  SDC=constraints/d2d_module_shift.sdc $(SHIFT_CLOCKS) > $(OWN_GATES)/shift_clocks_d2d_module.log 2>&1 || status=1; \
+	$(SHIFT_ENV) LEVEL=d2d_adapter LAYOUT_DEF=$(OWN_ADAPTER)/6_final.def LAYOUT_SPEF=$(OWN_ADAPTER)/d2d_adapter_SS.spef \
+	  PARTITION_LEF=$(OWN_MODULE)/d2d_module.lef PARTITION_LIB_SS=$(OWN_MODULE)/d2d_module_SS.lib \
+	  SDC=constraints/d2d_adapter_shift.sdc $(SHIFT_CLOCKS) > $(OWN_GATES)/shift_clocks_d2d_adapter.log 2>&1 || status=1; \
+	for level in d2d_module d2d_adapter; do \
+	    grep -h $(SHIFT_LINES) $(OWN_GATES)/shift_clocks_$$level.log; \
+	    grep -q "^END shift_clocks $$level PASS" $(OWN_GATES)/shift_clocks_$$level.log || status=1; \
+	done; \
+	exit $$status
+
+# The partition's placed layout, which CI builds, must pass with the shift constraints and fail with the
+# earlier ones, which held scan_en and test_mode at 1 and so stopped the clock at every clock gate.
+SHIFT_BAD_DIR := build/gates/shift_bad
+SHIFT_BAD_ENV = $(SHIFT_ENV) LEVEL=d2d_module LAYOUT_DEF=$(PNR_MODULE)/3_place.def
+shift-clocks-bad: $(PNR_MODULE)/3_place.odb
+	@mkdir -p $(SHIFT_BAD_DIR)
+	$(SHIFT_BAD_ENV) SDC=constraints/d2d_module_shift.sdc $(SHIFT_CLOCKS) > $(SHIFT_BAD_DIR)/placed.log 2>&1 \
+	  || { grep -h $(SHIFT_LINES) $(SHIFT_BAD_DIR)/placed.log; exit 1; }
+	grep -h "^END shift_clocks d2d_module PASS" $(SHIFT_BAD_DIR)/placed.log
+	! $(SHIFT_BAD_ENV) SDC=tests/cases/shift_clocks_bad/d2d_module_shift.sdc $(SHIFT_CLOCKS) > $(SHIFT_BAD_DIR)/held_ports.log 2>&1
+	grep -h "^FAIL shift_clocks d2d_module [0-9]* of [0-9]* clock pins have no clock edge" $(SHIFT_BAD_DIR)/held_ports.log
+	grep -h "^FAIL shift_constrained d2d_module [0-9]* unconstrained endpoints" $(SHIFT_BAD_DIR)/held_ports.log
+	grep -h "^END shift_clocks d2d_module FAIL" $(SHIFT_BAD_DIR)/held_ports.log
+
 # STATIC IR DROP OF THE TOP
 # Read from the top's whole sign-off run, so make signoff runs it after that run, which must have read the
 # top's layout in OWN_ADAPTER. The partition's drop is printed beside it; its own run judges it.
@@ -295,7 +332,7 @@ views-vs-flat: $(ANALYSIS_INPUTS)
 # Hold at FF on the flit buses in func, and at the lock-up latches in shift
 flit-bus-hold: $(ANALYSIS_INPUTS)
 	@mkdir -p $(ANALYSIS_DIR)
-	@out=$(ANALYSIS_DIR)/flit_bus_hold.txt; rm -f $$out; script=scripts/flit_bus_hold.tcl; tags='^NOTE shift\|^BUS\|^LOCKUP'; \
+	@out=$(ANALYSIS_DIR)/flit_bus_hold.txt; rm -f $$out; script=scripts/flit_bus_hold.tcl; tags='^BUS\|^LOCKUP'; \
 	for mode in func shift; do \
 	    log=$(ANALYSIS_DIR)/flit_bus_hold_$$mode.log; echo "analysis: $$script $$mode FF"; \
 	    env VIEW=flat MODE=$$mode CORNER=FF SDC=constraints/d2d_adapter_$$mode.sdc \

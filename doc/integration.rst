@@ -669,8 +669,9 @@ level's port budgets from ``LEVEL_interfaces.sdc``:
        (the scan flops take D while ``scan_en`` is 0), port budgets
    * - ``d2d_adapter_shift.sdc``
      - ``shift``
-     - ``clk_core`` at 10,000 ps, ``scan_en`` and ``test_mode`` held at 1,
-       port budgets
+     - ``clk_core`` at 10,000 ps, ``SE`` of every scan flop held at 1 with
+       ``scan_en`` and ``test_mode`` free, so that every clock gate passes
+       the clock, port budgets
    * - ``d2d_module_func.sdc``, ``d2d_module_shift.sdc``
      - ``func``, ``shift``
      - the same for the partition, with its own port budgets

@@ -1165,6 +1165,16 @@ at 10 ns is the check that the exception is safe. At one cycle the path from
 kept repair off the mission paths (runs record "First placement of both
 levels").
 
+The shift constraints hold ``SE`` at 1 on every scan flop, those of the
+partitions included, and leave ``scan_en`` and ``test_mode`` free. Holding
+the ports instead would hold the test enable of every clock gate at 1, and
+the timer passes no clock edge through such a gate, so the partitions, the
+lock-up latches and every register behind a gate would go untimed. Free, the
+gates pass the clock as they do in shift. ``make shift-clocks`` reads each
+level's routed layout with its shift constraints and fails if any flop,
+latch, SRAM or partition clock pin has no clock edge or if any endpoint is
+unconstrained.
+
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
@@ -1173,6 +1183,9 @@ beside each in ``constraints/``):
 
 * ``func``, both levels: ``scan_en`` and ``test_mode`` at 0 by case
   analysis. Scan shift and test mode are off in mission mode.
+* ``shift``, both levels: ``SE`` of every scan flop at 1 by case analysis.
+  Every scan flop takes ``SI`` in shift, and the ports stay free so that the
+  clock gates pass the clock.
 * ``func``, top: false paths to every ``SI`` pin and through every
   partition's ``scan_in``. With ``scan_en`` at 0 no scan flop captures
   ``SI``, so these paths carry no mission data; ``shift`` times them.

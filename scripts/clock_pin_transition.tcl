@@ -3,8 +3,8 @@ source [file join [file dirname [info script]] partition_latency_procs.tcl]
 
 # CLOCK PIN TRANSITION
 # The top's routed layout with the partition as its Liberty view, so that each
-# copy's clock pin is a pin of the timer. Mission mode: in shift the root
-# gates' test enable holds them open and the timer passes no rising edge.
+# copy's clock pin is a pin of the timer, in mission mode. The tree is the
+# same in shift.
 set corner [setting CORNER]
 load_design $corner
 set stated [expr {[setting CLOCK_LATENCY_FILE none] == "none" ? "" : [stated_transition]}]

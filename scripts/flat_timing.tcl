@@ -29,7 +29,6 @@ proc set_clock_uncertainty {args} {
   sdc_set_clock_uncertainty {*}$args
 }
 load_design $corner
-if {$mode == "shift"} { hold_scan_enables }
 
 # Each check prints PASS or FAIL with its key and figure, and the session ends with an END line, so that a
 # session that stopped early is told apart from one whose checks failed.
@@ -115,7 +114,7 @@ if {$mode == "func"} {
 # PORT BUDGETS
 # Setup at SS and hold at FF, in both modes. In func the scan group is printed and not judged: scan_en
 # holds every scan flop on D, and the top's SDC takes the paths through scan_in out of this mode; shift
-# times them. In shift, scan_en at 1 turns every functional capture into a scan capture, so a functional
+# times them. In shift, SE held at 1 turns every functional capture into a scan capture, so a functional
 # output may have no capture there, and only the scan group must be timed whole.
 set functional_groups [lsearch -all -inline -not [lmap budget $budgets {lindex $budget 0}] scan_*]
 set untimed_groups [dict get [list func {} shift $functional_groups] $mode]

@@ -11,7 +11,6 @@ set corner [setting CORNER]
 set hold_prefix [setting HOLD_PREFIX hold]
 
 load_analysis $corner
-if {$mode == "shift"} { hold_scan_enables }
 
 # Clock arrival at the clock pin of the cell that holds a path's end
 proc cell_clock_arrival {pin side} {

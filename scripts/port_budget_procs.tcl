@@ -174,8 +174,6 @@ proc report_port_budgets {budgets sinks kind untimed_groups note_groups} {
   set pass 1
   set tightest ""
   foreach instance [partition_instances] {
-    # In shift the timer passes no edge through a clock gate whose test enable is held, so the mean is
-    # taken over the sinks that have an arrival, and the others are counted.
     set mean {}
     foreach bound {min max} {
       set values {}
@@ -186,7 +184,9 @@ proc report_port_budgets {budgets sinks kind untimed_groups note_groups} {
         set value [timing_value $pin arrival_${bound}_rise]
         if {$value != ""} { lappend values $value }
       }
-      if {![llength $values]} { error "no clock arrival at any sink of $instance" }
+      if {!$total || [llength $values] != $total} {
+        error "no clock arrival at [expr {$total - [llength $values]}] of $total sinks of $instance"
+      }
       dict set mean $bound [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     }
     puts [format "NOTE port_budget %s %s %s mean clock early %.1f late %.1f ps over %d of %d sinks" \

@@ -237,20 +237,3 @@ proc sink_latencies {sinks instance {kind max}} {
 proc verdict {pass} {
   return [expr {$pass ? "PASS" : "FAIL"}]
 }
-
-# A gate whose test enable is held at 1 passes no rising edge in the timer,
-# so with shift's case analysis on the port every gated register, each
-# partition's included, would go untimed. The port is freed here, and the
-# scan flops' own enables are held at 1 in its place: every clock gate then
-# passes the clock, as it does in shift, and every scan flop takes SI.
-proc hold_scan_enables {} {
-  unset_case_analysis [get_ports scan_en]
-  unset_case_analysis [get_ports test_mode]
-  set enables {}
-  foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
-    lappend enables [get_pins [get_full_name $cell]/SE]
-  }
-  if {[llength $enables] == 0} { error "no scan flops found" }
-  set_case_analysis 1 $enables
-  puts "NOTE shift: scan_en and test_mode freed, SE held at 1 on [llength $enables] scan flops"
-}

@@ -105,6 +105,7 @@ Done:
 - Lock-up latch constraint settled from the netlist: `make lockup-loads` finds 32 latches, each loading only one partition's `scan_in`, and fails its bad netlist; func takes a false path to the latches' D pins, the flow's constraints a setup-only one. Specification, Timing exceptions.
 - The partition with spares gives SIGNOFF PASS in one sign-off run that was not recorded: setup +41.3 ps SS, hold +6.6 ps FF, 52.58 mW, IR 0.313%, mutants 100%, coverage 99.6% lines and 98.8% branches, equivalence and LVS passing with the spares in place.
 - Flat timing now times func at TT too and prints the register bus's worst paths; `make model` ran on this tree (7 runs passed, 4 bad inputs rejected, 5 min 45 s).
+- Shift constraints that clock every register. Both levels' shift SDCs hold `SE` at 1 on every scan flop and leave `scan_en` and `test_mode` free, since a clock gate whose test enable is held at 1 passes no clock edge in the timer. The partition's `scan_en` takes the scan inputs' 7 ns budget in shift. `make shift-clocks` reads each level's routed layout with its shift SDC and fails if a flop, latch, SRAM or partition clock pin has no clock edge or an endpoint is unconstrained. On a rebuild of the layouts above it passes at both levels (9,282 and 6,496 clock pins), where the earlier SDCs left 4,251 and 1,840 clock pins without a clock edge, the four partitions and 24 of the 32 lock-up latches among them. Its bad case (`make shift-clocks-bad`, in CI) reads the placed partition with the earlier SDC. Sign-off's timing checks pass at both levels with the new SDCs in one run each that was not recorded: shift setup +2,308.3 ps at SS and hold +6.6 ps at FF in the partition, +3,838.8 ps and +10.0 ps in the top (`runs/excerpts/shift_constraints.txt`).
 
 Measured on the layouts of a480c38 (`make flat-timing`, both levels with their extraction):
 
@@ -195,7 +196,7 @@ SIGNOFF PASS at every level is signed off.
 | `make signoff` | both levels to GDS from the committed files, the `signoff` command on the partition and then the top, the top's IR drop goal, and beside them the project's own scripts; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `signoff run signoff/LEVEL.toml --release` | the release bars, after a recorded run |
 | `make bench` | sign-off's design and bench checks on both levels |
-| `make scan-sim`, `make reset-sim`, `make targets`, `make flat-timing`, `make lockup-loads`, `make ir-goal` | the project's own checks on the layouts and the top's sign-off run |
+| `make scan-sim`, `make reset-sim`, `make targets`, `make flat-timing`, `make lockup-loads`, `make shift-clocks`, `make ir-goal` | the project's own checks on the layouts and the top's sign-off run |
 | `make analyses` | views against flat timing, flit-bus hold, clock tree and power, from the layouts and the whole runs |
 | `make model` | the Murphi protocol models (outside CI) |
 
