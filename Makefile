@@ -374,13 +374,16 @@ FLAT_ENV = FLOW_HOME=$(FLOW_HOME) CLOCKS=propagated CLOCK_LATENCY_FILE=$(OWN_MOD
   PORT_BUDGETS=$(OWN_MODULE_CONFIG)
 FLAT_FUNC_VERDICTS := --expect 'trunk_latency_ss' --expect 'setup_margin_ss func SS' \
   $(foreach corner,SS FF,--finished 'flat_timing func $(corner)' --expect 'flat_slack func $(corner)' \
+    $(foreach master,fakeram_256x64 fakeram7_256x256,--expect 'macro_derate func $(corner) $(master)') \
     --expect 'port_budget func $(corner)' --expect 'port_budget_margin func $(corner)' --expect 'clock_insertion $(corner)' \
     --expect 'clock_skew $(corner)' --expect 'partition_latency $(corner)')
 # TT is timed in mission mode for its slack, tree and register-bus figures; the budgets are judged at SS and FF.
-FLAT_TT_VERDICTS := --finished 'flat_timing func TT' --expect 'flat_slack func TT' --expect 'clock_insertion TT' \
+FLAT_TT_VERDICTS := --finished 'flat_timing func TT' --expect 'flat_slack func TT' \
+  $(foreach master,fakeram_256x64 fakeram7_256x256,--expect 'macro_derate func TT $(master)') --expect 'clock_insertion TT' \
   --expect 'clock_skew TT' --expect 'partition_latency TT'
 FLAT_VERDICTS := $(FLAT_FUNC_VERDICTS) $(FLAT_TT_VERDICTS) \
-  $(foreach corner,SS FF,--finished 'flat_timing shift $(corner)' --expect 'flat_slack shift $(corner)' --expect 'port_budget shift $(corner)') \
+  $(foreach corner,SS FF,--finished 'flat_timing shift $(corner)' --expect 'flat_slack shift $(corner)' --expect 'port_budget shift $(corner)' \
+    $(foreach master,fakeram_256x64 fakeram7_256x256,--expect 'macro_derate shift $(corner) $(master)')) \
   $(foreach corner,SS TT FF,--finished 'clock_pin_transition $(corner)' --expect 'clock_pin_transition $(corner)')
 FLAT_LOGS = $(foreach corner,SS TT FF,$(FLAT_DIR)/clock_pin_$(corner).log) \
   $(foreach mode,func shift,$(foreach corner,SS FF,$(FLAT_DIR)/$(mode)_$(corner).log)) $(FLAT_DIR)/func_TT.log
@@ -417,7 +420,8 @@ flat-timing-bad:
 	@mkdir -p $(FLAT_BAD_DIR)
 	$(PYTHON) $(FLAT_BAD_CASE)/make_case.py $(FLAT_BAD_DIR)
 	for corner in SS FF; do \
-	    FLOW_HOME=$(FLOW_HOME) CLOCKS=propagated MODE=func CORNER=$$corner SDC=$(FLAT_BAD_CASE)/adapter.sdc PARTITION_COPIES=2 REG_BUS_SLICES= \
+	    FLOW_HOME=$(FLOW_HOME) CLOCKS=propagated MODE=func CORNER=$$corner SDC=$(FLAT_BAD_CASE)/adapter.sdc \
+	      PARTITION_SDC=$(FLAT_BAD_CASE)/partition.sdc PARTITION_COPIES=2 REG_BUS_SLICES= \
 	      CLOCK_LATENCY_FILE=$(FLAT_BAD_CASE)/clock_latency.txt PORT_BUDGETS=$(FLAT_BAD_CASE)/budgets.toml \
 	      TOP_NETLIST=$(FLAT_BAD_DIR)/d2d_adapter.v MODULE_NETLIST=$(FLAT_BAD_DIR)/d2d_module.v \
 	      TOP_SPEF=$(FLAT_BAD_DIR)/d2d_adapter.spef MODULE_SPEF=$(FLAT_BAD_DIR)/d2d_module.spef \
@@ -429,7 +433,7 @@ flat-timing-bad:
 	done < $(FLAT_BAD_CASE)/expected.txt
 	grep -h "^FAIL setup_margin_ss func SS worst setup slack [0-9]" $(FLAT_BAD_DIR)/func_SS.log
 	! $(PYTHON) scripts/pending.py --pending /dev/null $(FLAT_FUNC_VERDICTS) $(FLAT_BAD_LOGS) > $(FLAT_BAD_DIR)/pending_none.txt
-	for key in trunk_latency_ss setup_margin_ss port_budget_margin; do \
+	for key in trunk_latency_ss setup_margin_ss port_budget_margin macro_derate; do \
 	    grep -h "^UNMET $$key:" $(FLAT_BAD_DIR)/pending_none.txt || { echo "missing: UNMET $$key"; exit 1; }; \
 	done
 	$(PYTHON) scripts/pending.py --pending $(FLAT_BAD_CASE)/pending $(FLAT_FUNC_VERDICTS) $(FLAT_BAD_LOGS)

@@ -775,7 +775,9 @@ a typical-only Liberty and, for simulation, the behavioural models in
 
 * Every timing path into or out of an SRAM, at every corner, because the same
   typical model stands for SS and FF. The constraints give the SRAMs 10% of
-  derate in place of 5% for this reason.
+  derate in place of 5% for this reason. Flat timing reads the retry SRAMs'
+  derate from the partition's constraints, and fails if any instance of
+  either SRAM is derated less than 10%, early or late (``macro_derate``).
 * The partition's written latency and the copies' latency, whose SRAM clock
   pins are part of the measured sinks, and the hold on the retry SRAMs'
   ``flit_in_data`` inputs.

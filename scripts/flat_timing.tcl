@@ -33,6 +33,53 @@ load_design $corner
 # Each check prints PASS or FAIL with its key and figure, and the session ends with an END line, so that a
 # session that stopped early is told apart from one whose checks failed.
 set failed 0
+
+# TYPICAL-ONLY MACROS
+# The SRAMs have one Liberty view for every corner, so each instance must carry the larger derate, early and
+# late. It is read off the instance's clock-to-output arc: the rise arrivals at its first output bit, less
+# those at its clock pin, against the arc's delay from the Liberty view.
+foreach master $timing_macros {
+  set instances [get_cells -quiet -hierarchical -filter "ref_name == $master"]
+  if {![llength $instances]} { error "no instance of $master" }
+  set short {}
+  set least ""
+  foreach cell $instances {
+    set name [get_full_name $cell]
+    # By port, since the instance names hold brackets that a pattern would read
+    set clock ""
+    set output ""
+    foreach pin [get_pins -of_objects $cell] {
+      switch -exact -- [get_property $pin lib_pin_name] {
+        clk { set clock $pin }
+        rd_out[0] { set output $pin }
+      }
+    }
+    if {$clock == "" || $output == ""} { error "no clk or rd_out\[0\] pin on $name" }
+    set arc [get_timing_edges -from $clock -to $output]
+    if {[llength $arc] != 1} { error "no clock-to-output arc on $name" }
+    set library [get_property $arc delay_max_rise]
+    set delays {}
+    foreach kind {max min} {
+      set from [get_property $clock arrival_${kind}_rise]
+      set to [get_property $output arrival_${kind}_rise]
+      if {![string is double -strict $from] || ![string is double -strict $to] || [string match -nocase *inf* "$from $to"]} {
+        error "no $kind arrival on the clock-to-output arc of $name"
+      }
+      dict set delays $kind [expr {$to - $from}]
+    }
+    # In hundredths of a percent, since the timer keeps arrivals in single precision
+    set late [expr {round(10000.0 * ([dict get $delays max] / $library - 1.0)) / 100.0}]
+    set early [expr {round(10000.0 * (1.0 - [dict get $delays min] / $library)) / 100.0}]
+    set derate [expr {min($late, $early)}]
+    if {$least == "" || $derate < [lindex $least 0]} { set least [list $derate $name $late $early] }
+    if {![meets_goal macro_derate $late] || ![meets_goal macro_derate $early]} { lappend short $name }
+  }
+  lassign $least derate name late early
+  set ok [expr {![llength $short]}]
+  if {!$ok} { set failed 1 }
+  puts [format "%s macro_derate %s %s %s %d of %d instances short, least %s late %.1f %% early %.1f %% on clk to rd_out\[0\] (%.1f ps in Liberty), %s" \
+    [verdict $ok] $mode $corner $master [llength $short] [llength $instances] $name $late $early $library [goal_text macro_derate]]
+}
 set worst {}
 foreach {kind check} {max setup min hold} {
   set wns [sta::time_sta_ui [sta::worst_slack_cmd $kind]]

@@ -83,6 +83,25 @@ proc load_layout {corner} {
   }
 }
 
+# The top's SDC can't name the partition's SRAMs, which only the partition's
+# SDC derates. Its derates on library cells are read from it after the
+# top's, so that the figure stands in one file.
+set partition_sdc [file join [file dirname [info script]] .. constraints d2d_module_interfaces.sdc]
+
+proc read_partition_derates {sdc} {
+  set channel [open $sdc]
+  set lines [split [read $channel] \n]
+  close $channel
+  set count 0
+  foreach line $lines {
+    if {![regexp {^set_timing_derate .*\[get_lib_cells } $line]} { continue }
+    eval $line
+    incr count
+  }
+  if {$count == 0} { error "no derate on library cells in $sdc" }
+  puts "NOTE $count derates on library cells read from $sdc"
+}
+
 # The partition netlist holds module d2d_module, which the top netlist
 # instantiates four times; each instance takes the partition's SPEF under
 # its own path.
@@ -95,6 +114,7 @@ proc load_flat {corners} {
   # The port budgets count from the mean clock arrival once the tree is built, as sign-off reads them.
   set ::clock_tree_built 1
   read_sdc [setting SDC]
+  read_partition_derates [setting PARTITION_SDC $::partition_sdc]
   # Flat timing means nothing without the extracted wires, so a missing SPEF stops the run.
   foreach name {TOP_SPEF MODULE_SPEF} {
     if {![file exists [setting $name]]} { error "$name [setting $name] does not exist" }

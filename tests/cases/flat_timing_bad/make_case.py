@@ -7,7 +7,7 @@ CLOCK_BUF = "BUFx4_ASAP7_75t_R"
 FLOP = "DFFHQNx1_ASAP7_75t_R"
 ROOT_GATE = "ICGx4_ASAP7_75t_R"
 # Six clock buffers put the root gate of copy 1 about 280 ps after the clock pin at SS. The flit_out
-# wire of copy 0 leaves about 12 ps of flat setup slack at SS, positive but under the margin.
+# wire of copy 0 leaves about 10 ps of flat setup slack at SS, positive but under the margin.
 TRUNK_BUFFERS = 6
 FLIT_OUT_BUFFERS = 22
 FLIT_OUT_TAIL = "BUFx4_ASAP7_75t_R"
@@ -40,6 +40,10 @@ def partition():
     lines.append(f"  {FLOP} rx_lane_reg (.CLK({clock}), .D({lane}), .QN(rx_lane_q));")
     lines.append(f"  {FLOP} tx_lane_reg (.CLK({clock}), .D(rx_lane_q), .QN(tx_lane_q));")
     lines.append(f"  {BUF} output_lane (.A(tx_lane_q), .Y(tx_lane));")
+    # A retry SRAM on a clock buffer of its own beside the last stage, so that the flops' latency stays
+    lines.append("  wire [63:0] retry_data;")
+    lines.append(f"  {CLOCK_BUF} retry_clock_buf (.A(clock_tree_2), .Y(retry_clock));")
+    lines.append("  fakeram_256x64 retry_sram (.clk(retry_clock), .rd_out(retry_data));")
     lines.append("endmodule")
     return lines
 
@@ -50,6 +54,10 @@ def top():
     lines.append(f"  {CLOCK_BUF} clock_root (.A(clk_core), .Y(clock));")
     late_clock = chain(lines, "late_clock", "clock", 10, CLOCK_BUF)
     lines.append(f"  {BUF} input_fab (.A(fab_in), .Y(fab_buffered));")
+    # A queue SRAM, also on a clock buffer of its own, so that the root net takes one more buffer input only
+    lines.append("  wire [255:0] queue_data;")
+    lines.append(f"  {CLOCK_BUF} queue_clock_buf (.A(clock), .Y(queue_clock));")
+    lines.append("  fakeram7_256x256 queue_sram (.clk(queue_clock), .rd_out(queue_data));")
     # Each slice has a tap that clocks its top registers and the copy's root gate. Slice 0 taps the clock
     # at the root, and slice 1 behind a slow trunk, so that only its root gate misses the trunk goal while
     # its top registers move with the copy. The gates' enables come from a port, since the timer passes no

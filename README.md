@@ -105,12 +105,13 @@ Done:
 - Lock-up latch constraint settled from the netlist: `make lockup-loads` finds 32 latches, each loading only one partition's `scan_in`, and fails its bad netlist; func takes a false path to the latches' D pins, the flow's constraints a setup-only one. Specification, Timing exceptions.
 - The partition with spares gives SIGNOFF PASS in one sign-off run that was not recorded: setup +41.3 ps SS, hold +6.6 ps FF, 52.58 mW, IR 0.313%, mutants 100%, coverage 99.6% lines and 98.8% branches, equivalence and LVS passing with the spares in place.
 - Flat timing now times func at TT too and prints the register bus's worst paths; `make model` ran on this tree (7 runs passed, 4 bad inputs rejected, 5 min 45 s).
+- Flat timing derates the retry SRAMs by 10%. The flat sessions read the partition's derates on library cells from `constraints/d2d_module_interfaces.sdc` after the top's SDC, and each session fails if any instance of `fakeram_256x64` or `fakeram7_256x256` is derated less than 10%, early or late, as read off its clock-to-output arc against the Liberty delay (`macro_derate`, with its bad case in `tests/cases/flat_timing_bad`). All 16 and 4 instances carry 10.0% in every session. The retry SRAMs' read paths lose 10.9 ps (worst setup from `rd_out` +554.7 to +543.8 ps at SS, hold +187.5 to +176.6 ps at FF), and no figure of the flat timing summary or port budget changes (`runs/excerpts/derate_flat_timing.txt`).
 - Shift constraints that clock every register. Both levels' shift SDCs hold `SE` at 1 on every scan flop and leave `scan_en` and `test_mode` free, since a clock gate whose test enable is held at 1 passes no clock edge in the timer. The partition's `scan_en` takes the scan inputs' 7 ns budget in shift. `make shift-clocks` reads each level's routed layout with its shift SDC and fails if a flop, latch, SRAM or partition clock pin has no clock edge or an endpoint is unconstrained. On a rebuild of the layouts above it passes at both levels (9,282 and 6,496 clock pins), where the earlier SDCs left 4,251 and 1,840 clock pins without a clock edge, the four partitions and 24 of the 32 lock-up latches among them. Its bad case (`make shift-clocks-bad`, in CI) reads the placed partition with the earlier SDC. Sign-off's timing checks pass at both levels with the new SDCs in one run each that was not recorded: shift setup +2,308.3 ps at SS and hold +6.6 ps at FF in the partition, +3,838.8 ps and +10.0 ps in the top (`runs/excerpts/shift_constraints.txt`).
 
 Measured on the layouts of a480c38 (`make flat-timing`, both levels with their extraction):
 
 - Flow, final stage: partition setup +38.6 ps SS, hold +7.4 ps FF; top setup +29.1 ps, hold +11.8 ps.
-- func: setup +30.3 ps at SS (the `setup_margin_ss` goal of 20 ps is met, and its row left `tb/pending`), hold +12.8 ps at FF; at TT setup +128.3 ps, hold +24.9 ps. shift: setup +3834.3 ps, hold +9.3 ps.
+- func: setup +30.3 ps at SS (the `setup_margin_ss` goal of 20 ps is met, and its row left `tb/pending`), hold +12.8 ps at FF; at TT setup +128.3 ps, hold +24.9 ps. shift: setup +3834.3 ps, hold +12.8 ps with the shift constraints that clock every register (`runs/excerpts/derate_flat_timing.txt`).
 - Register bus of `u_slice3`: +134.0 ps (request) and +150.6 ps (response) of setup at SS, +293.8 and +292.3 ps of hold at FF.
 - Insertion 543.6 / 318.9 ps, skew 59.3 / 42.2 ps, copies' latency 231.8 to 234.2 ps (SS) and 131.8 to 132.7 ps (FF) against the written 238.4 / 134.6 ps.
 - Hold buffers 3.44% (partition) and 4.42% (top) of cell area with spares left out; SLVT 0%.
