@@ -100,6 +100,12 @@ tightest ``flit_out_ready`` of ``u_module3`` by +0.4 ps (SS setup) and
 ``rx_lane`` of ``u_module2`` by +3.7 ps (FF hold); trunk 220.0 ps to
 ``u_module0`` (goal at most 220); shift setup +3939.0 ps, hold +5.0 ps.
 
+Run r8 (not committed) put the inverted reset on a chain of the register
+bus's repeaters, one at each bus station along the spine (186.8 to 736.1 um),
+placed and held, with each copy on the chain at the last station west of it:
+the placement moved, ``core_rst_n`` to ``u_slice3``'s copy missed by 130.8 ps
+and ``fab2_tx_valid`` into the ready register by 80.3 ps, so it was dropped.
+
 Run r5 is the committed flow (703f50d) and reproduces exactly (built twice).
 Its one miss, ``core_rst_n`` to ``u_slice3``'s copy, is open: the reset pin
 stands at the west end of the spine, the copy under ``u_module3``'s fabric

@@ -83,16 +83,17 @@ Landed, not yet signed off:
 - RX: a good in-order flit dropped for want of FIFO room lifts the NAK block and is naked (`rtl/module/rx_flit.sv`), so each stall that overflows the FIFO costs one replay round trip and no recovery waits for the partner's timer (specification, Retry and replay).
 - Chip reset: `fab<m>_tx_ready`, `fab<m>_rx_valid` and the ready to the partition are low from cycle 1 of a chip reset, gated by a copy of the registered chip reset in each slice (`rtl/top/reset_pipe.sv`, `fabric_egress.sv`, `hold_queue.sv`; specification, Chip reset; interface, Fabric TX and RX protocol).
 - CI's equivalence step proves the partition's placed netlist against the RTL as well as the synthesized one, each with a planted fault it must find (`make ci-equivalence`).
-- The bench's twelve runs pass in Poppy with the mended RTL (run of 7ffe557 in a work copy); the bench does not yet hold tests of the three faults.
+- Bench tests of the three faults, each added to a run that already existed so the bench keeps twelve runs: `sleep_after_refusal` (run `sleep_wake`), `nak_after_stall` (run `rx_stall`, inputs with the replay timer off and at 512 cycles) and `chip_reset_ports` (run `chip_reset`). Each fails on the RTL of 6a16ecc (Verilator, in sign-off's bench check, and Poppy), and all twelve runs pass in Poppy on the mended RTL (commit a4e2cd1).
+- Shift constraints that clock every register. Both levels' shift SDCs hold `SE` at 1 on every scan flop and leave `scan_en` and `test_mode` free, since a clock gate whose test enable is held at 1 passes no clock edge in the timer. The partition's `scan_en` takes the scan inputs' 7 ns budget in shift. `make shift-clocks` reads each level's routed layout with its shift SDC and fails if a flop, latch, SRAM or partition clock pin has no clock edge or an endpoint is unconstrained. On a rebuild of the layouts above it passes at both levels (9,282 and 6,496 clock pins), where the earlier SDCs left 4,251 and 1,840 clock pins without a clock edge, the four partitions and 24 of the 32 lock-up latches among them. Its bad case (`make shift-clocks-bad`, in CI) reads the placed partition with the earlier SDC. Sign-off's timing checks pass at both levels with the new SDCs in one run each that was not recorded: shift setup +2,308.3 ps at SS and hold +6.6 ps at FF in the partition, +3,838.8 ps and +10.0 ps in the top (`runs/excerpts/shift_constraints.txt`).
+- Flat timing derates the retry SRAMs by 10%. The flat sessions read the partition's derates on library cells from `constraints/d2d_module_interfaces.sdc` after the top's SDC, and each session fails if any instance of `fakeram_256x64` or `fakeram7_256x256` is derated less than 10%, early or late, as read off its clock-to-output arc against the Liberty delay (`macro_derate`, with its bad case in `tests/cases/flat_timing_bad`). All 16 and 4 instances carry 10.0% in every session. The retry SRAMs' read paths lose 10.9 ps (worst setup from `rd_out` +554.7 to +543.8 ps at SS, hold +187.5 to +176.6 ps at FF), and no figure of the flat timing summary or port budget changes (`runs/excerpts/derate_flat_timing.txt`).
 - Specification and interface: eight passages corrected (soft reset ready timing, `QUEUE_STATUS` timing, `REPLAYS`, the slot decision's snapshot, non-word access in reset, single bit errors in the lane test, `LINK_STATUS[5]` and `[6]`, lane test cycle numbering).
 
 Open:
 
-- Bench tests that fail on the RTL before these repairs and pass after them, one for each fault: not yet in the bench.
-- Shift timing: the shift SDCs still hold `scan_en` and `test_mode` at 1 by case analysis, which stops the clock at every clock gate, so shift timing at sign-off leaves every gated register, the partitions and the lock-up latches untimed; only `make flat-timing`, which holds the scan flops' SE pins instead, times them. The hand-off shift SDCs carry the same case analysis. Not yet changed.
-- Flat timing derates the partitions' `fakeram_256x64` by the global 5% instead of 10%. Not yet changed.
 - Layout of these repairs (built by the committed flow in a work copy, flow figures of the final stage): partition setup +31.1 ps SS, hold +7.9 ps FF; top setup -4.1 ps SS on `core_rst_n` to `u_slice3`'s chip reset copy (780 um from the reset pin), hold +4.4 ps FF, 49,570 cells, no DRC. The top does not close yet. `make flat-timing` on these layouts: func setup -22.9 ps SS on the same path, hold -0.5 ps FF (`fab2_tx_data[159]` into `u_slice2`'s T0 register); every port budget of every copy holds (tightest +0.4 ps setup, `flit_out_ready` of `u_module3`; +3.7 ps hold, `rx_lane` of `u_module2`), which the 1.3 trial layout of a480c38 missed; trunk 220.0 ps to `u_module0`; shift +3939.0 / +5.0 ps (runs record [runs/rtl_repairs.rst](runs/rtl_repairs.rst)).
-- No sign-off run of either level on these layouts.
+- The flat timing figures above come from before the retry SRAM derate and the new shift constraints; the sign-off shift figures in the bullet on shift constraints come from layouts of 6a16ecc, before the RTL repairs.
+- A planned chain of repeaters from the reset pin to the slices' chip reset copies (run r8 of the runs record) moved the placement and missed by 130.8 ps; dropped.
+- No sign-off run of either level on these layouts, and no recorded run; the top's reset path comes first.
 
 ### Release 1.3 in progress (spare cells, register bus by plan)
 
@@ -105,8 +106,6 @@ Done:
 - Lock-up latch constraint settled from the netlist: `make lockup-loads` finds 32 latches, each loading only one partition's `scan_in`, and fails its bad netlist; func takes a false path to the latches' D pins, the flow's constraints a setup-only one. Specification, Timing exceptions.
 - The partition with spares gives SIGNOFF PASS in one sign-off run that was not recorded: setup +41.3 ps SS, hold +6.6 ps FF, 52.58 mW, IR 0.313%, mutants 100%, coverage 99.6% lines and 98.8% branches, equivalence and LVS passing with the spares in place.
 - Flat timing now times func at TT too and prints the register bus's worst paths; `make model` ran on this tree (7 runs passed, 4 bad inputs rejected, 5 min 45 s).
-- Flat timing derates the retry SRAMs by 10%. The flat sessions read the partition's derates on library cells from `constraints/d2d_module_interfaces.sdc` after the top's SDC, and each session fails if any instance of `fakeram_256x64` or `fakeram7_256x256` is derated less than 10%, early or late, as read off its clock-to-output arc against the Liberty delay (`macro_derate`, with its bad case in `tests/cases/flat_timing_bad`). All 16 and 4 instances carry 10.0% in every session. The retry SRAMs' read paths lose 10.9 ps (worst setup from `rd_out` +554.7 to +543.8 ps at SS, hold +187.5 to +176.6 ps at FF), and no figure of the flat timing summary or port budget changes (`runs/excerpts/derate_flat_timing.txt`).
-- Shift constraints that clock every register. Both levels' shift SDCs hold `SE` at 1 on every scan flop and leave `scan_en` and `test_mode` free, since a clock gate whose test enable is held at 1 passes no clock edge in the timer. The partition's `scan_en` takes the scan inputs' 7 ns budget in shift. `make shift-clocks` reads each level's routed layout with its shift SDC and fails if a flop, latch, SRAM or partition clock pin has no clock edge or an endpoint is unconstrained. On a rebuild of the layouts above it passes at both levels (9,282 and 6,496 clock pins), where the earlier SDCs left 4,251 and 1,840 clock pins without a clock edge, the four partitions and 24 of the 32 lock-up latches among them. Its bad case (`make shift-clocks-bad`, in CI) reads the placed partition with the earlier SDC. Sign-off's timing checks pass at both levels with the new SDCs in one run each that was not recorded: shift setup +2,308.3 ps at SS and hold +6.6 ps at FF in the partition, +3,838.8 ps and +10.0 ps in the top (`runs/excerpts/shift_constraints.txt`).
 
 Measured on the layouts of a480c38 (`make flat-timing`, both levels with their extraction):
 
