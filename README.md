@@ -93,7 +93,7 @@ Open:
 - Layout of these repairs (built by the committed flow in a work copy, flow figures of the final stage): partition setup +31.1 ps SS, hold +7.9 ps FF; top setup -4.1 ps SS on `core_rst_n` to `u_slice3`'s chip reset copy (780 um from the reset pin), hold +4.4 ps FF, 49,570 cells, no DRC. The top does not close yet. `make flat-timing` on these layouts: func setup -22.9 ps SS on the same path, hold -0.5 ps FF (`fab2_tx_data[159]` into `u_slice2`'s T0 register); every port budget of every copy holds (tightest +0.4 ps setup, `flit_out_ready` of `u_module3`; +3.7 ps hold, `rx_lane` of `u_module2`), which the 1.3 trial layout of a480c38 missed; trunk 220.0 ps to `u_module0`; shift +3939.0 / +5.0 ps (runs record [runs/rtl_repairs.rst](runs/rtl_repairs.rst)).
 - The flat timing figures above come from before the retry SRAM derate and the new shift constraints; the sign-off shift figures in the bullet on shift constraints come from layouts of 6a16ecc, before the RTL repairs.
 - A planned chain of repeaters from the reset pin to the slices' chip reset copies (run r8 of the runs record) moved the placement and missed by 130.8 ps; dropped.
-- No sign-off run of either level on these layouts, and no recorded run; the top's reset path comes first.
+- One sign-off run of the repaired partition, not recorded (`runs/excerpts/repairs_module_scratch.txt`): every check passes but `record`, which compares with release 1.2's record (3 timing exceptions against 4 recorded, since the shift SDC no longer holds `scan_en` by case analysis): setup +36.6 ps SS, hold +7.6 ps FF, 52.76 mW, bench, coverage, mutants, equivalence and LVS passing. No sign-off run of the top on these layouts, and no recorded run; the top's reset path comes first.
 
 ### Release 1.3 in progress (spare cells, register bus by plan)
 
