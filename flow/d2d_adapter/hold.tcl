@@ -7,9 +7,14 @@ source $flow_dir/common/clock.tcl
 # shorter at FF than in a session of FF alone, so that stage keeps setup slack and may leave a few ends
 # short. This stage repairs those ends on the routed database in a session of FF alone, with the
 # extraction of the routed wires, and routes the new cells incrementally.
+# The extraction is written and read back: an extraction in the session alone leaves the timer on the
+# placement estimates (the routed top's reset path read -184.6 ps at SS so, and -6.6 ps from the file).
 load_stage 6_final FF
 load_constraints_after_tree $::env(SDC)
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/6_1_hold_start.spef
+read_spef $out_dir/6_1_hold_start.spef
+load_constraints_after_tree $::env(SDC) none
 set start_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "HOLD start at FF alone %.1f ps" $start_hold]
 
@@ -30,10 +35,49 @@ foreach net [$block getNets] {
 
 # REPAIR
 # Start cells are held in place, and new cells go on free sites after the fill comes out.
+# PORT BUDGET PATHS HELD
+# A partition's rx_lane and flit_out_ready inputs come through the top from a PHY or fabric pin without a
+# register, and their setup budgets at SS leave little: a hold cell on such a path, which a session of FF
+# alone can't weigh against SS, put flit_out_ready of u_module1 13.6 ps and rx_lane of u_module0 5.6 ps
+# over their budgets in flat timing. The nets of those paths, from the partition pin back to the port or a
+# register, are held while hold is repaired; flat timing checks their hold budgets (port_budget, FF).
+proc budget_path_nets {net depth} {
+  set nets [list $net]
+  if {$depth == 0} { return $nets }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { continue }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} { continue }
+    foreach input [$inst getITerms] {
+      if {![$input isInputSignal]} { continue }
+      set source [$input getNet]
+      if {$source ne "NULL"} { lappend nets {*}[budget_path_nets $source [expr {$depth - 1}]] }
+    }
+  }
+  return $nets
+}
+set held_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match rx_lane* $pin] && $pin ne "flit_out_ready"} { continue }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { continue }
+    foreach path_net [budget_path_nets $net 4] {
+      if {![$path_net isDoNotTouch]} { dict set held_nets [$path_net getName] $path_net }
+    }
+  }
+}
+dict for {name net} $held_nets { $net setDoNotTouch 1 }
+puts "HOLD port budget nets held [dict size $held_nets]"
+
 remove_fillers
 global_route -start_incremental
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
+dict for {name net} $held_nets { $net setDoNotTouch 0 }
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -76,4 +120,7 @@ check_placement -verbose
 save_stage 6_final
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/6_1_hold_end.spef
+read_spef $out_dir/6_1_hold_end.spef
+load_constraints_after_tree $::env(SDC) none
 puts [format "HOLD end at FF alone %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]

@@ -101,7 +101,16 @@ set hold_margin 15                ;# ps, top ports on the tree's later registers
 # Hold repair at both corners in one session padded the fabric inputs by about 70 ps more than FF alone
 # asks, and at SS those cells left flat setup at -0.8 ps. Hold repair keeps this much setup slack.
 set hold_setup_margin 25
-set eco_hold_margin 10            ;# ps, hold repair at FF alone on the routed top
+# Flat timing takes the mean clock arrival of every register for the port budgets, the partitions' own
+# included: a top input port path reads about 18 ps shorter at SS, and about 5 ps shorter for hold at FF,
+# than with the partitions' views (layout of 703f50d: the reset path -6.6 ps at SS alone against -22.9 ps
+# flat; hold +4.2 ps at FF alone against -0.5 ps flat into u_slice2's T0 register).
+set eco_setup_margin 40           ;# ps, setup repair at SS alone on the routed top: 20 ps goal and 18 ps offset
+set eco_skew_floor 20             ;# ps, setup slack kept on the paths that a delayed chip reset copy launches
+set eco_skew_max_buffers 4        ;# clock buffers at most on one copy's clock pin
+# Hold repair at FF alone on the routed top. At 10 ps it put 538 cells in, some on fabric input paths
+# whose setup it can't see (flat setup -4.9 ps); at 5 ps it puts 164.
+set eco_hold_margin 5             ;# ps
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # FILL
