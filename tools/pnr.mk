@@ -42,7 +42,7 @@ define pnr_stage
 	@echo "pnr: $(2)"
 	@start=$$(date +%s); $(1) $(PNR_TOOL) -exit $(2) > $(3) 2>&1 || { tail -30 $(3); exit 1; }; \
 	  echo "pnr: $(2) took $$(( $$(date +%s) - start )) s" | tee -a $(3)
-	@grep -h "^STAGE\|^HELD\|^HOLD\|^STRAIGHT\|^REG_STAGE\|^REG_BUS\|^SLICE\|^TOP_REGS\|^OUTLINE\|^SCAN\|^CHANNEL\|^LEVELS\|^TRUNK sinks\|^LATENCY\|^CLOCK\|^ANTENNA\|GRT-9010\|GRT-0118\|GRT-0119" $(3) || true
+	@grep -h "^STAGE\|^SETUP_ECO\|^HELD\|^HOLD\|^STRAIGHT\|^REG_STAGE\|^REG_BUS\|^SLICE\|^TOP_REGS\|^OUTLINE\|^SCAN\|^CHANNEL\|^LEVELS\|^TRUNK sinks\|^LATENCY\|^CLOCK\|^ANTENNA\|GRT-9010\|GRT-0118\|GRT-0119" $(3) || true
 	@grep -h "DRT-0199" $(3) | tail -1 || true
 endef
 
@@ -154,11 +154,14 @@ $(eval $(call content_stamp,PNR_ADAPTER_4_cts_odb,$(PNR_ADAPTER)/3_place.odb $(P
 $(PNR_ADAPTER)/4_cts.odb: $(STAMP_DIR)/PNR_ADAPTER_4_cts_odb.md5
 	$(call pnr_stage,$(ADAPTER_ENV),flow/d2d_adapter/cts.tcl,$(PNR_ADAPTER)/cts.log)
 
-# The routed top then gets its hold repair at FF alone (flow/d2d_adapter/hold.tcl), which rewrites 6_final.
-$(eval $(call content_stamp,PNR_ADAPTER_6_final_odb,$(PNR_ADAPTER)/4_cts.odb flow/d2d_adapter/route.tcl flow/d2d_adapter/hold.tcl flow/d2d_adapter/setup.tcl $(FLOW_COMMON)))
+# The routed top then gets two ECO stages on its extraction, each of which rewrites 6_final: hold at FF
+# alone (flow/d2d_adapter/hold.tcl), then setup at SS alone with clock delay at the chip reset copies
+# (flow/d2d_adapter/setup_eco.tcl), which keeps the hold cells.
+$(eval $(call content_stamp,PNR_ADAPTER_6_final_odb,$(PNR_ADAPTER)/4_cts.odb flow/d2d_adapter/route.tcl flow/d2d_adapter/setup_eco.tcl flow/d2d_adapter/hold.tcl flow/d2d_adapter/setup.tcl $(FLOW_COMMON)))
 $(PNR_ADAPTER)/6_final.odb: $(STAMP_DIR)/PNR_ADAPTER_6_final_odb.md5
 	$(call pnr_stage,$(ADAPTER_ENV),flow/d2d_adapter/route.tcl,$(PNR_ADAPTER)/route.log)
 	$(call pnr_stage,$(ADAPTER_ENV),flow/d2d_adapter/hold.tcl,$(PNR_ADAPTER)/hold.log)
+	$(call pnr_stage,$(ADAPTER_ENV),flow/d2d_adapter/setup_eco.tcl,$(PNR_ADAPTER)/setup_eco.log)
 
 $(eval $(call content_stamp,PNR_ADAPTER_d2d_adapter_spef,$(PNR_ADAPTER)/6_final.odb flow/d2d_adapter/finish.tcl flow/d2d_adapter/setup.tcl $(FLOW_COMMON)))
 $(PNR_ADAPTER)/d2d_adapter.spef: $(STAMP_DIR)/PNR_ADAPTER_d2d_adapter_spef.md5
