@@ -46,6 +46,11 @@ what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
 reason = "registers are words, so the two low address bits select nothing (a sub-word hsize gets ERROR), and the slave treats SEQ like NONSEQ, so htrans[0] is not needed"
 
+# CLOCK OFFSETS
+[[timing.offset]]
+name = "u_reset_pipe.slice_chip_reset*"
+reason = "each slice's chip reset copy takes core_rst_n from the west reset pin, up to 780 um away, in one cycle, so that its slice's fabric ports are low from the first cycle of a chip reset; the routed top's setup ECO (flow/d2d_adapter/setup_eco.tcl) delays a copy's clock by buffers where that path is short of setup, while the paths that the copy launches keep 20 ps at SS: u_slice3's copy takes one buffer and stands 41.7 ps after the registers' mean arrival at SS and 21.6 ps at FF in the layout of b081ed3"
+
 # PORT BUDGETS
 # The locked budgets bind the mission mode. Shift keeps the same delays against its longer period.
 [[timing.port]]
