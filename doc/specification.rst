@@ -968,7 +968,10 @@ The AHB slave's address phase registers and its data phase state machine are
 reset by ``core_rst_n`` directly, and every other top flop by the registered
 chip reset. Each spine slice takes its own copy of that register, which
 stands by the slice's fabric pins, since one register could not reach the
-ports of all four slices in the first cycle of the reset. A transfer in the first cycle after the reset is therefore
+ports of all four slices in the first cycle of the reset. Each copy is
+loaded from ``core_rst_n`` at the west reset pin within one cycle; for
+``u_slice3``'s copy, 780 um away, the top's clock delays the copy's edge
+(Clock tree). A transfer in the first cycle after the reset is therefore
 accepted and takes effect, and its data phase holds ``ahb_hreadyout`` low
 until the addressed logic has left reset.
 
@@ -1679,6 +1682,15 @@ latches that a root gate clocks stand beside the next partition and hang on a
 buffer of their own, so the net to the partition's pin gets no tree buffer.
 The tree builder then balances the gated branches, the partitions' written
 latency and the top's registers below the taps.
+
+One register is clocked apart on purpose. After routing, the setup stage on
+the routed top (``flow/d2d_adapter/setup_eco.tcl``) puts clock buffers on a
+slice's chip reset copy while the copy's data path from ``core_rst_n`` is
+short of its 40 ps aim and the paths that the copy launches keep 20 ps at SS.
+In the layout of the repairs only ``u_slice3``'s copy takes one, a
+``BUFx4_ASAP7_75t_L``, and its clock stands 41.7 ps after the registers' mean
+arrival at SS and 21.6 ps at FF. The top's sign-off configuration lists the
+four copies as registers clocked apart for pin timing.
 
 In release 1.2 the trunk takes 210.9 to 217.2 ps at SS from the clock pin to
 the root gate outputs, against the 220 ps budget. About 145 ps of it is its

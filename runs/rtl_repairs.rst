@@ -106,7 +106,100 @@ placed and held, with each copy on the chain at the last station west of it:
 the placement moved, ``core_rst_n`` to ``u_slice3``'s copy missed by 130.8 ps
 and ``fab2_tx_valid`` into the ready register by 80.3 ps, so it was dropped.
 
-Run r5 is the committed flow (703f50d) and reproduces exactly (built twice).
-Its one miss, ``core_rst_n`` to ``u_slice3``'s copy, is open: the reset pin
-stands at the west end of the spine, the copy under ``u_module3``'s fabric
-pins, and repair builds the 780 um as a chain of buffers.
+Run r5 is the flow of 703f50d and reproduces exactly (built twice). Its one
+miss, ``core_rst_n`` to ``u_slice3``'s copy, stands because the reset pin is
+at the west end of the spine and the copy under ``u_module3``'s fabric pins,
+and repair builds the 780 um as a chain of buffers. The ECO stages below
+close it on the routed database.
+
+ECO stages on the routed top
+----------------------------
+
+The last miss was closed on the routed database, by two scripted stages
+that the top's ``6_final`` target runs after the route stage:
+``flow/d2d_adapter/hold.tcl`` (hold at FF alone) and then
+``flow/d2d_adapter/setup_eco.tcl`` (setup at SS alone). Each reads the routed
+wires' extraction, edits, legalizes only the new cells, strips the wires of
+every net whose pins changed and routes them again incrementally.
+
+Trial e1 found a fault of the hold stage as committed in 703f50d: an
+extraction made in the session, and not written and read back, leaves the
+timer on the placement estimates. Read so, the reset path showed -184.6 ps
+at SS, against -6.6 ps from the extraction file, and the hold stage had
+reported +11.8 ps at FF where the extraction gives +4.2 ps (its margin of
+10 ps then added no cell). Both stages now write the extraction and read it
+back.
+
+Flat timing sees a top input port path about 18 ps shorter at SS and about
+5 ps shorter for hold at FF than the flow, whose port budgets take the
+registers' mean clock arrival with the partitions' views, where flat timing
+takes it over every register of both levels (reset path: -6.6 ps at SS alone
+in the flow, -22.9 ps flat; ``u_slice2``'s T0 register: +4.2 ps at FF alone,
+-0.5 ps flat).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stages
+     - Top setup / hold, flow final (ps)
+     - Flat func setup SS / hold FF (ps)
+     - Read
+   * - e1
+     - setup ECO, extraction not read back
+     - \-
+     - \-
+     - the repair worked on estimates (-184.6 ps on the reset path);
+       stopped
+   * - e2
+     - setup ECO, then hold ECO at 20 ps
+     - \-
+     - \-
+     - hold repair added 4,571 cells; dropped
+   * - e3
+     - setup ECO, then hold ECO at 10 ps
+     - -12.5 / +12.6
+     - \-
+     - 594 hold cells; four ``HB1xp67`` on ``fab3_tx_valid`` into
+       ``u_slice3``'s ingress, which a session of FF alone can't weigh
+       against SS; order reversed
+   * - e4
+     - hold ECO at 10 ps, then setup ECO
+     - +13.7 / +12.6
+     - -4.9 / +7.9
+     - 538 hold cells; a hold cell on ``fab1_rx_ready`` put
+       ``flit_out_ready`` of ``u_module1`` 13.6 ps over its budget, and
+       ``rx_lane`` of ``u_module0`` and ``u_module2`` 5.6 and 3.7 ps over
+   * - e5
+     - hold ECO at 5 ps, then setup ECO
+     - +13.7 / +12.6
+     - -4.9 / +7.9
+     - 164 hold cells; the lanes' budgets hold, ``flit_out_ready`` of
+       ``u_module1`` still 13.6 ps over
+   * - e6
+     - e5 with the nets of every partition ``rx_lane`` and
+       ``flit_out_ready`` path held during hold repair (55d1356)
+     - +27.4 / +12.6
+     - +8.8 / +7.9
+     - 164 hold cells, 49,735 cells in all, no DRC; every port budget
+       holds
+
+In e6 the setup stage finds ``u_slice3``'s chip reset copy at -6.6 ps and
+puts one ``BUFx4_ASAP7_75t_L`` on its clock pin: its data path then has
++18.4 ps and the paths that it launches +25.0 ps, and a second buffer would
+take those under the stage's floor of 20 ps. Setup repair with a 40 ps
+margin then raises the worst path at SS alone from -6.8 to +27.1 ps. The
+copy's clock stands 41.7 ps after the registers' mean arrival at SS and
+21.6 ps at FF, and the top's sign-off configuration lists the copies as
+registers clocked apart for pin timing.
+
+``make flat-timing`` on e6: func setup +8.8 ps at SS (``fab3_rx_ready``
+through the handshake gate into ``u_module3``), hold +7.9 ps at FF; TT
++137.7 / +23.2 ps; shift +3938.9 / +7.9 ps. Every port budget of every copy
+holds, the tightest ``flit_out_ready`` of ``u_module3`` (+0.4 ps, SS setup)
+and ``rx_lane`` of ``u_module2`` (+3.7 ps, FF hold). Insertion 549.7 / 315.9
+ps and skew 62.3 / 37.5 ps, both at the delayed copy; copies' latency 233.7
+to 235.8 ps (SS) and 133.5 to 134.4 ps (FF) against the written 239.9 /
+136.3 ps; trunk 211.6 to 220.0 ps (``u_module0`` at the 220 ps goal, which
+the check fails). The margin goals stay open (``tb/pending``:
+``setup_margin_ss``, ``port_budget_margin``, ``trunk_latency_ss``).
