@@ -164,6 +164,56 @@ path (``REG_BUS`` lines of ``build/gates/flat/func_SS.log`` and
 ``func_FF.log``). Detailed routing and extraction gave it about 110 ps more
 than the global-route estimate.
 
+Register bus again, on the flow of the RTL repairs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same three layouts were built again from the flow of commit 8d71e5d
+(the RTL repairs, the chip reset copies' regions and the routed top's ECO
+stages), the two variants in scratch copies that are not committed, and read
+the same way at global route (``5_1_global_route``, after the repair on
+global routes; setup at SS, hold at FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Repeaters
+     - ``u_slice3`` request setup / hold
+     - ``u_slice3`` response setup / hold
+     - ``u_slice2`` request / response setup
+     - Flow final, setup at SS alone after the ECO stages
+   * - with spares (12 x 2 clusters), committed
+     - 1,140; 7 on each path
+     - -21.9 / +336.0 ps
+     - +41.1 / +300.7 ps
+     - +136.8 / +204.4 ps
+     - +27.1 ps
+   * - without spares
+     - 1,140; 7 on each path
+     - -54.1 / +330.4 ps
+     - +26.7 / +316.4 ps
+     - +132.7 / +220.5 ps
+     - -227.9 ps
+   * - spares at 8 x 2 clusters
+     - 1,140; 7 on each path
+     - -64.3 / +345.3 ps
+     - +70.2 / +283.3 ps
+     - +158.3 / +196.9 ps
+     - -247.4 ps
+
+The repeaters are again the same in all three. The register bus request of
+``u_slice3`` reads -21.9 to -64.3 ps on the global-route estimate; in flat
+timing of the committed layout, with extraction, it has +114.0 ps of setup
+at SS (+134.0 ps in the a480c38 layout). The two variants end far short,
+but not on the register bus: on ``core_rst_n`` into the chip reset copies of
+``u_slice3`` (-227.9 and -247.4 ps) and ``u_slice2`` (-61.4 and -92.3 ps),
+and on the fabric ports that those copies gate (``fab3_tx_ready`` -72.4 and
+-143.0 ps), which the setup ECO's clock delay cannot mend, since the copies'
+launched paths are short as well. The closure of the chip reset copies thus
+depends on the placement around the reset wire, as the runs record "Repairs
+of the fabric ready, the RX NAK and the chip reset" found for its runs r6 to
+r8; the committed layout repeats exactly at 8 threads.
+
 Lock-up latches
 ---------------
 
