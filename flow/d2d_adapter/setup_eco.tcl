@@ -135,6 +135,40 @@ puts "ANTENNA setup repair $antenna_count nets"
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+
+# CHIP RESET REGIONS DISSOLVED
+# The chip reset copies' regions served their placement. They stand inside the slice control regions, and
+# a placement check of the written layout that reads nested regions fails the copies and the repair cells
+# within their boxes (12 cells in the layout of 0875648). The final database keeps the cells where they
+# are and drops those four regions, so every other cell stays in the region of its group.
+set dissolved 0
+foreach region [$block getRegions] {
+  if {![string match slice_chip_reset_* [$region getName]]} { continue }
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] { $group removeInst $inst }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+  incr dissolved
+}
+puts "SETUP_ECO chip reset regions dissolved $dissolved"
+check_placement -verbose
+
+# NETS NAMED LIKE A CELL
+# A net that bears the name of a cell (the handshake gates' inner nets, handshake_open_<kind>_<m>, like
+# their gates) loses its parasitics in a reading of the written layout's extraction: sign-off found 8 such
+# nets without parasitics in the layout of 0875648. The final database renames them; a rename made before
+# placement would move the placement.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] == "NULL"} { continue }
+  set new_name ${name}_net
+  if {[$block findNet $new_name] != "NULL"} { error "SETUP_ECO: net $new_name exists" }
+  $net rename $new_name
+  incr renamed
+}
+puts "SETUP_ECO nets renamed from a cell's name $renamed"
 save_stage 6_final
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
