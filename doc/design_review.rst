@@ -657,10 +657,54 @@ closed when its covering runs pass.
        ``u_module3`` (-54.8 ps), ``flit_out_*`` and ``tx_lane`` of
        ``u_module0`` (-19.7, -3.8 ps); the trunk to ``u_module0`` and
        ``u_module2`` is over 220 ps.
-     - Open. Two fences tried made it worse (runs record "Spare cells and
-       the register bus").
+     - The layout of the RTL repairs, with the routed top's ECO stages.
      - ``make flat-timing``
-     - open: 1.3 is not signed off
+     - budgets closed: every group of every copy holds in the recorded run's
+       flat timing (tightest +0.4 ps setup, +3.7 ps hold); the trunk to
+       ``u_module0`` is 220.0 ps, over its goal before rounding (open,
+       ``tb/pending``)
+   * - P4
+     - high
+     - The top's hold stage on the routed database timed placement
+       estimates: an extraction made in the session is not what the timer
+       reads until it is written and read back. The stage reported +11.8 ps
+       at FF where the extraction gives +4.2 ps.
+     - Both routed-top stages write the extraction and read it back.
+     - the stages' own start and end lines against ``make flat-timing``
+     - closed (runs record "Repairs of the fabric ready, the RX NAK and the
+       chip reset", trial e1)
+   * - P5
+     - high
+     - The chip reset copies of the far slices take ``core_rst_n`` across up
+       to 780 um in one cycle. Their timing depends on the top's placement:
+       the committed layout closes with one clock buffer on ``u_slice3``'s
+       copy, while layouts without spares, at another spare pitch or with
+       12 more partition spares end 82 to 247 ps short on those paths.
+     - Open. A copy's own inverter and its port-side loads alone on its
+       output (trial e8) brought the launched paths back but not the input.
+     - the top flow's final stage and ``make flat-timing``
+     - open: the committed layout holds; any change that moves the top's
+       placement needs the path closed again
+   * - P6
+     - high
+     - Sign-off of the top failed on nets named like their gate
+       (``handshake_open_<kind>_<m>``: netlist read, parasitics) and on the
+       chip reset copies' regions nested in the slice control regions
+       (placement), though the flow's own checks passed.
+     - The final database renames such nets and drops the nested regions,
+       with no cell or wire moved.
+     - sign-off of the top
+     - closed by the recorded run of 6c62352 if its top gives SIGNOFF PASS
+       (README)
+   * - P7
+     - medium
+     - The partition's spares fell to 0.999% of its routed cells when the
+       repairs' RTL and repair cells raised it to 40,841 cells; the target
+       is 1%.
+     - Open. 35 spares a cluster (trial e7) moved the top's placement, and
+       the chip reset paths failed (P5).
+     - ``make targets`` (``spare_report``)
+     - open
 
 Unless a row names another run, its state comes from the closure run, ``make
 signoff SIGNOFF_FLAGS=--record`` at commit a6c28e3 from a fresh clone with an

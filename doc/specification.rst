@@ -1589,7 +1589,8 @@ committed can be made in the metal layers alone
   layout with the spares and their ties in and the tap and fill cells out:
   408 spares in the partition and 528 in the top. The top had 20 a cluster
   until the register-bus repeaters raised its cell count, which left it at
-  0.98%.
+  0.98%. The partition's 408 are 0.999% of the 40,841 cells of the layout
+  with the RTL repairs, under the 1% (open: design review P7).
 * Clusters and pitch. The partition's clusters stand on a 6 x 2 grid over
   the core, at a pitch of 35.289 x 35.370 um; the top's on a 12 x 2 grid over
   the spine, from the core's south edge to the partitions' halo, at

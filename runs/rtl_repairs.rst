@@ -203,3 +203,58 @@ to 235.8 ps (SS) and 133.5 to 134.4 ps (FF) against the written 239.9 /
 136.3 ps; trunk 211.6 to 220.0 ps (``u_module0`` at the 220 ps goal, which
 the check fails). The margin goals stay open (``tb/pending``:
 ``setup_margin_ss``, ``port_budget_margin``, ``trunk_latency_ss``).
+
+First recorded run, and the partition's spare share
+---------------------------------------------------
+
+A recorded run of commit 0875648 (``make signoff SIGNOFF_FLAGS=--record``
+from a fresh clone) gave SIGNOFF PASS for the partition, and at the top
+failed two checks on the layout that the flow had closed:
+
+* ``placement``: the chip reset copies' regions stand inside the slice
+  control regions, and the check of the written layout failed the four
+  copies and 8 repair cells within the copies' boxes (12 cells).
+* ``parasitics``: 8 nets without parasitics, ``handshake_open_<kind>_<m>``,
+  each named like the gate that drives it (the fault of design review P1, on
+  new nets).
+
+The top's last stage now drops those four regions and renames nets named
+like a cell, on the final database only (commit 6c62352): the written layout
+differs from that of 0875648 in its regions, groups and 8 net names, every
+cell and wire in place, and ``check_placement`` of it passes.
+
+The same run's own checks found the partition's spares at 1.00% of its
+standard cells, under the specification's 1%: 408 of 40,841 routed cells
+(0.999%), since the repairs' RTL and repair cells raised the partition from
+40,453 cells. Two attempts, not committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Top, flow final setup / hold (ps)
+     - Read
+   * - e7
+     - 35 spares a cluster in the partition (420, 1.03%)
+     - -227.2 / -31.7
+     - the partition's new views moved the top's placement; ``core_rst_n``
+       into ``u_slice3``'s copy -226.8 ps, and from the copy to
+       ``fab3_rx_valid`` -97.6 ps through 10 buffers of the copy's own
+       reset tree between it and its handshake gate; ``sb_dropped_count``
+       of the top registers -13 to -49 ps
+   * - e8
+     - e7, and each copy with an inverter of its own on ``core_rst_n``
+       and only its port-side gates on its output (the other loads behind a
+       buffer)
+     - -82.4 / -22.8
+     - the copies' launched paths recover (+25.8 to +92.4 ps); the input of
+       ``u_slice3``'s copy still -86.8 ps after three clock buffers, on 18
+       ``BUFx12f`` about 45 um apart; hold at FF misses on the delayed
+       copies' scan inputs (-22.8 ps), which the hold stage, run before the
+       clock delay, cannot see
+
+Neither closes, so the committed partition keeps 408 spares, the top keeps
+its closed layout, and the spare share stays open. The copies' closure
+depends on the top's placement (see also "Register bus again" in the runs
+record "Spare cells and the register bus").
