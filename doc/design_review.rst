@@ -694,8 +694,8 @@ closed when its covering runs pass.
      - The final database renames such nets and drops the nested regions,
        with no cell or wire moved.
      - sign-off of the top
-     - closed by the recorded run of 6c62352 if its top gives SIGNOFF PASS
-       (README)
+     - closed: the top gives SIGNOFF PASS in the recorded run of 6c62352
+       (``runs/excerpts/release13_d2d_adapter.txt``)
    * - P7
      - medium
      - The partition's spares fell to 0.999% of its routed cells when the

@@ -3,8 +3,10 @@ Repairs of the fabric ready, the RX NAK and the chip reset
 
 Three faults of the RTL and the layouts that carry their repairs. The
 figures are the flow's own (final stage, setup at SS and hold at FF) from
-layouts built by the committed flow in a work copy; none of these layouts has
-been signed off.
+layouts built by the committed flow in a work copy. The layouts of the
+committed flow (trial e6 with the final database's cleanup, commit 6c62352)
+give SIGNOFF PASS at both levels in the recorded run of 6c62352, whose own
+checks fail only on the partition's spare share (last section).
 
 Faults
 ------

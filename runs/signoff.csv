@@ -4,18 +4,18 @@ d2d_adapter,bench_cycles,3202
 d2d_adapter,bench_link_bits_per_cycle,256
 d2d_adapter,bench_replay_latency_cycles,5
 d2d_adapter,bench_tx_latency_cycles,6
-d2d_adapter,cell_area_um2,5687.88
+d2d_adapter,cell_area_um2,6443.78
 d2d_adapter,core_area_um2,152514
 d2d_adapter,die_area_um2,154832
-d2d_adapter,excepted_endpoints,6488
+d2d_adapter,excepted_endpoints,6524
 d2d_adapter,exceptions,6
-d2d_adapter,hold_slack_ns,0.012828
+d2d_adapter,hold_slack_ns,0.012725
 d2d_adapter,period_ns,1
-d2d_adapter,power_mw,301.963
-d2d_adapter,setup_slack_ns,0.029188
-d2d_adapter,synth_cells,15156
-d2d_adapter,timed_endpoints,31918
-d2d_adapter,wire_length_um,844514
+d2d_adapter,power_mw,307.047
+d2d_adapter,setup_slack_ns,0.019582
+d2d_adapter,synth_cells,16504
+d2d_adapter,timed_endpoints,32047
+d2d_adapter,wire_length_um,1.0327e+06
 d2d_adapter_eco,bench_crc0_to_n0_max_cycles,12
 d2d_adapter_eco,bench_cycles,3202
 d2d_adapter_eco,bench_link_bits_per_cycle,256
@@ -38,18 +38,18 @@ d2d_module,bench_cycles,3202
 d2d_module,bench_link_bits_per_cycle,256
 d2d_module,bench_replay_latency_cycles,5
 d2d_module,bench_tx_latency_cycles,6
-d2d_module,cell_area_um2,6378.08
+d2d_module,cell_area_um2,6465.73
 d2d_module,core_area_um2,14978.1
 d2d_module,die_area_um2,15592.9
 d2d_module,excepted_endpoints,0
-d2d_module,exceptions,4
-d2d_module,hold_slack_ns,0.01046
+d2d_module,exceptions,3
+d2d_module,hold_slack_ns,0.007637
 d2d_module,period_ns,1
-d2d_module,power_mw,52.6087
-d2d_module,setup_slack_ns,0.038859
-d2d_module,synth_cells,33218
-d2d_module,timed_endpoints,40358
-d2d_module,wire_length_um,238425
+d2d_module,power_mw,52.7613
+d2d_module,setup_slack_ns,0.03659
+d2d_module,synth_cells,33126
+d2d_module,timed_endpoints,41109
+d2d_module,wire_length_um,238755
 d2d_module_eco,bench_crc0_to_n0_max_cycles,12
 d2d_module_eco,bench_cycles,3202
 d2d_module_eco,bench_link_bits_per_cycle,256

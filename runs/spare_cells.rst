@@ -231,13 +231,13 @@ one (specification, Timing exceptions). Flat setup at SS in func went from
 Before and after
 ----------------
 
-Release 1.2 from its recorded run (2af353f). Release 1.3 from the trial
-layouts of commit a480c38 built in a work copy by the committed flow: the
-flow's final-stage figures, ``make flat-timing``, ``make targets`` and
-``make check-floorplan`` of that build, and for the partition one sign-off
-run that was not recorded. No recorded run of 1.3 exists, so its sign-off
-figures of the top (power, IR drop, and sign-off's own slack) are not
-measured; a dash marks them.
+Release 1.2 from its recorded run (2af353f). The 1.3 trial from the layouts
+of commit a480c38 built in a work copy by the committed flow (flow figures,
+``make flat-timing``, ``make targets``, one partition sign-off run that was
+not recorded; a dash marks what was not measured). Release 1.3 from its
+recorded run, ``make signoff SIGNOFF_FLAGS=--record`` of commit 6c62352 from
+a fresh clone (sign-off figures and the run's own checks), with the RTL
+repairs and the routed top's ECO stages.
 
 .. list-table::
    :header-rows: 1
@@ -245,83 +245,108 @@ measured; a dash marks them.
    * - Figure
      - Release 1.2
      - 1.3 trial (a480c38)
+     - 1.3 recorded run (6c62352)
    * - partition cells synthesized / placed and routed
      - 33,218 / 39,934
      - 33,218 / 40,453 (408 spares, 36 ties)
+     - 33,126 / 40,841 (408 spares, 36 ties)
    * - top cells synthesized / routed
      - 15,156 / 42,607
      - 15,156 / 48,867 (528 spares, 48 ties, 1,140 bus repeaters)
+     - 16,504 / 49,735 (528 spares, 48 ties, 1,140 bus repeaters)
    * - spares by type, partition (12 clusters)
      - none
      - 72 ``DFFHQNx1``, 48 ``INVx2``, 48 ``NAND2x1``, 48 ``NOR2x1``,
        36 ``AOI22x1``, 36 ``OAI21x1``, 48 ``XOR2x1``, 24 ``AND2x2``,
        24 ``OR2x2``, 24 ``BUFx4``
+     - as the trial
    * - spares by type, top (24 clusters)
      - none
      - 96 ``DFFHQNx1``, 72 ``INVx2``, 96 ``NAND2x1``, 72 ``NOR2x1``,
        48 ``AOI22x1``, 48 ``OAI21x1``, 24 each of ``XOR2x1``, ``AND2x2``,
        ``OR2x2`` and ``BUFx4``
+     - as the trial
    * - spares' share of cells, partition / top
      - none
      - 1.01% / 1.08%
+     - 0.999% / 1.06% (the partition under 1%)
    * - farthest control register from a cluster, partition / top
      - none
      - 33.7 um / 59.8 um (limits 40 / 65 um)
+     - 31.7 um / 59.8 um
    * - partition starting utilization
      - 52.99%
      - 52.99% (spares come after placement)
+     - 53.00%
    * - hold-buffer share of cell area (spares left out), partition / top
      - 3.47% / 5.59%
      - 3.44% / 4.42%
+     - 3.79% / 5.53%
    * - SLVT share (spares counted)
+     - 0% / 0%
      - 0% / 0%
      - 0% / 0%
    * - partition setup SS / hold FF
      - +38.9 / +10.5 ps (sign-off)
      - +41.3 / +6.6 ps (sign-off, not recorded); +38.6 / +7.4 ps (flow)
+     - +36.6 / +7.6 ps (sign-off)
    * - top setup SS / hold FF
      - +29.2 / +12.8 ps (sign-off)
      - +29.1 / +11.8 ps (flow, final stage); sign-off -
+     - +19.6 / +12.7 ps (sign-off)
    * - flat func setup SS / hold FF
      - +18.9 / +14.0 ps
      - +30.3 / +12.8 ps
+     - +8.8 / +7.9 ps
    * - flat func at TT, setup / hold
      - not run
      - setup +128.3 ps, hold +24.9 ps, insertion 398.3 ps, skew 47.0 ps, the copies 167.5 to 169.0 ps against 171.6 written, the register bus of ``u_slice3`` +359.6 / +355.9 ps
+     - setup +137.7 ps, hold +23.2 ps, insertion 400.0 ps, skew 46.8 ps, the copies 169.0 to 170.4 ps against 173.0 written, the register bus of ``u_slice3`` +332.9 / +348.9 ps
    * - flat shift setup SS / hold FF
      - +3804.1 / +13.5 ps
      - +3834.3 / +9.3 ps
+     - +3938.9 / +7.9 ps
    * - port budget groups, tightest setup at SS (func)
      - +1.6 ps (``flit_out_ready``, ``u_module1``), every group held
      - -54.8 ps (``sb_rx_data`` of ``u_module3``); also over: ``flit_out_*``
        of ``u_module0`` by 19.7 ps and ``tx_lane`` of ``u_module0`` by 3.8 ps
+     - +0.4 ps (``flit_out_ready``, ``u_module3``), every group held
    * - port budget groups, tightest hold at FF (func)
      - +7.8 ps (``rx_lane``, ``u_module0``)
      - +13.2 ps (``rx_lane``, ``u_module0``), every group held
+     - +3.7 ps (``rx_lane``, ``u_module2``), every group held
    * - trunk at SS
      - 210.9 to 217.2 ps
      - 212.8 to 223.7 ps (over 220 at ``u_module0`` and ``u_module2``)
+     - 211.6 to 220.0 ps (``u_module0`` over 220 before rounding)
    * - insertion SS / FF
      - 531.2 / 311.7 ps
      - 543.6 / 318.9 ps
+     - 549.7 / 315.9 ps
    * - skew SS / FF
      - 48.2 / 32.8 ps
      - 59.3 / 42.2 ps
+     - 62.3 / 37.5 ps
    * - copies' latency SS / FF (written 238.4 / 134.6 ps in 1.3)
      - 229.8 to 230.7 / 130.2 to 130.6 ps (written 236.9 / 133.3)
      - 231.8 to 234.2 / 131.8 to 132.7 ps
+     - 233.7 to 235.8 / 133.5 to 134.4 ps (written 239.9 / 136.3)
    * - register bus of ``u_slice3``, flat setup SS (request / response)
      - built by repair; +308.9 ps tightest ``reg_*`` group
      - +134.0 / +150.6 ps, 7 ``BUFx8`` on each path
+     - +114.0 / +131.9 ps, 7 ``BUFx8`` on each path
    * - IR drop, partition VDD / VSS
      - 0.341% / 0.284%
      - 0.313% (sign-off ``ir``, not recorded)
+     - 0.395% / 0.443%
    * - IR drop, top
      - 1.562% VDD / 1.445% VSS
      - -
+     - 1.568% VDD / 1.448% VSS
    * - power, partition / top
      - 52.61 / 301.96 mW
      - 52.58 mW (sign-off, not recorded) / -
+     - 52.76 / 307.05 mW
 
 Models and TT
 -------------
@@ -334,27 +359,25 @@ at TT in func: setup +128.3 ps, hold +24.9 ps, insertion 398.3 ps, skew 47.0 ps,
 Open
 ----
 
-* Three port budgets of the specification are missed in flat timing of the
-  trial: ``sb_rx_data`` of ``u_module3`` (-54.8 ps), ``flit_out_*`` and
-  ``tx_lane`` of ``u_module0`` (-19.7 and -3.8 ps). 1.3 is not signed off.
-* The trunk to ``u_module0`` and ``u_module2`` is over its 220 ps goal
-  (``tb/pending``).
-* The top's placement still moves registers that the plan does not fence:
-  the spare tie nets' new names alone moved the sideband output register of
-  ``u_slice3`` by 200 um.
-* No recorded ``make signoff`` and no release run of 1.3. One sign-off run
-  of the top on these layouts, not recorded, passed every check but
-  ``record``, which compares with release 1.2's record: setup +26.4 ps SS,
-  hold +10.0 ps FF, 307.36 mW, IR 1.564%, mutants 28/30 and 17/20
-  (``runs/excerpts/spares_adapter_scratch.txt``). It times the top with the
-  partition's views, so the port budgets missed in flat timing don't show
-  there.
+* The partition's 408 spares are 0.999% of its 40,841 routed cells in the
+  recorded run of 6c62352, under the specification's 1%, after the RTL
+  repairs raised the partition's cells from 40,453. 35 spares a cluster moved
+  the top's placement and broke its chip reset paths (runs record "Repairs of
+  the fabric ready, the RX NAK and the chip reset", trials e7 and e8), so
+  ``make targets`` fails and the recorded ``make signoff`` exits 1.
+* The trunk to ``u_module0`` is 220.0 ps, over its 220 ps goal before
+  rounding (``tb/pending``).
+* The top's placement still decides the chip reset copies' paths and the
+  register bus's slack at global route; the committed layout repeats exactly
+  at 8 threads (above, "Register bus again").
+* The top's mutant 21 (``test_enable`` of ``u_slice0``'s root clock gate stuck at 1) survives in the recorded run and is not yet argued or caught.
+* No release run of 1.3.
 
 Pictures
 --------
 
 Drawn by ``make pictures`` (``scripts/layout_picture.py``) from the routed
-DEFs of the trial: spares in red, their ties in orange, the register-bus
+DEFs of the layouts of the recorded run of 6c62352: spares in red, their ties in orange, the register-bus
 repeaters in green, SRAMs and partitions dark blue, other cells grey.
 
 .. image:: ../doc/images/d2d_module_spares.png
