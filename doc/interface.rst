@@ -320,11 +320,11 @@ Address decode:
 The slave decides between ERROR and an access in the first wait state, from
 the ``SOFT_RESET`` bit of the register file itself, not from the slice's
 delayed copy. A write that clears the bit takes effect at the end of its
-second wait state, so every later access to module m sees the bit clear. It
-waits while the partition is still held in reset (at least until 3 cycles
-after the clearing write, longer while the 64 gated reset edges have not
-passed) and then completes with OKAY after the usual wait states. A word
-access gets ERROR only while the bit is set.
+second wait state, so every later access to module m sees the bit clear. A
+word access then waits while the partition is still held in reset (at least
+until 3 cycles after the clearing write, longer while the 64 gated reset
+edges have not passed) and completes with OKAY after the usual wait states.
+It gets ERROR only while the bit is set.
 
 A read returns ``ahb_hrdata`` in the cycle ``ahb_hreadyout`` returns high.
 ``ahb_hwdata`` is registered in the first data phase cycle and written in the
@@ -1068,7 +1068,7 @@ address or resource.
        cleared, the first access after the clearing write included
      - Never ERROR. It waits until the partition has left reset, then
        completes with OKAY.
-   * - An AHB access in the first cycle after ``core_rst_n`` rises
+   * - An AHB word access in the first cycle after ``core_rst_n`` rises
      - Accepted. ``ahb_hreadyout`` stays low until the addressed logic has
        left reset.
    * - A wake cause while the module's own SLEEP_REQ is pending
@@ -1156,7 +1156,7 @@ address or resource.
        which is still set in W+1. It then runs as a full soft reset: the
        partition is held for 64 gated edges, ``fab<m>_rx`` stays blocked
        until the partition has left reset, and a LINK_RESET request follows.
-       An access to module m whose address phase is in W+1 or later gets
+       A word access to module m whose address phase is in W+1 or later gets
        OKAY after the partition has left reset and reads reset values.
    * - ``SOFT_RESET[m]`` set while module m sleeps
      - The root gate is forced open, the partition is reset for at least 64

@@ -971,9 +971,9 @@ stands by the slice's fabric pins, since one register could not reach the
 ports of all four slices in the first cycle of the reset. Each copy is
 loaded from ``core_rst_n`` at the west reset pin within one cycle; for
 ``u_slice3``'s copy, 780 um away, the top's clock delays the copy's edge
-(Clock tree). A transfer in the first cycle after the reset is therefore
-accepted and takes effect, and its data phase holds ``ahb_hreadyout`` low
-until the addressed logic has left reset.
+(Clock tree). A word transfer in the first cycle after the reset is
+therefore accepted and takes effect, and its data phase holds
+``ahb_hreadyout`` low until the addressed logic has left reset.
 
 Module soft reset
 ~~~~~~~~~~~~~~~~~
@@ -1013,7 +1013,7 @@ The slice acts on its own copy of the bit, one cycle behind the register
 file. A bit cleared by a write that lands at the end of cycle W therefore
 still applies the reset when both ports reach their flit boundary in W+1.
 That reset then runs in full: ``fab<m>_rx`` stays blocked until the partition
-has left reset, and an access to module m waits for it and reads reset
+has left reset, and a word access to module m waits for it and reads reset
 values. Software that sets and clears the bit within a few cycles while flits
 are in progress cannot tell in advance which of the two cases it gets. In the
 testbench run ``soft_reset``, 5 of 8 pulses of 6 cycles took effect in full
