@@ -127,13 +127,30 @@ foreach inst [$block getInsts] {
 set srams [lsort -integer -index 0 $srams]
 set reset_bterm [$block findBTerm core_rst_n]
 set reset_pin [[lindex [$reset_bterm getBPins] 0] getBBox]
+set reset_pin_y [expr {([$reset_pin yMin] + [$reset_pin yMax]) / 2}]
 set reset_chain_cells {}
 set reset_chain_nets {}
+
+# The pin's other loads (the chip reset register and the AHB slave) go behind a buffer of their own
+# beside the pin, so that the pin's net carries the chain's inverter and this buffer alone, and no
+# hold buffer for those loads lands ahead of the chain.
+set reset_local [odb::dbInst_create $block [[ord::get_db] findMaster $reset_local_buffer] reset_local]
+reg_bus_place $reset_local [expr {[[$block getCoreArea] xMin] + [reg_bus_dbu 3.0]}] $reset_pin_y
+set reset_local_net [odb::dbNet_create $block reset_local_net]
+foreach iterm [[$reset_bterm getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $reset_local_net
+  }
+}
+[$reset_local findITerm A] connect [$reset_bterm getNet]
+[$reset_local findITerm Y] connect $reset_local_net
+lappend reset_chain_cells $reset_local
 set stage_net ""
 foreach module {0 1 2 3} {
   if {$module == 0} {
     set stage [odb::dbInst_create $block [[ord::get_db] findMaster $reset_chain_inverter] reset_chain_0]
-    reg_bus_place $stage [expr {[[$block getCoreArea] xMin] + [reg_bus_dbu 3.0]}] [expr {([$reset_pin yMin] + [$reset_pin yMax]) / 2}]
+    reg_bus_place $stage [expr {[[$block getCoreArea] xMin] + [reg_bus_dbu 3.0]}] $reset_pin_y
     [$stage findITerm A] connect [$reset_bterm getNet]
   } else {
     set stage [odb::dbInst_create $block [[ord::get_db] findMaster $reset_chain_buffer] reset_chain_$module]
@@ -232,7 +249,7 @@ save_stage 3_1_scan
 # The chain's cells and nets are held from repair. Its nets, and the nets of
 # core_rst_n ahead of it, run on M6 and M7 (12 ohm/um, against 20 to 46 below).
 foreach inst $reset_chain_cells { $inst setDoNotTouch 1 }
-foreach net $reset_chain_nets { $net setDoNotTouch 1 }
+foreach net [concat $reset_chain_nets [list [$reset_bterm getNet]]] { $net setDoNotTouch 1 }
 source $::env(NET_ROUTING_TCL)
 keep_net_routing core_rst_n $reset_routing_layers
 

@@ -53,6 +53,7 @@ set lockup_master DLLx1_ASAP7_75t_R
 
 # RESET DISTRIBUTION
 set reset_routing_layers M6-M7
+set reset_local_buffer BUFx4_ASAP7_75t_R
 set reset_chain_inverter INVx8_ASAP7_75t_L
 set reset_chain_buffer BUFx12f_ASAP7_75t_L
 set reset_chain_offset 10.0      ;# um east of a queue SRAM's halo
