@@ -251,43 +251,6 @@ foreach gate $root_gates partition $partitions module {0 1 2 3} {
     puts "ROOT u_module$module: [llength $others] other loads behind root_branch_$module"
   }
 }
-
-# PLANNED SITES HELD
-# The trunk's buffers and the root gates keep their planned sites through every later legalization.
-# Left to the legalizer with the rest, tap 0 and its root gate moved 18 and 13 um from u_module0's clock
-# pin in one layout, and the trunk to u_module0 took 248 ps.
-# A cell whose site is taken by one held before it moves east, clear of it by two sites on each side
-# (tap 1 and the west spine repeater share an x).
-set held_sites {}
-proc hold_on_site {inst} {
-  set block [ord::get_db_block]
-  lassign [$inst getLocation] x y
-  set width [[$inst getMaster] getWidth]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {$y < [$box yMin] || $y >= [$box yMax] || $x < [$box xMin] || $x >= [$box xMax]} { continue }
-    set site_width [[$row getSite] getWidth]
-    set x [expr {[$box xMin] + round(double($x - [$box xMin]) / $site_width) * $site_width}]
-    set gap [expr {2 * $site_width}]
-    foreach held $::held_sites {
-      lassign $held held_y held_x0 held_x1
-      if {$held_y == [$box yMin] && $x < $held_x1 + $gap && $x + $width + $gap > $held_x0} { set x [expr {$held_x1 + $gap}] }
-    }
-    $inst setOrient [$row getOrient]
-    $inst setLocation $x [$box yMin]
-    $inst setPlacementStatus FIRM
-    lappend ::held_sites [list [$box yMin] $x [expr {$x + $width}]]
-    return
-  }
-  error "no row under [$inst getName]"
-}
-foreach net [concat $trunk_nets $tap_nets] {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { hold_on_site [$iterm getInst] }
-  }
-}
-foreach gate $root_gates { hold_on_site $gate }
-
 global_connect
 set held [concat [list $port_net] $trunk_nets]
 foreach net $held { $net setDoNotTouch 1 }

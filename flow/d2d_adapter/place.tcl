@@ -114,63 +114,6 @@ foreach module {0 1 2 3} partition $partition_insts {
 source $flow_dir/common/spares.tcl
 source $flow_dir/d2d_adapter/reg_bus.tcl
 
-# RESET CHAIN
-# core_rst_n reaches the chip reset copies through a chain planned from the
-# floorplan: an inverter beside the reset pin, then one repeater 10 um east of
-# each of the first three queue SRAMs' halos, every copy on the last stage west
-# of it. Left to repair, the 780 um to u_slice3's copy became 20 to 27 small
-# buffers, and the path's delay moved by up to 250 ps with each placement.
-set srams {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] == $sram_master} { lappend srams [list [[$inst getBBox] xMax] $inst] }
-}
-set srams [lsort -integer -index 0 $srams]
-set reset_bterm [$block findBTerm core_rst_n]
-set reset_pin [[lindex [$reset_bterm getBPins] 0] getBBox]
-set reset_pin_y [expr {([$reset_pin yMin] + [$reset_pin yMax]) / 2}]
-set reset_chain_cells {}
-set reset_chain_nets {}
-
-# The pin's other loads (the chip reset register and the AHB slave) go behind a buffer of their own
-# beside the pin, so that the pin's net carries the chain's inverter and this buffer alone, and no
-# hold buffer for those loads lands ahead of the chain.
-set reset_local [odb::dbInst_create $block [[ord::get_db] findMaster $reset_local_buffer] reset_local]
-reg_bus_place $reset_local [expr {[[$block getCoreArea] xMin] + [reg_bus_dbu 3.0]}] $reset_pin_y
-set reset_local_net [odb::dbNet_create $block reset_local_net]
-foreach iterm [[$reset_bterm getNet] getITerms] {
-  if {[$iterm isInputSignal]} {
-    $iterm disconnect
-    $iterm connect $reset_local_net
-  }
-}
-[$reset_local findITerm A] connect [$reset_bterm getNet]
-[$reset_local findITerm Y] connect $reset_local_net
-lappend reset_chain_cells $reset_local
-set stage_net ""
-foreach module {0 1 2 3} {
-  if {$module == 0} {
-    set stage [odb::dbInst_create $block [[ord::get_db] findMaster $reset_chain_inverter] reset_chain_0]
-    reg_bus_place $stage [expr {[[$block getCoreArea] xMin] + [reg_bus_dbu 3.0]}] $reset_pin_y
-    [$stage findITerm A] connect [$reset_bterm getNet]
-  } else {
-    set stage [odb::dbInst_create $block [[ord::get_db] findMaster $reset_chain_buffer] reset_chain_$module]
-    set x [expr {[lindex $srams [expr {$module - 1}] 0] + [reg_bus_dbu [expr {$sram_halo_x + $reset_chain_offset}]]}]
-    reg_bus_place $stage $x [reg_bus_dbu $reset_chain_y]
-    [$stage findITerm A] connect $stage_net
-  }
-  set stage_net [odb::dbNet_create $block reset_chain_${module}_net]
-  [$stage findITerm Y] connect $stage_net
-  lappend reset_chain_cells $stage
-  lappend reset_chain_nets $stage_net
-  set copy [lindex [[$block findGroup slice_chip_reset_$module] getInsts] 0]
-  set d [$copy findITerm D]
-  $d disconnect
-  $d connect $stage_net
-  set box [$stage getBBox]
-  puts [format "RESET_CHAIN stage %d %s at %.2f %.2f um drives %s" $module [[$stage getMaster] getName] \
-    [reg_bus_um [$box xMin]] [reg_bus_um [$box yMin]] [$copy getName]]
-}
-
 # FIRST PLACEMENT
 # Wire-length driven, only to give the scan stitching locations.
 global_placement -density $place_density
@@ -244,69 +187,6 @@ write_chain_report $out_dir/scan_chains.txt $chains
 global_connect
 reg_bus_hold
 save_stage 3_1_scan
-
-# RESET DISTRIBUTION
-# The chain's cells and nets are held from repair. Its nets, and the nets of
-# core_rst_n ahead of it, run on M6 and M7 (12 ohm/um, against 20 to 46 below).
-foreach inst $reset_chain_cells { $inst setDoNotTouch 1 }
-foreach net [concat $reset_chain_nets [list [$reset_bterm getNet]]] { $net setDoNotTouch 1 }
-source $::env(NET_ROUTING_TCL)
-keep_net_routing core_rst_n $reset_routing_layers
-
-# Each copy's output keeps only its handshake gates and the loads that reach
-# a top output within the cycle (the inverter ahead of the tx_ready gate). The
-# slice's other reset loads go behind one buffer a net, so that repair can't
-# put the port-side gates at the end of the copy's reset tree, as it did once
-# 10 buffers deep, 97.6 ps short.
-set top_outputs [dict create]
-foreach port [get_ports -filter "direction == output" *] { dict set top_outputs [get_full_name $port] 1 }
-
-proc reaches_output {iterm} {
-  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  foreach end [get_fanout -from $pin -endpoints_only] {
-    if {[dict exists $::top_outputs [get_full_name $end]]} { return 1 }
-  }
-  return 0
-}
-
-proc split_reset_net {net group name} {
-  set block [ord::get_db_block]
-  set kept {}
-  set others {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { continue }
-    if {[string match handshake_open_* [[$iterm getInst] getName]] || [reaches_output $iterm]} {
-      lappend kept $iterm
-    } else {
-      lappend others [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    }
-  }
-  if {[llength $others]} {
-    set box [lindex [[$group getRegion] getBoundaries] 0]
-    set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $::dbu}] [expr {double([$box yMin] + [$box yMax]) / 2 / $::dbu}]]
-    set buffer [insert_buffer -buffer_cell $::slice_reset_buffer -load_pins $others -location $location \
-      -buffer_name $name -net_name $name]
-    set inst [$block findInst [get_full_name $buffer]]
-    $group addInst $inst
-    $inst setDoNotTouch 1
-  }
-  puts "SLICE $name keeps [llength $kept] loads, [llength $others] behind a buffer"
-  foreach iterm $kept {
-    set inst [$iterm getInst]
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { continue }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal]} { split_reset_net [$output getNet] $group ${name}_[$inst getName] }
-    }
-  }
-}
-
-foreach module {0 1 2 3} {
-  set group [$block findGroup slice_chip_reset_$module]
-  set copy [lindex [$group getInsts] 0]
-  foreach iterm [$copy getITerms] {
-    if {[$iterm isOutputSignal]} { split_reset_net [$iterm getNet] $group slice_reset_split_$module }
-  }
-}
 
 source $flow_dir/common/place.tcl
 

@@ -51,15 +51,6 @@ set place_density 0.6
 set scan_chains 8
 set lockup_master DLLx1_ASAP7_75t_R
 
-# RESET DISTRIBUTION
-set reset_routing_layers M6-M7
-set reset_local_buffer BUFx4_ASAP7_75t_R
-set reset_chain_inverter INVx8_ASAP7_75t_L
-set reset_chain_buffer BUFx12f_ASAP7_75t_L
-set reset_chain_offset 10.0      ;# um east of a queue SRAM's halo
-set reset_chain_y 30.0           ;# um, below the register bus bands and the slice control regions
-set slice_reset_buffer BUFx6f_ASAP7_75t_R
-
 # REGISTER BUS
 # Every slice's bus register in one fence at the west end of the spine, between the AHB slave's pins and
 # u_slice0's register stage; repeaters at stations 10 and 110 um east of each queue SRAM's halo, and one

@@ -83,18 +83,6 @@ foreach cell [get_cells u_reset_pipe.slice_chip_reset*] {
     set q_slack $new_q
   }
   puts [format "SETUP_ECO %s clock buffers %d, data slack %.1f ps, launched slack %.1f ps" $name $count $d_slack $q_slack]
-
-  # The scan input takes as many of the same buffers as the clock pin, so that shift hold at the copy
-  # stays as the hold stage left it. Its setup has microseconds to spare.
-  set si_pin [cell_pin $cell SI]
-  if {$si_pin eq ""} { error "SETUP_ECO $name: no SI pin" }
-  for {set index 0} {$index < $count} {incr index} {
-    lassign [$odb_inst getLocation] x y
-    set buffer_name scan_delay_chip_reset_[regsub -all {[^0-9]} [lindex [split $name {[]}] 1] {}]_$index
-    set buffer [insert_buffer -buffer_cell $clock_branch_buffer -load_pins $si_pin \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $buffer_name -net_name $buffer_name]
-    [$block findInst [get_full_name $buffer]] setDoNotTouch 1
-  }
 }
 foreach name $skew_buffers {
   set inst [$block findInst $name]

@@ -39,12 +39,12 @@ set place_density 0.68
 set scan_chains 8
 
 # SPARE CELLS
-# Twelve clusters of 35 cells on a 6 x 2 grid over the core, for the link state machine, the error
+# Twelve clusters of 34 cells on a 6 x 2 grid over the core, for the link state machine, the error
 # counters and the PRBS checkers.
 set spare_columns 6
 set spare_rows 2
 set spare_mix {
-  DFFHQNx1_ASAP7_75t_R 6 INVx2_ASAP7_75t_R 5 NAND2x1_ASAP7_75t_R 4 NOR2x1_ASAP7_75t_R 4
+  DFFHQNx1_ASAP7_75t_R 6 INVx2_ASAP7_75t_R 4 NAND2x1_ASAP7_75t_R 4 NOR2x1_ASAP7_75t_R 4
   AOI22x1_ASAP7_75t_R 3 OAI21x1_ASAP7_75t_R 3 XOR2x1_ASAP7_75t_R 4 AND2x2_ASAP7_75t_R 2
   OR2x2_ASAP7_75t_R 2 BUFx4_ASAP7_75t_R 2
 }
