@@ -32,8 +32,7 @@ ADAPTER_SDC_FILES := $(ADAPTER_FLOW_SDC) constraints/d2d_adapter_interfaces.sdc
 MODULE_ENV = FLOW_HOME=$(FLOW_HOME) PNR_THREADS=$(PNR_THREADS) PNR_OUT=$(PNR_MODULE) \
   NETLIST=$(MODULE_NETLIST) SDC=$(MODULE_FLOW_SDC) CTS_ARGS="$(MODULE_CTS_ARGS)"
 ADAPTER_ENV = FLOW_HOME=$(FLOW_HOME) PNR_THREADS=$(PNR_THREADS) PNR_OUT=$(PNR_ADAPTER) \
-  PARTITION_OUT=$(PNR_MODULE) NETLIST=$(PNR_ADAPTER)/netlist.v SDC=$(ADAPTER_FLOW_SDC) CTS_ARGS="$(ADAPTER_CTS_ARGS)" \
-  NET_ROUTING_TCL=tools/net_routing.tcl
+  PARTITION_OUT=$(PNR_MODULE) NETLIST=$(PNR_ADAPTER)/netlist.v SDC=$(ADAPTER_FLOW_SDC) CTS_ARGS="$(ADAPTER_CTS_ARGS)"
 
 # Runs one stage script into its log, and shows the end of the log on failure.
 # The summary lines of the flow's scripts are shown, with the router's
@@ -43,7 +42,7 @@ define pnr_stage
 	@echo "pnr: $(2)"
 	@start=$$(date +%s); $(1) $(PNR_TOOL) -exit $(2) > $(3) 2>&1 || { tail -30 $(3); exit 1; }; \
 	  echo "pnr: $(2) took $$(( $$(date +%s) - start )) s" | tee -a $(3)
-	@grep -h "^STAGE\|^RESET_CHAIN\|^NET_ROUTING\|^SETUP_ECO\|^HELD\|^HOLD\|^STRAIGHT\|^REG_STAGE\|^REG_BUS\|^SLICE\|^TOP_REGS\|^OUTLINE\|^SCAN\|^CHANNEL\|^LEVELS\|^TRUNK sinks\|^LATENCY\|^CLOCK\|^ANTENNA\|GRT-9010\|GRT-0118\|GRT-0119" $(3) || true
+	@grep -h "^STAGE\|^SETUP_ECO\|^HELD\|^HOLD\|^STRAIGHT\|^REG_STAGE\|^REG_BUS\|^SLICE\|^TOP_REGS\|^OUTLINE\|^SCAN\|^CHANNEL\|^LEVELS\|^TRUNK sinks\|^LATENCY\|^CLOCK\|^ANTENNA\|GRT-9010\|GRT-0118\|GRT-0119" $(3) || true
 	@grep -h "DRT-0199" $(3) | tail -1 || true
 endef
 
@@ -140,7 +139,7 @@ $(eval $(call content_stamp,PNR_ADAPTER_2_floorplan_odb,$(PNR_ADAPTER)/netlist.v
 $(PNR_ADAPTER)/2_floorplan.odb: $(STAMP_DIR)/PNR_ADAPTER_2_floorplan_odb.md5
 	$(call pnr_stage,$(ADAPTER_ENV),flow/d2d_adapter/floorplan.tcl,$(PNR_ADAPTER)/floorplan.log)
 
-$(eval $(call content_stamp,PNR_ADAPTER_3_place_odb,$(PNR_ADAPTER)/2_floorplan.odb flow/d2d_adapter/place.tcl flow/d2d_adapter/reg_bus.tcl tools/net_routing.tcl flow/d2d_adapter/setup.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,PNR_ADAPTER_3_place_odb,$(PNR_ADAPTER)/2_floorplan.odb flow/d2d_adapter/place.tcl flow/d2d_adapter/reg_bus.tcl flow/d2d_adapter/setup.tcl $(FLOW_COMMON)))
 $(PNR_ADAPTER)/3_place.odb: $(STAMP_DIR)/PNR_ADAPTER_3_place_odb.md5
 	$(call pnr_stage,$(ADAPTER_ENV),flow/d2d_adapter/place.tcl,$(PNR_ADAPTER)/place.log)
 
