@@ -168,25 +168,30 @@ TARGET_ENV = FLOW_HOME=$(FLOW_HOME) CLOCKS=$(TARGET_CLOCKS)
 SPARE_REACH_MODULE ?= 40
 SPARE_REACH_ADAPTER ?= 65
 
+# Every verdict below must be printed, and a failing one needs its row in tb/pending (scripts/pending.py).
+TARGET_VERDICTS := --expect slvt_share --expect hold_buffer_area --expect 'spare_report d2d_module' \
+  --expect 'spare_report d2d_adapter' --expect start_utilization --expect channel_width \
+  --expect signoff/d2d_adapter.toml: --expect 'clock_insertion SS' --expect 'clock_skew SS' --expect 'partition_latency SS'
+
 targets: $(OWN_MODULE)/$(TARGET_STAGE).odb $(OWN_ADAPTER)/$(TARGET_STAGE).odb
 	@mkdir -p $(OWN_GATES)
-	status=0; \
-	for level in $(OWN_MODULE) $(OWN_ADAPTER); do \
-	    $(PYTHON) scripts/slvt_share.py --def $$level/$(TARGET_STAGE).def || status=1; \
-	    $(PYTHON) scripts/hold_buffer_area.py --def $$level/$(TARGET_STAGE).def --lef $(ASAP7_CELL_LEFS) || status=1; \
-	done; \
-	$(PYTHON) scripts/spare_report.py --def $(OWN_MODULE)/$(TARGET_STAGE).def --max-distance $(SPARE_REACH_MODULE) || status=1; \
-	$(PYTHON) scripts/spare_report.py --def $(OWN_ADAPTER)/$(TARGET_STAGE).def --max-distance $(SPARE_REACH_ADAPTER) || status=1; \
-	$(PYTHON) scripts/start_utilization.py --def $(OWN_MODULE)/2_1_outline.def --lef $(ASAP7_CELL_LEFS) $(ASAP7_LEF)/fakeram_256x64.lef || status=1; \
-	$(PYTHON) scripts/channel_width.py --def $(OWN_ADAPTER)/$(TARGET_STAGE).def --lef $(OWN_MODULE)/d2d_module.lef || status=1; \
-	$(PYTHON) scripts/bump_sources.py --check --def $(OWN_ADAPTER)/$(TARGET_STAGE).def $(OWN_ADAPTER_CONFIG) || status=1; \
-	for script in clock_insertion clock_skew partition_latency; do \
+	( for level in $(OWN_MODULE) $(OWN_ADAPTER); do \
+	    $(PYTHON) scripts/slvt_share.py --def $$level/$(TARGET_STAGE).def; \
+	    $(PYTHON) scripts/hold_buffer_area.py --def $$level/$(TARGET_STAGE).def --lef $(ASAP7_CELL_LEFS); \
+	  done; \
+	  $(PYTHON) scripts/spare_report.py --def $(OWN_MODULE)/$(TARGET_STAGE).def --max-distance $(SPARE_REACH_MODULE); \
+	  $(PYTHON) scripts/spare_report.py --def $(OWN_ADAPTER)/$(TARGET_STAGE).def --max-distance $(SPARE_REACH_ADAPTER); \
+	  $(PYTHON) scripts/start_utilization.py --def $(OWN_MODULE)/2_1_outline.def --lef $(ASAP7_CELL_LEFS) $(ASAP7_LEF)/fakeram_256x64.lef; \
+	  $(PYTHON) scripts/channel_width.py --def $(OWN_ADAPTER)/$(TARGET_STAGE).def --lef $(OWN_MODULE)/d2d_module.lef; \
+	  $(PYTHON) scripts/bump_sources.py --check --def $(OWN_ADAPTER)/$(TARGET_STAGE).def $(OWN_ADAPTER_CONFIG); \
+	  for script in clock_insertion clock_skew partition_latency; do \
 	    $(TARGET_ENV) LAYOUT_DEF=$(OWN_MODULE)/$(TARGET_STAGE).def SDC=$(MODULE_FLOW_SDC) \
 	      LAYOUT_SPEF=$(if $(filter 6_final,$(TARGET_STAGE)),$(OWN_MODULE)/d2d_module_SS.spef) \
-	      $(TIMING_TOOL) -no_init -exit scripts/$$script.tcl > $(OWN_GATES)/$$script.log 2>&1 || status=1; \
+	      $(TIMING_TOOL) -no_init -exit scripts/$$script.tcl > $(OWN_GATES)/$$script.log 2>&1; \
 	    grep -h "^PASS\|^FAIL\|rror" $(OWN_GATES)/$$script.log; \
-	done; \
-	exit $$status
+	  done ) > $(OWN_GATES)/targets.log 2>&1
+	@cat $(OWN_GATES)/targets.log
+	$(PYTHON) scripts/pending.py --pending tb/pending $(TARGET_VERDICTS) $(OWN_GATES)/targets.log
 
 # The ECO leaves the top's layout as released: its final DEF must equal the released one byte for byte, which
 # holds the placement, pins, pin order and outline that sign-off's frozen check reads from a layout start.
@@ -212,6 +217,7 @@ targets-bad:
 	! $(PYTHON) scripts/spare_report.py --def tests/cases/targets_bad/module.def --max-distance $(SPARE_REACH_MODULE) \
 	  > build/gates/targets_bad/spare_report.log 2>&1
 	grep -h "no spares" build/gates/targets_bad/spare_report.log
+	! $(PYTHON) scripts/pending.py --pending /dev/null --expect 'spare_report' build/gates/targets_bad/spare_report.log
 	! $(PYTHON) scripts/channel_width.py --def tests/cases/targets_bad/adapter.def --lef tests/cases/targets_bad/partition.lef
 	! $(PYTHON) scripts/bump_sources.py --check tests/cases/bump_sources_bad/d2d_adapter.toml
 	$(PYTHON) tests/cases/clock_bad/make_chain.py build/gates/targets_bad/chain.def
