@@ -682,6 +682,9 @@ closed when its covering runs pass.
        12 more partition spares end 82 to 247 ps short on those paths.
      - Open. A copy's own inverter and its port-side loads alone on its
        output (trial e8) brought the launched paths back but not the input.
+       A chain planned on M6 and M7 (trial e9) takes about 340 ps to
+       ``u_slice3``'s copy, whose clock then needs about 80 ps of delay, and
+       that broke the insertion and skew limits (runs record "Reset chain").
      - the top flow's final stage and ``make flat-timing``
      - open: the committed layout holds; any change that moves the top's
        placement needs the path closed again
@@ -701,10 +704,11 @@ closed when its covering runs pass.
      - The partition's spares fell to 0.999% of its routed cells when the
        repairs' RTL and repair cells raised it to 40,841 cells; the target
        is 1%.
-     - Open. 35 spares a cluster (trial e7) moved the top's placement, and
-       the chip reset paths failed (P5).
+     - Open after three attempts with 35 spares a cluster (e7, e8, e9): each
+       moved the top's placement, and the chip reset paths or the clock
+       limits failed (P5). The miss stands in ``tb/pending``.
      - ``make targets`` (``spare_report``)
-     - open
+     - open, pending
 
 Unless a row names another run, its state comes from the closure run, ``make
 signoff SIGNOFF_FLAGS=--record`` at commit a6c28e3 from a fresh clone with an

@@ -538,3 +538,91 @@ produce the figure. Records of the runs are in this folder.
      - 0
      - 49,830
      - `spare cells and the register bus <spare_cells.rst>`_
+   * - repairs-e6
+     - 55d1356
+     - d2d_adapter
+     - routed top with the hold and setup stages on its extraction; ``make flat-timing``: func setup +8.8 ps SS, hold +7.9 ps FF
+     - \+27.4
+     - 0
+     - \+12.6
+     - \-
+     - 0
+     - 49,735
+     - `repairs <rtl_repairs.rst>`_
+   * - record-0875648
+     - 0875648
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record``: partition SIGNOFF PASS; top failed placement (nested regions) and parasitics (8 nets named like their gate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 40,841 and 49,735
+     - `repairs <rtl_repairs.rst>`_
+   * - record-6c62352
+     - 6c62352
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record``, exit 2: SIGNOFF PASS at both levels; own checks fail the partition's spare share (0.999%)
+     - \+36.6 (partition), +19.6 (top)
+     - 0
+     - \+7.6 (partition), +12.7 (top)
+     - \-
+     - 0
+     - 40,841 and 49,735
+     - `repairs <rtl_repairs.rst>`_
+   * - spares-e7
+     - 6c62352, scratch edit
+     - d2d_adapter
+     - 35 spares a cluster in the partition, top to the final stage, not committed
+     - \-227.2
+     - \-
+     - \-31.7
+     - \-
+     - \-
+     - \-
+     - `repairs <rtl_repairs.rst>`_
+   * - spares-e8
+     - 6c62352, scratch edit
+     - d2d_adapter
+     - e7 with each chip reset copy's own inverter and its port-side loads split, not committed
+     - \-82.4
+     - \-
+     - \-22.8
+     - \-
+     - \-
+     - \-
+     - `repairs <rtl_repairs.rst>`_
+   * - reset-chain-c5
+     - f533fc4
+     - d2d_adapter
+     - 35 spares a cluster and the reset chain by plan, to the final stage (setup and hold stages at one corner each)
+     - \+10.6
+     - 0
+     - \+13.2
+     - \-
+     - 0
+     - 52,177
+     - `reset chain <reset_chain.rst>`_
+   * - reset-chain-c8
+     - f533fc4 with the scan-input buffers of f1114ca
+     - d2d_adapter
+     - c5 with the copies' scan inputs delayed with their clocks; ``make flat-timing``: setup +10.1 ps, hold -1.5 ps SS, insertion 616.3 ps, skew 112.2 ps
+     - \+9.2
+     - 0
+     - \+1.3
+     - \-
+     - 0
+     - 52,181
+     - `reset chain <reset_chain.rst>`_
+   * - reset-chain-c9
+     - f1114ca without the reset pin's own buffer
+     - d2d_adapter
+     - c8 with the trunk and root gates held on their sites; ``make flat-timing``: clock-pin transition 39.4 ps at ``u_module0``
+     - \+5.9
+     - 0
+     - \-35.0 (both corners in one session)
+     - \-
+     - 0
+     - 52,676
+     - `reset chain <reset_chain.rst>`_

@@ -361,16 +361,17 @@ Open
 
 * The partition's 408 spares are 0.999% of its 40,841 routed cells in the
   recorded run of 6c62352, under the specification's 1%, after the RTL
-  repairs raised the partition's cells from 40,453. 35 spares a cluster moved
-  the top's placement and broke its chip reset paths (runs record "Repairs of
-  the fabric ready, the RX NAK and the chip reset", trials e7 and e8), so
-  ``make targets`` fails and the recorded ``make signoff`` exits 1.
+  repairs raised the partition's cells from 40,453. Three attempts with 35
+  spares a cluster moved the top's placement and broke its chip reset paths
+  or its clock limits (runs records "Repairs of the fabric ready, the RX NAK
+  and the chip reset", trials e7 and e8, and "Reset chain", e9), so the miss
+  stands in ``tb/pending`` under ``spare_report``.
 * The trunk to ``u_module0`` is 220.0 ps, over its 220 ps goal before
   rounding (``tb/pending``).
 * The top's placement still decides the chip reset copies' paths and the
   register bus's slack at global route; the committed layout repeats exactly
   at 8 threads (above, "Register bus again").
-* The top's mutant 21 (``test_enable`` of ``u_slice0``'s root clock gate stuck at 1) survives in the recorded run and is not yet argued or caught.
+* The top's mutant 21 (``test_enable`` of ``u_slice0``'s root clock gate stuck at 1) survived the recorded run of 6c62352. Run ``sleep_wake`` now counts the clock edges at a sleeping pair's partition pins, and fails with that input forced to 1.
 * No release run of 1.3.
 
 Pictures
