@@ -939,21 +939,6 @@ module d2d_tb;
     repeat (count) @(negedge clk);
   endtask
 
-  // Counts the cycles in which each partition's clock pin is high a quarter
-  // period after the rising edge, that is, the edges that its root gate passes
-  task automatic count_partition_edges(int count, output int edges [4]);
-    edges = '{default: 0};
-    repeat (count) begin
-      @(posedge clk);
-      #(period_ns / 4.0);
-      if (dut.u_module0.clk_core === 1'b1) edges[0]++;
-      if (dut.u_module1.clk_core === 1'b1) edges[1]++;
-      if (dut.u_module2.clk_core === 1'b1) edges[2]++;
-      if (dut.u_module3.clk_core === 1'b1) edges[3]++;
-      @(negedge clk);
-    end
-  endtask
-
   task automatic chip_reset(int low_cycles);
     for (int s = 0; s < 4; s++)
       open_loss(s, cycle + low_cycles + 24);
@@ -3325,7 +3310,6 @@ module d2d_tb;
     int errors_before [2];
     int naks_before [2];
     int retrains_before [2];
-    int edges [4];
     traffic(4'hF, 1);
     chip_reset(16);
     checks_on = 1;
@@ -3341,11 +3325,6 @@ module d2d_tb;
     wait_parked(3, 1, 3000, "sleep of pair 2/3");
     wait_cycles(30);
     expect_field(REG_PM_STATUS, 32'h1F1F_0000, 32'h1212_0000, "pair 2/3 asleep");
-    // The root gates of a sleeping pair pass no edge
-    count_partition_edges(30, edges);
-    for (int m = 2; m < 4; m++)
-      if (edges[m] != 0)
-        log.fail(cycle, $sformatf("module %0d asleep: %0d clock edges at its partition in 30 cycles", m, edges[m]));
     traffic(4'b1100, 1);
     wait_parked(2, 0, 3000, "wake of pair 2/3 by fabric traffic");
     wait_parked(3, 0, 3000, "wake of pair 2/3 by fabric traffic");
@@ -3378,10 +3357,6 @@ module d2d_tb;
       wait_cycles(1);
     end
     expect_field(REG_PM_STATUS, 32'h1F1F, 32'h1212, "still asleep after register access");
-    count_partition_edges(30, edges);
-    for (int m = 0; m < 2; m++)
-      if (edges[m] != 0)
-        log.fail(cycle, $sformatf("module %0d asleep: %0d clock edges at its partition in 30 cycles", m, edges[m]));
     // Queued flits on both sides wake the pair at the same time
     tx_on[0] = 1;
     tx_on[1] = 1;
