@@ -2996,6 +2996,16 @@ of the whole-design draw now numbered 26 and 27. Each is equivalent:
        RESET with the timer at 0, so a flag kept through the reset is cleared
        before it is used.
 
+The top's draw in release 1.3, from the repaired RTL, keeps these survivors
+(107 is numbered 108) and adds 21, ``test_enable`` of ``u_slice0``'s root
+clock gate stuck at 1. The gate then passes every edge to ``u_module0``,
+also while module 0 sleeps. A sleeping partition gets no sideband message,
+register access or flit without its gate opening in the design as well, so
+we expect its registers to hold and only its power to differ, but this is
+not proven. A check at the partition's clock pin in ``sleep_wake`` caught
+the mutant (30 edges in 30 sleeping cycles), but it reached inside the
+design, which sign-off's bench may not do, so it was taken out again.
+
 The partition's survivor 17 (``steps_open`` stuck at 1) is now caught by
 ``link_reset``, where module 0's retrain bit rises in the cycle its partition
 takes its partner's LINK_RESET request. The mutant let the retrain be counted

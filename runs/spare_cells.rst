@@ -371,7 +371,7 @@ Open
 * The top's placement still decides the chip reset copies' paths and the
   register bus's slack at global route; the committed layout repeats exactly
   at 8 threads (above, "Register bus again").
-* The top's mutant 21 (``test_enable`` of ``u_slice0``'s root clock gate stuck at 1) survived the recorded run of 6c62352. Run ``sleep_wake`` now counts the clock edges at a sleeping pair's partition pins, and fails with that input forced to 1.
+* The top's mutant 21 (``test_enable`` of ``u_slice0``'s root clock gate stuck at 1) survives. A check at the partitions' clock pins caught it but reached inside the design, which sign-off refuses, so it was reverted (specification, Mutants).
 * No release run of 1.3.
 
 Pictures
