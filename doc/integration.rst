@@ -764,7 +764,7 @@ views are unchanged by them apart from the cell count and area. The top's
 register bus is built with fixed repeaters (specification, Register bus); its
 access timing (11 wait states) is that of release 1.2. The partition's 408
 spares are 0.999% of its routed cells in the layout with the RTL repairs,
-under the specification's 1% (open). The top's routed layout has one clock
+under the specification's 1% (missed after three attempts, pending). The top's routed layout has one clock
 buffer on the chip reset copy of ``u_slice3``, which the sign-off
 configuration lists as a register clocked apart for pin timing; it adds no
 port and changes no budget. The figures of this document remain those of
