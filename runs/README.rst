@@ -626,3 +626,25 @@ produce the figure. Records of the runs are in this folder.
      - 0
      - 52,676
      - `reset chain <reset_chain.rst>`_
+   * - record-e6de957
+     - e6de957
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record``, exit 0: SIGNOFF PASS at both levels (28 and 29 checks); own checks pass with four pending keys; layouts byte for byte those of 6c62352
+     - \+36.6 (partition), +19.6 (top)
+     - 0
+     - \+7.6 (partition), +12.7 (top)
+     - \-
+     - 0
+     - 40,841 and 49,735
+     - `reset chain <reset_chain.rst>`_
+   * - release13-module
+     - e6de957
+     - d2d_module
+     - ``signoff run signoff/d2d_module.toml --release`` on the build of the record: SIGNOFF PASS (29 checks, the record compared)
+     - \+36.6
+     - 0
+     - \+7.6
+     - \-
+     - 0
+     - 40,841
+     - `reset chain <reset_chain.rst>`_
