@@ -648,3 +648,14 @@ produce the figure. Records of the runs are in this folder.
      - 0
      - 40,841
      - `reset chain <reset_chain.rst>`_
+   * - release13-adapter
+     - e6de957
+     - d2d_adapter
+     - ``signoff run signoff/d2d_adapter.toml --release`` on the build of the record: SIGNOFF PASS (30 checks, the record compared)
+     - \+19.6
+     - 0
+     - \+12.7
+     - \-
+     - 0
+     - 49,735
+     - `reset chain <reset_chain.rst>`_
