@@ -2873,13 +2873,9 @@ gate-level check runs them again on the synthesized and the final netlists
 from three random start states and from all ones. Every run passes and
 prints ``FIGURE link_bits_per_cycle 256``, ``FIGURE tx_latency_cycles 6``,
 ``FIGURE replay_latency_cycles 5`` (``workload``) and ``FIGURE
-crc0_to_n0_max_cycles 12`` (``nak_phase``). The runs ``sleep_after_refusal``,
-``nak_after_stall`` and ``chip_reset_ports`` came later and fail on the RTL of
-commit 6a16ecc, which answers the request after a refusal with SLEEP_NAK, sends
-no NAK for an in-order flit dropped for want of room after a first NAK, and
-keeps ``fab<m>_tx_ready`` high in cycles 1 and 2 of a chip reset and
-``fab<m>_rx_valid`` high in cycle 1. Their three bench runs stand in
-``tb/pending`` until the RTL meets them. The twelve runs take 45 s of
+crc0_to_n0_max_cycles 12`` (``nak_phase``). In the recorded run of release
+1.3 the runs ``sleep_after_refusal``, ``nak_after_stall`` and
+``chip_reset_ports`` pass as well. The twelve runs take 45 s of
 simulation in the partition's run and 55 s in the top's, and sign-off notes
 that more than 40 s slows its gate-level and mutant checks. Its coverage
 check gives 99.6% of lines and 98.8% of branches in the partition and 98.2%
