@@ -60,7 +60,7 @@
       "+test=nak_phase",
       "+test=wake_drain",
       "+test=rx_stall,nak_after_stall",
-      "+test=soft_reset",
+      "+test=soft_reset,short_reset_flits",
       "+test=chip_reset,chip_reset_ports",
       "+test=ahb",
       "+test=lane_errors",

@@ -214,6 +214,7 @@ package d2d_ref_model;
     bit pending_lossable [$];
     longint pending_cycle [$];
     longint accept_cycle [int];
+    longint deliver_cycle [int];
     int accepted;
     int delivered;
     int lost;
@@ -297,6 +298,7 @@ package d2d_ref_model;
         drop_front(found + 1);
         delivered++;
         last_serial = payload_serial(flit);
+        deliver_cycle[last_serial] = cycle;
         return;
       end
       serial = payload_serial(flit);

@@ -2161,6 +2161,174 @@ module d2d_tb;
       require_traffic(s, 100, "soft_reset");
   endtask
 
+  // SOFT RESET APPLIED FROM THE SLICE COPY
+  // Module 1's bit is cleared by a write that lands at the end of cycle W
+  // while the fabric holds beat 7 of a fab1_rx flit until W or W-1, so both
+  // fabric ports reach their flit boundary while only the slice's copy of
+  // the bit is still set, and the reset is applied in its last cycle or two.
+  // Offsets step W over the eight phases of module 1's slots, taking the
+  // offer X from its lanes (beat 7 of the slot's flit in X+15). Every flit
+  // taken on fab1_tx after W must reach fab0_rx once the pair has trained.
+  task automatic short_reset_case(bit single, int last_beat, int offset, inout int applied);
+    longint set_cycle;
+    longint address;
+    longint write_cycle;
+    longint start;
+    longint first_taken;
+    int phase;
+    int requests;
+    int locked [4];
+    int newest;
+    int taken;
+    int missing;
+    string fabric;
+    string last_cycle;
+    string what;
+    fabric = "fab1_tx streaming";
+    if (single)
+      fabric = "one fab1_tx flit from W+5";
+    last_cycle = "W";
+    if (last_beat)
+      last_cycle = "W-1";
+    what = $sformatf("soft reset 1 cleared in W = X+%0d, %s, fab1_rx beat 7 taken in %s", offset, fabric, last_cycle);
+
+    // Module 1's slot phase needs a DATA flit on its lanes
+    if (!monitor_framed[1])
+      send_flits(1, 1, 3000, what);
+    traffic(4'b0010, !single);
+    start = cycle;
+    while (single && tx_beat[1] != -1 && cycle - start < 100)
+      wait_cycles(1);
+    if (!single) begin
+      wait_cycles(40);
+      void'(streams[1].accept_cycle.last(newest));
+      if (int'((streams[1].accept_cycle[newest] - monitor_phase[1] - 3) % 8) != 0)
+        log.fail(cycle, $sformatf("%s: bypass flit taken in cycle %0d, not X+2 for a slot whose beat 7 leaves in phase %0d", what,
+                                  streams[1].accept_cycle[newest], monitor_phase[1]));
+    end
+
+    // Beats 0 to 6 of a fab1_rx flit taken, beat 7 held
+    start = cycle;
+    while (rx_beat[1] != 7 && cycle - start < 400)
+      wait_cycles(1);
+    if (rx_beat[1] != 7)
+      log.fail(cycle, $sformatf("%s: fab1_rx showed no beat 6 within 400 cycles", what));
+    rx_hold[1] = 1;
+
+    // Set, then clear with W at the phase asked for
+    phase = monitor_phase[1];
+    requests = request_count[1];
+    snapshot_locked(locked);
+    write_soft_reset(4'b0010);
+    set_cycle = ahb_ops[0].address_cycle + TOP_WRITE_CYCLE;
+    while (cycle < set_cycle + 3)
+      wait_cycles(1);
+    tx_block_check[1] = 1;
+    address = set_cycle + 10;
+    while (int'((address + TOP_WRITE_CYCLE - phase - 1 - offset) % 8) != 0)
+      address++;
+    while (cycle < address)
+      wait_cycles(1);
+    write_cycle = address + TOP_WRITE_CYCLE;
+    ahb_count = 0;
+    ahb_queue(1, REG_SOFT_RESET, 0);
+    fork
+      ahb_run();
+      begin
+        while (cycle < write_cycle - last_beat)
+          wait_cycles(1);
+        rx_hold[1] = 1'b0;
+        wait_cycles(1);
+        if (rx_beat[1] != 0)
+          log.fail(cycle, $sformatf("%s: fab1_rx beat 7 not taken as planned", what));
+        rx_block_check[1] = 1;
+        while (cycle < write_cycle + 3)
+          wait_cycles(1);
+        tx_block_check[1] = 0;
+        // Raised after the edge that ends W+4, so that the fabric drive
+        // presents the flit from W+5
+        if (single) begin
+          while (cycle < write_cycle + 4)
+            wait_cycles(1);
+          @(posedge clk);
+          tx_on[1] = 1;
+          @(posedge clk);
+          tx_on[1] = 0;
+        end
+      end
+    join
+    if (ahb_ops[0].address_cycle != address)
+      log.fail(cycle, $sformatf("%s: clearing write with its address phase in cycle %0d, not %0d", what,
+                                ahb_ops[0].address_cycle, address));
+    ahb_check(what);
+
+    // Applied: LINK_RESET request and one new training
+    start = cycle;
+    while (request_count[1] == requests && cycle - start < 400)
+      wait_cycles(1);
+    rx_block_check[1] = 0;
+    if (request_count[1] == requests)
+      log.fail(cycle, $sformatf("%s: no LINK_RESET request from module 1 within 400 cycles, so the reset was not applied", what));
+    else
+      applied++;
+    registers.module_reset(1);
+    expect_link(4'b0011, 8000, what);
+    end_loss(4'b0011);
+    expect_one_training(0, locked, what);
+
+    // One more flit after the training, then every flit taken after W
+    send_flits(1, 1, 3000, what);
+    start = cycle;
+    while (tx_beat[1] != -1 && cycle - start < 100)
+      wait_cycles(1);
+    newest = streams[1].next_serial - 1;
+    while (!streams[1].deliver_cycle.exists(newest) && cycle - start < 3000)
+      wait_cycles(8);
+    if (!streams[1].deliver_cycle.exists(newest))
+      log.fail(cycle, $sformatf("%s: flit %0d, sent after the training, not delivered on fab0_rx", what, newest));
+    taken = 0;
+    missing = -1;
+    first_taken = -1;
+    foreach (streams[1].accept_cycle[serial])
+      if (streams[1].accept_cycle[serial] > write_cycle) begin
+        taken++;
+        if (first_taken < 0)
+          first_taken = streams[1].accept_cycle[serial];
+        if (missing < 0 && !streams[1].deliver_cycle.exists(serial))
+          missing = serial;
+      end
+    $display("INFO %s: W = %0d, LINK_RESET request in W+%0d, %0d flits taken on fab1_tx after W, the first in W+%0d", what,
+             write_cycle, request_cycle[1] - write_cycle, taken, first_taken - write_cycle);
+    if (missing >= 0)
+      log.fail(cycle, $sformatf("%s: flit %0d taken on fab1_tx in W+%0d never reached fab0_rx", what, missing,
+                                streams[1].accept_cycle[missing] - write_cycle));
+  endtask
+
+  // Module 1 with its partner module 0, fab0_tx streaming so that fab1_rx
+  // always has a flit, and fab1_tx streaming or idle until W+5.
+  task automatic test_short_reset_flits();
+    int applied;
+    int cases;
+    traffic(4'hF, 0);
+    traffic(4'b0001, 1);
+    tx_gap[0] = 0;
+    tx_gap[1] = 0;
+    chip_reset(16);
+    checks_on = 1;
+    expect_link(4'b0011, 8000, "short_reset_flits");
+    applied = 0;
+    cases = 0;
+    for (int single = 0; single < 2; single++)
+      for (int last_beat = 0; last_beat < 2; last_beat++)
+        for (int offset = 0; offset < 8; offset++) begin
+          short_reset_case(single, last_beat, offset, applied);
+          cases++;
+        end
+    $display("INFO short_reset_flits: the reset was applied in %0d of %0d cases", applied, cases);
+    end_traffic(4000, "short_reset_flits");
+    require_traffic(1, 32, "short_reset_flits");
+  endtask
+
   // The partner is reset in the cycle after module 2's RETRAIN leaves the
   // pins, so the message is still on the sideband.
   bit partner_reset_on_retrain;
@@ -4849,6 +5017,7 @@ module d2d_tb;
       "rx_stall": test_rx_stall();
       "nak_after_stall": test_nak_after_stall();
       "soft_reset": test_soft_reset();
+      "short_reset_flits": test_short_reset_flits();
       "chip_reset": test_chip_reset();
       "chip_reset_ports": test_chip_reset_ports();
       "ahb": test_ahb();
