@@ -1157,7 +1157,10 @@ address or resource.
        partition is held for 64 gated edges, ``fab<m>_rx`` stays blocked
        until the partition has left reset, and a LINK_RESET request follows.
        A word access to module m whose address phase is in W+1 or later gets
-       OKAY after the partition has left reset and reads reset values.
+       OKAY after the partition has left reset and reads reset values. The
+       holding queue stays in queue mode until the link is up again, so a
+       flit taken on ``fab<m>_tx`` after the reset was applied waits in the
+       queue and is delivered after the training.
    * - ``SOFT_RESET[m]`` set while module m sleeps
      - The root gate is forced open, the partition is reset for at least 64
        gated edges and the power manager returns to awake. The partner is

@@ -1047,6 +1047,15 @@ went into reset, got no acknowledge, and every later AHB access waited for
 ever. ``soft_reset`` found the fault, and the fix is in commit 8ce2d68
 (design review, C6).
 
+The slice takes the partition's ``link_up``, ``link_idle``,
+``link_parked``, ``flit_in_offer`` and ``sb_tx_valid`` as low from the module
+reset until the partition has left reset. The partition registers its reset
+once more, so its outputs show its state from before the reset for the first
+two cycles of the partition reset, and a module reset applied from the slice's
+copy can last a single cycle. The holding queue therefore stays in queue mode
+through the reset, and a flit that the fabric hands over after the reset was
+applied waits in the queue and is delivered after the training.
+
 If the fabric holds ``fab<m>_rx_ready`` low in the middle of a flit, the soft
 reset waits for it. Sideband messages for the partition that arrive while it
 is held in reset are lost, which is harmless because it starts with its own

@@ -97,6 +97,12 @@ module spine_slice (
     logic [31:0]  bus_wdata;
     logic         bus_ack;
     logic [31:0]  bus_rdata;
+    logic         partition_held;
+    logic         partition_offer;
+    logic         partition_link_up;
+    logic         partition_link_idle;
+    logic         partition_link_parked;
+    logic         partition_sb_valid;
 
     // CONTROL REGISTER COPIES
     // The top register file sits far from most slices, so each slice works from its own copy, one cycle behind.
@@ -113,6 +119,18 @@ module spine_slice (
             software_wake_local <= software_wake;
         end
     end
+
+    // PARTITION OUTPUTS
+    // The partition registers its reset once more, so its outputs show the state from before a module reset until
+    // two cycles into the partition reset. They are taken as their reset values from the module reset until the
+    // partition leaves reset, because a soft reset can last a single cycle and stale offers or link status would
+    // then be acted on.
+    assign partition_held = module_reset | partition_reset;
+    assign partition_offer = flit_in_offer & ~partition_held;
+    assign partition_link_up = link_up & ~partition_held;
+    assign partition_link_idle = link_idle & ~partition_held;
+    assign partition_link_parked = link_parked & ~partition_held;
+    assign partition_sb_valid = sb_tx_valid & ~partition_held;
 
     // TX PATH
     fabric_ingress u_ingress (
@@ -142,11 +160,11 @@ module spine_slice (
         .chip_reset       (chip_reset),
         .module_reset     (module_reset),
         .soft_reset       (soft_reset_local),
-        .flit_in_offer    (flit_in_offer),
+        .flit_in_offer    (partition_offer),
         .awake            (awake),
         .link_up          (link_up_status),
         .awake_next       (awake_next),
-        .link_up_next     (link_up),
+        .link_up_next     (partition_link_up),
         .accept           (accept),
         .ingress_busy     (ingress_busy),
         .ingress_beat     (ingress_beat),
@@ -189,7 +207,7 @@ module spine_slice (
         .phy_sb_tx_data     (phy_sb_tx_data),
         .phy_sb_tx_valid    (phy_sb_tx_valid),
         .sb_tx_data         (sb_tx_data),
-        .sb_tx_valid        (sb_tx_valid),
+        .sb_tx_valid        (partition_sb_valid),
         .sb_rx_data         (sb_rx_data),
         .sb_rx_valid        (sb_rx_valid),
         .clock_running      (gate_open),
@@ -214,9 +232,9 @@ module spine_slice (
         .auto_sleep         (auto_sleep_local),
         .idle_threshold     (idle_threshold_local),
         .software_wake      (software_wake_local),
-        .link_up            (link_up),
-        .link_idle          (link_idle),
-        .link_parked        (link_parked),
+        .link_up            (partition_link_up),
+        .link_idle          (partition_link_idle),
+        .link_parked        (partition_link_parked),
         .queue_empty        (queue_count == 6'd0),
         .ingress_quiet      (ingress_quiet),
         .offer_pending      (slot_pending),
