@@ -21,7 +21,7 @@ PNR_MODULE := $(PNR_DIR)/d2d_module
 PNR_ADAPTER := $(PNR_DIR)/d2d_adapter
 
 MODULE_NETLIST ?= build/synth/d2d_module/synth.v
-ADAPTER_NETLIST ?= build/synth/d2d_adapter/synth.v
+ADAPTER_NETLIST ?= build/synth/d2d_adapter_base/synth.v
 MODULE_FLOW_SDC ?= constraints/d2d_module_flow.sdc
 ADAPTER_FLOW_SDC ?= constraints/d2d_adapter_flow.sdc
 
@@ -154,14 +154,16 @@ $(eval $(call content_stamp,PNR_ADAPTER_4_cts_odb,$(PNR_ADAPTER)/3_place.odb $(P
 $(PNR_ADAPTER)/4_cts.odb: $(STAMP_DIR)/PNR_ADAPTER_4_cts_odb.md5
 	$(call pnr_stage,$(ADAPTER_ENV),flow/d2d_adapter/cts.tcl,$(PNR_ADAPTER)/cts.log)
 
-# The routed top then gets two ECO stages on its extraction, each of which rewrites 6_final: hold at FF
-# alone (flow/d2d_adapter/hold.tcl), then setup at SS alone with clock delay at the chip reset copies
-# (flow/d2d_adapter/setup_eco.tcl), which keeps the hold cells.
-$(eval $(call content_stamp,PNR_ADAPTER_6_final_odb,$(PNR_ADAPTER)/4_cts.odb flow/d2d_adapter/route.tcl flow/d2d_adapter/setup_eco.tcl flow/d2d_adapter/hold.tcl flow/d2d_adapter/setup.tcl $(FLOW_COMMON)))
+# The routed top then gets three ECO stages, each of which rewrites 6_final: hold at FF alone on its
+# extraction (flow/d2d_adapter/hold.tcl), setup at SS alone with clock delay at the chip reset copies
+# (flow/d2d_adapter/setup_eco.tcl), which keeps the hold cells, and last the RTL's change beyond the layout
+# base (flow/d2d_adapter/mask_eco.tcl).
+$(eval $(call content_stamp,PNR_ADAPTER_6_final_odb,$(PNR_ADAPTER)/4_cts.odb flow/d2d_adapter/route.tcl flow/d2d_adapter/mask_eco.tcl flow/d2d_adapter/setup_eco.tcl flow/d2d_adapter/hold.tcl flow/d2d_adapter/setup.tcl $(FLOW_COMMON)))
 $(PNR_ADAPTER)/6_final.odb: $(STAMP_DIR)/PNR_ADAPTER_6_final_odb.md5
 	$(call pnr_stage,$(ADAPTER_ENV),flow/d2d_adapter/route.tcl,$(PNR_ADAPTER)/route.log)
 	$(call pnr_stage,$(ADAPTER_ENV),flow/d2d_adapter/hold.tcl,$(PNR_ADAPTER)/hold.log)
 	$(call pnr_stage,$(ADAPTER_ENV),flow/d2d_adapter/setup_eco.tcl,$(PNR_ADAPTER)/setup_eco.log)
+	$(call pnr_stage,$(ADAPTER_ENV),flow/d2d_adapter/mask_eco.tcl,$(PNR_ADAPTER)/mask_eco.log)
 
 $(eval $(call content_stamp,PNR_ADAPTER_d2d_adapter_spef,$(PNR_ADAPTER)/6_final.odb flow/d2d_adapter/finish.tcl flow/d2d_adapter/setup.tcl $(FLOW_COMMON)))
 $(PNR_ADAPTER)/d2d_adapter.spef: $(STAMP_DIR)/PNR_ADAPTER_d2d_adapter_spef.md5

@@ -26,6 +26,19 @@ $(SYNTH_DIR)/d2d_adapter/synth.v: $(STAMP_DIR)/SYNTH_DIR_d2d_adapter_synth_v.md5
 	gatesyn tools/synth.tcl d2d_adapter $(@D) - $(SYNTH_TOP_RTL) > $(@D).log 2>&1 || (tail -20 $(@D).log; exit 1)
 	@grep -E '^(cells|area|worst slack)' $(@D)/results.txt
 
+# LAYOUT BASE OF THE TOP
+# The top is placed and routed from the RTL that flow/d2d_adapter/base_rtl.patch makes of rtl/, and the routed
+# database takes the rest by a scripted ECO (flow/d2d_adapter/mask_eco.tcl). The copy keeps the sources'
+# relative paths, so its netlist equals one synthesized from that RTL in place.
+SYNTH_BASE_SRC := $(SYNTH_DIR)/d2d_adapter_base_src
+$(eval $(call content_stamp,SYNTH_DIR_d2d_adapter_base_synth_v,tools/synth.tcl constraints/d2d_adapter_flow.sdc constraints/d2d_adapter_interfaces.sdc $(SYNTH_TOP_RTL) flow/d2d_adapter/base_rtl.patch))
+$(SYNTH_DIR)/d2d_adapter_base/synth.v: $(STAMP_DIR)/SYNTH_DIR_d2d_adapter_base_synth_v.md5
+	rm -rf $(SYNTH_BASE_SRC) && mkdir -p $(SYNTH_BASE_SRC) $(@D)
+	cp -r rtl $(SYNTH_BASE_SRC)/
+	patch -d $(SYNTH_BASE_SRC) -p1 --no-backup-if-mismatch < flow/d2d_adapter/base_rtl.patch > $(SYNTH_BASE_SRC)/patch.log || { cat $(SYNTH_BASE_SRC)/patch.log; exit 1; }
+	gatesyn tools/synth.tcl d2d_adapter $(@D) - $(addprefix $(SYNTH_BASE_SRC)/,$(SYNTH_TOP_RTL)) > $(@D).log 2>&1 || (tail -20 $(@D).log; exit 1)
+	@grep -E '^(cells|area|worst slack)' $(@D)/results.txt
+
 # Partition cell count at each DESKEW_DEPTH, which sets the parameter's default
 synth-depths:
 	@for depth in $(SYNTH_DEPTHS); do \
