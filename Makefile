@@ -464,3 +464,7 @@ pictures: $(OWN_MODULE)/6_final.odb $(OWN_ADAPTER)/6_final.odb
 	  --lef $(ASAP7_CELL_LEFS) $(ASAP7_LEF)/fakeram7_256x256.lef $(OWN_MODULE)/d2d_module.lef \
 	  --png doc/images/d2d_adapter_spares.png --um-per-pixel 0.25 --mark '^spare_tie_=orange' --mark '^spare_=red' \
 	  --mark '^regbus_=green' --min-mark 3
+	$(PYTHON) scripts/layout_picture.py --def $(OWN_ADAPTER)/6_final.def \
+	  --lef $(ASAP7_CELL_LEFS) $(ASAP7_LEF)/fakeram7_256x256.lef $(OWN_MODULE)/d2d_module.lef \
+	  --png doc/images/d2d_adapter_mask.png --um-per-pixel 0.25 --mark '^partition_mask_=red' \
+	  --mark '^handshake_ready_=magenta' --min-mark 5
