@@ -53,7 +53,9 @@ endef
 
 pnr: pnr-module pnr-adapter pnr-images check-floorplan
 pnr-module: pnr-module-place pnr-module-views pnr-module-gds
-pnr-adapter: pnr-adapter-place pnr-adapter-finish pnr-adapter-gds
+# The top is laid out from its layout base, and sign-off proves the layout against the synthesis of rtl/,
+# so that netlist is part of the top's layout.
+pnr-adapter: pnr-adapter-place pnr-adapter-finish pnr-adapter-gds build/synth/d2d_adapter/synth.v
 
 # PARTITION
 pnr-module-floorplan: $(PNR_MODULE)/2_floorplan.odb
