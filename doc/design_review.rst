@@ -8,7 +8,8 @@ the plan as it then stood. C1 to C7 are faults that the testbench and the
 first placements found in the design as built, each answered by a change to
 the design or by a bound that the specification now states. C8 was found by
 reading the RTL after release 1.0 and is fixed in release 1.1, and C9 is a
-first fix for it that the testbench refuted. M1 to M7 are
+first fix for it that the testbench refuted. C12 was found after release 1.3
+by tracing a short soft reset through the RTL cycle by cycle. M1 to M7 are
 counterexamples that the protocol models found in the planned rules,
 numbered as the findings of the run record "Protocol model check". L1 to L4
 are faults that the whole sign-off runs and flat timing found in the routed
@@ -455,6 +456,27 @@ closed when its covering runs pass.
        at 4- and 16-cycle sideband.
      - closed: ``retrain_windows`` passes on the RTL of commit 92b6a53, and
        every case trains with the extra round in 780 to 852 cycles
+   * - C12
+     - high
+     - A soft reset applied from the slice's copy of ``SOFT_RESET`` after
+       the register file's bit cleared (both fabric ports at a flit boundary
+       in W+1) lasts one module reset cycle, while the partition's outputs
+       show its state from before the reset until W+4. The power manager's
+       status and the holding queue's offer register took them from W+3, the
+       queue went back to stream mode, and a flit taken on ``fab<m>_tx`` with
+       a bypass ready pulse in W+5 or W+6 was lost.
+     - Each slice takes the partition's ``link_up``, ``link_idle``,
+       ``link_parked``, ``flit_in_offer`` and ``sb_tx_valid`` as low while
+       the module reset or the partition reset is high (specification,
+       Module soft reset). The top's layout takes the change as a scripted
+       ECO on the routed database of release 1.3.
+     - ``short_reset_flits`` (in run ``soft_reset``): 32 cases over the eight
+       slot phases, the last ``fab1_rx`` beat in W and W-1, with
+       ``fab1_tx`` streaming and with one flit from W+5; 6 fail on the RTL
+       of 535ab67
+     - closed: ``short_reset_flits`` passes in the bench and the gate-level
+       simulation of the recorded run of 30f4314 (SIGNOFF PASS at both
+       levels)
    * - L1
      - high
      - The top's power grid. With each partition's own 52.68 mW applied at

@@ -770,6 +770,24 @@ configuration lists as a register clocked apart for pin timing; it adds no
 port and changes no budget. The figures of this document remain those of
 release 1.2's recorded run.
 
+Partition output mask (after release 1.3)
+-----------------------------------------
+
+Each spine slice takes its partition's ``link_up``, ``link_idle``,
+``link_parked``, ``flit_in_offer`` and ``sb_tx_valid`` as low while the module
+reset or the partition reset is high (specification, Module soft reset). At
+the pins this changes one case: a soft reset that is applied after its bit
+has cleared keeps the holding queue in queue mode, and a flit taken on
+``fab<m>_tx`` after the reset was applied is delivered after the training
+(interface document, Requests that meet). The top's layout is that of
+release 1.3 with 28 cells added beside the partitions' pins and 8 cells of the
+``fab<m>_rx_ready`` paths on SLVT (specification, Layout base of the top).
+The partition and its views are unchanged, and the top's ports, pins and
+budgets are those of release 1.3. The recorded run of commit 30f4314 gives
+SIGNOFF PASS for both levels (28 and 29 checks), with the top's setup at
++20.0 ps and hold at +12.7 ps. The figures of this document remain those of
+release 1.2's recorded run.
+
 What rests on the abstract SRAM views
 -------------------------------------
 

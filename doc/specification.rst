@@ -1472,7 +1472,10 @@ partition the plan's budgets back (Boundary budgets):
   and ``flit_out_ready``) are ``AND2x6`` cells held from repair, with the
   partition's and the top's reset blocks joined by an ``AND2`` ahead of them, each driving
   its wire alone, because repair buffers ahead of and after them took about
-  70 ps of the 100 ps that the fabric wires have.
+  70 ps of the 100 ps that the fabric wires have. The ready gate and the
+  port buffer of ``fab<m>_rx_ready`` are SLVT cells, since the 76 um from
+  the north pin to the gate leave ``flit_out_ready`` the least setup margin
+  of the partition's inputs.
 * Queue SRAMs. Each SRAM stands at the top of the spine under its partition,
   24 um east of the partition's middle, clear of the partition's control
   pins (which span about 17 um either side of the middle on M3) and of the
@@ -1574,6 +1577,27 @@ the top's flow builds the crossing to this plan, from the floorplan alone
   ``u_slice3``'s idle counter and threshold copy 600 um west, and their paths
   from the holding queue missed by 254 ps at placement. The power manager's
   root clock gate stays out of the region, under the partition's clock pin.
+
+Layout base of the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top is placed and routed from the netlist of release 1.3, which
+``flow/d2d_adapter/base_rtl.patch`` makes of the RTL, so that placement,
+clock tree, route and the hold and setup stages repeat that release's
+layout (49,735 cells). The RTL's later change, the mask of the partition's
+outputs during its reset (Module soft reset), then goes in as a scripted
+ECO on the setup stage's routed database (``flow/d2d_adapter/mask_eco.tcl``).
+Every start cell stays where it is. Each slice gets one ``AND2x2`` beside
+each of the five partition pins and an ``AND2x2`` and ``INVx1`` that make the
+enable from its module reset and partition reset registers, 28 cells in
+all, and the nets whose pins changed are routed again. The same stage puts
+the ``fab<m>_rx_ready`` path's two cells on SLVT (Spine). New cells are used
+rather than spares, so that the top keeps its spares for a later fix.
+Sign-off proves the routed top equal to the synthesis of the RTL as it is
+(``equiv``, ``rtl``). The placement of the top moves with any change to its
+netlist, and a layout of the new RTL from synthesis on missed the port
+budgets of ``u_module0`` by up to 27.9 ps (runs record "Partition outputs
+after a short soft reset").
 
 Spare cells
 ~~~~~~~~~~~
@@ -2160,8 +2184,10 @@ Threshold voltage
 -----------------
 
 RVT and LVT are used by default. SLVT is used only where a repair needs it,
-for at most 25% of cells. Neither level of the recorded run of release 1.2
-holds an SLVT cell (``make targets``).
+for at most 25% of cells. The partition holds no SLVT cell. The top holds
+eight: the port buffer and the handshake gate on each ``fab<m>_rx_ready``
+path (Spine), whose ``flit_out_ready`` budget has the least setup margin of
+the partition's inputs (``make targets``).
 
 Protocol model check
 --------------------
@@ -2741,6 +2767,18 @@ These checks hold in every run, outside the loss window that a reset opens:
        and one with effect is followed by a link-reset and reset values.
        Then, with pair 0/1's fabric ports quiet, the protocol model's cases
        3, 4 and 7 (Protocol model check).
+   * - ``short_reset_flits``
+     - Module 1's ``SOFT_RESET`` bit cleared by a write that lands in W,
+       while the fabric holds beat 7 of a ``fab1_rx`` flit and takes it in W
+       or in W-1, so that the reset is applied from the slice's copy of the
+       bit. The write is placed at each of the eight phases of module 1's
+       slots, with ``fab1_tx`` streaming and with ``fab1_tx`` idle until one
+       flit is presented from W+5: 32 cases. Each case checks
+       ``fab1_tx_ready`` low from a+5 of the setting write to W+2,
+       ``fab1_rx_valid`` blocked from the flit boundary to the LINK_RESET
+       request, the request and one new training of the pair, and that every
+       flit taken on ``fab1_tx`` after W reaches ``fab0_rx``. It runs after
+       ``soft_reset`` (``+test=soft_reset,short_reset_flits``).
    * - ``chip_reset``
      - ``core_rst_n`` twice in mid-traffic, with an access in cycle 0 and in
        cycle 1 after the reset ends to top and partition registers, and
@@ -2884,7 +2922,8 @@ prints ``FIGURE link_bits_per_cycle 256``, ``FIGURE tx_latency_cycles 6``,
 ``FIGURE replay_latency_cycles 5`` (``workload``) and ``FIGURE
 crc0_to_n0_max_cycles 12`` (``nak_phase``). In the recorded run of release
 1.3 the runs ``sleep_after_refusal``, ``nak_after_stall`` and
-``chip_reset_ports`` pass as well. The twelve runs take 45 s of
+``chip_reset_ports`` pass as well, and in the recorded run of 30f4314 so
+does ``short_reset_flits``. The twelve runs take 45 s of
 simulation in the partition's run and 55 s in the top's, and sign-off notes
 that more than 40 s slows its gate-level and mutant checks. Its coverage
 check gives 99.6% of lines and 98.8% of branches in the partition and 98.2%

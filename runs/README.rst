@@ -659,3 +659,69 @@ produce the figure. Records of the runs are in this folder.
      - 0
      - 49,735
      - `reset chain <reset_chain.rst>`_
+   * - mask-n1
+     - 1cfc203
+     - d2d_adapter
+     - the fixed RTL laid out from synthesis, to the final stage; ``make flat-timing``: setup -16.2 ps SS, ``u_module0``'s port budgets short by up to 27.9 ps; sign-off ``slack`` -0.3 ps; not committed
+     - \+1.4
+     - 0
+     - \+13.8
+     - \-
+     - 0
+     - 49,778
+     - `partition mask <partition_mask.rst>`_
+   * - mask-n2
+     - 1cfc203 with the first mask stage
+     - d2d_adapter
+     - release 1.3's netlist, the mask ECO after the route stage, then the hold and setup stages; ``make flat-timing``: setup +8.0 ps, ``flit_out_ready`` of ``u_module3`` -0.4 ps; not committed
+     - \+26.4
+     - 0
+     - \+12.5
+     - \-
+     - 0
+     - 49,806
+     - `partition mask <partition_mask.rst>`_
+   * - mask-n3
+     - 1cfc203 with the mask stage last
+     - d2d_adapter
+     - the mask ECO on the setup stage's database; ``make flat-timing``: setup +7.9 ps, ``flit_out_ready`` of ``u_module3`` -0.5 ps; not committed
+     - \+26.6
+     - 0
+     - \+12.5
+     - \-
+     - 0
+     - 49,763
+     - `partition mask <partition_mask.rst>`_
+   * - mask-n4
+     - e47e925
+     - d2d_adapter
+     - n3 with the ``fab<m>_rx_ready`` paths' two cells on SLVT; ``make flat-timing``: setup +10.9 ps, tightest port budget +12.1 ps; sign-off ``equiv``, ``rtl``, ``structure``, ``slack``, ``electrical``, ``clocks``, ``routing``, ``placement`` pass (+20.0 / +12.7 ps)
+     - \+29.7
+     - 0
+     - \+12.6
+     - \-
+     - 0
+     - 49,763
+     - `partition mask <partition_mask.rst>`_
+   * - record-1c0a26f
+     - 1c0a26f
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record``, exit 2: partition SIGNOFF PASS; top failed ``equiv``, ``size`` and ``gatesim`` on the synthesis of ``rtl/``, which a clean build did not make, every other check passed
+     - \+36.6 (partition), +20.0 (top)
+     - 0
+     - \+7.6 (partition), +12.7 (top)
+     - \-
+     - 0
+     - 40,841 and 49,763
+     - `partition mask <partition_mask.rst>`_
+   * - record-30f4314
+     - 30f4314
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record``, exit 0: SIGNOFF PASS at both levels (28 and 29 checks); own checks pass with four pending keys; top DEF that of mask-n4
+     - \+36.6 (partition), +20.0 (top)
+     - 0
+     - \+7.6 (partition), +12.7 (top)
+     - \-
+     - 0
+     - 40,841 and 49,763
+     - `partition mask <partition_mask.rst>`_

@@ -4,18 +4,18 @@ d2d_adapter,bench_cycles,3202
 d2d_adapter,bench_link_bits_per_cycle,256
 d2d_adapter,bench_replay_latency_cycles,5
 d2d_adapter,bench_tx_latency_cycles,6
-d2d_adapter,cell_area_um2,6443.78
+d2d_adapter,cell_area_um2,6446.05
 d2d_adapter,core_area_um2,152514
 d2d_adapter,die_area_um2,154832
 d2d_adapter,excepted_endpoints,6524
 d2d_adapter,exceptions,6
-d2d_adapter,hold_slack_ns,0.012725
+d2d_adapter,hold_slack_ns,0.012721
 d2d_adapter,period_ns,1
-d2d_adapter,power_mw,307.047
-d2d_adapter,setup_slack_ns,0.019582
-d2d_adapter,synth_cells,16504
+d2d_adapter,power_mw,307.05
+d2d_adapter,setup_slack_ns,0.019964
+d2d_adapter,synth_cells,16508
 d2d_adapter,timed_endpoints,32047
-d2d_adapter,wire_length_um,1.0327e+06
+d2d_adapter,wire_length_um,1.03301e+06
 d2d_adapter_eco,bench_crc0_to_n0_max_cycles,12
 d2d_adapter_eco,bench_cycles,3202
 d2d_adapter_eco,bench_link_bits_per_cycle,256
