@@ -1032,6 +1032,19 @@ address or resource.
        its lane test once more. Both ends train, after one more round through
        an unrepairable restart and a deskew failure where a TEST_DONE was on
        its way, as in the rows above.
+   * - A partner's DESKEW_DONE or LOCKED arrives before this end enters
+       DESKEW, for example one the partner sent just before it took this
+       end's RETRAIN
+     - Discarded. The partition clears its record of both messages in the
+       cycle it enters DESKEW, from TEST_WAIT or from PARK on a wake, and
+       counts them only from the next cycle. Both ends then enter ACTIVE on
+       the messages of the new training: an end in LOCK_WAIT waits there for
+       the partner's new LOCKED. In a training after a reset or retrain no
+       message of the current training is discarded: the partner sends its
+       DESKEW_DONE at least 64 cycles after it enters DESKEW, and it enters
+       DESKEW only after its TEST_DONE of that training has left, so that
+       DESKEW_DONE arrives after this end has taken the TEST_DONE and
+       entered DESKEW.
    * - ``LINK_CTRL[15:8]`` or ``REPLAY_TIMEOUT`` is written while the count
        of CRC-failed flits or the replay timer runs
      - From the cycle after the write lands, the running count or timer is
