@@ -682,9 +682,9 @@ closed when its covering runs pass.
      - The layout of the RTL repairs, with the routed top's ECO stages.
      - ``make flat-timing``
      - budgets closed: every group of every copy holds in the recorded run's
-       flat timing (tightest +0.4 ps setup, +3.7 ps hold); the trunk to
-       ``u_module0`` is 220.0 ps, over its goal before rounding (open,
-       ``tb/pending``)
+       flat timing (tightest +0.4 ps setup, +3.7 ps hold); trunk closed in
+       the recorded run of a6c9377: 211.6 to 220.0 ps, all four branches
+       within 220 ps
    * - P4
      - high
      - The top's hold stage on the routed database timed placement

@@ -783,10 +783,11 @@ has cleared keeps the holding queue in queue mode, and a flit taken on
 release 1.3 with 28 cells added beside the partitions' pins and 8 cells of the
 ``fab<m>_rx_ready`` paths on SLVT (specification, Layout base of the top).
 The partition and its views are unchanged, and the top's ports, pins and
-budgets are those of release 1.3. The recorded run of commit 30f4314 gives
-SIGNOFF PASS for both levels (28 and 29 checks), with the top's setup at
-+20.0 ps and hold at +12.7 ps. The figures of this document remain those of
-release 1.2's recorded run.
+budgets are those of release 1.3. The new nets keep off the tracks beside
+the clock trunk, which takes 211.6 to 220.0 ps at SS as in release 1.3. The
+recorded run of commit a6c9377 gives SIGNOFF PASS for both levels (28 and 29
+checks), with the top's setup at +19.8 ps and hold at +12.7 ps. The figures
+of this document remain those of release 1.2's recorded run.
 
 What rests on the abstract SRAM views
 -------------------------------------

@@ -1590,8 +1590,13 @@ ECO on the setup stage's routed database (``flow/d2d_adapter/mask_eco.tcl``).
 Every start cell stays where it is. Each slice gets one ``AND2x2`` beside
 each of the five partition pins and an ``AND2x2`` and ``INVx1`` that make the
 enable from its module reset and partition reset registers, 28 cells in
-all, and the nets whose pins changed are routed again. The same stage puts
-the ``fab<m>_rx_ready`` path's two cells on SLVT (Spine). New cells are used
+all, and the nets whose pins changed are routed again. These nets keep off
+the two tracks on each side of the clock trunk's wires on M6 and M7: one
+routed there is routed again with those tracks held, since a wire beside the
+trunk adds coupling capacitance to it (2.2 um of M6 beside the west spine
+repeater's net makes the trunk to ``u_module0`` 0.2 ps later at SS). The
+same stage puts the ``fab<m>_rx_ready`` path's two cells on SLVT (Spine).
+New cells are used
 rather than spares, so that the top keeps its spares for a later fix.
 Sign-off proves the routed top equal to the synthesis of the RTL as it is
 (``equiv``, ``rtl``). The placement of the top moves with any change to its
@@ -1730,7 +1735,11 @@ In release 1.2 the trunk takes 210.9 to 217.2 ps at SS from the clock pin to
 the root gate outputs, against the 220 ps budget. About 145 ps of it is its
 four buffers and 30 ps the root gate, and the wires take the rest. No buffer
 stands between a root gate and its partition's pin. The runs record "Spine
-revision" gives the trunk layouts that were tried.
+revision" gives the trunk layouts that were tried. In the recorded run of
+a6c9377 (release 1.3's top with the partition output mask) the trunk takes
+220.0, 212.1, 219.9 and 211.6 ps at SS to ``u_module0`` to ``u_module3``, and
+the skew across both levels is 62.3 ps at SS and 37.5 ps at FF
+(``make flat-timing``).
 
 .. list-table::
    :header-rows: 1

@@ -725,3 +725,102 @@ produce the figure. Records of the runs are in this folder.
      - 0
      - 40,841 and 49,763
      - `partition mask <partition_mask.rst>`_
+   * - trunk-g1
+     - 30f4314 with g1
+     - d2d_adapter
+     - new nets' layers set to M2 to M5 after the session's start; the new nets still on M6, root gate outputs 0.18 to 0.31 ps later (timing of the top alone); not committed
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 49,763
+     - `partition mask <partition_mask.rst>`_
+   * - trunk-g2
+     - 30f4314 with g2
+     - d2d_adapter
+     - the same layers set before the session; the router rewired an east spine trunk net; not committed
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 49,763
+     - `partition mask <partition_mask.rst>`_
+   * - trunk-g3
+     - 30f4314 with g3
+     - d2d_adapter
+     - new cells six rows under the taps' row; ``link_idle`` of ``u_module1`` beside the west spine repeater's net, trunk 0.28 to 0.38 ps later on the west (timing of the top alone); not committed
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 49,763
+     - `partition mask <partition_mask.rst>`_
+   * - trunk-g4
+     - 30f4314 with g4
+     - d2d_adapter
+     - two tracks held beside the whole trunk; trunk nets moved, ``u_module2`` and ``u_module3`` 0.8 ps later (timing of the top alone); not committed
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 49,763
+     - `partition mask <partition_mask.rst>`_
+   * - trunk-g5
+     - 30f4314 with g5
+     - d2d_adapter
+     - one track held beside the whole trunk; an east trunk net moved, 0.8 ps later (timing of the top alone); not committed
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 49,763
+     - `partition mask <partition_mask.rst>`_
+   * - trunk-g6
+     - 30f4314 with g6
+     - d2d_adapter
+     - g3 and g5; ``make flat-timing``: trunk 211.6 to 220.0 ps, setup +10.6 ps, skew 62.4 ps, insertion 549.9 ps, hold port budget +3.7 ps; not committed
+     - \+29.3
+     - 0
+     - \+12.5
+     - \-
+     - 0
+     - 49,763
+     - `partition mask <partition_mask.rst>`_
+   * - trunk-g7
+     - 30f4314 with g7
+     - d2d_adapter
+     - the stage's own nets within one track of the trunk routed again; ``make flat-timing``: trunk to ``u_module0`` 220.1 ps, setup +10.9 ps, skew 62.2 ps; not committed
+     - \+29.6
+     - 0
+     - \+12.6
+     - \-
+     - 0
+     - 49,763
+     - `partition mask <partition_mask.rst>`_
+   * - trunk-g8
+     - 24ea836
+     - d2d_adapter
+     - as g7 within two tracks; ``make flat-timing``: trunk 211.6 to 220.0 ps, all four within 220 ps, setup +11.0 ps, port budgets +12.3 / +3.8 ps, insertion 549.7 ps, skew 62.3 ps
+     - \+29.6
+     - 0
+     - \+12.6
+     - \-
+     - 0
+     - 49,763
+     - `partition mask <partition_mask.rst>`_
+   * - record-a6c9377
+     - a6c9377
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record``, exit 0 after 113 minutes: SIGNOFF PASS at both levels (28 and 29 checks); own checks pass with three pending keys; ``trunk_latency_ss`` met (211.6 to 220.0 ps); DEFs those of trunk-g8
+     - \+36.6 (partition), +19.8 (top)
+     - 0
+     - \+7.6 (partition), +12.7 (top)
+     - \-
+     - 0
+     - 40,841 and 49,763
+     - `partition mask <partition_mask.rst>`_

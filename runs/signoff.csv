@@ -12,7 +12,7 @@ d2d_adapter,exceptions,6
 d2d_adapter,hold_slack_ns,0.012721
 d2d_adapter,period_ns,1
 d2d_adapter,power_mw,307.05
-d2d_adapter,setup_slack_ns,0.019964
+d2d_adapter,setup_slack_ns,0.019842
 d2d_adapter,synth_cells,16508
 d2d_adapter,timed_endpoints,32047
 d2d_adapter,wire_length_um,1.03301e+06
